@@ -1,0 +1,201 @@
+Mannar-HRW interface specification
+==================================
+
+Mannar-HRW has two AXI4-Stream ports on ``core_clk``, an AXI4-Lite register
+port on ``axil_clk`` and a scan port. This document gives what is seen at those
+ports, fully enough to verify the block from. The rewrite itself, the frame
+format and the table entry formats are in the Mannar-HRW specification.
+
+Ports
+-----
+
+======================  =====  =====  =========  ====================================================
+Port                    Dir    Bits   Clock      Use
+======================  =====  =====  =========  ====================================================
+``core_clk``            in     1                 core clock, 909 ps
+``core_rst_n``          in     1      core_clk   synchronous reset of the core domain, active low
+``axil_clk``            in     1                 register port clock, ``core_clk`` divided by two
+``axil_rst_n``          in     1      axil_clk   synchronous reset of the register port, active low
+``s_axis_tdata``        in     512    core_clk   packet in
+``s_axis_tkeep``        in     64     core_clk
+``s_axis_tlast``        in     1      core_clk
+``s_axis_tuser``        in     32     core_clk
+``s_axis_tvalid``       in     1      core_clk
+``s_axis_tready``       out    1      core_clk
+``m_axis_tdata``        out    512    core_clk   packet out
+``m_axis_tkeep``        out    64     core_clk
+``m_axis_tlast``        out    1      core_clk
+``m_axis_tuser``        out    32     core_clk
+``m_axis_tvalid``       out    1      core_clk
+``m_axis_tready``       in     1      core_clk
+``s_axil_awaddr``       in     12     axil_clk   register port, write address
+``s_axil_awvalid``      in     1      axil_clk
+``s_axil_awready``      out    1      axil_clk
+``s_axil_wdata``        in     32     axil_clk   write data
+``s_axil_wstrb``        in     4      axil_clk
+``s_axil_wvalid``       in     1      axil_clk
+``s_axil_wready``       out    1      axil_clk
+``s_axil_bresp``        out    2      axil_clk   write response
+``s_axil_bvalid``       out    1      axil_clk
+``s_axil_bready``       in     1      axil_clk
+``s_axil_araddr``       in     12     axil_clk   read address
+``s_axil_arvalid``      in     1      axil_clk
+``s_axil_arready``      out    1      axil_clk
+``s_axil_rdata``        out    32     axil_clk   read data
+``s_axil_rresp``        out    2      axil_clk
+``s_axil_rvalid``       out    1      axil_clk
+``s_axil_rready``       in     1      axil_clk
+``scan_en``             in     1                 scan shift enable, 0 in operation
+``scan_in``             in     16                scan chain inputs
+``scan_out``            out    16                scan chain outputs
+======================  =====  =====  =========  ====================================================
+
+``axil_clk`` must be ``core_clk`` divided by two with rising edges aligned.
+``scan_en`` must be 0 in operation. The scan outputs carry no function outside
+scan mode.
+
+Packet streams
+--------------
+
+Both streams follow AXI4-Stream: a beat moves at a rising edge of ``core_clk``
+where TVALID and TREADY are both high. Frames must follow the frame format of
+the specification. The block does not check it, and a frame that breaks it is
+rewritten as the specification's rules give, or not at all.
+
+``s_axis_tready`` can be low at any time. It is low while the block is idle: a
+beat presented then raises it one or two cycles later, and the source must keep
+the beat valid, as AXI4-Stream requires. It can also be held low ahead of a
+first beat, to keep the latency bound or to make room for a table access, and
+within a frame when the output is stalled.
+
+``m_axis_tvalid`` is never withdrawn once raised, and data do not change until
+the beat is taken. Frames leave in the order they arrive, without gaps inside a
+frame while the sink is ready and the source keeps the frame's beats coming.
+A dropped frame produces no beat.
+
+With the source always valid and the sink always ready, the output carries one
+beat in every cycle from the first output beat to the last, and each frame's
+first beat is taken at most 14 cycles after its first beat was accepted. The
+nominal latency is 9 cycles. A table access costs at most one cycle of input
+throughput.
+
+Register port
+-------------
+
+The register port is AXI4-Lite with 32-bit data and 12-bit byte addresses.
+Address bits 1 and 0 are ignored. It serves one write and one read at a time:
+``s_axil_awready`` and ``s_axil_wready`` are raised together, in one cycle,
+when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high and no write is
+outstanding, and ``s_axil_arready`` when ``s_axil_arvalid`` is high and no
+read is outstanding. A write to a read-write register takes the bytes that
+``s_axil_wstrb`` enables. Writes to read-only registers and counters are
+ignored and answered OKAY. An address with no register is answered SLVERR,
+and a read of it returns 0.
+
+======  ===================  ======  ========  ===================================================
+Offset  Register             Access  Reset     Contents
+======  ===================  ======  ========  ===================================================
+0x000   ``ID``               RO      0x4D485257  block identifier
+0x004   ``CONFIG``           RO      4         bits 2:0 ``PUSH_DEPTH``
+0x010   ``TABLE_INDEX``      RW      0         bits 8:0 entry index, other bits read 0
+0x014   ``TABLE_DATA_LO``    RW      0         entry bits 31:0
+0x018   ``TABLE_DATA_HI``    RW      0         entry bits 63:32
+0x01C   ``TABLE_COMMAND``    RW      0         bit 0 write (1) or read (0), bits 6:4 table, other bits read 0
+0x100   ``FRAMES_IN``        RC      0         first beats accepted
+0x104   ``FRAMES_OUT``       RC      0         frames whose last beat was taken at the output
+0x108   ``DROP_L1_INVALID``  RC      0         dropped, level-1 entry invalid
+0x10C   ``DROP_L2_INVALID``  RC      0         dropped, level-2 entry invalid
+0x110   ``DROP_LIMIT``       RC      0         dropped, more than three pops or ``PUSH_DEPTH`` pushes
+0x114   ``DROP_TRUNCATED``   RC      0         dropped, frame ends inside what the rewrite reads
+0x118   ``DROP_UNDERFLOW``   RC      0         dropped, pop or swap on an empty stack
+0x11C   ``DROP_TTL``         RC      0         dropped, incoming TTL 0 or 1
+0x120   ``DROP_PAYLOAD``     RC      0         dropped, last label popped over a payload not IPv4 or IPv6
+0x124   ``MTU_EXCEEDED``     RC      0         sent with the MTU flag
+0x128   ``PASS_THROUGH``     RC      0         frames of another ethertype
+======  ===================  ======  ========  ===================================================
+
+The counters are 32 bits wide, wrap, and are cleared by a read (RC). A counter
+event in any cycle is counted exactly once: either in the value that a read
+returns or in the counter after it. So the sum of the values read over a test
+equals the number of events.
+
+Table access
+------------
+
+The tables are reached through ``TABLE_INDEX``, ``TABLE_DATA_LO``,
+``TABLE_DATA_HI`` and ``TABLE_COMMAND``. A write to ``TABLE_COMMAND`` with
+``s_axil_wstrb[0]`` set starts an access to the table that bits 6:4 select, at
+the entry that ``TABLE_INDEX`` gives. Its write response comes only when the
+access has completed, so a master that waits for each response never sees an
+access in progress.
+
+=====  ========================  ========================  =================
+Code   Table                     Entry bits written/read   Index bits used
+=====  ========================  ========================  =================
+0      level-1 entries           63:0                      8:0
+1      level-2 entries           63:0                      8:0
+2      next-hop entries          31:0                      8:0
+3      TC remark map             27:0                      5:0
+4      pipe-mode map             27:0                      5:0
+5-7    none: answered SLVERR, no access
+=====  ========================  ========================  =================
+
+A write access stores ``TABLE_DATA_HI`` and ``TABLE_DATA_LO`` (the bits that
+the table holds) into the entry. A read access loads the entry into
+``TABLE_DATA_HI`` and ``TABLE_DATA_LO``, with 0 in the bits that the table does
+not hold. Entries keep every bit written, reserved bits included. Table
+contents are not initialized and survive both resets.
+
+An access is carried out in an empty slot of the lookup pipeline, which
+advances only while the output can take beats. An access that finds
+``m_axis_tready`` held low waits until the output moves again. Each frame uses
+either the old or the new content of a written entry, never a mix of the two
+across the entry's bits. A frame whose first beat was taken at the output
+before the write to ``TABLE_COMMAND`` was accepted used the old content. A
+frame whose first beat is accepted at the input after the write response uses
+the new content. For a frame in between, either content may be used, and the
+order is free. The same holds for a read access, which returns the content
+used by the frames after it.
+
+Register writes and reads are carried out in the order they are accepted. For a
+write and a read accepted in the same cycle the order is free.
+
+Resets
+------
+
+Each reset must be held low for at least 16 rising edges of ``core_clk``
+(8 of ``axil_clk``). The two can be asserted and released in any order and
+overlap in any way. Table contents survive both.
+
+``core_rst_n`` clears the packet pipeline, the registers of the table
+interface and the counters. Frames in flight are lost. A frame that was partly
+sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid`` is low from the
+first edge that samples the reset low. ``s_axis_tready`` is low while
+``core_rst_n`` is low and for at least one cycle after. After the reset, the
+next beat accepted is taken as the first beat of a frame. While ``core_rst_n``
+is low the register port accepts no transfer. Every register access that is
+outstanding when the core reset is first sampled on ``axil_clk``, or that is
+accepted at that edge, is answered with SLVERR (read data 0) and has no effect
+after the reset.
+
+``axil_rst_n`` clears the register port's protocol state. Responses that are
+pending are dropped (``s_axil_bvalid`` and ``s_axil_rvalid`` fall), and while
+it is low the register port accepts no transfer. An access that was
+outstanding when the reset began may or may not take effect, but a table
+access is always carried out whole or not at all. The packet streams are not
+affected.
+
+After both resets are high, the register port raises its readies within four
+``axil_clk`` cycles. A request presented in the first cycle after a reset ends
+is accepted once the readies rise and completes normally, and a first beat
+presented then on ``s_axis`` is accepted once ``s_axis_tready`` rises.
+
+Scan
+----
+
+With ``scan_en`` high and both clocks running, each chain shifts one bit per
+edge of its clock from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
+clocked by ``core_clk`` and chain 15 by ``axil_clk``. The scan flops of the
+kit have an inverting output, so a chain with an odd number of flops inverts
+the bits it shifts. The order and length of each chain are given in the scan
+chain description that the flow writes.
