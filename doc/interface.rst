@@ -137,7 +137,7 @@ Code   Table                     Entry bits written/read   Index bits used
 2      next-hop entries          31:0                      8:0
 3      TC remark map             27:0                      5:0
 4      pipe-mode map             27:0                      5:0
-5-7    none: answered SLVERR, no access
+5-7    none: stored in the register, answered SLVERR, no access
 =====  ========================  ========================  =================
 
 A write access stores ``TABLE_DATA_HI`` and ``TABLE_DATA_LO`` (the bits that
@@ -175,8 +175,11 @@ first edge that samples the reset low. ``s_axis_tready`` is low while
 next beat accepted is taken as the first beat of a frame. While ``core_rst_n``
 is low the register port accepts no transfer. Every register access that is
 outstanding when the core reset is first sampled on ``axil_clk``, or that is
-accepted at that edge, is answered with SLVERR (read data 0) and has no effect
-after the reset.
+accepted at that edge, is answered with SLVERR (read data 0). A register write
+answered so has no effect after the reset. A table write answered so may or
+may not have been carried out, because it can reach the table in the cycles
+before the register port samples the reset, but it is carried out whole or not
+at all. A response that was already valid before that edge keeps its OKAY.
 
 ``axil_rst_n`` clears the register port's protocol state. Responses that are
 pending are dropped (``s_axil_bvalid`` and ``s_axil_rvalid`` fall), and while
