@@ -29,7 +29,7 @@ Ethertype  Frame kind
 0x8847     labelled: a label stack at byte 14, an IP packet below it
 0x0800     unlabelled IPv4, header at byte 14
 0x86DD     unlabelled IPv6, header at byte 14
-other      passed through unchanged, no lookup is applied
+other      passed through unchanged, no encapsulation entry is applied
 =========  ========================================================
 
 A label stack entry is 32 bits in network byte order: label (20 bits), TC
@@ -130,7 +130,8 @@ they don't. Incoming label ``i`` exists when the frame is labelled and ``i`` is
 0 or ``in[i-1]`` has S = 0.
 
 1. A frame shorter than 14 bytes is dropped as truncated.
-2. A frame of another ethertype is passed through unchanged.
+2. A frame of another ethertype is passed through unchanged. Its next-hop
+   entry still gives the output TUSER mode and the MTU check.
 3. The frame is dropped if the level-1 entry is invalid, and then if the
    level-2 entry is used and invalid.
 4. The frame is dropped if the two entries together pop more than three labels
@@ -236,14 +237,29 @@ beat counts at the output, in either order.
 Admission
 ---------
 
-Each frame in flight owes one extra output beat if it is known to grow past a
-beat boundary, and counts as owing one while its growth is not yet known
-(stages 0 to 2), unless its length rules an extra beat out (a last beat of at
-most ``64 - 4*PUSH_DEPTH`` bytes is known when it is the first). A first beat is
-admitted only while the nominal latency plus the extra beats owed ahead of it
-stays within 14 cycles, less one for a pending table slot. A table access
-travels down the lookup stages as an empty slot, and the input stage holds a
-first beat for one cycle to make it.
+Every frame that grows past a beat boundary needs one extra output beat, and
+that beat holds stages 1 to 7 for a cycle, so it adds a cycle to the latency
+of every frame behind it in the pipeline. The input stage admits a first beat
+only while the extra beats that may still be owed ahead of it keep it within
+14 cycles.
+
+A last beat that may need an extra output beat is counted as a debt. At the
+input, a last beat of at most ``64 - 4*PUSH_DEPTH`` bytes is no debt. The debt
+is narrowed by the growth bound of the level-1 entry in stage 2, made exact by
+the growth in stage 3, and cleared by a drop in stage 5. A debt counts only
+while another beat follows it directly, because an extra beat followed by an
+empty slot leaves in that slot. Debts that have passed stage 5 are kept in
+frame order until the shift network sends their extra beat. A first beat is
+admitted while the counted debts, with its own if it is also a last beat that
+owes one, number at most 5, or at most 4 while a table access waits. A table
+access travels down the lookup stages as an empty slot, and the input stage
+holds a first beat for one cycle to make it.
+
+The rule is safe but not exact, since the growth of a frame is unknown for its
+first two cycles. After a burst of frames that grow, a frame with a full last
+beat that does not grow is still counted as a debt, and the first beats behind
+it wait. The empty slots that this leaves reach the output, so such a sequence
+runs below one beat per cycle.
 
 Memories
 --------
