@@ -1,0 +1,1641 @@
+`timescale 1ns/1ps
+
+module mannar_hrw_tb;
+
+  localparam int FRAMES_MAX = 2048;
+  localparam int VARIANTS_MAX = 16384;
+  localparam int IN_BEATS_MAX = 8192;
+  localparam int OUT_BEATS_MAX = 16384;
+  localparam int LOADS_MAX = 1024;
+  localparam int SEGMENTS_MAX = 512;
+  localparam int OPS_MAX = 256;
+  localparam int COUNTER_COUNT = 11;
+  localparam int COUNT_FRAMES_IN = 0;
+  localparam int COUNT_FRAMES_OUT = 1;
+  localparam int COUNT_MTU_EXCEEDED = 9;
+  localparam int COUNT_PASS_THROUGH = 10;
+
+  localparam int LATENCY_LIMIT = 14;
+  localparam int RESET_CYCLES = 16;
+  localparam int READY_LIMIT = 8;
+  localparam int SETTLE_CYCLES = 64;
+  localparam int WAIT_LIMIT = 20000;
+  localparam int ERRORS_SHOWN = 12;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_TABLE_INDEX = 12'h010;
+  localparam logic [11:0] REG_TABLE_DATA_LO = 12'h014;
+  localparam logic [11:0] REG_TABLE_DATA_HI = 12'h018;
+  localparam logic [11:0] REG_TABLE_COMMAND = 12'h01C;
+  localparam logic [11:0] REG_COUNTERS = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4D48_5257;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int CTRL_LATENCY = 0;
+  localparam int CTRL_RATE = 1;
+  localparam int CTRL_PAIR = 2;
+  localparam int CTRL_GROUP_START = 3;
+  localparam int CTRL_FIGURE = 4;
+  localparam int CTRL_WAKE = 5;
+
+  localparam int SEGMENT_DRAIN = 0;
+  localparam int SEGMENT_IDLE_FIGURE = 1;
+  localparam int SEGMENT_INPUT_RATE = 2;
+
+  localparam int SOURCE_RANDOM = 1;
+  localparam int SINK_ALWAYS = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_WINDOW = 2;
+  localparam int SINK_STOP_MID_FRAME = 3;
+
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_COUNTERS = 3;
+  localparam int OP_SPARE = 4;
+
+  localparam int ACCESS_TABLE_WRITE = 0;
+  localparam int ACCESS_TABLE_READ = 1;
+  localparam int ACCESS_INDEX_WRITE = 2;
+  localparam int ACCESS_INDEX_READ = 3;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_AXIL = 1;
+  localparam int RESET_BOTH = 2;
+  localparam int RESET_CORE_FIRST = 3;
+  localparam int RESET_AXIL_FIRST = 4;
+
+  localparam int OUTCOME_BEFORE = 0;
+  localparam int OUTCOME_SLVERR = 1;
+  localparam int OUTCOME_AFTER = 2;
+  localparam int OUTCOME_DROPPED = 3;
+  localparam int OUTCOME_LOST = 4;
+  localparam int OUTCOME_DURING = 5;
+
+  // clocks, with register port stimulus a quarter period after a core_clk edge and packet stimulus
+  // three eighths after it, so that no input moves at an edge of either clock
+  logic core_clk = 1'b0;
+  logic axil_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic axil_rst_n = 1'b0;
+  longint edge_count = 0;
+  real period_ns = 0.909;
+  realtime half_period;
+  realtime quarter;
+  realtime stream_delay;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_period = period_ns / 2.0;
+    quarter = period_ns / 4.0;
+    stream_delay = period_ns * 3.0 / 8.0;
+    forever begin
+      #(half_period);
+      core_clk = 1'b1;
+      axil_clk = ~axil_clk;
+      edge_count = edge_count + 1;
+      #(half_period);
+      core_clk = 1'b0;
+    end
+  end
+
+  // design
+  logic [511:0] s_axis_tdata = '0;
+  logic [63:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic [31:0] s_axis_tuser = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [511:0] m_axis_tdata;
+  logic [63:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [31:0] m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  mannar_hrw dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .axil_clk       (axil_clk),
+    .axil_rst_n     (axil_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // cases
+  string test_name = "workload";
+  int seed = 1;
+  logic [31:0] header [0:31];
+  logic [127:0] frame_mem [0:FRAMES_MAX-1];
+  logic [127:0] expect_mem [0:VARIANTS_MAX-1];
+  logic [511:0] in_mem [0:IN_BEATS_MAX-1];
+  logic [511:0] out_mem [0:OUT_BEATS_MAX-1];
+  logic [79:0] load_mem [0:LOADS_MAX-1];
+  logic [127:0] segment_mem [0:SEGMENTS_MAX-1];
+  logic [191:0] op_mem [0:OPS_MAX-1];
+  int frame_count = 0;
+  int variant_count = 1;
+  int push_depth = 4;
+  int load_count = 0;
+  int segment_count = 0;
+  int op_count = 0;
+
+  // bench state
+  typedef struct {
+    int frame;
+    longint accept_edge;
+  } accepted_t;
+
+  typedef struct {
+    bit accepted;
+    bit responded;
+    bit aborted;
+    longint accept_edge;
+    longint response_edge;
+    logic [1:0] resp;
+    logic [31:0] data;
+  } access_t;
+
+  // counter events expected and counter reads, both since the last core reset
+  longint expected_events [COUNTER_COUNT];
+  longint counter_sum [COUNTER_COUNT];
+
+  // source and sink
+  accepted_t accepted_queue [$];
+  int source_seq = 0;
+  int source_beat = 0;
+  int source_stop = 0;
+  int source_mode = 0;
+  int source_param = 0;
+  bit source_hold = 1'b0;
+  longint source_present_edge = 0;
+  int segment_first = -1;
+  longint segment_anchor = -1;
+  int pending_sent = 0;
+  bit rate_window = 1'b0;
+  int input_stalls = 0;
+  int table_commands = 0;
+
+  int sink_mode = SINK_ALWAYS;
+  int sink_a = 0;
+  int sink_b = 0;
+  bit sink_stopped = 1'b0;
+
+  // packet monitor
+  bit stream_checks = 1'b0;
+  bit core_reset_prev = 1'b1;
+  bit hold_pending = 1'b0;
+  logic [511:0] held_data;
+  logic [63:0] held_keep;
+  logic held_last;
+  logic [31:0] held_user;
+  bit output_active = 1'b0;
+  accepted_t output_frame;
+  int output_beat = 0;
+  int unsigned output_candidates = 0;
+  longint frames_out_seen = 0;
+  longint mtu_seen = 0;
+  int cut_frames = 0;
+  int latency_max = 0;
+  int figure_latency = 0;
+  longint figure_first = -1;
+  longint figure_last = -1;
+  longint figure_beats = 0;
+  realtime figure_first_ns = 0;
+  realtime figure_last_ns = 0;
+  longint rate_last = -1;
+  longint pair_first_edge = -1;
+  int pair_frame = -1;
+  int pair_beats = 0;
+  bit epoch_tracking = 1'b0;
+  bit epoch_open = 1'b0;
+  longint epoch_accepts [$];
+  longint epoch_responses [$];
+
+  // register port monitor
+  bit axil_checks = 1'b0;
+  bit axil_core_prev = 1'b1;
+  bit axil_reset_prev = 1'b1;
+  int writes_open = 0;
+  int reads_open = 0;
+  bit b_hold = 1'b0;
+  bit r_hold = 1'b0;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
+  longint core_reset_first = -1;
+  longint axil_reset_first = -1;
+  longint both_release = -1;
+
+  // spare table entries of the reset runs
+  int spare_index [$];
+  logic [63:0] spare_value [$];
+  logic [63:0] spare_other [$];
+  int spare_next = 0;
+  logic [31:0] index_value = 0;
+  int outcomes [6] = '{0, 0, 0, 0, 0, 0};
+
+  // case fields
+  function automatic int frame_length(int frame);
+    return int'(frame_mem[frame][13:0]);
+  endfunction
+
+  function automatic logic [15:0] frame_ctrl(int frame);
+    return frame_mem[frame][31:16];
+  endfunction
+
+  function automatic logic [31:0] frame_tuser(int frame);
+    return frame_mem[frame][63:32];
+  endfunction
+
+  function automatic int frame_in_base(int frame);
+    return int'(frame_mem[frame][95:64]);
+  endfunction
+
+  function automatic int frame_expect(int frame, int variant);
+    return int'(frame_mem[frame][127:96]) + variant;
+  endfunction
+
+  function automatic int expect_length(int record);
+    return int'(expect_mem[record][13:0]);
+  endfunction
+
+  function automatic int expect_cause(int record);
+    return int'(expect_mem[record][19:16]);
+  endfunction
+
+  function automatic bit expect_pass(int record);
+    return expect_mem[record][20];
+  endfunction
+
+  function automatic bit expect_mtu(int record);
+    return expect_mem[record][21];
+  endfunction
+
+  function automatic logic [31:0] expect_tuser(int record);
+    return expect_mem[record][63:32];
+  endfunction
+
+  function automatic int expect_out_base(int record);
+    return int'(expect_mem[record][95:64]);
+  endfunction
+
+  function automatic bit frame_sent(int frame);
+    return expect_cause(frame_expect(frame, 0)) == 0;
+  endfunction
+
+  function automatic int beats_of(int length);
+    return (length + 63) / 64;
+  endfunction
+
+  function automatic logic [63:0] keep_of(int bytes);
+    return {64{1'b1}} >> (64 - bytes);
+  endfunction
+
+  function automatic int table_width(int code);
+    return code < 2 ? 64 : code == 2 ? 32 : 28;
+  endfunction
+
+  function automatic logic [63:0] table_mask(int code);
+    return table_width(code) == 64 ? {64{1'b1}} : (64'd1 << table_width(code)) - 64'd1;
+  endfunction
+
+  // reporting
+  int error_count = 0;
+  string first_error = "";
+
+  function automatic void error(string text);
+    error_count++;
+    if (error_count == 1)
+      first_error = text;
+    if (error_count <= ERRORS_SHOWN)
+      $display("error: %s (%0.3f ns, core edge %0d)", text, $realtime, edge_count);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", edge_count);
+    if (error_count == 0) begin
+      $display("run %s: %0d frames out, largest latency %0d cycles", test_name, frames_out_seen, latency_max);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: run %s, %0d errors, first: %s", test_name, error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  // xorshift, so that every simulator sees the same stimulus
+  int unsigned source_random = 32'h1234_5678;
+  int unsigned sink_random = 32'h9ABC_DEF1;
+
+  function automatic int unsigned xorshift(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int source_random_byte();
+    source_random = xorshift(source_random);
+    return int'(source_random & 255);
+  endfunction
+
+  function automatic logic [31:0] source_random_word();
+    source_random = xorshift(source_random);
+    return source_random;
+  endfunction
+
+  function automatic int sink_random_byte();
+    sink_random = xorshift(sink_random);
+    return int'(sink_random & 255);
+  endfunction
+
+  function automatic void count_events(int frame);
+    int record;
+    int cause;
+    record = frame_expect(frame, 0);
+    cause = expect_cause(record);
+    expected_events[COUNT_FRAMES_IN]++;
+    if (cause == 0) begin
+      expected_events[COUNT_FRAMES_OUT]++;
+      if (expect_mtu(record))
+        expected_events[COUNT_MTU_EXCEEDED]++;
+      if (expect_pass(record))
+        expected_events[COUNT_PASS_THROUGH]++;
+      pending_sent++;
+    end else begin
+      // drop causes follow FRAMES_OUT in register order
+      expected_events[COUNT_FRAMES_OUT + cause]++;
+    end
+  endfunction
+
+  function automatic int frame_of(int seq);
+    return frame_count > 0 ? seq % frame_count : 0;
+  endfunction
+
+  // packet source
+  always @(posedge core_clk) begin
+    int frame;
+    frame = frame_of(source_seq);
+    if (rate_window && segment_anchor >= 0 && s_axis_tvalid && s_axis_tready !== 1'b1)
+      input_stalls++;
+    if (s_axis_tvalid && s_axis_tready === 1'b1 && core_rst_n) begin
+      if (source_beat == 0) begin
+        accepted_queue.push_back('{frame: frame, accept_edge: edge_count});
+        count_events(frame);
+        if (source_seq == segment_first)
+          segment_anchor = edge_count;
+        if (frame_ctrl(frame)[CTRL_WAKE] && edge_count - source_present_edge > 2)
+          error($sformatf("frame %0d: first beat after idle accepted %0d cycles after it was presented", frame,
+                          edge_count - source_present_edge));
+      end
+      if (64 * (source_beat + 1) >= frame_length(frame)) begin
+        source_seq++;
+        source_beat = 0;
+      end else begin
+        source_beat++;
+      end
+      source_hold = 1'b0;
+    end
+    #(stream_delay);
+    drive_source();
+  end
+
+  task automatic drive_source();
+    int frame;
+    int length;
+    int bytes;
+    if (!core_rst_n) begin
+      if (source_beat != 0) begin
+        source_seq++;
+        source_beat = 0;
+      end
+      source_hold = 1'b0;
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (source_hold)
+      return;
+    if (source_beat == 0 && source_seq >= source_stop) begin
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    if (source_mode == SOURCE_RANDOM && source_random_byte() < source_param) begin
+      s_axis_tvalid = 1'b0;
+      return;
+    end
+    frame = frame_of(source_seq);
+    length = frame_length(frame);
+    bytes = length - 64 * source_beat;
+    if (bytes > 64)
+      bytes = 64;
+    s_axis_tdata = in_mem[frame_in_base(frame) + source_beat];
+    s_axis_tkeep = keep_of(bytes);
+    s_axis_tlast = 64 * (source_beat + 1) >= length;
+    // tuser of later beats must be ignored, so it carries noise
+    s_axis_tuser = source_beat == 0 ? frame_tuser(frame) : source_random_word();
+    s_axis_tvalid = 1'b1;
+    source_hold = 1'b1;
+    if (source_beat == 0)
+      source_present_edge = edge_count + 1;
+  endtask
+
+  // packet sink
+  always @(posedge core_clk) begin
+    longint offset;
+    #(stream_delay);
+    case (sink_mode)
+      SINK_RANDOM: m_axis_tready = sink_random_byte() >= sink_b;
+      SINK_WINDOW: begin
+        offset = edge_count + 1 - segment_anchor;
+        m_axis_tready = !(segment_anchor >= 0 && offset >= sink_a && offset < sink_a + sink_b);
+      end
+      SINK_STOP_MID_FRAME: begin
+        if (output_active && output_beat > 0)
+          sink_stopped = 1'b1;
+        m_axis_tready = !sink_stopped;
+      end
+      default: m_axis_tready = 1'b1;
+    endcase
+  end
+
+  // packet monitor
+  always @(posedge core_clk) begin
+    if (axil_clk && epoch_tracking)
+      track_epochs();
+    if (axil_clk && rate_window && table_command_accepted())
+      table_commands++;
+    if (stream_checks) begin
+      if (!core_reset_prev) begin
+        if (m_axis_tvalid !== 1'b0)
+          error("m_axis_tvalid is not low after an edge that sampled core_rst_n low");
+        if (s_axis_tready !== 1'b0)
+          error("s_axis_tready is not low after an edge that sampled core_rst_n low");
+      end else begin
+        if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
+          error("m_axis_tvalid is unknown");
+        if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
+          error("s_axis_tready is unknown");
+      end
+      if (hold_pending) begin
+        if (m_axis_tvalid !== 1'b1)
+          error("m_axis_tvalid withdrawn before its beat was taken");
+        else if (m_axis_tdata !== held_data || m_axis_tkeep !== held_keep || m_axis_tlast !== held_last
+                 || m_axis_tuser !== held_user)
+          error("m_axis beat changed while m_axis_tready was low");
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+        take_beat();
+      hold_pending = m_axis_tvalid === 1'b1 && !m_axis_tready && core_rst_n;
+      held_data = m_axis_tdata;
+      held_keep = m_axis_tkeep;
+      held_last = m_axis_tlast;
+      held_user = m_axis_tuser;
+    end
+    if (!core_rst_n)
+      flush_for_reset();
+    core_reset_prev = core_rst_n;
+  end
+
+  function automatic void flush_for_reset();
+    if (output_active)
+      cut_frames++;
+    accepted_queue.delete();
+    output_active = 1'b0;
+    pending_sent = 0;
+    hold_pending = 1'b0;
+    rate_last = -1;
+    pair_frame = -1;
+    mtu_seen = 0;
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      expected_events[i] = 0;
+      counter_sum[i] = 0;
+    end
+  endfunction
+
+  function automatic bit table_command_accepted();
+    return s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wvalid && s_axil_wready === 1'b1
+           && s_axil_awaddr[11:2] == REG_TABLE_COMMAND[11:2] && s_axil_wstrb[0] && s_axil_wdata[6:4] <= 4;
+  endfunction
+
+  function automatic void track_epochs();
+    if (table_command_accepted() && s_axil_wdata[0]) begin
+      epoch_accepts.push_back(edge_count);
+      epoch_open = 1'b1;
+    end else if (s_axil_bvalid === 1'b1 && s_axil_bready && epoch_open) begin
+      epoch_responses.push_back(edge_count);
+      epoch_open = 1'b0;
+    end
+  endfunction
+
+  function automatic int unsigned candidates_of(accepted_t entry);
+    int low;
+    int high;
+    int unsigned mask;
+    if (variant_count == 1)
+      return 1;
+    low = 0;
+    foreach (epoch_responses[i])
+      if (epoch_responses[i] < entry.accept_edge)
+        low = i + 1;
+    high = epoch_accepts.size();
+    if (high > variant_count - 1)
+      high = variant_count - 1;
+    mask = 0;
+    for (int v = low; v <= high; v++)
+      mask |= 1 << v;
+    return mask;
+  endfunction
+
+  function automatic string beat_difference(int frame, int variant, int beat);
+    int record;
+    int length;
+    int bytes;
+    logic [511:0] expected;
+    logic [31:0] user;
+    bit last;
+    record = frame_expect(frame, variant);
+    length = expect_length(record);
+    if (64 * beat >= length)
+      return $sformatf("beat %0d is past the expected %0d bytes", beat, length);
+    bytes = length - 64 * beat > 64 ? 64 : length - 64 * beat;
+    last = length - 64 * beat <= 64;
+    expected = out_mem[expect_out_base(record) + beat];
+    user = expect_tuser(record);
+    user[18] = last ? user[18] : 1'b0;
+    if (m_axis_tkeep !== keep_of(bytes))
+      return $sformatf("tkeep %h, expected %h", m_axis_tkeep, keep_of(bytes));
+    if (m_axis_tlast !== last)
+      return $sformatf("tlast %b, expected %b", m_axis_tlast, last);
+    if (m_axis_tuser !== user)
+      return $sformatf("tuser %h, expected %h", m_axis_tuser, user);
+    for (int i = 0; i < bytes; i++)
+      if (m_axis_tdata[8*i +: 8] !== expected[8*i +: 8])
+        return $sformatf("byte %0d of the frame is %h, expected %h", 64 * beat + i, m_axis_tdata[8*i +: 8],
+                         expected[8*i +: 8]);
+    return "";
+  endfunction
+
+  function automatic void take_beat();
+    int frame;
+    int record;
+    int latency;
+    int unsigned matched;
+    string difference;
+    string first_difference;
+    logic [15:0] ctrl;
+    if (!output_active) begin
+      while (accepted_queue.size() > 0 && !frame_sent(accepted_queue[0].frame))
+        void'(accepted_queue.pop_front());
+      if (accepted_queue.size() == 0) begin
+        error("output beat while no frame is expected");
+        return;
+      end
+      output_frame = accepted_queue.pop_front();
+      output_active = 1'b1;
+      output_beat = 0;
+      output_candidates = candidates_of(output_frame);
+      frame = output_frame.frame;
+      ctrl = frame_ctrl(frame);
+      latency = int'(edge_count - output_frame.accept_edge);
+      if (ctrl[CTRL_LATENCY]) begin
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > LATENCY_LIMIT)
+          error($sformatf("frame %0d: first output beat %0d cycles after its first beat was accepted", frame,
+                          latency));
+      end
+      if (ctrl[CTRL_FIGURE] && latency > figure_latency)
+        figure_latency = latency;
+      if (ctrl[CTRL_PAIR]) begin
+        pair_first_edge = edge_count;
+        pair_frame = frame;
+        pair_beats = beats_of(expect_length(frame_expect(frame, 0)))
+                     + beats_of(expect_length(frame_expect(frame + 1, 0)));
+      end
+    end
+    frame = output_frame.frame;
+    ctrl = frame_ctrl(frame);
+
+    matched = 0;
+    first_difference = "";
+    for (int v = 0; v < variant_count && v < 32; v++) begin
+      if (output_candidates[v]) begin
+        difference = beat_difference(frame, v, output_beat);
+        if (difference == "")
+          matched |= 1 << v;
+        else if (first_difference == "")
+          first_difference = $sformatf("variant %0d: %s", v, difference);
+      end
+    end
+    if (matched == 0)
+      error($sformatf("frame %0d (input tuser %h, %0d bytes), output beat %0d: %s", frame, frame_tuser(frame),
+                      frame_length(frame), output_beat, first_difference));
+    else
+      output_candidates = matched;
+
+    if (ctrl[CTRL_RATE]) begin
+      if (output_beat == 0 && ctrl[CTRL_GROUP_START])
+        rate_last = -1;
+      else if (rate_last >= 0 && edge_count != rate_last + 1)
+        error($sformatf("frame %0d, output beat %0d: %0d idle cycles on the output while frames were waiting",
+                        frame, output_beat, edge_count - rate_last - 1));
+      rate_last = edge_count;
+    end
+    if (ctrl[CTRL_FIGURE]) begin
+      if (figure_first < 0) begin
+        figure_first = edge_count;
+        figure_first_ns = $realtime;
+      end
+      figure_last = edge_count;
+      figure_last_ns = $realtime;
+      figure_beats++;
+    end
+
+    record = frame_expect(frame, 0);
+    if (m_axis_tlast === 1'b1 || 64 * (output_beat + 1) >= expect_length(record)) begin
+      output_active = 1'b0;
+      pending_sent--;
+      frames_out_seen++;
+      mtu_seen += m_axis_tuser[18] === 1'b1;
+      if (pair_frame >= 0 && frame == pair_frame + 1) begin
+        if (edge_count - pair_first_edge + 1 != pair_beats)
+          error($sformatf("frames %0d and %0d took %0d cycles at the output for %0d beats", pair_frame, frame,
+                          edge_count - pair_first_edge + 1, pair_beats));
+        pair_frame = -1;
+      end
+    end
+    output_beat++;
+  endfunction
+
+  // register port monitor
+  always @(posedge axil_clk) begin
+    bit aw;
+    bit w;
+    bit b;
+    bit ar;
+    bit r;
+    aw = s_axil_awvalid && s_axil_awready === 1'b1;
+    w = s_axil_wvalid && s_axil_wready === 1'b1;
+    b = s_axil_bvalid === 1'b1 && s_axil_bready;
+    ar = s_axil_arvalid && s_axil_arready === 1'b1;
+    r = s_axil_rvalid === 1'b1 && s_axil_rready;
+    if (!core_rst_n && axil_core_prev && core_reset_first < 0)
+      core_reset_first = edge_count;
+    if (!axil_rst_n && axil_reset_prev && axil_reset_first < 0)
+      axil_reset_first = edge_count;
+    if (core_rst_n && axil_rst_n && (!axil_core_prev || !axil_reset_prev))
+      both_release = edge_count;
+    if (axil_checks) begin
+      if (axil_reset_prev && axil_core_prev && $isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid,
+                                                           s_axil_arready, s_axil_rvalid}))
+        error("register port handshake output is unknown");
+      if (!axil_reset_prev && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+        error("s_axil_bvalid or s_axil_rvalid is not low after an edge that sampled axil_rst_n low");
+      if (((!axil_reset_prev && !axil_rst_n) || (!axil_core_prev && !core_rst_n)) && (aw || w || ar))
+        error("register port accepted a transfer while a reset was low");
+      if (aw != w)
+        error("AW and W were not accepted together");
+      if (aw && writes_open > 0)
+        error("write accepted while a write was outstanding");
+      if (ar && reads_open > 0)
+        error("read accepted while a read was outstanding");
+      if (b && writes_open == 0)
+        error("write response without a write outstanding");
+      if (r && reads_open == 0)
+        error("read response without a read outstanding");
+      if (b_hold && axil_reset_prev && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_bresp))
+        error("write response withdrawn or changed before it was taken");
+      if (r_hold && axil_reset_prev && (s_axil_rvalid !== 1'b1 || s_axil_rresp !== held_rresp
+                                        || s_axil_rdata !== held_rdata))
+        error("read response withdrawn or changed before it was taken");
+    end
+    writes_open += int'(aw) - int'(b);
+    reads_open += int'(ar) - int'(r);
+    if (!axil_rst_n) begin
+      writes_open = 0;
+      reads_open = 0;
+    end
+    b_hold = s_axil_bvalid === 1'b1 && !s_axil_bready && axil_rst_n;
+    r_hold = s_axil_rvalid === 1'b1 && !s_axil_rready && axil_rst_n;
+    held_bresp = s_axil_bresp;
+    held_rresp = s_axil_rresp;
+    held_rdata = s_axil_rdata;
+    axil_core_prev = core_rst_n;
+    axil_reset_prev = axil_rst_n;
+  end
+
+  // register port master
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output access_t result);
+    result = '{default: 0};
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    forever begin
+      @(posedge axil_clk);
+      if (s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
+        result.accepted = 1'b1;
+        result.accept_edge = edge_count;
+      end
+      if (result.accepted || !axil_rst_n)
+        break;
+    end
+    #(quarter);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    if (!axil_rst_n) begin
+      result.aborted = 1'b1;
+      return;
+    end
+    forever begin
+      @(posedge axil_clk);
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        result.responded = 1'b1;
+        result.response_edge = edge_count;
+        result.resp = s_axil_bresp;
+        break;
+      end
+      if (!axil_rst_n) begin
+        result.aborted = 1'b1;
+        break;
+      end
+    end
+    #(quarter);
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output access_t result);
+    result = '{default: 0};
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    forever begin
+      @(posedge axil_clk);
+      if (s_axil_arready === 1'b1) begin
+        result.accepted = 1'b1;
+        result.accept_edge = edge_count;
+      end
+      if (result.accepted || !axil_rst_n)
+        break;
+    end
+    #(quarter);
+    s_axil_arvalid = 1'b0;
+    if (!axil_rst_n) begin
+      result.aborted = 1'b1;
+      return;
+    end
+    forever begin
+      @(posedge axil_clk);
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        result.responded = 1'b1;
+        result.response_edge = edge_count;
+        result.resp = s_axil_rresp;
+        result.data = s_axil_rdata;
+        break;
+      end
+      if (!axil_rst_n) begin
+        result.aborted = 1'b1;
+        break;
+      end
+    end
+    #(quarter);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [1:0] expected_resp = OKAY, input logic [3:0] strobe = 4'hF);
+    access_t result;
+    axil_write(address, data, strobe, result);
+    if (!result.responded || result.resp !== expected_resp)
+      error($sformatf("write of %h to %h: response %b, expected %b", data, address, result.resp, expected_resp));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                          input logic [1:0] expected_resp = OKAY);
+    access_t result;
+    axil_read(address, result);
+    data = result.data;
+    if (!result.responded || result.resp !== expected_resp)
+      error($sformatf("read of %h: response %b, expected %b", address, result.resp, expected_resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [1:0] expected_resp = OKAY);
+    logic [31:0] data;
+    reg_read(address, data, expected_resp);
+    if (data !== expected)
+      error($sformatf("read of %h gave %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic table_write(input int code, input int index, input logic [63:0] value);
+    reg_write(REG_TABLE_INDEX, index);
+    reg_write(REG_TABLE_DATA_LO, value[31:0]);
+    if (code < 2)
+      reg_write(REG_TABLE_DATA_HI, value[63:32]);
+    reg_write(REG_TABLE_COMMAND, code << 4 | 1);
+  endtask
+
+  task automatic table_read(input int code, input int index, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(REG_TABLE_INDEX, index);
+    reg_write(REG_TABLE_COMMAND, code << 4);
+    reg_read(REG_TABLE_DATA_LO, low);
+    reg_read(REG_TABLE_DATA_HI, high);
+    value = {high, low};
+  endtask
+
+  task automatic table_expect(input int code, input int index, input logic [63:0] expected);
+    logic [63:0] value;
+    table_read(code, index, value);
+    if (value !== (expected & table_mask(code)))
+      error($sformatf("table %0d entry %0d reads %h, expected %h", code, index, value, expected & table_mask(code)));
+  endtask
+
+  task automatic read_counters();
+    logic [31:0] value;
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      reg_read(REG_COUNTERS + 12'(4 * i), value);
+      counter_sum[i] += value;
+    end
+  endtask
+
+  // every counter event is counted once, in a read or in the counter after it
+  task automatic check_counters(input string where);
+    string names [COUNTER_COUNT] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_L1_INVALID", "DROP_L2_INVALID", "DROP_LIMIT",
+                                      "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL", "DROP_PAYLOAD",
+                                      "MTU_EXCEEDED", "PASS_THROUGH"};
+    // a dropped frame behind the last one sent is still counting
+    cycles(32);
+    read_counters();
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      if (counter_sum[i] != expected_events[i])
+        error($sformatf("%s: %s counted %0d, expected %0d", where, names[i], counter_sum[i], expected_events[i]));
+  endtask
+
+  // waits
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #(quarter);
+  endtask
+
+  task automatic wait_drained(input string where);
+    int waited;
+    waited = 0;
+    while ((pending_sent > 0 || output_active || source_beat != 0 || source_hold) && waited < WAIT_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= WAIT_LIMIT)
+      error($sformatf("%s: %0d frames still expected at the output after %0d cycles", where, pending_sent, waited));
+  endtask
+
+  task automatic wait_sent(input int stop);
+    int waited;
+    waited = 0;
+    while (source_seq < stop && waited < WAIT_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= WAIT_LIMIT)
+      error($sformatf("frame %0d not accepted at the input after %0d cycles", source_seq, waited));
+  endtask
+
+  // start up
+  task automatic load_cases();
+    string prefix;
+    prefix = {"tests/cases/", test_name, "."};
+    $readmemh({prefix, "header.hex"}, header);
+    frame_count = int'(header[0]);
+    variant_count = int'(header[1]);
+    push_depth = int'(header[2]);
+    load_count = int'(header[3]);
+    segment_count = int'(header[4]);
+    op_count = int'(header[5]);
+    if (frame_count > 0) begin
+      $readmemh({prefix, "frames.hex"}, frame_mem);
+      $readmemh({prefix, "expect.hex"}, expect_mem);
+      $readmemh({prefix, "in.hex"}, in_mem);
+      if (header[7] > 0)
+        $readmemh({prefix, "out.hex"}, out_mem);
+    end
+    if (load_count > 0)
+      $readmemh({prefix, "tables.hex"}, load_mem);
+    if (segment_count > 0)
+      $readmemh({prefix, "segments.hex"}, segment_mem);
+    if (op_count > 0)
+      $readmemh({prefix, "ops.hex"}, op_mem);
+    if (variant_count > 32)
+      error("more than 32 table epochs in one run");
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(quarter);
+    stream_checks = 1'b1;
+    axil_checks = 1'b1;
+    repeat (RESET_CYCLES - 1) @(posedge core_clk);
+    #(quarter);
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+  endtask
+
+  task automatic check_identity();
+    access_t result;
+    axil_read(REG_ID, result);
+    if (!result.responded || result.resp !== OKAY || result.data !== ID_VALUE)
+      error($sformatf("ID read after reset: response %b, data %h", result.resp, result.data));
+    if (result.accept_edge > both_release + READY_LIMIT)
+      error($sformatf("register port took %0d cycles after reset to accept a read",
+                      (result.accept_edge - both_release) / 2));
+    reg_expect(REG_CONFIG, push_depth);
+  endtask
+
+  task automatic load_tables();
+    for (int i = 0; i < load_count; i++)
+      table_write(int'(load_mem[i][79:76]), int'(load_mem[i][75:64]), load_mem[i][63:0]);
+    for (int i = 0; i < load_count; i += 17)
+      table_expect(int'(load_mem[i][79:76]), int'(load_mem[i][75:64]), load_mem[i][63:0]);
+  endtask
+
+  // segments and table operations
+  function automatic int segment_field(int segment, int low, int width);
+    return int'((segment_mem[segment] >> low) & ((128'd1 << width) - 1));
+  endfunction
+
+  task automatic run_segment(input int segment);
+    int first;
+    int count;
+    int flags;
+    int idle;
+    first = segment_field(segment, 0, 16);
+    count = segment_field(segment, 16, 16);
+    flags = segment_field(segment, 56, 8);
+    idle = segment_field(segment, 64, 16);
+    if (flags[SEGMENT_IDLE_FIGURE]) begin
+      $display("FIGURE idle_start_ns %0.3f", $realtime);
+      cycles(idle);
+      $display("FIGURE idle_end_ns %0.3f", $realtime);
+      return;
+    end
+    source_mode = segment_field(segment, 32, 4);
+    source_param = segment_field(segment, 80, 8);
+    sink_mode = segment_field(segment, 36, 4);
+    sink_a = segment_field(segment, 40, 8);
+    sink_b = segment_field(segment, 48, 8);
+    segment_anchor = -1;
+    segment_first = first;
+    if (source_seq != first)
+      error($sformatf("segment %0d starts at frame %0d, the source is at %0d", segment, first, source_seq));
+    input_stalls = 0;
+    table_commands = 0;
+    rate_window = flags[SEGMENT_INPUT_RATE];
+    source_stop = first + count;
+    wait_sent(first + count);
+    if (rate_window)
+      $display("segment %0d: input stalled %0d cycles, %0d table accesses", segment, input_stalls, table_commands);
+    if (rate_window && input_stalls > table_commands)
+      error($sformatf("segment %0d: the input stalled %0d cycles for %0d table accesses", segment, input_stalls,
+                      table_commands));
+    rate_window = 1'b0;
+    if (flags[SEGMENT_DRAIN])
+      wait_drained($sformatf("segment %0d", segment));
+    cycles(idle);
+  endtask
+
+  task automatic run_segments();
+    for (int s = 0; s < segment_count; s++)
+      run_segment(s);
+  endtask
+
+  task automatic run_ops();
+    int kind;
+    int code;
+    int index;
+    int trigger;
+    int waited;
+    for (int k = 0; k < op_count; k++) begin
+      kind = int'(op_mem[k][3:0]);
+      code = int'(op_mem[k][7:4]);
+      index = int'(op_mem[k][19:8]);
+      trigger = int'(op_mem[k][35:20]);
+      waited = 0;
+      while (trigger != 16'hFFFF && source_seq < trigger && waited < WAIT_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      case (kind)
+        OP_WRITE: table_write(code, index, op_mem[k][127:64]);
+        OP_READ: table_expect(code, index, op_mem[k][127:64]);
+        OP_COUNTERS: read_counters();
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic final_checks(input bit all_sent);
+    string names [COUNTER_COUNT] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_L1_INVALID", "DROP_L2_INVALID", "DROP_LIMIT",
+                                      "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL", "DROP_PAYLOAD",
+                                      "MTU_EXCEEDED", "PASS_THROUGH"};
+    sink_mode = SINK_ALWAYS;
+    wait_drained("end of run");
+    cycles(SETTLE_CYCLES);
+    check_counters("end of run");
+    if (all_sent)
+      for (int i = 0; i < COUNTER_COUNT; i++)
+        if (expected_events[i] != header[8 + i])
+          error($sformatf("%s: the frames sent give %0d events, the cases %0d", names[i], expected_events[i],
+                          header[8 + i]));
+    if (mtu_seen != expected_events[COUNT_MTU_EXCEEDED])
+      error($sformatf("%0d frames left with the MTU flag, expected %0d", mtu_seen,
+                      expected_events[COUNT_MTU_EXCEEDED]));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real throughput;
+    run_segments();
+    final_checks(1'b1);
+    if (figure_beats == 0) begin
+      error("no output beat in the measured window");
+    end else begin
+      throughput = 100.0 * figure_beats / (figure_last - figure_first + 1);
+      $display("FIGURE throughput_pct %0.2f", throughput);
+      $display("FIGURE latency_cycles %0d", figure_latency);
+      $display("FIGURE workload_start_ns %0.3f", figure_first_ns);
+      $display("FIGURE workload_end_ns %0.3f", figure_last_ns);
+      if (figure_beats != figure_last - figure_first + 1)
+        error($sformatf("throughput %0.2f%%: %0d output beats in %0d cycles", throughput, figure_beats,
+                        figure_last - figure_first + 1));
+      if (figure_latency > LATENCY_LIMIT)
+        error($sformatf("latency %0d cycles, limit %0d", figure_latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic run_with_ops();
+    fork
+      run_segments();
+      run_ops();
+    join
+    final_checks(1'b1);
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_TABLE_INDEX, 0);
+    reg_expect(REG_TABLE_DATA_LO, 0);
+    reg_expect(REG_TABLE_DATA_HI, 0);
+    reg_expect(REG_TABLE_COMMAND, 0);
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      reg_expect(REG_COUNTERS + 12'(4 * i), 0);
+  endtask
+
+  // register map
+  task automatic run_registers();
+    access_t write_result;
+    access_t read_result;
+    logic [31:0] data;
+    int spare;
+    int code;
+    int index;
+    logic [63:0] value;
+    logic [11:0] holes [8] = '{12'h008, 12'h00C, 12'h020, 12'h0FC, 12'h12C, 12'h130, 12'h800, 12'hFFC};
+
+    for (int a = 0; a < 4; a++)
+      reg_expect(REG_ID + 12'(a), ID_VALUE);
+
+    foreach (holes[i]) begin
+      reg_expect(holes[i], 0, SLVERR);
+      reg_write(holes[i], 32'hFFFF_FFFF, SLVERR);
+    end
+    reg_write(REG_ID, 0);
+    reg_write(REG_CONFIG, 0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONFIG, push_depth);
+    reg_write(REG_COUNTERS, 32'h55);
+    reg_write(REG_COUNTERS + 12'h28, 32'h55);
+    reg_expect(REG_COUNTERS, 0);
+    reg_expect(REG_COUNTERS + 12'h28, 0);
+
+    // byte strobes and unused bits
+    reg_write(REG_TABLE_INDEX, 32'hFFFF_FFFF);
+    reg_expect(REG_TABLE_INDEX, 32'h1FF);
+    reg_write(REG_TABLE_INDEX, 0, OKAY, 4'b0010);
+    reg_expect(REG_TABLE_INDEX, 32'h0FF);
+    reg_write(REG_TABLE_DATA_LO, 0);
+    reg_write(REG_TABLE_DATA_LO, 32'hAABB_CCDD, OKAY, 4'b0101);
+    reg_expect(REG_TABLE_DATA_LO, 32'h00BB_00DD);
+    reg_write(REG_TABLE_DATA_LO, 32'h1122_3344, OKAY, 4'b1010);
+    reg_expect(REG_TABLE_DATA_LO, 32'h11BB_33DD);
+    reg_write(REG_TABLE_DATA_HI, 32'h8765_4321);
+    reg_expect(REG_TABLE_DATA_HI, 32'h8765_4321);
+    reg_read(REG_TABLE_COMMAND, data);
+    reg_write(REG_TABLE_COMMAND, 32'hFFFF_FF00, OKAY, 4'b1110);
+    reg_expect(REG_TABLE_COMMAND, data);
+    reg_expect(REG_TABLE_DATA_LO, 32'h11BB_33DD);
+
+    // table codes with no table
+    for (int c = 5; c < 8; c++) begin
+      reg_write(REG_TABLE_COMMAND, c << 4, SLVERR);
+      reg_write(REG_TABLE_COMMAND, c << 4 | 1, SLVERR);
+    end
+    reg_expect(REG_TABLE_DATA_LO, 32'h11BB_33DD);
+    reg_expect(REG_TABLE_DATA_HI, 32'h8765_4321);
+
+    // each table through its spare entries, with index bits that the table does not use
+    spare = 0;
+    for (int k = 0; k < op_count; k++) begin
+      if (int'(op_mem[k][3:0]) != OP_SPARE)
+        continue;
+      code = int'(op_mem[k][7:4]);
+      index = int'(op_mem[k][19:8]);
+      value = op_mem[k][127:64];
+      table_expect(code, index | (code >= 3 ? 32'h1C0 : 0), op_mem[k][191:128]);
+      reg_write(REG_TABLE_DATA_HI, 32'hFFFF_FFFF);
+      reg_write(REG_TABLE_DATA_LO, 32'hFFFF_FFFF);
+      // bits that the table does not hold are set on the way in and must read 0 on the way out
+      reg_write(REG_TABLE_INDEX, index | (code >= 3 ? 32'h040 : 0));
+      reg_write(REG_TABLE_DATA_LO, value[31:0] | ~table_mask(code)[31:0]);
+      if (code < 2)
+        reg_write(REG_TABLE_DATA_HI, value[63:32]);
+      reg_write(REG_TABLE_COMMAND, code << 4 | 1);
+      reg_expect(REG_TABLE_COMMAND, code << 4 | 1);
+      reg_write(REG_TABLE_DATA_HI, 32'hFFFF_FFFF);
+      reg_write(REG_TABLE_DATA_LO, 32'hFFFF_FFFF);
+      reg_write(REG_TABLE_INDEX, index);
+      reg_write(REG_TABLE_COMMAND, 32'hFFFF_FF0E | code << 4);
+      reg_expect(REG_TABLE_COMMAND, code << 4);
+      reg_expect(REG_TABLE_DATA_LO, value[31:0] & table_mask(code));
+      reg_expect(REG_TABLE_DATA_HI, value[63:32] & (table_mask(code) >> 32));
+      spare++;
+    end
+    if (spare == 0)
+      error("no spare table entries in the cases");
+
+    // a read accepted after a write is carried out after it
+    fork
+      axil_write(REG_TABLE_INDEX, 32'h0A5, 4'hF, write_result);
+      begin
+        @(posedge axil_clk);
+        while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1))
+          @(posedge axil_clk);
+        #(quarter);
+        axil_read(REG_TABLE_INDEX, read_result);
+      end
+    join
+    if (read_result.data !== 32'h0A5 || read_result.resp !== OKAY)
+      error($sformatf("read after a write of TABLE_INDEX gave %h", read_result.data));
+
+    // a write and a read accepted together may be ordered either way
+    fork
+      axil_write(REG_TABLE_INDEX, 32'h15A, 4'hF, write_result);
+      axil_read(REG_TABLE_INDEX, read_result);
+    join
+    if (read_result.data !== 32'h0A5 && read_result.data !== 32'h15A)
+      error($sformatf("read beside a write of TABLE_INDEX gave %h", read_result.data));
+    reg_expect(REG_TABLE_INDEX, 32'h15A);
+
+    // AW ahead of W, then W ahead of AW
+    s_axil_awaddr = REG_TABLE_INDEX;
+    s_axil_awvalid = 1'b1;
+    cycles(6);
+    axil_write(REG_TABLE_INDEX, 32'h033, 4'hF, write_result);
+    s_axil_wdata = 32'h044;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    cycles(6);
+    axil_write(REG_TABLE_INDEX, 32'h044, 4'hF, write_result);
+    reg_expect(REG_TABLE_INDEX, 32'h044);
+
+    // responses held while bready and rready are low
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    fork
+      axil_write(REG_TABLE_DATA_HI, 32'h0BAD_F00D, 4'hF, write_result);
+      axil_read(REG_ID, read_result);
+      begin
+        cycles(12);
+        s_axil_bready = 1'b1;
+        cycles(4);
+        s_axil_rready = 1'b1;
+      end
+    join
+    if (write_result.resp !== OKAY || read_result.resp !== OKAY || read_result.data !== ID_VALUE)
+      error("a response held by bready or rready was lost");
+    reg_expect(REG_TABLE_DATA_HI, 32'h0BAD_F00D);
+
+    run_ops();
+    run_segments();
+    wait_drained("frames");
+    cycles(SETTLE_CYCLES);
+    reg_read(REG_COUNTERS, data);
+    counter_sum[COUNT_FRAMES_IN] += data;
+    reg_expect(REG_COUNTERS, 0);
+    if (data != frame_count)
+      error($sformatf("FRAMES_IN read %0d, expected %0d", data, frame_count));
+    final_checks(1'b1);
+  endtask
+
+  // resets
+  task automatic collect_spares();
+    for (int k = 0; k < op_count; k++) begin
+      if (int'(op_mem[k][3:0]) == OP_SPARE) begin
+        spare_index.push_back(k);
+        spare_value.push_back(op_mem[k][191:128]);
+        spare_other.push_back(op_mem[k][127:64]);
+      end
+    end
+    if (spare_index.size() == 0)
+      error("no spare table entries in the cases");
+  endtask
+
+  // drive the resets from the current drive point: core_rst_n is sampled low by length edges from
+  // the next edge on, axil_rst_n by the same count, offset as the variant gives
+  task automatic hold_resets(input int variant, input int length);
+    int core_from;
+    int core_to;
+    int axil_from;
+    int axil_to;
+    int span;
+    core_from = 0;
+    core_to = 0;
+    axil_from = 0;
+    axil_to = 0;
+    case (variant)
+      RESET_CORE: core_to = length;
+      RESET_AXIL: axil_to = length;
+      RESET_BOTH: begin
+        core_to = length;
+        axil_to = length;
+      end
+      RESET_CORE_FIRST: begin
+        core_to = length;
+        axil_from = 5;
+        axil_to = length + 5;
+      end
+      RESET_AXIL_FIRST: begin
+        axil_to = length;
+        core_from = 3;
+        core_to = length + 3;
+      end
+      default: ;
+    endcase
+    span = core_to > axil_to ? core_to : axil_to;
+    for (int c = 0; c < span; c++) begin
+      core_rst_n = !(c >= core_from && c < core_to);
+      axil_rst_n = !(c >= axil_from && c < axil_to);
+      cycles(1);
+    end
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+  endtask
+
+  // an access accepted at the first axil_clk edge of a core reset, or outstanding then, is answered SLVERR
+  function automatic int access_outcome(access_t result);
+    longint core_edge;
+    core_edge = core_reset_first < 0 ? 64'h7FFF_FFFF_FFFF : core_reset_first;
+    if (result.aborted)
+      return OUTCOME_DROPPED;
+    if (!result.responded)
+      return OUTCOME_LOST;
+    if (result.accept_edge > core_edge && result.accept_edge < both_release)
+      return OUTCOME_DURING;
+    if (result.accept_edge > core_edge)
+      return OUTCOME_AFTER;
+    if (result.response_edge <= core_edge)
+      return OUTCOME_BEFORE;
+    return OUTCOME_SLVERR;
+  endfunction
+
+  task automatic reset_case(input int variant, input int phase, input int access, input int delay,
+                            input int length, input int traffic);
+    access_t interrupted;
+    access_t after;
+    int spare;
+    int k;
+    int code;
+    int index;
+    int outcome;
+    int waited;
+    logic [63:0] written;
+    logic [63:0] entry;
+    logic [31:0] index_before;
+    logic [31:0] index_new;
+    bit core_hit;
+    string where;
+
+    where = $sformatf("reset variant %0d, phase %0d, access %0d, delay %0d", variant, phase, access, delay);
+    spare = spare_next % spare_index.size();
+    spare_next++;
+    k = spare_index[spare];
+    code = int'(op_mem[k][7:4]);
+    index = int'(op_mem[k][19:8]);
+    written = spare_other[spare];
+    index_new = 32'h100 | (spare_next & 32'hFF);
+    core_hit = variant != RESET_AXIL;
+
+    if (traffic > 0) begin
+      sink_mode = traffic == 2 ? SINK_STOP_MID_FRAME : SINK_RANDOM;
+      sink_b = 64;
+      sink_stopped = 1'b0;
+      source_stop = source_seq + 100000;
+      waited = 0;
+      while (traffic == 2 && !sink_stopped && waited < WAIT_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(4);
+    end
+
+    if (access == ACCESS_TABLE_WRITE) begin
+      reg_write(REG_TABLE_INDEX, index);
+      reg_write(REG_TABLE_DATA_LO, written[31:0]);
+      if (code < 2)
+        reg_write(REG_TABLE_DATA_HI, written[63:32]);
+      index_value = index;
+    end else if (access == ACCESS_TABLE_READ) begin
+      reg_write(REG_TABLE_INDEX, index);
+      index_value = index;
+    end
+    index_before = index_value;
+
+    core_reset_first = -1;
+    axil_reset_first = -1;
+    both_release = -1;
+    fork
+      begin
+        case (access)
+          ACCESS_TABLE_WRITE: axil_write(REG_TABLE_COMMAND, code << 4 | 1, 4'hF, interrupted);
+          ACCESS_TABLE_READ: axil_write(REG_TABLE_COMMAND, code << 4, 4'hF, interrupted);
+          ACCESS_INDEX_WRITE: axil_write(REG_TABLE_INDEX, index_new, 4'hF, interrupted);
+          default: axil_read(REG_TABLE_INDEX, interrupted);
+        endcase
+      end
+      begin
+        cycles(delay);
+        if (phase >= 0 && (edge_count % 2 == 0) != (phase == 0))
+          cycles(1);
+        hold_resets(variant, length);
+        if (traffic > 0) begin
+          sink_mode = SINK_RANDOM;
+          source_stop = source_seq + 4;
+        end else begin
+          source_stop = source_seq + 1;
+        end
+        // the first cycle after the resets end
+        if (access == ACCESS_INDEX_READ) begin
+          axil_write(REG_TABLE_DATA_HI, 32'h5A5A_0000 | spare_next, 4'hF, after);
+        end else begin
+          axil_read(REG_ID, after);
+          if (after.data !== ID_VALUE)
+            error($sformatf("%s: ID read in the first cycle after the reset gave %h", where, after.data));
+        end
+        if (!after.responded || after.resp !== OKAY)
+          error($sformatf("%s: access in the first cycle after the reset answered %b", where, after.resp));
+        if (after.accept_edge > both_release + READY_LIMIT)
+          error($sformatf("%s: access in the first cycle after the reset accepted %0d cycles after it",
+                          where, (after.accept_edge - both_release) / 2));
+      end
+    join
+
+    // the interrupted access
+    outcome = access_outcome(interrupted);
+    outcomes[outcome]++;
+    case (outcome)
+      OUTCOME_LOST: error($sformatf("%s: no response", where));
+      OUTCOME_DURING: error($sformatf("%s: accepted at edge %0d during the core reset", where, interrupted.accept_edge));
+      OUTCOME_DROPPED: if (axil_reset_first < 0) error($sformatf("%s: aborted without an axil reset", where));
+      OUTCOME_SLVERR: begin
+        if (interrupted.resp !== SLVERR)
+          error($sformatf("%s: outstanding at the core reset, answered %b, expected SLVERR", where,
+                          interrupted.resp));
+        if (access == ACCESS_INDEX_READ && interrupted.data !== 0)
+          error($sformatf("%s: read answered with SLVERR returned %h", where, interrupted.data));
+      end
+      default: begin
+        if (interrupted.resp !== OKAY)
+          error($sformatf("%s: response %b, expected OKAY", where, interrupted.resp));
+        if (outcome == OUTCOME_AFTER && interrupted.accept_edge > both_release + READY_LIMIT)
+          error($sformatf("%s: waiting request accepted %0d cycles after the reset", where,
+                          (interrupted.accept_edge - both_release) / 2));
+        if (access == ACCESS_INDEX_READ && interrupted.data !== (outcome == OUTCOME_AFTER ? 0 : index_before))
+          error($sformatf("%s: TABLE_INDEX read %h", where, interrupted.data));
+      end
+    endcase
+
+    sink_mode = SINK_ALWAYS;
+    wait_sent(source_stop);
+    source_stop = source_seq;
+    wait_drained(where);
+
+    // registers of the table interface: a core reset clears them, and only an access accepted after it sets them
+    if (core_hit) begin
+      if (access == ACCESS_INDEX_WRITE && outcome == OUTCOME_DROPPED) begin
+        reg_read(REG_TABLE_INDEX, index_value);
+        if (index_value !== 0 && index_value !== index_new && index_value !== index_before)
+          error($sformatf("%s: TABLE_INDEX reads %h", where, index_value));
+      end else begin
+        reg_expect(REG_TABLE_INDEX, access == ACCESS_INDEX_WRITE && outcome == OUTCOME_AFTER ? index_new : 0);
+      end
+      if (outcome != OUTCOME_DROPPED) begin
+        if (access == ACCESS_TABLE_WRITE && outcome == OUTCOME_AFTER)
+          reg_expect(REG_TABLE_COMMAND, code << 4 | 1);
+        else if (access == ACCESS_TABLE_READ && outcome == OUTCOME_AFTER)
+          reg_expect(REG_TABLE_COMMAND, code << 4);
+        else
+          reg_expect(REG_TABLE_COMMAND, 0);
+        if (!(access == ACCESS_TABLE_READ && outcome == OUTCOME_AFTER)) begin
+          reg_expect(REG_TABLE_DATA_LO, 0);
+          reg_expect(REG_TABLE_DATA_HI, access == ACCESS_INDEX_READ ? 32'h5A5A_0000 | spare_next : 0);
+        end
+      end
+    end else if (access == ACCESS_INDEX_WRITE) begin
+      reg_read(REG_TABLE_INDEX, index_value);
+      if (index_value !== index_new && (outcome == OUTCOME_BEFORE || index_value !== index_before))
+        error($sformatf("%s: TABLE_INDEX reads %h, expected %h", where, index_value, index_new));
+    end else begin
+      reg_expect(REG_TABLE_INDEX, index_before);
+    end
+
+    // the spare entry is whole, old or new
+    if (access == ACCESS_TABLE_WRITE) begin
+      if (outcome == OUTCOME_AFTER) begin
+        // the command ran after the core reset, so it wrote the cleared data to entry 0
+        table_expect(code, 0, 0);
+        table_expect(code, index, spare_value[spare]);
+      end else begin
+        table_read(code, index, entry);
+        if (entry !== (spare_value[spare] & table_mask(code)) && entry !== (written & table_mask(code)))
+          error($sformatf("%s: table %0d entry %0d reads %h, neither %h nor %h", where, code, index, entry,
+                          spare_value[spare] & table_mask(code), written & table_mask(code)));
+        else if (outcome == OUTCOME_BEFORE && entry !== (written & table_mask(code)))
+          error($sformatf("%s: table write answered OKAY but not carried out", where));
+        if (entry === (written & table_mask(code))) begin
+          spare_other[spare] = spare_value[spare];
+          spare_value[spare] = written;
+        end
+      end
+    end else if (access == ACCESS_TABLE_READ) begin
+      table_expect(code, index, spare_value[spare]);
+    end
+    reg_read(REG_TABLE_INDEX, index_value);
+  endtask
+
+  task automatic report_outcomes();
+    $display("accesses met by a reset: %0d answered before it, %0d answered SLVERR, %0d accepted after it, %0d dropped",
+             outcomes[OUTCOME_BEFORE], outcomes[OUTCOME_SLVERR], outcomes[OUTCOME_AFTER], outcomes[OUTCOME_DROPPED]);
+  endtask
+
+  task automatic run_reset();
+    int variants [4] = '{RESET_CORE, RESET_CORE, RESET_AXIL, RESET_AXIL};
+    int accesses [4] = '{ACCESS_TABLE_WRITE, ACCESS_INDEX_READ, ACCESS_TABLE_WRITE, ACCESS_INDEX_READ};
+    int traffic [4] = '{2, 1, 1, 1};
+    int delays [4] = '{3, 0, 2, 1};
+    collect_spares();
+    source_mode = segment_field(0, 32, 4);
+    source_param = segment_field(0, 80, 8);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int c = 0; c < 4; c++) begin
+        reset_case(variants[c], phase, accesses[c], delays[c] + phase, RESET_CYCLES + 3 * c, traffic[c]);
+        check_counters($sformatf("after reset case %0d, phase %0d", c, phase));
+      end
+    end
+    if (cut_frames == 0)
+      error("no core reset met a frame part way through the output");
+    report_outcomes();
+    final_checks(1'b0);
+  endtask
+
+  task automatic run_reset_min();
+    access_t result;
+    longint start;
+    int span;
+    int number;
+    collect_spares();
+
+    // span of a table write, from its command to its response
+    reg_write(REG_TABLE_INDEX, int'(op_mem[spare_index[0]][19:8]));
+    reg_write(REG_TABLE_DATA_LO, spare_value[0][31:0]);
+    reg_write(REG_TABLE_DATA_HI, spare_value[0][63:32]);
+    start = edge_count;
+    axil_write(REG_TABLE_COMMAND, int'(op_mem[spare_index[0]][7:4]) << 4 | 1, 4'hF, result);
+    span = int'(result.response_edge - start) + 3;
+    $display("table write takes %0d core cycles from command to response", span - 3);
+
+    number = 0;
+    for (int access = 0; access < 4; access++) begin
+      for (int variant = 0; variant < 5; variant++) begin
+        for (int delay = 0; delay <= span; delay++) begin
+          reset_case(variant, -1, access, delay, RESET_CYCLES, 0);
+          if (number % 8 == 7)
+            check_counters($sformatf("after reset case %0d", number));
+          number++;
+        end
+      end
+    end
+    report_outcomes();
+    final_checks(1'b0);
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog_cycles=%d", limit));
+    repeat (limit) @(posedge core_clk);
+    error($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    source_random ^= seed * 32'h9E37_79B9;
+    sink_random ^= seed * 32'h85EB_CA6B;
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      expected_events[i] = 0;
+      counter_sum[i] = 0;
+    end
+    load_cases();
+    power_up();
+    check_identity();
+    if (test_name == "registers")
+      check_reset_values();
+    load_tables();
+    cycles(20);
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "table") begin
+      epoch_tracking = 1'b1;
+      run_with_ops();
+    end else if (test_name == "drops") begin
+      run_with_ops();
+    end else if (test_name == "registers") begin
+      run_registers();
+    end else if (test_name == "reset") begin
+      run_reset();
+    end else if (test_name == "reset_min") begin
+      run_reset_min();
+    end else if (test_name == "idle" || test_name == "backpressure" || test_name == "growth"
+                 || test_name == "pairs") begin
+      run_segments();
+      final_checks(1'b1);
+    end else begin
+      error($sformatf("no run named %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule

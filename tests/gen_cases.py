@@ -1,0 +1,743 @@
+#!/usr/bin/env python3
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import hrw_model as model  # noqa: E402
+
+# per-frame control bits read by the testbench
+CTRL_LATENCY = 1 << 0
+CTRL_RATE = 1 << 1
+CTRL_PAIR = 1 << 2
+CTRL_GROUP_START = 1 << 3
+CTRL_FIGURE = 1 << 4
+CTRL_WAKE = 1 << 5
+
+# segment flags
+SEGMENT_DRAIN = 1 << 0
+SEGMENT_IDLE_FIGURE = 1 << 1
+SEGMENT_INPUT_RATE = 1 << 2
+
+SOURCE_ALWAYS = 0
+SOURCE_RANDOM = 1
+SINK_ALWAYS = 0
+SINK_RANDOM = 1
+SINK_WINDOW = 2
+
+OP_WRITE = 1
+OP_READ = 2
+OP_COUNTERS = 3
+OP_SPARE = 4
+NO_TRIGGER = 0xFFFF
+
+OTHER_ETHERTYPES = (0x0806, 0x88CC, 0x8848, 0x86DC, 0x0801, 0x9000, 0x8100)
+
+LIMITS = {"frames": 2048, "variants": 16384, "in_beats": 8192, "out_beats": 16384,
+          "loads": 1024, "segments": 512, "ops": 256}
+
+
+def cause_code(result):
+    if result.drop is None:
+        return 0
+    return model.DROP_CAUSES.index(result.drop) + 1
+
+
+class Run:
+    def __init__(self, name, seed, push_depth):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.push_depth = push_depth
+        self.tables = model.Tables()
+        self.current = None
+        self.loads = []
+        self.frames = []
+        self.segments = []
+        self.ops = []
+        self.l1_by_delta = {}
+        self.l1_all = []
+        self.nh_small = []
+        self.nh_large = []
+        self.qos = []
+
+    def load(self, table, index, value):
+        self.tables.write(table, index, value)
+        self.loads.append((table, index, self.tables.read(table, index)))
+
+    def add_frame(self, data, tuser, ctrl=0):
+        self.frames.append({"data": bytes(data), "tuser": tuser, "ctrl": ctrl})
+        return len(self.frames) - 1
+
+    def add_segment(self, first, count, source=SOURCE_ALWAYS, source_param=0, sink=SINK_ALWAYS,
+                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0):
+        self.segments.append((first, count, source, source_param, sink, param_a, param_b, flags, idle_after))
+
+    def latest(self):
+        if self.current is None:
+            self.current = self.tables.copy()
+        return self.current
+
+    def result(self, index, tables=None):
+        frame = self.frames[index]
+        return model.rewrite(frame["data"], frame["tuser"], tables or self.latest(), self.push_depth)
+
+    # tables
+    def build_tables(self, invalid=False, small_mtu=3, large_mtu=9, qos_count=6):
+        rng = self.rng
+        self.qos = rng.sample(range(1, 64), qos_count)
+        for qos in self.qos:
+            self.load(model.TABLE_TC, qos, model.encode_tc_map([rng.randrange(8) for _ in range(8)], rng.randrange(16)))
+            self.load(model.TABLE_PIPE, qos, model.encode_pipe_map(rng.randrange(256), rng.randrange(8),
+                                                                   rng.randrange(1 << 17)))
+        hops = rng.sample(range(1, 512), small_mtu + large_mtu)
+        for number, index in enumerate(hops):
+            if number < small_mtu:
+                mtu = rng.randrange(60, 400)
+                self.nh_small.append(index)
+            else:
+                mtu = rng.choice((16383, rng.randrange(2000, 16383)))
+                self.nh_large.append(index)
+            self.load(model.TABLE_NH, index, model.encode_next_hop(mtu, rng.randrange(32), rng.randrange(1 << 13)))
+
+        l2_configs = [(0, model.OP_PUSH_ONE), (0, model.OP_PUSH_TWO), (0, model.OP_SWAP), (1, model.OP_NONE),
+                      (1, model.OP_SWAP), (2, model.OP_NONE), (0, model.OP_NONE), (1, model.OP_PUSH_TWO),
+                      (2, model.OP_PUSH_ONE), (1, model.OP_PUSH_ONE)]
+        l1_configs = [(pops, op, None) for pops in range(4) for op in range(4)]
+        l1_configs += [(0, model.OP_SWAP, 1), (0, model.OP_PUSH_TWO, 1), (1, model.OP_NONE, 5), (2, model.OP_NONE, 3),
+                       (1, model.OP_SWAP, 0), (0, model.OP_PUSH_ONE, 3), (0, model.OP_PUSH_TWO, 4),
+                       (3, model.OP_NONE, 1), (1, model.OP_PUSH_ONE, 9), (0, model.OP_NONE, 6),
+                       (2, model.OP_SWAP, 8), (0, model.OP_SWAP, 7), (1, model.OP_PUSH_TWO, 2),
+                       (0, model.OP_PUSH_ONE, 0), (2, model.OP_PUSH_TWO, 1), (0, model.OP_PUSH_ONE, 1),
+                       (1, model.OP_PUSH_TWO, 1)]
+        if invalid:
+            l1_configs += [(2, model.OP_NONE, 5), (3, model.OP_SWAP, 3), (3, model.OP_NONE, 4)]
+        l2_indices = rng.sample(range(1, 512), len(l2_configs) + (2 if invalid else 0))
+        for number, index in enumerate(l2_indices):
+            if number < len(l2_configs):
+                pops, op = l2_configs[number]
+                word = model.encode_entry(pops=pops, op=op, pipe=rng.random() < 0.4, label_a=rng.getrandbits(20),
+                                          label_b=rng.getrandbits(20), reserved=rng.getrandbits(8))
+                # bits 62 to 53 are reserved at level 2
+                word |= rng.getrandbits(10) << 53
+            else:
+                word = rng.getrandbits(63)
+            self.load(model.TABLE_L2, index, word)
+        count = len(l1_configs) * 2 + (6 if invalid else 0)
+        l1_indices = rng.sample(range(1, 512), count)
+        for number, index in enumerate(l1_indices):
+            if number < 2 * len(l1_configs):
+                pops, op, level_two = l1_configs[number // 2]
+                word = model.encode_entry(
+                    l2_valid=level_two is not None, pops=pops, op=op, pipe=bool(number % 2),
+                    l2_pointer=l2_indices[level_two] if level_two is not None else rng.getrandbits(9),
+                    label_a=rng.getrandbits(20), label_b=rng.getrandbits(20), reserved=rng.getrandbits(8))
+                entry = model.Entry.decode(word)
+                pushes = entry.pushes
+                pops_total = entry.pops
+                if level_two is not None:
+                    second = model.Entry.decode(self.tables.read(model.TABLE_L2, l2_indices[level_two]), level=2)
+                    pushes += second.pushes
+                    pops_total += second.pops
+                if pops_total <= 3 and pushes <= self.push_depth:
+                    self.l1_by_delta.setdefault(4 * (pushes - pops_total), []).append(index)
+            elif number < 2 * len(l1_configs) + 3:
+                word = rng.getrandbits(63)
+            else:
+                word = model.encode_entry(l2_valid=True, l2_pointer=l2_indices[-1 - number % 2],
+                                          pops=rng.randrange(2), op=rng.randrange(4), label_a=rng.getrandbits(20))
+            self.load(model.TABLE_L1, index, word)
+            self.l1_all.append(index)
+
+    def tuser(self, l1=None, small_mtu=None, hop=None):
+        rng = self.rng
+        if l1 is None:
+            l1 = rng.choice(self.l1_all)
+        if small_mtu is None:
+            small_mtu = rng.random() < 0.1
+        if hop is None:
+            hop = rng.choice(self.nh_small if small_mtu and self.nh_small else self.nh_large)
+        return l1 | hop << 9 | rng.choice(self.qos) << 18 | rng.getrandbits(8) << 24
+
+    # frames
+    def make_frame(self, length, kind=None, depth=None, payload=None, ttl=None, bottom=True):
+        rng = self.rng
+        if kind is None:
+            kind = rng.choices(("mpls", "v4", "v6", "other"), (66, 12, 12, 10))[0]
+        if ttl is None:
+            ttl = rng.randrange(2, 256) if rng.random() > 0.04 else rng.randrange(2)
+        data = bytearray(rng.getrandbits(8) for _ in range(12))
+        if kind == "mpls":
+            data += model.ETHERTYPE_MPLS.to_bytes(2, "big")
+            if depth is None:
+                depth = rng.choices((1, 2, 3, 4, 5), (30, 30, 20, 12, 8))[0]
+            for position in range(depth):
+                label_ttl = ttl if position == 0 else rng.randrange(256)
+                word = model.label_word(rng.getrandbits(20), rng.randrange(8), bottom and position == depth - 1,
+                                        label_ttl)
+                data += word.to_bytes(4, "big")
+            if payload is None:
+                payload = rng.choices(("v4", "v6", "junk"), (45, 45, 10))[0]
+            ip_ttl = rng.randrange(256)
+        else:
+            payload = kind
+            ip_ttl = ttl
+            if kind == "v4":
+                data += model.ETHERTYPE_IPV4.to_bytes(2, "big")
+            elif kind == "v6":
+                data += model.ETHERTYPE_IPV6.to_bytes(2, "big")
+            else:
+                data += rng.choice(OTHER_ETHERTYPES).to_bytes(2, "big")
+        if payload == "v4":
+            data += model.make_ipv4_header(rng, ip_ttl, max(20, length - len(data)),
+                                           options=rng.choice((0, 0, 0, 0, 1, 3)),
+                                           valid_checksum=rng.random() > 0.1)
+        elif payload == "v6":
+            data += model.make_ipv6_header(rng, ip_ttl, max(0, length - len(data) - 40))
+        elif payload == "junk":
+            data += bytes([rng.choice((0, 1, 2, 3, 5, 7, 8, 9, 12, 15)) << 4 | rng.randrange(16)])
+        while len(data) < length:
+            data += bytes(rng.getrandbits(8) for _ in range(min(64, length - len(data))))
+        return bytes(data[:length])
+
+    def sample(self, accept, length, delta=None, l1=None, hop=None, tries=20000, **kinds):
+        for _ in range(tries):
+            if l1 is None and delta is not None:
+                choice = self.rng.choice(self.l1_by_delta[delta])
+            else:
+                choice = l1
+            target = length() if callable(length) else length
+            data = self.make_frame(target, **kinds)
+            tuser = self.tuser(choice, hop=hop)
+            result = model.rewrite(data, tuser, self.tables, self.push_depth)
+            if delta is not None and result.sent and len(result.data) - len(data) != delta:
+                continue
+            if accept(data, result):
+                return data, tuser, result
+        raise RuntimeError(f"{self.name}: no frame found after {tries} tries")
+
+    # output
+    def variants(self):
+        epochs = [self.tables]
+        tables = self.tables
+        for op in self.ops:
+            if op["kind"] == OP_WRITE:
+                tables = tables.copy()
+                tables.write(op["table"], op["index"], op["data"])
+                epochs.append(tables)
+        return epochs
+
+    def write(self, directory):
+        epochs = self.variants()
+        header_counts = dict.fromkeys(model.COUNTERS, 0)
+        frame_lines = []
+        expect_lines = []
+        in_lines = []
+        out_lines = []
+        out_index = {}
+        for number, frame in enumerate(self.frames):
+            data = frame["data"]
+            in_base = len(in_lines)
+            for offset in range(0, len(data), 64):
+                chunk = data[offset:offset + 64]
+                chunk += bytes(self.rng.getrandbits(8) for _ in range(64 - len(chunk)))
+                in_lines.append(f"{int.from_bytes(chunk, 'little'):0128x}")
+            expect_base = len(expect_lines)
+            results = [model.rewrite(data, frame["tuser"], tables, self.push_depth) for tables in epochs]
+            first = results[0]
+            for result in results:
+                if (result.drop, result.mtu_exceeded, result.pass_through) != \
+                        (first.drop, first.mtu_exceeded, first.pass_through):
+                    raise RuntimeError(f"{self.name}: frame {number} changes drop or MTU state between epochs")
+            for name, count in first.events().items():
+                header_counts[name] += count
+            for result in results:
+                out_base = 0
+                out_length = 0
+                if result.sent:
+                    out_length = len(result.data)
+                    if result.data not in out_index:
+                        out_index[result.data] = len(out_lines)
+                        for offset in range(0, out_length, 64):
+                            chunk = result.data[offset:offset + 64].ljust(64, b"\0")
+                            out_lines.append(f"{int.from_bytes(chunk, 'little'):0128x}")
+                    out_base = out_index[result.data]
+                word = out_length | cause_code(result) << 16 | int(result.pass_through) << 20
+                word |= int(result.mtu_exceeded) << 21 | result.tuser << 32 | out_base << 64
+                expect_lines.append(f"{word:032x}")
+            word = len(data) | frame["ctrl"] << 16 | frame["tuser"] << 32 | in_base << 64 | expect_base << 96
+            frame_lines.append(f"{word:032x}")
+
+        load_lines = [f"{table << 76 | index << 64 | value:020x}" for table, index, value in self.loads]
+        segment_lines = []
+        for first, count, source, source_param, sink, param_a, param_b, flags, idle_after in self.segments:
+            word = first | count << 16 | source << 32 | sink << 36 | param_a << 40 | param_b << 48
+            word |= flags << 56 | idle_after << 64 | source_param << 80
+            segment_lines.append(f"{word:032x}")
+        op_lines = []
+        for op in self.ops:
+            word = op["kind"] | op.get("table", 0) << 4 | op.get("index", 0) << 8
+            word |= op.get("trigger", NO_TRIGGER) << 20 | op.get("data", 0) << 64 | op.get("old", 0) << 128
+            op_lines.append(f"{word:048x}")
+
+        sizes = {"frames": len(frame_lines), "variants": len(expect_lines), "in_beats": len(in_lines),
+                 "out_beats": len(out_lines), "loads": len(load_lines), "segments": len(segment_lines),
+                 "ops": len(op_lines)}
+        for key, value in sizes.items():
+            if value > LIMITS[key]:
+                raise RuntimeError(f"{self.name}: {value} {key}, the testbench holds {LIMITS[key]}")
+        header = [len(self.frames), len(epochs), self.push_depth, len(load_lines), len(segment_lines),
+                  len(op_lines), len(in_lines), len(out_lines)]
+        header += [header_counts[name] for name in model.COUNTERS]
+        files = {"header": [f"{value:08x}" for value in header], "frames": frame_lines,
+                 "expect": expect_lines, "in": in_lines, "out": out_lines, "tables": load_lines,
+                 "segments": segment_lines, "ops": op_lines}
+        for suffix, lines in files.items():
+            path = directory / f"{self.name}.{suffix}.hex"
+            path.write_text("".join(line + "\n" for line in lines))
+        return sizes, header_counts
+
+
+def short(rng, low=40, high=128):
+    return lambda: rng.randrange(low, high + 1)
+
+
+def sent_and(condition=lambda data, result: True):
+    return lambda data, result: result.sent and condition(data, result)
+
+
+def looked_up(data, result):
+    return result.sent and not result.pass_through
+
+
+def beats(length):
+    return (length + 63) // 64
+
+
+def not_shrinking(data, result):
+    return beats(len(result.data)) >= beats(len(data))
+
+
+def grows_past_beat(data, result):
+    return beats(len(result.data)) > beats(len(data))
+
+
+REQUIRED_TAGS = {"pass_through", "unlabelled_unchanged", "swap", "exposed", "ttl_only", "pop_last_v4_uniform",
+                 "pop_last_v4_pipe", "pop_last_v6_uniform", "pop_last_v6_pipe", "push_labelled",
+                 "push_unlabelled_v4", "push_unlabelled_v6", "two_level", "mtu", "pipe_label", "uniform_label"}
+
+
+def run_workload(run):
+    rng = run.rng
+    run.build_tables()
+    required = set(REQUIRED_TAGS)
+    required |= {f"delta_{delta:+d}" for delta in range(-12, 4 * run.push_depth + 1, 4)}
+    seen = set()
+    ctrl = CTRL_LATENCY | CTRL_RATE | CTRL_FIGURE
+
+    def mixed(count):
+        for _ in range(count):
+            data, tuser, result = run.sample(sent_and(not_shrinking), lambda: rng.choice(
+                (rng.randrange(40, 200), rng.randrange(60, 700))))
+            seen.update(result.tags)
+            run.add_frame(data, tuser, ctrl)
+
+    def burst(count):
+        for _ in range(count):
+            delta = rng.choice([d for d in run.l1_by_delta if d > 0])
+            data, tuser, result = run.sample(sent_and(grows_past_beat), short(rng, 64 - delta + 1, 64), delta=delta,
+                                             kind=rng.choice(("mpls", "v4", "v6")))
+            seen.update(result.tags)
+            run.add_frame(data, tuser, ctrl)
+
+    mixed(80)
+    burst(16)
+    mixed(70)
+    burst(20)
+    mixed(70)
+    for tag in sorted(required - seen):
+        if tag.startswith("delta_"):
+            delta = int(tag[6:])
+            data, tuser, result = run.sample(sent_and(not_shrinking), short(rng, 90, 400), delta=delta)
+        else:
+            data, tuser, result = run.sample(sent_and(lambda d, r: tag in r.tags and not_shrinking(d, r)),
+                                             short(rng, 60, 500))
+        seen.update(result.tags)
+        run.add_frame(data, tuser, ctrl)
+    burst(16)
+    mixed(40)
+    missing = required - seen
+    if missing:
+        raise RuntimeError(f"workload misses {sorted(missing)}")
+    run.frames[0]["ctrl"] |= CTRL_GROUP_START
+    run.add_segment(0, len(run.frames))
+
+
+def run_idle(run):
+    rng = run.rng
+    run.build_tables()
+    run.add_segment(0, 0, flags=SEGMENT_IDLE_FIGURE, idle_after=2000)
+    for number in range(3):
+        data, tuser, _ = run.sample(sent_and(), short(rng, 60, 300))
+        run.add_frame(data, tuser, CTRL_WAKE if number == 0 else 0)
+    run.add_segment(0, 3, idle_after=20)
+
+
+def run_backpressure(run):
+    rng = run.rng
+    run.build_tables()
+    feasible = sorted(index for indices in run.l1_by_delta.values() for index in indices)
+    two_level = [index for index in feasible
+                 if model.Entry.decode(run.tables.read(model.TABLE_L1, index)).l2_valid]
+    long_idle = True
+    episode = 0
+    for stall_length in (1, 2, 3, 4, 6):
+        for offset in range(16):
+            first = len(run.frames)
+            previous = None
+            for number in range(5):
+                for _ in range(100):
+                    l1 = rng.choice(two_level if rng.random() < 0.8 else feasible)
+                    if l1 != previous:
+                        break
+                accept = looked_up if rng.random() < 0.9 else (lambda data, result: not result.pass_through)
+                data, tuser, _ = run.sample(accept, lambda: rng.choice((rng.randrange(30, 65), rng.randrange(40, 129))),
+                                            l1=l1)
+                run.add_frame(data, tuser, CTRL_WAKE if number == 0 and long_idle else 0)
+                previous = l1
+            idle = (0, 2, 40)[episode % 3]
+            run.add_segment(first, 5, sink=SINK_WINDOW, param_a=offset, param_b=stall_length, idle_after=idle)
+            long_idle = idle >= 32
+            episode += 1
+    for episode in range(10):
+        first = len(run.frames)
+        for _ in range(8):
+            data, tuser, _ = run.sample(lambda data, result: True, short(rng, 20, 200))
+            run.add_frame(data, tuser)
+        run.add_segment(first, 8, source=SOURCE_RANDOM, source_param=64 * (episode % 3), sink=SINK_RANDOM,
+                        param_b=rng.choice((64, 128, 192)), idle_after=(episode % 2) * 40)
+
+
+def mutate(run, table, index):
+    rng = run.rng
+    old = run.latest().read(table, index)
+    # labels, TTL mode and reserved bits change, the walk stays
+    if table in (model.TABLE_L1, model.TABLE_L2):
+        keep = 1 << 63 | 3 << 51 | 3 << 49
+        if table == model.TABLE_L1:
+            keep |= 1 << 62 | 0x1FF << 53
+        return old & keep | rng.getrandbits(64) & ~keep
+    if table == model.TABLE_NH:
+        return old & 0x3FFF | rng.getrandbits(32) & ~0x3FFF
+    return rng.getrandbits(28)
+
+
+def add_table_write(run, trigger, candidates):
+    frames = range(len(run.frames))
+    for _ in range(200):
+        table, index = run.rng.choice(candidates)
+        value = mutate(run, table, index)
+        trial = run.latest().copy()
+        trial.write(table, index, value)
+        stable = True
+        for number in frames:
+            before = run.result(number)
+            after = run.result(number, trial)
+            if (before.drop, before.mtu_exceeded) != (after.drop, after.mtu_exceeded):
+                stable = False
+                break
+        if stable:
+            run.ops.append({"kind": OP_WRITE, "table": table, "index": index, "data": value, "trigger": trigger,
+                            "old": run.latest().read(table, index)})
+            run.current = trial
+            return
+    raise RuntimeError("no table write keeps the drop state")
+
+
+def run_table(run):
+    rng = run.rng
+    run.build_tables()
+    first = len(run.frames)
+    for number in range(24):
+        delta = 8 if number % 3 else 16
+        data, tuser, _ = run.sample(sent_and(grows_past_beat), short(rng, 64 - delta + 1, 64), delta=delta,
+                                    kind=rng.choice(("mpls", "v4")))
+        run.add_frame(data, tuser, CTRL_LATENCY)
+    burst_l1 = sorted({run.frames[n]["tuser"] & 0x1FF for n in range(first, len(run.frames))})
+    run.add_segment(first, 24)
+
+    plan = []
+    for number in range(2):
+        first = len(run.frames)
+        count = 110 if number == 0 else 80
+        for _ in range(count):
+            data, tuser, _ = run.sample(lambda data, result: (looked_up(data, result) or rng.random() < 0.2),
+                                        lambda: rng.choice((rng.randrange(30, 65), rng.randrange(60, 200))))
+            run.add_frame(data, tuser)
+        if number == 0:
+            run.add_segment(first, count, sink=SINK_RANDOM, param_b=96)
+        else:
+            run.add_segment(first, count, source=SOURCE_RANDOM, source_param=48, sink=SINK_RANDOM, param_b=64)
+        plan.append((first, count))
+
+    used = {}
+    for frame in run.frames:
+        tuser = frame["tuser"]
+        l1 = tuser & 0x1FF
+        entry = model.Entry.decode(run.tables.read(model.TABLE_L1, l1))
+        used.setdefault(model.TABLE_L1, set()).add(l1)
+        if entry.l2_valid:
+            used.setdefault(model.TABLE_L2, set()).add(entry.l2_pointer)
+        used.setdefault(model.TABLE_NH, set()).add(tuser >> 9 & 0x1FF)
+        used.setdefault(model.TABLE_TC, set()).add(tuser >> 18 & 0x3F)
+        used.setdefault(model.TABLE_PIPE, set()).add(tuser >> 18 & 0x3F)
+    candidates = [(table, index) for table, indices in used.items() for index in sorted(indices)]
+
+    first = len(run.frames)
+    for _ in range(240):
+        data, tuser, _ = run.sample(lambda data, result: not result.pass_through, short(rng, 14, 64 - 4 * run.push_depth))
+        run.add_frame(data, tuser)
+    run.add_segment(first, 240, flags=SEGMENT_DRAIN | SEGMENT_INPUT_RATE)
+    rate_segment = (first, 240)
+
+    add_table_write(run, 10, [(model.TABLE_L1, index) for index in burst_l1])
+    for first, count in plan:
+        kinds = [OP_WRITE, OP_READ, OP_WRITE, OP_COUNTERS, OP_WRITE, OP_WRITE, OP_READ, OP_WRITE]
+        for step, trigger in enumerate(range(first + 4, first + count - 8, 12)):
+            kind = kinds[step % len(kinds)]
+            if kind == OP_WRITE:
+                add_table_write(run, trigger, candidates)
+            elif kind == OP_READ:
+                if run.ops and run.ops[-1]["kind"] == OP_WRITE and step % 2:
+                    table, index = run.ops[-1]["table"], run.ops[-1]["index"]
+                else:
+                    table, index = rng.choice(candidates)
+                run.ops.append({"kind": OP_READ, "table": table, "index": index, "trigger": trigger,
+                                "data": run.latest().read(table, index)})
+            else:
+                run.ops.append({"kind": OP_COUNTERS, "trigger": trigger})
+    first, count = rate_segment
+    for step, trigger in enumerate(range(first + 6, first + count - 20, 24)):
+        if step % 2:
+            table, index = rng.choice(candidates)
+            run.ops.append({"kind": OP_READ, "table": table, "index": index, "trigger": trigger,
+                            "data": run.latest().read(table, index)})
+        else:
+            add_table_write(run, trigger, candidates)
+
+
+def run_growth(run):
+    rng = run.rng
+    run.build_tables()
+    deltas = sorted(run.l1_by_delta)
+    extremes = (deltas[0], deltas[-1])
+    targets = []
+    for delta in deltas:
+        if delta in extremes:
+            residues = range(1, 65)
+        else:
+            span = abs(delta) + 2
+            residues = sorted(set(range(1, span + 1)) | set(range(64 - span, 65)) | set(rng.sample(range(1, 65), 3)))
+        for residue in residues:
+            targets.append((delta, residue))
+    rng.shuffle(targets)
+    first = len(run.frames)
+    for number, (delta, residue) in enumerate(targets):
+        length = 64 * rng.randrange(3) + residue
+        while length < 46:
+            length += 64
+        data, tuser, _ = run.sample(sent_and(), length, delta=delta)
+        run.add_frame(data, tuser, CTRL_LATENCY)
+        if number % 9 == 4:
+            data, tuser, _ = run.sample(lambda data, result: not result.sent, short(rng, 10, 100))
+            run.add_frame(data, tuser)
+    run.add_segment(first, len(run.frames) - first)
+    first = len(run.frames)
+    for _ in range(60):
+        delta = rng.choice(deltas)
+        data, tuser, _ = run.sample(lambda data, result: True, short(rng, 14, 300), delta=delta)
+        run.add_frame(data, tuser)
+    run.add_segment(first, 60, source=SOURCE_RANDOM, source_param=64, sink=SINK_RANDOM, param_b=128)
+
+
+def run_pairs(run):
+    rng = run.rng
+    run.build_tables()
+    shrink = [d for d in run.l1_by_delta if d < 0]
+    grow = [d for d in run.l1_by_delta if d > 0]
+
+    def shrinking(in_beats):
+        delta = rng.choice(shrink)
+        base = 64 * (in_beats - 1)
+        return run.sample(sent_and(lambda data, result: beats(len(result.data)) == in_beats - 1),
+                          short(rng, base + 1, base - delta), delta=delta)
+
+    def growing(in_beats):
+        delta = rng.choice(grow)
+        base = 64 * in_beats
+        return run.sample(sent_and(lambda data, result: beats(len(result.data)) == in_beats + 1),
+                          short(rng, base - delta + 1, base), delta=delta)
+
+    for order in range(3):
+        first = len(run.frames)
+        for pair in range(20):
+            in_beats = 2 if order < 2 else rng.choice((2, 3))
+            shrink_frame = shrinking(in_beats)
+            grow_frame = growing(in_beats - 1)
+            frames = (shrink_frame, grow_frame) if order != 1 else (grow_frame, shrink_frame)
+            for position, (data, tuser, _) in enumerate(frames):
+                ctrl = CTRL_LATENCY | CTRL_RATE | (CTRL_PAIR if position == 0 else 0)
+                if pair == 0 and position == 0:
+                    ctrl |= CTRL_GROUP_START
+                run.add_frame(data, tuser, ctrl)
+        run.add_segment(first, 40, idle_after=10)
+
+
+def run_drops(run):
+    rng = run.rng
+    run.build_tables(invalid=True)
+    causes = list(model.DROP_CAUSES)
+    if run.push_depth == 4:
+        causes = [cause for cause in causes if cause != "DROP_LIMIT"] + ["DROP_LIMIT"]
+    low_ttl = rng.randrange(2)
+    # precedence cases: each frame also meets a later cause than the one it is counted for
+    special = [
+        ("DROP_TRUNCATED", lambda data, result: len(data) < 14, short(rng, 1, 13), {}),
+        ("DROP_L1_INVALID", lambda data, result: len(data) < 18, short(rng, 14, 17), {"kind": "mpls"}),
+        ("DROP_LIMIT", lambda data, result: len(data) < 18, short(rng, 14, 17), {"kind": "mpls"}),
+        ("DROP_TRUNCATED", lambda data, result: len(data) >= 18, short(rng, 18, 40), {"kind": "mpls", "ttl": low_ttl}),
+        ("DROP_TTL", lambda data, result: data[18] >> 4 not in (4, 6), short(rng, 60, 120),
+         {"kind": "mpls", "ttl": low_ttl, "depth": 1, "payload": "junk"}),
+        ("DROP_UNDERFLOW", lambda data, result: True, short(rng, 40, 120), {"kind": "mpls", "ttl": low_ttl}),
+        ("DROP_UNDERFLOW", lambda data, result: True, short(rng, 40, 120), {"kind": "v6"}),
+        ("DROP_TRUNCATED", lambda data, result: True, short(rng, 14, 33), {"kind": "v4"}),
+    ]
+    pool = []
+    for cause in causes:
+        for _ in range(6):
+            kinds = {"ttl": rng.randrange(2)} if cause == "DROP_TTL" else {}
+            if cause == "DROP_TTL" and rng.random() < 0.5:
+                kinds["kind"] = rng.choice(("v4", "v6"))
+            pool.append(run.sample(lambda data, result, c=cause: result.drop == c, short(rng, 14, 160), **kinds))
+    for cause, condition, length, kinds in special:
+        for _ in range(2):
+            pool.append(run.sample(lambda data, result, c=cause, f=condition: result.drop == c and f(data, result),
+                                   length, **kinds))
+    for _ in range(8):
+        pool.append(run.sample(sent_and(lambda data, result: result.mtu_exceeded), short(rng, 60, 400)))
+    for _ in range(6):
+        pool.append(run.sample(sent_and(lambda data, result: result.pass_through), short(rng, 14, 200), kind="other"))
+    invalid_l1 = [index for index in run.l1_all
+                  if not model.Entry.decode(run.tables.read(model.TABLE_L1, index)).valid]
+    pool.append(run.sample(sent_and(lambda data, result: result.pass_through), 14, kind="other", l1=invalid_l1[0]))
+    pool.append(run.sample(sent_and(lambda data, result: result.pass_through), short(rng, 60, 90), kind="other",
+                           l1=invalid_l1[1]))
+    # sent although they look close to a drop
+    for _ in range(3):
+        pool.append(run.sample(sent_and(lambda data, result: "unlabelled_unchanged" in result.tags), short(rng, 34, 120),
+                               kind=rng.choice(("v4", "v6")), ttl=rng.randrange(2)))
+        depth = rng.randrange(1, 4)
+        pool.append(run.sample(sent_and(), 14 + 4 * depth, delta=rng.choice((0, 4, 8)), kind="mpls", depth=depth,
+                               bottom=False))
+        pool.append(run.sample(sent_and(lambda data, result: "ipv4_checksum_wrong" in result.tags),
+                               short(rng, 50, 200), kind="mpls", payload="v4"))
+    # MTU equal to the rewritten length, and one byte short of it
+    hop = rng.choice([index for index in range(1, 512) if index not in run.nh_small + run.nh_large])
+    run.load(model.TABLE_NH, hop, model.encode_next_hop(150, rng.randrange(32), rng.randrange(1 << 13)))
+    for target in (150, 150, 151, 151):
+        delta = rng.choice(sorted(run.l1_by_delta))
+        pool.append(run.sample(sent_and(lambda data, result, t=target: len(result.data) == t), target - delta,
+                               delta=delta, hop=hop))
+    for _ in range(40):
+        pool.append(run.sample(sent_and(), short(rng, 30, 300)))
+    rng.shuffle(pool)
+    half = len(pool) // 2
+    for number, (data, tuser, result) in enumerate(pool):
+        run.add_frame(data, tuser, CTRL_LATENCY if number < half and result.sent else 0)
+    run.add_segment(0, half)
+    run.add_segment(half, len(pool) - half, source=SOURCE_RANDOM, source_param=80, sink=SINK_RANDOM, param_b=100)
+    for trigger in (20, half + 10, len(pool) - 15):
+        run.ops.append({"kind": OP_COUNTERS, "trigger": trigger})
+
+
+def run_registers(run):
+    rng = run.rng
+    run.build_tables(qos_count=3)
+    add_spares(run, 10)
+    for _ in range(8):
+        data, tuser, _ = run.sample(lambda data, result: True, short(rng, 20, 200))
+        run.add_frame(data, tuser)
+    run.add_segment(0, 8)
+    for table, index, value in run.loads[::5]:
+        if not any(op["table"] == table and op["index"] == index for op in run.ops):
+            run.ops.append({"kind": OP_READ, "table": table, "index": index, "data": value})
+
+
+def add_spares(run, count):
+    rng = run.rng
+    used = set()
+    for table, index, _ in run.loads:
+        used.add((table, index))
+    tables = [model.TABLE_L1, model.TABLE_L2, model.TABLE_NH, model.TABLE_TC, model.TABLE_PIPE]
+    for number in range(count):
+        table = tables[number % len(tables)]
+        while True:
+            index = rng.randrange(1, model.TABLE_ENTRIES[table])
+            if (table, index) not in used:
+                break
+        used.add((table, index))
+        width = model.TABLE_WIDTH[table]
+        old = rng.getrandbits(width)
+        new = rng.getrandbits(width)
+        run.load(table, index, old)
+        run.ops.append({"kind": OP_SPARE, "table": table, "index": index, "data": new, "old": old})
+
+
+def run_reset(run, frames):
+    rng = run.rng
+    run.build_tables()
+    add_spares(run, 10)
+    for _ in range(frames):
+        data, tuser, _ = run.sample(lambda data, result: result.sent or rng.random() < 0.3,
+                                    lambda: rng.choice((rng.randrange(20, 65), rng.randrange(60, 200))))
+        run.add_frame(data, tuser)
+    run.add_segment(0, frames, sink=SINK_RANDOM, param_b=64)
+
+
+RUNS = {
+    "workload": (101, run_workload),
+    "idle": (102, run_idle),
+    "backpressure": (103, run_backpressure),
+    "table": (104, run_table),
+    "growth": (105, run_growth),
+    "pairs": (106, run_pairs),
+    "drops": (107, run_drops),
+    "registers": (108, run_registers),
+    "reset": (109, lambda run: run_reset(run, 160)),
+    "reset_min": (110, lambda run: run_reset(run, 120)),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the Mannar-HRW testbench cases")
+    parser.add_argument("--push-depth", type=int, default=model.PUSH_DEPTH, choices=(2, 3, 4))
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in args.runs:
+        seed, build = RUNS[name]
+        run = Run(name, seed, args.push_depth)
+        build(run)
+        sizes, counts = run.write(args.out)
+        summary = " ".join(f"{key}={value}" for key, value in sizes.items())
+        drops = sum(counts[cause] for cause in model.DROP_CAUSES)
+        print(f"{name}: {summary} dropped={drops} mtu={counts['MTU_EXCEEDED']} pass={counts['PASS_THROUGH']}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
