@@ -1,0 +1,39 @@
+# synthesis: gatesyn; place and route: laypnr under OpenROAD-flow-scripts
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+TOOL_VERSIONS = $(shell $(GATESYN) --version) $(shell $(LAYPNR) -version)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v
+
+# synthesis; the rule fails where SLVT passes 32% of the standard cells
+define synthesize
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(TOP) $(PLATFORM_DIR) $(FLOW_SDC) $(SYNTH_DIR) "$(INCLUDES)" $(RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
+	awk '$$1 ~ /_ASAP7_75t_/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	  END { share = 100 * slvt / cells; printf "SLVT %d of %d standard cells, %.1f%%\n", slvt, cells, share; exit share > 32 }' \
+	  $(SYNTH_DIR)/netlist.v
+endef
+
+# flow stages, each from the database that the stage before it left
+define run_stages
+	@echo "flow: $(1), log in $(FLOW_DIR)/$(2).log"
+	@$(ORFS) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
+endef
+
+# DEF of a stage's database, since OpenROAD and sign-off cannot read laypnr's
+define write_def
+	@echo "laypnr: $(1) to $(2)"
+	@ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_def.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# slow-corner timing of a placed database, with placement parasitics
+define report_timing
+	@echo "laypnr: timing of $(1) under $(2)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) SDC_FILE=$(2) LIB_FILES="$(SLOW_LIBS)" \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
