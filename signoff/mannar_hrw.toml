@@ -1,15 +1,10 @@
-include = "signoff/mannar_hrw.limits.toml"
+include = ["signoff/mannar_hrw.limits.toml", "signoff/mannar_hrw.sources.toml"]
 design = "design.json"
 
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.v"]
+[files]
+synth = "build/synth/netlist.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,3 +13,32 @@ sdc = ["constraints/mannar_hrw_func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/mannar_hrw_scan.sdc"]
+
+# the seven-metal stack that flow/stack_trim.py builds from the kit
+[platform]
+lef = [
+  "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# the kit ships no model of this one
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"

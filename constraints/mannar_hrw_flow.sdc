@@ -1,0 +1,6 @@
+source constraints/mannar_hrw_func.sdc
+
+# the flow leaves scan shift free, so that shift paths are timed and get hold repair
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_reference -max [expr {0.4 * $core_period}] $scan_enable
+set_input_delay {*}$core_reference -min 0 $scan_enable

@@ -1,0 +1,64 @@
+# design
+export DESIGN_NAME = mannar_hrw
+export DESIGN_NICKNAME = mannar_hrw
+export PLATFORM = asap7
+export PLATFORM_DIR = build/platform/asap7_m7
+export SDC_FILE = constraints/mannar_hrw_flow.sdc
+
+# cells
+export ASAP7_USE_VT = LVT SLVT
+export MACRO_MASTERS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# the platform's list also bars scan flops and clock gates, which the netlist holds after the scan swap
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 46
+export FLOORPLAN_DIE_RATIO = 1.5
+export FLOORPLAN_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# macro row, west to east along the north core edge
+export MACRO_PLACEMENT_TCL = flow/macro_row.tcl
+export MACRO_ROW = u_mem_maps u_mem_l1 u_mem_l2 u_mem_nh
+export MACRO_ROW_WEST = 15
+export MACRO_CHANNEL = 6
+export MACRO_GAP = 2.16
+export MACRO_PLACE_HALO = 3 2
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+
+# pins, placed once the macro row stands
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+
+# power grid, under bumps in rows 50 um apart, VDD and VSS alternating every 25 um along a row
+# and shifted by 25 um from row to row; the block's origin lies at BUMP_OFFSET on that lattice
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
+export BUMP_ROW_PITCH = 50
+export BUMP_COLUMN_PITCH = 25
+export BUMP_PAD = 16
+export BUMP_OFFSET = 22.5 15
+
+# placement; port buffers in LVT keep SLVT for the paths that need it
+export PLACE_DENSITY = 0.60
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
+
+# scan chains, stitched by place after global placement: 15 on core_clk, one on axil_clk
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CLOCKS = core_clk axil_clk
+export SCAN_CHAINS = 15 1

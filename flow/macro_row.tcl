@@ -1,0 +1,91 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# macros of each wrapper, in row order; a flat netlist escapes the hierarchy divider
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macros [string map {\\ {}} [$inst getName]] $inst }
+}
+set groups {}
+set tallest 0
+foreach wrapper $::env(MACRO_ROW) {
+  set names [lsort -dictionary [dict keys $macros $wrapper/*]]
+  if {[llength $names] != 2} {
+    error "macro row: $wrapper holds [llength $names] macros, expected 2"
+  }
+  lappend groups [lmap name $names { dict get $macros $name }]
+  foreach name $names {
+    set tallest [expr {max($tallest, [[[dict get $macros $name] getMaster] getHeight])}]
+  }
+}
+if {[dict size $macros] != 2 * [llength $groups]} {
+  error "macro row: the design holds [dict size $macros] macros, the row places [expr {2 * [llength $groups]}]"
+}
+
+set halo [lmap value $::env(MACRO_PLACE_HALO) { expr {round($value * $dbu)} }]
+set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set core_left [$core xMin]
+set core_top [$core yMax]
+set cursor [expr {[$die xMin] + round($::env(MACRO_ROW_WEST) * $dbu)}]
+set row_bottom $core_top
+
+foreach group $groups {
+  set master [[lindex $group 0] getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+
+  # the first signal pin's tracks set the heights at which every pin lies on a track
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] eq "SIGNAL"} { set pin [lindex [[lindex [$term getMPins] 0] getGeometry] 0]; break }
+  }
+  set track_y [[$block findTrackGrid [$pin getTechLayer]] getGridY]
+  set track_origin [lindex $track_y 0]
+  set track_step [expr {[lindex $track_y 1] - $track_origin}]
+  set pin_middle [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+  # short macros stack against the core edge with their pins west; tall ones pair as mirror
+  # images whose pins face one channel
+  set left [expr {$core_left + (($cursor - $core_left + $site_width - 1) / $site_width) * $site_width}]
+  if {2 * $height <= $tallest} {
+    set places [list [list $left $core_top R0] [list $left [expr {$core_top - $height}] R0]]
+    set right [expr {$left + $width}]
+    set span [expr {2 * $height}]
+    set keep_out {}
+  } else {
+    set east [expr {$left + $width + $channel}]
+    set east [expr {$core_left + (($east - $core_left + $site_width - 1) / $site_width) * $site_width}]
+    set places [list [list $left $core_top MY] [list $east $core_top R0]]
+    set right [expr {$east + $width}]
+    set span $height
+    set keep_out [list [list [expr {$left + $width}] $east]]
+  }
+  if {$right > [$core xMax]} { error "macro row: [[lindex $group 0] getName] ends past the east core edge" }
+
+  foreach inst $group place $places {
+    lassign $place x top orient
+    set y [expr {$top - $height + $pin_middle - $track_origin}]
+    set y [expr {$track_origin + int(floor(double($y) / $track_step)) * $track_step - $pin_middle}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst {*}$halo {*}$halo
+    set row_bottom [expr {min($row_bottom, $y)}]
+    puts [format "macro row: %s %s at %.3f %.3f" [string map {\\ {}} [$inst getName]] $orient [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  # the pin channel of a pair and the gap behind each group take no cells
+  set cursor [expr {min($right + $gap, [$core xMax])}]
+  if {$cursor > $right} { lappend keep_out [list $right $cursor] }
+  foreach stretch $keep_out {
+    lassign $stretch from to
+    create_blockage -region [lmap value [list $from [expr {$core_top - $span - [lindex $halo 1]}] $to $core_top] {
+      expr {double($value) / $dbu}
+    }]
+  }
+}
+puts [format "macro row: ends %.3f um from the west edge, reaches %.3f um below the north core edge" \
+  [expr {double($cursor - $gap - [$die xMin]) / $dbu}] [expr {double($core_top - $row_bottom) / $dbu}]]

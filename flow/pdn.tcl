@@ -1,0 +1,58 @@
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps stand in groups of twelve under each column of the bump lattice, VDD and VSS
+# alternating 1.25 um apart, so that every pad lies over six straps of its own net. The feed
+# points under the pads set the drop: with one strap of each net under a pad it was several
+# times the limit, while denser M6 straps gained little.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+lassign $::env(BUMP_OFFSET) column_offset
+set column_pitch $::env(BUMP_COLUMN_PITCH)
+set m7_width 0.544
+set m7_straps 12
+set m7_step 1.25
+
+# core grid: rails on M1 and M2, M5 straps up, M6 straps across, M7 straps up
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# each strap repeats at the column pitch from its first place inside the core, so that the
+# columns at the edges keep the straps that fall inside
+for {set strap 0} {$strap < $m7_straps} {incr strap} {
+  set center [expr {$column_offset + ($strap - ($m7_straps - 1) / 2.0) * $m7_step}]
+  set offset [expr {fmod(fmod($center - $core_left, $column_pitch) + $column_pitch, $column_pitch)}]
+  if {$offset < $m7_width / 2} { set offset [expr {$offset + $column_pitch}] }
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $column_pitch -offset $offset \
+    -nets [expr {$strap % 2 ? "VSS" : "VDD"}]
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs V6 cuts 34 nm apart, under the deck's 45 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# macros: M5 straps over their M4 supply pins, joined to the core grid's M6 straps
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+# the 6 um maps can fall between core M6 straps, so they get M6 straps of their own, joined to
+# the M7 straps of the bump column that the lattice offset puts over them
+define_pdn_grid -name maps -macro -cells {fakeram7_64x28} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -starts_with POWER
+add_pdn_stripe -grid maps -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid maps -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid maps -layers {M4 M5}
+add_pdn_connect -grid maps -layers {M5 M6}
+add_pdn_connect -grid maps -layers {M6 M7} -cut_pitch {0.34 0.08}
