@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mannar_hrw_func.sdc"
+      "constraints/mannar_hrw_flow.sdc"
     ]
   },
   "goal": {

@@ -73,11 +73,14 @@ the beat is taken. Frames leave in the order they arrive, without gaps inside a
 frame while the sink is ready and the source keeps the frame's beats coming.
 A dropped frame produces no beat.
 
-With the source always valid and the sink always ready, the output carries one
-beat in every cycle from the first output beat to the last, and each frame's
-first beat is taken at most 14 cycles after its first beat was accepted. The
-nominal latency is 9 cycles. A table access costs at most one cycle of input
-throughput.
+With the source always valid and the sink always ready, each frame's first
+beat is taken at most 14 cycles after its first beat was accepted, and the
+nominal latency is 9 cycles. The output then carries one beat in every cycle
+from the first output beat to the last, with the exceptions that the
+specification's Admission section gives: a frame that shrinks past a beat
+boundary frees a cycle that a growing frame ahead of it can use, and a frame
+with a full last beat that follows a burst of growing frames can make the
+input wait. A table access costs at most one cycle of input throughput.
 
 Register port
 -------------
@@ -147,8 +150,9 @@ not hold. Entries keep every bit written, reserved bits included. Table
 contents are not initialized and survive both resets.
 
 An access is carried out in an empty slot of the lookup pipeline, which
-advances only while the output can take beats. An access that finds
-``m_axis_tready`` held low waits until the output moves again. Each frame uses
+advances only while the output FIFO has room. An access that finds the output
+FIFO full, because ``m_axis_tready`` has been held low, waits until the output
+moves again. Each frame uses
 either the old or the new content of a written entry, never a mix of the two
 across the entry's bits. A frame whose first beat was taken at the output
 before the write to ``TABLE_COMMAND`` was accepted used the old content. A

@@ -195,9 +195,15 @@ Sizing
 ------
 
 ``PUSH_DEPTH`` is the sizing parameter (2 to 4) and sets the number of pushed
-labels and the shift range. It is planned at 4, so the shift network covers
--12 to +16 bytes in 4-byte steps. It is set once after the first synthesis to
-come nearest the planned 50,000 cells.
+labels and the shift range. It was to be set once after the first synthesis to
+come nearest the planned 50,000 cells. The first synthesis of the whole design
+at ``PUSH_DEPTH`` 4 gave 29,271 cells and 10,289 registers (``make synth`` at
+commit 65889c4), so ``PUSH_DEPTH`` stays at 4, the largest value and the
+nearest to the plan, and the shift network covers -12 to +16 bytes in 4-byte
+steps. The planned size is corrected to about 30,000 cells. The difference
+lies in the combinational logic, since the register count is close to the
+plan's estimate of 11,000. The limit of 100,000 cells in the specification's
+limits still bounds the design.
 
 Units and pipeline
 ------------------
@@ -245,7 +251,8 @@ only while the extra beats that may still be owed ahead of it keep it within
 
 A last beat that may need an extra output beat is counted as a debt. At the
 input, a last beat of at most ``64 - 4*PUSH_DEPTH`` bytes is no debt. The debt
-is narrowed by the growth bound of the level-1 entry in stage 2, made exact by
+is narrowed in stage 2 by the growth bound of the level-1 entry (its pushes
+less its pops, plus two when it points to a level-2 entry), made exact by
 the growth in stage 3, and cleared by a drop in stage 5. A debt counts only
 while another beat follows it directly, because an extra beat followed by an
 empty slot leaves in that slot. Debts that have passed stage 5 are kept in
@@ -308,7 +315,9 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle, long side west to east along the data flow, sized
-for 46% utilization of the synthesized cells and macros. The eight macros stand
+for 46% utilization of the synthesized cells and macros. With 4,730 um2 of
+cells and 3,687 um2 of macros this gives a core of 166.32 x 110.16 um inside a
+die of 168.48 x 112.32 um (45.9% at the floorplan). The eight macros stand
 in one row against the north core edge from about 15 um east of the west edge,
 west to east in lookup order: the two maps stacked, the L1 pair, the L2 pair and
 the next-hop pair. Their pins face channels of about 6 um, each shared by a

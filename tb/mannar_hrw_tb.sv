@@ -1533,6 +1533,150 @@ module mannar_hrw_tb;
     reg_read(REG_TABLE_INDEX, index_value);
   endtask
 
+  // a table access held by a stopped output
+  task automatic stall_output();
+    int waited;
+    sink_mode = SINK_STOP_MID_FRAME;
+    sink_stopped = 1'b0;
+    source_stop = source_seq + 100000;
+    waited = 0;
+    while (!sink_stopped && waited < WAIT_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    // enough for the frames behind the stopped beat to fill the output stage
+    cycles(48);
+  endtask
+
+  task automatic drain_output(input string where);
+    sink_mode = SINK_ALWAYS;
+    source_stop = source_seq + 1;
+    wait_sent(source_stop);
+    source_stop = source_seq;
+    wait_drained(where);
+  endtask
+
+  task automatic table_read_held();
+    access_t command;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint released;
+    int code;
+    int index;
+    logic [63:0] expected;
+    code = int'(op_mem[spare_index[0]][7:4]);
+    index = int'(op_mem[spare_index[0]][19:8]);
+    expected = spare_value[0] & table_mask(code);
+    stall_output();
+    reg_write(REG_TABLE_INDEX, index);
+    reg_write(REG_TABLE_DATA_LO, ~expected[31:0]);
+    reg_write(REG_TABLE_DATA_HI, ~expected[63:32]);
+    released = -1;
+    fork
+      begin
+        axil_write(REG_TABLE_COMMAND, code << 4, 4'hF, command);
+        reg_read(REG_TABLE_DATA_LO, low);
+        reg_read(REG_TABLE_DATA_HI, high);
+      end
+      begin
+        cycles(40);
+        released = edge_count;
+        sink_mode = SINK_ALWAYS;
+      end
+    join
+    if (command.resp !== OKAY || command.response_edge <= released)
+      error($sformatf("table read answered %b at edge %0d, while the output was stopped until edge %0d",
+                      command.resp, command.response_edge, released));
+    if ({high, low} !== expected)
+      error($sformatf("table read held by the output: data registers read %h, expected %h", {high, low}, expected));
+    drain_output("table read held by the output");
+    index_value = index;
+  endtask
+
+  // A table write waits behind the stopped output while axil_rst_n pulses, so the register port comes back
+  // with the core side still busy and queues the next two accesses. They must run in the order accepted.
+  bit order_read_done;
+  bit order_write_done;
+  access_t order_read;
+  access_t order_write;
+
+  task automatic order_after_port_reset(input bit read_first);
+    access_t command;
+    int spare;
+    int code;
+    int index;
+    int waited;
+    logic [31:0] index_new;
+    logic [31:0] expected;
+    string where;
+    where = read_first ? "read then write of TABLE_INDEX after an axil reset"
+                       : "write then read of TABLE_INDEX after an axil reset";
+    spare = 1 % spare_index.size();
+    code = int'(op_mem[spare_index[spare]][7:4]);
+    index = int'(op_mem[spare_index[spare]][19:8]);
+    index_new = index ^ (read_first ? 32'h0C3 : 32'h13C);
+    stall_output();
+    reg_write(REG_TABLE_INDEX, index);
+    reg_write(REG_TABLE_DATA_LO, spare_value[spare][31:0]);
+    reg_write(REG_TABLE_DATA_HI, spare_value[spare][63:32]);
+    fork
+      axil_write(REG_TABLE_COMMAND, code << 4 | 1, 4'hF, command);
+      begin
+        cycles(8);
+        hold_resets(RESET_AXIL, RESET_CYCLES);
+      end
+    join
+    if (!command.accepted)
+      error($sformatf("%s: the table write was not accepted before the reset", where));
+    cycles(2 * READY_LIMIT);
+
+    order_read_done = 1'b0;
+    order_write_done = 1'b0;
+    fork
+      begin
+        if (!read_first) begin
+          @(posedge axil_clk);
+          #(quarter);
+        end
+        axil_read(REG_TABLE_INDEX, order_read);
+        order_read_done = 1'b1;
+      end
+      begin
+        if (read_first) begin
+          @(posedge axil_clk);
+          #(quarter);
+        end
+        axil_write(REG_TABLE_INDEX, index_new, 4'hF, order_write);
+        order_write_done = 1'b1;
+      end
+    join_none
+    cycles(24);
+    sink_mode = SINK_ALWAYS;
+    waited = 0;
+    while (!(order_read_done && order_write_done) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (!(order_read_done && order_write_done)) begin
+      error($sformatf("%s: read answered %b, write answered %b, 400 cycles after the output moved", where,
+                      order_read_done, order_write_done));
+      finish_run();
+      return;
+    end
+
+    if ((order_read.accept_edge < order_write.accept_edge) != read_first)
+      error($sformatf("%s: read accepted at edge %0d, write at edge %0d", where, order_read.accept_edge,
+                      order_write.accept_edge));
+    expected = read_first ? index : index_new;
+    if (order_read.resp !== OKAY || order_write.resp !== OKAY || order_read.data !== expected)
+      error($sformatf("%s: read gave %h (%b), expected %h, write answered %b", where, order_read.data,
+                      order_read.resp, expected, order_write.resp));
+    drain_output(where);
+    // the write that the reset cut rewrote the entry with its own contents, so either outcome reads the same
+    table_expect(code, index, spare_value[spare]);
+    index_value = index;
+  endtask
+
   task automatic report_outcomes();
     $display("accesses met by a reset: %0d answered before it, %0d answered SLVERR, %0d accepted after it, %0d dropped",
              outcomes[OUTCOME_BEFORE], outcomes[OUTCOME_SLVERR], outcomes[OUTCOME_AFTER], outcomes[OUTCOME_DROPPED]);
@@ -1554,6 +1698,10 @@ module mannar_hrw_tb;
     end
     if (cut_frames == 0)
       error("no core reset met a frame part way through the output");
+    table_read_held();
+    order_after_port_reset(1'b1);
+    order_after_port_reset(1'b0);
+    check_counters("after the accesses held by the output");
     report_outcomes();
     final_checks(1'b0);
   endtask

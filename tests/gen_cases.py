@@ -386,9 +386,33 @@ def run_idle(run):
     run.add_segment(0, 3, idle_after=20)
 
 
+def add_bank_partners(run):
+    # Each loaded entry gets its partner in the other macro of the pair (index bit 8 inverted), written after
+    # it with other contents, so a write that reaches both macros changes the frames. A separate generator
+    # keeps the run's frames as they were.
+    rng = random.Random(f"{run.name} partners")
+    loaded = {(table, index) for table, index, _ in run.loads}
+    for table, index, value in list(run.loads):
+        partner = index ^ 0x100
+        if table not in (model.TABLE_L1, model.TABLE_L2, model.TABLE_NH) or (table, partner) in loaded:
+            continue
+        if table == model.TABLE_NH:
+            mtu = value & 0x3FFF
+            mtu = rng.randrange(60, 400) if mtu > 1000 else rng.randrange(2000, 16384)
+            word = model.encode_next_hop(mtu, (value >> 14 ^ rng.randrange(1, 32)) & 0x1F, rng.getrandbits(13))
+        else:
+            # other labels and TTL mode, and about a quarter of them invalid
+            word = value ^ rng.getrandbits(40) ^ 1 << 48
+            if rng.random() < 0.25:
+                word &= ~(1 << 63)
+        run.load(table, partner, word)
+        loaded.add((table, partner))
+
+
 def run_backpressure(run):
     rng = run.rng
     run.build_tables()
+    add_bank_partners(run)
     feasible = sorted(index for indices in run.l1_by_delta.values() for index in indices)
     two_level = [index for index in feasible
                  if model.Entry.decode(run.tables.read(model.TABLE_L1, index)).l2_valid]
@@ -561,6 +585,42 @@ def run_growth(run):
         data, tuser, _ = run.sample(lambda data, result: True, short(rng, 14, 300), delta=delta)
         run.add_frame(data, tuser)
     run.add_segment(first, 60, source=SOURCE_RANDOM, source_param=64, sink=SINK_RANDOM, param_b=128)
+    add_admission_bursts(run)
+
+
+def add_admission_bursts(run):
+    rng = run.rng
+    grow = [delta for delta in run.l1_by_delta if delta > 0]
+    ctrl = CTRL_LATENCY | CTRL_RATE
+
+    def single_beat_growing():
+        delta = rng.choice(grow)
+        return run.sample(sent_and(grows_past_beat), short(rng, 65 - delta, 64), delta=delta)
+
+    # two-beat frames through one-level entries that push one label net, among single-beat frames that grow
+    one_label = [index for index in run.l1_by_delta[4]
+                 if not model.Entry.decode(run.tables.read(model.TABLE_L1, index)).l2_valid]
+    first = len(run.frames)
+    for number in range(60):
+        if number % 3 == 0:
+            data, tuser, _ = run.sample(sent_and(grows_past_beat), short(rng, 125, 128), delta=4,
+                                        l1=rng.choice(one_label))
+        else:
+            data, tuser, _ = single_beat_growing()
+        run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number == 0 else 0))
+    run.add_segment(first, 60, idle_after=10)
+
+    # a frame dropped for its TTL after a growing walk must leave no debt behind
+    first = len(run.frames)
+    for _ in range(4):
+        delta = rng.choice(grow)
+        data, tuser, _ = run.sample(lambda data, result: result.drop == "DROP_TTL", short(rng, 65 - delta, 64),
+                                    delta=delta, kind="mpls", ttl=rng.randrange(2))
+        run.add_frame(data, tuser)
+        for number in range(12):
+            data, tuser, _ = single_beat_growing()
+            run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number == 0 else 0))
+    run.add_segment(first, len(run.frames) - first, idle_after=10)
 
 
 def run_pairs(run):
