@@ -31,7 +31,8 @@ run is in the run records and the README.
      - L2 is addressed from the L1 read data, growth is known in stage 3, the
        nominal latency is 9 cycles, and the input admits a first beat only
        while the extra beats owed ahead of it keep it within 14 cycles.
-     - ``test=workload`` (latency figure), ``test=table_traffic``
+     - ``test=workload`` (latency figure), ``test=growth`` (a 60-frame
+       burst at the latency bound), ``test=table``
    * - R3
      - Two lookups on consecutive advancing edges followed by a stall. The
        wrapper register took the second frame's entry and the first frame left
@@ -41,7 +42,7 @@ run is in the run records and the README.
      - Each macro's clock is gated to its access cycles so its read data
        holds, data are taken at the next advancing edge, and a table access
        travels as an empty slot.
-     - ``test=backpressure``, ``test=table_traffic``
+     - ``test=backpressure``, ``test=table``
    * - R4
      - The root gates stopped the skid buffer and the output FIFO. After idle
        a first beat was accepted at an edge the skid buffer never saw, and a
@@ -51,7 +52,8 @@ run is in the run records and the README.
        woken by a registered ``s_axis_tvalid``. The FIFO gate opens on a write
        or a read. Only stages 1 to 7 use the advance enable.
      - ``test=backpressure`` (idle then burst, stalls at every FIFO
-       occupancy), on RTL and netlists
+       occupancy), passing on the RTL. The netlist runs come with sign-off's
+       gate simulation, not run yet.
    * - R5
      - About 3,400 flops clocked at idle gave 13 to 25% of full-load
        standard-cell power against the 15% limit.
@@ -59,7 +61,7 @@ run is in the run records and the README.
      - Registers and counters sit behind leaf gates, the skid buffer sleeps,
        and under 5% of flops stay ungated.
      - ``test=idle`` and ``test=workload`` on the final netlist, with the
-       idle-power script
+       idle-power script (final netlist not reached yet)
    * - R6
      - Pops of five labels, a 16-byte frame that pops, and an incoming TTL of
        0 could not be represented or were forwarded wrongly.
@@ -74,7 +76,7 @@ run is in the run records and the README.
      - medium
      - An extra beat made only of residue leaves in the same cycle as the
        next frame's first beat is absorbed, when that beat produces no output.
-     - ``test=shrink_grow``
+     - ``test=pairs``
    * - R8
      - ``core_rst_n`` falling before a shared edge let the register port
        accept a write with its old readies, so the request was lost or
@@ -83,7 +85,7 @@ run is in the run records and the README.
      - The register port registers ``core_rst_n`` on ``axil_clk``, drops its
        readies from it, and answers with SLVERR any access caught by the core
        reset.
-     - ``test=reset_alone``, ``test=reset_min``
+     - ``test=reset``, ``test=reset_min``
    * - R9
      - VDD and VSS bump rows 25 um apart on a 130 um die gave one rail only
        two rows, and 3.5% of drop at a bad offset.
@@ -109,3 +111,39 @@ run is in the run records and the README.
        synthesis settings alone move the count by half. The planned size is
        tracked against the first synthesis in the specification.
      - first synthesis count in the specification, section Sizing
+
+Weaknesses found during implementation
+--------------------------------------
+
+The two items below were found by reasoning about the built design. Neither
+has a run that shows it yet, and neither is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Five one-beat frames that grow past a beat boundary, then a 64-byte
+       frame that does not grow, then any frame. The last frame meets the
+       14-cycle bound only because the 64-byte frame does not grow, which is
+       unknown until its entries are read, so the input waits and the empty
+       slots reach the output. Random mixes of growing and non-growing frames
+       ran at 98.3 to 99.8% of full rate in the RTL's own unit runs.
+     - medium
+     - None in this design. Knowing the growth at acceptance would need the
+       level-1 read in stage 0, and absorbing the slots would need an output
+       FIFO that takes two beats a cycle.
+     - no run yet
+   * - W2
+     - After an idle cycle, a frame of three or more beats that shrinks but
+       does not lose a beat starts one beat late and ends with a hold that the
+       admission count does not include. Followed by five one-beat frames that
+       grow, the next frame can take 15 cycles.
+     - low
+     - None yet. Counting that hold as a debt at the input would close it.
+     - no run yet
