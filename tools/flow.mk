@@ -37,3 +37,25 @@ define report_timing
 	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) SDC_FILE=$(2) LIB_FILES="$(SLOW_LIBS)" \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# equivalence of the placed, scan-stitched netlist with the RTL. eqcheck refuses a path through
+# a symbolic link and inputs in its working folder, so it runs in the real build folder with its
+# inputs one folder below, and only its exit code 0 passes.
+EQCHECK ?= eqcheck
+EQUIV_DIR = $(realpath build)/equiv
+define check_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	ODB_FILE=$(1) NETLIST=$(2) COMPARED_NETLIST=$(EQUIV_DIR)/in/netlist.v \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(realpath $(SLOW_LIBS)),'$(lib)'))|" \
+	  tools/equiv.yaml.in > $(EQUIV_DIR)/equiv.yaml
+	@echo "eqcheck: $(2) against the RTL, log in $(EQUIV_DIR)/equiv.log"
+	cd $(EQUIV_DIR) && $(EQCHECK) --config equiv.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep -h 'Verdict' $(EQUIV_DIR)/run.log
+endef
