@@ -26,9 +26,15 @@ SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
   $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+comma = ,
+define newline
+
+
+endef
+
 include tools/flow.mk
 
-.PHONY: platform synth floorplan place early sources check-floorplan ci clean FORCE
+.PHONY: platform synth floorplan place early equiv picture sources check-floorplan ci ci-function ci-flow clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -36,7 +42,7 @@ STAMP_platform = flow/stack_trim.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_
 STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
 STAMP_floorplan = flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl \
   flow/write_def.tcl tools/flow.mk
-STAMP_place = flow/config.mk flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
+STAMP_place = flow/config.mk flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -72,11 +78,23 @@ $(LAYOUT_DIR)/3_place.def: $(STAMP_DIR)/place.sha $(LAYOUT_DIR)/2_floorplan.def
 	$(call write_def,$(RESULTS)/3_3_place_gp.odb,$(LAYOUT_DIR)/3_3_place_gp.def)
 	$(call write_def,$(RESULTS)/3_place.odb,$@.new)
 	mkdir -p $(REPORT_DIR)
-	$(call report_timing,$(RESULTS)/3_3_place_gp.odb,constraints/mannar_hrw_func.sdc,$(REPORT_DIR)/3_3_place_gp.func.rpt)
-	$(call report_timing,$(RESULTS)/3_3_place_gp.odb,constraints/mannar_hrw_scan.sdc,$(REPORT_DIR)/3_3_place_gp.scan.rpt)
-	grep -H '^tns\|^wns\|^worst slack' $(REPORT_DIR)/3_3_place_gp.*.rpt
+	$(foreach stage,3_3_place_gp 3_place,$(foreach mode,func scan,\
+	  $(call report_timing,$(RESULTS)/$(stage).odb,constraints/mannar_hrw_$(mode).sdc,$(REPORT_DIR)/$(stage).$(mode).rpt)$(newline)))
+	grep -H '^tns\|^worst slack' $(REPORT_DIR)/3_3_place_gp.*.rpt $(REPORT_DIR)/3_place.*.rpt
+	grep -h -A7 '^Placement Analysis' $(FLOW_DIR)/logs/asap7/mannar_hrw/base/3_5_place_dp.log
 	cp $(RESULTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 	mv $@.new $@
+
+# the placed, scan-stitched netlist against the RTL, with the scan outputs left out of both
+equiv: $(LAYOUT_DIR)/3_place.def
+	$(call check_equivalence,$(RESULTS)/3_place.odb,$(LAYOUT_DIR)/3_place.v)
+
+# picture of the placed layout
+picture: build/layout_picture.png
+build/layout_picture.png: $(LAYOUT_DIR)/3_place.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=800 \
+	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	test -s $@
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(LAYOUT_DIR)/3_place.def
@@ -100,8 +118,16 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 4
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
 
-# the flow's part of continuous integration
-ci: check-floorplan early
+# continuous integration: the sign-off command's function checks, then the flow's part
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+ci-function:
+	python3 model/hrw_model.py --self-test
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
+	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
+
+ci-flow: check-floorplan early equiv
+
+ci: ci-function ci-flow
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/signoff/mannar_hrw.early
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early

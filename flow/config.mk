@@ -55,6 +55,7 @@ export BUMP_PAD = 16
 export BUMP_OFFSET = 22.5 15
 
 # placement; port buffers in LVT keep SLVT for the paths that need it
+export PRE_GLOBAL_PLACE_TCL = flow/pre_place.tcl
 export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 

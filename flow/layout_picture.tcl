@@ -1,0 +1,13 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+  read_lef $platform/lef/$lef.lef
+}
+read_def $::env(DEF_FILE)
+
+# cells and macros in full, of the grid only the M6 straps
+set options {}
+foreach layer {M1 M2 M3 M5 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }
+lappend options -display_option {Instances/Physical/* false}
+lappend options -display_option {Misc/Instances/Names false}
+save_image -width $::env(WIDTH) {*}$options $::env(PICTURE)
