@@ -122,6 +122,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 ci-function:
 	python3 model/hrw_model.py --self-test
+	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
 	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
 
