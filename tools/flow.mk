@@ -38,6 +38,15 @@ define report_timing
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# setup at the slow corner and hold at the fast one, on placement estimates or extracted wires
+define report_corners
+	@echo "laypnr: timing of $(1) at both corners, $(3) parasitics"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) SDC_FILE=$(2) PARASITICS=$(3) SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	  FAST_LIB_FILES="$(FAST_LIBS)" $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_corners.tcl > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+	@grep -H '^worst slack\|^tns' $(4)
+endef
+
 # equivalence of the placed, scan-stitched netlist with the RTL. eqcheck refuses a path through
 # a symbolic link and inputs in its working folder, so it runs in the real build folder with its
 # inputs one folder below, and only its exit code 0 passes.
@@ -58,4 +67,11 @@ define check_equivalence
 	@echo "eqcheck: $(2) against the RTL, log in $(EQUIV_DIR)/equiv.log"
 	cd $(EQUIV_DIR) && $(EQCHECK) --config equiv.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep -h 'Verdict' $(EQUIV_DIR)/run.log
+endef
+
+# overflow of the last global route in a log, from the Total line of its congestion report; any fails
+define global_route_overflow
+	@grep -h 'GRT-9038\|^Total ' $(1) | tail -2
+	@grep '^Total ' $(1) | tail -1 | awk '{ if (NF < 8 || $$(NF-4) != 0 || $$(NF-2) != 0 || $$NF != 0) exit 1 }' \
+	  || { echo "global route: overflow left, or no congestion report"; exit 1; }
 endef
