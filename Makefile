@@ -5,6 +5,7 @@ SHELL = bash
 
 DESIGN_JSON ?= design.json
 THREADS ?= 8
+PYTHON_EXE ?= python3
 SIGNOFF_CONFIG ?= signoff/mannar_hrw.toml
 
 PLATFORM_DIR = build/platform/asap7_m7
@@ -25,6 +26,9 @@ INCLUDES = $(call design_field,inc)
 SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
   $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 comma = ,
 define newline
@@ -34,7 +38,7 @@ endef
 
 include tools/flow.mk
 
-.PHONY: platform synth floorplan place early equiv picture sources check-floorplan ci ci-function ci-flow clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds check-layers early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -43,6 +47,11 @@ STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(FLOW_SDC) $(MODE_SDC) const
 STAMP_floorplan = flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl \
   flow/write_def.tcl tools/flow.mk
 STAMP_place = flow/config.mk flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
+STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
+  constraints/mannar_hrw_ports.sdc tools/flow.mk
+STAMP_grt = flow/config.mk tools/flow.mk
+STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
+STAMP_gds = flow/config.mk tools/flow.mk
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -85,6 +94,65 @@ $(LAYOUT_DIR)/3_place.def: $(STAMP_DIR)/place.sha $(LAYOUT_DIR)/2_floorplan.def
 	cp $(RESULTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 	mv $@.new $@
 
+# last completed layout stage and its figures
+define write_status
+	{ echo "last completed stage: $(1)"; grep -h '^worst slack\|^tns\|overflow\|^Design area\|violations' $(2) | tail -12; } \
+	  > $(LAYOUT_DIR)/STATUS.txt
+endef
+
+# clock trees, then setup and hold repair against them
+cts: $(LAYOUT_DIR)/4_cts.def
+$(LAYOUT_DIR)/4_cts.def: $(STAMP_DIR)/cts.sha $(LAYOUT_DIR)/3_place.def
+	rm -f $(RESULTS)/4_* $(LAYOUT_DIR)/4_* $(LAYOUT_DIR)/5_* $(LAYOUT_DIR)/6_*
+	$(call run_stages,do-cts,cts)
+	$(call write_def,$(RESULTS)/4_cts.odb,$@.new)
+	$(call report_corners,$(RESULTS)/4_cts.odb,constraints/mannar_hrw_func.sdc,placement,$(REPORT_DIR)/4_cts.func.rpt)
+	$(call report_corners,$(RESULTS)/4_cts.odb,constraints/mannar_hrw_scan.sdc,placement,$(REPORT_DIR)/4_cts.scan.rpt)
+	grep -h '^macro clocks:' $(FLOW_DIR)/logs/asap7/mannar_hrw/base/4_1_cts.log
+	mv $@.new $@
+	$(call write_status,clock tree,$(REPORT_DIR)/4_cts.func.rpt)
+
+# global route with repair and antenna repair; detailed routing starts only from a route
+# without overflow
+grt: $(LAYOUT_DIR)/5_1_grt.def
+$(LAYOUT_DIR)/5_1_grt.def: $(STAMP_DIR)/grt.sha $(LAYOUT_DIR)/4_cts.def
+	rm -f $(RESULTS)/5_* $(LAYOUT_DIR)/5_* $(LAYOUT_DIR)/6_*
+	$(call run_stages,do-5_1_grt,grt)
+	$(call write_def,$(RESULTS)/5_1_grt.odb,$@.new)
+	$(call global_route_overflow,$(FLOW_DIR)/logs/asap7/mannar_hrw/base/5_1_grt.log)
+	mv $@.new $@
+	$(call write_status,global route,$(FLOW_DIR)/logs/asap7/mannar_hrw/base/5_1_grt.log)
+
+# detailed route on M2 to M7, antenna repair and filler cells
+route: $(LAYOUT_DIR)/5_route.def
+$(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LAYOUT_DIR)/5_route.* $(LAYOUT_DIR)/6_*
+	$(call run_stages,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
+	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_func.sdc,extracted,$(REPORT_DIR)/5_route.func.rpt)
+	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_route.scan.rpt)
+	mv $@.new $@
+	$(call write_status,detailed route,$(REPORT_DIR)/5_route.func.rpt)
+
+# final database, netlist and GDS, streamed with the seven-metal layer map
+gds: $(LAYOUT_DIR)/6_final.gds
+$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_route.def
+	rm -f $(RESULTS)/6_* $(LAYOUT_DIR)/6_*
+	$(call run_stages,do-finish do-gds,gds)
+	$(call write_def,$(RESULTS)/6_final.odb,$(LAYOUT_DIR)/6_final.def)
+	cp $(RESULTS)/6_final.v $(LAYOUT_DIR)/6_final.v
+	cp $(RESULTS)/6_final.gds $@.new
+	mv $@.new $@
+	$(call write_status,GDS,$(REPORT_DIR)/5_route.func.rpt)
+
+# the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
+LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+check-layers: $(LAYOUT_DIR)/6_final.gds
+	$(LAYER_CHECK) --gds $<
+	$(PYTHON_EXE) checks/layer_check_bad.py --input $< --output $(REPORT_DIR)/layer_check_bad.gds
+	! $(LAYER_CHECK) --gds $(REPORT_DIR)/layer_check_bad.gds > $(REPORT_DIR)/layer_check_bad.log
+	grep '^FAIL M8' $(REPORT_DIR)/layer_check_bad.log
+
 # the placed, scan-stitched netlist against the RTL, with the scan outputs left out of both
 equiv: $(LAYOUT_DIR)/3_place.def
 	$(call check_equivalence,$(RESULTS)/3_place.odb,$(LAYOUT_DIR)/3_place.v)
@@ -93,6 +161,13 @@ equiv: $(LAYOUT_DIR)/3_place.def
 picture: build/layout_picture.png
 build/layout_picture.png: $(LAYOUT_DIR)/3_place.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=800 \
+	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	test -s $@
+
+# picture of the routed layout, with the signal wires and straps of M2 to M7 over the cells
+picture-routed: build/layout_routed.png
+build/layout_routed.png: $(LAYOUT_DIR)/6_final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=1200 HIDDEN_LAYERS="M1 V1" \
 	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
 
@@ -132,3 +207,88 @@ ci: ci-function ci-flow
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
+
+# checks of the targets that sign-off does not measure, on the placed layout or on the one
+# given as CHECK_LAYOUT (a DEF; CHECK_SPEF adds its parasitics)
+CHECK_DIR = build/checks
+CHECK_THREADS = 4
+CHECK_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/3_place.def)
+CHECK_TREE ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/4_cts.def))
+CHECK_SPEF ?=
+CHECK_NETLIST = $(CHECK_DIR)/netlist/$(notdir $(CHECK_LAYOUT:.def=.v))
+KIT_MODELS = $(CHECK_DIR)/models/cells.v $(CHECK_DIR)/models/fakeram_256x64.v $(CHECK_DIR)/models/fakeram7_256x32.v
+CELL_MODELS = $(KIT_MODELS) models/fakeram7_64x28.v
+TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+include tools/checks.mk
+
+.PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist
+
+checks: check-slvt check-utilization check-scan check-reset check-power check-arrival
+
+$(KIT_MODELS) &: checks/cell_models.py
+	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
+
+# the layout's netlist, written afresh on every call since the layout can change under it
+check-netlist:
+	mkdir -p $(dir $(CHECK_NETLIST))
+	test -f $(CHECK_LAYOUT)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(CHECK_LAYOUT) NETLIST=$(CHECK_NETLIST) \
+	  openroad -exit -no_init -threads $(CHECK_THREADS) checks/def_netlist.tcl > $(CHECK_NETLIST).log 2>&1 \
+	  || { tail -20 $(CHECK_NETLIST).log; exit 1; }
+
+check-slvt:
+	mkdir -p $(CHECK_DIR)
+	! python3 checks/slvt_share.py tests/cases/slvt_bad.v > $(CHECK_DIR)/slvt_bad.log
+	grep '^FAIL slvt_share' $(CHECK_DIR)/slvt_bad.log
+	python3 checks/slvt_share.py $(CHECK_LAYOUT)
+
+UTILIZATION_CHECK = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --lef-dir $(PLATFORM_DIR)/lef
+check-utilization:
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/utilization_bad.sed $(LAYOUT_DIR)/2_floorplan.def > $(CHECK_DIR)/utilization_bad.def
+	! $(UTILIZATION_CHECK) --floorplan $(CHECK_DIR)/utilization_bad.def --layout $(CHECK_LAYOUT) \
+	  > $(CHECK_DIR)/utilization_bad.log
+	grep '^FAIL utilization' $(CHECK_DIR)/utilization_bad.log
+	$(UTILIZATION_CHECK) --floorplan $(LAYOUT_DIR)/2_floorplan.def --layout $(CHECK_LAYOUT)
+
+# the broken copy must fail on exactly one chain
+SCAN_CHECK = python3 checks/scan_shift.py --chains $(LAYOUT_DIR)/scan_chains.txt --models $(CELL_MODELS) \
+  --simulator "$(SIMULATE)"
+check-scan: check-netlist $(KIT_MODELS)
+	sed -f tests/cases/scan_bad.sed $(CHECK_NETLIST) > $(CHECK_DIR)/scan_bad.v
+	! $(SCAN_CHECK) --netlist $(CHECK_DIR)/scan_bad.v --work $(CHECK_DIR)/scan_bad > $(CHECK_DIR)/scan_bad.log
+	grep -c '^chain [0-9]*: ' $(CHECK_DIR)/scan_bad.log | grep -qx 1
+	grep '^FAIL scan_shift' $(CHECK_DIR)/scan_bad.log
+	$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
+
+# the broken copy must fail on s_axil_bresp; the RTL and the netlist both run before the verdict
+RESET_CHECK = python3 checks/reset_sim.py --models $(CELL_MODELS) --simulator "$(SIMULATE)"
+check-reset: check-netlist $(KIT_MODELS)
+	mkdir -p $(CHECK_DIR)/reset_bad_rtl
+	for file in $(RTL); do sed -f tests/cases/reset_bad.sed $$file > $(CHECK_DIR)/reset_bad_rtl/$$(basename $$file); done
+	! $(RESET_CHECK) --design $(addprefix $(CHECK_DIR)/reset_bad_rtl/,$(notdir $(RTL))) --name broken \
+	  --work $(CHECK_DIR)/reset_bad > $(CHECK_DIR)/reset_bad.log
+	grep '^unknown s_axil_bresp ' $(CHECK_DIR)/reset_bad.log
+	grep '^FAIL reset_sim' $(CHECK_DIR)/reset_bad.log
+	status=0; \
+	$(RESET_CHECK) --design $(RTL) --name rtl --work $(CHECK_DIR)/reset_rtl || status=1; \
+	$(RESET_CHECK) --design $(CHECK_NETLIST) --name $(notdir $(CHECK_NETLIST)) --work $(CHECK_DIR)/reset_netlist || status=1; \
+	exit $$status
+
+check-power: check-netlist $(KIT_MODELS)
+	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench tb/mannar_hrw_tb.sv --models $(CELL_MODELS) \
+	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
+	  --work $(CHECK_DIR)/power --simulator "$(SIMULATE_RANDOM_START)" --threads $(CHECK_THREADS)
+
+# a layout without a clock tree must fail
+ARRIVAL_CHECK = python3 checks/port_arrival.py --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
+  --threads $(CHECK_THREADS)
+check-arrival:
+	! $(ARRIVAL_CHECK) --layout $(LAYOUT_DIR)/3_place.def --work $(CHECK_DIR)/arrival_bad > $(CHECK_DIR)/arrival_bad.log
+	grep '^FAIL port_arrival' $(CHECK_DIR)/arrival_bad.log
+	test -n "$(CHECK_TREE)" || { echo "FAIL port_arrival: no layout with a clock tree under $(LAYOUT_DIR)"; exit 1; }
+	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/arrival

@@ -63,3 +63,19 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CLOCKS = core_clk axil_clk
 export SCAN_CHAINS = 15 1
+
+# clock tree; repair waits for post_cts.tcl, which reads the constraints again against the built tree
+export PRE_CTS_TCL = flow/pre_cts.tcl
+export POST_CTS_TCL = flow/post_cts.tcl
+export FLOW_SDC = constraints/mannar_hrw_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -max_slew 50
+
+# repair margins, in ps; the fakeram inputs ask about 50 ps of hold
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# global and detailed routing, on M2 to M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

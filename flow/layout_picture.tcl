@@ -5,9 +5,11 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_25
 }
 read_def $::env(DEF_FILE)
 
-# cells and macros in full, of the grid only the M6 straps
+# the placed picture shows cells, macros and the M6 straps; the routed one all metal layers
+set hidden {M1 M2 M3 M5 M7 V1 V2 V3 V4 V5 V6}
+if {[info exists ::env(HIDDEN_LAYERS)]} { set hidden $::env(HIDDEN_LAYERS) }
 set options {}
-foreach layer {M1 M2 M3 M5 M7 V1 V2 V3 V4 V5 V6} { lappend options -display_option [list Layers/$layer false] }
+foreach layer $hidden { lappend options -display_option [list Layers/$layer false] }
 lappend options -display_option {Instances/Physical/* false}
 lappend options -display_option {Misc/Instances/Names false}
 save_image -width $::env(WIDTH) {*}$options $::env(PICTURE)

@@ -40,3 +40,33 @@ macros. The record of each run that decided something is beside this file.
      - not routed
      - 29,271 cells, 52.1% placed
      - ``002_placement_macro_gates.rst``
+   * - clock trees, first build
+     - working tree after a9fd1de
+     - clock tree
+     - +10.0
+     - 0
+     - -1.09 at FF, TNS -302.1, hold repair at its buffer limit
+     - not routed
+     - not routed
+     - 53% placed
+     - ``003_clock_tree_balance.rst``
+   * - ``axil_clk`` root delayed to the ``core_clk`` arrival, delay cells for hold
+     - working tree after a9fd1de
+     - clock tree
+     - +2.1
+     - 0
+     - +5.4 at FF
+     - not routed
+     - not routed
+     - 54.7% placed
+     - ``003_clock_tree_balance.rst``
+   * - first route and GDS
+     - working tree after a9fd1de
+     - GDS, whole sign-off
+     - +21.7 in sign-off (global route +12.5)
+     - 0
+     - -0.9 at FF in sign-off, one endpoint
+     - 0 at global route
+     - 3 router markers in sign-off, 0 DRC beyond a stock block's
+     - 10,076 um2, 55% (filler cells aside)
+     - ``004_first_route.rst``

@@ -37,6 +37,11 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
+# power and drop from the bench's workload run, fed at the bump lattice of the sources file
+[power]
+mode = "func"
+workload = "test=workload"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
