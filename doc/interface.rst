@@ -92,30 +92,31 @@ when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high and no write is
 outstanding, and ``s_axil_arready`` when ``s_axil_arvalid`` is high and no
 read is outstanding. A write to a read-write register takes the bytes that
 ``s_axil_wstrb`` enables. Writes to read-only registers and counters are
-ignored and answered OKAY. An address with no register is answered SLVERR,
-and a read of it returns 0.
+ignored and answered OKAY. An address with no register is answered DECERR,
+and a read of it returns 0. SLVERR is kept for a table command with a code of
+5 to 7 and for accesses that a core reset cuts short.
 
-======  ===================  ======  ========  ===================================================
-Offset  Register             Access  Reset     Contents
-======  ===================  ======  ========  ===================================================
+======  ===================  ======  ==========  ===================================================
+Offset  Register             Access  Reset       Contents
+======  ===================  ======  ==========  ===================================================
 0x000   ``ID``               RO      0x4D485257  block identifier
-0x004   ``CONFIG``           RO      4         bits 2:0 ``PUSH_DEPTH``
-0x010   ``TABLE_INDEX``      RW      0         bits 8:0 entry index, other bits read 0
-0x014   ``TABLE_DATA_LO``    RW      0         entry bits 31:0
-0x018   ``TABLE_DATA_HI``    RW      0         entry bits 63:32
-0x01C   ``TABLE_COMMAND``    RW      0         bit 0 write (1) or read (0), bits 6:4 table, other bits read 0
-0x100   ``FRAMES_IN``        RC      0         first beats accepted
-0x104   ``FRAMES_OUT``       RC      0         frames whose last beat was taken at the output
-0x108   ``DROP_L1_INVALID``  RC      0         dropped, level-1 entry invalid
-0x10C   ``DROP_L2_INVALID``  RC      0         dropped, level-2 entry invalid
-0x110   ``DROP_LIMIT``       RC      0         dropped, more than three pops or ``PUSH_DEPTH`` pushes
-0x114   ``DROP_TRUNCATED``   RC      0         dropped, frame ends inside what the rewrite reads
-0x118   ``DROP_UNDERFLOW``   RC      0         dropped, pop or swap on an empty stack
-0x11C   ``DROP_TTL``         RC      0         dropped, incoming TTL 0 or 1
-0x120   ``DROP_PAYLOAD``     RC      0         dropped, last label popped over a payload not IPv4 or IPv6
-0x124   ``MTU_EXCEEDED``     RC      0         sent with the MTU flag
-0x128   ``PASS_THROUGH``     RC      0         frames of another ethertype
-======  ===================  ======  ========  ===================================================
+0x004   ``CONFIG``           RO      4           bits 2:0 ``PUSH_DEPTH``
+0x010   ``TABLE_INDEX``      RW      0           bits 8:0 entry index, other bits read 0
+0x014   ``TABLE_DATA_LO``    RW      0           entry bits 31:0
+0x018   ``TABLE_DATA_HI``    RW      0           entry bits 63:32
+0x01C   ``TABLE_COMMAND``    RW      0           bit 0 write (1) or read (0), bits 6:4 table, other bits read 0
+0x100   ``FRAMES_IN``        RC      0           first beats accepted
+0x104   ``FRAMES_OUT``       RC      0           frames whose last beat was taken at the output
+0x108   ``DROP_L1_INVALID``  RC      0           dropped, level-1 entry invalid
+0x10C   ``DROP_L2_INVALID``  RC      0           dropped, level-2 entry invalid
+0x110   ``DROP_LIMIT``       RC      0           dropped, more than three pops or ``PUSH_DEPTH`` pushes
+0x114   ``DROP_TRUNCATED``   RC      0           dropped, frame ends inside what the rewrite reads
+0x118   ``DROP_UNDERFLOW``   RC      0           dropped, pop or swap on an empty stack
+0x11C   ``DROP_TTL``         RC      0           dropped, incoming TTL 0 or 1
+0x120   ``DROP_PAYLOAD``     RC      0           dropped, last label popped over a payload not IPv4 or IPv6
+0x124   ``MTU_EXCEEDED``     RC      0           sent with the MTU flag
+0x128   ``PASS_THROUGH``     RC      0           frames of another ethertype
+======  ===================  ======  ==========  ===================================================
 
 The counters are 32 bits wide, wrap, and are cleared by a read (RC). A counter
 event in any cycle is counted exactly once: either in the value that a read
@@ -130,7 +131,8 @@ The tables are reached through ``TABLE_INDEX``, ``TABLE_DATA_LO``,
 ``s_axil_wstrb[0]`` set starts an access to the table that bits 6:4 select, at
 the entry that ``TABLE_INDEX`` gives. Its write response comes only when the
 access has completed, so a master that waits for each response never sees an
-access in progress.
+access in progress. Codes 5 to 7 are stored in the register and answered
+SLVERR, and no access is made.
 
 =====  ========================  ========================  =================
 Code   Table                     Entry bits written/read   Index bits used
@@ -140,7 +142,7 @@ Code   Table                     Entry bits written/read   Index bits used
 2      next-hop entries          31:0                      8:0
 3      TC remark map             27:0                      5:0
 4      pipe-mode map             27:0                      5:0
-5-7    none: stored in the register, answered SLVERR, no access
+5-7    none                      none                      none
 =====  ========================  ========================  =================
 
 A write access stores ``TABLE_DATA_HI`` and ``TABLE_DATA_LO`` (the bits that

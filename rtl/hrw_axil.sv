@@ -33,7 +33,8 @@ module hrw_axil (
   input  logic        reg_busy,
   input  logic        reg_done,
   input  logic [31:0] reg_rdata,
-  input  logic        reg_error
+  input  logic        reg_error,
+  input  logic        reg_decode_error
 );
 
   // reset samples
@@ -153,13 +154,16 @@ module hrw_axil (
   // write response
   logic bvalid_q;
   logic bresp_error_q;
+  logic bresp_decode_q;
   logic bresp_fresh_q;
+  logic write_cancel;
   logic write_response;
 
   // A response loaded at the edge that first samples the core reset belongs
   // to an access still outstanding at that edge, so it is shown as SLVERR.
   assign s_axil_bvalid = bvalid_q & axil_rst_n_q;
-  assign s_axil_bresp = {bresp_error_q | (bresp_fresh_q & core_reset), 1'b0};
+  assign write_cancel = bresp_fresh_q & core_reset;
+  assign s_axil_bresp = {bresp_error_q | write_cancel, bresp_decode_q & ~write_cancel};
   assign write_response = s_axil_bvalid & s_axil_bready;
 
   always_ff @(posedge axil_clk) begin
@@ -168,6 +172,7 @@ module hrw_axil (
       write_pending_q <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_error_q <= 1'b0;
+      bresp_decode_q <= 1'b0;
       bresp_fresh_q <= 1'b0;
     end else begin
       bresp_fresh_q <= 1'b0;
@@ -191,13 +196,16 @@ module hrw_axil (
         if (write_outstanding_q & ~bvalid_q) begin
           bvalid_q <= 1'b1;
           bresp_error_q <= 1'b1;
+          bresp_decode_q <= 1'b0;
         end
         if (bresp_fresh_q) begin
           bresp_error_q <= 1'b1;
+          bresp_decode_q <= 1'b0;
         end
       end else if (complete & request_write_q) begin
         bvalid_q <= 1'b1;
         bresp_error_q <= reg_error;
+        bresp_decode_q <= reg_decode_error;
         bresp_fresh_q <= 1'b1;
       end
     end
@@ -206,6 +214,7 @@ module hrw_axil (
   // read response
   logic        rvalid_q;
   logic        rresp_error_q;
+  logic        rresp_decode_q;
   logic        rresp_fresh_q;
   logic [31:0] rdata_q;
   logic        read_cancel;
@@ -213,7 +222,7 @@ module hrw_axil (
 
   assign read_cancel = rresp_fresh_q & core_reset;
   assign s_axil_rvalid = rvalid_q & axil_rst_n_q;
-  assign s_axil_rresp = {rresp_error_q | read_cancel, 1'b0};
+  assign s_axil_rresp = {rresp_error_q | read_cancel, rresp_decode_q & ~read_cancel};
   assign s_axil_rdata = read_cancel ? 32'd0 : rdata_q;
   assign read_response = s_axil_rvalid & s_axil_rready;
 
@@ -223,6 +232,7 @@ module hrw_axil (
       read_pending_q <= 1'b0;
       rvalid_q <= 1'b0;
       rresp_error_q <= 1'b0;
+      rresp_decode_q <= 1'b0;
       rresp_fresh_q <= 1'b0;
     end else begin
       rresp_fresh_q <= 1'b0;
@@ -246,13 +256,16 @@ module hrw_axil (
         if (read_outstanding_q & ~rvalid_q) begin
           rvalid_q <= 1'b1;
           rresp_error_q <= 1'b1;
+          rresp_decode_q <= 1'b0;
         end
         if (rresp_fresh_q) begin
           rresp_error_q <= 1'b1;
+          rresp_decode_q <= 1'b0;
         end
       end else if (complete & ~request_write_q) begin
         rvalid_q <= 1'b1;
         rresp_error_q <= reg_error;
+        rresp_decode_q <= reg_decode_error;
         rresp_fresh_q <= 1'b1;
       end
     end

@@ -31,7 +31,8 @@ module hrw_output (
   logic             full;
   logic [1:0]       read_pointer;
   logic [1:0]       write_pointer;
-  logic [Width-1:0] head;
+  logic [Width-2:0] head;
+  logic             head_last;
   logic [Width-1:0] incoming;
   logic [Width-1:0] head_next;
 
@@ -115,9 +116,18 @@ module hrw_output (
   end
 
   always_ff @(posedge head_clk)
-    head <= head_next;
+    head <= head_next[Width-2:0];
 
-  assign {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} = head;
+  // tlast is reset with the valid, so no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_last <= 1'b0;
+    else if (head_from_input | head_from_entry)
+      head_last <= head_next[Width-1];
+  end
+
+  assign m_axis_tlast = head_last;
+  assign {m_axis_tuser, m_axis_tkeep, m_axis_tdata} = head;
 
   // The reset register is one edge behind the port, so the valid is also
   // masked by it to fall at the first edge that samples the reset.

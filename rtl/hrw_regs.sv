@@ -14,6 +14,7 @@ module hrw_regs #(
   output logic        reg_done,
   output logic [31:0] reg_rdata,
   output logic        reg_error,
+  output logic        reg_decode_error,
 
   output logic        table_req,
   output logic        table_write,
@@ -47,6 +48,7 @@ module hrw_regs #(
   logic busy_q;
   logic done_q;
   logic error_q;
+  logic decode_error_q;
   logic table_req_q;
   logic take;
   logic write_take;
@@ -117,8 +119,10 @@ module hrw_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       error_q <= 1'b0;
+      decode_error_q <= 1'b0;
     end else if (take) begin
       error_q <= ~mapped | table_refused;
+      decode_error_q <= ~mapped;
     end
   end
 
@@ -135,6 +139,7 @@ module hrw_regs #(
   assign reg_busy = busy_q;
   assign reg_done = done_q;
   assign reg_error = error_q;
+  assign reg_decode_error = decode_error_q;
 
   // table index
   logic       index_enable;

@@ -177,6 +177,7 @@ module mannar_hrw #(
   logic         reg_done;
   logic [31:0]  reg_rdata;
   logic         reg_error;
+  logic         reg_decode_error;
 
   logic [5:1]   stage_enable;
   logic         stage1_clk;
@@ -576,7 +577,8 @@ module mannar_hrw #(
     .reg_busy       (reg_busy),
     .reg_done       (reg_done),
     .reg_rdata      (reg_rdata),
-    .reg_error      (reg_error)
+    .reg_error      (reg_error),
+    .reg_decode_error (reg_decode_error)
   );
 
   hrw_regs #(
@@ -594,6 +596,7 @@ module mannar_hrw #(
     .reg_done           (reg_done),
     .reg_rdata          (reg_rdata),
     .reg_error          (reg_error),
+    .reg_decode_error   (reg_decode_error),
     .table_req          (table_req),
     .table_write        (table_write),
     .table_select       (table_select),

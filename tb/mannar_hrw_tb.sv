@@ -33,6 +33,7 @@ module mannar_hrw_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
 
   localparam int CTRL_LATENCY = 0;
   localparam int CTRL_RATE = 1;
@@ -1157,8 +1158,8 @@ module mannar_hrw_tb;
       reg_expect(REG_ID + 12'(a), ID_VALUE);
 
     foreach (holes[i]) begin
-      reg_expect(holes[i], 0, SLVERR);
-      reg_write(holes[i], 32'hFFFF_FFFF, SLVERR);
+      reg_expect(holes[i], 0, DECERR);
+      reg_write(holes[i], 32'hFFFF_FFFF, DECERR);
     end
     reg_write(REG_ID, 0);
     reg_write(REG_CONFIG, 0);
