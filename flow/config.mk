@@ -38,6 +38,7 @@ export MACRO_ROW = u_mem_maps u_mem_l1 u_mem_l2 u_mem_nh
 export MACRO_ROW_WEST = 15
 export MACRO_CHANNEL = 6
 export MACRO_GAP = 2.16
+export MACRO_STACK_GAP = 1.08
 export MACRO_PLACE_HALO = 3 2
 export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2

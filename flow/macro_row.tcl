@@ -51,9 +51,11 @@ foreach group $groups {
   # images whose pins face one channel
   set left [expr {$core_left + (($cursor - $core_left + $site_width - 1) / $site_width) * $site_width}]
   if {2 * $height <= $tallest} {
-    set places [list [list $left $core_top R0] [list $left [expr {$core_top - $height}] R0]]
+    # the gap keeps the router off the edge where the two would abut, since pins lie at both ends of it
+    set stack_gap [expr {round($::env(MACRO_STACK_GAP) * $dbu)}]
+    set places [list [list $left $core_top R0] [list $left [expr {$core_top - $height - $stack_gap}] R0]]
     set right [expr {$left + $width}]
-    set span [expr {2 * $height}]
+    set span [expr {2 * $height + $stack_gap}]
     set keep_out {}
   } else {
     set east [expr {$left + $width + $channel}]

@@ -5,18 +5,21 @@ The first clock tree run built both trees from the placed design with a skew lim
 BUFx4 to BUFx12 cells and clock wires estimated on M5, with the macro clock pins taken off
 their gates during the build. The ``core_clk`` tree has 658 buffers, seven levels and 10,192
 sinks behind the root clock gates, with a latency of 233.9 to 241.3 ps at the slow corner. The
-``axil_clk`` tree has seven buffers and a latency of 113.3 to 114.4 ps::
+``axil_clk`` tree has seven buffers and a latency of 113.3 to 114.4 ps.
 
-  [INFO CTS-0901]  Latency 233.9 - 241.3 ps, skew 7.4 ps, largest slew at a register 41.2 ps, wire 17870 um
-  [INFO CTS-0901]  Latency 113.3 - 114.4 ps, skew 1.1 ps, largest slew at a register 25.7 ps, wire 299 um
+=============  ===================  =========  =========================  ==========
+Clock          Latency (ps)         Skew (ps)  Register slew (ps)         Wire (um)
+=============  ===================  =========  =========================  ==========
+``core_clk``   233.9 to 241.3       7.4        41.2                        17,870
+``axil_clk``   113.3 to 114.4       1.1        25.7                        299
+=============  ===================  =========  =========================  ==========
 
 The two clocks are one source and are timed together, so every path between the domains saw
 about 125 ps of tree skew. Hold repair at the fast corner started from 7,512 failing endpoints,
 the worst at -65.1 ps on ``u_regs/data_lo_q[8]`` (register port data into the ``core_clk``
-domain), and stopped at its buffer limit::
-
-  [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 7005 buffers
-      final |       4 |    7005 |            0 |    +5.8% |  -1.062 | -306.144 | u_output\/g_entry\[1\].stored\[593\]$_DFF_P_/SI
+domain), and stopped at its buffer limit of 7,005 buffers with 4 endpoints still failing
+(worst -1.06 ps, TNS -306 ps, 5.8% more area). The log lines are kept in
+``tools/log_excerpts.rst``.
 
 ``flow/post_cts.tcl`` now delays the ``axil_clk`` root by BUFx4 cells, one at a time, until its
 mean register arrival at the slow corner is within 12 ps of the ``core_clk`` mean. Five were
