@@ -38,6 +38,16 @@ define report_timing
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# hold repair on a routed database at the fast corner, with its own incremental route
+define hold_eco
+	@echo "laypnr: hold ECO of $(1)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(FLOW_SDC) FAST_LIB_FILES="$(FAST_LIBS)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRC_REPORT=$(3:.log=.drc) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_hold.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -h '^eco:\|Number of violations' $(3)
+	@grep -q 'Number of violations = 0\.' $(3) || { echo "hold ECO: the router left violations"; exit 1; }
+endef
+
 # setup at the slow corner and hold at the fast one, on placement estimates or extracted wires
 define report_corners
 	@echo "laypnr: timing of $(1) at both corners, $(3) parasitics"
