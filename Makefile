@@ -38,7 +38,7 @@ endef
 
 include tools/flow.mk
 
-.PHONY: platform synth floorplan place cts grt route gds check-layers early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds check-layers eco early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -51,6 +51,7 @@ STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report_corner
   constraints/mannar_hrw_ports.sdc tools/flow.mk
 STAMP_grt = flow/config.mk tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
+STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) tools/flow.mk
 STAMP_gds = flow/config.mk tools/flow.mk
 
 $(STAMP_DIR)/%.sha: FORCE
@@ -131,12 +132,25 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
 	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_func.sdc,extracted,$(REPORT_DIR)/5_route.func.rpt)
 	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_route.scan.rpt)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	mv $@.new $@
 	$(call write_status,detailed route,$(REPORT_DIR)/5_route.func.rpt)
 
+# hold ECO on the routed database, which the final stage then takes as its route
+ECO_HOLD_MARGIN = 2.5
+eco: $(LAYOUT_DIR)/5_eco.def
+$(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def
+	rm -f $(LAYOUT_DIR)/5_eco.* $(LAYOUT_DIR)/6_*
+	$(call hold_eco,$(RESULTS)/5_route_routed.odb,$(RESULTS)/5_route.odb,$(REPORT_DIR)/5_eco.log)
+	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
+	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_func.sdc,extracted,$(REPORT_DIR)/5_eco.func.rpt)
+	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_eco.scan.rpt)
+	mv $@.new $@
+	$(call write_status,hold ECO,$(REPORT_DIR)/5_eco.func.rpt)
+
 # final database, netlist and GDS, streamed with the seven-metal layer map
 gds: $(LAYOUT_DIR)/6_final.gds
-$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_route.def
+$(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_eco.def
 	rm -f $(RESULTS)/6_* $(LAYOUT_DIR)/6_*
 	$(call run_stages,do-finish do-gds,gds)
 	$(call write_def,$(RESULTS)/6_final.odb,$(LAYOUT_DIR)/6_final.def)
@@ -204,6 +218,10 @@ ci-function:
 ci-flow: check-floorplan early equiv
 
 ci: ci-function ci-flow
+
+# the whole sign-off from a clean checkout: layout to GDS, the project's own checks, then the command
+signoff: gds check-layers checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mannar_hrw | tee build/signoff.log
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early

@@ -1,0 +1,43 @@
+# hold on the routed database at the fast corner alone, where hold binds
+foreach file $::env(FAST_LIB_FILES) { read_liberty $file }
+read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set block [ord::get_db_block]
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "eco: before, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
+
+# fillers out, keeping their masters for the refill
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    dict set fill_masters $master 1
+    odb::dbInst_destroy $inst
+  }
+}
+
+# The flow's repair runs on placement wires and leaves a few macro data inputs a fraction
+# of a picosecond short of their 50 ps hold once routed. Repair them here on the extracted
+# wires, so that only the narrow misses get delay cells.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+detailed_placement
+global_route -end_incremental
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "eco: after, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
+write_db $::env(OUTPUT_ODB)
