@@ -52,16 +52,16 @@ run is in the run records and the README.
        woken by a registered ``s_axis_tvalid``. The FIFO gate opens on a write
        or a read. Only stages 1 to 7 use the advance enable.
      - ``test=backpressure`` (idle then burst, stalls at every FIFO
-       occupancy), passing on the RTL. The netlist runs come with sign-off's
-       gate simulation, not run yet.
+       occupancy), passing on the RTL and, in sign-off's gate simulation, on
+       the synthesized and routed netlists
    * - R5
      - About 3,400 flops clocked at idle gave 13 to 25% of full-load
        standard-cell power against the 15% limit.
      - medium
      - Registers and counters sit behind leaf gates, the skid buffer sleeps,
        and under 5% of flops stay ungated.
-     - ``test=idle`` and ``test=workload`` on the final netlist, with the
-       idle-power script (final netlist not reached yet)
+     - ``test=idle`` and ``test=workload`` on the routed netlist with
+       ``make check-power``: 2.7% at the typical corner on estimated wires
    * - R6
      - Pops of five labels, a 16-byte frame that pops, and an incoming TTL of
        0 could not be represented or were forwarded wrongly.
@@ -93,8 +93,8 @@ run is in the run records and the README.
      - Every bump row carries both rails, alternating every 25 um, and the
        block's origin on the lattice is a placement rule. The drop is signed
        off on exactly that lattice.
-     - sign-off drop check with feed points from the lattice (routed layout
-       not reached yet)
+     - sign-off drop check with feed points from the lattice: 2.55% on the
+       routed layout
    * - R10
      - Port registers in separately built gated branches showed 84 ps of
        skew against a window of about 45 ps.
@@ -102,8 +102,8 @@ run is in the run records and the README.
      - Gated subtrees are built to one common latency, port registers are
        balanced to the mean arrival, and chains start and end near the north
        edge.
-     - sign-off clock check and the port-register arrival report (clock tree
-       not built yet)
+     - sign-off clock check (port-register skew 13.7 ps) and
+       ``make check-arrival`` (23.0 ps from the mean against 45.5 ps)
    * - N1
      - The limit of 100,000 cells was read as relaxing the planned 50,000.
      - none

@@ -49,8 +49,19 @@ lines and 99.4% of branches covered, and 30 of 30 drawn mutants and 19 of 20
 control mutants caught. The one survivor changes bit 16 of the ``FRAMES_OUT``
 counter, which needs 65,536 frames between two reads.
 
-The gate-level runs, the scan shift simulation and the four-state reset
-simulation have not been run yet.
+In the whole sign-off run on the layout of commit 98646a1, every run also
+passed on the synthesized and the routed netlists from three random starts and
+from all ones.
+
+The project's own simulations run on a netlist written from the routed layout
+(``make check-scan`` and ``make check-reset``). A pattern shifted through each
+of the 16 chains arrives whole at its scan output, inverted where the chain
+has an odd number of flops. From an unknown start, with both resets held for
+16 ``core_clk`` cycles, none of the ten control outputs is unknown in the 64
+cycles after release, on the RTL or on the netlist. The data buses
+(``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``, ``s_axil_rdata``) carry
+no reset and are not judged, and neither is ``scan_out``, which carries the
+chains' data alone.
 
 Checks seen to fail
 -------------------
@@ -71,4 +82,15 @@ testbench compare                   a corrupted output byte, a wrong expected co
 ``flow/stack_trim.py``              the untrimmed kit LEF, both checks failed
 equivalence                         one AND gate of the placed netlist changed to an OR gate; the
                                     proof ended undecided (exit 2), which fails ``make equiv``
+``checks/scan_shift.py``            one flop's scan input tied low (``tests/cases/scan_bad.sed``),
+                                    exactly that chain failed
+``checks/reset_sim.py``             the reset of the write response flag removed
+                                    (``tests/cases/reset_bad.sed``), ``s_axil_bresp`` unknown
+``checks/slvt_share.py``            ``tests/cases/slvt_bad.v``, 66.7% SLVT, failed
+``checks/utilization.py``           28 rows removed (``tests/cases/utilization_bad.sed``), failed
+``checks/idle_power.py``            the workload run given as the idle run, 100%, failed (by hand,
+                                    since the run takes six minutes)
+``checks/port_arrival.py``          the placed layout without a clock tree, 788 ps of spread,
+                                    failed on every call
+``checks/layer_check.py``           a copy of the GDS with one M8 shape, failed on every call
 ==================================  ==============================================================

@@ -26,7 +26,7 @@ port's RTL, which answers only OKAY and SLVERR and ignores the two low address b
 
 The project's own timing report after routing (``flow/report_corners.tcl``, extracted wires)
 read -51.6 ps of hold at the fast corner on the same kind of path, against -0.9 ps in sign-off.
-The report reads the macro views once for both corners (STA-1140), which is the likely cause,
+The report reads the macro views once for both corners, as the timer warns, which is the likely cause,
 and its hold figures are not used until that is mended.
 
 ==================================================  =================  ==========================

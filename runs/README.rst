@@ -61,7 +61,7 @@ macros. The record of each run that decided something is beside this file.
      - 54.7% placed
      - ``003_clock_tree_balance.rst``
    * - first route and GDS
-     - working tree after a9fd1de
+     - 7889f8a
      - GDS, whole sign-off
      - +21.7 in sign-off (global route +12.5)
      - 0
@@ -70,3 +70,23 @@ macros. The record of each run that decided something is beside this file.
      - 3 router markers in sign-off, 0 DRC beyond a stock block's
      - 10,076 um2, 55% (filler cells aside)
      - ``004_first_route.rst``
+   * - DECERR, reset last bit, gap between the stacked maps
+     - 98646a1
+     - GDS, whole sign-off
+     - +42.5 in sign-off
+     - 0
+     - -0.26 at FF in sign-off, two endpoints
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 6,249 um2 of cells, 54.6%
+     - ``005_structure_and_stack_gap.rst``
+   * - hold margin 8 ps, or 12 ps more at the macro clock pins
+     - trials on 98646a1, not kept
+     - global route
+     - +54.1 after the tree
+     - 0
+     - +5.7 after the tree
+     - 1 to 3 tracks, routing stopped
+     - not routed
+     - not recorded
+     - ``005_structure_and_stack_gap.rst``
