@@ -157,7 +157,7 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_eco.def
 	cp $(RESULTS)/6_final.v $(LAYOUT_DIR)/6_final.v
 	cp $(RESULTS)/6_final.gds $@.new
 	mv $@.new $@
-	$(call write_status,GDS,$(REPORT_DIR)/5_route.func.rpt)
+	$(call write_status,GDS,$(REPORT_DIR)/5_eco.func.rpt)
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

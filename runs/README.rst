@@ -90,3 +90,13 @@ macros. The record of each run that decided something is beside this file.
      - not routed
      - not recorded
      - ``005_structure_and_stack_gap.rst``
+   * - hold ECO on the routed database
+     - 1904127
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +42.5 in sign-off
+     - 0
+     - +6.56 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 6,309 um2 of cells, 54.9%
+     - ``006_hold_eco.rst``
