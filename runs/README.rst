@@ -100,3 +100,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 6,309 um2 of cells, 54.9%
      - ``006_hold_eco.rst``
+   * - ``make signoff`` from a clean checkout
+     - c9f825d
+     - GDS, own checks, whole sign-off: SIGNOFF PASS
+     - +42.5 in sign-off
+     - 0
+     - +6.56 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 6,309 um2 of cells, 54.9%
+     - ``006_hold_eco.rst``
