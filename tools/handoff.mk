@@ -1,0 +1,20 @@
+# hand-off views: laypnr writes each corner's views and each mode's constraints in a session of its own
+
+# SPEF and Liberty of one corner, and the LEF abstract where a file is named
+define write_views
+	@echo "laypnr: $(1) views of $(HANDOFF_ODB)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(2)" SDC_FILE=$(HANDOFF_VIEW_SDC) \
+	  LIBRARY_NAME=$(TOP)_$(1) LIBERTY_FILE=$(HANDOFF_DIR)/$(TOP)_$(1).lib SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
+	  $(if $(3),LEF_FILE=$(3)) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_views.tcl \
+	  > $(HANDOFF_WORK)/views_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
+	@grep -H '^worst slack' $(HANDOFF_WORK)/views_$(1).log
+endef
+
+# one mode's constraints, resolved on the slow corner's parasitics
+define write_constraints
+	@echo "laypnr: constraints of mode $(1)"
+	@ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(SLOW_LIBS)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_ss.spef \
+	  SDC_FILE=constraints/$(TOP)_$(1).sdc OUTPUT_SDC=$(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_constraints.tcl \
+	  > $(HANDOFF_WORK)/constraints_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$(1).log; exit 1; }
+endef
