@@ -37,8 +37,9 @@ define newline
 endef
 
 include tools/flow.mk
+include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds check-layers eco early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -53,6 +54,8 @@ STAMP_grt = flow/config.mk tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
 STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) tools/flow.mk
 STAMP_gds = flow/config.mk tools/flow.mk
+STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py $(MODE_SDC) \
+  constraints/mannar_hrw_ports.sdc tools/handoff.mk
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -159,6 +162,51 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_eco.def
 	mv $@.new $@
 	$(call write_status,GDS,$(REPORT_DIR)/5_eco.func.rpt)
 
+# hand-off views of the routed database
+HANDOFF_DIR = build/handoff
+HANDOFF_WORK = $(REPORT_DIR)/handoff
+HANDOFF_ODB = $(RESULTS)/6_final.odb
+HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/$(TOP)_func.views.sdc
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
+  $(TOP)_func.sdc $(TOP)_scan.sdc $(TOP)_scan_chains.txt stack_trim.py
+
+# The timing views are written from the functional constraints without the ports' driving cell,
+# so that no arc of the model holds the delay of a cell outside the block.
+handoff: check-handoff
+$(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	grep -q '^set_driving_cell' constraints/$(TOP)_ports.sdc
+	sed '/^set_driving_cell/d' constraints/$(TOP)_ports.sdc > $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
+	sed 's|^source constraints/$(TOP)_ports.sdc$$|source $(HANDOFF_WORK)/$(TOP)_ports.views.sdc|' \
+	  constraints/$(TOP)_func.sdc > $(HANDOFF_VIEW_SDC)
+	grep -qx 'source $(HANDOFF_WORK)/$(TOP)_ports.views.sdc' $(HANDOFF_VIEW_SDC)
+	! grep 'set_driving_cell' $(HANDOFF_VIEW_SDC) $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
+
+	$(call write_views,ss,$(SLOW_LIBS),$(HANDOFF_DIR)/$(TOP).lef)
+	$(call write_views,ff,$(FAST_LIBS))
+	$(foreach mode,func scan,$(call write_constraints,$(mode))$(newline))
+
+	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(LAYOUT_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	cp flow/stack_trim.py $(HANDOFF_DIR)/stack_trim.py
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > MANIFEST.new
+	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
+	mv $@.new $@
+
+# the views against each other; a copy with one LEF pin gone and the slow Liberty given as the
+# fast one must fail on both
+HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v
+check-handoff: $(HANDOFF_DIR)/MANIFEST
+	cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST
+	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/bad.lef
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad.lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
+	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib > $(HANDOFF_WORK)/check_bad.log
+	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 2
+	grep '^FAIL' $(HANDOFF_WORK)/check_bad.log
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
+	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib | tee $(HANDOFF_WORK)/check.log
+
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 check-layers: $(LAYOUT_DIR)/6_final.gds
@@ -224,7 +272,7 @@ signoff: gds check-layers checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mannar_hrw | tee build/signoff.log
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
 
 # checks of the targets that sign-off does not measure, on the placed layout or on the one
 # given as CHECK_LAYOUT (a DEF; CHECK_SPEF adds its parasitics)

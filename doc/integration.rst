@@ -64,3 +64,88 @@ the ``axil_clk`` flops. ``scan_en`` must be 0 in operation. The scan flops of
 the kit have an inverting output, so a chain with an odd number of flops
 inverts what it shifts. The flow writes the order of every chain to
 ``build/layout/scan_chains.txt``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the block to ``build/handoff`` from the
+routed database of the final stage. The GDS, netlist and scan chain order are
+copies of the flow's files. The abstract, parasitics, timing models and
+constraints are written by the place-and-route tool, each corner and each mode
+in a session of its own.
+
+================================  ==============================================================
+File                              Contents
+================================  ==============================================================
+``mannar_hrw.gds``                the routed layout with the cells merged, nothing above M7
+``mannar_hrw.lef``                abstract: outline, pins on their layers, obstructions
+``mannar_hrw.v``                  the routed netlist, without filler and tap cells
+``mannar_hrw_ss.lib``             timing model at SS (0.63 V, 100 C), library ``mannar_hrw_ss``
+``mannar_hrw_ff.lib``             timing model at FF (0.77 V, 0 C), library ``mannar_hrw_ff``
+``mannar_hrw_ss.spef``            extracted parasitics that the SS model was timed with
+``mannar_hrw_ff.spef``            extracted parasitics that the FF model was timed with
+``mannar_hrw_func.sdc``           functional mode constraints
+``mannar_hrw_scan.sdc``           scan shift mode constraints
+``mannar_hrw_scan_chains.txt``    scan chains: a header line for each chain, then its flops
+                                  from scan input to scan output
+``stack_trim.py``                 the script that builds the seven-metal platform from the kit
+``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
+================================  ==============================================================
+
+The abstract has 1,365 signal pins, 1,222 of them on M4 along the west and
+east edges and 143 on M5 along the north edge, and the VDD and VSS straps on
+M7 as supply pins. Every layer from M1 to M7 is obstructed over the whole
+outline, because the block's own wiring and power grid use all seven, so the
+chip routes nothing across the block. The implant layers that the writer also
+obstructs are removed from the file.
+
+Each timing model is written in a session that has only its own corner's
+libraries loaded. The parasitics are extracted afresh in that session and
+written to the SPEF file, which is then read back, so that the model is timed
+from exactly the file that is handed off. ASAP7's extraction rules hold a
+single process model, so both SPEF files carry the same wire resistance and
+capacitance, and they differ only in the last digits of a few values. The
+models describe the functional mode. They are written from the functional
+constraints with the ports' ``set_driving_cell`` removed, to avoid a model
+whose arcs hold the delay of a driver outside the block. Their arcs count from
+the clock ports, so clock-to-output and the input checks include the block's
+clock tree. At SS and an ideal clock edge, the model's minimum and maximum
+clock tree arcs are 194 and 323 ps on ``core_clk``, and 227 and 234 ps on
+``axil_clk``.
+
+The two SDC files are the mode constraints in ``constraints/`` as the timer
+reads them on the routed block with the SS parasitics, written back out as
+plain SDC. Every port budget then names the register clock pin that the
+constraints chose as its reference, the clocks are propagated, and the files
+need neither the project's port groups nor the sign-off helper that the
+source files use. Times are in ps and loads in fF.
+
+``make check-handoff``, which ``make handoff`` runs, reads both Liberty files
+with OpenSTA and requires that they, the abstract and the netlist have the
+same ports with the same directions, that the abstract names no layer outside
+M1 to M7 and the vias between them, and that the worst clock-to-output of the FF model lies below that
+of the SS model. It must also fail on a copy of the abstract without
+``scan_en`` and with the SS model given as the FF one. The figures below are
+read from the models at 20 ps input transition and a 4 fF load.
+
+========================  =========  =========
+Output                    SS (ps)    FF (ps)
+========================  =========  =========
+``m_axis_tvalid``         563.3      314.8
+``m_axis_tdata[0]``       361.6      203.1
+``m_axis_tdata[511]``     343.7      194.0
+``s_axis_tready``         393.2      218.4
+``s_axil_rdata[0]``       426.5      241.8
+========================  =========  =========
+
+========================  ============  ============  ===========  ===========
+Input                     setup SS      setup FF      hold SS      hold FF
+========================  ============  ============  ===========  ===========
+``s_axis_tvalid``         104.6         47.7          156.0        96.6
+``s_axis_tdata[0]``       6.7           -9.9          136.8        92.5
+``m_axis_tready``         168.4         80.2          132.1        85.9
+``s_axil_wdata[0]``       -99.8         -65.9         177.9        111.3
+``core_rst_n``            88.0          50.9          117.2        77.1
+========================  ============  ============  ===========  ===========
+
+The worst clock-to-output is at ``m_axis_tvalid`` in both models.
