@@ -33,9 +33,12 @@ Clocks and resets
 with rising edges aligned, because paths between the two are timed as
 synchronous and have no synchronizer. Both resets are synchronous and active
 low and must each be held for at least 16 ``core_clk`` cycles with the clocks
-running. After ``core_rst_n`` the block takes the next beat on packet in as the
-first beat of a frame, so the traffic manager must be reset with it or restart
-at a frame boundary.
+running. ``core_rst_n`` must be asserted together with a reset of the stream
+ports of both neighbours. After it the block takes the next beat on packet in
+as the first beat of a frame, so the traffic manager must resume at a frame
+boundary. A frame that was partly sent on packet out is cut without TLAST, so
+the MAC must discard the frame that it has open, or it joins the next frame to
+it and sends both as one with a good FCS.
 
 Tables
 ------

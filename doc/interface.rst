@@ -178,7 +178,15 @@ interface and the counters. Frames in flight are lost. A frame that was partly
 sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid`` is low from the
 first edge that samples the reset low. ``s_axis_tready`` is low while
 ``core_rst_n`` is low and for at least one cycle after. After the reset, the
-next beat accepted is taken as the first beat of a frame. While ``core_rst_n``
+next beat accepted is taken as the first beat of a frame.
+
+Because of this, ``core_rst_n`` must be asserted together with a reset of the
+stream ports of both neighbours. The MAC must discard the frame that it has
+open on ``m_axis``, and the traffic manager must resume on ``s_axis`` with the
+first beat of a frame. If the block is reset alone, the MAC appends the next
+output frame to the cut one, and the rest of a frame that the traffic manager
+was sending is taken as a new frame and rewritten from whatever its first
+bytes hold. While ``core_rst_n``
 is low the register port accepts no transfer. Every register access that is
 outstanding when the core reset is first sampled on ``axil_clk``, or that is
 accepted at that edge, is answered with SLVERR (read data 0). A register write

@@ -240,6 +240,19 @@ cycle as the next frame's first beat is absorbed when that first beat produces
 no output of its own. Two frames thus take exactly the sum of their rewritten
 beat counts at the output, in either order.
 
+A frame that shrinks takes the bytes that complete each output beat from the
+next beat of the frame, which stands in stage 5, so it keeps pace with the
+input and a frame that shrinks within its beat count costs no cycle. When the
+output was idle in the cycle before, a frame that shrinks past a beat boundary
+starts one beat late instead, so that the beat it loses falls ahead of it and
+a growing frame behind it follows without a gap. The input stage keeps the
+keep bits of the last beat of every frame between the port and the end of
+stage 6, so the shift network knows at the first beat whether the frame loses
+a beat. A frame whose last beat has not been taken yet also starts late, and
+is counted as a debt (see Admission). A frame that runs one beat late catches
+up from stage 5 in the first cycle in which stage 6 is empty, so a gap in the
+source in the middle of a frame costs no more than that gap.
+
 Admission
 ---------
 
@@ -261,6 +274,11 @@ admitted while the counted debts, with its own if it is also a last beat that
 owes one, number at most 5, or at most 4 while a table access waits. A table
 access travels down the lookup stages as an empty slot, and the input stage
 holds a first beat for one cycle to make it.
+
+A shrinking frame that starts one beat late without being known to lose a beat
+owes one hold at its end. It is counted as a debt from the cycle in which it
+starts late. Its last beat has not been taken then, so no frame behind it has
+been admitted yet, and the count is exact for every later frame.
 
 The rule is safe but not exact, since the growth of a frame is unknown for its
 first two cycles. After a burst of frames that grow, a frame with a full last
@@ -306,6 +324,11 @@ each is registered in its own domain before it fans out. Only control state is
 reset. The register port also registers ``core_rst_n`` on ``axil_clk``,
 straight from the port. Reset lengths and the effect of each reset alone are
 given in the interface specification.
+
+Registers and counters sit behind clock gates that open only on their own
+write or count events. Each of these gates is also enabled by the registered
+reset, so a register that no event has clocked since power-up, or a counter
+that has stopped, takes its reset value at the second edge of the reset.
 
 In scan mode both clocks run at 100 MHz and ``scan_en`` is 1. There are 16
 chains: chains 0 to 14 hold the ``core_clk`` flops, balanced in length, and

@@ -18,6 +18,8 @@ module hrw_input #(
   input  logic [5:1]   stage_valid,
   input  logic [5:1]   stage_debt,
   input  logic         extra_beat,
+  input  logic         lag_debt,
+  input  logic         tail_pop,
 
   output logic         beat_valid,
   output logic         beat_first,
@@ -26,6 +28,9 @@ module hrw_input #(
   output logic [511:0] beat_data,
   output logic [63:0]  beat_keep,
   output logic [31:0]  beat_user,
+
+  output logic         tail_known,
+  output logic [3:1]   tail_keep,
 
   output logic         frame_in_event
 );
@@ -85,6 +90,12 @@ module hrw_input #(
   logic         room_with;
   logic         admit;
   logic         tready_next;
+  logic         tail_push;
+  logic [3:0]   tail_count;
+  logic [2:0]   tail_write_pointer;
+  logic [2:0]   tail_read_pointer;
+  logic [3:1]   tail_entry [8];
+  logic         tail_clk;
   logic         control_enable;
   logic         control_clk;
   logic         head_clk;
@@ -115,7 +126,7 @@ module hrw_input #(
   assign stage_hard = stage_debt & stage_valid & follower_valid;
 
   always_comb begin
-    holds_ahead = {3'b000, head_valid & head_debt} + {3'b000, skid_valid & skid_debt};
+    holds_ahead = {3'b000, head_valid & head_debt} + {3'b000, skid_valid & skid_debt} + {3'b000, lag_debt};
     for (int k = 1; k <= 5; k++)
       holds_ahead = holds_ahead + {3'b000, stage_hard[k]};
     for (int k = 0; k < 4; k++)
@@ -140,7 +151,9 @@ module hrw_input #(
   // debts that left stage 5, oldest first, set where a beat follows
   // The shift network reports each extra beat once it is sent, so the entries
   // leave in frame order.
-  assign debt_push = advance & stage_valid[5] & stage_debt[5];
+  // A lag debt is raised only while the lagging frame's last beat has not
+  // been taken, so no debt leaves stage 5 in the same cycle.
+  assign debt_push = (advance & stage_valid[5] & stage_debt[5]) | lag_debt;
   assign debt_pop = extra_beat & (shift_count_q != 3'd0);
 
   always_comb begin
@@ -151,7 +164,7 @@ module hrw_input #(
       shift_count_next = shift_count_q - 3'd1;
     end
     if (debt_push & (shift_count_next != 3'd4)) begin
-      shift_debt_next[shift_count_next[1:0]] = stage_valid[4];
+      shift_debt_next[shift_count_next[1:0]] = stage_valid[4] | lag_debt;
       shift_count_next = shift_count_next + 3'd1;
     end
   end
@@ -170,6 +183,37 @@ module hrw_input #(
       frame_in_q <= accept & expect_first_q;
     end
   end
+
+  // last-beat keep bits of the frames between the port and the end of stage 6
+  // At most eight beats lie between them, so eight entries never overflow.
+  assign tail_push = accept & s_axis_tlast;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_count <= 4'd0;
+      tail_write_pointer <= 3'd0;
+      tail_read_pointer <= 3'd0;
+    end else begin
+      tail_count <= tail_count + {3'b000, tail_push} - {3'b000, tail_pop};
+      if (tail_push)
+        tail_write_pointer <= tail_write_pointer + 3'd1;
+      if (tail_pop)
+        tail_read_pointer <= tail_read_pointer + 3'd1;
+    end
+  end
+
+  hrw_clock_gate u_gate_tail (
+    .clk       (clk),
+    .enable    (tail_push),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk)
+    tail_entry[tail_write_pointer] <= {s_axis_tkeep[12], s_axis_tkeep[8], s_axis_tkeep[4]};
+
+  assign tail_known = tail_count != 4'd0;
+  assign tail_keep = tail_entry[tail_read_pointer];
 
   // sleep and wake
   // The input stage is clocked while it holds a beat or may take one. Idle,

@@ -22,6 +22,9 @@ module hrw_shift #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [13:0]  in_mtu,
 
+  input  logic         tail_known,
+  input  logic [3:1]   tail_keep,
+
   output logic         shift_valid,
   output logic         shift_last,
   output logic [511:0] shift_data,
@@ -29,6 +32,8 @@ module hrw_shift #(
   output logic [31:0]  shift_user,
   output logic         shift_hold,
   output logic         extra_beat,
+  output logic         lag_debt,
+  output logic         tail_pop,
   output logic         mtu_event
 );
 
@@ -45,7 +50,8 @@ module hrw_shift #(
   localparam int ConfigGrowHead = Grow + 1;
   localparam int ConfigAhead = 2 * Grow + 1;
   localparam int ConfigLag = 2 * Grow + Shrink + 1;
-  localparam int Configs = 2 * Grow + 2 * Shrink + 1;
+  localparam int ConfigLagAhead = 2 * Grow + 2 * Shrink + 1;
+  localparam int Configs = 2 * Grow + 3 * Shrink + 1;
 
   localparam int SourceResidue = 0;
   localparam int SourceHead = 1;
@@ -65,7 +71,9 @@ module hrw_shift #(
       return 64 - 4 * (c - ConfigGrowHead + 1);
     if (c < ConfigLag)
       return 4 * (c - ConfigAhead + 1);
-    return 4 * (c - ConfigLag + 1);
+    if (c < ConfigLagAhead)
+      return 4 * (c - ConfigLag + 1);
+    return 4 * (c - ConfigLagAhead + 1);
   endfunction
 
   function automatic int config_low(input int c);
@@ -77,7 +85,7 @@ module hrw_shift #(
   endfunction
 
   function automatic int config_high(input int c);
-    if (c >= ConfigAhead && c < ConfigLag)
+    if ((c >= ConfigAhead && c < ConfigLag) || c >= ConfigLagAhead)
       return SourceStage5;
     return SourceStage6;
   endfunction
@@ -102,6 +110,12 @@ module hrw_shift #(
       tail_of = tail_of | (shift_class[k] & keep[64 - 4 * k]);
     for (int k = 1; k <= Shrink; k++)
       tail_of = tail_of | (shift_class[Grow + k] & keep[4 * k]);
+  endfunction
+
+  function automatic logic shrink_tail_of(input logic [Classes-1:0] shift_class, input logic [3:1] keep);
+    shrink_tail_of = 1'b0;
+    for (int k = 1; k <= Shrink; k++)
+      shrink_tail_of = shrink_tail_of | (shift_class[Grow + k] & keep[k]);
   endfunction
 
   function automatic logic signed [15:0] delta_of(input logic [Classes-1:0] shift_class);
@@ -171,6 +185,7 @@ module hrw_shift #(
   logic                ahead_tail;
   logic                ahead_over;
   logic                lag_start;
+  logic                lag_unknown;
   logic                emit;
   logic                out_last;
   logic                out_over;
@@ -300,6 +315,7 @@ module hrw_shift #(
   end
 
   assign stage6_live = stage6_valid & ~stage6_drop;
+  assign tail_pop = advance & stage6_valid & stage6_last;
   assign stage6_shrink = |stage6_class[Classes-1:Grow+1];
   assign stage6_over = over_of(stage6_remain, stage6_keep);
 
@@ -330,9 +346,13 @@ module hrw_shift #(
 
   // A shrinking frame starts one beat late when the output is idle, so the
   // beat that it loses falls ahead of it and a growing frame after it
-  // follows with no gap. Only a two-beat frame shows whether it loses a beat
-  // at all; a longer one that does not then costs one hold cycle.
-  assign lag_start = stage6_first & ~emitted & in_valid & ~(in_last & ahead_tail);
+  // follows with no gap. The input stage keeps the keep bits of every last
+  // beat it has taken, so a frame that is known to keep its beat count never
+  // lags. A frame whose last beat has not arrived yet lags and owes one hold,
+  // which the input stage counts from this cycle on, before any later frame
+  // can be taken.
+  assign lag_start = stage6_first & ~emitted & in_valid & ~(tail_known & shrink_tail_of(stage6_class, tail_keep));
+  assign lag_unknown = lag_start & ~tail_known;
 
   always_comb begin
     emit = 1'b0;
@@ -345,12 +365,17 @@ module hrw_shift #(
         out_last = 1'b1;
         out_over = residue_over;
         owe_next = ~shift_hold & stage6_live & stage6_shrink & ~stage6_last;
-      end else begin
-        emit = stage6_valid;
+      end else if (stage6_valid) begin
+        emit = 1'b1;
         out_last = stage6_last & ~stage6_tail;
         out_over = stage6_over;
-        if (stage6_valid)
-          owe_next = ~stage6_last | stage6_tail;
+        owe_next = ~stage6_last | stage6_tail;
+      end else begin
+        // an empty stage 6 lets a lagging frame catch up from stage 5
+        emit = in_valid;
+        out_last = in_last & ~ahead_tail;
+        out_over = ahead_over;
+        owe_next = ~in_valid;
       end
     end else if (stage6_live) begin
       if (~stage6_shrink) begin
@@ -375,8 +400,9 @@ module hrw_shift #(
   // A debt is one cycle owed by a growing frame. It is paid by a hold, or
   // absorbed when a lagging frame frees a cycle, and extra_beat tells the
   // input stage when either happens.
-  assign debt_next = owe ? debt & owe_next : owe_next & ~stage6_shrink;
+  assign debt_next = owe ? debt & owe_next : owe_next & (~stage6_shrink | lag_unknown);
   assign extra_beat = shift_ready & owe & debt & ~owe_next;
+  assign lag_debt = shift_ready & ~owe & stage6_live & stage6_shrink & ~stage6_last & lag_unknown;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -416,8 +442,10 @@ module hrw_shift #(
       select_next[0] = residue_class_after[0];
       for (int k = 1; k <= Grow; k++)
         select_next[ConfigGrow + k - 1] = residue_class_after[k];
-      for (int k = 1; k <= Shrink; k++)
-        select_next[ConfigLag + k - 1] = residue_class_after[Grow + k];
+      for (int k = 1; k <= Shrink; k++) begin
+        select_next[ConfigLag + k - 1] = residue_class_after[Grow + k] & stage6_valid_after;
+        select_next[ConfigLagAhead + k - 1] = residue_class_after[Grow + k] & ~stage6_valid_after;
+      end
     end else begin
       select_next[0] = stage6_class_after[0];
       for (int k = 1; k <= Grow; k++) begin

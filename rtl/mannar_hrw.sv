@@ -160,6 +160,10 @@ module mannar_hrw #(
   logic         shift_hold;
   logic         shift_ready;
   logic         extra_beat;
+  logic         lag_debt;
+  logic         tail_pop;
+  logic         tail_known;
+  logic [3:1]   tail_keep;
   logic         mtu_event;
   logic         frame_out_event;
 
@@ -256,6 +260,8 @@ module mannar_hrw #(
     .stage_valid    (stage_valid),
     .stage_debt     (stage_debt),
     .extra_beat     (extra_beat),
+    .lag_debt       (lag_debt),
+    .tail_pop       (tail_pop),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_last      (beat_last),
@@ -263,6 +269,8 @@ module mannar_hrw #(
     .beat_data      (beat_data),
     .beat_keep      (beat_keep),
     .beat_user      (beat_user),
+    .tail_known     (tail_known),
+    .tail_keep      (tail_keep),
     .frame_in_event (frame_in_event)
   );
 
@@ -473,6 +481,8 @@ module mannar_hrw #(
     .in_labels   (in_labels),
     .in_user     (in_user),
     .in_mtu      (in_mtu),
+    .tail_known  (tail_known),
+    .tail_keep   (tail_keep),
     .shift_valid (shift_valid),
     .shift_last  (shift_last),
     .shift_data  (shift_data),
@@ -480,6 +490,8 @@ module mannar_hrw #(
     .shift_user  (shift_user),
     .shift_hold  (shift_hold),
     .extra_beat  (extra_beat),
+    .lag_debt    (lag_debt),
+    .tail_pop    (tail_pop),
     .mtu_event   (mtu_event)
   );
 
