@@ -63,7 +63,7 @@
       "+test=registers",
       "+test=reset",
       "+test=reset_min",
-      "+test=backpressure +seed=2",
+      "+test=shrink",
       "+test=table +seed=2"
     ]
   },

@@ -5,6 +5,7 @@ module reset_tb;
   localparam real CORE_PERIOD_NS = 0.909;
   localparam int RESET_CYCLES = 16;
   localparam int CHECKED_CYCLES = 64;
+  localparam int READ_LIMIT = 64;
 
   logic         core_clk = 1'b0;
   logic         axil_clk = 1'b0;
@@ -72,9 +73,62 @@ module reset_tb;
     judged[9] = 16'(s_axil_rvalid);
   end
 
+  // the register map with reset values, from the interface specification
+  localparam int REGISTERS = 17;
+  localparam string REGISTER_NAMES [REGISTERS] = '{
+    "ID", "CONFIG", "TABLE_INDEX", "TABLE_DATA_LO", "TABLE_DATA_HI", "TABLE_COMMAND", "FRAMES_IN", "FRAMES_OUT",
+    "DROP_L1_INVALID", "DROP_L2_INVALID", "DROP_LIMIT", "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL",
+    "DROP_PAYLOAD", "MTU_EXCEEDED", "PASS_THROUGH"};
+  localparam logic [11:0] REGISTER_ADDRESSES [REGISTERS] = '{
+    12'h000, 12'h004, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h100, 12'h104, 12'h108, 12'h10C, 12'h110, 12'h114,
+    12'h118, 12'h11C, 12'h120, 12'h124, 12'h128};
+  localparam logic [31:0] REGISTER_RESETS [REGISTERS] = '{
+    32'h4D48_5257, 32'd4, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'd0, 32'd0, 32'd0};
+
+  // Inputs move at the falling edge of core_clk. A handshake seen there with axil_clk low is taken at
+  // the next rising edge of axil_clk.
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                               output bit answered);
+    int waited;
+    answered = 1'b0;
+    data = 'x;
+    resp = 'x;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(axil_clk === 1'b0 && s_axil_arready === 1'b1) && waited < READ_LIMIT);
+    if (waited >= READ_LIMIT) begin
+      s_axil_arvalid = 1'b0;
+      s_axil_araddr = 'x;
+      return;
+    end
+    @(negedge core_clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = 'x;
+    waited = 0;
+    while (!(axil_clk === 1'b0 && s_axil_rvalid === 1'b1) && waited < READ_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= READ_LIMIT)
+      return;
+    data = s_axil_rdata;
+    resp = s_axil_rresp;
+    answered = 1'b1;
+    @(negedge core_clk);
+  endtask
+
   initial begin
     int total;
+    int wrong;
     string names;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit answered;
     total = 0;
     foreach (NAMES[index]) begin
       unknown[index] = 0;
@@ -127,6 +181,22 @@ module reset_tb;
         total++;
       end
     $display("RESET DONE unknown %0d in %0d cycles after %0d reset cycles", total, CHECKED_CYCLES, RESET_CYCLES);
+
+    // every register over the register port, each bit known and at its reset value
+    wrong = 0;
+    foreach (REGISTER_NAMES[index]) begin
+      read_register(REGISTER_ADDRESSES[index], data, resp, answered);
+      if (!answered) begin
+        $display("RESET register %s at %h not answered in %0d cycles", REGISTER_NAMES[index],
+                 REGISTER_ADDRESSES[index], READ_LIMIT);
+        wrong++;
+      end else if (data !== REGISTER_RESETS[index] || resp !== 2'b00) begin
+        $display("RESET register %s at %h read %h with response %b, expected %h", REGISTER_NAMES[index],
+                 REGISTER_ADDRESSES[index], data, resp, REGISTER_RESETS[index]);
+        wrong++;
+      end
+    end
+    $display("RESET REGISTERS wrong %0d of %0d", wrong, REGISTERS);
     $finish;
   end
 

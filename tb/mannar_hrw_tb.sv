@@ -68,6 +68,10 @@ module mannar_hrw_tb;
   localparam int RESET_CORE_FIRST = 3;
   localparam int RESET_AXIL_FIRST = 4;
 
+  localparam int CUT_INPUT = 0;
+  localparam int CUT_OUTPUT = 1;
+  localparam int CUT_BOTH = 2;
+
   localparam int OUTCOME_BEFORE = 0;
   localparam int OUTCOME_SLVERR = 1;
   localparam int OUTCOME_AFTER = 2;
@@ -249,6 +253,15 @@ module mannar_hrw_tb;
   longint frames_out_seen = 0;
   longint mtu_seen = 0;
   int cut_frames = 0;
+  int cut_inputs = 0;
+  int cut_both = 0;
+  bit source_cut = 1'b0;
+  bit input_open_at_reset = 1'b0;
+  bit output_open_at_reset = 1'b0;
+  bit after_reset_watch = 1'b0;
+  bit after_reset_open = 1'b0;
+  bit after_reset_bad = 1'b0;
+  int whole_after_reset = 0;
   int latency_max = 0;
   int figure_latency = 0;
   longint figure_first = -1;
@@ -461,6 +474,7 @@ module mannar_hrw_tb;
       if (source_beat != 0) begin
         source_seq++;
         source_beat = 0;
+        source_cut = 1'b1;
       end
       source_hold = 1'b0;
       s_axis_tvalid = 1'b0;
@@ -544,12 +558,27 @@ module mannar_hrw_tb;
       held_last = m_axis_tlast;
       held_user = m_axis_tuser;
     end
-    if (!core_rst_n)
+    if (!core_rst_n) begin
+      if (core_reset_prev)
+        note_cut();
       flush_for_reset();
+    end
     core_reset_prev = core_rst_n;
   end
 
+  // The source restarts on a first beat and the sink drops its open frame, as the neighbours' own
+  // stream resets do. The source drops its frame as soon as core_rst_n falls, before this edge.
+  function automatic void note_cut();
+    input_open_at_reset = source_cut || source_beat != 0;
+    source_cut = 1'b0;
+    output_open_at_reset = output_active;
+    cut_inputs += int'(input_open_at_reset);
+    cut_both += int'(input_open_at_reset && output_open_at_reset);
+  endfunction
+
   function automatic void flush_for_reset();
+    after_reset_watch = 1'b1;
+    after_reset_open = 1'b0;
     if (output_active)
       cut_frames++;
     accepted_queue.delete();
@@ -646,6 +675,9 @@ module mannar_hrw_tb;
       output_frame = accepted_queue.pop_front();
       output_active = 1'b1;
       output_beat = 0;
+      after_reset_open = after_reset_watch;
+      after_reset_watch = 1'b0;
+      after_reset_bad = 1'b0;
       output_candidates = candidates_of(output_frame);
       frame = output_frame.frame;
       ctrl = frame_ctrl(frame);
@@ -680,11 +712,13 @@ module mannar_hrw_tb;
           first_difference = $sformatf("variant %0d: %s", v, difference);
       end
     end
-    if (matched == 0)
+    if (matched == 0) begin
       error($sformatf("frame %0d (input tuser %h, %0d bytes), output beat %0d: %s", frame, frame_tuser(frame),
                       frame_length(frame), output_beat, first_difference));
-    else
+      after_reset_bad = 1'b1;
+    end else begin
       output_candidates = matched;
+    end
 
     if (ctrl[CTRL_RATE]) begin
       if (output_beat == 0 && ctrl[CTRL_GROUP_START])
@@ -706,6 +740,14 @@ module mannar_hrw_tb;
 
     record = frame_expect(frame, 0);
     if (m_axis_tlast === 1'b1 || 64 * (output_beat + 1) >= expect_length(record)) begin
+      if (after_reset_open) begin
+        if (after_reset_bad || m_axis_tlast !== 1'b1 || 64 * (output_beat + 1) < expect_length(record))
+          error($sformatf("frame %0d, the first out after a core reset, is not whole (%0d beats)", frame,
+                          output_beat + 1));
+        else
+          whole_after_reset++;
+        after_reset_open = 1'b0;
+      end
       output_active = 1'b0;
       pending_sent--;
       frames_out_seen++;
@@ -1106,24 +1148,37 @@ module mannar_hrw_tb;
   endtask
 
   // runs
-  task automatic run_workload();
+  task automatic report_throughput(input bit window_figures);
     real throughput;
-    run_segments();
-    final_checks(1'b1);
     if (figure_beats == 0) begin
       error("no output beat in the measured window");
     end else begin
       throughput = 100.0 * figure_beats / (figure_last - figure_first + 1);
       $display("FIGURE throughput_pct %0.2f", throughput);
       $display("FIGURE latency_cycles %0d", figure_latency);
-      $display("FIGURE workload_start_ns %0.3f", figure_first_ns);
-      $display("FIGURE workload_end_ns %0.3f", figure_last_ns);
+      if (window_figures) begin
+        $display("FIGURE workload_start_ns %0.3f", figure_first_ns);
+        $display("FIGURE workload_end_ns %0.3f", figure_last_ns);
+      end
       if (figure_beats != figure_last - figure_first + 1)
         error($sformatf("throughput %0.2f%%: %0d output beats in %0d cycles", throughput, figure_beats,
                         figure_last - figure_first + 1));
       if (figure_latency > LATENCY_LIMIT)
         error($sformatf("latency %0d cycles, limit %0d", figure_latency, LATENCY_LIMIT));
     end
+  endtask
+
+  task automatic run_workload();
+    run_segments();
+    final_checks(1'b1);
+    report_throughput(1'b1);
+  endtask
+
+  // one-beat frames that grow, mixed with ones that do not, back to back
+  task automatic run_mix();
+    run_segments();
+    final_checks(1'b1);
+    report_throughput(1'b0);
   endtask
 
   task automatic run_with_ops();
@@ -1135,12 +1190,74 @@ module mannar_hrw_tb;
   endtask
 
   task automatic check_reset_values();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONFIG, push_depth);
     reg_expect(REG_TABLE_INDEX, 0);
     reg_expect(REG_TABLE_DATA_LO, 0);
     reg_expect(REG_TABLE_DATA_HI, 0);
     reg_expect(REG_TABLE_COMMAND, 0);
     for (int i = 0; i < COUNTER_COUNT; i++)
       reg_expect(REG_COUNTERS + 12'(4 * i), 0);
+  endtask
+
+  // Registers and counters sit behind clock gates that only their own events open. They are loaded,
+  // left idle until every gate has closed, and then met by a reset of exactly the minimum length.
+  task automatic registers_after_reset(input int variant);
+    string where;
+    int code;
+    int index;
+    int drops;
+    logic [31:0] low;
+    logic [31:0] high;
+    where = $sformatf("registers after reset variant %0d", variant);
+
+    source_stop = source_seq + frame_count;
+    wait_sent(source_stop);
+    wait_drained(where);
+    cycles(SETTLE_CYCLES);
+    drops = 0;
+    for (int i = COUNT_FRAMES_OUT + 1; i < COUNT_MTU_EXCEEDED; i++)
+      drops += int'(expected_events[i] - counter_sum[i]);
+    if (expected_events[COUNT_FRAMES_IN] == counter_sum[COUNT_FRAMES_IN]
+        || expected_events[COUNT_FRAMES_OUT] == counter_sum[COUNT_FRAMES_OUT] || drops == 0)
+      error($sformatf("%s: the frames left a frame counter or every drop counter at 0", where));
+
+    code = 0;
+    index = 0;
+    for (int k = 0; k < op_count && code == 0; k++) begin
+      if (int'(op_mem[k][3:0]) == OP_SPARE && int'(op_mem[k][7:4]) != 0) begin
+        code = int'(op_mem[k][7:4]);
+        index = int'(op_mem[k][19:8]);
+      end
+    end
+    if (code == 0)
+      error($sformatf("%s: no spare entry outside the level-1 table", where));
+    low = 32'hC3A5_5A3C ^ 32'(variant);
+    high = 32'h1E2D_3C4B ^ 32'(variant << 8);
+    reg_write(REG_TABLE_INDEX, index);
+    reg_write(REG_TABLE_COMMAND, code << 4);
+    reg_write(REG_TABLE_DATA_LO, low);
+    reg_write(REG_TABLE_DATA_HI, high);
+    reg_expect(REG_TABLE_COMMAND, code << 4);
+    reg_expect(REG_TABLE_INDEX, index);
+
+    cycles(24);
+    core_reset_first = -1;
+    axil_reset_first = -1;
+    both_release = -1;
+    hold_resets(variant, RESET_CYCLES);
+
+    if (variant == RESET_AXIL) begin
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(REG_CONFIG, push_depth);
+      reg_expect(REG_TABLE_INDEX, index);
+      reg_expect(REG_TABLE_DATA_LO, low);
+      reg_expect(REG_TABLE_DATA_HI, high);
+      reg_expect(REG_TABLE_COMMAND, code << 4);
+      check_counters(where);
+    end else begin
+      check_reset_values();
+    end
   endtask
 
   // register map
@@ -1287,6 +1404,10 @@ module mannar_hrw_tb;
     if (data != frame_count)
       error($sformatf("FRAMES_IN read %0d, expected %0d", data, frame_count));
     final_checks(1'b1);
+
+    registers_after_reset(RESET_CORE);
+    registers_after_reset(RESET_BOTH);
+    registers_after_reset(RESET_AXIL);
   endtask
 
   // resets
@@ -1678,6 +1799,86 @@ module mannar_hrw_tb;
     index_value = index;
   endtask
 
+  // A core reset while packet in, packet out or both are part way through a frame. The drive point is
+  // a quarter period after an edge, so the reset is sampled at the next edge: a beat taken there still
+  // counts at the output, and one presented there is not accepted.
+  function automatic bit output_open_next();
+    int remaining;
+    if (!output_active || output_beat == 0)
+      return 1'b0;
+    remaining = beats_of(expect_length(frame_expect(output_frame.frame, 0))) - output_beat;
+    return remaining >= 2;
+  endfunction
+
+  task automatic reset_mid_frame(input int cut, input int phase, input int variant);
+    string where;
+    int waited;
+    int tries;
+    int whole_before;
+    bit found;
+    bit parity;
+    where = $sformatf("core reset with %s part way through a frame, phase %0d, variant %0d",
+                      cut == CUT_INPUT ? "packet in" : cut == CUT_OUTPUT ? "packet out" : "both streams",
+                      phase, variant);
+    sink_mode = SINK_ALWAYS;
+    found = 1'b0;
+    tries = 0;
+    while (!found && tries < 40) begin
+      if (cut == CUT_INPUT) begin
+        // one frame into an idle block, so the output is still empty while its later beats wait
+        source_stop = source_seq;
+        wait_drained(where);
+        cycles(4);
+        source_stop = source_seq + 1;
+      end else begin
+        source_stop = source_seq + 100000;
+      end
+      waited = 0;
+      while (!found && waited < 64) begin
+        cycles(1);
+        waited++;
+        parity = edge_count % 2 == 0;
+        if (parity != (phase == 0))
+          continue;
+        case (cut)
+          CUT_INPUT: found = source_beat != 0 && !output_active && m_axis_tvalid === 1'b0;
+          CUT_OUTPUT: found = source_beat == 0 && output_open_next();
+          default: found = source_beat != 0 && output_open_next();
+        endcase
+      end
+      tries++;
+    end
+    if (!found) begin
+      error($sformatf("%s: the frame state was not reached", where));
+      return;
+    end
+
+    whole_before = whole_after_reset;
+    core_reset_first = -1;
+    axil_reset_first = -1;
+    both_release = -1;
+    hold_resets(variant, RESET_CYCLES);
+    if (input_open_at_reset != (cut != CUT_OUTPUT) || output_open_at_reset != (cut != CUT_INPUT))
+      error($sformatf("%s: at the reset packet in was %s and packet out %s", where,
+                      input_open_at_reset ? "open" : "closed", output_open_at_reset ? "open" : "closed"));
+
+    // traffic resumes at the next frame's first beat
+    source_stop = source_seq + 100000;
+    waited = 0;
+    while (whole_after_reset == whole_before && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (whole_after_reset == whole_before)
+      error($sformatf("%s: no whole frame out in the 400 cycles after the reset", where));
+    cycles(16);
+    source_stop = source_seq + 1;
+    wait_sent(source_stop);
+    source_stop = source_seq;
+    wait_drained(where);
+    check_counters(where);
+  endtask
+
   task automatic report_outcomes();
     $display("accesses met by a reset: %0d answered before it, %0d answered SLVERR, %0d accepted after it, %0d dropped",
              outcomes[OUTCOME_BEFORE], outcomes[OUTCOME_SLVERR], outcomes[OUTCOME_AFTER], outcomes[OUTCOME_DROPPED]);
@@ -1699,6 +1900,12 @@ module mannar_hrw_tb;
     end
     if (cut_frames == 0)
       error("no core reset met a frame part way through the output");
+    $display("reset cases: core resets met %0d frames part way out, %0d part way in, %0d both", cut_frames,
+             cut_inputs, cut_both);
+    for (int phase = 0; phase < 2; phase++)
+      for (int cut = CUT_INPUT; cut <= CUT_BOTH; cut++)
+        reset_mid_frame(cut, phase, cut == CUT_BOTH && phase == 1 ? RESET_BOTH : RESET_CORE);
+    $display("mid-frame resets: %0d whole frames out first after a core reset", whole_after_reset);
     table_read_held();
     order_after_port_reset(1'b1);
     order_after_port_reset(1'b0);
@@ -1777,8 +1984,10 @@ module mannar_hrw_tb;
       run_reset();
     end else if (test_name == "reset_min") begin
       run_reset_min();
+    end else if (test_name == "mix") begin
+      run_mix();
     end else if (test_name == "idle" || test_name == "backpressure" || test_name == "growth"
-                 || test_name == "pairs") begin
+                 || test_name == "pairs" || test_name == "shrink") begin
       run_segments();
       final_checks(1'b1);
     end else begin

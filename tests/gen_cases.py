@@ -656,6 +656,106 @@ def run_pairs(run):
         run.add_segment(first, 40, idle_after=10)
 
 
+def one_level(run, pops, op):
+    indices = []
+    for indices_of_delta in run.l1_by_delta.values():
+        for index in indices_of_delta:
+            entry = model.Entry.decode(run.tables.read(model.TABLE_L1, index))
+            if entry.pops == pops and entry.op == op and not entry.l2_valid:
+                indices.append(index)
+    return sorted(indices)
+
+
+def keeps_beats(data, result):
+    return result.sent and beats(len(result.data)) == beats(len(data))
+
+
+def shrinking_in_beat(run, in_beats, delta=None, length=None, l1=None):
+    rng = run.rng
+    if delta is None:
+        delta = rng.choice([d for d in run.l1_by_delta if d < 0])
+    if length is None:
+        length = short(rng, 64 * (in_beats - 1) - delta + 1, 64 * in_beats)
+    return run.sample(keeps_beats, length, delta=delta, l1=l1, kind="mpls")
+
+
+def one_beat_growing(run):
+    rng = run.rng
+    delta = rng.choice([d for d in run.l1_by_delta if d > 0])
+    return run.sample(sent_and(grows_past_beat), short(rng, 65 - delta, 64), delta=delta)
+
+
+def one_beat_level(run):
+    rng = run.rng
+    # a last beat of 49 bytes or more counts as a debt at the input, so half are drawn from that range
+    return run.sample(lambda data, result: looked_up(data, result) and beats(len(result.data)) == 1,
+                      lambda: rng.choice((rng.randrange(14, 65), rng.randrange(49, 65))))
+
+
+def run_shrink(run):
+    rng = run.rng
+    run.build_tables()
+    shrink = sorted((d for d in run.l1_by_delta if d < 0), reverse=True)
+    pop_one = one_level(run, 1, model.OP_NONE)
+    swap = one_level(run, 0, model.OP_SWAP)
+    ctrl = CTRL_LATENCY | CTRL_RATE
+
+    # frames that shrink within their beat count alternate with frames that swap, back to back
+    for exact in (True, False):
+        for in_beats in (2, 3, 4):
+            first = len(run.frames)
+            for pair in range(12):
+                if exact:
+                    shrinking = shrinking_in_beat(run, in_beats, -4, 64 * in_beats, rng.choice(pop_one))
+                    swapping = run.sample(keeps_beats, 64 * in_beats, l1=rng.choice(swap), kind="mpls")
+                else:
+                    shrinking = shrinking_in_beat(run, in_beats)
+                    swapping = run.sample(keeps_beats, short(rng, 64 * in_beats - 63, 64 * in_beats),
+                                          l1=rng.choice(swap), kind="mpls")
+                for position, (data, tuser, _) in enumerate((shrinking, swapping)):
+                    run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if pair == 0 and position == 0 else 0))
+            run.add_segment(first, 24, idle_after=10)
+
+    # after idle, a frame that shrinks within its beat count, five one-beat frames that grow, then any frame
+    for in_beats in (2, 3, 4, 5, 7):
+        for delta in shrink:
+            for full in (True, False):
+                first = len(run.frames)
+                length = 64 * in_beats if full else None
+                data, tuser, _ = shrinking_in_beat(run, in_beats, delta, length)
+                run.add_frame(data, tuser, CTRL_LATENCY)
+                for _ in range(5):
+                    data, tuser, _ = one_beat_growing(run)
+                    run.add_frame(data, tuser, CTRL_LATENCY)
+                data, tuser, _ = run.sample(looked_up, short(rng, 40, 200))
+                run.add_frame(data, tuser, CTRL_LATENCY)
+                run.add_segment(first, 7, idle_after=12)
+
+
+def run_mix(run):
+    rng = run.rng
+    run.build_tables()
+    no_change = run.l1_by_delta[0]
+    ctrl = CTRL_LATENCY | CTRL_RATE | CTRL_FIGURE
+
+    # five frames that grow past a beat, then a full 64-byte frame that does not grow
+    for _ in range(12):
+        for _ in range(5):
+            data, tuser, _ = one_beat_growing(run)
+            run.add_frame(data, tuser, ctrl)
+        data, tuser, _ = run.sample(sent_and(), 64, delta=0, l1=rng.choice(no_change), kind="mpls")
+        run.add_frame(data, tuser, ctrl)
+        for _ in range(3):
+            data, tuser, _ = one_beat_growing(run) if rng.random() < 0.5 else one_beat_level(run)
+            run.add_frame(data, tuser, ctrl)
+
+    for _ in range(300):
+        data, tuser, _ = one_beat_growing(run) if rng.random() < 0.5 else one_beat_level(run)
+        run.add_frame(data, tuser, ctrl)
+    run.frames[0]["ctrl"] |= CTRL_GROUP_START
+    run.add_segment(0, len(run.frames))
+
+
 def run_drops(run):
     rng = run.rng
     run.build_tables(invalid=True)
@@ -778,6 +878,8 @@ RUNS = {
     "registers": (108, run_registers),
     "reset": (109, lambda run: run_reset(run, 160)),
     "reset_min": (110, lambda run: run_reset(run, 120)),
+    "shrink": (111, run_shrink),
+    "mix": (112, run_mix),
 }
 
 
