@@ -267,8 +267,9 @@ ci-flow: check-floorplan early equiv
 
 ci: ci-function ci-flow
 
-# the whole sign-off from a clean checkout: layout to GDS, the project's own checks, then the command
-signoff: gds check-layers checks
+# the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
+# views, then the command
+signoff: gds check-layers checks handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mannar_hrw | tee build/signoff.log
 
 clean:
@@ -290,9 +291,9 @@ TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.
 
 include tools/checks.mk
 
-.PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist
+.PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix
 
-checks: check-slvt check-utilization check-scan check-reset check-power check-arrival
+checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix
 
 $(KIT_MODELS) &: checks/cell_models.py
 	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
@@ -368,3 +369,12 @@ check-arrival:
 	grep '^FAIL port_arrival' $(CHECK_DIR)/arrival_bad.log
 	test -n "$(CHECK_TREE)" || { echo "FAIL port_arrival: no layout with a clock tree under $(LAYOUT_DIR)"; exit 1; }
 	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/arrival
+
+# the full-rate mix of growing and non-growing frames, a listed miss while signoff/pending holds
+# its row; without the list the same run must fail
+MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --design $(RTL) --bench tb/mannar_hrw_tb.sv \
+  --simulator "$(SIMULATE)"
+check-mix: $(KIT_MODELS)
+	! $(MIX_CHECK) --pending /dev/null --work $(CHECK_DIR)/mix_unlisted > $(CHECK_DIR)/mix_unlisted.log
+	grep '^FAIL mix_rate' $(CHECK_DIR)/mix_unlisted.log
+	$(MIX_CHECK) --pending signoff/pending --work $(CHECK_DIR)/mix

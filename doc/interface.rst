@@ -176,9 +176,11 @@ overlap in any way. Table contents survive both.
 ``core_rst_n`` clears the packet pipeline, the registers of the table
 interface and the counters. Frames in flight are lost. A frame that was partly
 sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid`` is low from the
-first edge that samples the reset low. ``s_axis_tready`` is low while
-``core_rst_n`` is low and for at least one cycle after. After the reset, the
-next beat accepted is taken as the first beat of a frame.
+first edge that samples the reset low. ``s_axis_tready`` comes from a
+register, so it is low from the first edge that samples ``core_rst_n`` low
+until at least one cycle after the first edge that samples it high. A beat
+accepted at the first of these edges is lost with the frames in flight. After
+the reset, the next beat accepted is taken as the first beat of a frame.
 
 Because of this, ``core_rst_n`` must be asserted together with a reset of the
 stream ports of both neighbours. The MAC must discard the frame that it has
@@ -195,7 +197,8 @@ may not have been carried out, because it can reach the table in the cycles
 before the register port samples the reset, but it is carried out whole or not
 at all. A response that was already valid before that edge keeps its OKAY.
 
-``axil_rst_n`` clears the register port's protocol state. Responses that are
+``axil_rst_n`` clears the register port's protocol state. The registers of
+the table interface and the counters keep their values. Responses that are
 pending are dropped (``s_axil_bvalid`` and ``s_axil_rvalid`` fall), and while
 it is low the register port accepts no transfer. An access that was
 outstanding when the reset began may or may not take effect, but a table

@@ -21,7 +21,7 @@ Run                                   What it shows
                                       source always valid and sink always ready; prints the
                                       throughput and latency figures
 ``test=idle``                         a long idle stretch with the tables loaded, then frames
-``test=backpressure`` (two seeds)     stalls at every offset after back-to-back lookups, idle then
+``test=backpressure``                 stalls at every offset after back-to-back lookups, idle then
                                       burst, partner entries in the other macro of each pair
 ``test=table`` (two seeds)            table writes, reads and counter reads under saturated
                                       traffic with stalls, and a growing burst with a table write
@@ -29,15 +29,29 @@ Run                                   What it shows
                                       a 60-frame burst at the latency bound, drops inside bursts
 ``test=pairs``                        alternating frames that shrink and grow past a beat
                                       boundary, each pair exactly the sum of its beats
+``test=shrink``                       frames that shrink within their beat count alternating
+                                      with swapped frames at full rate, and after idle a
+                                      shrinking frame of 2 to 7 beats, five one-beat frames that
+                                      grow and one more frame, each within 14 cycles
 ``test=drops``                        every drop cause and its counter, the drop order, MTU at
                                       and over the limit, pass-through
-``test=registers``                    the register map, byte strobes, SLVERR, table read-back
+``test=registers``                    the register map, byte strobes, SLVERR, table read-back,
+                                      every register's reset value after traffic and a reset of
+                                      the minimum length (core, both, register port alone)
 ``test=reset``                        each reset alone in mid-traffic and mid-access at both
                                       phases of ``axil_clk``, an access in the first cycle after,
-                                      read and write ordering across a register-port reset
+                                      read and write ordering across a register-port reset, core
+                                      resets in mid-frame on packet in, packet out and both, with
+                                      the neighbours' ports reset and the first frame after checked
 ``test=reset_min``                    resets of the minimum length, alone and together, in every
                                       cycle of a table write
 ====================================  ==========================================================
+
+One more run, ``test=mix``, stands outside the sign-off list because it shows
+a listed miss. It sends back-to-back mixes of one-beat frames that grow and
+frames that do not, and fails when the output idles while frames wait.
+``make check-mix`` runs it, and passes only while the miss has its row in the
+sign-off pending list. Without that list the same run must fail.
 
 Results
 -------
@@ -58,7 +72,11 @@ The project's own simulations run on a netlist written from the routed layout
 of the 16 chains arrives whole at its scan output, inverted where the chain
 has an odd number of flops. From an unknown start, with both resets held for
 16 ``core_clk`` cycles, none of the ten control outputs is unknown in the 64
-cycles after release, on the RTL or on the netlist. The data buses
+cycles after release, on the RTL or on the netlist, and every register reads
+its reset value over the register port. The register read-back also runs from
+a random two-state start, because from an unknown start an unknown clock-gate
+enable clocks a register during the reset and hides a gate that the reset
+does not open. The data buses
 (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser``, ``s_axil_rdata``) carry
 no reset and are not judged, and neither is ``scan_out``, which carries the
 chains' data alone.
