@@ -34,7 +34,9 @@ Run                                   What it shows
                                       shrinking frame of 2 to 7 beats, five one-beat frames that
                                       grow and one more frame, each within 14 cycles
 ``test=drops``                        every drop cause and its counter, the drop order, MTU at
-                                      and over the limit, pass-through
+                                      and over the limit, pass-through, and 65,537 one-beat
+                                      frames back to back before the final counter read, which
+                                      set bit 16 of four counters
 ``test=registers``                    the register map, byte strobes, SLVERR, table read-back,
                                       every register's reset value after traffic and a reset of
                                       the minimum length (core, both, register port alone)

@@ -228,6 +228,10 @@ module mannar_hrw_tb;
   longint source_present_edge = 0;
   int segment_first = -1;
   longint segment_anchor = -1;
+  int repeat_first = 0;
+  int repeat_end = 0;
+  int repeats_left = 0;
+  bit ops_running = 1'b0;
   int pending_sent = 0;
   bit rate_window = 1'b0;
   int input_stalls = 0;
@@ -457,6 +461,10 @@ module mannar_hrw_tb;
       if (64 * (source_beat + 1) >= frame_length(frame)) begin
         source_seq++;
         source_beat = 0;
+        if (source_seq == repeat_end && repeats_left > 0) begin
+          source_seq = repeat_first;
+          repeats_left--;
+        end
       end else begin
         source_beat++;
       end
@@ -984,14 +992,14 @@ module mannar_hrw_tb;
       error($sformatf("%s: %0d frames still expected at the output after %0d cycles", where, pending_sent, waited));
   endtask
 
-  task automatic wait_sent(input int stop);
+  task automatic wait_sent(input int stop, input int limit = WAIT_LIMIT);
     int waited;
     waited = 0;
-    while (source_seq < stop && waited < WAIT_LIMIT) begin
+    while (source_seq < stop && waited < limit) begin
       cycles(1);
       waited++;
     end
-    if (waited >= WAIT_LIMIT)
+    if (waited >= limit)
       error($sformatf("frame %0d not accepted at the input after %0d cycles", source_seq, waited));
   endtask
 
@@ -1064,16 +1072,24 @@ module mannar_hrw_tb;
     int count;
     int flags;
     int idle;
+    int passes;
+    int beats;
+    int limit;
     first = segment_field(segment, 0, 16);
     count = segment_field(segment, 16, 16);
     flags = segment_field(segment, 56, 8);
     idle = segment_field(segment, 64, 16);
+    passes = segment_field(segment, 88, 24);
     if (flags[SEGMENT_IDLE_FIGURE]) begin
       $display("FIGURE idle_start_ns %0.3f", $realtime);
       cycles(idle);
       $display("FIGURE idle_end_ns %0.3f", $realtime);
       return;
     end
+    // passes wait for the last operation, because a counter read among them would clear the counters
+    if (passes > 1)
+      wait (!ops_running);
+
     source_mode = segment_field(segment, 32, 4);
     source_param = segment_field(segment, 80, 8);
     sink_mode = segment_field(segment, 36, 4);
@@ -1086,8 +1102,22 @@ module mannar_hrw_tb;
     input_stalls = 0;
     table_commands = 0;
     rate_window = flags[SEGMENT_INPUT_RATE];
+
+    // the source goes back to the first frame until every pass has been sent
+    repeat_first = first;
+    repeat_end = first + count;
+    repeats_left = passes > 1 ? passes - 1 : 0;
+    limit = WAIT_LIMIT;
+    if (passes > 1) begin
+      beats = 0;
+      for (int frame = first; frame < first + count; frame++)
+        beats += beats_of(frame_length(frame));
+      limit += 2 * passes * beats;
+    end
     source_stop = first + count;
-    wait_sent(first + count);
+    wait_sent(first + count, limit);
+    if (passes > 1)
+      $display("segment %0d: %0d passes of %0d frames sent", segment, passes, count);
     if (rate_window)
       $display("segment %0d: input stalled %0d cycles, %0d table accesses", segment, input_stalls, table_commands);
     if (rate_window && input_stalls > table_commands)
@@ -1110,6 +1140,7 @@ module mannar_hrw_tb;
     int index;
     int trigger;
     int waited;
+    ops_running = 1'b1;
     for (int k = 0; k < op_count; k++) begin
       kind = int'(op_mem[k][3:0]);
       code = int'(op_mem[k][7:4]);
@@ -1127,6 +1158,7 @@ module mannar_hrw_tb;
         default: ;
       endcase
     end
+    ops_running = 1'b0;
   endtask
 
   task automatic final_checks(input bit all_sent);

@@ -73,8 +73,11 @@ class Run:
         return len(self.frames) - 1
 
     def add_segment(self, first, count, source=SOURCE_ALWAYS, source_param=0, sink=SINK_ALWAYS,
-                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0):
-        self.segments.append((first, count, source, source_param, sink, param_a, param_b, flags, idle_after))
+                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0, passes=0):
+        if passes >= 1 << 24:
+            raise RuntimeError(f"{self.name}: {passes} passes, the segment word holds 24 bits")
+        self.segments.append((first, count, source, source_param, sink, param_a, param_b, flags, idle_after,
+                              passes))
 
     def latest(self):
         if self.current is None:
@@ -232,6 +235,10 @@ class Run:
 
     def write(self, directory):
         epochs = self.variants()
+        sends = [1] * len(self.frames)
+        for first, count, *_, passes in self.segments:
+            for number in range(first, first + count):
+                sends[number] = max(passes, 1)
         header_counts = dict.fromkeys(model.COUNTERS, 0)
         frame_lines = []
         expect_lines = []
@@ -253,7 +260,7 @@ class Run:
                         (first.drop, first.mtu_exceeded, first.pass_through):
                     raise RuntimeError(f"{self.name}: frame {number} changes drop or MTU state between epochs")
             for name, count in first.events().items():
-                header_counts[name] += count
+                header_counts[name] += count * sends[number]
             for result in results:
                 out_base = 0
                 out_length = 0
@@ -273,9 +280,9 @@ class Run:
 
         load_lines = [f"{table << 76 | index << 64 | value:020x}" for table, index, value in self.loads]
         segment_lines = []
-        for first, count, source, source_param, sink, param_a, param_b, flags, idle_after in self.segments:
+        for first, count, source, source_param, sink, param_a, param_b, flags, idle_after, passes in self.segments:
             word = first | count << 16 | source << 32 | sink << 36 | param_a << 40 | param_b << 48
-            word |= flags << 56 | idle_after << 64 | source_param << 80
+            word |= flags << 56 | idle_after << 64 | source_param << 80 | passes << 88
             segment_lines.append(f"{word:032x}")
         op_lines = []
         for op in self.ops:
@@ -821,6 +828,29 @@ def run_drops(run):
     run.add_segment(half, len(pool) - half, source=SOURCE_RANDOM, source_param=80, sink=SINK_RANDOM, param_b=100)
     for trigger in (20, half + 10, len(pool) - 15):
         run.ops.append({"kind": OP_COUNTERS, "trigger": trigger})
+    add_counter_wrap(run)
+
+
+def add_counter_wrap(run):
+    # a generator of its own keeps the earlier frames and their noise unchanged
+    rng = random.Random(f"{run.name} counter wrap")
+    used = {frame["tuser"] >> 9 & 0x1FF for frame in run.frames}
+    used.update(index for table, index, _ in run.loads if table == model.TABLE_NH)
+    hop = rng.choice([index for index in range(1, 512) if index not in used])
+    run.load(model.TABLE_NH, hop, model.encode_next_hop(60, rng.randrange(32), rng.getrandbits(13)))
+
+    # one full beat of another ethertype over an MTU of 60 counts in FRAMES_IN, FRAMES_OUT, MTU_EXCEEDED
+    # and PASS_THROUGH
+    data = bytes(rng.getrandbits(8) for _ in range(12)) + rng.choice(OTHER_ETHERTYPES).to_bytes(2, "big")
+    data += bytes(rng.getrandbits(8) for _ in range(50))
+    tuser = rng.choice(run.l1_all) | hop << 9 | rng.choice(run.qos) << 18 | rng.getrandbits(8) << 24
+    result = model.rewrite(data, tuser, run.tables, run.push_depth)
+    if not (result.sent and result.pass_through and result.mtu_exceeded and len(result.data) == 64):
+        raise RuntimeError(f"{run.name}: the counter wrap frame is not a one-beat pass-through over its MTU")
+
+    # 65,537 passes after the last counter read leave bit 16 set in each of those counters
+    frame = run.add_frame(data, tuser)
+    run.add_segment(frame, 1, passes=(1 << 16) + 1)
 
 
 def run_registers(run):
