@@ -45,12 +45,12 @@ include tools/handoff.mk
 # stage reruns on new content and not on the new dates of a fresh checkout.
 STAMP_platform = flow/stack_trim.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
-STAMP_floorplan = flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl \
-  flow/write_def.tcl tools/flow.mk
-STAMP_place = flow/config.mk flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
+STAMP_floorplan = flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
+  flow/pdn_check.tcl flow/write_def.tcl tools/flow.mk
+STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
 STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/flow.mk
-STAMP_grt = flow/config.mk tools/flow.mk
+STAMP_grt = flow/config.mk flow/fastroute.tcl tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
 STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) tools/flow.mk
 STAMP_gds = flow/config.mk tools/flow.mk
@@ -241,8 +241,8 @@ early: $(LAYOUT_DIR)/3_place.def
 sources: $(LAYOUT_DIR)/2_floorplan.def
 	python3 flow/bump_lattice.py --def $< --config flow/config.mk --output signoff/mannar_hrw.sources.toml
 
-# the placed layout against the floorplan and scan targets; the check must also fail a copy
-# that tests/cases/floorplan_bad.sed breaks
+# the placed layout against the floorplan, bump pad and scan targets; the check must also fail
+# a copy that tests/cases/floorplan_bad.sed breaks
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --config flow/config.mk --netlist $(SYNTH_DIR)/netlist.v \
   --lef-dir $(PLATFORM_DIR)/lef
 check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
@@ -252,7 +252,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	diff signoff/mannar_hrw.sources.toml $(REPORT_DIR)/sources.toml
 	sed -f tests/cases/floorplan_bad.sed $(LAYOUT_DIR)/3_place.def > $(REPORT_DIR)/floorplan_bad.def
 	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/floorplan_bad.def > $(REPORT_DIR)/floorplan_bad.log
-	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 4
+	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 6
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
 
 # continuous integration: the sign-off command's function checks, then the flow's part

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -9,6 +10,9 @@ ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "M
 NORTH = ("s_axil_", "core_clk", "axil_clk", "core_rst_n", "axil_rst_n", "scan_")
 TOP_METAL = 7
 BUFFERS = r"(CK)?(BUF|INV)|HB"
+SUPPLIES = ("VDD", "VSS")
+# the technology LEF's M7 spacing for shapes wider than 0.032 um
+M7_SPACING = 0.072
 
 
 def plain(name):
@@ -25,6 +29,7 @@ def statements(text, section):
 class Layout:
     def __init__(self, path):
         text = Path(path).read_text()
+        self.text = text
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
         self.die = tuple(int(value) / self.units for value in die.groups())
@@ -68,6 +73,205 @@ class Layout:
         special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
         self.layers |= set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", special.group(1) if special else ""))
         self.layers |= {pin["layer"] for pin in self.pins.values() if pin["layer"]}
+
+
+def lef_vias(folder):
+    """Shapes of the LEF's fixed vias, by name, as (layer, box) in microns."""
+    vias = {}
+    for path in Path(folder).glob("*.lef"):
+        for name, body in re.findall(r"^VIA (\S+)[^\n]*\n(.*?)^END \1\s*$", path.read_text(), re.S | re.M):
+            shapes, layer = [], None
+            for line in body.splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and layer:
+                    shapes.append((layer, tuple(float(value) for value in words[1:5])))
+            vias[name] = shapes
+    return vias
+
+
+def def_vias(text, units):
+    """Shapes of the DEF's own vias, by name, as (layer, box) in microns."""
+    vias = {}
+    for entry in statements(text, "VIAS"):
+        name = entry.split()[1]
+        rects = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if rects:
+            vias[name] = [(layer, tuple(int(value) / units for value in box)) for layer, *box in rects]
+            continue
+        rule = re.fullmatch(r"- \S+ \+ VIARULE \S+ \+ CUTSIZE (\d+) (\d+) \+ LAYERS (\S+) \S+ (\S+) "
+                            r"\+ CUTSPACING (\d+) (\d+) \+ ENCLOSURE (\d+) (\d+) (\d+) (\d+) \+ ROWCOL (\d+) (\d+)",
+                            " ".join(entry.split()))
+        if not rule:
+            raise ValueError(f"via {name} is neither drawn nor a plain via rule")
+        cut_x, cut_y, bottom, top, space_x, space_y, bottom_x, bottom_y, top_x, top_y, rows, columns = rule.groups()
+        cut_x, cut_y, space_x, space_y, rows, columns = map(int, (cut_x, cut_y, space_x, space_y, rows, columns))
+        width = columns * cut_x + (columns - 1) * space_x
+        height = rows * cut_y + (rows - 1) * space_y
+        vias[name] = [(layer, (-(width / 2 + int(x)) / units, -(height / 2 + int(y)) / units,
+                               (width / 2 + int(x)) / units, (height / 2 + int(y)) / units))
+                      for layer, x, y in ((bottom, bottom_x, bottom_y), (top, top_x, top_y))]
+    return vias
+
+
+def routing_shapes(tokens, half_width, vias, units):
+    """Metal of one routing element of a DEF net, as (layer, box) in microns."""
+    layer, shapes, points, index = tokens[0], [], [], 1
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "TAPER":
+            index += 1
+        elif token in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif token == "(":
+            end = tokens.index(")", index)
+            previous = points[-1] if points else (None, None)
+            x, y = (int(value) if value != "*" else known for value, known in zip(tokens[index + 1:index + 3], previous))
+            if points:
+                (x1, y1), extend = points[-1], half_width(layer)
+                shapes.append((layer, ((min(x, x1) - extend) / units, (min(y, y1) - extend) / units,
+                                       (max(x, x1) + extend) / units, (max(y, y1) + extend) / units)))
+            points.append((x, y))
+            index = end + 1
+        elif token == "RECT" and points:
+            x, y = points[-1]
+            dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
+            shapes.append((layer, ((x + dx1) / units, (y + dy1) / units, (x + dx2) / units, (y + dy2) / units)))
+            index += 7
+        elif token in vias and points and index == len(tokens) - 1:
+            x, y = (value / units for value in points[-1])
+            shapes += [(on, (x + box[0], y + box[1], x + box[2], y + box[3])) for on, box in vias[token]]
+            index += 1
+        else:
+            raise ValueError(f"cannot read '{token}' in: {' '.join(tokens)}")
+    return shapes
+
+
+def supply_and_signal_metal(layout, lef_folder):
+    """The supply pins, and the supply and signal metal on M7, each as (net, layer, box) in microns."""
+    units, text = layout.units, layout.text
+    vias = {**lef_vias(lef_folder), **def_vias(text, units)}
+    pins, supply, signal = [], [], []
+
+    for entry in statements(text, "PINS"):
+        if "+ SPECIAL" not in entry:
+            continue
+        net = re.search(r"\+ NET (\S+)", entry).group(1)
+        for port in re.split(r"\+ PORT\b", entry)[1:] or [entry]:
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place or place.group(3) != "N":
+                raise ValueError(f"a port of {net} is not placed facing north")
+            x, y = int(place.group(1)), int(place.group(2))
+            for layer, *box in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                x1, y1, x2, y2 = map(int, box)
+                pins.append((net, layer, ((x + x1) / units, (y + y1) / units, (x + x2) / units, (y + y2) / units)))
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not section:
+        raise ValueError("the layout has no SPECIALNETS")
+    net = None
+    for line in section.group(1).splitlines():
+        words = line.split()
+        if words[:1] == ["-"]:
+            net = words[1]
+        match = re.search(r"(?:\+ (?:ROUTED|FIXED|COVER)|\bNEW) (\S+) (\d+)(?: \+ SHAPE \S+)? "
+                          r"\( (-?\d+) (-?\d+) \) (?:\( (\S+) (\S+) \)|(\S+))\s*;?\s*$", line)
+        if not match:
+            if re.search(r"\+ (?:ROUTED|FIXED|COVER|RECT|POLYGON)\b|\bNEW\b", line):
+                raise ValueError(f"cannot read the supply wiring: {line.strip()}")
+            continue
+        layer, width, x1, y1, x2, y2, via = match.groups()
+        x1, y1 = int(x1), int(y1)
+        if via:
+            if via not in vias:
+                raise ValueError(f"unknown via {via} in the supply wiring")
+            supply += [(net, on, (x1 / units + box[0], y1 / units + box[1], x1 / units + box[2], y1 / units + box[3]))
+                       for on, box in vias[via]]
+            continue
+        x2, y2 = (x1 if x2 == "*" else int(x2)), (y1 if y2 == "*" else int(y2))
+        half = int(width) / 2
+        across = (half, 0) if x1 == x2 else (0, half)
+        supply.append((net, layer, ((min(x1, x2) - across[0]) / units, (min(y1, y2) - across[1]) / units,
+                                    (max(x1, x2) + across[0]) / units, (max(y1, y2) + across[1]) / units)))
+
+    widths = {layer: int(width) for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text)}
+    tech = next(Path(lef_folder).glob("*tech*.lef")).read_text()
+    for layer, width in re.findall(r"^LAYER (\S+)\s+TYPE ROUTING ;.*?^\s*WIDTH ([\d.]+) ;", tech, re.S | re.M):
+        widths[layer] = max(widths.get(layer, 0), round(float(width) * units))
+
+    def half_width(layer):
+        return widths[layer] / 2
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    net = None
+    for line in section.group(1).splitlines() if section else []:
+        words = line.split()
+        if words[:1] == ["-"]:
+            net = plain(words[1])
+        match = re.search(r"(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW) (.*)", line)
+        if match:
+            tokens = match.group(1).replace(";", " ").replace("(", " ( ").replace(")", " ) ").split()
+            signal += [(net, layer, box) for layer, box in routing_shapes(tokens, half_width, vias, units) if layer == "M7"]
+    return pins, [shape for shape in supply if shape[1] == "M7"], signal
+
+
+def check_pads(layout, config, lef_folder, check):
+    """Every pad of the bump lattice on the die is an M7 pin of its own net, with no other metal on it."""
+    needed = ("BUMP_ROW_PITCH", "BUMP_COLUMN_PITCH", "BUMP_PAD", "BUMP_OFFSET")
+    if not all(key in config for key in needed):
+        check.expect(False, f"the flow settings give the bump lattice ({', '.join(needed)})")
+        return
+    try:
+        pins, supply, signal = supply_and_signal_metal(layout, lef_folder)
+    except ValueError as error:
+        check.expect(False, f"supply and signal metal read from the layout: {error}")
+        return
+
+    row_pitch, column_pitch = float(config["BUMP_ROW_PITCH"]), float(config["BUMP_COLUMN_PITCH"])
+    half = float(config["BUMP_PAD"]) / 2
+    column_offset, row_offset = (float(value) for value in config["BUMP_OFFSET"].split())
+    left, bottom, right, top = layout.die
+    pads = []
+    row = math.floor((bottom - half - row_offset) / row_pitch)
+    while row_offset + row * row_pitch - half < top:
+        y = row_offset + row * row_pitch
+        column = math.floor((left - half - column_offset) / column_pitch)
+        while column_offset + column * column_pitch - half < right:
+            x = column_offset + column * column_pitch
+            box = (max(x - half, left), max(y - half, bottom), min(x + half, right), min(y + half, top))
+            if box[0] < box[2] and box[1] < box[3]:
+                pads.append((SUPPLIES[(row + column) % 2], (x, y), box))
+            column += 1
+        row += 1
+
+    def overlap(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    def inside(inner, outer):
+        return all(outer[i] - tolerance <= inner[i] for i in (0, 1)) and all(inner[i] <= outer[i] + tolerance for i in (2, 3))
+
+    # The pins of a pad must lie on its own metal and cover at least half of its width, so that
+    # one strap crossing it does not count as a pad.
+    tolerance = 1 / layout.units
+    missing, crossed = [], []
+    for net, center, box in pads:
+        place = f"{net} pad at ({center[0]:g}, {center[1]:g})"
+        own = [shape for on, layer, shape in pins if on == net and layer == "M7" and overlap(shape, box)]
+        metal = [shape for on, layer, shape in supply if on == net and overlap(shape, box)]
+        width = sum(shape[2] - shape[0] for shape in own if inside(shape, box))
+        if width < (box[2] - box[0]) / 2:
+            missing.append(f"{place} has pins over {width:.3f} um of its width")
+        elif not all(inside(shape, box) and any(inside(shape, wire) for wire in metal) for shape in own):
+            missing.append(f"{place} has a pin off its square or off its metal")
+        grown = (box[0] - M7_SPACING, box[1] - M7_SPACING, box[2] + M7_SPACING, box[3] + M7_SPACING)
+        for on, layer, shape in pins + supply + signal:
+            if layer == "M7" and on != net and overlap(shape, grown):
+                crossed.append(f"{place}: {on} at ({shape[0]:g}, {shape[1]:g})")
+    check.expect(pads and not missing, f"{len(pads)} pads of the bump lattice on the die, each drawn on M7 as pins of"
+                 f" its own net{f': {len(missing)} not, ' + ', '.join(missing[:6]) if missing else ''}")
+    check.expect(pads and not crossed, f"no M7 of another net within {M7_SPACING} um of a pad, of {len(signal)} signal"
+                 f" shapes on M7{f': {len(crossed)} shapes, ' + ', '.join(crossed[:6]) if crossed else ''}")
 
 
 def lef_sizes(folder):
@@ -305,6 +509,9 @@ def main():
     check.expect(re.fullmatch(r"M[1-7]", maximum) is not None, f"highest routing layer in the settings: {maximum or 'none'}")
     above = sorted(layer for layer in layout.layers if not re.fullmatch(rf"M[1-{TOP_METAL}]", layer))
     check.expect(not above, f"layers in the layout: {' '.join(sorted(layout.layers))}")
+
+    # bump pads
+    check_pads(layout, config, args.lef_dir, check)
 
     check_chains(layout, config, check)
 

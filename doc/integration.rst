@@ -51,13 +51,35 @@ that meets an uninitialized entry is rewritten by whatever it holds.
 Power
 -----
 
-The block is fed from the chip's bumps through M7 straps. Bumps are assumed in
-rows 50 um apart, VDD and VSS alternating every 25 um along a row and the
-pattern shifted by 25 um from row to row, with 16 um pads on M7. The block must
-be placed so that a VDD bump centre lies 22.5 um east and 15 um north of the
-block's origin. The drop is signed off on exactly that lattice, with each M7
-strap under a pad as a feed point, and the specification's limit of 3% per
-rail is the block's own share. The chip's drop above the bumps adds to it.
+The block is fed from the chip's bumps on M7. Bumps are assumed in rows 50 um
+apart, VDD and VSS alternating every 25 um along a row and the pattern shifted
+by 25 um from row to row, each on a 16 um square pad on M7. The block draws
+these pads itself, and the chip's pads must coincide with them. The block must
+be placed so that a VDD pad centre lies 22.5 um east and 15 um north of its
+origin.
+
+==========================  ========================================================
+Item                        Value
+==========================  ========================================================
+Pad                         16 x 16 um on M7, VDD or VSS
+Pad drawing                 up to 25 vertical bars, 0.544 um wide, 0.625 um pitch
+Pads on the die             12 VDD and 12 VSS, 12 of them cut by the die edge
+Other net's M7 straps       stop 0.5 um short of the pad, no V6 under that part
+==========================  ========================================================
+
+The kit's rules allow no M7 shape wider than 0.64 um, so a pad is drawn as bars
+of its own net rather than as one square. Over a pad the six straps of the pad's
+own net run on, the six of the other net are cut, and bars fill the rest of the
+square. Each bar joins the M6 straps of its net below it. Where a pad crosses
+the core edge only the bars inside the core are drawn, and the rest of the pad
+on the die is an M7 routing blockage. No signal runs on M7 over a pad. The bars
+are the block's VDD and VSS pins, one port for each pad, in the GDS and in the
+abstract. A chip pad drawn over the whole square and placed up to 0.4 um off it
+still keeps the M7 spacing to the cut straps.
+
+The drop is signed off on exactly that lattice, with a feed point on every bar
+of every pad, and the specification's limit of 3% per rail is the block's own
+share. The chip's drop above the bumps adds to it.
 
 Scan
 ----
@@ -96,8 +118,8 @@ File                              Contents
 ================================  ==============================================================
 
 The abstract has 1,365 signal pins, 1,222 of them on M4 along the west and
-east edges and 143 on M5 along the north edge, and the VDD and VSS straps on
-M7 as supply pins. Every layer from M1 to M7 is obstructed over the whole
+east edges and 143 on M5 along the north edge, and the bars of the bump pads on
+M7 as VDD and VSS pins. Every layer from M1 to M7 is obstructed over the whole
 outline, because the block's own wiring and power grid use all seven, so the
 chip routes nothing across the block. The implant layers that the writer also
 obstructs are removed from the file.

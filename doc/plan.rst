@@ -338,9 +338,11 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle, long side west to east along the data flow, sized
-for 46% utilization of the synthesized cells and macros. With 4,730 um2 of
-cells and 3,687 um2 of macros this gives a core of 166.32 x 110.16 um inside a
-die of 168.48 x 112.32 um (45.9% at the floorplan). The eight macros stand
+for 46% utilization of the synthesized cells and macros. The outline was fixed
+at RTL freeze from the netlist of that commit: with 4,779 um2 of cells and
+3,687 um2 of macros, a core of 166.698 x 110.430 um (409 rows) inside a die of
+168.885 x 112.590 um, 45.99% at the floorplan. The flow now takes the die from
+``FLOORPLAN_DIE`` and no longer derives it. The eight macros stand
 in one row against the north core edge from about 15 um east of the west edge,
 west to east in lookup order: the two maps stacked, the L1 pair, the L2 pair and
 the next-hop pair. Their pins face channels of about 6 um, each shared by a
@@ -349,6 +351,16 @@ west to east, with ``tdata`` bits north to south in byte order on both edges.
 TUSER, TVALID, TREADY and TLAST sit at the north end of the west edge and in
 the same order on the east edge. The register port, clocks, resets and scan
 ports are on the north edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 follow-pin rails, vertical M5 straps, horizontal M6
+straps and, under each column of the bump lattice, a group of twelve vertical
+M7 straps, VDD and VSS alternating. The block draws the bumps' 16 um pads on M7
+as bars of their own net, and the chip's pads must coincide with them. Around
+each pad the other net's M7 straps stop 0.5 um short, and no signal runs on M7
+over a pad.
 
 Budgets
 -------

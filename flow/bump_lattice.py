@@ -25,35 +25,33 @@ def make_settings(path):
 
 
 def read_def(path, layer):
-    """Die box and the straps of each supply net on one layer, in microns."""
+    """Die box and the pin boxes of each supply net on one layer, in microns."""
     text = Path(path).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     if not (units and die and section):
-        fail(f"{path} lacks UNITS, DIEAREA or SPECIALNETS")
+        fail(f"{path} lacks UNITS, DIEAREA or PINS")
     scale = int(units.group(1))
-    straps = {net: [] for net in NETS}
-    for block in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
-        net = block.split()[0]
-        if net not in straps:
+    pins = {net: [] for net in NETS}
+    for entry in re.split(r";\s*\n", section.group(1)):
+        net = re.search(r"\+ NET (\S+)", entry)
+        if "+ SPECIAL" not in entry or not net or net.group(1) not in pins:
             continue
-        wire = rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)"
-        for width, x1, y1, x2, y2 in re.findall(wire, block):
-            x2 = x1 if x2 == "*" else x2
-            y2 = y1 if y2 == "*" else y2
-            half = int(width) / 2
-            x1, y1, x2, y2 = (int(value) for value in (x1, y1, x2, y2))
-            if x1 != x2:
-                fail(f"{net} has a {layer} wire that is not upright at y {y1 / scale}")
-            straps[net].append(((x1 - half) / scale, min(y1, y2) / scale, (x1 + half) / scale, max(y1, y2) / scale))
+        for port in re.split(r"\+ PORT\b", entry)[1:]:
+            place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not place or place.group(3) != "N":
+                fail(f"{path} has a port of {net.group(1)} that is not placed facing north")
+            x, y = int(place.group(1)), int(place.group(2))
+            for x1, y1, x2, y2 in re.findall(rf"\+ LAYER {layer} \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                pins[net.group(1)].append(((x + int(x1)) / scale, (y + int(y1)) / scale,
+                                           (x + int(x2)) / scale, (y + int(y2)) / scale))
     box = tuple(int(value) / scale for value in die.groups())
-    if not all(straps.values()):
-        fail(f"{path} has no {layer} straps on {' or '.join(net for net in NETS if not straps[net])}")
-    return box, straps
+    return box, pins
 
 
-def feed_points(box, straps, settings):
+def feed_points(box, pins, settings):
+    """A point at the middle of every pin box of every pad, and the pads that have none."""
     row_pitch = float(settings["BUMP_ROW_PITCH"])
     column_pitch = float(settings["BUMP_COLUMN_PITCH"])
     half = float(settings["BUMP_PAD"]) / 2
@@ -61,6 +59,7 @@ def feed_points(box, straps, settings):
     left, bottom, right, top = box
     points = {net: [] for net in NETS}
     pads = {net: 0 for net in NETS}
+    bare = []
     row = int((bottom - half - row_offset) // row_pitch)
     while row_offset + row * row_pitch - half < top:
         y = row_offset + row * row_pitch
@@ -68,15 +67,17 @@ def feed_points(box, straps, settings):
         while column_offset + column * column_pitch - half < right:
             x = column_offset + column * column_pitch
             net = NETS[(row + column) % 2]
-            under = [strap for strap in straps[net]
-                     if strap[0] < x + half and strap[2] > x - half and strap[1] < y + half and strap[3] > y - half]
             if x + half > left and x - half < right and y + half > bottom and y - half < top:
                 pads[net] += 1
-            for strap in under:
-                points[net].append((round((strap[0] + strap[2]) / 2, 3), round(min(max(y, strap[1]), strap[3]), 3)))
+                bars = [pin for pin in pins[net] if x - half <= pin[0] and pin[2] <= x + half
+                        and y - half <= pin[1] and pin[3] <= y + half]
+                if not bars:
+                    bare.append(f"{net} pad at ({x:g}, {y:g})")
+                for pin in bars:
+                    points[net].append((round((pin[0] + pin[2]) / 2, 3), round((pin[1] + pin[3]) / 2, 3)))
             column += 1
         row += 1
-    return points, pads
+    return points, pads, bare
 
 
 def main():
@@ -88,11 +89,10 @@ def main():
     args = parser.parse_args()
 
     settings = make_settings(args.config)
-    box, straps = read_def(args.def_file, args.layer)
-    points, pads = feed_points(box, straps, settings)
-    for net in NETS:
-        if not points[net]:
-            fail(f"no {args.layer} strap of {net} lies under a {net} pad")
+    box, pins = read_def(args.def_file, args.layer)
+    points, pads, bare = feed_points(box, pins, settings)
+    if bare:
+        fail(f"no {args.layer} pin is drawn on the " + ", ".join(bare))
 
     column_offset, row_offset = settings["BUMP_OFFSET"].split()
     lines = [
@@ -101,6 +101,8 @@ def main():
         f"# VDD and VSS alternating every {settings['BUMP_COLUMN_PITCH']} um along a row and shifted by one place from row",
         f"# to row. A VDD bump lies at ({column_offset}, {row_offset}) um from the block's origin.",
         f"# Die {box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um: {pads['VDD']} VDD and {pads['VSS']} VSS pads over it.",
+        f"# Sign-off feeds a point over a square as wide as the wire under it, so one point on one bar",
+        f"# would leave the rest of the pad unfed. Each pad has a point on every one of its bars instead.",
         "",
         "[power.sources]",
     ]

@@ -29,6 +29,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_DIE_RATIO = 1.5
+# outline fixed at RTL freeze, from the 46% derivation on the frozen netlist
+export FLOORPLAN_DIE = 168.885 112.590
 export FLOORPLAN_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 
@@ -47,13 +49,15 @@ export MACRO_ROWS_HALO_Y = 2
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 
 # power grid, under bumps in rows 50 um apart, VDD and VSS alternating every 25 um along a row
-# and shifted by 25 um from row to row; the block's origin lies at BUMP_OFFSET on that lattice
+# and shifted by 25 um from row to row; the block's origin lies at BUMP_OFFSET on that lattice.
+# The other net's M7 straps stop BUMP_CLEARANCE short of each pad.
 export PDN_TCL = flow/pdn.tcl
-export POST_PDN_TCL = flow/pdn_check.tcl
+export POST_PDN_TCL = flow/bump_pads.tcl
 export BUMP_ROW_PITCH = 50
 export BUMP_COLUMN_PITCH = 25
 export BUMP_PAD = 16
 export BUMP_OFFSET = 22.5 15
+export BUMP_CLEARANCE = 0.5
 
 # placement; port buffers in LVT keep SLVT for the paths that need it
 export PRE_GLOBAL_PLACE_TCL = flow/pre_place.tcl
@@ -78,5 +82,6 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # global and detailed routing, on M2 to M7
+export FASTROUTE_TCL = flow/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

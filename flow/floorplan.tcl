@@ -32,6 +32,12 @@ set b [expr {-2.0 * $margin * ($ratio + 1)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 
+# a fixed outline replaces the derived one once the RTL is frozen
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) fixed_width die_height
+  set ratio [expr {$fixed_width / $die_height}]
+}
+
 # whole rows and sites; the die keeps its ratio exactly and the spare width goes east
 set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]

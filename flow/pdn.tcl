@@ -5,9 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps stand in groups of twelve under each column of the bump lattice, VDD and VSS
-# alternating 1.25 um apart, so that every pad lies over six straps of its own net. The feed
-# points under the pads set the drop: with one strap of each net under a pad it was several
-# times the limit, while denser M6 straps gained little.
+# alternating 1.25 um apart, so that every pad lies over six straps of its own net. The pads set
+# the drop: with one strap of each net under a pad it was several times the limit, while denser
+# M6 straps gained little. flow/bump_pads.tcl then draws the pads, cuts the other net's straps
+# around each one and makes the pads the supply pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -18,7 +19,7 @@ set m7_straps 12
 set m7_step 1.25
 
 # core grid: rails on M1 and M2, M5 straps up, M6 straps across, M7 straps up
-define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -48,11 +49,13 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 # the 6 um maps can fall between core M6 straps, so they get M6 straps of their own, joined to
-# the M7 straps of the bump column that the lattice offset puts over them
+# the M7 straps of the bump column that the lattice offset puts over them. The upper map lies
+# half under a VDD pad, where the VSS straps are cut, so its first pair of M6 straps starts
+# 0.312 um above the macro's lower edge to keep that VSS strap below the pad's clearance.
 define_pdn_grid -name maps -macro -cells {fakeram7_64x28} -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -starts_with POWER
 add_pdn_stripe -grid maps -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_stripe -grid maps -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid maps -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.312
 add_pdn_connect -grid maps -layers {M4 M5}
 add_pdn_connect -grid maps -layers {M5 M6}
 add_pdn_connect -grid maps -layers {M6 M7} -cut_pitch {0.34 0.08}
