@@ -61,7 +61,8 @@ run is in the run records and the README.
      - Registers and counters sit behind leaf gates, the skid buffer sleeps,
        and under 5% of flops stay ungated.
      - ``test=idle`` and ``test=workload`` on the routed netlist with
-       ``make check-power``: 2.7% at the typical corner on estimated wires
+       ``make check-power``: 3.0% at the typical corner on placement wires
+       (run 007)
    * - R6
      - Pops of five labels, a 16-byte frame that pops, and an incoming TTL of
        0 could not be represented or were forwarded wrongly.
@@ -93,8 +94,8 @@ run is in the run records and the README.
      - Every bump row carries both rails, alternating every 25 um, and the
        block's origin on the lattice is a placement rule. The drop is signed
        off on exactly that lattice.
-     - sign-off drop check with feed points from the lattice: 2.55% on the
-       routed layout
+     - sign-off drop check with feed points on the pads of the lattice:
+       1.51% on VDD and 2.64% on VSS on the routed layout (run 007)
    * - R10
      - Port registers in separately built gated branches showed 84 ps of
        skew against a window of about 45 ps.
@@ -102,8 +103,9 @@ run is in the run records and the README.
      - Gated subtrees are built to one common latency, port registers are
        balanced to the mean arrival, and chains start and end near the north
        edge.
-     - sign-off clock check (port-register skew 13.7 ps) and
-       ``make check-arrival`` (23.0 ps from the mean against 45.5 ps)
+     - sign-off clock check (port-register skew 8.3 ps) and
+       ``make check-arrival`` (28.7 ps from the mean against 45.5 ps), run
+       007
    * - N1
      - The limit of 100,000 cells was read as relaxing the planned 50,000.
      - none
@@ -112,11 +114,78 @@ run is in the run records and the README.
        tracked against the first synthesis in the specification.
      - first synthesis count in the specification, section Sizing
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave four more cases.
+Each was run on the design as built, and the design was changed only where
+the run failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A frame that shrinks within its beat count (128 bytes, one label
+       popped) has no output for its first beat under the plan, so
+       alternating it with a swapped frame takes five cycles for four beats,
+       and its residue beat, which the admission rule does not count, can
+       push a later frame to 15 cycles.
+     - high
+     - As built, the shift network takes the completing bytes from the next
+       beat in stage 5, so such frames keep pace with the input. After an
+       idle output, a shrinking frame of three or more beats still started one
+       beat late and held the next frame once, uncounted (weakness W2 below),
+       and a source gap in the middle of such a frame did the same. The
+       input stage now keeps each frame's last-beat keep bits, a frame starts
+       late only when it is known to lose a beat or its last beat has not been
+       taken (then counted as a debt at once), and a late frame catches up
+       from stage 5 when stage 6 is empty.
+     - ``test=shrink``
+   * - R12
+     - Bumps alternate VDD and VSS along both rows and columns, so every 16 um
+       M7 pad of one rail lies over the M7 straps of the other. The block's
+       DRC, LVS and drop pass, and the short appears only when the chip adds
+       the pads.
+     - high
+     - The block draws every pad of the lattice that falls on it as an M7
+       shape of its own net and as its supply pin, cuts the other rail's M7
+       straps and their V6 cuts clear of it, keeps signals off it, and feeds
+       the drop analysis on the pads.
+     - sign-off drop, DRC and LVS on the routed layout, ``make
+       check-floorplan`` (pad rule)
+   * - R13
+     - A core reset while the MAC holds an open output frame and the traffic
+       manager is part way through an input frame. No TLAST follows, the MAC
+       joins the next frame to the open one, and the rest of the input frame
+       is taken as a new frame.
+     - medium
+     - The interface specification and the integration notes require
+       ``core_rst_n`` to be asserted with a reset of both neighbours' stream
+       ports, the MAC discarding its open frame and the traffic manager
+       resuming at a first beat.
+     - ``test=reset`` (core reset in mid-frame on both streams, the first
+       frame after it checked whole)
+   * - R14
+     - Registers and counters behind leaf gates that open only on their own
+       events get no clock edge during a reset, so a stopped counter keeps its
+       count and configuration keeps its power-up value.
+     - medium
+     - Already handled in the RTL: every gate in front of a reset register is
+       also enabled by the registered reset.
+     - ``test=registers`` (reset of the minimum length after traffic),
+       ``make check-reset`` (every register read back after reset from an
+       unknown start)
+
 Weaknesses found during implementation
 --------------------------------------
 
-The two items below were found by reasoning about the built design. Neither
-has a run that shows it yet, and neither is fixed.
+The items below were found by reasoning about the built design.
 
 .. list-table::
    :header-rows: 1
@@ -132,18 +201,25 @@ has a run that shows it yet, and neither is fixed.
        frame that does not grow, then any frame. The last frame meets the
        14-cycle bound only because the 64-byte frame does not grow, which is
        unknown until its entries are read, so the input waits and the empty
-       slots reach the output. Random mixes of growing and non-growing frames
-       ran at 98.3 to 99.8% of full rate in the RTL's own unit runs.
+       slots reach the output, below one beat per cycle.
      - medium
-     - None in this design. Knowing the growth at acceptance would need the
-       level-1 read in stage 0, and absorbing the slots would need an output
-       FIFO that takes two beats a cycle.
-     - no run yet
+     - None in this design, so the miss stays open. Knowing the growth at
+       acceptance would need both lookups before the first beat is taken.
+       Absorbing the empty slots needs an output FIFO that takes two beats a
+       cycle, so that extra beats queue there instead of holding the
+       pipeline, and an admission count that credits the empty slots in
+       flight against the queue. Without that credit the input still waits
+       for the full queue, about five cycles after it has begun to drain,
+       and makes more empty slots than the queue holds. An exact credit must
+       follow the order of empty slots and extra beats, since an empty slot
+       that reaches an empty FIFO drains nothing.
+     - ``test=mix``, run by ``make check-mix``: 98.17% of full rate, listed
+       as pending
    * - W2
      - After an idle cycle, a frame of three or more beats that shrinks but
-       does not lose a beat starts one beat late and ends with a hold that the
-       admission count does not include. Followed by five one-beat frames that
-       grow, the next frame can take 15 cycles.
+       does not lose a beat started one beat late and ended with a hold that
+       the admission count did not include. Followed by five one-beat frames
+       that grow, the next frame took 15 cycles.
      - low
-     - None yet. Counting that hold as a debt at the input would close it.
-     - no run yet
+     - Fixed with R11.
+     - ``test=shrink``

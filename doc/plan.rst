@@ -205,6 +205,10 @@ lies in the combinational logic, since the register count is close to the
 plan's estimate of 11,000. The limit of 100,000 cells in the specification's
 limits still bounds the design.
 
+The RTL was frozen at commit 293a7c9, at 29,499 cells, and the outline was
+fixed with it (see Floorplan). A later change to the RTL needs a reason from a
+report, a review or a failing test.
+
 Units and pipeline
 ------------------
 

@@ -58,16 +58,18 @@ sign-off pending list. Without that list the same run must fail.
 Results
 -------
 
-At commit a9fd1de, ``signoff run signoff/mannar_hrw.toml --only
-lock,design,bench,coverage,mutants`` passed every item: all twelve runs, with a
-throughput of 100% and a latency of 14 cycles in the workload run, 100% of
-lines and 99.4% of branches covered, and 30 of 30 drawn mutants and 19 of 20
-control mutants caught. The one survivor changes bit 16 of the ``FRAMES_OUT``
-counter, which needs 65,536 frames between two reads.
+In the whole sign-off run on the layout of commit 8b85211 (run 007), every
+run of the list passed on the RTL and, from three random starts and from all
+ones, on the synthesized and the routed netlists. The workload run gave a
+throughput of 100% and a latency of 14 cycles. Coverage was 100% of lines and
+99.4% of branches (the two branches left are ``else`` arms in
+``rtl/hrw_regs.sv``), and the mutation check caught 30 of 30 drawn mutants and
+20 of 20 control mutants. Before the drops run sent 65,537 frames, one control
+mutant survived, bit 16 of the ``FRAMES_OUT`` counter held at 0. Bit 16 of the
+seven drop counters is still not reached by any run.
 
-In the whole sign-off run on the layout of commit 98646a1, every run also
-passed on the synthesized and the routed netlists from three random starts and
-from all ones.
+``test=mix`` gives 98.17% of full rate, with 12 idle output cycles while frames
+wait, on the RTL of commit 293a7c9. It is a listed miss (design review W1).
 
 The project's own simulations run on a netlist written from the routed layout
 (``make check-scan`` and ``make check-reset``). A pattern shifted through each

@@ -110,3 +110,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 6,309 um2 of cells, 54.9%
      - ``006_hold_eco.rst``
+   * - bump pads on M7, lag fix, outline fixed; M5 to M7 routing reserve 0.15
+     - 8b85211
+     - GDS, own checks, whole sign-off: SIGNOFF PASS with ``--record``
+     - +49.4 in sign-off
+     - 0
+     - +5.25 at FF in sign-off
+     - 3 tracks with the stock reserve, 0 with 0.15 on M5 to M7
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,499 cells, 6,508 um2, 55.7%
+     - ``007_pads_and_freeze.rst``
