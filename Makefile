@@ -370,11 +370,13 @@ check-arrival:
 	test -n "$(CHECK_TREE)" || { echo "FAIL port_arrival: no layout with a clock tree under $(LAYOUT_DIR)"; exit 1; }
 	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/arrival
 
-# the full-rate mix of growing and non-growing frames, a listed miss while signoff/pending holds
-# its row; without the list the same run must fail
-MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --design $(RTL) --bench tb/mannar_hrw_tb.sv \
-  --simulator "$(SIMULATE)"
+# the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
+# whose stages advance as one and close no empty slot
+MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --bench tb/mannar_hrw_tb.sv --simulator "$(SIMULATE)"
 check-mix: $(KIT_MODELS)
-	! $(MIX_CHECK) --pending /dev/null --work $(CHECK_DIR)/mix_unlisted > $(CHECK_DIR)/mix_unlisted.log
-	grep '^FAIL mix_rate' $(CHECK_DIR)/mix_unlisted.log
-	$(MIX_CHECK) --pending signoff/pending --work $(CHECK_DIR)/mix
+	mkdir -p $(CHECK_DIR)/mix_bad_rtl
+	for file in $(RTL); do sed -f tests/cases/mix_bad.sed $$file > $(CHECK_DIR)/mix_bad_rtl/$$(basename $$file); done
+	! $(MIX_CHECK) --design $(addprefix $(CHECK_DIR)/mix_bad_rtl/,$(notdir $(RTL))) --name broken \
+	  --work $(CHECK_DIR)/mix_bad > $(CHECK_DIR)/mix_bad.log
+	grep '^FAIL mix_rate broken' $(CHECK_DIR)/mix_bad.log
+	$(MIX_CHECK) --design $(RTL) --name rtl --work $(CHECK_DIR)/mix

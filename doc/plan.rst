@@ -230,10 +230,15 @@ Clock gate          ``hrw_clock_gate``                  the ICG cell, test enabl
 ==================  ==========================  ======  =======================================================
 
 A first beat accepted at edge 0 is taken at the output nominally 9 cycles
-later. Stages 1 to 7 advance together on one enable, which is true when the
-output FIFO has room for every beat already committed and the shift network is
-not sending an extra beat. It is computed from registers only and enables the
-root clock gates of stages 1 to 7, so a stall stops their clock at the first
+later. Stages 6 and 7 advance on one enable, which is true when the output
+FIFO has room for every beat already committed and the shift network is not
+sending an extra beat. Each of stages 1 to 5 loads from the stage before it
+when its own content moves on or when it is empty, so while the stages ahead
+are held, the stages behind an empty slot close it up. An empty slot right
+behind a last beat that owes an extra beat is kept, because admission counts
+on the extra beat leaving in it. The load enables are computed from registers
+only (the advance enable and the stage valid and debt bits) and enable the
+root clock gates of stages 1 to 5, so a stall stops their clock at the first
 level, and so does an empty pipeline.
 
 The shift amount of a frame is decoded one cycle ahead and held in eight
@@ -287,8 +292,10 @@ been admitted yet, and the count is exact for every later frame.
 The rule is safe but not exact, since the growth of a frame is unknown for its
 first two cycles. After a burst of frames that grow, a frame with a full last
 beat that does not grow is still counted as a debt, and the first beats behind
-it wait. The empty slots that this leaves reach the output, so such a sequence
-runs below one beat per cycle.
+it wait. The holds for the extra beats ahead of the empty slots that this
+leaves close them up (see Units and pipeline), so they do not reach the
+output. A hold that closes an empty slot delays no frame behind that slot, so
+the count stays an upper bound.
 
 Memories
 --------
@@ -305,9 +312,11 @@ Pipe-mode map                   1 x ``fakeram7_64x28``    64 x 28    QoS profile
 
 Index bit 8 selects the macro of a pair. Every macro is single-ported and its
 clock passes through its own clock gate, enabled only in cycles with an access,
-so ``rd_out`` holds the last read until the next access. A macro is accessed
-only on an edge at which the pipeline advances, and its read data is taken at
-the next advancing edge, however many stalls lie between. The kit has no
+so ``rd_out`` holds the last read until the next access. A macro is read only
+on an edge at which the reading stage loads (stage 1 for level 1, next hop and
+the maps, stage 2 for level 2), and its read data is taken at the next edge at
+which the stage after it loads, however many stalls lie between. The reading
+stage cannot load again before then. The kit has no
 simulation model for ``fakeram7_64x28``, so ``models/fakeram7_64x28.v`` gives
 one with the kit's pin names and behaviour.
 

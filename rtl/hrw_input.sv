@@ -6,6 +6,7 @@ module hrw_input #(
   input  logic         reset,
   input  logic         reset_port,
   input  logic         advance,
+  input  logic         stage1_load,
 
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -107,7 +108,7 @@ module hrw_input #(
 
   assign hold = head_first & head_holdable & table_waiting;
   assign beat_valid = head_valid & ~hold;
-  assign leave = advance & beat_valid;
+  assign leave = stage1_load & beat_valid;
 
   assign head_load = (leave & skid_valid) | (accept & (~head_valid | leave));
   assign skid_load = accept & head_valid & ~leave;

@@ -2,7 +2,7 @@ module hrw_walker (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        reset,
-  input  logic        advance,
+  input  logic [3:1]  stage_load,
   input  logic        stage1_clk,
   input  logic        stage2_clk,
   input  logic        stage3_clk,
@@ -107,11 +107,13 @@ module hrw_walker (
   logic [2:0]  pushes_2;
 
   // table slot
-  // A table access waits for an advancing edge at which no first beat
-  // enters stage 1, then uses each macro at the stage where a frame would.
+  // A table access waits for an edge at which stage 1 loads and no first
+  // beat enters it, then uses each macro at the stage where a frame would.
+  // A macro read at the edge where stage k loads is taken at the next edge
+  // where stage k+1 loads, and stage k cannot load again before then.
   assign frame_in = beat_valid & beat_first;
   assign table_waiting = table_req & ~busy_q;
-  assign launch = advance & table_waiting & ~frame_in;
+  assign launch = stage_load[1] & table_waiting & ~frame_in;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -123,7 +125,8 @@ module hrw_walker (
     end
   end
 
-  assign capture = advance & ((slot_1_q & (table_select != TableL2)) | (slot_2_q & (table_select == TableL2)));
+  assign capture = (stage_load[2] & slot_1_q & (table_select != TableL2))
+                 | (stage_load[3] & slot_2_q & (table_select == TableL2));
 
   always_comb begin
     case (table_select)
@@ -151,18 +154,18 @@ module hrw_walker (
   assign slot_2 = slot_2_q;
 
   // stage 1 accesses
-  assign l1_access = advance & (frame_in | (launch & (table_select == TableL1)));
+  assign l1_access = stage_load[1] & (frame_in | (launch & (table_select == TableL1)));
   assign l1_write = table_write & ~frame_in;
   assign l1_index = frame_in ? beat_user[8:0] : table_index;
   assign l1_wdata = table_wdata;
 
-  assign nh_access = advance & (frame_in | (launch & (table_select == TableNextHop)));
+  assign nh_access = stage_load[1] & (frame_in | (launch & (table_select == TableNextHop)));
   assign nh_write = table_write & ~frame_in;
   assign nh_index = frame_in ? beat_user[17:9] : table_index;
   assign nh_wdata = table_wdata[31:0];
 
-  assign tc_access = advance & (frame_in | (launch & (table_select == TableTc)));
-  assign pipe_access = advance & (frame_in | (launch & (table_select == TablePipe)));
+  assign tc_access = stage_load[1] & (frame_in | (launch & (table_select == TableTc)));
+  assign pipe_access = stage_load[1] & (frame_in | (launch & (table_select == TablePipe)));
   assign maps_write = table_write & ~frame_in;
   assign maps_index = frame_in ? beat_user[23:18] : table_index[5:0];
   assign maps_wdata = table_wdata[27:0];
@@ -180,7 +183,7 @@ module hrw_walker (
   // stage 2 access, addressed from the level-1 read data
   // This is the tightest path of the lookup: level-1 macro output, bank
   // select, then the level-2 address pins and gate enables. Keep it shallow.
-  assign l2_access = advance & ((frame_1 & l1_rdata[63] & l1_rdata[62]) | (slot_1_q & (table_select == TableL2)));
+  assign l2_access = stage_load[2] & ((frame_1 & l1_rdata[63] & l1_rdata[62]) | (slot_1_q & (table_select == TableL2)));
   assign l2_write = table_write & slot_1_q;
   assign l2_index = slot_1_q ? table_index : l1_rdata[61:53];
   assign l2_wdata = table_wdata;

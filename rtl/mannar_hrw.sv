@@ -183,6 +183,8 @@ module mannar_hrw #(
   logic         reg_error;
   logic         reg_decode_error;
 
+  logic [5:1]   stage_load;
+  logic         stage6_debt;
   logic [5:1]   stage_enable;
   logic         stage1_clk;
   logic         stage2_clk;
@@ -197,14 +199,34 @@ module mannar_hrw #(
 
   assign reset = ~core_rst_n_q;
 
+  // stage loads
+  // Stage k takes the content of stage k-1 when its own content moves on or
+  // when it is empty. An empty slot behind a held stage is thus closed up by
+  // the stages behind it, so a hold for an extra beat is paid by the empty
+  // slot that an admission wait left, and that slot never reaches the output.
+  // An empty slot right behind a last beat that owes an extra beat is kept,
+  // because admission counts on that beat leaving in it.
+  always_ff @(posedge core_clk) begin
+    if (reset)
+      stage6_debt <= 1'b0;
+    else if (advance)
+      stage6_debt <= stage_valid[5] & stage_debt[5];
+  end
+
+  assign stage_load[5] = advance | ~(stage_valid[5] | stage6_debt);
+  assign stage_load[4] = stage_load[5] | ~(stage_valid[4] | (stage_valid[5] & stage_debt[5]));
+  assign stage_load[3] = stage_load[4] | ~(stage_valid[3] | (stage_valid[4] & stage_debt[4]));
+  assign stage_load[2] = stage_load[3] | ~(stage_valid[2] | slot_2 | (stage_valid[3] & stage_debt[3]));
+  assign stage_load[1] = stage_load[2] | ~(stage_valid[1] | slot_1 | (stage_valid[2] & stage_debt[2]));
+
   // root gates of stages 1 to 5
-  // A stage is clocked at an advancing edge only when it or the stage before
+  // A stage is clocked at a loading edge only when it or the stage before
   // it holds a beat or a table slot, and always during reset.
-  assign stage_enable[1] = reset | (advance & (beat_valid | table_waiting | stage_valid[1] | slot_1));
-  assign stage_enable[2] = reset | (advance & (stage_valid[1] | slot_1 | stage_valid[2] | slot_2));
-  assign stage_enable[3] = reset | (advance & (stage_valid[2] | slot_2 | stage_valid[3]));
-  assign stage_enable[4] = reset | (advance & (stage_valid[3] | stage_valid[4]));
-  assign stage_enable[5] = reset | (advance & (stage_valid[4] | stage_valid[5]));
+  assign stage_enable[1] = reset | (stage_load[1] & (beat_valid | table_waiting | stage_valid[1] | slot_1));
+  assign stage_enable[2] = reset | (stage_load[2] & (stage_valid[1] | slot_1 | stage_valid[2] | slot_2));
+  assign stage_enable[3] = reset | (stage_load[3] & (stage_valid[2] | slot_2 | stage_valid[3]));
+  assign stage_enable[4] = reset | (stage_load[4] & (stage_valid[3] | stage_valid[4]));
+  assign stage_enable[5] = reset | (stage_load[5] & (stage_valid[4] | stage_valid[5]));
 
   hrw_clock_gate u_gate_stage1 (
     .clk       (core_clk),
@@ -250,6 +272,7 @@ module mannar_hrw #(
     .reset          (reset),
     .reset_port     (~core_rst_n),
     .advance        (advance),
+    .stage1_load    (stage_load[1]),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (s_axis_tready),
     .s_axis_tdata   (s_axis_tdata),
@@ -279,7 +302,7 @@ module mannar_hrw #(
     .clk           (core_clk),
     .scan_en       (scan_en),
     .reset         (reset),
-    .advance       (advance),
+    .stage_load    (stage_load[3:1]),
     .stage1_clk    (stage1_clk),
     .stage2_clk    (stage2_clk),
     .stage3_clk    (stage3_clk),

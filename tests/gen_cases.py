@@ -593,6 +593,7 @@ def run_growth(run):
         run.add_frame(data, tuser)
     run.add_segment(first, 60, source=SOURCE_RANDOM, source_param=64, sink=SINK_RANDOM, param_b=128)
     add_admission_bursts(run)
+    add_mix_segment(run, CTRL_LATENCY | CTRL_RATE)
 
 
 def add_admission_bursts(run):
@@ -739,11 +740,10 @@ def run_shrink(run):
                 run.add_segment(first, 7, idle_after=12)
 
 
-def run_mix(run):
+def add_mix_segment(run, ctrl):
     rng = run.rng
-    run.build_tables()
     no_change = run.l1_by_delta[0]
-    ctrl = CTRL_LATENCY | CTRL_RATE | CTRL_FIGURE
+    first = len(run.frames)
 
     # five frames that grow past a beat, then a full 64-byte frame that does not grow
     for _ in range(12):
@@ -759,8 +759,13 @@ def run_mix(run):
     for _ in range(300):
         data, tuser, _ = one_beat_growing(run) if rng.random() < 0.5 else one_beat_level(run)
         run.add_frame(data, tuser, ctrl)
-    run.frames[0]["ctrl"] |= CTRL_GROUP_START
-    run.add_segment(0, len(run.frames))
+    run.frames[first]["ctrl"] |= CTRL_GROUP_START
+    run.add_segment(first, len(run.frames) - first, idle_after=10)
+
+
+def run_mix(run):
+    run.build_tables()
+    add_mix_segment(run, CTRL_LATENCY | CTRL_RATE | CTRL_FIGURE)
 
 
 def run_drops(run):
