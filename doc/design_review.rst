@@ -182,6 +182,42 @@ the run failed.
        ``make check-reset`` (every register read back after reset from an
        unknown start)
 
+Review of the stage-load change
+-------------------------------
+
+Closing up empty slots (W1 below) changed how the pipeline advances, so the
+change was reviewed in the same way by a reader who had no part in it, with
+the RTL and the testbench at hand. Both faults were shown in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Six 64-byte frames that grow by 8 bytes, a 40-byte frame that pushes
+       one label, a 16-byte frame dropped as truncated, then a 67-byte frame
+       that pops its last label. The last frame is admitted with the count at
+       its limit, the dropped beat leaves the output idle, the frame starts
+       one beat late and takes 15 cycles. A table slot in place of the drop
+       does the same. The fault predates the change.
+     - high
+     - A first beat admitted with no hold to spare is marked, and a marked
+       frame never starts late.
+     - ``test=shrink`` (both sequences)
+   * - R16
+     - A table access during an output stall now completes while the lookup
+       stages have room, where the interface specification said it waits for
+       the output to move.
+     - low
+     - The interface specification now says that an access waits only while
+       the lookup stages are held full.
+     - ``test=table`` (accesses during stalls, data checked)
+
 Weaknesses found during implementation
 --------------------------------------
 

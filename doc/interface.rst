@@ -76,11 +76,10 @@ A dropped frame produces no beat.
 With the source always valid and the sink always ready, each frame's first
 beat is taken at most 14 cycles after its first beat was accepted, and the
 nominal latency is 9 cycles. The output then carries one beat in every cycle
-from the first output beat to the last, with the exceptions that the
-specification's Admission section gives: a frame that shrinks past a beat
-boundary frees a cycle that a growing frame ahead of it can use, and a frame
-with a full last beat that follows a burst of growing frames can make the
-input wait. A table access costs at most one cycle of input throughput.
+from the first output beat to the last, with three exceptions. A frame that
+shrinks past a beat boundary frees a cycle, which only a growing frame ahead
+of it can fill. A dropped frame frees the cycles of its beats. A table access
+costs at most one cycle of input throughput.
 
 Register port
 -------------
@@ -151,10 +150,11 @@ the table holds) into the entry. A read access loads the entry into
 not hold. Entries keep every bit written, reserved bits included. Table
 contents are not initialized and survive both resets.
 
-An access is carried out in an empty slot of the lookup pipeline, which
-advances only while the output FIFO has room. An access that finds the output
-FIFO full, because ``m_axis_tready`` has been held low, waits until the output
-moves again. Each frame uses
+An access is carried out in an empty slot of the lookup pipeline. The lookup
+stages take the slot whenever they have room, so an access can complete while
+``m_axis_tready`` is held low. When the output FIFO is full and the lookup
+stages are held full behind it, the access waits until the output moves
+again. Each frame uses
 either the old or the new content of a written entry, never a mix of the two
 across the entry's bits. A frame whose first beat was taken at the output
 before the write to ``TABLE_COMMAND`` was accepted used the old content. A

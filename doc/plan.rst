@@ -289,6 +289,12 @@ owes one hold at its end. It is counted as a debt from the cycle in which it
 starts late. Its last beat has not been taken then, so no frame behind it has
 been admitted yet, and the count is exact for every later frame.
 
+Starting late also costs the frame itself one cycle, which the count does not
+hold for it. A first beat that is admitted while the counted debts already
+reach the limit is therefore marked, the mark travels with the beat, and a
+marked frame never starts late. If it loses a beat, the free cycle follows it
+instead of going ahead of it.
+
 The rule is safe but not exact, since the growth of a frame is unknown for its
 first two cycles. After a burst of frames that grow, a frame with a full last
 beat that does not grow is still counted as a debt, and the first beats behind

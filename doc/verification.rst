@@ -49,11 +49,12 @@ Run                                   What it shows
                                       cycle of a table write
 ====================================  ==========================================================
 
-One more run, ``test=mix``, stands outside the sign-off list because it shows
-a listed miss. It sends back-to-back mixes of one-beat frames that grow and
-frames that do not, and fails when the output idles while frames wait.
-``make check-mix`` runs it, and passes only while the miss has its row in the
-sign-off pending list. Without that list the same run must fail.
+One more run, ``test=mix``, stands outside the sign-off list, which holds
+twelve runs. It sends back-to-back mixes of one-beat frames that grow and
+frames that do not, prints the throughput figure, and fails when the output
+idles while frames wait. ``make check-mix`` runs it on the RTL, and on a copy
+whose stages 1 to 5 advance as one, where it must fail. The growth run ends
+with the same mixed segment under the rate check.
 
 Results
 -------
@@ -68,8 +69,9 @@ throughput of 100% and a latency of 14 cycles. Coverage was 100% of lines and
 mutant survived, bit 16 of the ``FRAMES_OUT`` counter held at 0. Bit 16 of the
 seven drop counters is still not reached by any run.
 
-``test=mix`` gives 98.17% of full rate, with 12 idle output cycles while frames
-wait, on the RTL of commit 293a7c9. It is a listed miss (design review W1).
+``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
+waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,
+where stages 1 to 5 close up empty slots (design review W1).
 
 The project's own simulations run on a netlist written from the routed layout
 (``make check-scan`` and ``make check-reset``). A pattern shifted through each

@@ -26,6 +26,7 @@ module hrw_input #(
   output logic         beat_first,
   output logic         beat_last,
   output logic         beat_debt,
+  output logic         beat_tight,
   output logic [511:0] beat_data,
   output logic [63:0]  beat_keep,
   output logic [31:0]  beat_user,
@@ -46,6 +47,10 @@ module hrw_input #(
   logic         tvalid_q;
   logic         tready_q;
   logic         margin_q;
+  logic         tight_q;
+  logic         tight_next;
+  logic         head_tight;
+  logic         skid_tight;
   logic         expect_first_q;
   logic         head_valid;
   logic         skid_valid;
@@ -147,6 +152,9 @@ module hrw_input #(
       admit = room_without;
   end
 
+  // a first beat admitted with no spare hold must not start late at stage 6
+  assign tight_next = (accept & input_debt) ? (holds_ahead + 4'd1 >= hold_limit) : (holds_ahead >= hold_limit);
+
   assign tready_next = ~reset_port & ~full_next & admit & (tvalid_q | s_axis_tvalid);
 
   // debts that left stage 5, oldest first, set where a beat follows
@@ -233,12 +241,14 @@ module hrw_input #(
     if (reset) begin
       tready_q <= 1'b0;
       margin_q <= 1'b0;
+      tight_q <= 1'b0;
       expect_first_q <= 1'b1;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       tready_q <= tready_next;
       margin_q <= table_waiting;
+      tight_q <= tight_next;
       expect_first_q <= expect_first_next;
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
@@ -269,6 +279,7 @@ module hrw_input #(
       head_first <= skid_first;
       head_holdable <= skid_holdable;
       head_debt <= skid_debt;
+      head_tight <= skid_tight;
     end else begin
       head_data <= s_axis_tdata;
       head_keep <= s_axis_tkeep;
@@ -277,6 +288,7 @@ module hrw_input #(
       head_first <= expect_first_q;
       head_holdable <= margin_q;
       head_debt <= input_debt;
+      head_tight <= tight_q;
     end
   end
 
@@ -288,12 +300,14 @@ module hrw_input #(
     skid_first <= expect_first_q;
     skid_holdable <= margin_q;
     skid_debt <= input_debt;
+    skid_tight <= tight_q;
   end
 
   assign s_axis_tready = tready_q;
   assign beat_first = head_first;
   assign beat_last = head_last;
   assign beat_debt = head_debt;
+  assign beat_tight = head_tight;
   assign beat_data = head_data;
   assign beat_keep = head_keep;
   assign beat_user = head_user;

@@ -13,6 +13,7 @@ module hrw_shift #(
   input  logic [511:0] in_data,
   input  logic [63:0]  in_keep,
   input  logic         in_drop,
+  input  logic         in_tight,
   input  logic [2:0]   in_consume,
   input  logic [2:0]   in_insert,
   input  logic [127:0] in_labels,
@@ -165,6 +166,7 @@ module hrw_shift #(
   logic [30:0]         stage6_user;
   logic [Classes-1:0]  stage6_class;
   logic                stage6_drop;
+  logic                stage6_tight;
   logic                stage6_live;
   logic                stage6_shrink;
   logic                stage6_over;
@@ -305,6 +307,7 @@ module hrw_shift #(
     stage6_user <= {in_user[31:19], in_user[17:0]};
     stage6_class <= in_class;
     stage6_drop <= in_drop;
+    stage6_tight <= in_tight;
   end
 
   always_ff @(posedge clk) begin
@@ -350,8 +353,9 @@ module hrw_shift #(
   // beat it has taken, so a frame that is known to keep its beat count never
   // lags. A frame whose last beat has not arrived yet lags and owes one hold,
   // which the input stage counts from this cycle on, before any later frame
-  // can be taken.
-  assign lag_start = stage6_first & ~emitted & in_valid & ~(tail_known & shrink_tail_of(stage6_class, tail_keep));
+  // can be taken. Starting late also costs the frame itself a cycle, so a
+  // frame that was admitted with no hold to spare never lags.
+  assign lag_start = stage6_first & ~emitted & ~stage6_tight & in_valid & ~(tail_known & shrink_tail_of(stage6_class, tail_keep));
   assign lag_unknown = lag_start & ~tail_known;
 
   always_comb begin

@@ -53,6 +53,8 @@ module mannar_hrw #(
   logic         beat_first;
   logic         beat_last;
   logic         beat_debt;
+  logic         beat_tight;
+  logic         in_tight;
   logic [511:0] beat_data;
   logic [63:0]  beat_keep;
   logic [31:0]  beat_user;
@@ -289,6 +291,7 @@ module mannar_hrw #(
     .beat_first     (beat_first),
     .beat_last      (beat_last),
     .beat_debt      (beat_debt),
+    .beat_tight     (beat_tight),
     .beat_data      (beat_data),
     .beat_keep      (beat_keep),
     .beat_user      (beat_user),
@@ -459,6 +462,7 @@ module mannar_hrw #(
     .beat_first   (beat_first),
     .beat_last    (beat_last),
     .beat_debt    (beat_debt),
+    .beat_tight   (beat_tight),
     .beat_data    (beat_data),
     .beat_keep    (beat_keep),
     .beat_user    (beat_user[31:9]),
@@ -479,6 +483,7 @@ module mannar_hrw #(
     .stage4_head  (stage4_head),
     .stage4_user  (stage4_user),
     .stage5_first (in_first),
+    .stage5_tight (in_tight),
     .stage5_last  (in_last),
     .stage5_data  (in_data),
     .stage5_keep  (in_keep)
@@ -499,6 +504,7 @@ module mannar_hrw #(
     .in_data     (in_data),
     .in_keep     (in_keep),
     .in_drop     (in_drop),
+    .in_tight    (in_tight),
     .in_consume  (in_consume),
     .in_insert   (in_insert),
     .in_labels   (in_labels),
