@@ -24,15 +24,21 @@ Run                                   What it shows
 ``test=backpressure``                 stalls at every offset after back-to-back lookups, idle then
                                       burst, partner entries in the other macro of each pair
 ``test=table`` (two seeds)            table writes, reads and counter reads under saturated
-                                      traffic with stalls, and a growing burst with a table write
+                                      traffic with stalls, a growing burst with a table write, and
+                                      bursts that fill the admission count with a level-1 read
+                                      before a shrinking frame
 ``test=growth``                       every shift from -12 to +16 bytes, every last-beat size,
-                                      a 60-frame burst at the latency bound, drops inside bursts
+                                      a 60-frame burst at the latency bound, drops inside bursts,
+                                      and back-to-back growing and non-growing one-beat frames
+                                      under the rate check
 ``test=pairs``                        alternating frames that shrink and grow past a beat
                                       boundary, each pair exactly the sum of its beats
 ``test=shrink``                       frames that shrink within their beat count alternating
                                       with swapped frames at full rate, and after idle a
                                       shrinking frame of 2 to 7 beats, five one-beat frames that
-                                      grow and one more frame, each within 14 cycles
+                                      grow and one more frame, each within 14 cycles, and bursts
+                                      that fill the admission count followed by a dropped frame
+                                      and a shrinking frame, which must not start late
 ``test=drops``                        every drop cause and its counter, the drop order, MTU at
                                       and over the limit, pass-through, and 65,537 one-beat
                                       frames back to back before the final counter read, which

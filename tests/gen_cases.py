@@ -559,6 +559,34 @@ def run_table(run):
         else:
             add_table_write(run, trigger, candidates)
 
+    # The accesses of the input rate segment still run behind its frames. An empty segment lets them finish,
+    # so that each read below starts at its own trigger.
+    run.add_segment(len(run.frames), 0, idle_after=600)
+
+    # A table read that waits while growing frames fill the hold count lowers its limit, and the read's slot
+    # leaves the output idle. The frame that shrinks after the burst must not start late for it. The read is
+    # started when 6 to 10 frames of the burst remain, and each segment idles until the read has finished.
+    # Only latency is checked, because the read may cost a cycle anywhere in the burst.
+    level_one = sorted(index for table, index, _ in run.loads if table == model.TABLE_L1)
+    for count, delta in ((11, -8), (12, -12), (13, -4)):
+        for shrinks_past in (True, False):
+            burst = [one_beat_growing(run) for _ in range(count)]
+            shorts = [run.sample(lambda data, result: looked_up(data, result) and beats(len(result.data)) == 1,
+                                 short(rng, 14, 48)) for _ in range(2)]
+            if shrinks_past:
+                last = shrinking_past_beat(run, 2, delta, 72 if delta == -12 else None)
+            else:
+                last = shrinking_in_beat(run, 13, delta, 793 if delta == -12 else None)
+            trailing = one_beat_growing(run)
+            for offset in range(count - 10, count - 5):
+                first = len(run.frames)
+                for data, tuser, _ in burst + shorts + [last, trailing]:
+                    run.add_frame(data, tuser, CTRL_LATENCY)
+                run.add_segment(first, len(run.frames) - first, idle_after=40)
+                index = rng.choice(level_one)
+                run.ops.append({"kind": OP_READ, "table": model.TABLE_L1, "index": index, "trigger": first + offset,
+                                "data": run.latest().read(model.TABLE_L1, index)})
+
 
 def run_growth(run):
     rng = run.rng
@@ -738,6 +766,78 @@ def run_shrink(run):
                 data, tuser, _ = run.sample(looked_up, short(rng, 40, 200))
                 run.add_frame(data, tuser, CTRL_LATENCY)
                 run.add_segment(first, 7, idle_after=12)
+
+    # A frame admitted with no hold to spare must not start late behind an idle output cycle. Full beats that
+    # grow by 8 bytes fill the hold count, a short frame follows, a dropped frame leaves the output idle, and
+    # the frame after it shrinks. The burst that fills the count depends on the entries its frames walk,
+    # so bursts of 4 to 8 are sent, and each segment is repeated after idle.
+    for count in range(4, 9):
+        burst = [run.sample(sent_and(grows_past_beat), 64, delta=8) for _ in range(count)]
+        short_frame = run.sample(one_beat_out, 40, delta=4)
+        dropped = dropped_frame(run, "DROP_TRUNCATED", 16)
+        trailing = run.sample(sent_and(grows_past_beat), 64, delta=8)
+        for last in (shrinking_past_beat(run, 2, -4, 67), shrinking_in_beat(run, 12, -4, 768)):
+            for idle_after in (20, 2, 40):
+                add_tight_segment(run, burst, short_frame, dropped, last, trailing, idle_after)
+
+    # the same with other growth, bursts, drop causes, shrink amounts and lengths
+    grow = sorted(d for d in run.l1_by_delta if d > 0)
+    causes = ("DROP_TRUNCATED", "DROP_TTL", "DROP_UNDERFLOW", "DROP_LIMIT", "DROP_PAYLOAD")
+    variant = 0
+    for count in range(3, 10):
+        for delta in grow:
+            length = 64 if variant % 2 else short(rng, 65 - delta, 64)
+            burst = [run.sample(sent_and(grows_past_beat), length, delta=delta) for _ in range(count)]
+            short_frame = run.sample(one_beat_out, short(rng, 14, 60))
+            cause = causes[variant % len(causes)]
+            if cause == "DROP_TRUNCATED":
+                dropped = dropped_frame(run, cause, short(rng, 14, 40))
+            else:
+                dropped = dropped_frame(run, cause, short(rng, 41, 64) if variant % 3 else short(rng, 65, 128))
+            shrink_delta = shrink[variant % len(shrink)]
+            if variant % 2:
+                last = shrinking_past_beat(run, rng.choice((2, 3)), shrink_delta)
+            else:
+                last = shrinking_in_beat(run, rng.randrange(2, 14), shrink_delta)
+            trailing = one_beat_growing(run)
+            add_tight_segment(run, burst, short_frame, dropped, last, trailing, idle_after=rng.choice((2, 12, 40)))
+            variant += 1
+
+
+def one_beat_out(data, result):
+    return result.sent and len(result.data) <= 64
+
+
+def dropped_frame(run, cause, length):
+    kinds = {"kind": "mpls"}
+    if cause == "DROP_TTL":
+        kinds["ttl"] = run.rng.randrange(2)
+    if cause == "DROP_PAYLOAD":
+        kinds["payload"] = "junk"
+    return run.sample(lambda data, result: result.drop == cause, length, **kinds)
+
+
+def shrinking_past_beat(run, in_beats, delta, length=None):
+    base = 64 * (in_beats - 1)
+    if length is None:
+        length = short(run.rng, base + 1, base - delta)
+    return run.sample(sent_and(lambda data, result: beats(len(result.data)) == in_beats - 1), length, delta=delta)
+
+
+def add_tight_segment(run, burst, short_frame, dropped, last, trailing, idle_after=20):
+    # A drop and a frame that shrinks past a beat boundary may each leave an idle output cycle, so the
+    # frame behind either starts a new group of the rate check.
+    ctrl = CTRL_LATENCY | CTRL_RATE
+    first = len(run.frames)
+    for number, (data, tuser, _) in enumerate(burst):
+        run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number == 0 else 0))
+    run.add_frame(short_frame[0], short_frame[1], ctrl)
+    run.add_frame(dropped[0], dropped[1])
+    data, tuser, result = last
+    run.add_frame(data, tuser, ctrl | CTRL_GROUP_START)
+    shrinks_past = beats(len(result.data)) < beats(len(data))
+    run.add_frame(trailing[0], trailing[1], ctrl | (CTRL_GROUP_START if shrinks_past else 0))
+    run.add_segment(first, len(run.frames) - first, idle_after=idle_after)
 
 
 def add_mix_segment(run, ctrl):
