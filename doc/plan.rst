@@ -207,7 +207,11 @@ limits still bounds the design.
 
 The RTL was frozen at commit 293a7c9, at 29,499 cells, and the outline was
 fixed with it (see Floorplan). A later change to the RTL needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Two have been made: stages 1 to 5 close up
+empty slots (commit 9245b94, for the failing mixed-growth run), and a frame
+admitted with no hold to spare never starts late (commit 55c62c7, for a
+15-cycle frame that a review of the first change found). The design then has
+29,448 cells.
 
 Units and pipeline
 ------------------

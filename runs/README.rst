@@ -120,3 +120,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 29,499 cells, 6,508 um2, 55.7%
      - ``007_pads_and_freeze.rst``
+   * - stages 1 to 5 close empty slots; no late start without a spare hold
+     - 022bfab
+     - GDS, own checks, whole sign-off: SIGNOFF PASS
+     - +50.4 in sign-off
+     - 0
+     - +6.03 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,448 cells, 6,431 um2, 55.3%
+     - ``008_stage_loads.rst``
