@@ -29,8 +29,11 @@ Run                                   What it shows
                                       before a shrinking frame
 ``test=growth``                       every shift from -12 to +16 bytes, every last-beat size,
                                       a 60-frame burst at the latency bound, drops inside bursts,
-                                      and back-to-back growing and non-growing one-beat frames
-                                      under the rate check
+                                      back-to-back growing and non-growing one-beat frames under
+                                      the rate check, and short bursts that make the input wait
+                                      behind a dropped growing frame, behind last beats that are
+                                      debts only until stage 2, and behind full frames that do not
+                                      grow, each slot closed before it reaches the output
 ``test=pairs``                        alternating frames that shrink and grow past a beat
                                       boundary, each pair exactly the sum of its beats
 ``test=shrink``                       frames that shrink within their beat count alternating

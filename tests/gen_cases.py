@@ -622,6 +622,7 @@ def run_growth(run):
     run.add_segment(first, 60, source=SOURCE_RANDOM, source_param=64, sink=SINK_RANDOM, param_b=128)
     add_admission_bursts(run)
     add_mix_segment(run, CTRL_LATENCY | CTRL_RATE)
+    add_wait_segments(run)
 
 
 def add_admission_bursts(run):
@@ -657,6 +658,67 @@ def add_admission_bursts(run):
             data, tuser, _ = single_beat_growing()
             run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number == 0 else 0))
     run.add_segment(first, len(run.frames) - first, idle_after=10)
+
+
+def growth_bound(run, index):
+    entry = model.Entry.decode(run.tables.read(model.TABLE_L1, index))
+    return entry.pushes - entry.pops + (2 if entry.l2_valid else 0)
+
+
+def walks(run, delta, bound=None, two_level=True):
+    return [index for index in run.l1_by_delta[delta]
+            if model.Entry.decode(run.tables.read(model.TABLE_L1, index)).l2_valid == two_level
+            and (bound is None or growth_bound(run, index) == bound)]
+
+
+def add_wait_segments(run):
+    # Each segment brings the admission count to its limit, so that one cycle of waiting more than the rule
+    # asks for, or an empty slot that a hold does not close, reaches the output as an idle cycle.
+    rng = run.rng
+    ctrl = CTRL_LATENCY | CTRL_RATE
+
+    def labelled(length, delta, l1=None):
+        data, tuser, _ = run.sample(sent_and(), length, delta=delta, l1=l1, kind="mpls")
+        return data, tuser, True
+
+    def full_level():
+        return labelled(64, 0, rng.choice(walks(run, 0)))
+
+    def growing():
+        data, tuser, _ = one_beat_growing(run)
+        return data, tuser, True
+
+    def dropped():
+        delta = rng.choice([delta for delta in run.l1_by_delta if delta > 0])
+        data, tuser, _ = run.sample(lambda data, result: result.drop == "DROP_TTL", short(rng, 65 - delta, 64),
+                                    delta=delta, kind="mpls", ttl=rng.randrange(2))
+        return data, tuser, False
+
+    def add(frames):
+        first = len(run.frames)
+        start = True
+        for data, tuser, checked in frames:
+            run.add_frame(data, tuser, (ctrl | (CTRL_GROUP_START if start else 0)) if checked else 0)
+            start = not checked
+        run.add_segment(first, len(run.frames) - first, idle_after=10)
+
+    # a dropped frame that grows is a debt until stage 5, and the slot of the wait it causes is closed
+    # into stage 5 while stage 6 holds a frame that owes nothing
+    for _ in range(4):
+        add([growing() for _ in range(5)] + [dropped(), full_level(), growing(), full_level(), growing()])
+
+    # last beats that are debts only until stage 2, among frames that grow, so the count stands at its
+    # limit right after an extra beat is sent and must drop with it
+    layout = ((61, 4, 4, True), (56, 8, 2, False), (54, 0, 3, True), (53, 12, 3, True), (44, 8, 2, True),
+              (59, 4, 3, True), (55, 8, 3, True), (52, 8, 2, True), (53, 4, 4, True), (104, 8, 2, True))
+    for _ in range(3):
+        add([labelled(length, delta, rng.choice(walks(run, delta, bound, two_level)))
+             for length, delta, bound, two_level in layout])
+
+    # full frames through two-level walks that do not grow, whose debt ends when stage 3 knows the growth
+    for _ in range(3):
+        add([growing() for _ in range(4)] + [labelled(40, 0), full_level(), full_level(), growing(), full_level()]
+            + [growing() for _ in range(5)])
 
 
 def run_pairs(run):
