@@ -221,7 +221,8 @@ the RTL and the testbench at hand. Both faults were shown in simulation.
 Weaknesses found during implementation
 --------------------------------------
 
-The items below were found by reasoning about the built design.
+The items below were found by reasoning about the built design or by probes
+of it.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,20 @@ The items below were found by reasoning about the built design.
        the failing run.
      - ``test=growth`` (mixed segment under the rate check), ``make
        check-mix`` (100%, and 98.17% on a copy whose stages advance as one)
+   * - W3
+     - A growing frame that is later dropped (invalid entry, TTL, truncation)
+       counts as a debt until stage 5, so the input can wait for it, and no
+       hold comes to close the empty slot that the wait leaves. A probe of
+       the RTL of commit 022bfab with a growing frame, two dropped frames,
+       four full 64-byte frames that do not grow, then growing, full and
+       growing frames saw 3 idle output cycles for 2 dropped beats, and 5 for
+       4 with four dropped frames. The interface specification allows the
+       dropped beats' cycles only.
+     - low
+     - None yet. The drop is decided in stage 5. Letting a held stage close
+       up a dropped beat, or clearing the debt of a frame known to be
+       dropped earlier, would narrow it.
+     - no run yet (the probe's sequence is above)
    * - W2
      - After an idle cycle, a frame of three or more beats that shrinks but
        does not lose a beat started one beat late and ended with a hold that

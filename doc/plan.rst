@@ -283,8 +283,10 @@ the growth in stage 3, and cleared by a drop in stage 5. A debt counts only
 while another beat follows it directly, because an extra beat followed by an
 empty slot leaves in that slot. Debts that have passed stage 5 are kept in
 frame order until the shift network sends their extra beat. A first beat is
-admitted while the counted debts, with its own if it is also a last beat that
-owes one, number at most 5, or at most 4 while a table access waits. A table
+admitted while the counted debts ahead of it number at most 5, or at most 4
+while a table access waits. The count is taken in the cycle before the first
+beat can be accepted (``s_axis_tready`` comes from a register), and it includes
+a last beat that owes a debt and is accepted in that cycle. A table
 access travels down the lookup stages as an empty slot, and the input stage
 holds a first beat for one cycle to make it.
 
