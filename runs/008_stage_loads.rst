@@ -61,3 +61,8 @@ typical-only macro models and the specification's macro power, so they are
 estimates.
 
 ``runs/008_routed_layout.png`` is the routed layout of this run at a width of 600 pixels.
+
+``make signoff`` on commit e109197, which adds bench cases for the three
+surviving mutants and changes no RTL or flow file, gave SIGNOFF PASS again in
+17.9 minutes with the same layout figures, and the mutation check caught 30
+of 30 and 20 of 20.

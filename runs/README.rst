@@ -130,3 +130,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 29,448 cells, 6,431 um2, 55.3%
      - ``008_stage_loads.rst``
+   * - bench cases for the surviving mutants, documents
+     - e109197
+     - GDS, own checks, whole sign-off: SIGNOFF PASS, no surviving mutant
+     - +50.4 in sign-off
+     - 0
+     - +6.03 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,448 cells, 6,431 um2, 55.3%
+     - ``008_stage_loads.rst``
