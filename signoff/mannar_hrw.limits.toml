@@ -1,8 +1,10 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 cells, since synthesis settings alone move the count by half
-cells = 100000
+# twice the planned size, since synthesis settings alone move the count by half. The first
+# synthesis at the largest push depth gave 29,271 cells, so the plan of 50,000 was corrected
+# to 30,000.
+cells = 60000
 
 # the core clock and the AXI4-Lite clock are one source, divided by two outside
 related_clocks = [["core_clk", "axil_clk"]]
@@ -87,3 +89,8 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 168.885 x 112.590 um, 3:2, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19015
