@@ -269,19 +269,23 @@ ci: ci-function ci-flow
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
 # views, then the command
-signoff: gds check-layers checks handoff
+signoff: gds check-layers handoff
+	$(MAKE) checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mannar_hrw | tee build/signoff.log
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
 
-# checks of the targets that sign-off does not measure, on the placed layout or on the one
-# given as CHECK_LAYOUT (a DEF; CHECK_SPEF adds its parasitics)
+# checks of the targets that sign-off does not measure, on the final layout where there is one and
+# else on the placed layout, or on the one given as CHECK_LAYOUT (a DEF; CHECK_SPEF gives its
+# parasitics). The final layout is timed on the parasitics extracted for the hand-off views, and
+# only a layout before routing on placement estimates.
 CHECK_DIR = build/checks
 CHECK_THREADS = 4
 CHECK_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/3_place.def)
 CHECK_TREE ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/4_cts.def))
-CHECK_SPEF ?=
+CHECK_SPEF ?= $(if $(filter %/6_final.def,$(CHECK_LAYOUT)),$(HANDOFF_DIR)/$(TOP)_ss.spef)
+TREE_SPEF = $(if $(filter $(CHECK_LAYOUT),$(CHECK_TREE)),$(CHECK_SPEF))
 CHECK_NETLIST = $(CHECK_DIR)/netlist/$(notdir $(CHECK_LAYOUT:.def=.v))
 KIT_MODELS = $(CHECK_DIR)/models/cells.v $(CHECK_DIR)/models/fakeram_256x64.v $(CHECK_DIR)/models/fakeram7_256x32.v
 CELL_MODELS = $(KIT_MODELS) models/fakeram7_64x28.v
@@ -355,7 +359,10 @@ check-reset: check-netlist $(KIT_MODELS)
 	$(RESET_CHECK) --design $(CHECK_NETLIST) --name $(notdir $(CHECK_NETLIST)) --work $(CHECK_DIR)/reset_netlist || status=1; \
 	exit $$status
 
-check-power: check-netlist $(KIT_MODELS)
+$(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/MANIFEST
+	test -f $@
+
+check-power: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
 	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench tb/mannar_hrw_tb.sv --models $(CELL_MODELS) \
 	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
@@ -364,11 +371,11 @@ check-power: check-netlist $(KIT_MODELS)
 # a layout without a clock tree must fail
 ARRIVAL_CHECK = python3 checks/port_arrival.py --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
   --threads $(CHECK_THREADS)
-check-arrival:
+check-arrival: $(TREE_SPEF)
 	! $(ARRIVAL_CHECK) --layout $(LAYOUT_DIR)/3_place.def --work $(CHECK_DIR)/arrival_bad > $(CHECK_DIR)/arrival_bad.log
 	grep '^FAIL port_arrival' $(CHECK_DIR)/arrival_bad.log
 	test -n "$(CHECK_TREE)" || { echo "FAIL port_arrival: no layout with a clock tree under $(LAYOUT_DIR)"; exit 1; }
-	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_DIR)/arrival
+	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --work $(CHECK_DIR)/arrival
 
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
 # whose stages advance as one and close no empty slot
