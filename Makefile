@@ -54,7 +54,7 @@ STAMP_grt = flow/config.mk flow/fastroute.tcl tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
 STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) tools/flow.mk
 STAMP_gds = flow/config.mk tools/flow.mk
-STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py $(MODE_SDC) \
+STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py flow/scan_description.py $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/handoff.mk
 
 $(STAMP_DIR)/%.sha: FORCE
@@ -188,7 +188,8 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(LAYOUT_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	python3 flow/scan_description.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --sdc constraints/$(TOP)_scan.sdc \
+	  --liberty $(SLOW_LIBS) --output $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	cp flow/stack_trim.py $(HANDOFF_DIR)/stack_trim.py
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > MANIFEST.new
 	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
