@@ -195,18 +195,25 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
 	mv $@.new $@
 
-# the views against each other; a copy with one LEF pin gone and the slow Liberty given as the
-# fast one must fail on both
-HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v
+# the views against each other and the scan description against the netlist's chains; a copy
+# with one LEF pin gone, the slow Liberty given as the fast one and a scan description broken by
+# tests/cases/scan_chains_bad.awk must fail on the pin, the FF model, the flop count and chains 2 and 7
+HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
+  --scan-sdc $(HANDOFF_DIR)/$(TOP)_scan.sdc
 check-handoff: $(HANDOFF_DIR)/MANIFEST
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/bad.lef
+	awk -f tests/cases/scan_chains_bad.awk $(HANDOFF_DIR)/$(TOP)_scan_chains.txt > $(HANDOFF_WORK)/bad_scan_chains.txt
 	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad.lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
-	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib > $(HANDOFF_WORK)/check_bad.log
-	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 2
+	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib --scan-chains $(HANDOFF_WORK)/bad_scan_chains.txt \
+	  > $(HANDOFF_WORK)/check_bad.log
+	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 5
+	grep -q '^FAIL handoff: scan chain 2 description differs: position 10 ' $(HANDOFF_WORK)/check_bad.log
+	grep -q '^FAIL handoff: scan chain 7 description differs: length ' $(HANDOFF_WORK)/check_bad.log
 	grep '^FAIL' $(HANDOFF_WORK)/check_bad.log
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
-	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib | tee $(HANDOFF_WORK)/check.log
+	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib --scan-chains $(HANDOFF_DIR)/$(TOP)_scan_chains.txt \
+	  | tee $(HANDOFF_WORK)/check.log
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

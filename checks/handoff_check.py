@@ -13,6 +13,12 @@ ROUTING_LAYERS = {f"M{number}" for number in range(1, 8)} | {f"V{number}" for nu
 SHOWN_OUTPUTS = ("m_axis_tvalid", "m_axis_tdata[0]", "m_axis_tdata[511]", "s_axis_tready", "s_axil_rdata[0]")
 SHOWN_INPUTS = ("s_axis_tvalid", "s_axis_tdata[0]", "m_axis_tready", "s_axil_wdata[0]", "core_rst_n")
 
+# ASAP7 cells on scan and clock paths; a scan flop shifts SI to QN inverted while SE is 1
+SCAN_FLOP = re.compile(r"SDF[HL]x")
+BUFFER = re.compile(r"(BUF|HB)\d*x")
+INVERTER = re.compile(r"(CK)?INV(DC)?x")
+CLOCK_GATE = re.compile(r"ICGx")
+
 PIN_LIST = """
 read_liberty $::env(LIBERTY)
 foreach pin [get_lib_pins */$::env(TOP)/*] { puts "pin [get_name $pin] [get_property $pin direction]" }
@@ -217,6 +223,235 @@ def timing_figures(path, top):
     return output_delay, setup, hold, f"{voltage} V, {temperature} C"
 
 
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text.replace(" ", "")
+
+
+def netlist_cells(path, top):
+    """Instances of the top module as name: (cell, {pin: net}), scalar pins only."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path).read(), flags=re.S)
+    module = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        return None
+    cells = {}
+    for statement in module.group(1).split(";")[1:]:
+        match = re.fullmatch(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*", statement, re.S)
+        if not match or match.group(1) in ("input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(([^(){}]*)\)", match.group(3))
+                if net.strip()}
+        cells[net_name(match.group(2))] = (match.group(1), pins)
+    return cells
+
+
+class ScanPaths:
+    def __init__(self, cells):
+        self.cells = cells
+        self.loads = {}
+        for name, (cell, pins) in cells.items():
+            for pin, net in pins.items():
+                self.loads.setdefault(net, []).append((name, pin))
+
+    def forward(self, net, sink_pin, through_gates=False, stop_ports=()):
+        """Scan flop pins named sink_pin and ports in stop_ports that a net reaches, with inversions on the way."""
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, inversions = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in stop_ports:
+                found.append((None, net, inversions))
+            for name, pin in self.loads.get(net, []):
+                cell, pins = self.cells[name]
+                if SCAN_FLOP.match(cell) and pin == sink_pin:
+                    found.append((name, cell, inversions))
+                elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and "Y" in pins:
+                    pending.append((pins["Y"], inversions + bool(INVERTER.match(cell))))
+                elif through_gates and CLOCK_GATE.match(cell) and pin == "CLK" and "GCLK" in pins:
+                    pending.append((pins["GCLK"], inversions))
+        return found
+
+
+def netlist_chains(cells, ports):
+    paths = ScanPaths(cells)
+    scan_outputs = {port for port, direction in ports.items() if direction == "output" and port.startswith("scan_out[")}
+    chains = []
+    for index in range(len([port for port in ports if port.startswith("scan_in[")])):
+        scan_in = f"scan_in[{index}]"
+        chain = {"in": scan_in, "out": None, "flops": [], "inversions": 0, "fault": None}
+        net = scan_in
+        inversions = 0
+        seen = set()
+        while True:
+            reached = paths.forward(net, "SI", stop_ports=scan_outputs)
+            if len(reached) != 1:
+                where = f"flop {len(chain['flops']) - 1}" if chain["flops"] else "the port"
+                chain["fault"] = f"from {where} it reaches {len(reached)} scan inputs or outputs"
+                break
+            name, cell, count = reached[0]
+            inversions += count
+            if name is None:
+                chain["out"] = cell
+                break
+            if name in seen:
+                chain["fault"] = f"it passes {name} twice"
+                break
+            seen.add(name)
+            chain["flops"].append((name, cell, inversions))
+            inversions += 1
+            net = cells[name][1].get("QN")
+        chain["inversions"] = inversions
+        chains.append(chain)
+    return chains, paths
+
+
+def read_scan_description(path):
+    header = {}
+    chains = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        key = words[0]
+        try:
+            if key == "design" and len(words) == 2:
+                header["design"] = words[1]
+            elif key == "scan_enable" and len(words) == 4 and words[2] == "active":
+                header["enable"] = (words[1], int(words[3]))
+            elif key == "shift_frequency" and len(words) == 3 and words[2] == "MHz":
+                header["frequency"] = float(words[1])
+            elif key == "chains" and len(words) == 4 and words[2] == "flops":
+                header["chains"], header["flops"] = int(words[1]), int(words[3])
+            elif key == "chain" and len(words) == 14 and words[2:13:2] == ["in", "out", "clock", "length", "inversions", "inverts"]:
+                if int(words[1]) != len(chains) or words[13] not in ("yes", "no"):
+                    raise ValueError
+                chains.append({"in": words[3], "out": words[5], "clock": words[7], "length": int(words[9]),
+                               "inversions": int(words[11]), "inverts": words[13], "flops": []})
+            elif key == "flop" and len(words) == 6 and chains:
+                if int(words[1]) != len(chains) - 1 or int(words[2]) != len(chains[-1]["flops"]):
+                    raise ValueError
+                chains[-1]["flops"].append((words[3], words[4], int(words[5])))
+            else:
+                raise ValueError
+        except ValueError:
+            return None, f"line {number} is not understood: {line.strip()}"
+    missing = {"design", "enable", "frequency", "chains"} - set(header)
+    if missing:
+        return None, f"no {', '.join(sorted(missing))} line"
+    return (header, chains), None
+
+
+def scan_clock_periods(path):
+    """Scan clock ports and their periods in ps from the hand-off scan constraints."""
+    text = open(path).read()
+    # The timer writes no set_units here, so its times are in the library unit, ps on ASAP7.
+    units = re.search(r"^set_units\b.*-time\s+(\S+)", text, re.M)
+    scale = {"ps": 1.0, "1ps": 1.0, "ns": 1000.0, "1ns": 1000.0}.get(units.group(1) if units else "ps")
+    periods = {}
+    for line in text.splitlines():
+        if line.startswith("create_clock"):
+            period = re.search(r"-period\s+([\d.]+)", line)
+            port = re.search(r"\[get_ports\s+\{?([^}\]\s]+)\}?\]", line)
+            if period and port and scale:
+                periods[port.group(1)] = float(period.group(1)) * scale
+    return periods
+
+
+def scan_failures(description_path, netlist_path, sdc_path, top, ports):
+    failures = []
+    description, error = read_scan_description(description_path)
+    if description is None:
+        return [f"scan description {description_path}: {error}"]
+    header, described = description
+    cells = netlist_cells(netlist_path, top)
+    if not cells:
+        return [f"netlist {netlist_path} has no instances of {top}"]
+    chains, paths = netlist_chains(cells, ports)
+    periods = scan_clock_periods(sdc_path)
+    if not periods:
+        return [f"scan constraints {sdc_path} create no clock"]
+
+    # clock domain of every scan flop, from the clock ports forward
+    domains = {}
+    for port in periods:
+        for name, _, _ in paths.forward(port, "CLK", through_gates=True):
+            domains.setdefault(name, set()).add(port)
+
+    flops = sum(len(chain["flops"]) for chain in chains)
+    lengths = [len(chain["flops"]) for chain in chains]
+    print(f"scan netlist: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+          f"{flops} flops")
+    print(f"scan description: design {header['design']}, enable {header['enable'][0]} at {header['enable'][1]}, "
+          f"shift {header['frequency']:g} MHz, {header['chains']} chains of {header['flops']} flops")
+
+    if header["design"] != top:
+        failures.append(f"scan description is of design {header['design']}, not {top}")
+    if (header["chains"], header["flops"]) != (len(chains), flops):
+        failures.append(f"scan description has {header['chains']} chains of {header['flops']} flops, "
+                        f"the netlist {len(chains)} of {flops}")
+    if len(described) != header["chains"]:
+        failures.append(f"scan description lists {len(described)} chains under a header of {header['chains']}")
+    scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+    chained = {name for chain in chains for name, _, _ in chain["flops"]}
+    if scan_flops - chained:
+        failures.append(f"{len(scan_flops - chained)} scan flops of the netlist lie on no chain, "
+                        f"{sorted(scan_flops - chained)[0]} first")
+
+    # scan enable reaches every SE pin, and its active value makes SE 1
+    enable_port, active = header["enable"]
+    reached = paths.forward(enable_port, "SE") if ports.get(enable_port) == "input" else []
+    levels = {name: (active + inversions) % 2 for name, _, inversions in reached}
+    if set(levels) != scan_flops or set(levels.values()) != {1}:
+        wrong = sorted(name for name in scan_flops if levels.get(name) != 1)
+        failures.append(f"scan enable {enable_port} at {active} sets SE to 1 on {len(scan_flops) - len(wrong)} of "
+                        f"{len(scan_flops)} scan flops, {wrong[0] if wrong else ''} first")
+
+    for number, chain in enumerate(chains):
+        if number >= len(described):
+            failures.append(f"scan chain {number} of the netlist is not described")
+            continue
+        entry = described[number]
+        clocks = set().union(*(domains.get(name, {"none"}) for name, _, _ in chain["flops"]))
+        clock = clocks.pop() if len(clocks) == 1 else "/".join(sorted(clocks))
+        inverts = "yes" if chain["inversions"] % 2 else "no"
+        print(f"scan chain {number:2d}: {chain['in']} to {chain['out']}, {clock}, {len(chain['flops'])} flops, "
+              f"{chain['inversions']} inversions")
+        if chain["fault"]:
+            failures.append(f"scan chain {number} from {chain['in']} is broken in the netlist: {chain['fault']}")
+            continue
+        actual = [("in", chain["in"]), ("out", chain["out"]), ("clock", clock), ("length", len(chain["flops"])),
+                  ("inversions", chain["inversions"]), ("inverts", inverts)]
+        difference = next((f"{key} {entry[key]} where the netlist has {value}" for key, value in actual
+                           if entry[key] != value), None)
+        if difference is None and len(entry["flops"]) != entry["length"]:
+            difference = f"{len(entry['flops'])} flops listed for length {entry['length']}"
+        if difference is None:
+            for position, (listed, flop) in enumerate(zip(entry["flops"], chain["flops"])):
+                if listed != flop:
+                    difference = (f"position {position} is {' '.join(map(str, listed))} "
+                                  f"where the netlist has {' '.join(map(str, flop))}")
+                    break
+        if difference:
+            failures.append(f"scan chain {number} description differs: {difference}")
+    for number in range(len(chains), len(described)):
+        failures.append(f"scan chain {number} is described but the netlist has no {described[number]['in']}")
+
+    # every shift clock of the constraints at the described frequency
+    for port in sorted({chain["clock"] for chain in described}):
+        if port not in periods:
+            failures.append(f"scan constraints have no clock on {port}")
+        elif abs(1e6 / periods[port] - header["frequency"]) > 1e-6 * header["frequency"]:
+            failures.append(f"scan clock {port} shifts at {1e6 / periods[port]:g} MHz, "
+                            f"the description says {header['frequency']:g}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -224,6 +459,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--slow-liberty", required=True)
     parser.add_argument("--fast-liberty", required=True)
+    parser.add_argument("--scan-chains", required=True)
+    parser.add_argument("--scan-sdc", required=True, help="scan mode constraints that are handed off")
     args = parser.parse_args()
 
     failures = []
@@ -289,6 +526,12 @@ def main():
             print(f"worst clock-to-output {corner}: {worst[corner][1]:.1f} ps at {worst[corner][0]}")
         if worst["FF"][1] >= worst["SS"][1]:
             failures.append(f"FF worst clock-to-output {worst['FF'][1]:.1f} ps is not below SS {worst['SS'][1]:.1f} ps")
+
+    # scan description against the chains of the netlist
+    try:
+        failures.extend(scan_failures(args.scan_chains, args.netlist, args.scan_sdc, args.top, ports))
+    except OSError as error:
+        failures.append(f"scan description not checked: {error}")
 
     for failure in failures:
         print(f"FAIL handoff: {failure}")
