@@ -94,10 +94,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the block to ``build/handoff`` from the
-routed database of the final stage. The GDS, netlist and scan chain order are
-copies of the flow's files. The abstract, parasitics, timing models and
-constraints are written by the place-and-route tool, each corner and each mode
-in a session of its own.
+routed database of the final stage. The GDS and netlist are copies of the
+flow's files, and the scan chain description is traced from that netlist. The
+abstract, parasitics, timing models and constraints are written by the
+place-and-route tool, each corner and each mode in a session of its own.
 
 ================================  ==============================================================
 File                              Contents
@@ -111,8 +111,9 @@ File                              Contents
 ``mannar_hrw_ff.spef``            extracted parasitics that the FF model was timed with
 ``mannar_hrw_func.sdc``           functional mode constraints
 ``mannar_hrw_scan.sdc``           scan shift mode constraints
-``mannar_hrw_scan_chains.txt``    scan chains: a header line for each chain, then its flops
-                                  from scan input to scan output
+``mannar_hrw_scan_chains.txt``    scan chain description traced from ``mannar_hrw.v``: scan
+                                  enable, shift frequency, ports, clock, length and inversions
+                                  of each chain, and its flops from scan input to scan output
 ``stack_trim.py``                 the script that builds the seven-metal platform from the kit
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
@@ -174,3 +175,60 @@ Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
 
 The worst clock-to-output is at ``m_axis_tvalid`` in both models.
+
+Scan chain description
+----------------------
+
+``mannar_hrw_scan_chains.txt`` gives the chains as they stand in the hand-off
+netlist. ``make handoff`` traces them in ``mannar_hrw.v`` from each
+``scan_in`` port, through buffers and inverters, to the scan input of a scan
+flop, from its output to the next flop and so on to a ``scan_out`` port. A
+chain's clock is the port that the clock pins of its flops lead back to
+through the clock tree and its gates. The shift frequency is taken from the
+scan mode constraints.
+
+The file is plain text, one record a line, with fields separated by spaces.
+Four header lines come first. Each chain then has one line, followed by one
+line for each of its flops in shift order, from the scan input to the scan
+output.
+
+=====================  ===================================================================
+Record                 Fields
+=====================  ===================================================================
+``design``             block name
+``scan_enable``        port, then ``active`` and the value that selects shift
+``shift_frequency``    shift clock frequency of every chain, then ``MHz``
+``chains``             number of chains, then ``flops`` and the number of scan flops
+``chain``              chain number, then the keyword and value pairs ``in`` (scan input
+                       port), ``out`` (scan output port), ``clock`` (clock port),
+                       ``length`` (flops), ``inversions`` and ``inverts`` (``yes`` or ``no``)
+``flop``               chain number, position from 0 at the scan input, instance name,
+                       cell, and the inversions from the scan input port to its scan input
+=====================  ===================================================================
+
+Instance names are those of the netlist without the Verilog escape character.
+The scan flops of the kit pass on their scan input inverted, so every flop
+counts as one inversion, as does every inverter between two flops. The value
+that a flop captures is the bit at the scan input port inverted as many times
+as its ``flop`` record gives. It reaches the scan output port inverted the
+chain's ``inversions`` less that number of times. A chain that ``inverts``
+shifts out the complement of what was shifted in. The start of the file for
+the layout of the last sign-off run:
+
+.. code-block:: text
+
+   design mannar_hrw
+   scan_enable scan_en active 1
+   shift_frequency 100 MHz
+   chains 16 flops 10360
+   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 683 inversions 689 inverts yes
+   flop 0 0 u_input/head_user[17]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   flop 0 1 u_input/skid_user[1]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+
+``make check-handoff`` traces the chains of the netlist again with its own
+reader and requires every record to agree with that trace. It finds each
+flop's clock forward from the clock ports of ``mannar_hrw_scan.sdc``, checks
+that ``scan_en`` at its active value sets the scan enable of every scan flop,
+and compares the shift frequency with the periods of that file. It must also
+fail on a copy, made by ``tests/cases/scan_chains_bad.awk``, in which two
+flops of chain 2 are swapped and chain 7 is one flop short.
