@@ -39,7 +39,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -240,6 +240,14 @@ build/layout_routed.png: $(LAYOUT_DIR)/6_final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=1200 HIDDEN_LAYERS="M1 V1" \
 	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
+
+# floorplan picture of the README, drawn from the final layout without its wiring; it is
+# committed, so it is written afresh on every call
+FLOORPLAN_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef
+picture-floorplan: $(LAYOUT_DIR)/6_final.def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS)) \
+	  --width 1200 --output doc/layout_floorplan.png
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(LAYOUT_DIR)/3_place.def
