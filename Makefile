@@ -39,7 +39,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -54,7 +54,7 @@ STAMP_grt = flow/config.mk flow/fastroute.tcl tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
 STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) tools/flow.mk
 STAMP_gds = flow/config.mk tools/flow.mk
-STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py $(MODE_SDC) \
+STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py flow/scan_description.py $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/handoff.mk
 
 $(STAMP_DIR)/%.sha: FORCE
@@ -188,24 +188,32 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(LAYOUT_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	python3 flow/scan_description.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --sdc constraints/$(TOP)_scan.sdc \
+	  --liberty $(SLOW_LIBS) --output $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	cp flow/stack_trim.py $(HANDOFF_DIR)/stack_trim.py
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > MANIFEST.new
 	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
 	mv $@.new $@
 
-# the views against each other; a copy with one LEF pin gone and the slow Liberty given as the
-# fast one must fail on both
-HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v
+# the views against each other and the scan description against the netlist's chains; a copy
+# with one LEF pin gone, the slow Liberty given as the fast one and a scan description broken by
+# tests/cases/scan_chains_bad.awk must fail on the pin, the FF model, the flop count and chains 2 and 7
+HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
+  --scan-sdc $(HANDOFF_DIR)/$(TOP)_scan.sdc
 check-handoff: $(HANDOFF_DIR)/MANIFEST
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/bad.lef
+	awk -f tests/cases/scan_chains_bad.awk $(HANDOFF_DIR)/$(TOP)_scan_chains.txt > $(HANDOFF_WORK)/bad_scan_chains.txt
 	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad.lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
-	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib > $(HANDOFF_WORK)/check_bad.log
-	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 2
+	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib --scan-chains $(HANDOFF_WORK)/bad_scan_chains.txt \
+	  > $(HANDOFF_WORK)/check_bad.log
+	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 5
+	grep -q '^FAIL handoff: scan chain 2 description differs: position 10 ' $(HANDOFF_WORK)/check_bad.log
+	grep -q '^FAIL handoff: scan chain 7 description differs: length ' $(HANDOFF_WORK)/check_bad.log
 	grep '^FAIL' $(HANDOFF_WORK)/check_bad.log
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
-	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib | tee $(HANDOFF_WORK)/check.log
+	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib --scan-chains $(HANDOFF_DIR)/$(TOP)_scan_chains.txt \
+	  | tee $(HANDOFF_WORK)/check.log
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -232,6 +240,14 @@ build/layout_routed.png: $(LAYOUT_DIR)/6_final.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=1200 HIDDEN_LAYERS="M1 V1" \
 	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
+
+# floorplan picture of the README, drawn from the final layout without its wiring; it is
+# committed, so it is written afresh on every call
+FLOORPLAN_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef
+picture-floorplan: $(LAYOUT_DIR)/6_final.def flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS)) \
+	  --width 1200 --output doc/layout_floorplan.png
 
 # sign-off's constraint and tap checks on the placed layout
 early: $(LAYOUT_DIR)/3_place.def
