@@ -18,3 +18,13 @@ define write_constraints
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/write_constraints.tcl \
 	  > $(HANDOFF_WORK)/constraints_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$(1).log; exit 1; }
 endef
+
+# clock arrival at the register and macro clock pins at one corner, on that corner's hand-off parasitics
+define report_insertion
+	@echo "laypnr: clock insertion delay at $(1)"
+	@ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(2)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(1).spef SDC_FILE=constraints/$(TOP)_func.sdc \
+	  CORNER_NAME=$(1) REPORT_FILE=$(REPORT_DIR)/insertion_$(1).rpt \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_insertion.tcl \
+	  > $(REPORT_DIR)/insertion_$(1).log 2>&1 || { tail -20 $(REPORT_DIR)/insertion_$(1).log; exit 1; }
+	@tail -n +5 $(REPORT_DIR)/insertion_$(1).rpt
+endef
