@@ -12,7 +12,9 @@ Outline and pins
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-Die                 168.48 x 112.32 um, long side west to east
+Die                 168.885 x 112.590 um (19,014.8 um2), long side west to east
+Core                166.698 x 110.430 um (409 rows), lower left corner at
+                    (1.080, 1.080) um
 Layers              M1 to M7 for signals and supplies, nothing above M7
 Packet in           west edge, ``tdata`` bits north to south in byte order,
                     TUSER, TVALID, TREADY and TLAST at the north end
@@ -22,7 +24,10 @@ Clocks and resets   north edge, clock pins at the middle
 Scan                north edge
 ==================  ===========================================================
 
-The outline is the result of the first floorplan and is fixed at RTL freeze.
+The outline was fixed at RTL freeze, and the flow takes it from
+``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
+the floorplan of the run on f71f091 (``DIEAREA`` and the rows of
+``build/layout/2_floorplan.def``).
 The traffic manager drives packet in from far away and has 455 ps of the
 909 ps cycle outside the block. The MAC abuts packet out and has 365 ps.
 
