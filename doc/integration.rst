@@ -28,22 +28,63 @@ The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
 the floorplan of the run on f71f091 (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
-The traffic manager drives packet in from far away and has 455 ps of the
-909 ps cycle outside the block. The MAC abuts packet out and has 365 ps.
 
 Clocks and resets
 -----------------
 
+==============  ======================  ======================
+Clock           ``func`` period         ``scan`` period
+==============  ======================  ======================
+``core_clk``    909 ps (1.1 GHz)        10,000 ps (100 MHz)
+``axil_clk``    1,818 ps (550 MHz)      10,000 ps (100 MHz)
+==============  ======================  ======================
+
 ``axil_clk`` must come from the same source as ``core_clk``, divided by two,
 with rising edges aligned, because paths between the two are timed as
-synchronous and have no synchronizer. Both resets are synchronous and active
-low and must each be held for at least 16 ``core_clk`` cycles with the clocks
-running. ``core_rst_n`` must be asserted together with a reset of the stream
-ports of both neighbours. After it the block takes the next beat on packet in
-as the first beat of a frame, so the traffic manager must resume at a frame
-boundary. A frame that was partly sent on packet out is cut without TLAST, so
-the MAC must discard the frame that it has open, or it joins the next frame to
-it and sends both as one with a good FCS.
+synchronous and have no synchronizer. In ``scan`` mode the two clocks are
+edge aligned as well. Both resets are synchronous and active low and must each
+be held low for at least 16 rising edges of ``core_clk`` (8 of ``axil_clk``)
+with the clocks running. ``core_rst_n`` must be asserted together with a reset
+of the stream ports of both neighbours. After it the block takes the next beat
+on packet in as the first beat of a frame, so the traffic manager must resume
+at a frame boundary. A frame that was partly sent on packet out is cut without
+TLAST, so the MAC must discard the frame that it has open, or it joins the next
+frame to it and sends both as one with a good FCS.
+
+Port constraints
+----------------
+
+The block is timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 4 fF, in both modes, and the hand-off SDC files carry
+the same drive and load. The timing models are written without the driving
+cell (see Hand-off views), so the chip's own driver at each input is timed at
+the chip level. Each budget below is the maximum delay outside the block,
+counted from the clock arrival at the block's reference register (see Clock
+insertion delay). Every minimum delay is 0 ps. Uncertainty is 27 ps for setup
+and 8 ps for hold in both modes.
+
+The traffic manager is far from the block and the MAC abuts it, so packet in
+has the larger budget. Scan ports have 40% of their clock period in ``func``
+mode, and in ``scan`` mode every port has 40% of the 10,000 ps shift period.
+``scan_en`` is held by case analysis and has no budget.
+
+==================================  =========  ============  =============  =============
+Ports                               Direction  Clock         ``func`` (ps)  ``scan`` (ps)
+==================================  =========  ============  =============  =============
+``s_axis_*`` but ``s_axis_tready``  in         ``core_clk``  455            4,000
+``s_axis_tready``                   out        ``core_clk``  455            4,000
+``m_axis_*`` but ``m_axis_tready``  out        ``core_clk``  365            4,000
+``m_axis_tready``                   in         ``core_clk``  365            4,000
+``core_rst_n``                      in         ``core_clk``  455            4,000
+``s_axil_*`` inputs                 in         ``axil_clk``  900            4,000
+``s_axil_*`` outputs                out        ``axil_clk``  900            4,000
+``axil_rst_n``                      in         ``axil_clk``  900            4,000
+``scan_in[14:0]``                   in         ``core_clk``  363.6          4,000
+``scan_out[14:0]``                  out        ``core_clk``  363.6          4,000
+``scan_in[15]``                     in         ``axil_clk``  727.2          4,000
+``scan_out[15]``                    out        ``axil_clk``  727.2          4,000
+``scan_en``                         in                       held at 0      held at 1
+==================================  =========  ============  =============  =============
 
 Tables
 ------
