@@ -51,6 +51,55 @@ at a frame boundary. A frame that was partly sent on packet out is cut without
 TLAST, so the MAC must discard the frame that it has open, or it joins the next
 frame to it and sends both as one with a good FCS.
 
+Clock insertion delay
+---------------------
+
+``make report-insertion``, which ``make handoff`` also runs, gives the clock
+arrival at every rising-edge register clock pin of the routed block, and at
+the macro clock pins apart, in ``build/reports/insertion_ss.rpt`` and
+``insertion_ff.rpt``. Each corner is timed in a session of its own, with only
+that corner's libraries, the corner's hand-off SPEF and the functional
+constraints, and with the clocks propagated. Arrivals count from the edge at
+the clock pin of the block, which the driving cell of Port constraints drives.
+The table gives the late arrival in ps, with the 5% derate, as ``make
+check-arrival`` reads it. The figures come from the routed database and
+hand-off of the run on f71f091.
+
+============  =========  ======  =======  =======  =======  =======  =======  =======
+Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
+============  =========  ======  =======  =======  =======  =======  =======  =======
+``core_clk``  registers  10,253  237.7    230.3    245.3    139.0    133.8    145.0
+``core_clk``  macros     8       347.9    333.6    355.5    194.3    188.3    197.7
+``axil_clk``  registers  107     263.0    262.3    263.6    151.9    151.5    152.6
+============  =========  ======  =======  =======  =======  =======  =======  =======
+
+The macros' clocks pass through the clock gates of their wrappers, so they
+arrive about 110 ps after the registers at SS. The early arrivals, which the
+hold checks use, are in the same reports.
+
+The port budgets of Port constraints count from the block's mean register
+clock arrival. That mean is taken over the registers alone, without the macros,
+and each register's arrival is midway between its early and late arrival. The
+constraints time every port against the register nearest the mean, which the
+hand-off SDC files name as the reference pin of each budget
+(``u_shift/stage6_head[54]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/write_data_q[21]$_DFFE_PP_/CLK`` on ``axil_clk``).
+
+============  ============  ============
+Clock         SS mean (ps)  FF mean (ps)
+============  ============  ============
+``core_clk``  221.3         129.8
+``axil_clk``  247.8         143.3
+============  ============  ============
+
+The chip must therefore clock the traffic manager's packet-in registers and the
+MAC's packet-out registers so that ``core_clk`` reaches them 221.3 ps after it
+reaches the block's ``core_clk`` pin at SS, and 129.8 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 247.8 ps
+after the block's ``axil_clk`` pin at SS, and 143.3 ps after at FF. An earlier
+or later clock at those registers adds to or takes from the port budgets, in
+setup or in hold.
+
 Port constraints
 ----------------
 
