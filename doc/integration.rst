@@ -151,7 +151,8 @@ apart, VDD and VSS alternating every 25 um along a row and the pattern shifted
 by 25 um from row to row, each on a 16 um square pad on M7. The block draws
 these pads itself, and the chip's pads must coincide with them. The block must
 be placed so that a VDD pad centre lies 22.5 um east and 15 um north of its
-origin.
+origin. The table gives the pads as the abstract and the routed layout of the
+run on f71f091 draw them.
 
 ==========================  ========================================================
 Item                        Value
@@ -213,9 +214,10 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-The abstract has 1,365 signal pins, 1,222 of them on M4 along the west and
-east edges and 143 on M5 along the north edge, and the bars of the bump pads on
-M7 as VDD and VSS pins. Every layer from M1 to M7 is obstructed over the whole
+In the hand-off of the run on f71f091 the abstract has 1,365 signal pins, 1,222
+of them on M4 along the west and east edges and 143 on M5 along the north edge,
+and the bars of the bump pads on M7 as VDD and VSS pins, with one port for each
+of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
 outline, because the block's own wiring and power grid use all seven, so the
 chip routes nothing across the block. The implant layers that the writer also
 obstructs are removed from the file.
@@ -230,9 +232,16 @@ models describe the functional mode. They are written from the functional
 constraints with the ports' ``set_driving_cell`` removed, to avoid a model
 whose arcs hold the delay of a driver outside the block. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. At SS and an ideal clock edge, the model's minimum and maximum
-clock tree arcs are 194 and 323 ps on ``core_clk``, and 227 and 234 ps on
-``axil_clk``.
+clock tree. The models' clock tree arcs of the run on f71f091 are given below
+at an ideal clock edge (0 ps transition at the clock pin). They carry no
+derate, so they differ from the arrivals under Clock insertion delay.
+
+============  ===========  ===========  ===========  ===========
+Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
+============  ===========  ===========  ===========  ===========
+``core_clk``  191.0        320.5        114.6        180.5
+``axil_clk``  229.5        236.0        135.0        138.6
+============  ===========  ===========  ===========  ===========
 
 The two SDC files are the mode constraints in ``constraints/`` as the timer
 reads them on the routed block with the SS parasitics, written back out as
@@ -242,52 +251,34 @@ need neither the project's port groups nor the sign-off helper that the
 source files use. Times are in ps and loads in fF.
 
 ``make check-handoff``, which ``make handoff`` runs, reads both Liberty files
-with OpenSTA and requires that they, the abstract and the netlist have the
-same ports with the same directions, that the abstract names no layer outside
-M1 to M7 and the vias between them, and that the worst clock-to-output of the FF model lies below that
-of the SS model. It must also fail on a copy of the abstract without
-``scan_en`` and with the SS model given as the FF one. The figures below are
-read from the models at 20 ps input transition and a 4 fF load.
+with OpenSTA and requires that they, the abstract and the netlist have the same
+ports with the same directions, that the abstract names no layer outside M1 to
+M7 and the vias between them, and that the worst clock-to-output of the FF
+model lies below that of the SS model. It must also fail on a copy of the
+abstract without ``scan_en`` and with the SS model given as the FF one. The
+figures below are read from the models of the run on f71f091 at 20 ps input
+transition and a 4 fF load.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         563.3      314.8
-``m_axis_tdata[0]``       361.6      203.1
-``m_axis_tdata[511]``     343.7      194.0
-``s_axis_tready``         393.2      218.4
-``s_axil_rdata[0]``       426.5      241.8
+``m_axis_tvalid``         423.4      238.3
+``m_axis_tdata[0]``       344.1      191.9
+``m_axis_tdata[511]``     344.0      192.1
+``s_axis_tready``         400.5      223.3
+``s_axil_rdata[0]``       465.2      254.2
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         104.6         47.7          156.0        96.6
-``s_axis_tdata[0]``       6.7           -9.9          136.8        92.5
-``m_axis_tready``         168.4         80.2          132.1        85.9
-``s_axil_wdata[0]``       -99.8         -65.9         177.9        111.3
-``core_rst_n``            88.0          50.9          117.2        77.1
+``s_axis_tvalid``         97.9          46.0          158.3        96.7
+``s_axis_tdata[0]``       -26.5         -27.7         142.8        90.6
+``m_axis_tready``         154.3         73.9          161.4        99.9
+``s_axil_wdata[0]``       -98.8         -66.2         177.0        112.1
+``core_rst_n``            54.6          32.1          126.4        84.0
 ========================  ============  ============  ===========  ===========
 
-The worst clock-to-output is at ``m_axis_tvalid`` in both models.
-
-Scan chain description
-----------------------
-
-``mannar_hrw_scan_chains.txt`` gives the chains as they stand in the hand-off
-netlist. ``make handoff`` traces them in ``mannar_hrw.v`` from each
-``scan_in`` port, through buffers and inverters, to the scan input of a scan
-flop, from its output to the next flop and so on to a ``scan_out`` port. A
-chain's clock is the port that the clock pins of its flops lead back to
-through the clock tree and its gates. The shift frequency is taken from the
-scan mode constraints.
-
-The file is plain text, one record a line, with fields separated by spaces.
-Four header lines come first. Each chain then has one line, followed by one
-line for each of its flops in shift order, from the scan input to the scan
-output.
-
-=====================  ===================================================================
 Record                 Fields
 =====================  ===================================================================
 ``design``             block name
@@ -327,3 +318,24 @@ that ``scan_en`` at its active value sets the scan enable of every scan flop,
 and compares the shift frequency with the periods of that file. It must also
 fail on a copy, made by ``tests/cases/scan_chains_bad.awk``, in which two
 flops of chain 2 are swapped and chain 7 is one flop short.
+=======
+The worst clock-to-output is 510.3 ps at ``s_axil_wready`` in the SS model
+and 284.3 ps at ``s_axil_awready`` in the FF model.
+
+Scan chain description
+----------------------
+
+``mannar_hrw_scan_chains.txt`` gives the chains as they stand in the hand-off
+netlist. ``make handoff`` traces them in ``mannar_hrw.v`` from each
+``scan_in`` port, through buffers and inverters, to the scan input of a scan
+flop, from its output to the next flop and so on to a ``scan_out`` port. A
+chain's clock is the port that the clock pins of its flops lead back to
+through the clock tree and its gates. The shift frequency is taken from the
+scan mode constraints.
+
+The file is plain text, one record a line, with fields separated by spaces.
+Four header lines come first. Each chain then has one line, followed by one
+line for each of its flops in shift order, from the scan input to the scan
+output.
+
+=====================  ============================================================
