@@ -279,6 +279,26 @@ Input                     setup SS      setup FF      hold SS      hold FF
 ``core_rst_n``            54.6          32.1          126.4        84.0
 ========================  ============  ============  ===========  ===========
 
+The worst clock-to-output is 510.3 ps at ``s_axil_wready`` in the SS model
+and 284.3 ps at ``s_axil_awready`` in the FF model.
+
+Scan chain description
+----------------------
+
+``mannar_hrw_scan_chains.txt`` gives the chains as they stand in the hand-off
+netlist. ``make handoff`` traces them in ``mannar_hrw.v`` from each
+``scan_in`` port, through buffers and inverters, to the scan input of a scan
+flop, from its output to the next flop and so on to a ``scan_out`` port. A
+chain's clock is the port that the clock pins of its flops lead back to
+through the clock tree and its gates. The shift frequency is taken from the
+scan mode constraints.
+
+The file is plain text, one record a line, with fields separated by spaces.
+Four header lines come first. Each chain then has one line, followed by one
+line for each of its flops in shift order, from the scan input to the scan
+output.
+
+=====================  ===================================================================
 Record                 Fields
 =====================  ===================================================================
 ``design``             block name
@@ -318,24 +338,3 @@ that ``scan_en`` at its active value sets the scan enable of every scan flop,
 and compares the shift frequency with the periods of that file. It must also
 fail on a copy, made by ``tests/cases/scan_chains_bad.awk``, in which two
 flops of chain 2 are swapped and chain 7 is one flop short.
-=======
-The worst clock-to-output is 510.3 ps at ``s_axil_wready`` in the SS model
-and 284.3 ps at ``s_axil_awready`` in the FF model.
-
-Scan chain description
-----------------------
-
-``mannar_hrw_scan_chains.txt`` gives the chains as they stand in the hand-off
-netlist. ``make handoff`` traces them in ``mannar_hrw.v`` from each
-``scan_in`` port, through buffers and inverters, to the scan input of a scan
-flop, from its output to the next flop and so on to a ``scan_out`` port. A
-chain's clock is the port that the clock pins of its flops lead back to
-through the clock tree and its gates. The shift frequency is taken from the
-scan mode constraints.
-
-The file is plain text, one record a line, with fields separated by spaces.
-Four header lines come first. Each chain then has one line, followed by one
-line for each of its flops in shift order, from the scan input to the scan
-output.
-
-=====================  ============================================================
