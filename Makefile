@@ -39,7 +39,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed sources check-floorplan ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff check-layers eco early equiv picture picture-routed sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -240,6 +240,13 @@ early: $(LAYOUT_DIR)/3_place.def
 # feed points of the bump lattice for sign-off, from the floorplan's grid
 sources: $(LAYOUT_DIR)/2_floorplan.def
 	python3 flow/bump_lattice.py --def $< --config flow/config.mk --output signoff/mannar_hrw.sources.toml
+
+# hold cells after the clock tree and in the final layout, by the path that each one delays
+hold-cells: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(REPORT_DIR)
+	$(foreach stage,4_cts 6_final,python3 flow/hold_cells.py --def $(LAYOUT_DIR)/$(stage).def --lef-dir $(PLATFORM_DIR)/lef \
+	  > $(REPORT_DIR)/hold_cells.$(stage).rpt$(newline))
+	cat $(REPORT_DIR)/hold_cells.4_cts.rpt $(REPORT_DIR)/hold_cells.6_final.rpt
 
 # the placed layout against the floorplan, bump pad and scan targets; the check must also fail
 # a copy that tests/cases/floorplan_bad.sed breaks
