@@ -359,6 +359,18 @@ In scan mode both clocks run at 100 MHz and ``scan_en`` is 1. There are 16
 chains: chains 0 to 14 hold the ``core_clk`` flops, balanced in length, and
 chain 15 the ``axil_clk`` flops, so no chain crosses domains.
 
+The chains are stitched after global placement. The flops under one clock gate
+(or, for the ungated flops, under one clock) form a group, and the groups of a
+clock are laid end to end, west to east by their mean position, and cut into
+chains of equal length. A chain therefore changes gate only where it passes
+from one group to the next, at most once for each border between groups, and
+the ``axil_clk`` chain never does. The flops of a scan link between two gated
+branches share only the root of the clock tree, so with the derates such a
+link often needs hold cells, where a link inside a group seldom does. Within a
+group the flops are visited along a path that halves the group's box again and
+again, so that each link is short. Every chain starts and ends at flops among
+its northernmost fifth, near the scan ports.
+
 Floorplan
 ---------
 

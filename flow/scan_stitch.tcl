@@ -10,31 +10,34 @@ if {$unplaced} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
-# scan flops of each clock, traced from its port through buffers, inverters and clock gates
+# scan flops of each clock, traced from its port through buffers, inverters and clock gates and
+# grouped by the gate above them; flops under no gate form a group named after the clock
 set domains {}
+set found 0
 foreach clock $::env(SCAN_CLOCKS) {
-  set nets [list [[$block findBTerm $clock] getNet]]
-  set flops {}
+  set nets [list [[$block findBTerm $clock] getNet] $clock]
+  set groups {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets net owner]
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
       set master [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "CLK"} {
-        lappend flops $inst
-      } elseif {[regexp {^((CK)?(BUF|INV)|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+        dict lappend groups $owner $inst
+        incr found
+      } elseif {[regexp {^((CK)?(BUF|INV)|HB)} $master]} {
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] $owner }
         }
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet] [$inst getName]
       }
     }
   }
-  dict set domains $clock $flops
+  dict set domains $clock $groups
 }
-set found 0
-foreach clock [dict keys $domains] { incr found [llength [dict get $domains $clock]] }
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -43,28 +46,163 @@ if {$found != $scan_flops} {
   error "scan stitch: $found of $scan_flops scan flops traced to $::env(SCAN_CLOCKS)"
 }
 
-# a chain runs south along the west half of its strip and back north along the east half,
-# so that both ends lie near the north edge
-proc chain_order {flops} {
-  set places [lmap inst $flops { list $inst {*}[$inst getLocation] }]
-  set places [lsort -integer -index 1 $places]
-  set middle [expr {[llength $places] / 2}]
-  set west [lsort -integer -decreasing -index 2 [lrange $places 0 [expr {$middle - 1}]]]
-  set east [lsort -integer -index 2 [lrange $places $middle end]]
-  return [lmap place [concat $west $east] { lindex $place 0 }]
+# path through flops from the one nearest (x, y): the box is halved across its longer side, the
+# half that holds that flop goes first, and the last few flops are taken nearest first
+proc halving_path {places x y} {
+  if {[llength $places] <= 8} {
+    set order {}
+    while {[llength $places]} {
+      set nearest [nearest_place $places $x $y]
+      lappend order [lindex $places $nearest]
+      lassign [lindex $places $nearest] - x y
+      set places [lreplace $places $nearest $nearest]
+    }
+    return $order
+  }
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set places [lsort -integer -index [expr {$width > $height ? 1 : 2}] $places]
+  set half [expr {[llength $places] / 2}]
+  set first [lrange $places 0 [expr {$half - 1}]]
+  set second [lrange $places $half end]
+  if {[nearest_place $places $x $y] >= $half} {
+    lassign [list $second $first] first second
+  }
+  set order [halving_path $first $x $y]
+  lassign [lindex $order end] - x y
+  return [concat $order [halving_path $second $x $y]]
 }
 
-# flops of a clock in strips of equal count from west to east, one chain each
+proc nearest_place {places x y} {
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach place $places {
+    set distance [expr {abs([lindex $place 1] - $x) + abs([lindex $place 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# two-opt moves within a window of 20 flops, both ends kept
+proc untangle {order} {
+  set count [llength $order]
+  set xs [lmap place $order { lindex $place 1 }]
+  set ys [lmap place $order { lindex $place 2 }]
+  for {set round 0} {$round < 2} {incr round} {
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set next [expr {$i + 1}]
+      for {set j [expr {$i + 2}]} {$j < min($count - 1, $i + 20)} {incr j} {
+        set after [expr {$j + 1}]
+        set now [expr {abs([lindex $xs $i] - [lindex $xs $next]) + abs([lindex $ys $i] - [lindex $ys $next])
+                       + abs([lindex $xs $j] - [lindex $xs $after]) + abs([lindex $ys $j] - [lindex $ys $after])}]
+        set swapped [expr {abs([lindex $xs $i] - [lindex $xs $j]) + abs([lindex $ys $i] - [lindex $ys $j])
+                           + abs([lindex $xs $next] - [lindex $xs $after]) + abs([lindex $ys $next] - [lindex $ys $after])}]
+        if {$swapped < $now} {
+          set order [lreplace $order $next $j {*}[lreverse [lrange $order $next $j]]]
+          set xs [lreplace $xs $next $j {*}[lreverse [lrange $xs $next $j]]]
+          set ys [lreplace $ys $next $j {*}[lreverse [lrange $ys $next $j]]]
+        }
+      }
+    }
+  }
+  return $order
+}
+
+# path through a group from its northernmost flop, or reversed to end there
+proc group_path {places direction} {
+  set north [lindex [lsort -integer -decreasing -index 2 $places] 0]
+  set order [untangle [halving_path $places [lindex $north 1] [lindex $north 2]]]
+  return [expr {$direction eq "south" ? $order : [lreverse $order]}]
+}
+
+proc mean_x {places} {
+  return [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places])}]
+}
+
+proc top_y {places} {
+  return [tcl::mathfunc::max {*}[lmap place $places { lindex $place 2 }]]
+}
+
+# A chain runs south through its first part and back north through its last, so that both ends
+# lie among its northernmost flops. Those parts are the two groups that reach that far north;
+# where only one does, its west and east halves serve, at the cost of one more crossing.
+proc chain_order {segments} {
+  set heights [lsort -integer [lmap place [concat {*}$segments] { lindex $place 2 }]]
+  set north [lindex $heights [expr {int(0.8 * ([llength $heights] - 1))}]]
+  set reaching {}
+  foreach segment $segments {
+    if {[top_y $segment] >= $north} { lappend reaching [list [top_y $segment] $segment] }
+  }
+  set middle {}
+  if {[llength $segments] > 1 && [llength $reaching] > 1} {
+    set ends [lmap item [lrange [lsort -integer -decreasing -index 0 $reaching] 0 1] { lindex $item 1 }]
+    lassign [lsort -real -index 0 [lmap segment $ends { list [mean_x $segment] $segment }]] first last
+    set first [lindex $first 1]
+    set last [lindex $last 1]
+    foreach segment $segments {
+      if {$segment ne $first && $segment ne $last} { lappend middle [list [mean_x $segment] $segment] }
+    }
+  } else {
+    set largest {}
+    foreach item $reaching {
+      if {[llength [lindex $item 1]] > [llength $largest]} { set largest [lindex $item 1] }
+    }
+    set places [lsort -integer -index 1 $largest]
+    set half [expr {[llength $places] / 2}]
+    set first [lrange $places 0 [expr {$half - 1}]]
+    set last [lrange $places $half end]
+    foreach segment $segments {
+      if {$segment ne $largest} { lappend middle [list [mean_x $segment] $segment] }
+    }
+  }
+
+  # middle groups west to east, each entered at its flop nearest the chain's end so far
+  set order [group_path $first south]
+  foreach item [lsort -real -index 0 $middle] {
+    set segment [lindex $item 1]
+    lassign [lrange [lindex $order end] 1 2] x y
+    lappend order {*}[untangle [halving_path $segment $x $y]]
+  }
+  lappend order {*}[group_path $last north]
+  return [lmap place $order { lindex $place 0 }]
+}
+
+# The gate groups of a clock, west to east by their mean x and each west to east inside, are cut
+# into chains of equal count. A chain then holds whole groups and at most one part of a group at
+# each end, so the chains together cross between gates no more often than there are group borders.
 set chains {}
+set owner_of {}
 foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
-  set flops [lmap inst [dict get $domains $clock] { list $inst {*}[$inst getLocation] }]
-  set flops [lmap place [lsort -integer -index 1 $flops] { lindex $place 0 }]
-  set total [llength $flops]
+  set groups {}
+  dict for {owner flops} [dict get $domains $clock] {
+    set places [lmap inst $flops { list $inst {*}[$inst getLocation] $owner }]
+    lappend groups [list [mean_x $places] [lsort -integer -index 1 $places]]
+    foreach inst $flops { dict set owner_of $inst $owner }
+  }
+  set sequence [concat {*}[lmap group [lsort -real -index 0 $groups] { lindex $group 1 }]]
+  set total [llength $sequence]
   if {$total < $count} { error "scan stitch: $total flops of $clock for $count chains" }
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set first [expr {$strip * $total / $count}]
-    set last [expr {($strip + 1) * $total / $count - 1}]
-    lappend chains [list $clock [chain_order [lrange $flops $first $last]]]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    set segments {}
+    set segment {}
+    foreach place [lrange $sequence $first $last] {
+      if {[llength $segment] && [lindex $place 3] ne [lindex $segment 0 3]} {
+        lappend segments $segment
+        set segment {}
+      }
+      lappend segment $place
+    }
+    lappend segments $segment
+    lappend chains [list $clock [chain_order $segments]]
   }
 }
 
@@ -128,6 +266,7 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set chain_index 0
 set report {}
 set description {}
+set all_crossings 0
 foreach chain $chains {
   lassign $chain clock flops
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
@@ -153,13 +292,19 @@ foreach chain $chains {
     $input_buffer setPlacementStatus PLACED
   }
 
-  lappend report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain_index $clock [llength $flops] \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  set crossings 0
+  foreach previous [lrange $flops 0 end-1] inst [lrange $flops 1 end] {
+    if {[dict get $owner_of $previous] ne [dict get $owner_of $inst]} { incr crossings }
+  }
+  incr all_crossings $crossings
+  lappend report [format "chain %2d  %-8s %5d flops  %2d gate crossings  first %s  last %s" $chain_index $clock \
+    [llength $flops] $crossings [[lindex $flops 0] getName] [[lindex $flops end] getName]]
   lappend description "chain $chain_index clock $clock in [$scan_in getName] out [$scan_out getName] length [llength $flops]"
   foreach inst $flops { lappend description "  [string map {\\ {}} [$inst getName]]" }
   incr chain_index
 }
 puts "scan stitch:\n[join $report \n]"
+puts "scan stitch: $all_crossings links between flops of different clock gates"
 
 # chain description, shift order from scan_in to scan_out; each flop passes on QN, so the
 # data inverts at every stage
