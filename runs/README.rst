@@ -140,3 +140,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 29,448 cells, 6,431 um2, 55.3%
      - ``008_stage_loads.rst``
+   * - scan chains stitched through whole clock-gate groups
+     - 5cb42e8
+     - GDS, own checks, sign-off checks of the layout: all passed (``--only``)
+     - +39.4 in sign-off
+     - 0
+     - +5.92 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 39,384 cells, 6,322 um2, 54.7%; hold cells 7,674 to 5,438
+     - ``009_scan_stitch_by_gate.rst``
