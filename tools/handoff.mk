@@ -28,3 +28,14 @@ define report_insertion
 	  > $(REPORT_DIR)/insertion_$(1).log 2>&1 || { tail -20 $(REPORT_DIR)/insertion_$(1).log; exit 1; }
 	@tail -n +5 $(REPORT_DIR)/insertion_$(1).rpt
 endef
+
+# worst paths of each class in one mode at one corner, on that corner's hand-off parasitics
+define report_paths
+	@echo "laypnr: worst paths, $(2) at $(1), $(4)"
+	@ODB_FILE=$(HANDOFF_ODB) LIB_FILES="$(3)" SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(1).spef SDC_FILE=constraints/$(TOP)_$(2).sdc \
+	  CORNER_NAME=$(1) MODE_NAME=$(2) PATH_DELAY=$(if $(filter setup,$(4)),max,min) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_paths.tcl \
+	  > $(REPORT_DIR)/paths_$(1)_$(2)_$(4).log 2>&1 || { tail -20 $(REPORT_DIR)/paths_$(1)_$(2)_$(4).log; exit 1; }
+	@sed -n '/^corner /,$$p' $(REPORT_DIR)/paths_$(1)_$(2)_$(4).log > $(REPORT_DIR)/paths_$(1)_$(2)_$(4).rpt
+	@test "$$(grep -c '^class: ' $(REPORT_DIR)/paths_$(1)_$(2)_$(4).rpt)" -eq 6
+endef
