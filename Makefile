@@ -39,7 +39,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -172,7 +172,7 @@ HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v $(TOP
 
 # The timing views are written from the functional constraints without the ports' driving cell,
 # so that no arc of the model holds the delay of a cell outside the block.
-handoff: check-handoff report-insertion
+handoff: check-handoff report-insertion report-paths
 $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -q '^set_driving_cell' constraints/$(TOP)_ports.sdc
@@ -221,6 +221,11 @@ report-insertion: $(HANDOFF_DIR)/MANIFEST
 	mkdir -p $(REPORT_DIR)
 	$(call report_insertion,ss,$(SLOW_LIBS))
 	$(call report_insertion,ff,$(FAST_LIBS))
+
+# worst paths of each class: setup at SS and hold at FF, in both modes
+report-paths: $(HANDOFF_DIR)/MANIFEST
+	mkdir -p $(REPORT_DIR)
+	$(foreach mode,func scan,$(call report_paths,ss,$(mode),$(SLOW_LIBS),setup)$(newline)$(call report_paths,ff,$(mode),$(FAST_LIBS),hold)$(newline))
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
