@@ -14,6 +14,8 @@ module mannar_hrw_tb;
   localparam int COUNT_FRAMES_OUT = 1;
   localparam int COUNT_MTU_EXCEEDED = 9;
   localparam int COUNT_PASS_THROUGH = 10;
+  localparam int CAUSE_LIMIT = 3;
+  localparam int CAUSE_UNDERFLOW = 5;
 
   localparam int LATENCY_LIMIT = 14;
   localparam int RESET_CYCLES = 16;
@@ -196,6 +198,8 @@ module mannar_hrw_tb;
   int load_count = 0;
   int segment_count = 0;
   int op_count = 0;
+  int rate_cases = 0;
+  int rate_cases_over = 0;
 
   // bench state
   typedef struct {
@@ -216,6 +220,9 @@ module mannar_hrw_tb;
   // counter events expected and counter reads, both since the last core reset
   longint expected_events [COUNTER_COUNT];
   longint counter_sum [COUNTER_COUNT];
+  string counter_names [COUNTER_COUNT] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_L1_INVALID", "DROP_L2_INVALID",
+                                          "DROP_LIMIT", "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL",
+                                          "DROP_PAYLOAD", "MTU_EXCEEDED", "PASS_THROUGH"};
 
   // source and sink
   accepted_t accepted_queue [$];
@@ -274,6 +281,10 @@ module mannar_hrw_tb;
   realtime figure_first_ns = 0;
   realtime figure_last_ns = 0;
   longint rate_last = -1;
+  int rate_idle = 0;
+  int rate_allowed = 0;
+  int dropped_beats = 0;
+  string rate_case = "";
   longint pair_first_edge = -1;
   int pair_frame = -1;
   int pair_beats = 0;
@@ -594,6 +605,9 @@ module mannar_hrw_tb;
     pending_sent = 0;
     hold_pending = 1'b0;
     rate_last = -1;
+    rate_idle = 0;
+    rate_allowed = 0;
+    dropped_beats = 0;
     pair_frame = -1;
     mtu_seen = 0;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
@@ -674,8 +688,10 @@ module mannar_hrw_tb;
     string first_difference;
     logic [15:0] ctrl;
     if (!output_active) begin
-      while (accepted_queue.size() > 0 && !frame_sent(accepted_queue[0].frame))
+      while (accepted_queue.size() > 0 && !frame_sent(accepted_queue[0].frame)) begin
+        dropped_beats += beats_of(frame_length(accepted_queue[0].frame));
         void'(accepted_queue.pop_front());
+      end
       if (accepted_queue.size() == 0) begin
         error("output beat while no frame is expected");
         return;
@@ -728,14 +744,25 @@ module mannar_hrw_tb;
       output_candidates = matched;
     end
 
+    // the output may idle, within a group, for as many cycles as the dropped frames in it had beats
     if (ctrl[CTRL_RATE]) begin
-      if (output_beat == 0 && ctrl[CTRL_GROUP_START])
+      if (output_beat == 0 && ctrl[CTRL_GROUP_START]) begin
         rate_last = -1;
-      else if (rate_last >= 0 && edge_count != rate_last + 1)
-        error($sformatf("frame %0d, output beat %0d: %0d idle cycles on the output while frames were waiting",
-                        frame, output_beat, edge_count - rate_last - 1));
+        rate_idle = 0;
+        rate_allowed = 0;
+      end else if (rate_last >= 0) begin
+        if (output_beat == 0)
+          rate_allowed += dropped_beats;
+        rate_idle += int'(edge_count - rate_last - 1);
+        if (edge_count != rate_last + 1 && rate_idle > rate_allowed)
+          error($sformatf("%sframe %0d, output beat %0d: %0d idle cycles on the output while frames were waiting, %s",
+                          rate_case == "" ? "" : {"rate case ", rate_case, ", "}, frame, output_beat, rate_idle,
+                          $sformatf("%0d dropped beats allowed", rate_allowed)));
+      end
       rate_last = edge_count;
     end
+    if (output_beat == 0)
+      dropped_beats = 0;
     if (ctrl[CTRL_FIGURE]) begin
       if (figure_first < 0) begin
         figure_first = edge_count;
@@ -964,15 +991,13 @@ module mannar_hrw_tb;
 
   // every counter event is counted once, in a read or in the counter after it
   task automatic check_counters(input string where);
-    string names [COUNTER_COUNT] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_L1_INVALID", "DROP_L2_INVALID", "DROP_LIMIT",
-                                      "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL", "DROP_PAYLOAD",
-                                      "MTU_EXCEEDED", "PASS_THROUGH"};
     // a dropped frame behind the last one sent is still counting
     cycles(32);
     read_counters();
     for (int i = 0; i < COUNTER_COUNT; i++)
       if (counter_sum[i] != expected_events[i])
-        error($sformatf("%s: %s counted %0d, expected %0d", where, names[i], counter_sum[i], expected_events[i]));
+        error($sformatf("%s: %s counted %0d, expected %0d", where, counter_names[i], counter_sum[i],
+                        expected_events[i]));
   endtask
 
   // waits
@@ -1067,6 +1092,28 @@ module mannar_hrw_tb;
     return int'((segment_mem[segment] >> low) & ((128'd1 << width) - 1));
   endfunction
 
+  function automatic string rate_case_name(int word);
+    string name;
+    string form;
+    if (word == 0)
+      return "";
+    name = counter_names[COUNT_FRAMES_OUT + (word & 15)];
+    form = "";
+    if ((word & 15) == CAUSE_LIMIT)
+      form = word[4] ? " (more pushes than PUSH_DEPTH)" : " (more than three pops)";
+    else if ((word & 15) == CAUSE_UNDERFLOW)
+      form = word[4] ? " (swap on an empty stack)" : " (pop past the stack)";
+    name = $sformatf("%s%s, %0d dropped frame", name, form, word >> 8 & 15);
+    if ((word >> 8 & 15) != 1)
+      name = {name, "s"};
+    name = {name, $sformatf(" of %0d beat", word >> 12 & 15)};
+    if ((word >> 12 & 15) != 1)
+      name = {name, "s"};
+    if (word[6])
+      name = {name, ", apart"};
+    return name;
+  endfunction
+
   task automatic run_segment(input int segment);
     int first;
     int count;
@@ -1102,6 +1149,7 @@ module mannar_hrw_tb;
     input_stalls = 0;
     table_commands = 0;
     rate_window = flags[SEGMENT_INPUT_RATE];
+    rate_case = rate_case_name(segment_field(segment, 112, 16));
 
     // the source goes back to the first frame until every pass has been sent
     repeat_first = first;
@@ -1126,12 +1174,20 @@ module mannar_hrw_tb;
     rate_window = 1'b0;
     if (flags[SEGMENT_DRAIN])
       wait_drained($sformatf("segment %0d", segment));
+    if (rate_case != "") begin
+      $display("rate case %s: %0d idle output cycles, %0d dropped beats allowed", rate_case, rate_idle, rate_allowed);
+      rate_cases++;
+      rate_cases_over += int'(rate_idle > rate_allowed);
+      rate_case = "";
+    end
     cycles(idle);
   endtask
 
   task automatic run_segments();
     for (int s = 0; s < segment_count; s++)
       run_segment(s);
+    if (rate_cases > 0)
+      $display("rate cases: %0d of %0d idled longer than their dropped beats", rate_cases_over, rate_cases);
   endtask
 
   task automatic run_ops();
@@ -1162,9 +1218,6 @@ module mannar_hrw_tb;
   endtask
 
   task automatic final_checks(input bit all_sent);
-    string names [COUNTER_COUNT] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_L1_INVALID", "DROP_L2_INVALID", "DROP_LIMIT",
-                                      "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL", "DROP_PAYLOAD",
-                                      "MTU_EXCEEDED", "PASS_THROUGH"};
     sink_mode = SINK_ALWAYS;
     wait_drained("end of run");
     cycles(SETTLE_CYCLES);
@@ -1172,7 +1225,7 @@ module mannar_hrw_tb;
     if (all_sent)
       for (int i = 0; i < COUNTER_COUNT; i++)
         if (expected_events[i] != header[8 + i])
-          error($sformatf("%s: the frames sent give %0d events, the cases %0d", names[i], expected_events[i],
+          error($sformatf("%s: the frames sent give %0d events, the cases %0d", counter_names[i], expected_events[i],
                           header[8 + i]));
     if (mtu_seen != expected_events[COUNT_MTU_EXCEEDED])
       error($sformatf("%0d frames left with the MTU flag, expected %0d", mtu_seen,

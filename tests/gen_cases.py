@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import contextlib
 import random
 import sys
 from pathlib import Path
@@ -73,11 +74,11 @@ class Run:
         return len(self.frames) - 1
 
     def add_segment(self, first, count, source=SOURCE_ALWAYS, source_param=0, sink=SINK_ALWAYS,
-                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0, passes=0):
+                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0, passes=0, rate_case=0):
         if passes >= 1 << 24:
             raise RuntimeError(f"{self.name}: {passes} passes, the segment word holds 24 bits")
         self.segments.append((first, count, source, source_param, sink, param_a, param_b, flags, idle_after,
-                              passes))
+                              passes, rate_case))
 
     def latest(self):
         if self.current is None:
@@ -210,6 +211,8 @@ class Run:
         for _ in range(tries):
             if l1 is None and delta is not None:
                 choice = self.rng.choice(self.l1_by_delta[delta])
+            elif isinstance(l1, list):
+                choice = self.rng.choice(l1)
             else:
                 choice = l1
             target = length() if callable(length) else length
@@ -236,7 +239,7 @@ class Run:
     def write(self, directory):
         epochs = self.variants()
         sends = [1] * len(self.frames)
-        for first, count, *_, passes in self.segments:
+        for first, count, *_, passes, _ in self.segments:
             for number in range(first, first + count):
                 sends[number] = max(passes, 1)
         header_counts = dict.fromkeys(model.COUNTERS, 0)
@@ -280,9 +283,10 @@ class Run:
 
         load_lines = [f"{table << 76 | index << 64 | value:020x}" for table, index, value in self.loads]
         segment_lines = []
-        for first, count, source, source_param, sink, param_a, param_b, flags, idle_after, passes in self.segments:
+        for (first, count, source, source_param, sink, param_a, param_b, flags, idle_after, passes,
+             rate_case) in self.segments:
             word = first | count << 16 | source << 32 | sink << 36 | param_a << 40 | param_b << 48
-            word |= flags << 56 | idle_after << 64 | source_param << 80 | passes << 88
+            word |= flags << 56 | idle_after << 64 | source_param << 80 | passes << 88 | rate_case << 112
             segment_lines.append(f"{word:032x}")
         op_lines = []
         for op in self.ops:
@@ -995,7 +999,163 @@ def run_drops(run):
     run.add_segment(half, len(pool) - half, source=SOURCE_RANDOM, source_param=80, sink=SINK_RANDOM, param_b=100)
     for trigger in (20, half + 10, len(pool) - 15):
         run.ops.append({"kind": OP_COUNTERS, "trigger": trigger})
+    add_drop_rate_cases(run)
     add_counter_wrap(run)
+
+
+@contextlib.contextmanager
+def own_generator(run, purpose):
+    # Frames drawn from a generator of their own leave the earlier frames, and the noise that is drawn for
+    # every frame at the end, as they were.
+    saved = run.rng
+    run.rng = random.Random(f"{run.name} {purpose}")
+    try:
+        yield run.rng
+    finally:
+        run.rng = saved
+
+
+def walk(run, l1):
+    first = model.Entry.decode(run.tables.read(model.TABLE_L1, l1))
+    second = None
+    if first.valid and first.l2_valid:
+        second = model.Entry.decode(run.tables.read(model.TABLE_L2, first.l2_pointer), level=2)
+    return first, second
+
+
+def reckoned_growth(run, l1):
+    # Growth in labels as stage 3 and then stage 2 reckon it, from the entries' operations before their
+    # validity or the limits are judged. The level-2 entry counts at stage 2 as two pushes.
+    first, second = walk(run, l1)
+    if not first.valid:
+        return 0, 0
+    estimate = first.pushes - first.pops + (2 if first.l2_valid else 0)
+    if second is None:
+        return first.pushes - first.pops, estimate
+    return first.pushes + second.pushes - first.pops - second.pops, estimate
+
+
+class DropForm:
+    def __init__(self, cause, form, plausible, kinds, longest=128):
+        self.cause = cause
+        self.form = form
+        self.plausible = plausible
+        self.kinds = kinds
+        self.longest = longest
+
+
+def drop_forms(run):
+    def walk_ok(first, second, pops, pushes):
+        return first.valid and (second is None or second.valid) and pops <= 3 and pushes <= run.push_depth
+
+    def mpls(rng):
+        return {"kind": "mpls"}
+
+    def unlabelled(rng):
+        return {"kind": rng.choice(("v4", "v6"))}
+
+    forms = [
+        DropForm("DROP_L1_INVALID", 0, lambda f, s, pops, pushes: not f.valid, mpls),
+        DropForm("DROP_L2_INVALID", 0, lambda f, s, pops, pushes: s is not None and not s.valid, mpls),
+        DropForm("DROP_LIMIT", 0, lambda f, s, pops, pushes: f.valid and (s is None or s.valid) and pops > 3, mpls),
+    ]
+    # at PUSH_DEPTH 4 two entries push at most four labels, so no walk pushes past the limit
+    if run.push_depth < 4:
+        forms.append(DropForm("DROP_LIMIT", 1, lambda f, s, pops, pushes:
+                              f.valid and (s is None or s.valid) and pops <= 3 and pushes > run.push_depth, mpls))
+    # a frame cut inside what the rewrite reads ends by byte 45, so it is never a debt at the input
+    forms += [
+        DropForm("DROP_TRUNCATED", 0, walk_ok, lambda rng: {"kind": rng.choice(("mpls", "v4", "v6"))}, 45),
+        DropForm("DROP_UNDERFLOW", 0, lambda f, s, pops, pushes: walk_ok(f, s, pops, pushes) and f.pops > 0,
+                 unlabelled),
+        DropForm("DROP_UNDERFLOW", 1, lambda f, s, pops, pushes:
+                 walk_ok(f, s, pops, pushes) and f.pops == 0 and f.op == model.OP_SWAP, unlabelled),
+        DropForm("DROP_TTL", 0, walk_ok, lambda rng: {"kind": "mpls", "ttl": rng.randrange(2)}),
+        DropForm("DROP_PAYLOAD", 0, walk_ok, lambda rng: {"kind": "mpls", "depth": 1, "payload": "junk"}),
+    ]
+    return forms
+
+
+def dropped_by(run, form, length):
+    # walks that can lead to the drop, those that reckon the most growth first
+    ranked = {}
+    for l1 in sorted(set(run.l1_all)):
+        first, second = walk(run, l1)
+        entries = [first] + ([second] if second else [])
+        if form.plausible(first, second, sum(e.pops for e in entries), sum(e.pushes for e in entries)):
+            ranked.setdefault(reckoned_growth(run, l1), []).append(l1)
+    for rank in sorted(ranked, reverse=True):
+        try:
+            return run.sample(lambda data, result: result.drop == form.cause, length, l1=ranked[rank], tries=400,
+                              **form.kinds(run.rng))
+        except RuntimeError:
+            continue
+    raise RuntimeError(f"{run.name}: no frame dropped as {form.cause} (form {form.form})")
+
+
+def add_drop_walks(run):
+    # A level-1 entry that pushes two labels over an invalid level-2 entry that pushes two more, and a walk
+    # that pops four labels while it pushes four, so that these causes also meet frames reckoned to grow.
+    rng = run.rng
+    used = {(table, index) for table, index, _ in run.loads}
+    free = {table: [index for index in range(1, 512) if (table, index) not in used]
+            for table in (model.TABLE_L1, model.TABLE_L2)}
+    walks_added = ((False, 0, 0), (True, 1, 3))
+    for valid, first_pops, second_pops in walks_added:
+        second_index = rng.choice(free[model.TABLE_L2])
+        free[model.TABLE_L2].remove(second_index)
+        run.load(model.TABLE_L2, second_index,
+                 model.encode_entry(valid=valid, pops=second_pops, op=model.OP_PUSH_TWO,
+                                    label_a=rng.getrandbits(20), label_b=rng.getrandbits(20)))
+        first_index = rng.choice(free[model.TABLE_L1])
+        free[model.TABLE_L1].remove(first_index)
+        run.load(model.TABLE_L1, first_index,
+                 model.encode_entry(l2_valid=True, l2_pointer=second_index, pops=first_pops, op=model.OP_PUSH_TWO,
+                                    label_a=rng.getrandbits(20), label_b=rng.getrandbits(20)))
+        run.l1_all.append(first_index)
+
+
+def add_drop_rate_cases(run):
+    # A growing frame, dropped frames that are debts at the input, four full frames that do not grow, then
+    # growing, full and growing frames, all back to back. The output may idle only for the dropped beats.
+    # Each drop cause is sent with two and with four drops in a row, with one, with two two-beat drops, and
+    # with two drops a full frame apart.
+    ctrl = CTRL_LATENCY | CTRL_RATE
+    with own_generator(run, "drop rate cases") as rng:
+        add_drop_walks(run)
+        debt_bytes = 65 - 4 * run.push_depth
+        full_walks = walks(run, 0)
+
+        def growing():
+            data, tuser, _ = one_beat_growing(run)
+            return data, tuser, ctrl
+
+        def full():
+            data, tuser, _ = run.sample(sent_and(), 64, delta=0, l1=rng.choice(full_walks), kind="mpls")
+            return data, tuser, ctrl
+
+        for form in drop_forms(run):
+            layouts = [(2, 1, False), (4, 1, False), (1, 1, False), (2, 1, True)]
+            if form.longest >= 128:
+                layouts.append((2, 2, False))
+            for count, in_beats, apart in layouts:
+                high = min(64 * in_beats, form.longest)
+                low = 64 * (in_beats - 1) + debt_bytes if high >= debt_bytes else 14
+                dropped = []
+                for _ in range(count):
+                    data, tuser, _ = dropped_by(run, form, short(rng, low, high))
+                    dropped.append((data, tuser, 0))
+                if apart:
+                    body = [dropped[0], full()] + dropped[1:] + [full() for _ in range(3)]
+                else:
+                    body = dropped + [full() for _ in range(4)]
+                frames = [growing()] + body + [growing(), full(), growing()]
+                first = len(run.frames)
+                for number, (data, tuser, bits) in enumerate(frames):
+                    run.add_frame(data, tuser, bits | (CTRL_GROUP_START if number == 0 else 0))
+                rate_case = model.DROP_CAUSES.index(form.cause) + 1 | form.form << 4 | apart << 6 | count << 8
+                rate_case |= in_beats << 12
+                run.add_segment(first, len(frames), idle_after=10, rate_case=rate_case)
 
 
 def add_counter_wrap(run):
