@@ -198,6 +198,8 @@ module mannar_hrw_tb;
   int load_count = 0;
   int segment_count = 0;
   int op_count = 0;
+  longint pass_beats = 0;
+  bit cases_loaded = 1'b0;
   int rate_cases = 0;
   int rate_cases_over = 0;
 
@@ -220,6 +222,7 @@ module mannar_hrw_tb;
   // counter events expected and counter reads, both since the last core reset
   longint expected_events [COUNTER_COUNT];
   longint counter_sum [COUNTER_COUNT];
+  logic [31:0] counter_last [COUNTER_COUNT];
   string counter_names [COUNTER_COUNT] = '{"FRAMES_IN", "FRAMES_OUT", "DROP_L1_INVALID", "DROP_L2_INVALID",
                                           "DROP_LIMIT", "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL",
                                           "DROP_PAYLOAD", "MTU_EXCEEDED", "PASS_THROUGH"};
@@ -986,6 +989,7 @@ module mannar_hrw_tb;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
       reg_read(REG_COUNTERS + 12'(4 * i), value);
       counter_sum[i] += value;
+      counter_last[i] = value;
     end
   endtask
 
@@ -1052,6 +1056,16 @@ module mannar_hrw_tb;
       $readmemh({prefix, "segments.hex"}, segment_mem);
     if (op_count > 0)
       $readmemh({prefix, "ops.hex"}, op_mem);
+    for (int segment = 0; segment < segment_count; segment++) begin
+      int first;
+      int passes;
+      first = segment_field(segment, 0, 16);
+      passes = segment_field(segment, 88, 24);
+      if (passes > 1)
+        for (int frame = first; frame < first + segment_field(segment, 16, 16); frame++)
+          pass_beats += longint'(passes) * beats_of(frame_length(frame));
+    end
+    cases_loaded = 1'b1;
     if (variant_count > 32)
       error("more than 32 table epochs in one run");
   endtask
@@ -1264,6 +1278,15 @@ module mannar_hrw_tb;
     run_segments();
     final_checks(1'b1);
     report_throughput(1'b0);
+  endtask
+
+  // the last read of every counter, whose exact value final_checks has judged, must have reached bit 16
+  task automatic check_high_bits();
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      $display("%s read %0d (%h) at the end", counter_names[i], counter_last[i], counter_last[i]);
+      if (counter_last[i][31:16] == 0)
+        error($sformatf("%s read %0d at the end, so no bit above 15 was reached", counter_names[i], counter_last[i]));
+    end
   endtask
 
   task automatic run_with_ops();
@@ -2035,6 +2058,8 @@ module mannar_hrw_tb;
     longint limit;
     limit = 400000;
     void'($value$plusargs("watchdog_cycles=%d", limit));
+    wait (cases_loaded);
+    limit += 2 * pass_beats;
     repeat (limit) @(posedge core_clk);
     error($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
     finish_run();
@@ -2048,6 +2073,7 @@ module mannar_hrw_tb;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
       expected_events[i] = 0;
       counter_sum[i] = 0;
+      counter_last[i] = 0;
     end
     load_cases();
     power_up();
@@ -2063,6 +2089,7 @@ module mannar_hrw_tb;
       run_with_ops();
     end else if (test_name == "drops") begin
       run_with_ops();
+      check_high_bits();
     end else if (test_name == "registers") begin
       run_registers();
     end else if (test_name == "reset") begin

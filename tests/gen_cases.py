@@ -1175,9 +1175,20 @@ def add_counter_wrap(run):
     if not (result.sent and result.pass_through and result.mtu_exceeded and len(result.data) == 64):
         raise RuntimeError(f"{run.name}: the counter wrap frame is not a one-beat pass-through over its MTU")
 
-    # 65,537 passes after the last counter read leave bit 16 set in each of those counters
     frame = run.add_frame(data, tuser)
-    run.add_segment(frame, 1, passes=(1 << 16) + 1)
+
+    # one frame for each drop cause, too short to be a debt at the input, so that the passes run at one
+    # frame a cycle
+    with own_generator(run, "counter wrap drops") as drops_rng:
+        forms = drop_forms(run)
+        for cause in model.DROP_CAUSES:
+            form = next(form for form in forms if form.cause == cause)
+            length = short(drops_rng, 14, min(form.longest, 64 - 4 * run.push_depth))
+            data, tuser, _ = dropped_by(run, form, length)
+            run.add_frame(data, tuser)
+
+    # 65,537 passes after the last counter read leave bit 16 set in every counter
+    run.add_segment(frame, 1 + len(model.DROP_CAUSES), passes=(1 << 16) + 1)
 
 
 def run_registers(run):
