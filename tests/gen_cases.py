@@ -658,9 +658,9 @@ def add_admission_bursts(run):
         data, tuser, _ = run.sample(lambda data, result: result.drop == "DROP_TTL", short(rng, 65 - delta, 64),
                                     delta=delta, kind="mpls", ttl=rng.randrange(2))
         run.add_frame(data, tuser)
-        for number in range(12):
+        for _ in range(12):
             data, tuser, _ = single_beat_growing()
-            run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number == 0 else 0))
+            run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if len(run.frames) == first + 1 else 0))
     run.add_segment(first, len(run.frames) - first, idle_after=10)
 
 
@@ -700,10 +700,8 @@ def add_wait_segments(run):
 
     def add(frames):
         first = len(run.frames)
-        start = True
-        for data, tuser, checked in frames:
-            run.add_frame(data, tuser, (ctrl | (CTRL_GROUP_START if start else 0)) if checked else 0)
-            start = not checked
+        for number, (data, tuser, checked) in enumerate(frames):
+            run.add_frame(data, tuser, (ctrl | (CTRL_GROUP_START if number == 0 else 0)) if checked else 0)
         run.add_segment(first, len(run.frames) - first, idle_after=10)
 
     # a dropped frame that grows is a debt until stage 5, and the slot of the wait it causes is closed
