@@ -262,7 +262,8 @@ of it.
      - None yet. The drop is decided in stage 5. Letting a held stage close
        up a dropped beat, or clearing the debt of a frame known to be
        dropped earlier, would narrow it.
-     - no run yet (the probe's sequence is above)
+     - ``test=drops`` (the probe's sequences and their variants for every
+       drop cause, failing on 5 of 39 cases)
    * - W2
      - After an idle cycle, a frame of three or more beats that shrinks but
        does not lose a beat started one beat late and ended with a hold that

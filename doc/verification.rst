@@ -33,7 +33,8 @@ Run                                   What it shows
                                       the rate check, and short bursts that make the input wait
                                       behind a dropped growing frame, behind last beats that are
                                       debts only until stage 2, and behind full frames that do not
-                                      grow, each slot closed before it reaches the output
+                                      grow, each slot closed before it reaches the output and the
+                                      groups with a drop held to its beats
 ``test=pairs``                        alternating frames that shrink and grow past a beat
                                       boundary, each pair exactly the sum of its beats
 ``test=shrink``                       frames that shrink within their beat count alternating
@@ -43,9 +44,12 @@ Run                                   What it shows
                                       that fill the admission count followed by a dropped frame
                                       and a shrinking frame, which must not start late
 ``test=drops``                        every drop cause and its counter, the drop order, MTU at
-                                      and over the limit, pass-through, and 65,537 one-beat
-                                      frames back to back before the final counter read, which
-                                      set bit 16 of four counters
+                                      and over the limit, pass-through, 39 rate cases of dropped
+                                      frames that are debts at the input among growing and full
+                                      frames (design review W3), and 65,537 passes of a
+                                      pass-through frame and one frame of each drop cause before
+                                      the final counter read, which must set bit 16 of all eleven
+                                      counters
 ``test=registers``                    the register map, byte strobes, SLVERR, table read-back,
                                       every register's reset value after traffic and a reset of
                                       the minimum length (core, both, register port alone)
@@ -57,6 +61,26 @@ Run                                   What it shows
 ``test=reset_min``                    resets of the minimum length, alone and together, in every
                                       cycle of a table write
 ====================================  ==========================================================
+
+Runs that send frames back to back, with the source always valid and the sink
+always ready, mark groups of frames for the rate check. Within a group the
+output may idle for as many cycles as the frames dropped in the group had
+input beats, and no more, as the interface specification allows. A frame that
+shrinks past a beat boundary starts a new group, because the cycle that it
+frees can only be filled by a growing frame ahead of it, which the pairs run
+checks exactly. A failure names the frame (and in the drops run the case),
+the idle cycles seen and the dropped beats allowed.
+
+Each rate case of the drops run sends a growing frame, the dropped frames,
+four full 64-byte frames that do not grow, then a growing, a full and a
+growing frame. The dropped frames end in a last beat of more than 48 bytes, so
+each is a debt at the input, and they use the walks that stages 2 and 3 reckon
+to grow the most. Every drop cause, with pops and swaps on an empty stack
+taken apart, is sent with two and with four drops in a row, with one drop,
+with two drops a full frame apart, and with two drops of two beats. More
+pushes than ``PUSH_DEPTH`` cannot occur at ``PUSH_DEPTH`` 4, where two entries
+push at most four labels, and a truncated frame ends by byte 45, so it is
+never a debt at the input and has no two-beat case.
 
 One more run, ``test=mix``, stands outside the sign-off list, which holds
 twelve runs. It sends back-to-back mixes of one-beat frames that grow and
@@ -75,8 +99,38 @@ throughput of 100% and a latency of 14 cycles. Coverage was 100% of lines and
 99.4% of branches (the two branches left are ``else`` arms in
 ``rtl/hrw_regs.sv``), and the mutation check caught 30 of 30 drawn mutants and
 20 of 20 control mutants. Before the drops run sent 65,537 frames, one control
-mutant survived, bit 16 of the ``FRAMES_OUT`` counter held at 0. Bit 16 of the
-seven drop counters is still not reached by any run.
+mutant survived, bit 16 of the ``FRAMES_OUT`` counter held at 0.
+
+The drops run now fails on the RTL, on 5 of its 39 rate cases (design review
+W3), and the other eleven runs pass. In each failing case the dropped frames
+are reckoned to grow until stage 5, where the drop is decided, so the input
+waits for them and the empty slot of the wait reaches the output. The table
+gives the idle output cycles against the dropped beats allowed. The same five
+cases fail on the synthesized and the routed netlists from every start. While
+the run fails, sign-off's coverage and mutation checks cannot run, since both
+need every run of the list to pass first, so neither was run on these cases.
+
+=========================================  =========  =========  =========  =========  ==========
+Drop cause of the dropped frames           2 in a     4 in a     1          2 apart    2 of 2
+                                           row        row                              beats
+=========================================  =========  =========  =========  =========  ==========
+``DROP_L1_INVALID``                        1 of 2     3 of 4     0 of 1     1 of 2     3 of 4
+``DROP_L2_INVALID``                        3 of 2     5 of 4     1 of 1     2 of 2     4 of 4
+``DROP_LIMIT`` (more than three pops)      1 of 2     3 of 4     0 of 1     1 of 2     3 of 4
+``DROP_TRUNCATED``                         1 of 2     3 of 4     0 of 1     1 of 2     none
+``DROP_UNDERFLOW`` (pop past the stack)    3 of 2     4 of 4     1 of 1     2 of 2     3 of 4
+``DROP_UNDERFLOW`` (swap on empty stack)   2 of 2     4 of 4     1 of 1     2 of 2     4 of 4
+``DROP_TTL``                               3 of 2     5 of 4     1 of 1     2 of 2     4 of 4
+``DROP_PAYLOAD``                           1 of 2     3 of 4     0 of 1     1 of 2     3 of 4
+=========================================  =========  =========  =========  =========  ==========
+
+The drops run ends with 65,537 passes of eight frames between its last two
+counter reads, so the final read of each of the eleven counters lies between
+65,537 and 524,707 and must equal the events since the read before it. The
+run takes 531,701 cycles, 2.6 s of processor time on the RTL against 0.6 s
+before, and 18 to 55 s for each start on a netlist. The twelve runs take 3.3 s
+together on the RTL. Once the drops run passes, the mutation check can catch
+a mutant in the upper half of any counter.
 
 ``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
 waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,
@@ -126,4 +180,6 @@ equivalence                         one AND gate of the placed netlist changed t
 ``checks/port_arrival.py``          the placed layout without a clock tree, 788 ps of spread,
                                     failed on every call
 ``checks/layer_check.py``           a copy of the GDS with one M8 shape, failed on every call
+counter high bits (drops run)       a copy of the RTL with bit 16 of ``DROP_PAYLOAD`` held at 0,
+                                    failed on that counter's count and its high bits
 ==================================  ==============================================================
