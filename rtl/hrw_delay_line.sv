@@ -21,6 +21,7 @@ module hrw_delay_line (
   input  logic [3:0]   growth_2,
   input  logic         passed_2,
   input  logic         debt_exact,
+  input  logic         drop_ahead,
 
   output logic [63:0]  stage1_keep,
   output logic [111:96] stage1_type,
@@ -211,7 +212,9 @@ module hrw_delay_line (
   assign stage1_type = data_1[111:96];
   assign stage2_head = data_2[303:112];
   assign stage_valid = {valid_5, valid_4, valid_3, valid_2, valid_1};
-  assign stage_debt = {debt_5, debt_4, debt_3, debt_2, debt_1};
+  // A frame known to be dropped owes no extra beat, so its debt is cleared
+  // from stage 4 on, where the drop is known.
+  assign stage_debt = {debt_5, debt_4 & ~drop_ahead, debt_3, debt_2, debt_1};
   assign stage4_first = first_4;
   assign stage4_last = last_4;
   assign stage4_keep_high = {keep_4[48], keep_4[52], keep_4[56], keep_4[60]};

@@ -60,6 +60,7 @@ module hrw_label_builder #(
   output logic [13:0]   in_mtu,
 
   output logic          debt_exact,
+  output logic          drop_ahead,
   output logic [6:0]    drop_event,
   output logic          pass_through_event
 );
@@ -351,6 +352,9 @@ module hrw_label_builder #(
 
   assign beat_drop = stage4_first ? drop_4 : frame_drop;
   assign beat_growth = stage4_first ? {1'b0, insert_4} - {1'b0, consume_4} : frame_growth;
+
+  // drop of the frame whose first beat is the youngest at stage 4 or beyond
+  assign drop_ahead = (stage4_valid & stage4_first) ? drop_4 : frame_drop;
 
   always_comb begin
     case (beat_growth)

@@ -170,6 +170,7 @@ module mannar_hrw #(
   logic         frame_out_event;
 
   logic         debt_exact;
+  logic         drop_ahead;
   logic         frame_in_event;
   logic [6:0]   drop_event;
   logic         pass_through_event;
@@ -447,6 +448,7 @@ module mannar_hrw #(
     .in_user            (in_user),
     .in_mtu             (in_mtu),
     .debt_exact         (debt_exact),
+    .drop_ahead         (drop_ahead),
     .drop_event         (drop_event),
     .pass_through_event (pass_through_event)
   );
@@ -472,6 +474,7 @@ module mannar_hrw #(
     .growth_2     (growth_2),
     .passed_2     (passed_2),
     .debt_exact   (debt_exact),
+    .drop_ahead   (drop_ahead),
     .stage_valid  (stage_valid),
     .stage_debt   (stage_debt),
     .stage1_keep  (stage1_keep),
