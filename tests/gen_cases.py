@@ -1113,47 +1113,57 @@ def add_drop_walks(run):
         run.l1_all.append(first_index)
 
 
+def add_rate_case(run, frames, rate_case):
+    first = len(run.frames)
+    start = True
+    for data, tuser, bits in frames:
+        run.add_frame(data, tuser, bits | (CTRL_GROUP_START if start and bits else 0))
+        start = start and not bits
+    run.add_segment(first, len(frames), idle_after=10, rate_case=rate_case)
+
+
+def rate_case_word(form, count, in_beats=1, apart=False):
+    word = model.DROP_CAUSES.index(form.cause) + 1 | form.form << 4 | apart << 6 | count << 8
+    return word | in_beats << 12
+
+
+def rate_growing(run):
+    data, tuser, _ = one_beat_growing(run)
+    return data, tuser, CTRL_LATENCY | CTRL_RATE
+
+
+def rate_full(run):
+    data, tuser, _ = run.sample(sent_and(), 64, delta=0, l1=run.rng.choice(walks(run, 0)), kind="mpls")
+    return data, tuser, CTRL_LATENCY | CTRL_RATE
+
+
+def rate_dropped(run, form, in_beats=1):
+    debt_bytes = 65 - 4 * run.push_depth
+    high = min(64 * in_beats, form.longest)
+    low = 64 * (in_beats - 1) + debt_bytes if high >= debt_bytes else 14
+    data, tuser, _ = dropped_by(run, form, short(run.rng, low, high))
+    return data, tuser, 0
+
+
 def add_drop_rate_cases(run):
     # A growing frame, dropped frames that are debts at the input, four full frames that do not grow, then
     # growing, full and growing frames, all back to back. The output may idle only for the dropped beats.
     # Each drop cause is sent with two and with four drops in a row, with one, with two two-beat drops, and
     # with two drops a full frame apart.
-    ctrl = CTRL_LATENCY | CTRL_RATE
-    with own_generator(run, "drop rate cases") as rng:
+    with own_generator(run, "drop rate cases"):
         add_drop_walks(run)
-        debt_bytes = 65 - 4 * run.push_depth
-        full_walks = walks(run, 0)
-
-        def growing():
-            data, tuser, _ = one_beat_growing(run)
-            return data, tuser, ctrl
-
-        def full():
-            data, tuser, _ = run.sample(sent_and(), 64, delta=0, l1=rng.choice(full_walks), kind="mpls")
-            return data, tuser, ctrl
-
         for form in drop_forms(run):
             layouts = [(2, 1, False), (4, 1, False), (1, 1, False), (2, 1, True)]
             if form.longest >= 128:
                 layouts.append((2, 2, False))
             for count, in_beats, apart in layouts:
-                high = min(64 * in_beats, form.longest)
-                low = 64 * (in_beats - 1) + debt_bytes if high >= debt_bytes else 14
-                dropped = []
-                for _ in range(count):
-                    data, tuser, _ = dropped_by(run, form, short(rng, low, high))
-                    dropped.append((data, tuser, 0))
+                dropped = [rate_dropped(run, form, in_beats) for _ in range(count)]
                 if apart:
-                    body = [dropped[0], full()] + dropped[1:] + [full() for _ in range(3)]
+                    body = [dropped[0], rate_full(run)] + dropped[1:] + [rate_full(run) for _ in range(3)]
                 else:
-                    body = dropped + [full() for _ in range(4)]
-                frames = [growing()] + body + [growing(), full(), growing()]
-                first = len(run.frames)
-                for number, (data, tuser, bits) in enumerate(frames):
-                    run.add_frame(data, tuser, bits | (CTRL_GROUP_START if number == 0 else 0))
-                rate_case = model.DROP_CAUSES.index(form.cause) + 1 | form.form << 4 | apart << 6 | count << 8
-                rate_case |= in_beats << 12
-                run.add_segment(first, len(frames), idle_after=10, rate_case=rate_case)
+                    body = dropped + [rate_full(run) for _ in range(4)]
+                frames = [rate_growing(run)] + body + [rate_growing(run), rate_full(run), rate_growing(run)]
+                add_rate_case(run, frames, rate_case_word(form, count, in_beats, apart))
 
 
 def add_counter_wrap(run):
