@@ -1111,12 +1111,17 @@ module mannar_hrw_tb;
     string form;
     if (word == 0)
       return "";
+    if ((word & 15) == 0)
+      return $sformatf("mixed sequence %0d", word >> 8 & 15);
     name = counter_names[COUNT_FRAMES_OUT + (word & 15)];
     form = "";
     if ((word & 15) == CAUSE_LIMIT)
       form = word[4] ? " (more pushes than PUSH_DEPTH)" : " (more than three pops)";
     else if ((word & 15) == CAUSE_UNDERFLOW)
       form = word[4] ? " (swap on an empty stack)" : " (pop past the stack)";
+    if (word[7])
+      return $sformatf("%s%s, %0d growing, %0d dropped and %0d full frames", name, form, word >> 11 & 7,
+                       word >> 8 & 7, 2 * (word >> 14 & 3));
     name = $sformatf("%s%s, %0d dropped frame", name, form, word >> 8 & 15);
     if ((word >> 8 & 15) != 1)
       name = {name, "s"};
