@@ -1122,6 +1122,10 @@ def add_rate_case(run, frames, rate_case):
     run.add_segment(first, len(frames), idle_after=10, rate_case=rate_case)
 
 
+# rate case word of a sweep, whose fields above the cause differ
+RATE_SWEEP = 1 << 7
+
+
 def rate_case_word(form, count, in_beats=1, apart=False):
     word = model.DROP_CAUSES.index(form.cause) + 1 | form.form << 4 | apart << 6 | count << 8
     return word | in_beats << 12
@@ -1164,6 +1168,28 @@ def add_drop_rate_cases(run):
                     body = dropped + [rate_full(run) for _ in range(4)]
                 frames = [rate_growing(run)] + body + [rate_growing(run), rate_full(run), rate_growing(run)]
                 add_rate_case(run, frames, rate_case_word(form, count, in_beats, apart))
+    add_drop_sweeps(run)
+
+
+def add_drop_sweeps(run):
+    # 0 to 6 growing frames, one to three drops, 0, 2 or 4 full frames, then growing, full and growing frames.
+    # The number of growing frames ahead sets how far the admission count has climbed when the drops arrive.
+    # Only TTL drops are swept fully, to stay within the frames that the testbench holds.
+    sweeps = (("DROP_TTL", 0, range(7)), ("DROP_L2_INVALID", 0, range(0, 7, 2)),
+              ("DROP_UNDERFLOW", 0, range(0, 7, 2)))
+    forms = drop_forms(run)
+    for cause, form_number, ahead_counts in sweeps:
+        form = next(form for form in forms if form.cause == cause and form.form == form_number)
+        with own_generator(run, f"drop sweep {cause} {form_number}"):
+            for ahead in ahead_counts:
+                for count in (1, 2, 3):
+                    for after in (0, 2, 4):
+                        frames = [rate_growing(run) for _ in range(ahead)]
+                        frames += [rate_dropped(run, form) for _ in range(count)]
+                        frames += [rate_full(run) for _ in range(after)]
+                        frames += [rate_growing(run), rate_full(run), rate_growing(run)]
+                        word = model.DROP_CAUSES.index(cause) + 1 | form_number << 4 | RATE_SWEEP | count << 8
+                        add_rate_case(run, frames, word | ahead << 11 | after // 2 << 14)
 
 
 def add_counter_wrap(run):
