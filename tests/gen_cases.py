@@ -1169,6 +1169,7 @@ def add_drop_rate_cases(run):
                 frames = [rate_growing(run)] + body + [rate_growing(run), rate_full(run), rate_growing(run)]
                 add_rate_case(run, frames, rate_case_word(form, count, in_beats, apart))
     add_drop_sweeps(run)
+    add_mixed_drop_sequences(run)
 
 
 def add_drop_sweeps(run):
@@ -1190,6 +1191,36 @@ def add_drop_sweeps(run):
                         frames += [rate_growing(run), rate_full(run), rate_growing(run)]
                         word = model.DROP_CAUSES.index(cause) + 1 | form_number << 4 | RATE_SWEEP | count << 8
                         add_rate_case(run, frames, word | ahead << 11 | after // 2 << 14)
+
+
+# Frames back to back, each given as its input bytes, its growth in labels as stage 3 and stage 2 reckon it,
+# and its drop cause. The walk is drawn by the reckoned growth, because the admission count follows it.
+MIXED_DROP_SEQUENCES = (
+    ((53, 4, 4, None), (53, 4, 4, None), (61, 1, 1, None), (57, 2, 2, None), (58, 4, 4, None), (64, 0, 2, None),
+     (128, 4, 4, "DROP_L2_INVALID"), (53, 3, 3, None), (63, 4, 4, None), (64, 0, 2, None),
+     (58, -1, -1, "DROP_PAYLOAD"), (64, 0, 2, None), (61, 4, 4, "DROP_TTL"), (59, 3, 3, None)),
+    ((62, 2, 2, None), (53, 4, 4, None), (64, 0, 3, None), (64, 0, 3, None), (50, 4, 4, "DROP_TTL"),
+     (49, 4, 4, "DROP_TTL"), (55, 3, 3, None)),
+)
+
+
+def add_mixed_drop_sequences(run):
+    forms = {}
+    for form in drop_forms(run):
+        forms.setdefault(form.cause, form)
+    for number, sequence in enumerate(MIXED_DROP_SEQUENCES, 1):
+        with own_generator(run, f"mixed drops {number}") as rng:
+            frames = []
+            for length, growth, estimate, cause in sequence:
+                l1 = [index for index in sorted(set(run.l1_all)) if reckoned_growth(run, index) == (growth, estimate)]
+                if cause is None:
+                    data, tuser, _ = run.sample(sent_and(), length, delta=4 * growth, l1=l1)
+                    frames.append((data, tuser, CTRL_LATENCY | CTRL_RATE))
+                else:
+                    data, tuser, _ = run.sample(lambda data, result, c=cause: result.drop == c, length, l1=l1,
+                                                **forms[cause].kinds(rng))
+                    frames.append((data, tuser, 0))
+            add_rate_case(run, frames, number << 8)
 
 
 def add_counter_wrap(run):
