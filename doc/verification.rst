@@ -44,7 +44,7 @@ Run                                   What it shows
                                       that fill the admission count followed by a dropped frame
                                       and a shrinking frame, which must not start late
 ``test=drops``                        every drop cause and its counter, the drop order, MTU at
-                                      and over the limit, pass-through, 39 rate cases of dropped
+                                      and over the limit, pass-through, 176 rate cases of dropped
                                       frames that are debts at the input among growing and full
                                       frames (design review W3), and 65,537 passes of a
                                       pass-through frame and one frame of each drop cause before
@@ -71,16 +71,35 @@ frees can only be filled by a growing frame ahead of it, which the pairs run
 checks exactly. A failure names the frame (and in the drops run the case),
 the idle cycles seen and the dropped beats allowed.
 
-Each rate case of the drops run sends a growing frame, the dropped frames,
-four full 64-byte frames that do not grow, then a growing, a full and a
-growing frame. The dropped frames end in a last beat of more than 48 bytes, so
-each is a debt at the input, and they use the walks that stages 2 and 3 reckon
-to grow the most. Every drop cause, with pops and swaps on an empty stack
-taken apart, is sent with two and with four drops in a row, with one drop,
-with two drops a full frame apart, and with two drops of two beats. More
-pushes than ``PUSH_DEPTH`` cannot occur at ``PUSH_DEPTH`` 4, where two entries
-push at most four labels, and a truncated frame ends by byte 45, so it is
-never a debt at the input and has no two-beat case.
+The first 39 rate cases of the drops run each send a growing frame, the
+dropped frames, four full 64-byte frames that do not grow, then a growing, a
+full and a growing frame. The dropped frames end in a last beat of more than
+48 bytes, so each is a debt at the input, and they use the walks that stages 2
+and 3 reckon to grow the most. Every drop cause, with pops and swaps on an
+empty stack taken apart, is sent with two and with four drops in a row, with
+one drop, with two drops a full frame apart, and with two drops of two beats.
+More pushes than ``PUSH_DEPTH`` cannot occur at ``PUSH_DEPTH`` 4, where two
+entries push at most four labels, and a truncated frame ends by byte 45, so it
+is never a debt at the input and has no two-beat case.
+
+The sweep cases vary the number of growing frames ahead of the drops, which
+sets how far the admission count has climbed when the drops arrive. Each sends
+0 to 6 growing frames, one to three one-beat drops, 0, 2 or 4 full frames, then
+a growing, a full and a growing frame. TTL drops are swept over every number of
+growing frames (63 cases), and an invalid level-2 entry and a pop past the
+stack over 0, 2, 4 and 6 (36 cases each), which keeps the run within the 2,048
+frames that the testbench holds. Where no growing frame leads, the rate check
+starts at the first full frame.
+
+The last two cases are mixed sequences, sent back to back. Each frame is drawn
+by its length, its drop cause and the growth that stages 3 and 2 reckon for
+its walk, since the admission count follows that growth. The first sequence
+sends five growing frames, a full frame through a two-level walk, a two-beat
+frame dropped for an invalid level-2 entry, two growing frames, a full frame, a
+frame dropped for its payload, a full frame, a frame dropped for its TTL and a
+growing frame. The second sends two growing frames, two full frames through
+walks that stage 2 reckons to grow by three labels, two frames dropped for their
+TTL after walks that push four labels, and a growing frame.
 
 One more run, ``test=mix``, stands outside the sign-off list, which holds
 twelve runs. It sends back-to-back mixes of one-beat frames that grow and
@@ -101,36 +120,46 @@ throughput of 100% and a latency of 14 cycles. Coverage was 100% of lines and
 20 of 20 control mutants. Before the drops run sent 65,537 frames, one control
 mutant survived, bit 16 of the ``FRAMES_OUT`` counter held at 0.
 
-The drops run now fails on the RTL, on 5 of its 39 rate cases (design review
-W3), and the other eleven runs pass. In each failing case the dropped frames
-are reckoned to grow until stage 5, where the drop is decided, so the input
-waits for them and the empty slot of the wait reaches the output. The table
-gives the idle output cycles against the dropped beats allowed. The same five
-cases fail on the synthesized and the routed netlists from every start. While
-the run fails, sign-off's coverage and mutation checks cannot run, since both
-need every run of the list to pass first, so neither was run on these cases.
+On the RTL of commit df6321f the drops run fails on 2 of its 176 rate cases,
+the two mixed sequences, and the other eleven runs pass. That commit clears
+the debt of a dropped frame from stage 4 on. Before it, 23 cases failed. In
+every failing case a dropped frame that stages 2 and 3 reckon to grow is still
+a debt when the input decides whether to wait, so the input waits for an extra
+beat that never comes and the empty slot of the wait reaches the output. A
+copy of the RTL that also clears the debt in stage 3, where the drop cause is
+formed, passes all 176 cases, the other eleven runs and ``test=mix``, so the
+two cases left come from the cycle that a dropped frame spends in stage 3. The
+table gives the failing cases of each group, and for a single case the idle
+output cycles against the dropped beats allowed.
 
-=========================================  =========  =========  =========  =========  ==========
-Drop cause of the dropped frames           2 in a     4 in a     1          2 apart    2 of 2
-                                           row        row                              beats
-=========================================  =========  =========  =========  =========  ==========
-``DROP_L1_INVALID``                        1 of 2     3 of 4     0 of 1     1 of 2     3 of 4
-``DROP_L2_INVALID``                        3 of 2     5 of 4     1 of 1     2 of 2     4 of 4
-``DROP_LIMIT`` (more than three pops)      1 of 2     3 of 4     0 of 1     1 of 2     3 of 4
-``DROP_TRUNCATED``                         1 of 2     3 of 4     0 of 1     1 of 2     none
-``DROP_UNDERFLOW`` (pop past the stack)    3 of 2     4 of 4     1 of 1     2 of 2     3 of 4
-``DROP_UNDERFLOW`` (swap on empty stack)   2 of 2     4 of 4     1 of 1     2 of 2     4 of 4
-``DROP_TTL``                               3 of 2     5 of 4     1 of 1     2 of 2     4 of 4
-``DROP_PAYLOAD``                           1 of 2     3 of 4     0 of 1     1 of 2     3 of 4
-=========================================  =========  =========  =========  =========  ==========
+======================================  =====  ==================  ==================
+Rate cases                              Cases  RTL before df6321f  RTL of df6321f
+======================================  =====  ==================  ==================
+first layouts, every drop cause         39     5 fail              all pass
+``DROP_TTL`` sweep                      63     9 fail              all pass
+``DROP_L2_INVALID`` sweep               36     6 fail              all pass
+``DROP_UNDERFLOW`` sweep (pop)          36     2 fail              all pass
+mixed sequence 1                        1      4 of 4              5 of 4
+mixed sequence 2                        1      3 of 2              3 of 2
+======================================  =====  ==================  ==================
+
+Before commit df6321f the first layouts failed with two and four drops in a row
+of ``DROP_L2_INVALID`` and ``DROP_TTL``, and with two drops of a pop past the
+stack, at 3 idle cycles for 2 dropped beats and 5 for 4. The sweep cases that
+failed then include those with no growing frame ahead, which idled 1 cycle with
+no dropped beat allowed. The new cases were not simulated on the synthesized
+or the routed netlist. While the run fails, sign-off's coverage and mutation
+checks cannot run, since both need every run of the list to pass first.
 
 The drops run ends with 65,537 passes of eight frames between its last two
 counter reads, so the final read of each of the eleven counters lies between
 65,537 and 524,707 and must equal the events since the read before it. The
-run takes 531,701 cycles, 2.6 s of processor time on the RTL against 0.6 s
-before, and 18 to 55 s for each start on a netlist. The twelve runs take 3.3 s
-together on the RTL. Once the drops run passes, the mutation check can catch
-a mutant in the upper half of any counter.
+run takes 536,583 cycles, of which the sweeps and the mixed sequences add
+4,888, too few to change its time measurably. It took 2.6 s of processor time
+on the RTL before them, against 0.6 s before the counter passes, and 18 to 55 s
+for each start on a netlist. The twelve runs take 3.3 s together on the RTL.
+Once the drops run passes, the mutation check can catch a mutant in the upper
+half of any counter.
 
 ``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
 waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,
