@@ -22,6 +22,7 @@ module hrw_delay_line (
   input  logic         passed_2,
   input  logic         debt_exact,
   input  logic         drop_ahead,
+  input  logic         drop_3,
 
   output logic [63:0]  stage1_keep,
   output logic [111:96] stage1_type,
@@ -213,8 +214,9 @@ module hrw_delay_line (
   assign stage2_head = data_2[303:112];
   assign stage_valid = {valid_5, valid_4, valid_3, valid_2, valid_1};
   // A frame known to be dropped owes no extra beat, so its debt is cleared
-  // from stage 4 on, where the drop is known.
-  assign stage_debt = {debt_5, debt_4 & ~drop_ahead, debt_3, debt_2, debt_1};
+  // from stage 3 on, where the drop is decided. A later beat takes the drop
+  // of its first beat ahead.
+  assign stage_debt = {debt_5, debt_4 & ~drop_ahead, debt_3 & ~(first_3 ? drop_3 : drop_ahead), debt_2, debt_1};
   assign stage4_first = first_4;
   assign stage4_last = last_4;
   assign stage4_keep_high = {keep_4[48], keep_4[52], keep_4[56], keep_4[60]};

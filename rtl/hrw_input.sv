@@ -127,9 +127,10 @@ module hrw_input #(
   // beat costs one hold of stages 1 to 7 when its extra beat is sent. A first
   // beat is admitted only while the holds that can still fall after it keep
   // it within the latency bound. A debt followed by an empty slot is paid in
-  // that slot and is not counted.
+  // that slot and is not counted, except in stage 3, where the stage loads
+  // do not keep the slot.
   assign follower_valid = {stage_valid[4:1], head_valid};
-  assign stage_hard = stage_debt & stage_valid & follower_valid;
+  assign stage_hard = stage_debt & stage_valid & {follower_valid[5:4], 1'b1, follower_valid[2:1]};
 
   always_comb begin
     holds_ahead = {3'b000, head_valid & head_debt} + {3'b000, skid_valid & skid_debt} + {3'b000, lag_debt};

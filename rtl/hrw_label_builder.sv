@@ -61,6 +61,7 @@ module hrw_label_builder #(
 
   output logic          debt_exact,
   output logic          drop_ahead,
+  output logic          drop_3,
   output logic [6:0]    drop_event,
   output logic          pass_through_event
 );
@@ -258,9 +259,11 @@ module hrw_label_builder #(
 
   assign uniform_last = ~(l2_used_3 ? l2_pipe_3 : l1_pipe_3);
 
+  assign drop_3 = |cause;
+
   // stage 4
   always_ff @(posedge stage4_clk) begin
-    drop_4 <= |cause;
+    drop_4 <= drop_3;
     cause_4 <= cause;
     pass_4 <= other_3 & ~short_3;
     consume_4 <= unchanged ? 3'd0 : consumed[2:0] + {2'b00, exposed};

@@ -171,6 +171,7 @@ module mannar_hrw #(
 
   logic         debt_exact;
   logic         drop_ahead;
+  logic         drop_3;
   logic         frame_in_event;
   logic [6:0]   drop_event;
   logic         pass_through_event;
@@ -208,7 +209,9 @@ module mannar_hrw #(
   // the stages behind it, so a hold for an extra beat is paid by the empty
   // slot that an admission wait left, and that slot never reaches the output.
   // An empty slot right behind a last beat that owes an extra beat is kept,
-  // because admission counts on that beat leaving in it.
+  // because admission counts on that beat leaving in it. Behind stage 3 the
+  // slot is not kept: the drop of a frame is decided there from its contents,
+  // too late for the load enables, and admission counts every stage-3 debt.
   always_ff @(posedge core_clk) begin
     if (reset)
       stage6_debt <= 1'b0;
@@ -219,7 +222,7 @@ module mannar_hrw #(
   assign stage_load[5] = advance | ~(stage_valid[5] | stage6_debt);
   assign stage_load[4] = stage_load[5] | ~(stage_valid[4] | (stage_valid[5] & stage_debt[5]));
   assign stage_load[3] = stage_load[4] | ~(stage_valid[3] | (stage_valid[4] & stage_debt[4]));
-  assign stage_load[2] = stage_load[3] | ~(stage_valid[2] | slot_2 | (stage_valid[3] & stage_debt[3]));
+  assign stage_load[2] = stage_load[3] | ~(stage_valid[2] | slot_2);
   assign stage_load[1] = stage_load[2] | ~(stage_valid[1] | slot_1 | (stage_valid[2] & stage_debt[2]));
 
   // root gates of stages 1 to 5
@@ -449,6 +452,7 @@ module mannar_hrw #(
     .in_mtu             (in_mtu),
     .debt_exact         (debt_exact),
     .drop_ahead         (drop_ahead),
+    .drop_3             (drop_3),
     .drop_event         (drop_event),
     .pass_through_event (pass_through_event)
   );
@@ -475,6 +479,7 @@ module mannar_hrw #(
     .passed_2     (passed_2),
     .debt_exact   (debt_exact),
     .drop_ahead   (drop_ahead),
+    .drop_3       (drop_3),
     .stage_valid  (stage_valid),
     .stage_debt   (stage_debt),
     .stage1_keep  (stage1_keep),
