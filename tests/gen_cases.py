@@ -686,10 +686,14 @@ def add_wait_segments(run):
         return data, tuser, True
 
     def full_level():
-        return labelled(64, 0, rng.choice(walks(run, 0)))
+        return labelled(64, 0, run.rng.choice(walks(run, 0)))
 
     def growing():
         data, tuser, _ = one_beat_growing(run)
+        return data, tuser, True
+
+    def shrinking(delta):
+        data, tuser, _ = shrinking_past_beat(run, 2, delta)
         return data, tuser, True
 
     def dropped():
@@ -721,6 +725,18 @@ def add_wait_segments(run):
     for _ in range(3):
         add([growing() for _ in range(4)] + [labelled(40, 0), full_level(), full_level(), growing(), full_level()]
             + [growing() for _ in range(5)])
+
+    # A growing frame's extra beat leaves in the cycle that the shrinking frame behind it frees, so it is
+    # counted at admission but holds nothing, and the last growing frame waits. The slot is kept at stage 1
+    # behind a full frame through the first hold and sits in stage 5 at the next, which must close it.
+    with own_generator(run, "slot closed in stage 5"):
+        for delta in (-4, -8, -12):
+            frames = [growing(), shrinking(delta), growing(), labelled(40, 0), full_level(), full_level(), growing(),
+                      full_level(), growing()]
+            first = len(run.frames)
+            for number, (data, tuser, _) in enumerate(frames):
+                run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number < 3 else 0))
+            run.add_segment(first, len(frames), idle_after=10)
 
 
 def run_pairs(run):
