@@ -32,9 +32,10 @@ Run                                   What it shows
                                       back-to-back growing and non-growing one-beat frames under
                                       the rate check, and short bursts that make the input wait
                                       behind a dropped growing frame, behind last beats that are
-                                      debts only until stage 2, and behind full frames that do not
-                                      grow, each slot closed before it reaches the output and the
-                                      groups with a drop held to its beats
+                                      debts only until stage 2, behind full frames that do not
+                                      grow, and behind an extra beat that fills the cycle a
+                                      shrinking frame frees, each slot closed before it reaches
+                                      the output and the groups with a drop held to its beats
 ``test=pairs``                        alternating frames that shrink and grow past a beat
                                       boundary, each pair exactly the sum of its beats
 ``test=shrink``                       frames that shrink within their beat count alternating
@@ -81,6 +82,18 @@ with two drops a full frame apart, and with two drops of two beats. More
 pushes than ``PUSH_DEPTH`` cannot occur at ``PUSH_DEPTH`` 4, where two entries
 push at most four labels, and a truncated frame ends by byte 45, so it is
 never a debt at the input and has no two-beat case.
+
+The last three segments of the growth run keep an empty slot until stage 5.
+Each sends a growing frame, a two-beat frame that shrinks past a beat boundary,
+a growing frame, a 40-byte frame, two full 64-byte frames through level-2
+walks that do not grow, a growing frame, a full frame and a growing frame. The
+first extra beat leaves in the cycle that the shrinking frame frees, but it is
+counted at admission, so the last growing frame waits a cycle. The hold for
+the second growing frame falls while the slot is kept in stage 1 behind the
+full frame that stage 2 still counts as a debt. The hold for the third falls
+with the slot in stage 5 and that full frame, which owes nothing, in stage 6.
+The stages behind must close the slot there, or the output idles for a cycle
+before the last frame.
 
 One more run, ``test=mix``, stands outside the sign-off list, which holds
 twelve runs. It sends back-to-back mixes of one-beat frames that grow and
