@@ -239,11 +239,13 @@ FIFO has room for every beat already committed and the shift network is not
 sending an extra beat. Each of stages 1 to 5 loads from the stage before it
 when its own content moves on or when it is empty, so while the stages ahead
 are held, the stages behind an empty slot close it up. An empty slot right
-behind a last beat that owes an extra beat is kept, because admission counts
-on the extra beat leaving in it. The load enables are computed from registers
-only (the advance enable and the stage valid and debt bits) and enable the
-root clock gates of stages 1 to 5, so a stall stops their clock at the first
-level, and so does an empty pipeline.
+behind a last beat in stage 2, 4 or 5 that owes an extra beat is kept, because
+admission counts on the extra beat leaving in it. Behind stage 3 the slot is
+not kept, since the drop of a frame is decided there from its contents, too
+late for the load enables. The load enables are computed from registers only
+(the advance enable, the stage valid and debt bits and the drop flags of stage
+4) and enable the root clock gates of stages 1 to 5, so a stall stops their
+clock at the first level, and so does an empty pipeline.
 
 The shift amount of a frame is decoded one cycle ahead and held in eight
 replicated registers, one for each 64-bit lane group, so no select net spans
@@ -279,9 +281,11 @@ A last beat that may need an extra output beat is counted as a debt. At the
 input, a last beat of at most ``64 - 4*PUSH_DEPTH`` bytes is no debt. The debt
 is narrowed in stage 2 by the growth bound of the level-1 entry (its pushes
 less its pops, plus two when it points to a level-2 entry), made exact by
-the growth in stage 3, and cleared by a drop in stage 5. A debt counts only
-while another beat follows it directly, because an extra beat followed by an
-empty slot leaves in that slot. Debts that have passed stage 5 are kept in
+the growth in stage 3, and cleared in stage 3 when the frame is dropped. A
+later beat of a frame takes the drop of its first beat. A debt in stage 2, 4
+or 5 counts only while another beat follows it directly, because an extra
+beat followed by an empty slot leaves in that slot. A debt in stage 3 always
+counts, because the stage loads do not keep the slot behind it. Debts that have passed stage 5 are kept in
 frame order until the shift network sends their extra beat. A first beat is
 admitted while the counted debts ahead of it number at most 5, or at most 4
 while a table access waits. The count is taken in the cycle before the first
@@ -307,7 +311,10 @@ beat that does not grow is still counted as a debt, and the first beats behind
 it wait. The holds for the extra beats ahead of the empty slots that this
 leaves close them up (see Units and pipeline), so they do not reach the
 output. A hold that closes an empty slot delays no frame behind that slot, so
-the count stays an upper bound.
+the count stays an upper bound. The same holds for a frame that is dropped
+after its first beats were counted. Its debt goes in stage 3, and the empty
+slots of the waits it caused are closed by the holds ahead of them. The drops
+run checks that the output then idles only for the dropped beats.
 
 Memories
 --------
