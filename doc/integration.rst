@@ -4,7 +4,9 @@ Mannar-HRW integration notes
 Mannar-HRW is a flat hard block, ``mannar_hrw``, placed once in each of the 32
 egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
-These notes give what the chip must provide around it.
+These notes give what the chip must provide around it. Their figures are those
+of the release 1.0 layout and its hand-off views, recorded in
+``runs/011_release_1_0.rst``.
 
 Outline and pins
 ----------------
@@ -26,7 +28,7 @@ Scan                north edge
 
 The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
-the floorplan of the run on f71f091 (``DIEAREA`` and the rows of
+the floorplan of the release 1.0 layout (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
 
 Clocks and resets
@@ -63,18 +65,18 @@ constraints, and with the clocks propagated. Arrivals count from the edge at
 the clock pin of the block, which the driving cell of Port constraints drives.
 The table gives the late arrival in ps, with the 5% derate, as ``make
 check-arrival`` reads it. The figures come from the routed database and
-hand-off of the run on f71f091.
+hand-off of the release 1.0 layout.
 
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
 ============  =========  ======  =======  =======  =======  =======  =======  =======
-``core_clk``  registers  10,253  237.7    230.3    245.3    139.0    133.8    145.0
-``core_clk``  macros     8       347.9    333.6    355.5    194.3    188.3    197.7
-``axil_clk``  registers  107     263.0    262.3    263.6    151.9    151.5    152.6
+``core_clk``  registers  10,253  263.9    256.4    274.6    153.5    148.0    160.5
+``core_clk``  macros     8       364.0    343.1    372.7    201.5    191.0    207.1
+``axil_clk``  registers  107     305.4    304.7    306.0    176.0    175.1    176.6
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
 The macros' clocks pass through the clock gates of their wrappers, so they
-arrive about 110 ps after the registers at SS. The early arrivals, which the
+arrive about 100 ps after the registers at SS. The early arrivals, which the
 hold checks use, are in the same reports.
 
 The port budgets of Port constraints count from the block's mean register
@@ -82,21 +84,21 @@ clock arrival. That mean is taken over the registers alone, without the macros,
 and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
-(``u_shift/stage6_head[54]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/write_data_q[21]$_DFFE_PP_/CLK`` on ``axil_clk``).
+(``u_shift/stage6_data[420]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/write_strobe_q[0]$_DFFE_PP_/CLK`` on ``axil_clk``).
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
-``core_clk``  221.3         129.8
-``axil_clk``  247.8         143.3
+``core_clk``  246.4         143.6
+``axil_clk``  287.2         165.8
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
-MAC's packet-out registers so that ``core_clk`` reaches them 221.3 ps after it
-reaches the block's ``core_clk`` pin at SS, and 129.8 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 247.8 ps
-after the block's ``axil_clk`` pin at SS, and 143.3 ps after at FF. An earlier
+MAC's packet-out registers so that ``core_clk`` reaches them 246.4 ps after it
+reaches the block's ``core_clk`` pin at SS, and 143.6 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 287.2 ps
+after the block's ``axil_clk`` pin at SS, and 165.8 ps after at FF. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
 setup or in hold.
 
@@ -151,8 +153,8 @@ apart, VDD and VSS alternating every 25 um along a row and the pattern shifted
 by 25 um from row to row, each on a 16 um square pad on M7. The block draws
 these pads itself, and the chip's pads must coincide with them. The block must
 be placed so that a VDD pad centre lies 22.5 um east and 15 um north of its
-origin. The table gives the pads as the abstract and the routed layout of the
-run on f71f091 draw them.
+origin. The table gives the pads as the abstract and the routed layout of
+release 1.0 draw them.
 
 ==========================  ========================================================
 Item                        Value
@@ -180,11 +182,25 @@ share. The chip's drop above the bumps adds to it.
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 hold the ``core_clk`` flops and chain 15
-the ``axil_clk`` flops. ``scan_en`` must be 0 in operation. The scan flops of
-the kit have an inverting output, so a chain with an odd number of flops
-inverts what it shifts. The flow writes the order of every chain to
-``build/layout/scan_chains.txt``.
+There are 16 chains. Chains 0 to 14 hold the 10,253 ``core_clk`` flops, 683 or
+684 each, and chain 15 holds the 107 ``axil_clk`` flops. ``scan_en`` must be 0
+in operation.
+
+The chains are stitched through whole clock-gate groups. The scan flops of each
+clock are grouped by the clock gate above them, with the flops under no gate as
+one more group. The groups are laid end to end from west to east by the mean x
+of their flops and cut into chains of equal count, so a chain changes gate only
+at a group border. This leaves few scan links between gated branches of the
+clock tree, because such a link shares only the root of the tree and needs hold
+cells at FF. The release 1.0 layout has 35 of them over the 15 ``core_clk``
+chains and none on chain 15. Each chain runs south from its scan input and
+back north to its scan output, so both ends lie among its northernmost flops,
+near the scan ports on the north edge.
+
+The scan flops of the kit have an inverting output, so a chain inverts what it
+shifts when its flops and the inverters between them add up to an odd number.
+In the release 1.0 layout chains 0, 2, 4, 6, 8, 10, 12 and 15 invert. The flow
+writes the order of every chain to ``build/layout/scan_chains.txt``.
 
 Hand-off views
 --------------
@@ -214,10 +230,10 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-In the hand-off of the run on f71f091 the abstract has 1,365 signal pins, 1,222
-of them on M4 along the west and east edges and 143 on M5 along the north edge,
-and the bars of the bump pads on M7 as VDD and VSS pins, with one port for each
-of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
+In the hand-off of the release 1.0 layout the abstract has 1,365 signal pins,
+1,222 of them on M4 along the west and east edges and 143 on M5 along the north
+edge, and the bars of the bump pads on M7 as VDD and VSS pins, with one port for
+each of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
 outline, because the block's own wiring and power grid use all seven, so the
 chip routes nothing across the block. The implant layers that the writer also
 obstructs are removed from the file.
@@ -232,15 +248,15 @@ models describe the functional mode. They are written from the functional
 constraints with the ports' ``set_driving_cell`` removed, to avoid a model
 whose arcs hold the delay of a driver outside the block. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. The models' clock tree arcs of the run on f71f091 are given below
-at an ideal clock edge (0 ps transition at the clock pin). They carry no
+clock tree. The models' clock tree arcs of the release 1.0 layout are given
+below at an ideal clock edge (0 ps transition at the clock pin). They carry no
 derate, so they differ from the arrivals under Clock insertion delay.
 
 ============  ===========  ===========  ===========  ===========
 Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ============  ===========  ===========  ===========  ===========
-``core_clk``  191.0        320.5        114.6        180.5
-``axil_clk``  229.5        236.0        135.0        138.6
+``core_clk``  215.8        336.6        128.1        189.3
+``axil_clk``  268.4        276.9        156.8        161.7
 ============  ===========  ===========  ===========  ===========
 
 The two SDC files are the mode constraints in ``constraints/`` as the timer
@@ -256,31 +272,31 @@ ports with the same directions, that the abstract names no layer outside M1 to
 M7 and the vias between them, and that the worst clock-to-output of the FF
 model lies below that of the SS model. It must also fail on a copy of the
 abstract without ``scan_en`` and with the SS model given as the FF one. The
-figures below are read from the models of the run on f71f091 at 20 ps input
-transition and a 4 fF load.
+figures below are read from the models of the release 1.0 layout at 20 ps
+input transition and a 4 fF load.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         423.4      238.3
-``m_axis_tdata[0]``       344.1      191.9
-``m_axis_tdata[511]``     344.0      192.1
-``s_axis_tready``         400.5      223.3
-``s_axil_rdata[0]``       465.2      254.2
+``m_axis_tvalid``         573.4      327.5
+``m_axis_tdata[0]``       370.8      207.7
+``m_axis_tdata[511]``     371.3      207.6
+``s_axis_tready``         437.5      242.2
+``s_axil_rdata[0]``       493.0      276.1
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         97.9          46.0          158.3        96.7
-``s_axis_tdata[0]``       -26.5         -27.7         142.8        90.6
-``m_axis_tready``         154.3         73.9          161.4        99.9
-``s_axil_wdata[0]``       -98.8         -66.2         177.0        112.1
-``core_rst_n``            54.6          32.1          126.4        84.0
+``s_axis_tvalid``         123.2         63.4          175.4        103.0
+``s_axis_tdata[0]``       -25.2         -26.3         140.9        92.6
+``m_axis_tready``         158.6         73.5          163.9        103.6
+``s_axil_wdata[0]``       -134.2        -86.5         217.6        134.9
+``core_rst_n``            36.3          21.2          144.8        93.7
 ========================  ============  ============  ===========  ===========
 
-The worst clock-to-output is 510.3 ps at ``s_axil_wready`` in the SS model
-and 284.3 ps at ``s_axil_awready`` in the FF model.
+The worst clock-to-output of both models is the one at ``m_axis_tvalid`` in
+the table above.
 
 Scan chain description
 ----------------------
@@ -318,8 +334,8 @@ counts as one inversion, as does every inverter between two flops. The value
 that a flop captures is the bit at the scan input port inverted as many times
 as its ``flop`` record gives. It reaches the scan output port inverted the
 chain's ``inversions`` less that number of times. A chain that ``inverts``
-shifts out the complement of what was shifted in. The start of the file for
-the layout of the last sign-off run:
+shifts out the complement of what was shifted in. The start of the file of the
+release 1.0 layout:
 
 .. code-block:: text
 
@@ -327,9 +343,9 @@ the layout of the last sign-off run:
    scan_enable scan_en active 1
    shift_frequency 100 MHz
    chains 16 flops 10360
-   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 683 inversions 689 inverts yes
-   flop 0 0 u_input/head_user[17]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
-   flop 0 1 u_input/skid_user[1]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 683 inversions 683 inverts yes
+   flop 0 0 u_input/head_data[65]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   flop 0 1 u_input/head_data[70]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
 ``make check-handoff`` traces the chains of the netlist again with its own
 reader and requires every record to agree with that trace. It finds each
