@@ -263,7 +263,7 @@ The two SDC files are the mode constraints in ``constraints/`` as the timer
 reads them on the routed block with the SS parasitics, written back out as
 plain SDC. Every port budget then names the register clock pin that the
 constraints chose as its reference, the clocks are propagated, and the files
-need neither the project's port groups nor the sign-off helper that the
+need neither the project's port groups nor the sign-off procedures that the
 source files use. Times are in ps and loads in fF.
 
 ``make check-handoff``, which ``make handoff`` runs, reads both Liberty files
