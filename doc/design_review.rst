@@ -218,6 +218,98 @@ the RTL and the testbench at hand. Both faults were shown in simulation.
        the lookup stages are held full.
      - ``test=table`` (accesses during stalls, data checked)
 
+Review of the dropped-frame change
+---------------------------------
+
+Clearing the debt of a dropped frame (W3 below) changed how the pipeline
+advances again, so each of the three changes was read by a reader who had no
+part in it, with the RTL and the testbench at hand. Each fault was shown in
+simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - On the stage-4 clear (commit df6321f): 14 frames back to back, among
+       them a 2-beat frame with an invalid level-2 entry, a frame dropped for
+       its payload and one for TTL, between frames that grow. The 2-beat drop
+       no longer counted, so the next frames were admitted a cycle earlier,
+       and the one hold fell while the TTL drop stood in stage 3 with its
+       debt, so the slot behind it was kept: 5 idle cycles for 4 dropped
+       beats. It passed before the change.
+     - low
+     - The stage-3 clear of commit b36ac69.
+     - ``test=drops`` (mixed sequence 1)
+   * - R18
+     - Two growing frames, two full frames, two frames dropped for TTL whose
+       walks grow, then a growing frame. The wait falls while the dropped
+       frames are in the input and stage 1, and the only hold comes while one
+       of them stands in stage 3: 3 idle cycles for 2 dropped beats, before
+       and after the stage-4 clear.
+     - low
+     - The stage-3 clear of commit b36ac69.
+     - ``test=drops`` (mixed sequence 2)
+   * - R19
+     - The specification still said that the debt is cleared by a drop in
+       stage 5 and that the load enables come from the stage valid and debt
+       bits only.
+     - low
+     - The specification (Units and pipeline, Admission) now gives the
+       stage-3 and stage-4 clears and the slots that are kept.
+     - None
+   * - R20
+     - The drops run had exactly one growing frame ahead of its drops. A
+       sweep of 0 to 6 growing frames ahead of 1 to 3 TTL drops, then 0, 2 or
+       4 full frames and growing, full and growing frames, failed 9 of 63
+       cases on the RTL before the change.
+     - low
+     - The sweep, and the same for an invalid level-2 entry and a pop past
+       the stack, were added to the run.
+     - ``test=drops`` (sweeps)
+   * - R21
+     - On the RTL of commits df6321f and b36ac69 alike: a frame that shrinks
+       within its beats is admitted with the count at its limit, and the
+       source pauses before its last beat. The frame needs bytes of that beat
+       for its first output beat, so it starts late all the same, and its
+       first beat leaves 15 cycles after it was accepted.
+     - low
+     - None. The interface specification bounds the latency with the source
+       always valid, and no design can send the first beat of such a frame
+       before the beat that completes it arrives.
+     - None
+
+The second change also cleared the stage-3 debt in the stage loads. Its
+reading found no fault in 25,303 random groups (with full and reduced input
+rate, random output stalls and table reads) and 2,048 swept groups, the
+largest latency 14 cycles. It missed setup at the next-hop macro enable and
+was not kept (``runs/010_dropped_frame_debt.rst``). The same 215 random seeds
+and 16 sweep parts, run again on the RTL of commit b36ac69, passed with the
+largest latency 14 cycles.
+
+The reading of the third change (commit b36ac69) ran 220 random seeds, 22,877
+groups with input gaps, random output stalls, table reads, shrinking frames
+and drops of one to three beats, on it and on the first change. It found no
+fault that the change causes. The first change failed seven seeds that the
+third passes, and every failure of the third also failed on the first at the
+same frame (R21, and one table read of a previous group that ran into a group
+under the rate check, a fault of the probe). A frame that is not counted while
+its debt stands in stage 2 with an empty slot behind it stays within the
+count: the slot is kept while the debt is in stage 2, a hold can close it only
+while the debt is in stage 3, that hold comes from a debt ahead that the frame
+did count and does not delay it, and the uncounted debt's own hold then costs
+the one cycle. Stage-3 slots were closed by a hold 4,544 times in those
+seeds. The reading asked for the timing of the new path from the stage-3
+contents through the drop to the admission registers. On the layout of commit
+e026a13, with the hand-off parasitics at SS, its worst path
+(``u_walker/l2_pop_3[1]`` to ``u_input/tready_q``) has 48.9 ps of setup slack,
+and the one to ``u_input/tight_q`` 58.6 ps.
+
 Weaknesses found during implementation
 --------------------------------------
 
@@ -249,21 +341,6 @@ of it.
        the failing run.
      - ``test=growth`` (mixed segment under the rate check), ``make
        check-mix`` (100%, and 98.17% on a copy whose stages advance as one)
-   * - W3
-     - A growing frame that is later dropped (invalid entry, TTL, truncation)
-       counts as a debt until stage 5, so the input can wait for it, and no
-       hold comes to close the empty slot that the wait leaves. A probe of
-       the RTL of commit 022bfab with a growing frame, two dropped frames,
-       four full 64-byte frames that do not grow, then growing, full and
-       growing frames saw 3 idle output cycles for 2 dropped beats, and 5 for
-       4 with four dropped frames. The interface specification allows the
-       dropped beats' cycles only.
-     - low
-     - None yet. The drop is decided in stage 5. Letting a held stage close
-       up a dropped beat, or clearing the debt of a frame known to be
-       dropped earlier, would narrow it.
-     - ``test=drops`` (the probe's sequences and their variants for every
-       drop cause, failing on 5 of 39 cases)
    * - W2
      - After an idle cycle, a frame of three or more beats that shrinks but
        does not lose a beat started one beat late and ended with a hold that
@@ -272,3 +349,35 @@ of it.
      - low
      - Fixed with R11.
      - ``test=shrink``
+   * - W3
+     - A growing frame that is later dropped (invalid entry, TTL, a pop past
+       the stack) counted as a debt until stage 5, so the input could wait
+       for it, and no hold came to close the empty slot that the wait left. A
+       probe of the RTL of commit 022bfab with a growing frame, two dropped
+       frames, four full 64-byte frames that do not grow, then growing, full
+       and growing frames saw 3 idle output cycles for 2 dropped beats, and 5
+       for 4 with four dropped frames. The interface specification allows the
+       dropped beats' cycles only.
+     - low
+     - The drop is decided from the stage 3 contents. Its debt is cleared in
+       stage 3 in the admission count and in stage 4 in the stage loads, the
+       slot behind a stage-3 debt is not kept, and admission counts every
+       stage-3 debt (commit b36ac69, after df6321f; see Review of the
+       dropped-frame change and ``runs/010_dropped_frame_debt.rst``).
+     - ``test=drops`` (176 rate cases for every drop cause, 0 over their
+       dropped beats on b36ac69, 23 on the RTL before the change)
+   * - W4
+     - A one-beat frame that grows, a two-beat frame that shrinks past a beat
+       boundary, a frame that grows, five full 64-byte frames that do not grow
+       (one-level and two-level walks) and a 40-byte frame. The first frame's
+       extra beat leaves in the cycle that the shrinking frame frees, so it
+       costs no hold, but admission still counts it, and the input waits
+       before the last frame. The only hold after the wait comes while the
+       slot is kept behind a stage-2 debt, so 1 idle output cycle reaches
+       the output with no beat dropped. Seen in a probe on the RTL of
+       commits e109197, df6321f and b36ac69, in 50 of 50 random draws of the
+       frames.
+     - low
+     - None yet. Admission would have to know that an extra beat leaves in a
+       cycle freed by a shrinking frame.
+     - None. The sequence is not in a run of the sign-off list.

@@ -124,55 +124,58 @@ with the same mixed segment under the rate check.
 Results
 -------
 
-In the whole sign-off run on the layout of commit 8b85211 (run 007), every
-run of the list passed on the RTL and, from three random starts and from all
-ones, on the synthesized and the routed netlists. The workload run gave a
-throughput of 100% and a latency of 14 cycles. Coverage was 100% of lines and
-99.4% of branches (the two branches left are ``else`` arms in
-``rtl/hrw_regs.sv``), and the mutation check caught 30 of 30 drawn mutants and
-20 of 20 control mutants. Before the drops run sent 65,537 frames, one control
-mutant survived, bit 16 of the ``FRAMES_OUT`` counter held at 0.
+In the whole sign-off run of release 1.0 (``runs/011_release_1_0.rst``),
+every run of the list passed on the RTL and, from three random starts and
+from all ones, on the synthesized and the routed netlists. The workload run
+gave a throughput of 100% and a latency of 14 cycles. Coverage was @LINES@
+of lines and @BRANCHES@ of branches (the two branches left are ``else`` arms
+in ``rtl/hrw_regs.sv``), and the mutation check caught @MUTANTS@. The
+``stage6_debt`` mutant, stuck at 1, is caught by the last three segments of
+the growth run. It escaped on the RTL of commit df6321f, where the dropped
+frame of the older segment no longer makes the input wait.
 
-On the RTL of commit df6321f the drops run fails on 2 of its 176 rate cases,
-the two mixed sequences, and the other eleven runs pass. That commit clears
-the debt of a dropped frame from stage 4 on. Before it, 23 cases failed. In
-every failing case a dropped frame that stages 2 and 3 reckon to grow is still
-a debt when the input decides whether to wait, so the input waits for an extra
-beat that never comes and the empty slot of the wait reaches the output. A
-copy of the RTL that also clears the debt in stage 3, where the drop cause is
-formed, passes all 176 cases, the other eleven runs and ``test=mix``, so the
-two cases left come from the cycle that a dropped frame spends in stage 3. The
-table gives the failing cases of each group, and for a single case the idle
-output cycles against the dropped beats allowed.
+The drops run passes all of its 176 rate cases on the RTL of commit b36ac69,
+which clears the debt of a dropped frame in stage 3 for the admission count
+and in stage 4 for the stage loads (design review W3). The table gives the
+failing cases of each group on the RTL before and after, and for a single case
+the idle output cycles against the dropped beats allowed.
 
-======================================  =====  ==================  ==================
-Rate cases                              Cases  RTL before df6321f  RTL of df6321f
-======================================  =====  ==================  ==================
-first layouts, every drop cause         39     5 fail              all pass
-``DROP_TTL`` sweep                      63     9 fail              all pass
-``DROP_L2_INVALID`` sweep               36     6 fail              all pass
-``DROP_UNDERFLOW`` sweep (pop)          36     2 fail              all pass
-mixed sequence 1                        1      4 of 4              5 of 4
-mixed sequence 2                        1      3 of 2              3 of 2
-======================================  =====  ==================  ==================
+======================================  =====  ==================  ==============  ==============
+Rate cases                              Cases  RTL before df6321f  RTL of df6321f  RTL of b36ac69
+======================================  =====  ==================  ==============  ==============
+first layouts, every drop cause         39     5 fail              all pass        all pass
+``DROP_TTL`` sweep                      63     9 fail              all pass        all pass
+``DROP_L2_INVALID`` sweep               36     6 fail              all pass        all pass
+``DROP_UNDERFLOW`` sweep (pop)          36     2 fail              all pass        all pass
+mixed sequence 1                        1      4 of 4              5 of 4          4 of 4
+mixed sequence 2                        1      3 of 2              3 of 2          2 of 2
+======================================  =====  ==================  ==============  ==============
 
 Before commit df6321f the first layouts failed with two and four drops in a row
 of ``DROP_L2_INVALID`` and ``DROP_TTL``, and with two drops of a pop past the
 stack, at 3 idle cycles for 2 dropped beats and 5 for 4. The sweep cases that
 failed then include those with no growing frame ahead, which idled 1 cycle with
-no dropped beat allowed. The new cases were not simulated on the synthesized
-or the routed netlist. While the run fails, sign-off's coverage and mutation
-checks cannot run, since both need every run of the list to pass first.
+no dropped beat allowed.
 
 The drops run ends with 65,537 passes of eight frames between its last two
 counter reads, so the final read of each of the eleven counters lies between
 65,537 and 524,707 and must equal the events since the read before it. The
-run takes 536,583 cycles, of which the sweeps and the mixed sequences add
-4,888, too few to change its time measurably. It took 2.6 s of processor time
-on the RTL before them, against 0.6 s before the counter passes, and 18 to 55 s
-for each start on a netlist. The twelve runs take 3.3 s together on the RTL.
-Once the drops run passes, the mutation check can catch a mutant in the upper
-half of any counter.
+run takes 536,583 cycles, about 4 s on the RTL, and the twelve runs take about
+7 s together. A copy of the RTL with bit 16 of ``DROP_PAYLOAD`` held at 0
+fails the run on that counter.
+
+Limits of the testbench
+-----------------------
+
+The rate rule is judged only where the source is always valid and no table
+access is made, since a gap in the source or a table slot leaves idle output
+cycles that the rule does not allow for. A frame that shrinks past a beat
+boundary starts a new rate group, as does the frame behind it, instead of
+adding its one freed cycle to the group's allowance. The latency bound is
+judged only with the source valid through each frame, as the interface
+specification gives it. Design review item W4, an idle output cycle after a
+frame that shrinks past a beat boundary, was seen in a probe and is not in a
+run of the list.
 
 ``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
 waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,

@@ -140,6 +140,16 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 29,448 cells, 6,431 um2, 55.3%
      - ``008_stage_loads.rst``
+   * - locked limits with the outline goal and 60,000 cells
+     - f71f091
+     - GDS, own checks, whole sign-off: SIGNOFF PASS
+     - +50.4 in sign-off
+     - 0
+     - +6.03 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,448 cells, 6,431 um2, 55.3%; die 19,015 um2 (goal at most 19,015)
+     - ``008_stage_loads.rst``, ``009_scan_stitch_by_gate.rst`` (before)
    * - scan chains stitched through whole clock-gate groups
      - 5cb42e8
      - GDS, own checks, sign-off checks of the layout: all passed (``--only``)
@@ -150,3 +160,33 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 39,384 cells, 6,322 um2, 54.7%; hold cells 7,674 to 5,438
      - ``009_scan_stitch_by_gate.rst``
+   * - stage-4 debt clear of dropped frames, with the new scan stitch
+     - df6321f
+     - GDS, own checks, whole sign-off: SIGNOFF PASS with ``--record``
+     - +28.2 in sign-off
+     - 0
+     - +7.15 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,598 cells, 6,165 um2, 53.8%; 29 of 30 mutants caught
+     - ``010_dropped_frame_debt.rst``
+   * - stage-3 debt clear in the loads and the count (second change)
+     - trial on df6321f, not kept
+     - GDS
+     - -17.0 after the hold repair
+     - not recorded
+     - +7.87 after the hold repair
+     - 0 at global route
+     - not checked
+     - not recorded
+     - ``010_dropped_frame_debt.rst``
+   * - stage-3 debt clear for admission (third change), recording run
+     - e026a13
+     - GDS, own checks, whole sign-off: SIGNOFF PASS with ``--record``
+     - +31.5 in sign-off
+     - 0
+     - +6.99 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,628 cells, 6,274 um2, 54.4%; hold cells 4,907; 30 of 30 and 19 of 20 mutants caught
+     - ``010_dropped_frame_debt.rst``

@@ -6,15 +6,15 @@ mannar_hrw,bench_latency_cycles,14
 mannar_hrw,bench_throughput_pct,100
 mannar_hrw,bench_workload_end_ns,5198.38
 mannar_hrw,bench_workload_start_ns,4088.18
-mannar_hrw,cell_area_um2,6507.51
+mannar_hrw,cell_area_um2,6273.74
 mannar_hrw,core_area_um2,18408.5
 mannar_hrw,die_area_um2,19014.8
 mannar_hrw,excepted_endpoints,0
 mannar_hrw,exceptions,2
-mannar_hrw,hold_slack_ns,0.005249
+mannar_hrw,hold_slack_ns,0.006992
 mannar_hrw,period_ns,0.909
-mannar_hrw,power_mw,26.9954
-mannar_hrw,setup_slack_ns,0.049423
-mannar_hrw,synth_cells,29499
-mannar_hrw,timed_endpoints,43716
-mannar_hrw,wire_length_um,305308
+mannar_hrw,power_mw,26.8987
+mannar_hrw,setup_slack_ns,0.031503
+mannar_hrw,synth_cells,29628
+mannar_hrw,timed_endpoints,43756
+mannar_hrw,wire_length_um,295453
