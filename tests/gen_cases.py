@@ -738,6 +738,16 @@ def add_wait_segments(run):
                 run.add_frame(data, tuser, ctrl | (CTRL_GROUP_START if number < 3 else 0))
             run.add_segment(first, len(frames), idle_after=10)
 
+    # Last beats of 53 to 64 bytes that do not grow, through walks whose level-1 entry may grow by three
+    # labels. Each is a debt at the input and in stages 1 and 2, so the seventh frame in a row finds the
+    # count below its limit only while stages 3 and 4 know that the walk does not grow.
+    with own_generator(run, "no debt past stage 2") as generator:
+        not_growing = walks(run, 0, 3)
+        for lead in (growing, growing, growing, None, None, None):
+            frames = [lead()] if lead else []
+            frames += [labelled(short(generator, 53, 64), 0, not_growing) for _ in range(7 - len(frames))]
+            add(frames)
+
 
 def run_pairs(run):
     rng = run.rng
