@@ -35,7 +35,9 @@ Run                                   What it shows
                                       debts only until stage 2, behind full frames that do not
                                       grow, and behind an extra beat that fills the cycle a
                                       shrinking frame frees, each slot closed before it reaches
-                                      the output and the groups with a drop held to its beats
+                                      the output and the groups with a drop held to its beats,
+                                      then seven-frame bursts of last beats that are debts only
+                                      until stage 2
 ``test=pairs``                        alternating frames that shrink and grow past a beat
                                       boundary, each pair exactly the sum of its beats
 ``test=shrink``                       frames that shrink within their beat count alternating
@@ -102,17 +104,29 @@ growing frame. The second sends two growing frames, two full frames through
 walks that stage 2 reckons to grow by three labels, two frames dropped for their
 TTL after walks that push four labels, and a growing frame.
 
-The last three segments of the growth run keep an empty slot until stage 5.
-Each sends a growing frame, a two-beat frame that shrinks past a beat boundary,
-a growing frame, a 40-byte frame, two full 64-byte frames through level-2
-walks that do not grow, a growing frame, a full frame and a growing frame. The
-first extra beat leaves in the cycle that the shrinking frame frees, but it is
-counted at admission, so the last growing frame waits a cycle. The hold for
-the second growing frame falls while the slot is kept in stage 1 behind the
-full frame that stage 2 still counts as a debt. The hold for the third falls
-with the slot in stage 5 and that full frame, which owes nothing, in stage 6.
-The stages behind must close the slot there, or the output idles for a cycle
+Three segments of the growth run keep an empty slot until stage 5. Each sends
+a growing frame, a two-beat frame that shrinks past a beat boundary, a growing
+frame, a 40-byte frame, two full 64-byte frames through level-2 walks that do
+not grow, a growing frame, a full frame and a growing frame. The first extra
+beat leaves in the cycle that the shrinking frame frees, but it is counted at
+admission, so the last growing frame waits a cycle. The hold for the second
+growing frame falls while the slot is kept in stage 1 behind the full frame
+that stage 2 still counts as a debt. The hold for the third falls with the
+slot in stage 5 and that full frame, which owes nothing, in stage 6. The
+stages behind must close the slot there, or the output idles for a cycle
 before the last frame.
+
+The growth run ends with six segments of seven frames, the first three led by
+a one-beat growing frame. The other frames have 53 to 64 bytes and pass through
+two-level walks that do not grow, although their level-1 entry may grow by
+three labels. Each of them is a debt at the input and in stages 1 and 2. When
+the seventh frame arrives, the count stays below its limit only because
+stages 3 and 4 know that those walks do not grow. A copy of the RTL whose
+stage-3 match for a growth of three labels is stuck at 1 (``needs_extra`` in
+``rtl/hrw_delay_line.sv``) keeps those debts, so the seventh frame waits and
+the output idles for one cycle in every segment. That mutant had survived the
+mutation check, since after commit b36ac69 a stage-3 debt acts only on the
+admission count.
 
 One more run, ``test=mix``, stands outside the sign-off list, which holds
 twelve runs. It sends back-to-back mixes of one-beat frames that grow and
