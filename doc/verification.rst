@@ -141,12 +141,17 @@ Results
 In the whole sign-off run of release 1.0 (``runs/011_release_1_0.rst``),
 every run of the list passed on the RTL and, from three random starts and
 from all ones, on the synthesized and the routed netlists. The workload run
-gave a throughput of 100% and a latency of 14 cycles. Coverage was @LINES@
-of lines and @BRANCHES@ of branches (the two branches left are ``else`` arms
-in ``rtl/hrw_regs.sv``), and the mutation check caught @MUTANTS@. The
-``stage6_debt`` mutant, stuck at 1, is caught by the last three segments of
-the growth run. It escaped on the RTL of commit df6321f, where the dropped
-frame of the older segment no longer makes the input wait.
+gave a throughput of 100% and a latency of 14 cycles. Coverage was 100% of
+lines and 99.4% of branches (the two branches left are ``else`` arms in
+``rtl/hrw_regs.sv``), and the mutation check caught 30 of 30 drawn mutants
+and 20 of 20 control mutants. Two mutants escaped on the way there and got
+cases of their own in the growth run. ``stage6_debt`` stuck at 1 escaped on
+the RTL of commit df6321f, where the dropped frame of the older segment no
+longer makes the input wait, and is caught by the segments that keep an empty
+slot until stage 5. The control mutant that holds the 12-byte match of the
+stage-3 extra-beat decode escaped on the RTL of commit b36ac69, where the
+stage-3 debt reaches only the admission count, and is caught by the closing
+bursts of frames that owe no extra beat past stage 2.
 
 The drops run passes all of its 176 rate cases on the RTL of commit b36ac69,
 which clears the debt of a dropped frame in stage 3 for the admission count
