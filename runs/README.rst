@@ -190,3 +190,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 29,628 cells, 6,274 um2, 54.4%; hold cells 4,907; 30 of 30 and 19 of 20 mutants caught
      - ``010_dropped_frame_debt.rst``
+   * - release 1.0, ``make signoff`` from a clean checkout
+     - c8e3052
+     - GDS, own checks, hand-off, whole sign-off: SIGNOFF PASS (18.9 minutes, 8 threads)
+     - +31.5 in sign-off
+     - 0
+     - +6.99 at FF in sign-off
+     - 0 at global route
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,628 cells, 6,274 um2, 54.4%; 30 of 30 and 20 of 20 mutants caught
+     - ``011_release_1_0.rst``
