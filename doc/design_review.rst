@@ -219,7 +219,7 @@ the RTL and the testbench at hand. Both faults were shown in simulation.
      - ``test=table`` (accesses during stalls, data checked)
 
 Review of the dropped-frame change
----------------------------------
+----------------------------------
 
 Clearing the debt of a dropped frame (W3 below) changed how the pipeline
 advances again, so each of the three changes was read by a reader who had no
