@@ -75,11 +75,45 @@ A dropped frame produces no beat.
 
 With the source always valid and the sink always ready, each frame's first
 beat is taken at most 14 cycles after its first beat was accepted, and the
-nominal latency is 9 cycles. The output then carries one beat in every cycle
-from the first output beat to the last, with three exceptions. A frame that
-shrinks past a beat boundary frees a cycle, which only a growing frame ahead
-of it can fill. A dropped frame frees the cycles of its beats. A table access
-costs at most one cycle of input throughput.
+nominal latency is 9 cycles.
+
+Rate
+~~~~
+
+While the sink holds ``m_axis_tready`` high, the output carries the frames back
+to back: it idles only for cycles that the traffic itself leaves empty. The
+rule is exact, in these terms.
+
+* An output cycle is *idle* when ``m_axis_tready`` is high and
+  ``m_axis_tvalid`` is low. A frame *waits* in it when the frame is not
+  dropped, its first beat was accepted 9 or more cycles before, and its last
+  beat has not been taken.
+* A frame *grows* when it has one output beat more than input beats, and
+  *shrinks* when it has one fewer (a frame that shrinks past a beat boundary).
+  A growing frame that is not dropped *owes* its extra beat from the cycle in
+  which its last beat is accepted.
+* A *free slot* is one of: a cycle in which ``s_axis_tvalid`` is low (the
+  source offered no beat); a cycle in which the source offers a beat and the
+  block holds ``s_axis_tready`` low; each beat of a dropped frame, at the cycle
+  it is accepted; and the first beat of a shrinking frame, which gives no
+  output beat of its own, at the cycle it is accepted.
+* Each free slot pays the oldest owed extra beat, if one is owed: the extra
+  beat then fills the slot. A free slot that pays nothing is a *credit*,
+  except a hold by the block, which is a credit only while a table access is
+  outstanding (from the acceptance of its ``TABLE_COMMAND`` write to its write
+  response), and only once for each access.
+* Every idle cycle in which a frame waits uses one credit made 1 to 14 cycles
+  before it. Each credit serves at most one idle cycle.
+
+So an idle output cycle while a frame waits is accounted for by a dropped
+beat, by the cycle that a shrinking frame frees where no growing frame ahead
+fills it, by a cycle in which the source offered no beat, or by a table
+access, at most one cycle each. A hold for the latency bound is always paid
+by an owed extra beat, and any other hold that reaches the output breaks the
+rule. In particular a table access costs at most one cycle of input
+throughput, and with the source always valid and no table access the output
+idles only for dropped beats and for shrinking frames that no growing frame
+ahead fills.
 
 Register port
 -------------
