@@ -39,7 +39,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: eco-sources platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -289,6 +289,20 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/floorplan_bad.def > $(REPORT_DIR)/floorplan_bad.log
 	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 6
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
+
+# release 1.1: the locked RTL and the testbench of release 1.0, copied into the build folder
+# with the patches of eco/ applied in order, and the bench's cases generated from the patched copy
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+STAMP_eco_sources = $(ECO_PATCHES) $(sort $(shell find rtl tb tests model models -type f))
+eco-sources: $(ECO_SRC)/.built
+$(ECO_SRC)/.built: $(STAMP_DIR)/eco_sources.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model models $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(patch)$(newline))
+	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases
+	touch $@
 
 # continuous integration: the sign-off command's function checks, then the flow's part
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
