@@ -340,6 +340,7 @@ TREE_SPEF = $(if $(filter $(CHECK_LAYOUT),$(CHECK_TREE)),$(CHECK_SPEF))
 CHECK_NETLIST = $(CHECK_DIR)/netlist/$(notdir $(CHECK_LAYOUT:.def=.v))
 KIT_MODELS = $(CHECK_DIR)/models/cells.v $(CHECK_DIR)/models/fakeram_256x64.v $(CHECK_DIR)/models/fakeram7_256x32.v
 CELL_MODELS = $(KIT_MODELS) models/fakeram7_64x28.v
+BENCH ?= tb/mannar_hrw_tb.sv
 TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*) \
   $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -415,7 +416,7 @@ $(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/MANIFEST
 
 check-power: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
 	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench tb/mannar_hrw_tb.sv --models $(CELL_MODELS) \
+	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench $(BENCH) --models $(CELL_MODELS) \
 	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
 	  --work $(CHECK_DIR)/power --simulator "$(SIMULATE_RANDOM_START)" --threads $(CHECK_THREADS)
 
@@ -430,7 +431,7 @@ check-arrival: $(TREE_SPEF)
 
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
 # whose stages advance as one and close no empty slot
-MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --bench tb/mannar_hrw_tb.sv --simulator "$(SIMULATE)"
+MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
 check-mix: $(KIT_MODELS)
 	mkdir -p $(CHECK_DIR)/mix_bad_rtl
 	for file in $(RTL); do sed -f tests/cases/mix_bad.sed $$file > $(CHECK_DIR)/mix_bad_rtl/$$(basename $$file); done
