@@ -53,8 +53,8 @@ one cycle::
 =========================================================  ===========  =======  ======
 Case                                                       Idle cycles  Credits  Misses
 =========================================================  ===========  =======  ======
-W4 draws 1, 5, 14, 19, 23, 25, 26, 28, 29, 32, 34, 41, 44,  1 each       0 each   1 each
-49 and 52
+W4 draws 1, 5, 14, 19, 23, 25, 26, 28, 29, 32, 34, 41,     1 each       0 each   1 each
+44, 49 and 52
 source gaps 0                                              4            12       1
 source gaps 1                                              4            7        1
 source gaps 2                                              24           29       3
