@@ -183,18 +183,145 @@ run takes 536,583 cycles, about 4 s on the RTL, and the twelve runs take about
 7 s together. A copy of the RTL with bit 16 of ``DROP_PAYLOAD`` held at 0
 fails the run on that counter.
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 keeps the testbench and cases of release 1.0 as they are and
+changes a copy of them with ``eco/1_tests.patch``. ``make eco-sources`` builds
+that copy in ``build/eco/src``, and its patched case generator writes the
+cases there, where the patched testbench reads them. The cases of the release
+1.0 runs come out unchanged. The sign-off configuration of the ECO takes the
+design description ``eco/design.json``.
+
+Exact rate rule
+~~~~~~~~~~~~~~~
+
+The rate groups of release 1.0 are replaced by the rate rule of the interface
+specification, applied cycle by cycle in every segment whose sink is always
+ready, with or without gaps in the source and table accesses. The input side
+of the rule is kept from the end of every core reset on, whether a segment is
+judged or not, because a credit made before a segment can serve an idle cycle
+inside it.
+
+At each ``core_clk`` edge the testbench classes the input cycle as a free
+slot or not: a cycle with ``s_axis_tvalid`` low, a beat held by the block,
+each accepted beat of a frame that the model drops, and the accepted first
+beat of a frame that the model gives one output beat fewer than input beats.
+The last beat of a frame with one output beat more adds one to the count of
+owed extra beats. A free slot first pays an owed extra beat. Otherwise it
+becomes a credit, stamped with its edge, except a hold, which becomes a
+credit only while a ``TABLE_COMMAND`` access with a table code of 0 to 4 is
+outstanding (from the edge that accepts the write to the edge of its write
+response), and only for the first such hold of the access.
+
+At the output, an edge with ``m_axis_tready`` high and ``m_axis_tvalid`` low
+is an idle cycle. A frame waits in it when the oldest frame that the model
+does not drop, and whose last beat has not left, was accepted 9 or more
+cycles before. Each such cycle takes the oldest credit made 1 to 14 cycles
+before it. Credits older than 14 cycles are discarded, and since every credit
+lives equally long, taking the oldest one is an optimal matching. An idle
+cycle that finds no credit is an error naming the case set, the segment (and
+its rate case), the waiting frame and its age. Every judged segment prints
+one line with its idle cycles while frames waited, its misses, its credits by
+kind and the extra beats paid, for example::
+
+  rate w4 segment 25 (W4 draw 1): 1 idle cycles while frames waited, 1 missed, 0 credits (0 source gaps, 0 table holds, 0 dropped beats, 0 shrinking frames), 6 extra beats paid
+
+The credits in that line are those made while the segment's frames were
+sent. Segments that begin after idle see the credits of the idle source
+cycles for 14 cycles, so the cases of the new runs send a lead-in of 16
+one-beat frames that neither grow nor are debts at the input.
+
+The exact pair check (two frames take the sum of their beats at the output)
+and the input-stall bound of the table run's rate segment stay as they were.
+
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+One simulation can run several case sets in a row (``+test=idle,backpressure``).
+Each set loads its own tables after the previous one has drained and its
+counters have been read, so every case of release 1.0 runs as it did.
+
+==============================  ==================================================================
+Run                             What it adds to release 1.0
+==============================  ==================================================================
+``test=workload``               judged by the exact rule
+``test=idle,backpressure``      the two runs of release 1.0 in one simulation
+``test=table`` (two seeds)      the segments with the sink always ready judged by the exact rule
+``test=growth``                 every segment judged by the exact rule, also the first one with
+                                drops inside bursts
+``test=pairs,shrink``           the two runs of release 1.0 in one simulation, every segment
+                                judged by the exact rule
+``test=drops``                  the 176 rate cases judged by the exact rule
+``test=registers``              unchanged
+``test=reset``                  unchanged
+``test=reset_min``              unchanged
+``test=w4``                     the sequence of design review item W4 (a one-beat growing frame,
+                                a two-beat frame that shrinks past a beat boundary, a growing
+                                frame, five full frames and a 40-byte frame) for shrinks of 4, 8
+                                and 12 bytes and four patterns of one- and two-level walks, from
+                                idle and behind a lead-in, then 56 draws around it with one to
+                                four growing frames ahead, one or two frames of 2 to 4 beats that
+                                shrink past a beat boundary, growing frames between, four to six
+                                full frames, a short frame and growing frames behind
+``test=gaps,access``            eight segments of 70 mixed frames (growing, shrinking past and
+                                within a beat count, full, long, short, dropped, passed through)
+                                with random source gaps of 8 to 160 in 256 per cycle, between
+                                and inside frames, and six segments of W4 sequences with gaps.
+                                Then twelve segments of mixed frames and W4 sequences (three of
+                                them with source gaps) with 36 register operations during the
+                                traffic: table writes of entries that no frame uses, table
+                                writes of entries that frames use (labels and TTL mode change,
+                                the walk stays), table reads and counter reads
+==============================  ==================================================================
+
+A frame near a table write may use either content, as the interface
+specification orders it, so the access run has one expectation for each
+write, as the table run does, and the generator checks that no write changes
+a frame's length or drop. ``make check-mix`` can run the 1.1 testbench with
+``BENCH=build/eco/src/tb/mannar_hrw_tb.sv``. The mix then passes on the RTL
+with no miss, and the copy whose stages advance as one misses 14 cycles.
+
+On the release 1.0 RTL the twelve runs take 3.6 s of simulation in the
+sign-off bench check, and five of them fail (``runs/012_rate_rule_on_release_1_0.rst``).
+
+Readings of the rate rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench follows the listed terms of the rule where the prose around
+them reads otherwise.
+
+* A dropped beat pays an owed extra beat before it becomes a credit, as every
+  free slot does. The sentences after the list, and the rule of release 1.0,
+  let the output idle for every dropped beat. With that reading the drops run
+  would pass on the release 1.0 RTL, and its 15 rate cases that miss would
+  not.
+* A beat held for one or two cycles after a gap in the source inside a frame
+  is a hold by the block and no credit. The interface specification lets
+  ``s_axis_tready`` stay low for one or two cycles after a beat is presented
+  to an idle block, but does not say whether a block with part of a frame
+  inside is idle. On the release 1.0 RTL this hold follows every gap of two
+  cycles or more inside a frame, and 41 of the 49 misses of the gaps run
+  follow such a hold.
+* Of the holds during one table access, the first that pays no extra beat is
+  the credit, also when an earlier hold of the same access paid one.
+* The input holds beats inside a frame for extra beats and for the latency
+  bound with the output never stalled, which the list of reasons for a low
+  ``s_axis_tready`` does not name. The testbench does not judge where a hold
+  falls.
+
 Limits of the testbench
 -----------------------
 
-The rate rule is judged only where the source is always valid and no table
-access is made, since a gap in the source or a table slot leaves idle output
-cycles that the rule does not allow for. A frame that shrinks past a beat
-boundary starts a new rate group, as does the frame behind it, instead of
-adding its one freed cycle to the group's allowance. The latency bound is
-judged only with the source valid through each frame, as the interface
-specification gives it. Design review item W4, an idle output cycle after a
-frame that shrinks past a beat boundary, was seen in a probe and is not in a
-run of the list.
+In the release 1.0 testbench the rate rule is judged only where the source is
+always valid and no table access is made, and a frame that shrinks past a
+beat boundary starts a new rate group instead of adding its freed cycle to
+the group's allowance. The release 1.1 testbench lifts both limits and runs
+the sequence of design review item W4. It still judges the rate rule only in
+segments whose sink is always ready, not around the stall windows of the
+backpressure run or under random output stalls. In both testbenches the
+latency bound is judged only with the source valid through each frame, as
+the interface specification gives it.
 
 ``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
 waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,
