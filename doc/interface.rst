@@ -106,14 +106,14 @@ rule is exact, in these terms.
   before it. Each credit serves at most one idle cycle.
 
 So an idle output cycle while a frame waits is accounted for by a dropped
-beat, by the cycle that a shrinking frame frees where no growing frame ahead
-fills it, by a cycle in which the source offered no beat, or by a table
-access, at most one cycle each. A hold for the latency bound is always paid
-by an owed extra beat, and any other hold that reaches the output breaks the
-rule. In particular a table access costs at most one cycle of input
-throughput, and with the source always valid and no table access the output
-idles only for dropped beats and for shrinking frames that no growing frame
-ahead fills.
+beat, by the cycle that a shrinking frame frees or by a cycle in which the
+source offered no beat, each only where no extra beat owed ahead fills it, or
+by a table access, at most one cycle each. A hold for the latency bound is
+always paid by an owed extra beat, and any other hold that reaches the output
+breaks the rule. In particular a table access costs at most one cycle of
+input throughput, and with the source always valid and no table access the
+output idles only for dropped beats and for shrinking frames whose cycles no
+extra beat owed ahead fills.
 
 Register port
 -------------
