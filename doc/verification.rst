@@ -292,10 +292,10 @@ The testbench follows the listed terms of the rule where the prose around
 them reads otherwise.
 
 * A dropped beat pays an owed extra beat before it becomes a credit, as every
-  free slot does. The sentences after the list, and the rule of release 1.0,
-  let the output idle for every dropped beat. With that reading the drops run
-  would pass on the release 1.0 RTL, and its 15 rate cases that miss would
-  not.
+  free slot does. The rule of release 1.0 let the output idle for every
+  dropped beat, and so did the summary of the exact rule until it was brought
+  in line with the listed terms. With that reading the drops run would pass
+  on the release 1.0 RTL, where 15 of its rate cases now miss.
 * A beat held for one or two cycles after a gap in the source inside a frame
   is a hold by the block and no credit. The interface specification lets
   ``s_axis_tready`` stay low for one or two cycles after a beat is presented
