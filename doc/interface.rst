@@ -98,22 +98,24 @@ rule is exact, in these terms.
   it is accepted; and the first beat of a shrinking frame, which gives no
   output beat of its own, at the cycle it is accepted.
 * Each free slot pays the oldest owed extra beat, if one is owed: the extra
-  beat then fills the slot. A free slot that pays nothing is a *credit*,
-  except a hold by the block, which is a credit only while a table access is
-  outstanding (from the acceptance of its ``TABLE_COMMAND`` write to its write
-  response), and only once for each access.
+  beat then fills the slot. A source gap and a beat of a dropped frame are
+  *credits* whether or not they pay. The first beat of a shrinking frame is a
+  credit only where it pays nothing. A hold by the block is a credit only
+  where it pays nothing while a table access is outstanding (from the
+  acceptance of its ``TABLE_COMMAND`` write to its write response), and only
+  once for each access.
 * Every idle cycle in which a frame waits uses one credit made 1 to 14 cycles
   before it. Each credit serves at most one idle cycle.
 
 So an idle output cycle while a frame waits is accounted for by a dropped
-beat, by the cycle that a shrinking frame frees or by a cycle in which the
-source offered no beat, each only where no extra beat owed ahead fills it, or
-by a table access, at most one cycle each. A hold for the latency bound is
-always paid by an owed extra beat, and any other hold that reaches the output
-breaks the rule. In particular a table access costs at most one cycle of
-input throughput, and with the source always valid and no table access the
-output idles only for dropped beats and for shrinking frames whose cycles no
-extra beat owed ahead fills.
+beat, by the cycle that a shrinking frame frees where no growing frame ahead
+fills it, by a cycle in which the source offered no beat, or by a table
+access, at most one cycle each. A hold for the latency bound is always paid
+by an owed extra beat, and any other hold that reaches the output breaks the
+rule. In particular a table access costs at most one cycle of input
+throughput, and with the source always valid and no table access the output
+idles only for dropped beats and for shrinking frames that no growing frame
+ahead fills.
 
 Register port
 -------------

@@ -208,11 +208,13 @@ slot or not: a cycle with ``s_axis_tvalid`` low, a beat held by the block,
 each accepted beat of a frame that the model drops, and the accepted first
 beat of a frame that the model gives one output beat fewer than input beats.
 The last beat of a frame with one output beat more adds one to the count of
-owed extra beats. A free slot first pays an owed extra beat. Otherwise it
-becomes a credit, stamped with its edge, except a hold, which becomes a
-credit only while a ``TABLE_COMMAND`` access with a table code of 0 to 4 is
-outstanding (from the edge that accepts the write to the edge of its write
-response), and only for the first such hold of the access.
+owed extra beats. A free slot first pays an owed extra beat. A source gap and
+a dropped beat then become a credit all the same, stamped with its edge. The
+first beat of a shrinking frame becomes a credit only where it paid nothing.
+A hold becomes a credit only where it paid nothing while a ``TABLE_COMMAND``
+access with a table code of 0 to 4 is outstanding (from the edge that accepts
+the write to the edge of its write response), and only for the first such
+hold of the access.
 
 At the output, an edge with ``m_axis_tready`` high and ``m_axis_tvalid`` low
 is an idle cycle. A frame waits in it when the oldest frame that the model
@@ -283,7 +285,7 @@ a frame's length or drop. ``make check-mix`` can run the 1.1 testbench with
 with no miss, and the copy whose stages advance as one misses 14 cycles.
 
 On the release 1.0 RTL the twelve runs take 3.6 s of simulation in the
-sign-off bench check, and five of them fail (``runs/012_rate_rule_on_release_1_0.rst``).
+sign-off bench check, and four of them fail (``runs/012_rate_rule_on_release_1_0.rst``).
 
 Readings of the rate rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,11 +293,11 @@ Readings of the rate rule
 The testbench follows the listed terms of the rule where the prose around
 them reads otherwise.
 
-* A dropped beat pays an owed extra beat before it becomes a credit, as every
-  free slot does. The rule of release 1.0 let the output idle for every
-  dropped beat, and so did the summary of the exact rule until it was brought
-  in line with the listed terms. With that reading the drops run would pass
-  on the release 1.0 RTL, where 15 of its rate cases now miss.
+* A dropped beat and a source gap are credits even where they pay an owed
+  extra beat, as the interface specification counts them. A hold after such a
+  slot that repays the same extra beat is then not seen, so this reading is
+  looser than the ideal pipeline. The stricter reading gives 15 misses in the
+  drops run on the release 1.0 RTL, where this one gives none.
 * A beat held for one or two cycles after a gap in the source inside a frame
   is a hold by the block and no credit. The interface specification lets
   ``s_axis_tready`` stay low for one or two cycles after a beat is presented

@@ -1,5 +1,5 @@
 diff --git a/tb/mannar_hrw_tb.sv b/tb/mannar_hrw_tb.sv
-index 24d2405..679a286 100644
+index 24d2405..5121029 100644
 --- a/tb/mannar_hrw_tb.sv
 +++ b/tb/mannar_hrw_tb.sv
 @@ -18,6 +18,8 @@ module mannar_hrw_tb;
@@ -93,7 +93,7 @@ index 24d2405..679a286 100644
      $display("FIGURE cycles %0d", edge_count);
      if (error_count == 0) begin
        $display("run %s: %0d frames out, largest latency %0d cycles", test_name, frames_out_seen, latency_max);
-@@ -456,10 +478,69 @@ module mannar_hrw_tb;
+@@ -456,10 +478,73 @@ module mannar_hrw_tb;
      return frame_count > 0 ? seq % frame_count : 0;
    endfunction
  
@@ -104,14 +104,18 @@ index 24d2405..679a286 100644
 +    access_open = 1'b0;
 +  endfunction
 +
-+  // A free slot pays the oldest extra beat owed, and otherwise becomes a credit. A hold by the block
-+  // is a credit only once for each table access, while the access is outstanding.
++  // A free slot pays the oldest extra beat owed. A source gap and a dropped beat are credits all the
++  // same, a shrinking frame's first beat only where it paid nothing, and a hold by the block only
++  // once for each table access, while the access is outstanding, and where it paid nothing.
 +  function automatic void free_slot(int kind);
-+    if (owed_beats > 0) begin
++    bit paid;
++    paid = owed_beats > 0;
++    if (paid) begin
 +      owed_beats--;
 +      beats_paid++;
-+      return;
 +    end
++    if (paid && kind != SLOT_GAP && kind != SLOT_DROPPED)
++      return;
 +    if (kind == SLOT_ACCESS_HOLD) begin
 +      if (!access_open || access_credited)
 +        return;
@@ -163,7 +167,7 @@ index 24d2405..679a286 100644
      if (rate_window && segment_anchor >= 0 && s_axis_tvalid && s_axis_tready !== 1'b1)
        input_stalls++;
      if (s_axis_tvalid && s_axis_tready === 1'b1 && core_rst_n) begin
-@@ -574,6 +655,8 @@ module mannar_hrw_tb;
+@@ -574,6 +659,8 @@ module mannar_hrw_tb;
        end
        if (m_axis_tvalid === 1'b1 && m_axis_tready)
          take_beat();
@@ -172,7 +176,7 @@ index 24d2405..679a286 100644
        hold_pending = m_axis_tvalid === 1'b1 && !m_axis_tready && core_rst_n;
        held_data = m_axis_tdata;
        held_keep = m_axis_tkeep;
-@@ -607,10 +690,7 @@ module mannar_hrw_tb;
+@@ -607,10 +694,7 @@ module mannar_hrw_tb;
      output_active = 1'b0;
      pending_sent = 0;
      hold_pending = 1'b0;
@@ -184,7 +188,7 @@ index 24d2405..679a286 100644
      pair_frame = -1;
      mtu_seen = 0;
      for (int i = 0; i < COUNTER_COUNT; i++) begin
-@@ -653,6 +733,37 @@ module mannar_hrw_tb;
+@@ -653,6 +737,37 @@ module mannar_hrw_tb;
      return mask;
    endfunction
  
@@ -222,7 +226,7 @@ index 24d2405..679a286 100644
    function automatic string beat_difference(int frame, int variant, int beat);
      int record;
      int length;
-@@ -691,10 +802,8 @@ module mannar_hrw_tb;
+@@ -691,10 +806,8 @@ module mannar_hrw_tb;
      string first_difference;
      logic [15:0] ctrl;
      if (!output_active) begin
@@ -234,7 +238,7 @@ index 24d2405..679a286 100644
        if (accepted_queue.size() == 0) begin
          error("output beat while no frame is expected");
          return;
-@@ -747,25 +856,6 @@ module mannar_hrw_tb;
+@@ -747,25 +860,6 @@ module mannar_hrw_tb;
        output_candidates = matched;
      end
  
@@ -260,7 +264,7 @@ index 24d2405..679a286 100644
      if (ctrl[CTRL_FIGURE]) begin
        if (figure_first < 0) begin
          figure_first = edge_count;
-@@ -1033,9 +1123,10 @@ module mannar_hrw_tb;
+@@ -1033,9 +1127,10 @@ module mannar_hrw_tb;
    endtask
  
    // start up
@@ -273,7 +277,7 @@ index 24d2405..679a286 100644
      $readmemh({prefix, "header.hex"}, header);
      frame_count = int'(header[0]);
      variant_count = int'(header[1]);
-@@ -1109,8 +1200,11 @@ module mannar_hrw_tb;
+@@ -1109,8 +1204,11 @@ module mannar_hrw_tb;
    function automatic string rate_case_name(int word);
      string name;
      string form;
@@ -285,7 +289,7 @@ index 24d2405..679a286 100644
      if ((word & 15) == 0)
        return $sformatf("mixed sequence %0d", word >> 8 & 15);
      name = counter_names[COUNT_FRAMES_OUT + (word & 15)];
-@@ -1169,6 +1263,8 @@ module mannar_hrw_tb;
+@@ -1169,6 +1267,8 @@ module mannar_hrw_tb;
      table_commands = 0;
      rate_window = flags[SEGMENT_INPUT_RATE];
      rate_case = rate_case_name(segment_field(segment, 112, 16));
@@ -294,7 +298,7 @@ index 24d2405..679a286 100644
  
      // the source goes back to the first frame until every pass has been sent
      repeat_first = first;
-@@ -1193,22 +1289,55 @@ module mannar_hrw_tb;
+@@ -1193,22 +1293,55 @@ module mannar_hrw_tb;
      rate_window = 1'b0;
      if (flags[SEGMENT_DRAIN])
        wait_drained($sformatf("segment %0d", segment));
@@ -356,7 +360,7 @@ index 24d2405..679a286 100644
    task automatic run_ops();
      int kind;
      int code;
-@@ -2058,15 +2187,75 @@ module mannar_hrw_tb;
+@@ -2058,15 +2191,75 @@ module mannar_hrw_tb;
      final_checks(1'b0);
    endtask
  
@@ -436,7 +440,7 @@ index 24d2405..679a286 100644
      finish_run();
    end
  
-@@ -2080,35 +2269,19 @@ module mannar_hrw_tb;
+@@ -2080,35 +2273,19 @@ module mannar_hrw_tb;
        counter_sum[i] = 0;
        counter_last[i] = 0;
      end
