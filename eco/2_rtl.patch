@@ -1,0 +1,86 @@
+diff --git a/rtl/hrw_input.sv b/rtl/hrw_input.sv
+index dd0699a..7e7fc4b 100644
+--- a/rtl/hrw_input.sv
++++ b/rtl/hrw_input.sv
+@@ -19,6 +19,7 @@ module hrw_input #(
+   input  logic [5:1]   stage_valid,
+   input  logic [5:1]   stage_debt,
+   input  logic         extra_beat,
++  input  logic         debt_absorbed,
+   input  logic         lag_debt,
+   input  logic         tail_pop,
+ 
+@@ -136,7 +137,8 @@ module hrw_input #(
+     holds_ahead = {3'b000, head_valid & head_debt} + {3'b000, skid_valid & skid_debt} + {3'b000, lag_debt};
+     for (int k = 1; k <= 5; k++)
+       holds_ahead = holds_ahead + {3'b000, stage_hard[k]};
+-    for (int k = 0; k < 4; k++)
++    holds_ahead = holds_ahead + {3'b000, shift_debt_q[0] & ~debt_absorbed};
++    for (int k = 1; k < 4; k++)
+       holds_ahead = holds_ahead + {3'b000, shift_debt_q[k]};
+   end
+ 
+diff --git a/rtl/hrw_shift.sv b/rtl/hrw_shift.sv
+index 143c301..bcc5603 100644
+--- a/rtl/hrw_shift.sv
++++ b/rtl/hrw_shift.sv
+@@ -33,6 +33,7 @@ module hrw_shift #(
+   output logic [31:0]  shift_user,
+   output logic         shift_hold,
+   output logic         extra_beat,
++  output logic         debt_absorbed,
+   output logic         lag_debt,
+   output logic         tail_pop,
+   output logic         mtu_event
+@@ -188,6 +189,7 @@ module hrw_shift #(
+   logic                ahead_over;
+   logic                lag_start;
+   logic                lag_unknown;
++  logic                absorb;
+   logic                emit;
+   logic                out_last;
+   logic                out_over;
+@@ -404,8 +406,13 @@ module hrw_shift #(
+   // A debt is one cycle owed by a growing frame. It is paid by a hold, or
+   // absorbed when a lagging frame frees a cycle, and extra_beat tells the
+   // input stage when either happens.
+-  assign debt_next = owe ? debt & owe_next : owe_next & (~stage6_shrink | lag_unknown);
+-  assign extra_beat = shift_ready & owe & debt & ~owe_next;
++  // An extra beat that leaves while the next frame's first beat is absorbed
++  // costs no hold when that frame is known to lose a beat. Its debt then ends
++  // in that cycle, and admission stops counting it at once.
++  assign absorb = residue_last & owe_next & tail_known & ~shrink_tail_of(stage6_class, tail_keep);
++  assign debt_next = owe ? debt & owe_next & ~absorb : owe_next & (~stage6_shrink | lag_unknown);
++  assign extra_beat = shift_ready & owe & debt & (~owe_next | absorb);
++  assign debt_absorbed = shift_ready & owe & debt & absorb;
+   assign lag_debt = shift_ready & ~owe & stage6_live & stage6_shrink & ~stage6_last & lag_unknown;
+ 
+   always_ff @(posedge clk) begin
+diff --git a/rtl/mannar_hrw.sv b/rtl/mannar_hrw.sv
+index 4fb43c1..b77f2c3 100644
+--- a/rtl/mannar_hrw.sv
++++ b/rtl/mannar_hrw.sv
+@@ -162,6 +162,7 @@ module mannar_hrw #(
+   logic         shift_hold;
+   logic         shift_ready;
+   logic         extra_beat;
++  logic         debt_absorbed;
+   logic         lag_debt;
+   logic         tail_pop;
+   logic         tail_known;
+@@ -289,6 +290,7 @@ module mannar_hrw #(
+     .stage_valid    (stage_valid),
+     .stage_debt     (stage_debt),
+     .extra_beat     (extra_beat),
++    .debt_absorbed  (debt_absorbed),
+     .lag_debt       (lag_debt),
+     .tail_pop       (tail_pop),
+     .beat_valid     (beat_valid),
+@@ -527,6 +529,7 @@ module mannar_hrw #(
+     .shift_user  (shift_user),
+     .shift_hold  (shift_hold),
+     .extra_beat  (extra_beat),
++    .debt_absorbed (debt_absorbed),
+     .lag_debt    (lag_debt),
+     .tail_pop    (tail_pop),
+     .mtu_event   (mtu_event)
