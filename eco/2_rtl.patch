@@ -21,7 +21,7 @@ index dd0699a..7e7fc4b 100644
    end
  
 diff --git a/rtl/hrw_shift.sv b/rtl/hrw_shift.sv
-index 143c301..bcc5603 100644
+index 143c301..25bbdaa 100644
 --- a/rtl/hrw_shift.sv
 +++ b/rtl/hrw_shift.sv
 @@ -33,6 +33,7 @@ module hrw_shift #(
@@ -36,26 +36,23 @@ index 143c301..bcc5603 100644
    logic                ahead_over;
    logic                lag_start;
    logic                lag_unknown;
-+  logic                absorb;
++  logic [Classes-1:0]  carry_class;
    logic                emit;
    logic                out_last;
    logic                out_over;
-@@ -404,8 +406,13 @@ module hrw_shift #(
-   // A debt is one cycle owed by a growing frame. It is paid by a hold, or
-   // absorbed when a lagging frame frees a cycle, and extra_beat tells the
-   // input stage when either happens.
--  assign debt_next = owe ? debt & owe_next : owe_next & (~stage6_shrink | lag_unknown);
--  assign extra_beat = shift_ready & owe & debt & ~owe_next;
-+  // An extra beat that leaves while the next frame's first beat is absorbed
-+  // costs no hold when that frame is known to lose a beat. Its debt then ends
-+  // in that cycle, and admission stops counting it at once.
-+  assign absorb = residue_last & owe_next & tail_known & ~shrink_tail_of(stage6_class, tail_keep);
-+  assign debt_next = owe ? debt & owe_next & ~absorb : owe_next & (~stage6_shrink | lag_unknown);
-+  assign extra_beat = shift_ready & owe & debt & (~owe_next | absorb);
-+  assign debt_absorbed = shift_ready & owe & debt & absorb;
+@@ -408,6 +410,12 @@ module hrw_shift #(
+   assign extra_beat = shift_ready & owe & debt & ~owe_next;
    assign lag_debt = shift_ready & ~owe & stage6_live & stage6_shrink & ~stage6_last & lag_unknown;
  
++  // A debt carried into a shrinking frame, from the extra beat before it or
++  // from its own late start, ends without a hold when that frame is known to
++  // lose a beat, so admission stops counting it then.
++  assign carry_class = residue_last ? stage6_class : residue_class;
++  assign debt_absorbed = owe & debt & (~residue_last | owe_next) & tail_known & ~shrink_tail_of(carry_class, tail_keep);
++
    always_ff @(posedge clk) begin
+     if (reset) begin
+       owe <= 1'b0;
 diff --git a/rtl/mannar_hrw.sv b/rtl/mannar_hrw.sv
 index 4fb43c1..b77f2c3 100644
 --- a/rtl/mannar_hrw.sv
