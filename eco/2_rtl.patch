@@ -1,5 +1,5 @@
 diff --git a/rtl/hrw_input.sv b/rtl/hrw_input.sv
-index dd0699a..7e7fc4b 100644
+index dd0699a..3e88733 100644
 --- a/rtl/hrw_input.sv
 +++ b/rtl/hrw_input.sv
 @@ -19,6 +19,7 @@ module hrw_input #(
@@ -20,6 +20,17 @@ index dd0699a..7e7fc4b 100644
        holds_ahead = holds_ahead + {3'b000, shift_debt_q[k]};
    end
  
+@@ -156,7 +158,9 @@ module hrw_input #(
+   // a first beat admitted with no spare hold must not start late at stage 6
+   assign tight_next = (accept & input_debt) ? (holds_ahead + 4'd1 >= hold_limit) : (holds_ahead >= hold_limit);
+ 
+-  assign tready_next = ~reset_port & ~full_next & admit & (tvalid_q | s_axis_tvalid);
++  // Inside a frame the input stays ready through a gap in the source, since
++  // waking up again would hold the next beat for two cycles.
++  assign tready_next = ~reset_port & ~full_next & admit & (tvalid_q | s_axis_tvalid | ~expect_first_next);
+ 
+   // debts that left stage 5, oldest first, set where a beat follows
+   // The shift network reports each extra beat once it is sent, so the entries
 diff --git a/rtl/hrw_shift.sv b/rtl/hrw_shift.sv
 index 143c301..25bbdaa 100644
 --- a/rtl/hrw_shift.sv
