@@ -384,9 +384,9 @@ $(ECO_LAYOUT)/6_final.gds: $(STAMP_DIR)/eco_gds.sha $(ECO_LAYOUT)/5_fill.odb
 # release 1.1 hand-off views, by the release 1.0 recipe on the ECO's database; the views are
 # written again whenever the ECO's GDS is newer
 ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
-eco-handoff: $(ECO_HANDOFF_DIR)/MANIFEST
-$(ECO_HANDOFF_DIR)/MANIFEST: $(ECO_LAYOUT)/6_final.gds
-	rm -f $@
+eco-handoff: $(ECO_DIR)/handoff.done
+$(ECO_DIR)/handoff.done: $(ECO_LAYOUT)/6_final.gds
+	rm -f $@ $(ECO_HANDOFF_DIR)/MANIFEST
 	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/6_final.gds handoff THREADS=$(THREADS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  LAYOUT_DIR=$(ECO_LAYOUT) RESULTS=$(ECO_RESULTS) REPORT_DIR=$(ECO_REPORTS) STAMP_DIR=$(ECO_DIR)/stamps
 	touch $@
