@@ -96,9 +96,10 @@ def register_name(name):
 
 # functional signatures, from the leaves up
 # Every leaf (register, clock gate or macro output, input port) gets the same random bits in
-# both netlists, drawn from its name, and every gate is evaluated on them bitwise. Equal
-# signatures stand for equal functions. Part of the bits lean to 1 and part to 0, so that wide
-# AND and OR terms are also exercised.
+# both netlists, drawn from its name, and every gate is evaluated on them bitwise. Part of the
+# bits lean to 1 and part to 0, so that wide AND and OR terms are also exercised. A signature
+# also holds a mask of the leaves that the cone reads: two cones that differ only on input
+# patterns that the bits never drew still differ there.
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
@@ -111,6 +112,15 @@ def leaf_bits(name):
     low = state.getrandbits(quarter) & state.getrandbits(quarter) & state.getrandbits(quarter)
     high = state.getrandbits(quarter) | state.getrandbits(quarter) | state.getrandbits(quarter)
     return even | (low << 2 * quarter) | (high << 3 * quarter)
+
+
+def leaf_mask(name):
+    state = random.Random(hashlib.blake2b(f"mask {name}".encode(), digest_size=8).digest())
+    return (1 << state.randrange(WIDTH)) | (1 << state.randrange(WIDTH)) | (1 << state.randrange(WIDTH))
+
+
+def leaf(name):
+    return leaf_bits(name), leaf_mask(name)
 
 
 def compile_function(function):
@@ -153,11 +163,11 @@ class Signatures:
                 continue
             driver = self.design.drivers.get(current)
             if driver is None:
-                self.values[current] = leaf_bits(f"open {current}")
+                self.values[current] = leaf(f"open {current}")
             elif driver[0] is None:
-                self.values[current] = leaf_bits(f"port {driver[1]}")
+                self.values[current] = leaf(f"port {driver[1]}")
             elif self.design.kind(driver[0]) in ("register", "gate", "macro"):
-                self.values[current] = leaf_bits(f"leaf {self.leaf_names[driver[0]]} {driver[1]}")
+                self.values[current] = leaf(f"leaf {self.leaf_names[driver[0]]} {driver[1]}")
             else:
                 name, pin = driver
                 inputs = self.design.inputs(name)
@@ -165,8 +175,11 @@ class Signatures:
                 if missing:
                     pending.extend(missing)
                     continue
-                values = {input_pin: self.values[input_net] for input_pin, input_net in inputs}
-                self.values[current] = self.function(self.design.instances[name][0], pin)(values)
+                values = {input_pin: self.values[input_net][0] for input_pin, input_net in inputs}
+                mask = 0
+                for _, input_net in inputs:
+                    mask |= self.values[input_net][1]
+                self.values[current] = (self.function(self.design.instances[name][0], pin)(values), mask)
             pending.pop()
         return self.values[net]
 
@@ -185,7 +198,7 @@ class Signatures:
 
 def informative(value):
     """A signature that few other functions share: not constant, nor nearly so."""
-    ones = bin(value).count("1")
+    ones = bin(value[0]).count("1")
     return 16 <= ones <= WIDTH - 16
 
 
@@ -203,32 +216,6 @@ class Layout(Design):
     def is_flow_buffer(self, name):
         """A buffer or delay cell that the flow put in, which synthesis did not."""
         return name is not None and name not in self.before.instances and self.kind(name) == "buffer"
-
-    def forward(self, net):
-        """A port's net, taken past the port buffer that the flow put on it."""
-        while True:
-            loads = self.loads.get(net, [])
-            if len(loads) == 1 and self.is_flow_buffer(loads[0][0]):
-                net = self.outputs(loads[0][0])[0][1]
-            else:
-                return net
-
-    def net_of(self, before_net):
-        """The database net that carries a net of the release 1.0 synthesis, or None."""
-        driver = self.before.drivers.get(before_net)
-        if driver is None:
-            return None
-        name, pin = driver
-        if name is None:
-            return self.forward(pin) if pin in self.ports else None
-        if name in self.instances:
-            cell = self.instances[name][0]
-            if self.kind(name) == "logic" and function_of(cell) != function_of(self.before.instances[name][0]):
-                return None
-            return self.instances[name][1].get(pin)
-        if self.before.kind(name) == "buffer":
-            return self.net_of(self.before.inputs(name)[0][1])
-        return None
 
     # edits, each kept in the model and written as a command
 
@@ -323,15 +310,24 @@ def main():
     before_leaf = {register_name(name): name for name in before_keys.leaf_names}
     after_leaf = {register_name(name): name for name in after_keys.leaf_names}
 
-    # every net of release 1.0 by its key, where the database still carries it
+    # every net of the database by its own function, so that the repair and resizing that the
+    # layout went through cannot mislead; nets of gates and registers go before those of
+    # buffers, delay cells and ports
+    def rank(net):
+        name = layout.drivers[net][0]
+        if name is None:
+            return 4
+        kind = layout.kind(name)
+        if kind == "buffer":
+            return 3 if layout.instances[name][0].startswith("HB") else 2
+        return {"logic": 0, "register": 1, "gate": 1, "macro": 1}.get(kind, 5)
+
+    layout_keys = Signatures(layout)
     reusable = {}
-    for net in list(before.drivers) + list(before.loads):
-        key = before_keys.of(net)
-        if not informative(key) or key in reusable:
-            continue
-        layout_net = layout.net_of(net)
-        if layout_net is not None:
-            reusable[key] = layout_net
+    for net in sorted(layout.drivers, key=rank):
+        key = layout_keys.of(net)
+        if informative(key):
+            reusable.setdefault(key, net)
 
     changed = sorted((point for point in after_points
                       if point in before_points and after_points[point] != before_points[point]),
@@ -472,6 +468,27 @@ def main():
                 layout.commands.append(f"delete_net {{{net}}}")
     touched = sorted(net for net in layout.touched
                      if net in layout.drivers or layout.loads.get(net) or net in layout.ports)
+
+    # the edited database against the new netlist at every register, gate, macro and output;
+    # the scan outputs are tied low in the RTL and driven by the chains in the layout
+    edited = Signatures(layout)
+    layout_leaf.update((register_name(name), name) for name in layout.added)
+    wrong = []
+    for (leaf, pin), key in after_points.items():
+        if leaf is None and pin.startswith("scan_out"):
+            continue
+        if leaf is None:
+            net = pin
+        elif leaf in layout_leaf and pin in layout.instances[layout_leaf[leaf]][1]:
+            net = layout.instances[layout_leaf[leaf]][1][pin]
+        else:
+            continue
+        if key is not None and edited.of(net) != key:
+            wrong.append(f"{leaf or 'port'} {pin}")
+    if wrong:
+        print(f"eco patch: {len(wrong)} endpoints of the edited database differ from the new netlist, "
+              f"{', '.join(wrong[:5])} first", file=sys.stderr)
+        return 1
 
     Path(args.edits).write_text("\n".join(layout.commands) + "\n")
     Path(args.nets).write_text("\n".join(touched) + "\n")
