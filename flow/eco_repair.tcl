@@ -17,17 +17,21 @@ close $channel
 extract_parasitics -for_timing -ext_model_file $rules
 puts "eco repair: before, worst setup [format %.2f [worst_slack -max]] ps, worst hold [format %.2f [worst_slack -min]] ps"
 
-# The release 1.0 layout meets both checks with margin, so repair at zero margins reaches only
-# the paths that the edit made. Sizes keep their footprint and no buffer of release 1.0 goes,
+# The release 1.0 layout meets setup by 19 ps and hold by 7 ps here, so a setup margin of 10 ps
+# and a hold margin just under zero reach only the paths that the edit made. At a hold margin of
+# zero the repair also pads release 1.0 paths that meet hold narrowly, which is left out. Sizes keep their footprint and no buffer of release 1.0 goes,
 # since the cells of release 1.0 must not move.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set cells_before {}
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
 
+# a larger flop has another footprint, and legalising it would move a release 1.0 cell
+set_dont_touch [all_registers]
+
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint
-repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint
+repair_timing -hold -hold_margin -0.01 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -match_cell_footprint
 
 set locked {}
 foreach inst [$block getInsts] {
