@@ -54,17 +54,26 @@ reason = "registers are 32-bit words, so byte address bits 1 and 0 are ignored, 
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_30482_", "_30483_", "_37112_", "_37113_", "_37115_", "_37119_", "_37120_", "_37121_",
+  "_37122_", "_37124_", "_37125_", "_37126_", "_48573_", "_48574_", "_48575_", "_48576_",
+  "_48577_", "_48578_", "_48579_", "_48580_", "_48581_", "_48582_", "_48583_", "_48584_",
+  "_48585_", "_48586_", "_48587_", "_48588_", "_48589_", "_48592_", "_48593_", "_48594_",
+  "_48595_", "_48596_", "_48597_", "_48598_", "_48599_", "_48626_", "_48683_", "_48684_",
+  "_48685_", "rebuffer1391", "rebuffer1394"
+]
+reason = "the 43 release 1.0 gates of the changed cones that the patch leaves without loads (make eco-patch lists them as deletions)"
 
-# The ECO stays small: the gates of the fix, the buffers that its repair adds, and the release
-# 1.0 gates that it leaves without loads.
+# Goals from the patch before the ECO was run (make eco-patch on eco/2_rtl.patch): 53 gates to
+# add, 43 release 1.0 gates left without loads, 129 nets touched.
 [[goal]]
 figure = "cells_added"
-max = 400  # the fix's own gates and their setup and hold buffers, under 1.5% of the cells
+max = 106  # the patch's 53 gates, and as many again for the repair of the edited paths
 
 [[goal]]
 figure = "cells_removed"
-max = 200  # only gates of the changed cones, which the fix leaves without loads
+max = 43  # exactly the gates that the patch leaves without loads
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000  # the changed nets and the neighbours that the router moves for them
+max = 258  # the patch's 129 nets, and as many neighbours again that the router may move
