@@ -310,6 +310,106 @@ e026a13, with the hand-off parasitics at SS, its worst path
 (``u_walker/l2_pop_3[1]`` to ``u_input/tready_q``) has 48.9 ps of setup slack,
 and the one to ``u_input/tight_q`` 58.6 ps.
 
+Review of the release 1.1 patch
+-------------------------------
+
+The release 1.1 RTL patch changes admission and the input handshake, so it was
+read in the same way, against the locked release 1.0 RTL, with the 1.1
+testbench at hand. The patch has three parts. The shift network reports
+``debt_absorbed`` while a debt is carried into a frame that is known to lose a
+beat, admission then stops counting the oldest debt that has passed stage 5,
+and ``s_axis_tready`` stays high through a source gap inside a frame.
+
+The sign-off bench check on the patched sources passed 12 of 16 items, with the
+misses of the four known runs (``w4`` 14, ``pairs,shrink`` 14, ``growth`` 1 and
+``gaps,access`` 4). Copies of the RTL with probes, not kept, then checked the
+patch directly. No debt marked absorbed was ever paid by a hold (80 such debts
+in ``w4``, 59 in ``pairs,shrink``, 5 in ``growth`` and 75 in ``gaps,access``),
+and the largest latency was 14 cycles. Three runs of 60 random segments each
+(growing, shrinking, full, short and dropped frames at full input rate, sink
+always ready) gave no latency over 14 cycles, and all of their 35 errors were
+idle cycles without credit. Two runs of 60 segments of mixed frames, with
+source gaps of 16 to 250 in 256 per cycle and random or windowed output stalls,
+had in-frame gaps of up to 243 cycles and 939 gaps of 12 cycles or more that
+ended with a beat taken into an empty input stage. Every beat was checked and
+both passed.
+
+No fault of the handshake was found. While ``s_axis_tready`` is high the input
+stage's own gate is open, and the head and skid gates open on every accepted
+beat, so no beat is taken at an edge that the skid buffer does not see (the
+fault class of R4). A gap inside a frame keeps the input stage's control gate
+open, which clocks six flops that slept in release 1.0. The idle run, whose
+link idles between frames, is not affected, because the input still drops
+``s_axis_tready`` after a last beat. The tail-keep record read by
+``debt_absorbed`` always belongs to the frame that carries the debt, because
+the record leaves when that frame's last beat leaves stage 6 and the carry ends
+no later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - A one-beat frame that grows by 4 bytes, two 2-beat frames that grow by
+       12 bytes, a 2-beat frame that shrinks by 8 bytes past a beat boundary
+       and a 3-beat frame that shrinks by 12 bytes past a beat boundary,
+       then growing frames (``w4`` draw 1). The first two extra beats are paid
+       by holds, the third is absorbed by the first shrinking frame, and the
+       cycle that the second shrinking frame frees reaches the output idle. The
+       rate rule has matched that free cycle with the second frame's extra
+       beat, so the idle cycle has no credit. The shift network can only fill
+       a free cycle with the extra beat of the frame right ahead of it. The
+       ``growth`` miss (segment 0, frame 106) and the first ``access`` miss
+       (segment 1, frame 86) have the same cause, with a frame that does not
+       add a beat between the growing and the shrinking frame. The patch
+       takes the ``w4`` misses only from 15 (release 1.0) to 14, so the
+       idle cycles of the W4 draws remain.
+     - low
+     - None. Admission cannot remove these idle cycles. The shift network
+       would have to carry an owed beat past a frame that does not shrink.
+     - ``test=w4``, ``test=growth``, ``test=gaps,access`` (all failing)
+   * - R23
+     - A burst of growing frames that fills the admission count, a dropped
+       one-beat frame, then a 12-beat frame that shrinks by 4 bytes
+       (``shrink`` segment 39, frame 384). The dropped beat leaves the output
+       idle, so the long frame, whose last beat has not yet arrived, starts
+       late and leaves it idle a second time. One credit covers two idle
+       cycles, and the second falls while the frame waits 13 cycles after it
+       was accepted. The same segments miss on release 1.0, so the patch
+       neither causes nor fixes it.
+     - low
+     - None
+     - ``test=pairs,shrink`` (failing)
+   * - R24
+     - A source that pauses inside a frame for 200 cycles now finds
+       ``s_axis_tready`` high throughout, also after the pipeline has drained
+       (the probe runs had such gaps of up to 243 cycles). The interface
+       specification (Packet streams) still says that the input is low
+       while the block is idle and rises one or two cycles after a beat is
+       presented. The specification (Admission) still counts every debt
+       that has passed stage 5 until its extra beat is sent.
+     - low
+     - Both documents should give the 1.1 rules: the input stays ready
+       between the beats of a frame unless the output stalls or the core is
+       reset, and a debt carried into a frame known to lose a beat is not
+       counted.
+     - None
+   * - R25
+     - The longest source gap inside a frame in the 1.1 runs is 10 cycles in
+       ``test=gaps,access`` and 4 in ``test=idle,backpressure``, so no run
+       lets the pipeline drain while the input stays ready, and none combines
+       long gaps with output stalls. The probe runs above reached that
+       state 939 times.
+     - low
+     - Segments with long source gaps (200 in 256 or more) and random output
+       stalls should be added to the gaps run.
+     - None
+
 Weaknesses found during implementation
 --------------------------------------
 
