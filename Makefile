@@ -40,7 +40,7 @@ include tools/flow.mk
 include tools/handoff.mk
 include tools/eco.mk
 
-.PHONY: eco-sources eco-synth eco-patch eco-read eco-edit eco-route eco-repair eco-fill eco-layout eco-handoff platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: checks-eco1 eco-sources eco-synth eco-patch eco-read eco-edit eco-route eco-repair eco-fill eco-layout eco-handoff platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -393,11 +393,15 @@ $(ECO_DIR)/handoff.done: $(ECO_LAYOUT)/6_final.gds
 
 # continuous integration: the sign-off command's function checks, then the flow's part
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
-ci-function:
+ECO_SIGNOFF_CONFIG = signoff/mannar_hrw_eco1.toml
+ci-function: eco-sources
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
 	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function_eco1 \
+	  | tee build/function_eco1.log
+	tail -1 build/function_eco1.log | grep -q '^SIGNOFF PARTIAL'
 
 ci-flow: check-floorplan early equiv
 
@@ -406,10 +410,25 @@ ci: ci-function ci-flow
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
 # views, then the command
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+# Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1 runs on its database.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 signoff: gds check-layers handoff
 	$(MAKE) checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mannar_hrw | tee build/signoff.log
+	$(MAKE) eco-handoff checks-eco1
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/mannar_hrw_eco1 \
+	  | tee build/signoff_eco1.log
+
+# the project's checks on the release 1.1 layout, its patched RTL and testbench
+ECO_CHECK_VARIABLES = DESIGN_JSON=eco/design.json BENCH=$(ECO_SRC)/tb/mannar_hrw_tb.sv LAYOUT_DIR=$(ECO_LAYOUT) \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RESULTS=$(ECO_RESULTS) REPORT_DIR=$(ECO_REPORTS) \
+  STAMP_DIR=$(ECO_DIR)/stamps CHECK_DIR=$(ECO_DIR)/checks
+checks-eco1: $(ECO_DIR)/handoff.done
+	cp $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/3_place.def $(ECO_LAYOUT)/
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/6_final.gds -o $(ECO_HANDOFF_DIR)/MANIFEST -o $(ECO_LAYOUT)/2_floorplan.def \
+	  -o $(ECO_LAYOUT)/3_place.def checks check-layers \
+	  $(ECO_CHECK_VARIABLES)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
