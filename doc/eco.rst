@@ -26,7 +26,7 @@ Target               Result                                                     
 ``eco-edit``         edits applied, new cells placed, new scan flops stitched,       ``build/eco/layout/2_edit.*``
                      global routes of the changed nets
 ``eco-route``        detailed route of the changed nets                              ``build/eco/layout/3_route.*``
-``eco-repair``       setup and hold repair at zero margins, and its own route        ``build/eco/layout/4_repair.*``
+``eco-repair``       setup and hold repair of the edited paths, and its own route    ``build/eco/layout/4_repair.*``
 ``eco-fill``         fillers, and the check that no release 1.0 cell moved           ``build/eco/layout/5_fill.*``
 ``eco-layout``       final database, netlist, DEF and GDS by the release 1.0         ``build/eco/layout/6_final.*``
                      finishing stages, timing after the ECO
@@ -97,10 +97,14 @@ were edited within one incremental session, so the edits, the placement and
 the incremental global route are one step. That session removes the wires of
 the nets whose pins changed, and the detailed route then wires them again.
 
-Repair runs at zero setup and hold margins. Release 1.0 meets both checks
-with margin, so only the paths that the edit made are repaired. Sizing keeps
-each cell's footprint and no buffer is removed, so that no release 1.0 cell
-has to move. The fill step compares every release 1.0 cell with its place and
+Repair runs at a setup margin of 10 ps and a hold margin just under zero.
+Release 1.0 meets setup by 19.7 ps and hold by 7.1 ps on these parasitics,
+so only the paths that the edit made are repaired. At a hold margin of zero
+the repair also pads release 1.0 paths that meet hold narrowly (160 buffers
+on the first run), which is left out. Sizing keeps each cell's footprint,
+registers keep their size and no buffer is removed, so that no release 1.0
+cell has to move. A flop sized up on the first run was legalized one place
+aside. The fill step compares every release 1.0 cell with its place and
 orientation in the read step and fails if one moved.
 
 Frozen figures
@@ -110,5 +114,6 @@ The ``[frozen]`` table of the sign-off configuration starts from the release
 1.0 layout and keeps its ports, pins, pin order, outline, placement and clock
 tree. The release 1.0 gates that the fix removes, and a new flop on the clock
 tree, must be listed under ``except`` with the reason. The summary in
-``build/eco/patch/summary.txt`` lists both. The goals are at most 400 cells
-added, 200 removed and 1,000 nets rerouted.
+``build/eco/patch/summary.txt`` lists both. The goals were set from the
+patch's summary before the ECO was run: 53 gates to add, 43 to remove and 129
+nets touched gave at most 106 cells added, 43 removed and 258 nets rerouted.
