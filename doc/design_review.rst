@@ -478,6 +478,21 @@ of it.
        commits e109197, df6321f and b36ac69, in 50 of 50 random draws of the
        frames.
      - low
-     - None yet. Admission would have to know that an extra beat leaves in a
-       cycle freed by a shrinking frame.
-     - None. The sequence is not in a run of the sign-off list.
+     - Release 1.1 (``eco/2_rtl.patch``): admission stops counting a debt
+       carried into a frame known to lose a beat, and the input stays ready
+       through a source gap inside a frame. The probe's draws then give no
+       idle cycle. The ``w4`` run's draws with two shrinking frames still
+       miss (15 on release 1.0, 14 on release 1.1), for the cause given in
+       R22, so W4 is open in release 1.1.
+     - ``test=w4`` (failing, listed as open in the release 1.1 sign-off)
+   * - W5
+     - A growing frame, then a source gap or a dropped frame, then a hold by
+       the input. The rate rule of the interface specification counts every
+       source gap and every dropped beat as a credit, also where the extra
+       beat owed ahead fills its cycle. A hold that later repays the same
+       extra beat then reaches the output as an idle cycle that the rule
+       excuses. Read strictly, so that such a slot is no credit, the drops run
+       misses 15 cycles on release 1.0 and on the release 1.1 RTL.
+     - low
+     - None. The rule is kept as the interface specification states it.
+     - None (the stricter reading was run once and is not in the list)

@@ -66,7 +66,9 @@ rewritten as the specification's rules give, or not at all.
 beat presented then raises it one or two cycles later, and the source must keep
 the beat valid, as AXI4-Stream requires. It can also be held low ahead of a
 first beat, to keep the latency bound or to make room for a table access, and
-within a frame when the output is stalled.
+within a frame when the output is stalled. In release 1.1 the input stays
+ready through a gap of the source inside a frame, however long, unless the
+output stalls.
 
 ``m_axis_tvalid`` is never withdrawn once raised, and data do not change until
 the beat is taken. Frames leave in the order they arrive, without gaps inside a

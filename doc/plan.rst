@@ -286,7 +286,10 @@ later beat of a frame takes the drop of its first beat. A debt in stage 2, 4
 or 5 counts only while another beat follows it directly, because an extra
 beat followed by an empty slot leaves in that slot. A debt in stage 3 always
 counts, because the stage loads do not keep the slot behind it. Debts that have passed stage 5 are kept in
-frame order until the shift network sends their extra beat. A first beat is
+frame order until the shift network sends their extra beat. In release 1.1
+the oldest of them is no longer counted while it is carried into a frame that
+is known to lose a beat, since that frame's free cycle takes the extra beat
+and no hold follows. A first beat is
 admitted while the counted debts ahead of it number at most 5, or at most 4
 while a table access waits. The count is taken in the cycle before the first
 beat can be accepted (``s_axis_tready`` comes from a register), and it includes
