@@ -6,7 +6,45 @@ egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
 These notes give what the chip must provide around it. Their figures are those
 of the release 1.0 layout and its hand-off views, recorded in
-``runs/011_release_1_0.rst``.
+``runs/011_release_1_0.rst``, and the section on release 1.1 gives what its
+ECO changed.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the admission logic of the input stage by an ECO on the
+release 1.0 layout. Its ports, pins, pin order, outline, power grid, bump
+pads, clock tree and scan chains are those of release 1.0, and no release 1.0
+cell moved, so the placement rule, the clocks and the port constraints below
+stand unchanged. The netlist, the GDS, the parasitics and the timing models
+change, and the chip must take all the release 1.1 views together
+(``build/eco/handoff`` from ``make eco-handoff``).
+
+The figures of the release 1.1 views that differ from those below, from the
+hand-off check and the insertion report of the release 1.1 layout:
+
+=====================================  ================  ================
+Figure                                 Release 1.0       Release 1.1
+=====================================  ================  ================
+``m_axis_tvalid`` clock-to-output      573.4 / 327.5 ps  627.1 / 356.3 ps
+(SS / FF)
+``s_axis_tready`` clock-to-output      437.5 / 242.2 ps  439.3 / 243.1 ps
+``s_axis_tvalid`` setup (SS / FF)      123.2 / 63.4 ps   163.5 / 84.7 ps
+``s_axis_tvalid`` hold (SS / FF)       175.4 / 103.0 ps  164.5 / 94.5 ps
+``core_rst_n`` setup (SS / FF)         36.3 / 21.2 ps    28.8 / 7.6 ps
+``core_rst_n`` hold (SS / FF)          144.8 / 93.7 ps   157.2 / 99.8 ps
+``core_clk`` register arrival at SS    263.9 ps          264.1 ps
+(late mean)
+=====================================  ================  ================
+
+The clock-to-output of ``m_axis_tvalid`` grew by 54 ps at SS. Its path starts
+at the core reset register, whose inverter tree also feeds the changed
+admission logic (the ready flop is cleared by the reset), and the ECO changed
+the loads of that tree. The path still meets the packet-out budget of the
+specification, with 64.5 ps of slack in the worst-path report of the release
+1.1 layout (125.5 ps in release 1.0). The other outputs and inputs of the tables below, the macro
+arrivals and ``axil_clk`` are unchanged to 0.1 ps. The scan chain description
+lists the same 16 chains of 10,360 flops.
 
 Outline and pins
 ----------------
