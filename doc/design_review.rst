@@ -483,7 +483,10 @@ of it.
        through a source gap inside a frame. The probe's draws then give no
        idle cycle. The ``w4`` run's draws with two shrinking frames still
        miss (15 on release 1.0, 14 on release 1.1), for the cause given in
-       R22, so W4 is open in release 1.1.
+       R22, so W4 is open in release 1.1. A fourth change, which holds the
+       input at the stall of an extra beat, took them to 5 but added 3 misses
+       in the access run, and was not taken
+       (``runs/014_input_hold_at_the_stall.rst``).
      - ``test=w4`` (failing, listed as open in the release 1.1 sign-off)
    * - W5
      - A growing frame, then a source gap or a dropped frame, then a hold by
