@@ -1,10 +1,26 @@
 Release 1.1 ECO
 ===============
 
-The release 1.1 RTL fix (``eco/2_rtl.patch``, commit 8ff1d44) was applied to
-the release 1.0 routed database by ``make eco-handoff THREADS=8`` on commit
-2c1fa47. The release 1.0 database was up to date, so the run started from
-the patched sources. It took about two minutes to the checked hand-off views.
+Release 1.1 changes the admission logic of release 1.0 by a functional ECO on
+its final routed database. The rate rule of the release 1.1 testbench, run on
+the release 1.0 RTL, gave the misses of ``012_rate_rule_on_release_1_0.rst``
+(``w4`` 15, ``gaps,access`` 30, ``pairs,shrink`` 14, ``growth`` 1), and the
+RTL patch ``eco/2_rtl.patch`` answers them in three changes:
+
+* the shift network reports a debt carried into a frame that is known to lose
+  a beat (``debt_absorbed``), and admission stops counting that debt,
+* ``s_axis_tready`` stays high through a gap of the source inside a frame,
+  which removes the two-cycle wake-up hold after every such gap,
+* the top level wires the new signal. No register is added.
+
+On the patched RTL the release 1.1 runs still miss ``w4`` 14, ``gaps,access``
+4, ``pairs,shrink`` 14 and ``growth`` 1 (design review W4, R22 and R23), so
+four runs of the list stand open.
+
+The ECO was first run by ``make eco-handoff THREADS=8`` on commit 2c1fa47,
+with the release 1.0 database up to date, and took about two minutes to the
+checked hand-off views. The release run below repeated it from an empty build
+folder with the same figures.
 
 ============================  ========  =============================================
 Step                          Time (s)  Result
@@ -38,8 +54,15 @@ Mode           Setup before      Setup after      Hold before      Hold after
 ``scan``       +5,526.19         +5,524.48        +7.13            +7.12
 =============  ================  ===============  ===============  ==============
 
-Before repair the new cones missed setup by 28.5 ps. Repair at a setup margin
-of 10 ps sized 12 cells of the path, without buffers, and reached +10.8 ps.
+Before repair the new cones missed setup by 28.5 ps, on the path from
+``u_walker/l1_pop_3[0]`` to ``u_input/tight_q``. Repair at a setup margin of
+10 ps sized 12 cells of the path, without buffers, and reached +10.8 ps. The
+worst setup path of the final layout at SS, from the hand-off's worst-path
+report, runs from ``s_axis_tvalid`` to ``u_input/tready_q`` with 10.8 ps in
+that report, and the worst register-to-register path from
+``u_walker/l1_pop_3[0]`` to ``u_input/tready_q`` with 16.2 ps. The worst hold
+path at FF is unchanged, from ``s_axil_awaddr[6]`` to
+``u_axil/write_address_q[4]`` with 7.4 ps.
 
 Sign-off
 --------
@@ -99,13 +122,59 @@ before it writes the edits. The stand-in then passed the same subset with 279
 cells added (205 of them hold buffers for macro address inputs), 144 removed
 and the new flop stitched into chain 6.
 
+Release run
+-----------
+
+``make signoff THREADS=8 ECO_SIGNOFF_FLAGS=--record`` on commit 7cd2df8, from
+a clean clone with an empty build folder, rebuilt release 1.0 to GDS, ran the
+ECO, the project's checks on both final layouts and the whole sign-off of both
+configurations in 46.3 minutes. The clone had no lock folder beside it, so
+both runs give the lock check as not applicable. ``signoff lock`` in the
+checkout gave ``LOCK PASS`` (17 files)::
+
+  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN mannar_hrw_eco1 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+  PASS  frozen       7 of 7 items passed, 119 s
+  PASS  equiv        6 of 6 items passed, 541 s
+  PASS  rtl          7 of 7 items passed, 738 s
+  OPEN  bench        12 of 16 items passed, 748 s
+  OPEN  gatesim      16 of 24 items passed, 809 s
+  OPEN  coverage     1 of 2 items passed, 540 s
+  OPEN  mutants      0 of 1 items passed, 687 s
+  PASS  drc          3 of 3 items passed, 818 s
+  PASS  goals        6 of 6 items passed, 0 s
+
+==========================  ===========  ===========
+Figure                      Release 1.0  Release 1.1
+==========================  ===========  ===========
+Setup slack, SS (ps)        +31.5        +16.8
+Hold slack, FF (ps)         +6.99        +6.99
+Cells after synthesis       29,628       29,706
+Cell area (um2)             6,273.7      6,275.2
+Utilization, routed         54.43%       54.44%
+Power at TT (mW)            26.90        26.90
+Static drop, worst rail     2.62%        2.62%
+Port-register skew (ps)     10.0         10.0
+Idle over full load         2.9%         2.9%
+Port arrival spread (ps)    13.9         13.7
+SLVT share                  1.87%        1.93%
+==========================  ===========  ===========
+
+Every project check passed on both layouts (scan shift through 16 chains of
+10,360 flops, four-state reset, SLVT, utilization, idle power, port arrival,
+mixed-growth rate, layer check, hand-off check). The bench, gate-level,
+coverage and mutant checks of release 1.1 stand open in ``signoff/pending``:
+the four runs that miss the rate rule fail on the RTL and on both netlists,
+and coverage and the mutant draw need every run to pass first. The routed
+layout of release 1.1 is ``013_routed_layout.png``. Its 19 record figures are
+in ``signoff.csv``.
+
 Not run
 -------
 
-The bench, gate simulation, coverage, mutants, the RTL check, structure,
-crossings, the power grid, IR drop, power, DRC and LVS were not run on the
-release 1.1 layout, nor were the project's own checks (scan shift, reset
-simulation, idle power, port arrival). The goals check was left out because
-it also needs the bench's figures. The figures above are compared with the
-goals by hand. The goals were set from the patch's summary (53 gates to add,
-43 to remove, 129 nets touched) before the ECO of the release run.
+Coverage and the mutant draw of the patched RTL could not run while four runs
+fail. The goals were set from the patch's summary (53 gates to add, 43 to
+remove, 129 nets touched) before the ECO of the release run. A new register
+on a scan chain was run only on the stand-in change, since the patch adds
+none.

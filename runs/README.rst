@@ -200,13 +200,14 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 29,628 cells, 6,274 um2, 54.4%; 30 of 30 and 20 of 20 mutants caught
      - ``011_release_1_0.rst``
-   * - release 1.1 ECO on the release 1.0 routed database
-     - 2c1fa47
-     - GDS and hand-off views; sign-off subset frozen, equiv, placement, routing, timing: all passed
+   * - release 1.1 ECO on the release 1.0 routed database (release run)
+     - 7cd2df8
+     - GDS and hand-off views; sign-off OPEN (bench, gate-level, coverage and
+       mutants wait on four rate runs), every other check passed
      - +16.8 in sign-off
      - 0
      - +6.99 at FF in sign-off
      - incremental global route of the changed nets
-     - 0 router markers; DRC not run
+     - 0 router markers, 0 DRC beyond a stock block's
      - 53 cells added, 43 removed, 12 resized, 0 moved; 211 nets rerouted
      - ``013_release_1_1_eco.rst``
