@@ -138,6 +138,27 @@ with the same mixed segment under the rate check.
 Results
 -------
 
+In the whole sign-off run of release 1.1 (``runs/013_release_1_1_eco.rst``,
+commit 7cd2df8), eight of the twelve runs of the 1.1 list passed on the
+patched RTL and on both netlists, the workload run with a throughput of 100%
+and a latency of 14 cycles. Four runs miss the exact rate rule, as they do on
+the release 1.0 RTL with more misses:
+
+=====================  ===================  ===================
+Run                    Release 1.0 RTL      Release 1.1 RTL
+=====================  ===================  ===================
+``w4``                 15                   14
+``gaps,access``        30                   4
+``pairs,shrink``       14                   14
+``growth``             1                    1
+=====================  ===================  ===================
+
+Each figure is the number of idle output cycles without a credit. They stand
+open in the sign-off of release 1.1, with their causes in the design review
+(W4, R22 and R23). Coverage and the mutant draw of the patched RTL are not
+counted while a run fails, so they are open too. ``make checks-eco1`` runs
+the mixed-growth rate on the patched RTL with the 1.1 testbench at 100%.
+
 In the whole sign-off run of release 1.0 (``runs/011_release_1_0.rst``),
 every run of the list passed on the RTL and, from three random starts and
 from all ones, on the synthesized and the routed netlists. The workload run
