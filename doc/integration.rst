@@ -21,7 +21,8 @@ change, and the chip must take all the release 1.1 views together
 (``build/eco/handoff`` from ``make eco-handoff``).
 
 The figures of the release 1.1 views that differ from those below, from the
-hand-off check and the insertion report of the release 1.1 layout:
+hand-off check and the insertion report of the release 1.1 layout in the
+release run on commit 7cd2df8 (``runs/013_release_1_1_eco.rst``):
 
 =====================================  ================  ================
 Figure                                 Release 1.0       Release 1.1
