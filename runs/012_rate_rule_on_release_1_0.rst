@@ -10,6 +10,12 @@ and ``access``. It was run by the sign-off bench check (Verilator) on
   signoff run build/tmp_eco1.toml --only design,bench -j 4 --out build/signoff/rule_loose
   FAIL  bench        12 of 16 items passed, 94 s
 
+``build/tmp_eco1.toml`` was a configuration kept in the build folder with the
+release 1.1 design description and the macros of the sign-off configuration,
+before ``signoff/mannar_hrw_eco1.toml`` existed. With only the testbench patch
+applied, ``signoff run signoff/mannar_hrw_eco1.toml --only design,bench`` runs
+the same bench.
+
 The twelve runs took 3.6 s of simulation together (2.7 s of it the drops
 run), against the 40 s allowed. The runs that pass are ``workload``,
 ``idle,backpressure``, ``table`` with both seeds, ``drops``, ``registers``,
