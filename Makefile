@@ -38,9 +38,8 @@ endef
 
 include tools/flow.mk
 include tools/handoff.mk
-include tools/eco.mk
 
-.PHONY: checks-eco1 eco-sources eco-synth eco-patch eco-read eco-edit eco-route eco-repair eco-fill eco-layout eco-handoff platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -291,117 +290,13 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 6
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
 
-# release 1.1: the locked RTL and the testbench of release 1.0, copied into the build folder
-# with the patches of eco/ applied in order, and the bench's cases generated from the patched copy
-ECO_DIR = build/eco
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-STAMP_eco_sources = $(ECO_PATCHES) $(sort $(shell find rtl tb tests model models -type f))
-eco-sources: $(ECO_SRC)/.built
-$(ECO_SRC)/.built: $(STAMP_DIR)/eco_sources.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests model models $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(patch)$(newline))
-	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases
-	touch $@
-
-# release 1.1 synthesis: the patched RTL with the synthesis script and constraints of release 1.0
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-STAMP_eco_synth = tools/synth.tcl tools/flow.mk $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
-eco-synth: $(ECO_SYNTH_DIR)/netlist.v
-$(ECO_SYNTH_DIR)/netlist.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/netlist.v: RTL = $(ECO_RTL)
-$(ECO_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/.built $(PLATFORM_DIR)/.built
-	$(synthesize)
-
-# release 1.1 patch: the registers, clock gate enables, macro inputs and outputs whose cones
-# changed, as network edits of the release 1.0 routed database
-ECO_PATCH_DIR = $(ECO_DIR)/patch
-STAMP_eco_patch = flow/eco_patch.py flow/scan_description.py
-eco-patch: $(ECO_PATCH_DIR)/edits.tcl
-$(ECO_PATCH_DIR)/edits.tcl: $(STAMP_DIR)/eco_patch.sha $(ECO_SYNTH_DIR)/netlist.v $(SYNTH_DIR)/netlist.v $(LAYOUT_DIR)/6_final.gds
-	mkdir -p $(ECO_PATCH_DIR)
-	python3 flow/eco_patch.py --top $(TOP) --before $(SYNTH_DIR)/netlist.v --after $(ECO_SYNTH_DIR)/netlist.v \
-	  --layout $(LAYOUT_DIR)/6_final.v --liberty $(SLOW_LIBS) --edits $@.new --summary $(ECO_PATCH_DIR)/summary.txt \
-	  --nets $(ECO_PATCH_DIR)/nets.txt
-	mv $@.new $@
-
-# release 1.1 layout, step by step from the release 1.0 routed database: fillers out, the edits
-# placed beside their neighbours with every release 1.0 cell locked, the changed nets routed,
-# setup and hold repaired at zero margins, fillers back, then the final database and GDS as the
-# release 1.0 flow makes them
-ECO_LAYOUT = $(ECO_DIR)/layout
-ECO_REPORTS = $(ECO_DIR)/reports
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/mannar_hrw/base
-STAMP_eco_read = flow/eco_read.tcl flow/report_corners.tcl tools/eco.mk tools/flow.mk
-STAMP_eco_edit = flow/eco_edit.tcl flow/eco_scan.tcl tools/eco.mk
-STAMP_eco_route = flow/eco_route.tcl tools/eco.mk
-STAMP_eco_repair = flow/eco_repair.tcl $(FLOW_SDC) tools/eco.mk
-STAMP_eco_fill = flow/eco_fill.tcl tools/eco.mk
-STAMP_eco_gds = flow/config.mk flow/report_corners.tcl tools/flow.mk
-
-eco-read: $(ECO_LAYOUT)/1_read.odb
-$(ECO_LAYOUT)/1_read.odb: $(STAMP_DIR)/eco_read.sha $(LAYOUT_DIR)/6_final.gds
-	mkdir -p $(ECO_LAYOUT) $(ECO_REPORTS)
-	$(call eco_step,read,$(RESULTS)/6_final.odb,$@)
-	$(foreach mode,func scan,$(call report_corners,$(RESULTS)/6_final.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
-	  $(ECO_REPORTS)/before.$(mode).rpt)$(newline))
-
-eco-edit: $(ECO_LAYOUT)/2_edit.odb
-$(ECO_LAYOUT)/2_edit.odb: $(STAMP_DIR)/eco_edit.sha $(ECO_LAYOUT)/1_read.odb $(ECO_PATCH_DIR)/edits.tcl
-	$(call eco_step,edit,$(ECO_LAYOUT)/1_read.odb,$@)
-
-eco-route: $(ECO_LAYOUT)/3_route.odb
-$(ECO_LAYOUT)/3_route.odb: $(STAMP_DIR)/eco_route.sha $(ECO_LAYOUT)/2_edit.odb
-	$(call eco_step,route,$(ECO_LAYOUT)/2_edit.odb,$@)
-	test ! -s $(@:.odb=.drc) || { echo "ECO route: the router left violations"; exit 1; }
-
-eco-repair: $(ECO_LAYOUT)/4_repair.odb
-$(ECO_LAYOUT)/4_repair.odb: $(STAMP_DIR)/eco_repair.sha $(ECO_LAYOUT)/3_route.odb
-	rm -f $(@:.odb=.drc)
-	$(call eco_step,repair,$(ECO_LAYOUT)/3_route.odb,$@)
-	test ! -s $(@:.odb=.drc) || { echo "ECO repair: the router left violations"; exit 1; }
-
-eco-fill: $(ECO_LAYOUT)/5_fill.odb
-$(ECO_LAYOUT)/5_fill.odb: $(STAMP_DIR)/eco_fill.sha $(ECO_LAYOUT)/4_repair.odb
-	$(call eco_step,fill,$(ECO_LAYOUT)/4_repair.odb,$@)
-
-eco-layout: $(ECO_LAYOUT)/6_final.gds
-$(ECO_LAYOUT)/6_final.gds: $(STAMP_DIR)/eco_gds.sha $(ECO_LAYOUT)/5_fill.odb
-	rm -rf $(ECO_FLOW_DIR) $(ECO_LAYOUT)/6_* && mkdir -p $(ECO_RESULTS)
-	cp $(ECO_LAYOUT)/5_fill.odb $(ECO_RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(call eco_stages,do-finish do-gds,gds)
-	$(call write_def,$(ECO_RESULTS)/6_final.odb,$(ECO_LAYOUT)/6_final.def)
-	cp $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT)/6_final.v
-	$(foreach mode,func scan,$(call report_corners,$(ECO_RESULTS)/6_final.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
-	  $(ECO_REPORTS)/after.$(mode).rpt)$(newline))
-	cp $(ECO_RESULTS)/6_final.gds $@.new
-	mv $@.new $@
-
-# release 1.1 hand-off views, by the release 1.0 recipe on the ECO's database; the views are
-# written again whenever the ECO's GDS is newer
-ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
-eco-handoff: $(ECO_DIR)/handoff.done
-$(ECO_DIR)/handoff.done: $(ECO_LAYOUT)/6_final.gds
-	rm -f $@ $(ECO_HANDOFF_DIR)/MANIFEST
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/6_final.gds handoff THREADS=$(THREADS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	  LAYOUT_DIR=$(ECO_LAYOUT) RESULTS=$(ECO_RESULTS) REPORT_DIR=$(ECO_REPORTS) STAMP_DIR=$(ECO_DIR)/stamps
-	touch $@
-
 # continuous integration: the sign-off command's function checks, then the flow's part
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
-ECO_SIGNOFF_CONFIG = signoff/mannar_hrw_eco1.toml
-ci-function: eco-sources
+ci-function:
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
 	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function_eco1 \
-	  | tee build/function_eco1.log
-	tail -1 build/function_eco1.log | grep -q '^SIGNOFF PARTIAL'
 
 ci-flow: check-floorplan early equiv
 
@@ -410,25 +305,10 @@ ci: ci-function ci-flow
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
 # views, then the command
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
-# Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1 runs on its database.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
 signoff: gds check-layers handoff
 	$(MAKE) checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mannar_hrw | tee build/signoff.log
-	$(MAKE) eco-handoff checks-eco1
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/mannar_hrw_eco1 \
-	  | tee build/signoff_eco1.log
-
-# the project's checks on the release 1.1 layout, its patched RTL and testbench
-ECO_CHECK_VARIABLES = DESIGN_JSON=eco/design.json BENCH=$(ECO_SRC)/tb/mannar_hrw_tb.sv LAYOUT_DIR=$(ECO_LAYOUT) \
-  HANDOFF_DIR=$(ECO_HANDOFF_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RESULTS=$(ECO_RESULTS) REPORT_DIR=$(ECO_REPORTS) \
-  STAMP_DIR=$(ECO_DIR)/stamps CHECK_DIR=$(ECO_DIR)/checks
-checks-eco1: $(ECO_DIR)/handoff.done
-	cp $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/3_place.def $(ECO_LAYOUT)/
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/6_final.gds -o $(ECO_HANDOFF_DIR)/MANIFEST -o $(ECO_LAYOUT)/2_floorplan.def \
-	  -o $(ECO_LAYOUT)/3_place.def checks check-layers \
-	  $(ECO_CHECK_VARIABLES)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early

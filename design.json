@@ -54,17 +54,17 @@
     "seconds": 1,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=backpressure",
+      "+test=idle,backpressure",
       "+test=table",
+      "+test=table +seed=2",
       "+test=growth",
-      "+test=pairs",
+      "+test=pairs,shrink",
       "+test=drops",
       "+test=registers",
       "+test=reset",
       "+test=reset_min",
-      "+test=shrink",
-      "+test=table +seed=2"
+      "+test=w4",
+      "+test=gaps,access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,6 +19,7 @@ module hrw_input #(
   input  logic [5:1]   stage_valid,
   input  logic [5:1]   stage_debt,
   input  logic         extra_beat,
+  input  logic         debt_absorbed,
   input  logic         lag_debt,
   input  logic         tail_pop,
 
@@ -136,7 +137,8 @@ module hrw_input #(
     holds_ahead = {3'b000, head_valid & head_debt} + {3'b000, skid_valid & skid_debt} + {3'b000, lag_debt};
     for (int k = 1; k <= 5; k++)
       holds_ahead = holds_ahead + {3'b000, stage_hard[k]};
-    for (int k = 0; k < 4; k++)
+    holds_ahead = holds_ahead + {3'b000, shift_debt_q[0] & ~debt_absorbed};
+    for (int k = 1; k < 4; k++)
       holds_ahead = holds_ahead + {3'b000, shift_debt_q[k]};
   end
 
@@ -156,7 +158,9 @@ module hrw_input #(
   // a first beat admitted with no spare hold must not start late at stage 6
   assign tight_next = (accept & input_debt) ? (holds_ahead + 4'd1 >= hold_limit) : (holds_ahead >= hold_limit);
 
-  assign tready_next = ~reset_port & ~full_next & admit & (tvalid_q | s_axis_tvalid);
+  // Inside a frame the input stays ready through a gap in the source, since
+  // waking up again would hold the next beat for two cycles.
+  assign tready_next = ~reset_port & ~full_next & admit & (tvalid_q | s_axis_tvalid | ~expect_first_next);
 
   // debts that left stage 5, oldest first, set where a beat follows
   // The shift network reports each extra beat once it is sent, so the entries

@@ -33,6 +33,7 @@ module hrw_shift #(
   output logic [31:0]  shift_user,
   output logic         shift_hold,
   output logic         extra_beat,
+  output logic         debt_absorbed,
   output logic         lag_debt,
   output logic         tail_pop,
   output logic         mtu_event
@@ -188,6 +189,7 @@ module hrw_shift #(
   logic                ahead_over;
   logic                lag_start;
   logic                lag_unknown;
+  logic [Classes-1:0]  carry_class;
   logic                emit;
   logic                out_last;
   logic                out_over;
@@ -407,6 +409,12 @@ module hrw_shift #(
   assign debt_next = owe ? debt & owe_next : owe_next & (~stage6_shrink | lag_unknown);
   assign extra_beat = shift_ready & owe & debt & ~owe_next;
   assign lag_debt = shift_ready & ~owe & stage6_live & stage6_shrink & ~stage6_last & lag_unknown;
+
+  // A debt carried into a shrinking frame, from the extra beat before it or
+  // from its own late start, ends without a hold when that frame is known to
+  // lose a beat, so admission stops counting it then.
+  assign carry_class = residue_last ? stage6_class : residue_class;
+  assign debt_absorbed = owe & debt & (~residue_last | owe_next) & tail_known & ~shrink_tail_of(carry_class, tail_keep);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -162,6 +162,7 @@ module mannar_hrw #(
   logic         shift_hold;
   logic         shift_ready;
   logic         extra_beat;
+  logic         debt_absorbed;
   logic         lag_debt;
   logic         tail_pop;
   logic         tail_known;
@@ -289,6 +290,7 @@ module mannar_hrw #(
     .stage_valid    (stage_valid),
     .stage_debt     (stage_debt),
     .extra_beat     (extra_beat),
+    .debt_absorbed  (debt_absorbed),
     .lag_debt       (lag_debt),
     .tail_pop       (tail_pop),
     .beat_valid     (beat_valid),
@@ -527,6 +529,7 @@ module mannar_hrw #(
     .shift_user  (shift_user),
     .shift_hold  (shift_hold),
     .extra_beat  (extra_beat),
+    .debt_absorbed (debt_absorbed),
     .lag_debt    (lag_debt),
     .tail_pop    (tail_pop),
     .mtu_event   (mtu_event)

@@ -90,7 +90,5 @@ min = 100
 figure = "bench_latency_cycles"
 max = 14
 
-# outline fixed at RTL freeze: 168.885 x 112.590 um, 3:2, 46% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 19015
+# the outline is fixed again at the release 2.0 RTL freeze, 3:2 at 46% starting utilization
+# (release 1.0: 168.885 x 112.590 um, 19,015 um2)

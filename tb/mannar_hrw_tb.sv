@@ -18,6 +18,8 @@ module mannar_hrw_tb;
   localparam int CAUSE_UNDERFLOW = 5;
 
   localparam int LATENCY_LIMIT = 14;
+  localparam int WAIT_AGE = 9;
+  localparam int CREDIT_WINDOW = 14;
   localparam int RESET_CYCLES = 16;
   localparam int READY_LIMIT = 8;
   localparam int SETTLE_CYCLES = 64;
@@ -38,9 +40,7 @@ module mannar_hrw_tb;
   localparam logic [1:0] DECERR = 2'b11;
 
   localparam int CTRL_LATENCY = 0;
-  localparam int CTRL_RATE = 1;
   localparam int CTRL_PAIR = 2;
-  localparam int CTRL_GROUP_START = 3;
   localparam int CTRL_FIGURE = 4;
   localparam int CTRL_WAKE = 5;
 
@@ -80,6 +80,11 @@ module mannar_hrw_tb;
   localparam int OUTCOME_DROPPED = 3;
   localparam int OUTCOME_LOST = 4;
   localparam int OUTCOME_DURING = 5;
+
+  localparam int SLOT_GAP = 0;
+  localparam int SLOT_ACCESS_HOLD = 1;
+  localparam int SLOT_DROPPED = 2;
+  localparam int SLOT_SHRINK = 3;
 
   // clocks, with register port stimulus a quarter period after a core_clk edge and packet stimulus
   // three eighths after it, so that no input moves at an edge of either clock
@@ -182,7 +187,9 @@ module mannar_hrw_tb;
   );
 
   // cases
+  localparam string CASE_DIRECTORY = "tests/cases/";
   string test_name = "workload";
+  string case_set = "";
   int seed = 1;
   logic [31:0] header [0:31];
   logic [127:0] frame_mem [0:FRAMES_MAX-1];
@@ -201,7 +208,7 @@ module mannar_hrw_tb;
   longint pass_beats = 0;
   bit cases_loaded = 1'b0;
   int rate_cases = 0;
-  int rate_cases_over = 0;
+  int rate_cases_missed = 0;
 
   // bench state
   typedef struct {
@@ -283,14 +290,26 @@ module mannar_hrw_tb;
   longint figure_beats = 0;
   realtime figure_first_ns = 0;
   realtime figure_last_ns = 0;
-  longint rate_last = -1;
-  int rate_idle = 0;
-  int rate_allowed = 0;
-  int dropped_beats = 0;
   string rate_case = "";
+  int segment_now = -1;
   longint pair_first_edge = -1;
   int pair_frame = -1;
   int pair_beats = 0;
+  // rate rule: credits by the edge that made them, extra beats owed, the table access in progress
+  bit rate_judged = 1'b0;
+  longint credit_edges [$];
+  int owed_beats = 0;
+  bit access_open = 1'b0;
+  bit access_credited = 1'b0;
+  int idle_waiting = 0;
+  int credits_used = 0;
+  int beats_paid = 0;
+  int rate_misses = 0;
+  int credits_made [4] = '{0, 0, 0, 0};
+  longint idle_total = 0;
+  longint credits_total = 0;
+  int misses_total = 0;
+  int segments_judged = 0;
   bit epoch_tracking = 1'b0;
   bit epoch_open = 1'b0;
   longint epoch_accepts [$];
@@ -397,6 +416,9 @@ module mannar_hrw_tb;
   endfunction
 
   task automatic finish_run();
+    if (segments_judged > 0)
+      $display("rate rule: %0d segments judged, %0d idle cycles while frames waited, %0d credits, %0d missed",
+               segments_judged, idle_total, credits_total, misses_total);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count == 0) begin
       $display("run %s: %0d frames out, largest latency %0d cycles", test_name, frames_out_seen, latency_max);
@@ -456,10 +478,73 @@ module mannar_hrw_tb;
     return frame_count > 0 ? seq % frame_count : 0;
   endfunction
 
+  // rate rule, input side
+  function automatic void clear_rate_state();
+    credit_edges.delete();
+    owed_beats = 0;
+    access_open = 1'b0;
+  endfunction
+
+  // A free slot pays the oldest extra beat owed. A source gap and a dropped beat are credits all the
+  // same, a shrinking frame's first beat only where it paid nothing, and a hold by the block only
+  // once for each table access, while the access is outstanding, and where it paid nothing.
+  function automatic void free_slot(int kind);
+    bit paid;
+    paid = owed_beats > 0;
+    if (paid) begin
+      owed_beats--;
+      beats_paid++;
+    end
+    if (paid && kind != SLOT_GAP && kind != SLOT_DROPPED)
+      return;
+    if (kind == SLOT_ACCESS_HOLD) begin
+      if (!access_open || access_credited)
+        return;
+      access_credited = 1'b1;
+    end
+    while (credit_edges.size() > 0 && edge_count - credit_edges[0] > CREDIT_WINDOW)
+      void'(credit_edges.pop_front());
+    credit_edges.push_back(edge_count);
+    // the tally leaves out the cycles in which the source has nothing left to send
+    if (source_seq < source_stop || source_beat != 0)
+      credits_made[kind]++;
+  endfunction
+
+  function automatic void note_input_cycle(int frame);
+    int in_beats;
+    int out_beats;
+    if (axil_clk && table_command_accepted()) begin
+      access_open = 1'b1;
+      access_credited = 1'b0;
+    end
+
+    if (!s_axis_tvalid) begin
+      free_slot(SLOT_GAP);
+    end else if (s_axis_tready !== 1'b1) begin
+      free_slot(SLOT_ACCESS_HOLD);
+    end else if (!frame_sent(frame)) begin
+      free_slot(SLOT_DROPPED);
+    end else begin
+      in_beats = beats_of(frame_length(frame));
+      out_beats = beats_of(expect_length(frame_expect(frame, 0)));
+      if (source_beat == 0 && out_beats < in_beats)
+        free_slot(SLOT_SHRINK);
+      if (64 * (source_beat + 1) >= frame_length(frame) && out_beats > in_beats)
+        owed_beats++;
+    end
+
+    if (axil_clk && (s_axil_bvalid === 1'b1 && s_axil_bready || !axil_rst_n))
+      access_open = 1'b0;
+  endfunction
+
   // packet source
   always @(posedge core_clk) begin
     int frame;
     frame = frame_of(source_seq);
+    if (core_rst_n)
+      note_input_cycle(frame);
+    else
+      clear_rate_state();
     if (rate_window && segment_anchor >= 0 && s_axis_tvalid && s_axis_tready !== 1'b1)
       input_stalls++;
     if (s_axis_tvalid && s_axis_tready === 1'b1 && core_rst_n) begin
@@ -574,6 +659,8 @@ module mannar_hrw_tb;
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready)
         take_beat();
+      else if (m_axis_tvalid === 1'b0 && m_axis_tready && rate_judged && core_rst_n && core_reset_prev)
+        judge_idle();
       hold_pending = m_axis_tvalid === 1'b1 && !m_axis_tready && core_rst_n;
       held_data = m_axis_tdata;
       held_keep = m_axis_tkeep;
@@ -607,10 +694,7 @@ module mannar_hrw_tb;
     output_active = 1'b0;
     pending_sent = 0;
     hold_pending = 1'b0;
-    rate_last = -1;
-    rate_idle = 0;
-    rate_allowed = 0;
-    dropped_beats = 0;
+    clear_rate_state();
     pair_frame = -1;
     mtu_seen = 0;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
@@ -653,6 +737,37 @@ module mannar_hrw_tb;
     return mask;
   endfunction
 
+  // rate rule, output side: every idle cycle while a frame waits takes the oldest credit made 1 to 14
+  // cycles before it, which is an optimal matching since every credit lives equally long
+  function automatic void judge_idle();
+    int position;
+    accepted_t waiting;
+    if (output_active) begin
+      waiting = output_frame;
+    end else begin
+      position = 0;
+      while (position < accepted_queue.size() && !frame_sent(accepted_queue[position].frame))
+        position++;
+      if (position == accepted_queue.size())
+        return;
+      waiting = accepted_queue[position];
+    end
+    if (edge_count - waiting.accept_edge < WAIT_AGE)
+      return;
+
+    idle_waiting++;
+    while (credit_edges.size() > 0 && edge_count - credit_edges[0] > CREDIT_WINDOW)
+      void'(credit_edges.pop_front());
+    if (credit_edges.size() > 0 && credit_edges[0] < edge_count) begin
+      void'(credit_edges.pop_front());
+      credits_used++;
+    end else begin
+      rate_misses++;
+      error($sformatf("%s, frame %0d: idle output cycle while the frame waited (first beat accepted %0d cycles before), no credit made in the %0d cycles before",
+                      case_label(), waiting.frame, edge_count - waiting.accept_edge, CREDIT_WINDOW));
+    end
+  endfunction
+
   function automatic string beat_difference(int frame, int variant, int beat);
     int record;
     int length;
@@ -691,10 +806,8 @@ module mannar_hrw_tb;
     string first_difference;
     logic [15:0] ctrl;
     if (!output_active) begin
-      while (accepted_queue.size() > 0 && !frame_sent(accepted_queue[0].frame)) begin
-        dropped_beats += beats_of(frame_length(accepted_queue[0].frame));
+      while (accepted_queue.size() > 0 && !frame_sent(accepted_queue[0].frame))
         void'(accepted_queue.pop_front());
-      end
       if (accepted_queue.size() == 0) begin
         error("output beat while no frame is expected");
         return;
@@ -747,25 +860,6 @@ module mannar_hrw_tb;
       output_candidates = matched;
     end
 
-    // the output may idle, within a group, for as many cycles as the dropped frames in it had beats
-    if (ctrl[CTRL_RATE]) begin
-      if (output_beat == 0 && ctrl[CTRL_GROUP_START]) begin
-        rate_last = -1;
-        rate_idle = 0;
-        rate_allowed = 0;
-      end else if (rate_last >= 0) begin
-        if (output_beat == 0)
-          rate_allowed += dropped_beats;
-        rate_idle += int'(edge_count - rate_last - 1);
-        if (edge_count != rate_last + 1 && rate_idle > rate_allowed)
-          error($sformatf("%sframe %0d, output beat %0d: %0d idle cycles on the output while frames were waiting, %s",
-                          rate_case == "" ? "" : {"rate case ", rate_case, ", "}, frame, output_beat, rate_idle,
-                          $sformatf("%0d dropped beats allowed", rate_allowed)));
-      end
-      rate_last = edge_count;
-    end
-    if (output_beat == 0)
-      dropped_beats = 0;
     if (ctrl[CTRL_FIGURE]) begin
       if (figure_first < 0) begin
         figure_first = edge_count;
@@ -1033,9 +1127,10 @@ module mannar_hrw_tb;
   endtask
 
   // start up
-  task automatic load_cases();
+  task automatic load_cases(input string name);
     string prefix;
-    prefix = {"tests/cases/", test_name, "."};
+    case_set = name;
+    prefix = {CASE_DIRECTORY, name, "."};
     $readmemh({prefix, "header.hex"}, header);
     frame_count = int'(header[0]);
     variant_count = int'(header[1]);
@@ -1109,8 +1204,11 @@ module mannar_hrw_tb;
   function automatic string rate_case_name(int word);
     string name;
     string form;
+    string kinds [5] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses"};
     if (word == 0)
       return "";
+    if (word[15] && !word[7] && (word & 15) < 5)
+      return $sformatf("%s %0d", kinds[word & 15], (word >> 8 & 127) | (word >> 4 & 7) << 7);
     if ((word & 15) == 0)
       return $sformatf("mixed sequence %0d", word >> 8 & 15);
     name = counter_names[COUNT_FRAMES_OUT + (word & 15)];
@@ -1169,6 +1267,8 @@ module mannar_hrw_tb;
     table_commands = 0;
     rate_window = flags[SEGMENT_INPUT_RATE];
     rate_case = rate_case_name(segment_field(segment, 112, 16));
+    segment_now = segment;
+    start_rate_tally(sink_mode == SINK_ALWAYS);
 
     // the source goes back to the first frame until every pass has been sent
     repeat_first = first;
@@ -1193,21 +1293,54 @@ module mannar_hrw_tb;
     rate_window = 1'b0;
     if (flags[SEGMENT_DRAIN])
       wait_drained($sformatf("segment %0d", segment));
-    if (rate_case != "") begin
-      $display("rate case %s: %0d idle output cycles, %0d dropped beats allowed", rate_case, rate_idle, rate_allowed);
-      rate_cases++;
-      rate_cases_over += int'(rate_idle > rate_allowed);
-      rate_case = "";
+    if (rate_judged) begin
+      report_rate_tally();
+      if (rate_case != "") begin
+        rate_cases++;
+        rate_cases_missed += int'(rate_misses > 0);
+      end
     end
     cycles(idle);
+    rate_judged = 1'b0;
+    rate_case = "";
   endtask
 
   task automatic run_segments();
+    rate_cases = 0;
+    rate_cases_missed = 0;
     for (int s = 0; s < segment_count; s++)
       run_segment(s);
     if (rate_cases > 0)
-      $display("rate cases: %0d of %0d idled longer than their dropped beats", rate_cases_over, rate_cases);
+      $display("rate cases: %0d of %0d missed the rate rule", rate_cases_missed, rate_cases);
   endtask
+
+  function automatic string case_label();
+    string label;
+    label = $sformatf("%s segment %0d", case_set, segment_now);
+    return rate_case == "" ? label : {label, " (", rate_case, ")"};
+  endfunction
+
+  function automatic void start_rate_tally(bit judged);
+    rate_judged = judged;
+    idle_waiting = 0;
+    credits_used = 0;
+    beats_paid = 0;
+    rate_misses = 0;
+    credits_made = '{0, 0, 0, 0};
+  endfunction
+
+  function automatic void report_rate_tally();
+    int credits;
+    credits = credits_made[SLOT_GAP] + credits_made[SLOT_ACCESS_HOLD] + credits_made[SLOT_DROPPED]
+              + credits_made[SLOT_SHRINK];
+    $display("rate %s: %0d idle cycles while frames waited, %0d missed, %0d credits (%0d source gaps, %0d table holds, %0d dropped beats, %0d shrinking frames), %0d extra beats paid",
+             case_label(), idle_waiting, rate_misses, credits, credits_made[SLOT_GAP], credits_made[SLOT_ACCESS_HOLD],
+             credits_made[SLOT_DROPPED], credits_made[SLOT_SHRINK], beats_paid);
+    segments_judged++;
+    idle_total += idle_waiting;
+    credits_total += credits;
+    misses_total += rate_misses;
+  endfunction
 
   task automatic run_ops();
     int kind;
@@ -2058,15 +2191,75 @@ module mannar_hrw_tb;
     final_checks(1'b0);
   endtask
 
-  // watchdog
+  // case sets: +test=A,B runs the cases of A, then those of B on the same block
+  string set_names [$];
+
+  function automatic void split_sets();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        set_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // The previous set has drained and its counters were read to zero, so the bookkeeping starts afresh.
+  task automatic next_cases(input string name);
+    for (int i = 0; i < COUNTER_COUNT; i++) begin
+      expected_events[i] = 0;
+      counter_sum[i] = 0;
+    end
+    mtu_seen = 0;
+    source_seq = 0;
+    source_stop = 0;
+    source_mode = 0;
+    sink_mode = SINK_ALWAYS;
+    epoch_tracking = 1'b0;
+    epoch_accepts.delete();
+    epoch_responses.delete();
+    accepted_queue.delete();
+    load_cases(name);
+    reg_expect(REG_CONFIG, push_depth);
+    load_tables();
+    cycles(20);
+  endtask
+
+  task automatic run_set(input string name);
+    if (name == "workload") begin
+      run_workload();
+    end else if (name == "table" || name == "access") begin
+      run_with_ops();
+    end else if (name == "drops") begin
+      run_with_ops();
+      check_high_bits();
+    end else if (name == "registers") begin
+      run_registers();
+    end else if (name == "reset") begin
+      run_reset();
+    end else if (name == "reset_min") begin
+      run_reset_min();
+    end else if (name == "mix") begin
+      run_mix();
+    end else if (name == "idle" || name == "backpressure" || name == "growth" || name == "pairs" || name == "shrink"
+                 || name == "w4" || name == "gaps") begin
+      run_segments();
+      final_checks(1'b1);
+    end else begin
+      error($sformatf("no run named %s", name));
+    end
+  endtask
+
+  // watchdog, whose limit grows with the passes of every case set loaded so far
   initial begin
     longint limit;
     limit = 400000;
     void'($value$plusargs("watchdog_cycles=%d", limit));
     wait (cases_loaded);
-    limit += 2 * pass_beats;
-    repeat (limit) @(posedge core_clk);
-    error($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    while (edge_count < limit + 2 * pass_beats)
+      @(posedge core_clk);
+    error($sformatf("watchdog: run %s still going after %0d cycles", test_name, edge_count));
     finish_run();
   end
 
@@ -2080,35 +2273,19 @@ module mannar_hrw_tb;
       counter_sum[i] = 0;
       counter_last[i] = 0;
     end
-    load_cases();
+    split_sets();
+    load_cases(set_names[0]);
     power_up();
     check_identity();
-    if (test_name == "registers")
+    if (set_names[0] == "registers")
       check_reset_values();
     load_tables();
     cycles(20);
-    if (test_name == "workload") begin
-      run_workload();
-    end else if (test_name == "table") begin
-      epoch_tracking = 1'b1;
-      run_with_ops();
-    end else if (test_name == "drops") begin
-      run_with_ops();
-      check_high_bits();
-    end else if (test_name == "registers") begin
-      run_registers();
-    end else if (test_name == "reset") begin
-      run_reset();
-    end else if (test_name == "reset_min") begin
-      run_reset_min();
-    end else if (test_name == "mix") begin
-      run_mix();
-    end else if (test_name == "idle" || test_name == "backpressure" || test_name == "growth"
-                 || test_name == "pairs" || test_name == "shrink") begin
-      run_segments();
-      final_checks(1'b1);
-    end else begin
-      error($sformatf("no run named %s", test_name));
+    foreach (set_names[i]) begin
+      if (i > 0)
+        next_cases(set_names[i]);
+      epoch_tracking = variant_count > 1;
+      run_set(set_names[i]);
     end
     finish_run();
   end

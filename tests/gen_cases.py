@@ -64,6 +64,7 @@ class Run:
         self.nh_small = []
         self.nh_large = []
         self.qos = []
+        self.same_lengths = False
 
     def load(self, table, index, value):
         self.tables.write(table, index, value)
@@ -258,6 +259,8 @@ class Run:
             expect_base = len(expect_lines)
             results = [model.rewrite(data, frame["tuser"], tables, self.push_depth) for tables in epochs]
             first = results[0]
+            if self.same_lengths and any(result.data is not None and len(result.data) != len(first.data) for result in results):
+                raise RuntimeError(f"{self.name}: frame {number} changes length between epochs")
             for result in results:
                 if (result.drop, result.mtu_exceeded, result.pass_through) != \
                         (first.drop, first.mtu_exceeded, first.pass_through):
@@ -1326,6 +1329,203 @@ def run_reset(run, frames):
     run.add_segment(0, frames, sink=SINK_RANDOM, param_b=64)
 
 
+# rate case words of the runs judged by the exact rate rule: kind (3:0), case number (14:8 and 6:4), bit 15
+RATE_W4_SEQUENCE = 1
+RATE_W4_DRAW = 2
+RATE_GAPS = 3
+RATE_ACCESS = 4
+
+
+def case_word(kind, number):
+    return 1 << 15 | kind | (number & 127) << 8 | (number >> 7 & 7) << 4
+
+
+def lead_in(run, count=16):
+    # One-beat frames that neither grow nor are debts at the input. They run for longer than a credit
+    # lives, so that the idle source cycles ahead of a segment cannot pay for its idle output cycles.
+    limit = 64 - 4 * run.push_depth
+    return [run.sample(lambda data, result: looked_up(data, result) and len(result.data) <= 64,
+                       short(run.rng, 20, limit)) for _ in range(count)]
+
+
+def full_frame(run, two_level):
+    return run.sample(sent_and(), 64, delta=0, l1=walks(run, 0, two_level=two_level), kind="mpls")
+
+
+def forty_bytes(run):
+    return run.sample(sent_and(), 40, delta=0, kind="mpls")
+
+
+def growing_frame(run, in_beats=1):
+    rng = run.rng
+    delta = rng.choice([d for d in run.l1_by_delta if d > 0])
+    base = 64 * (in_beats - 1)
+    return run.sample(sent_and(grows_past_beat), short(rng, base + 65 - delta, base + 64), delta=delta)
+
+
+def w4_sequence(run, two_level_pattern, delta=-4):
+    frames = [one_beat_growing(run), shrinking_past_beat(run, 2, delta), one_beat_growing(run)]
+    frames += [full_frame(run, two_level) for two_level in two_level_pattern]
+    frames.append(forty_bytes(run))
+    return frames
+
+
+def add_case(run, frames, word, source=SOURCE_ALWAYS, source_param=0):
+    first = len(run.frames)
+    for data, tuser, _ in frames:
+        run.add_frame(data, tuser, CTRL_LATENCY if source == SOURCE_ALWAYS else 0)
+    run.add_segment(first, len(frames), source=source, source_param=source_param, idle_after=10, rate_case=word)
+
+
+def run_w4(run):
+    rng = run.rng
+    run.build_tables()
+    shrink = sorted((d for d in run.l1_by_delta if d < 0), reverse=True)
+    number = 0
+
+    # the sequence of the design review, from idle and behind a lead-in, for each shrink and walk pattern
+    patterns = ((False, True, False, True, False), (True, True, True, True, True), (False, False, False, False, False),
+                (True, False, True, False, True))
+    for delta in shrink:
+        for pattern in patterns:
+            for lead in (False, True):
+                frames = (lead_in(run) if lead else []) + w4_sequence(run, pattern, delta)
+                add_case(run, frames, case_word(RATE_W4_SEQUENCE, number))
+                number += 1
+
+    # Draws around it: growing frames ahead and behind, every kind of shrinking frame, one- and two-level
+    # walks. Two frames in three carry a second shrinking frame, since on the RTL of release 1.0 an idle
+    # cycle was seen mostly where two extra beats leave in cycles that shrinking frames free.
+    number = 0
+    for draw in range(56):
+        frames = lead_in(run)
+        frames += [growing_frame(run, rng.choice((1, 2))) for _ in range(rng.randrange(1, 5))]
+        for _ in range(1 if draw % 3 == 0 else 2):
+            frames.append(shrinking_past_beat(run, rng.choice((2, 2, 3, 4)), rng.choice(shrink)))
+        frames += [growing_frame(run) for _ in range(rng.randrange(3))]
+        frames += [full_frame(run, rng.random() < 0.5) for _ in range(rng.randrange(4, 7))]
+        frames.append(forty_bytes(run) if rng.random() < 0.7 else run.sample(looked_up, short(rng, 14, 200)))
+        frames += [growing_frame(run, rng.choice((1, 1, 2))) for _ in range(rng.randrange(3))]
+        add_case(run, frames, case_word(RATE_W4_DRAW, number))
+        number += 1
+
+
+def traffic_mix(run, count, drops=True):
+    # growing, shrinking, full, long, dropped and passed-through frames in random order
+    rng = run.rng
+    shrink = [d for d in run.l1_by_delta if d < 0]
+    frames = []
+    for _ in range(count):
+        kind = rng.choices(("grow", "grow2", "shrink_past", "shrink_in", "full", "long", "short", "drop", "pass"),
+                           (20, 6, 10, 6, 16, 8, 18, 8 if drops else 0, 4))[0]
+        if kind == "grow":
+            frames.append(growing_frame(run))
+        elif kind == "grow2":
+            frames.append(growing_frame(run, rng.choice((2, 3))))
+        elif kind == "shrink_past":
+            frames.append(shrinking_past_beat(run, rng.choice((2, 2, 3, 5)), rng.choice(shrink)))
+        elif kind == "shrink_in":
+            frames.append(shrinking_in_beat(run, rng.randrange(2, 6)))
+        elif kind == "full":
+            frames.append(full_frame(run, rng.random() < 0.5))
+        elif kind == "long":
+            frames.append(run.sample(sent_and(), short(rng, 200, 700)))
+        elif kind == "short":
+            frames.append(run.sample(looked_up, short(rng, 14, 64)))
+        elif kind == "drop":
+            cause = rng.choice(("DROP_TTL", "DROP_PAYLOAD", "DROP_UNDERFLOW"))
+            frames.append(dropped_frame(run, cause, short(rng, 41, 64) if rng.random() < 0.7 else short(rng, 65, 128)))
+        else:
+            frames.append(run.sample(sent_and(lambda data, result: result.pass_through), short(rng, 14, 200),
+                                     kind="other"))
+    return frames
+
+
+def run_gaps(run):
+    rng = run.rng
+    run.build_tables()
+    number = 0
+    for source_param in (8, 24, 48, 96, 160, 24, 64, 128):
+        frames = traffic_mix(run, 70)
+        add_case(run, frames, case_word(RATE_GAPS, number), source=SOURCE_RANDOM, source_param=source_param)
+        number += 1
+    for source_param in (16, 64):
+        for delta in (-4, -8, -12):
+            frames = []
+            for _ in range(4):
+                frames += w4_sequence(run, [rng.random() < 0.5 for _ in range(5)], delta)
+            add_case(run, frames, case_word(RATE_GAPS, number), source=SOURCE_RANDOM, source_param=source_param)
+            number += 1
+
+
+def add_spare_write(run, trigger, table, index):
+    value = run.rng.getrandbits(model.TABLE_WIDTH[table])
+    trial = run.latest().copy()
+    trial.write(table, index, value)
+    run.ops.append({"kind": OP_WRITE, "table": table, "index": index, "data": value, "trigger": trigger,
+                    "old": run.latest().read(table, index)})
+    run.current = trial
+
+
+def run_access(run):
+    rng = run.rng
+    run.build_tables()
+    number = 0
+    plan = []
+    for segment in range(12):
+        first = len(run.frames)
+        if segment % 3 == 2:
+            frames = []
+            while len(frames) < 60:
+                frames += w4_sequence(run, [rng.random() < 0.5 for _ in range(5)], rng.choice((-4, -8, -12)))
+                frames += [growing_frame(run) for _ in range(rng.randrange(5))]
+        else:
+            frames = traffic_mix(run, 70)
+        gaps = segment % 4 == 3
+        add_case(run, frames, case_word(RATE_ACCESS, number), source=SOURCE_RANDOM if gaps else SOURCE_ALWAYS,
+                 source_param=32 if gaps else 0)
+        plan.append((first, len(frames)))
+        number += 1
+
+    # entries that no frame uses, and entries that frames use, rewritten with the same walk
+    used = {}
+    for frame in run.frames:
+        tuser = frame["tuser"]
+        entry = model.Entry.decode(run.tables.read(model.TABLE_L1, tuser & 0x1FF))
+        used.setdefault(model.TABLE_L1, set()).add(tuser & 0x1FF)
+        if entry.valid and entry.l2_valid:
+            used.setdefault(model.TABLE_L2, set()).add(entry.l2_pointer)
+        used.setdefault(model.TABLE_NH, set()).add(tuser >> 9 & 0x1FF)
+        used.setdefault(model.TABLE_TC, set()).add(tuser >> 18 & 0x3F)
+        used.setdefault(model.TABLE_PIPE, set()).add(tuser >> 18 & 0x3F)
+    candidates = [(table, index) for table, indices in sorted(used.items()) for index in sorted(indices)]
+    unused = []
+    for table in (model.TABLE_L1, model.TABLE_L2, model.TABLE_NH, model.TABLE_TC, model.TABLE_PIPE):
+        indices = [index for index in range(model.TABLE_ENTRIES[table]) if index not in used.get(table, set())]
+        for index in rng.sample(indices, 4):
+            run.load(table, index, rng.getrandbits(model.TABLE_WIDTH[table]))
+            unused.append((table, index))
+
+    # one access about every 24 frames, writes of used and unused entries, reads and counter reads
+    kinds = ("write_unused", "read", "write_used", "read", "counters", "read")
+    step = 0
+    for first, count in plan:
+        for trigger in range(first + 3 + step % 5, first + count - 6, 24):
+            kind = kinds[step % len(kinds)]
+            if kind == "write_unused":
+                add_spare_write(run, trigger, *rng.choice(unused))
+            elif kind == "write_used":
+                add_table_write(run, trigger, candidates)
+            elif kind == "read":
+                table, index = rng.choice(candidates + unused)
+                run.ops.append({"kind": OP_READ, "table": table, "index": index, "trigger": trigger,
+                                "data": run.latest().read(table, index)})
+            else:
+                run.ops.append({"kind": OP_COUNTERS, "trigger": trigger})
+            step += 1
+    run.same_lengths = True
+
+
 RUNS = {
     "workload": (101, run_workload),
     "idle": (102, run_idle),
@@ -1339,6 +1539,9 @@ RUNS = {
     "reset_min": (110, lambda run: run_reset(run, 120)),
     "shrink": (111, run_shrink),
     "mix": (112, run_mix),
+    "w4": (113, run_w4),
+    "gaps": (114, run_gaps),
+    "access": (115, run_access),
 }
 
 
