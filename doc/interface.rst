@@ -66,18 +66,17 @@ rewritten as the specification's rules give, or not at all.
 beat presented then raises it one or two cycles later, and the source must keep
 the beat valid, as AXI4-Stream requires. It can also be held low ahead of a
 first beat, to keep the latency bound or to make room for a table access, and
-within a frame when the output is stalled. In release 1.1 the input stays
-ready through a gap of the source inside a frame, however long, unless the
-output stalls.
+within a frame when the output is stalled. Inside a frame the input stays
+ready through a gap of the source, however long, unless the output stalls.
 
 ``m_axis_tvalid`` is never withdrawn once raised, and data do not change until
 the beat is taken. Frames leave in the order they arrive, without gaps inside a
 frame while the sink is ready and the source keeps the frame's beats coming.
 A dropped frame produces no beat.
 
-With the source always valid and the sink always ready, each frame's first
-beat is taken at most 14 cycles after its first beat was accepted, and the
-nominal latency is 9 cycles.
+While the sink is ready, each frame's first output beat is taken at most 14
+cycles after its first beat was accepted, or after the input beat that
+completes it where that beat comes later. The nominal latency is 9 cycles.
 
 Rate
 ~~~~
@@ -100,19 +99,17 @@ rule is exact, in these terms.
   it is accepted; and the first beat of a shrinking frame, which gives no
   output beat of its own, at the cycle it is accepted.
 * Each free slot pays the oldest owed extra beat, if one is owed: the extra
-  beat then fills the slot. A source gap and a beat of a dropped frame are
-  *credits* whether or not they pay. The first beat of a shrinking frame is a
-  credit only where it pays nothing. A hold by the block is a credit only
-  where it pays nothing while a table access is outstanding (from the
-  acceptance of its ``TABLE_COMMAND`` write to its write response), and only
-  once for each access.
+  beat then fills the slot. A free slot that pays nothing is a *credit*, with
+  one restriction: a hold by the block is a credit only while a table access
+  is outstanding (from the acceptance of its ``TABLE_COMMAND`` write to its
+  write response), and only once for each access.
 * Every idle cycle in which a frame waits uses one credit made 1 to 14 cycles
   before it. Each credit serves at most one idle cycle.
 
 So an idle output cycle while a frame waits is accounted for by a dropped
-beat, by the cycle that a shrinking frame frees where no growing frame ahead
-fills it, by a cycle in which the source offered no beat, or by a table
-access, at most one cycle each. A hold for the latency bound is always paid
+beat, by the cycle that a shrinking frame frees, by a cycle in which the
+source offered no beat, or by a table access, at most one cycle each, and
+only where no owed extra beat of a frame ahead fills that cycle. A hold for the latency bound is always paid
 by an owed extra beat, and any other hold that reaches the output breaks the
 rule. In particular a table access costs at most one cycle of input
 throughput, and with the source always valid and no table access the output
