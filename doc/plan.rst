@@ -213,6 +213,10 @@ admitted with no hold to spare never starts late (commit 55c62c7, for a
 15-cycle frame that a review of the first change found). The design then has
 29,448 cells.
 
+Release 2.0 changes the shift network, the output FIFO and admission (see
+Output FIFO and lag). Its RTL is frozen, and the outline derived from it,
+once its first synthesis and its placed timing are known.
+
 Units and pipeline
 ------------------
 
@@ -226,8 +230,8 @@ Walker              ``hrw_walker``              1 to 3  L1, next-hop and map rea
 Header parser       ``hrw_parser``              1 to 3  incoming labels, S bits, TTL, TC, IP fields, length
 Label builder       ``hrw_label_builder``       4, 5    the walk of the rewrite, labels, ethertype, IPv4 update
 Data delay line     ``hrw_delay_line``          1 to 5  every beat alongside the lookup
-Byte-shift network  ``hrw_shift``               6, 7    head merge, realignment, residue, extra beat
-Output stage        ``hrw_output``              8       four-entry output FIFO, head register drives the port
+Byte-shift network  ``hrw_shift``               6, 7    head merge, realignment, residue, extra beat beside the last
+Output stage        ``hrw_output``              8       eight-beat output FIFO holding the lag, head drives the port
 Register port       ``hrw_axil``, ``hrw_regs``          AXI4-Lite on ``axil_clk``, registers and counters
 Memory wrappers     ``hrw_mem_*``                       two macros each, a clock gate on each macro
 Clock gate          ``hrw_clock_gate``                  the ICG cell, test enable on ``scan_en``
@@ -235,89 +239,111 @@ Clock gate          ``hrw_clock_gate``                  the ICG cell, test enabl
 
 A first beat accepted at edge 0 is taken at the output nominally 9 cycles
 later. Stages 6 and 7 advance on one enable, which is true when the output
-FIFO has room for every beat already committed and the shift network is not
-sending an extra beat. Each of stages 1 to 5 loads from the stage before it
-when its own content moves on or when it is empty, so while the stages ahead
-are held, the stages behind an empty slot close it up. An empty slot right
-behind a last beat in stage 2, 4 or 5 that owes an extra beat is kept, because
-admission counts on the extra beat leaving in it. Behind stage 3 the slot is
-not kept, since the drop of a frame is decided there from its contents, too
-late for the load enables. The load enables are computed from registers only
-(the advance enable, the stage valid and debt bits and the drop flags of stage
-4) and enable the root clock gates of stages 1 to 5, so a stall stops their
-clock at the first level, and so does an empty pipeline.
+FIFO has room for every beat that stage 7 holds (see Output FIFO and lag).
+This enable depends on registers only, never on ``m_axis_tready``. Stage 6
+also waits, with stage 7 taking an empty slot, while it holds a beat of a
+shrinking frame whose next beat has not reached stage 5. Each of stages 1 to 5
+loads from the stage before it when its own content moves on or when it is
+empty, so while the stages ahead are held, the stages behind an empty slot
+close it up. The load enables are computed from registers only (the advance
+enable, the stage 6 wait and the stage valid bits) and enable the root clock
+gates of stages 1 to 5, so a stall stops their clock at the first level, and
+so does an empty pipeline.
 
 The shift amount of a frame is decoded one cycle ahead and held in eight
 replicated registers, one for each 64-bit lane group, so no select net spans
 the bus and the residue loop (residue register, byte select, residue register)
-closes in one cycle. An extra beat made only of residue leaves in the same
-cycle as the next frame's first beat is absorbed when that first beat produces
-no output of its own. Two frames thus take exactly the sum of their rewritten
-beat counts at the output, in either order.
+closes in one cycle.
+
+A frame that grows takes the top bytes of each input beat into the residue and
+puts them at the bottom of its next output beat. When its last beat spills
+past the end of an output beat, the shift network makes the last output beat
+and the extra beat in the same cycle, both from stage 6: the extra beat holds
+the 4 to 16 bytes that spill, moved to bytes 0 to 15 by a select of four
+settings, and carries TLAST and the frame's MTU flag. Stage 7 holds both beats
+and writes them into the output FIFO together, so an extra beat never holds
+the pipeline. The output FIFO then holds one beat more than before, and that
+beat is the lag. A cycle in which no beat reaches the FIFO (a source gap, a
+dropped beat, the beat that a shrinking frame loses, an admission hold or a
+table access slot) lets the FIFO shrink by one beat again while the sink takes
+one, so the output carries the beats back to back while any lag is stored.
 
 A frame that shrinks takes the bytes that complete each output beat from the
-next beat of the frame, which stands in stage 5, so it keeps pace with the
-input and a frame that shrinks within its beat count costs no cycle. When the
-output was idle in the cycle before, a frame that shrinks past a beat boundary
-starts one beat late instead, so that the beat it loses falls ahead of it and
-a growing frame behind it follows without a gap. The input stage keeps the
-keep bits of the last beat of every frame between the port and the end of
-stage 6, so the shift network knows at the first beat whether the frame loses
-a beat. A frame whose last beat has not been taken yet also starts late, and
-is counted as a debt (see Admission). A frame that runs one beat late catches
-up from stage 5 in the first cycle in which stage 6 is empty, so a gap in the
-source in the middle of a frame costs no more than that gap.
+next beat of the frame, which stands in stage 5. Its beat in stage 6 waits
+until that beat has arrived, so a gap in the source inside a shrinking frame
+idles stage 7 for no more than the gap. A last beat with no bytes left over
+makes no output beat, and stage 7 takes an empty slot in its cycle, which the
+lag fills or in which no frame yet waits at the output. A frame never starts
+late, so nothing in the input stage or the delay line needs the keep bits of
+a last beat ahead of its first.
+
+Output FIFO and lag
+-------------------
+
+The output FIFO holds eight beats: the head register, which drives the
+``m_axis`` ports, and seven entries behind it. Each entry is 609 bits wide
+(data, keep, TUSER and TLAST) and has its own clock gate, enabled only at an
+edge that writes it, and so has the head register. Stage 7 holds a main beat
+and, beside it, the extra beat of a growing frame, and at an edge where the
+FIFO holds ``N`` beats and stage 7 holds ``n`` beats, both are written if
+``N + n <= 8``, the main beat first. The write data come only from the stage 7
+registers, and the write enables and pointers only from registers. Only the
+head register's load and the count depend on ``m_axis_tready``.
+
+The depth follows from the admission limit of 5. A first beat written into the
+FIFO with ``c`` beats ahead of it is taken ``9 + c`` cycles after it was
+accepted, so admission keeps ``c`` at most 5. A growing one-beat frame admitted
+at that limit writes its main beat with 5 beats ahead of the head's next beat
+and its extra beat behind it, while the head is still counted because the
+write cannot see the read of the same edge: 6 + 2 = 8 beats. With the sink
+ready, the FIFO therefore never stops stage 7 and the lag never exceeds 6
+beats. With the sink stalled, stage 7 and then the pipeline stop when the
+FIFO is full.
+
+``FRAMES_OUT`` and ``MTU_EXCEEDED`` count at the port handshake of a beat with
+TLAST, the latter when that beat carries the MTU flag, so two frames that end
+in one stage 7 write are each counted once. A core reset empties the FIFO and
+stage 7, so the lag is lost with the frames in flight.
 
 Admission
 ---------
 
-Every frame that grows past a beat boundary needs one extra output beat, and
-that beat holds stages 1 to 7 for a cycle, so it adds a cycle to the latency
-of every frame behind it in the pipeline. The input stage admits a first beat
-only while the extra beats that may still be owed ahead of it keep it within
-14 cycles.
+The input stage admits a first beat only while it will leave within 14
+cycles, that is, while at most 5 beats will stand ahead of it in the output
+FIFO when it is written. The count of those beats is taken in the cycle
+before the first beat can be accepted, since ``s_axis_tready`` comes from a
+register. Later beats of a frame are always accepted while the pipeline has
+room, and inside a frame ``s_axis_tready`` stays high through a gap of the
+source.
 
-A last beat that may need an extra output beat is counted as a debt. At the
-input, a last beat of at most ``64 - 4*PUSH_DEPTH`` bytes is no debt. The debt
-is narrowed in stage 2 by the growth bound of the level-1 entry (its pushes
-less its pops, plus two when it points to a level-2 entry), made exact by
-the growth in stage 3, and cleared in stage 3 when the frame is dropped. A
-later beat of a frame takes the drop of its first beat. A debt in stage 2, 4
-or 5 counts only while another beat follows it directly, because an extra
-beat followed by an empty slot leaves in that slot. A debt in stage 3 always
-counts, because the stage loads do not keep the slot behind it. Debts that have passed stage 5 are kept in
-frame order until the shift network sends their extra beat. In release 1.1
-the oldest of them is no longer counted while it is carried into a frame that
-is known to lose a beat, since that frame's free cycle takes the extra beat
-and no hold follows. A first beat is
-admitted while the counted debts ahead of it number at most 5, or at most 4
-while a table access waits. The count is taken in the cycle before the first
-beat can be accepted (``s_axis_tready`` comes from a register), and it includes
-a last beat that owes a debt and is accepted in that cycle. A table
-access travels down the lookup stages as an empty slot, and the input stage
-holds a first beat for one cycle to make it.
+Each slot of the pipeline makes 0, 1 or 2 output beats. An empty slot, a
+beat of a dropped frame and the last beat of a shrinking frame that loses a
+beat make none, the last beat of a growing frame that spills (a *debt*)
+makes two, and every other beat makes one. A slot that makes none lets the
+FIFO shrink by one beat only if a beat is then stored behind the head, so the
+count follows the FIFO from the output towards the input. It starts from the
+beats in the FIFO less the head, goes through stage 7, which holds 0, 1 or 2
+beats, and then through stages 6 to 3. At each slot it adds the slot's beats
+less one and stops at zero. Growth and drops are known from stage 3, so this
+part is exact. The beats of stages 2 and 1, of the input stage's two buffers
+and a last beat accepted in the same cycle are added as debts where they may
+owe an extra beat, and nothing is taken off for their empty slots, so the
+count is an upper bound. A last beat of at most ``64 - 4*PUSH_DEPTH`` bytes is
+no debt, and in stage 2 the debt is narrowed by the growth bound of the
+level-1 entry (its pushes less its pops, plus two when it points to a level-2
+entry). A first beat is admitted while the count is at most 5, or at most 4
+while a table access waits, because the input stage then holds an admitted
+first beat one cycle for the access slot.
 
-A shrinking frame that starts one beat late without being known to lose a beat
-owes one hold at its end. It is counted as a debt from the cycle in which it
-starts late. Its last beat has not been taken then, so no frame behind it has
-been admitted yet, and the count is exact for every later frame.
+The FIFO count is registered at the east end of the die and the count reaches
+the ``s_axis_tready`` register at the west end, through the stage registers of
+the datapath, so its path is timed on the placed design.
 
-Starting late also costs the frame itself one cycle, which the count does not
-hold for it. A first beat that is admitted while the counted debts already
-reach the limit is therefore marked, the mark travels with the beat, and a
-marked frame never starts late. If it loses a beat, the free cycle follows it
-instead of going ahead of it.
-
-The rule is safe but not exact, since the growth of a frame is unknown for its
-first two cycles. After a burst of frames that grow, a frame with a full last
-beat that does not grow is still counted as a debt, and the first beats behind
-it wait. The holds for the extra beats ahead of the empty slots that this
-leaves close them up (see Units and pipeline), so they do not reach the
-output. A hold that closes an empty slot delays no frame behind that slot, so
-the count stays an upper bound. The same holds for a frame that is dropped
-after its first beats were counted. Its debt goes in stage 3, and the empty
-slots of the waits it caused are closed by the holds ahead of them. The drops
-run checks that the output then idles only for the dropped beats.
+An admission hold that was not needed, because a beat counted as a debt in
+stages 2 to 0 makes no extra beat, reaches the output as an empty slot, which
+the lag fills. The count overstates the FIFO by at most the four slots of
+stages 2 to 0, so such a hold is issued only while at least one beat of lag
+will be stored when it arrives.
 
 Memories
 --------
