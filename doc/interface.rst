@@ -105,6 +105,9 @@ rule is exact, in these terms.
   write response), and only once for each access.
 * Every idle cycle in which a frame waits uses one credit made 1 to 14 cycles
   before it. Each credit serves at most one idle cycle.
+* A core reset ends the accounting. Frames accepted before the first edge
+  that samples ``core_rst_n`` low neither wait nor owe, and the rule starts
+  again with the first beat accepted after the reset.
 
 So an idle output cycle while a frame waits is accounted for by a dropped
 beat, by the cycle that a shrinking frame frees, by a cycle in which the

@@ -259,7 +259,7 @@ A frame that grows takes the top bytes of each input beat into the residue and
 puts them at the bottom of its next output beat. When its last beat spills
 past the end of an output beat, the shift network makes the last output beat
 and the extra beat in the same cycle, both from stage 6: the extra beat holds
-the 4 to 16 bytes that spill, moved to bytes 0 to 15 by a select of four
+the 1 to 16 bytes that spill, moved to bytes 0 to 15 by a select of four
 settings, and carries TLAST and the frame's MTU flag. Stage 7 holds both beats
 and writes them into the output FIFO together, so an extra beat never holds
 the pipeline. The output FIFO then holds one beat more than before, and that
@@ -273,9 +273,9 @@ next beat of the frame, which stands in stage 5. Its beat in stage 6 waits
 until that beat has arrived, so a gap in the source inside a shrinking frame
 idles stage 7 for no more than the gap. A last beat with no bytes left over
 makes no output beat, and stage 7 takes an empty slot in its cycle, which the
-lag fills or in which no frame yet waits at the output. A frame never starts
-late, so nothing in the input stage or the delay line needs the keep bits of
-a last beat ahead of its first.
+lag fills or in which no frame yet waits at the output. The shift network
+never starts a frame late, so nothing in the input stage or the delay line
+needs the keep bits of a last beat ahead of its first.
 
 Output FIFO and lag
 -------------------
@@ -287,8 +287,11 @@ edge that writes it, and so has the head register. Stage 7 holds a main beat
 and, beside it, the extra beat of a growing frame, and at an edge where the
 FIFO holds ``N`` beats and stage 7 holds ``n`` beats, both are written if
 ``N + n <= 8``, the main beat first. The write data come only from the stage 7
-registers, and the write enables and pointers only from registers. Only the
-head register's load and the count depend on ``m_axis_tready``.
+registers, and the write enables and write pointer only from registers. Only
+the head register's load and select, the read pointer and the count depend on
+``m_axis_tready``. Stage 6 and stage 7 are clocked only at an edge that loads a
+beat into them, so an idle pipeline leaves the FIFO, stage 7 and stage 6
+unclocked.
 
 The depth follows from the admission limit of 5. A first beat written into the
 FIFO with ``c`` beats ahead of it is taken ``9 + c`` cycles after it was
@@ -301,8 +304,8 @@ beats. With the sink stalled, stage 7 and then the pipeline stop when the
 FIFO is full.
 
 ``FRAMES_OUT`` and ``MTU_EXCEEDED`` count at the port handshake of a beat with
-TLAST, the latter when that beat carries the MTU flag, so two frames that end
-in one stage 7 write are each counted once. A core reset empties the FIFO and
+TLAST, the latter when that beat carries the MTU flag, so each frame is
+counted once, however its beats were written. A core reset empties the FIFO and
 stage 7, so the lag is lost with the frames in flight.
 
 Admission
@@ -322,28 +325,37 @@ beat make none, the last beat of a growing frame that spills (a *debt*)
 makes two, and every other beat makes one. A slot that makes none lets the
 FIFO shrink by one beat only if a beat is then stored behind the head, so the
 count follows the FIFO from the output towards the input. It starts from the
-beats in the FIFO less the head, goes through stage 7, which holds 0, 1 or 2
-beats, and then through stages 6 to 3. At each slot it adds the slot's beats
-less one and stops at zero. Growth and drops are known from stage 3, so this
-part is exact. The beats of stages 2 and 1, of the input stage's two buffers
-and a last beat accepted in the same cycle are added as debts where they may
-owe an extra beat, and nothing is taken off for their empty slots, so the
-count is an upper bound. A last beat of at most ``64 - 4*PUSH_DEPTH`` bytes is
-no debt, and in stage 2 the debt is narrowed by the growth bound of the
-level-1 entry (its pushes less its pops, plus two when it points to a level-2
-entry). A first beat is admitted while the count is at most 5, or at most 4
-while a table access waits, because the input stage then holds an admitted
-first beat one cycle for the access slot.
+beats in the FIFO less the head and goes through stage 7, which holds 0, 1 or
+2 beats, then stages 6 to 1, the input stage's two buffers and a beat
+accepted in the same cycle. At each slot it adds the slot's beats less one
+and stops at zero. Drops and growth are known in stage 3 and the beat that a
+shrinking frame loses in stage 4, so from there on the count is exact. Ahead
+of that a beat counts as one, and a last beat as a debt where it may owe an
+extra beat, so the count is an upper bound. A last beat of at most
+``64 - 4*PUSH_DEPTH`` bytes is no debt, and in stage 2 the debt is narrowed by
+the growth bound of the level-1 entry (its pushes less its pops, plus two
+when it points to a level-2 entry). A first beat is admitted while the count
+is at most 5.
+
+While a table access waits, the input stage holds an admitted first beat for
+one cycle to make the access slot. The slot stands ahead of that beat, so it
+takes one beat of lag off the count where there is one, and the beat leaves
+within ``max(10, 9 + c)`` cycles, at most 14. The limit therefore stays at 5.
+
+The count overstates the FIFO only where a beat in stages 3 to 0 counted as a
+debt makes no extra beat (by up to one for each such beat), a beat counted
+there belongs to a frame that is dropped (up to two for a last beat), or a
+beat in stage 3 is the one that a shrinking frame loses. An admission hold
+issued on such a count reaches the output as an empty slot that may find no
+lag. It precedes the first beat that it holds, which is accepted after it, so
+it is never an idle cycle in which a frame waits under the rate rule.
 
 The FIFO count is registered at the east end of the die and the count reaches
 the ``s_axis_tready`` register at the west end, through the stage registers of
-the datapath, so its path is timed on the placed design.
-
-An admission hold that was not needed, because a beat counted as a debt in
-stages 2 to 0 makes no extra beat, reaches the output as an empty slot, which
-the lag fills. The count overstates the FIFO by at most the four slots of
-stages 2 to 0, so such a hold is issued only while at least one beat of lag
-will be stored when it arrives.
+the datapath. It is built as the largest of the suffix sums of the slots'
+beats less one, each sum taken from the FIFO or from a slot to the input end,
+so its depth grows with the logarithm of the number of slots, and its path is
+timed on the placed design (see Budgets).
 
 Memories
 --------
@@ -447,6 +459,12 @@ typical-only view) and needs 50 ps of setup. Packet-in inputs have 909 - 455 -
 outputs must leave a flop within about 480 ps of its clock. The L2 address path
 from the L1 read data has about 420 ps of the 882 ps (read, bank select, wire
 and setup).
+
+The admission count has the same 720 ps from the FIFO count register and the
+stage registers to the ``s_axis_tready`` register, across about 170 um of the
+die (roughly 100 ps of wire with repeaters). Eleven terms of -1 to +1 give
+sums of five bits, so a parallel suffix sum and the largest of twelve values
+take about eight levels of logic.
 
 These figures rest on typical-only macro models and are estimates until a
 routed run replaces them.
