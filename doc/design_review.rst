@@ -410,6 +410,119 @@ no later.
        stalls should be added to the gaps run.
      - None
 
+Review of release 2.0
+---------------------
+
+Release 2.0 removes the cause of R22 and R23 rather than working round it in
+admission. Items R26 to R30 were found in the plan for the release, before the
+specification was written, by working frame sequences cycle by cycle, and the
+specification takes their fixes. The changed specification (the Output FIFO
+and lag, Admission and Budgets sections of the Mannar-HRW specification, and
+the Rate section of the interface specification) was then read against the
+requirements alone by a reader with no part in it. The reader worked the
+sequences of R22, R23, R26 and R28 and a growing, a plain and a shrinking
+frame in a row, and found no idle cycle without credit and no latency over 14
+cycles in them. Output backpressure with lag stored and scan gave no fault.
+Five faults were found (R31 to R35), and the specification was changed for
+four of them before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - Five one-beat 60-byte frames that push two labels, fifteen one-beat
+       48-byte swap frames and two more growing frames, source always valid
+       and sink always ready. With the lag at 5, an admission that dropped a
+       debt once its extra beat was written admitted the last frame 15 cycles
+       ahead of its output.
+     - high
+     - Admission counts the lag itself, from the FIFO count towards the input.
+     - this sequence in the growth run, with the latency bound on every frame
+   * - R27
+     - The lag needs more FIFO beats than the release 1.0 footprint leaves
+       room for within one point of 46%.
+     - medium
+     - A new outline derived at 46% from the release 2.0 netlist at its
+       freeze, same aspect, sides and orders.
+     - the floorplan check at the freeze, and the die-area goal added after it
+   * - R28
+     - Nothing owed: a one-beat frame with an invalid level-1 entry, then a
+       12-beat frame that pops one label and ends on a full beat. The late
+       start idled the output a second time.
+     - medium
+     - The shift network never starts a frame late. A beat that a shrinking
+       frame loses frees the cycle after its last beat.
+     - this sequence in the shrink run
+   * - R29
+     - A 60-byte frame that pushes two labels toward an MTU of 64, right behind
+       it a 60-byte swap frame toward an MTU of 56. Both events fell in one
+       cycle and were counted once.
+     - low
+     - ``FRAMES_OUT`` and ``MTU_EXCEEDED`` count at the output handshake with
+       TLAST.
+     - this pair in the registers run, the counter read back
+   * - R30
+     - Lag empty, 64-byte swap frames back to back and a table write. A rule
+       that excused only source gaps and unpaid drops found the access slot
+       idle while a frame waited.
+     - low
+     - The strict rule keeps the list of credits (access holds and shrinking
+       frames included) with only the change of W5.
+     - the access run under the strict rule
+   * - R31
+     - One-beat 60-byte frames that push two labels at edges 0 to 2, three
+       one-beat 60-byte frames whose level-1 entry points to an invalid
+       level-2 entry, then a 48-byte swap frame. Empty slots in stages 2 to 0
+       were not taken off the count, so one needed hold became several, and
+       the extra holds reached the output idle.
+     - high
+     - The count runs through every stage to the input, taking off each empty
+       slot where a beat of lag is stored ahead of it, with debts ahead of
+       stage 3 counted as upper bounds.
+     - the growth and drops runs, the rate rule and the latency bound
+   * - R32
+     - The rule counts a frame as waiting from the acceptance of its first
+       beat, so a hold ahead of a first beat never meets a waiting frame. A
+       block that held every first beat for one cycle would pass the rule.
+     - high
+     - Not adopted in the rule, whose list of credits and definition of
+       waiting are those of the interface specification with the change of
+       W5 only. Such a block halves the rate of one-beat frames.
+     - the throughput figure of the workload run, and the drops run's passes
+       of one frame a cycle
+   * - R33
+     - A table write with 5 beats of lag stored. The limit of 4 while an
+       access waits held the input for six cycles.
+     - medium
+     - The limit stays at 5. The access slot stands ahead of the held beat,
+       which leaves within ``max(10, 9 + c)`` cycles.
+     - the access run, with table writes during growing traffic
+   * - R34
+     - The release 1.0 outline no longer fits the deeper FIFO at 46%.
+     - medium
+     - As R27. The count path from the east end to ``s_axis_tready`` is timed
+       on the placed design of the new outline.
+     - the floorplan check, the placed timing report
+   * - R35
+     - Three growing frames in flight, then a core reset with the source
+       valid and the sink ready. Frames lost to the reset still waited and
+       owed under the rule.
+     - medium
+     - A core reset ends the rule's accounting, and the rule starts again at
+       the first beat accepted after it.
+     - the reset runs
+
+The reader also noted that the admission path had no budget (one was added
+to the specification as a suffix-sum maximum), that the extra beat holds 1 to
+16 bytes and not 4 to 16, and that the read pointer depends on
+``m_axis_tready`` as well as the head. Each was taken into the specification.
+
 Weaknesses found during implementation
 --------------------------------------
 
