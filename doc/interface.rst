@@ -75,8 +75,9 @@ frame while the sink is ready and the source keeps the frame's beats coming.
 A dropped frame produces no beat.
 
 While the sink is ready, each frame's first output beat is taken at most 14
-cycles after its first beat was accepted, or after the input beat that
-completes it where that beat comes later. The nominal latency is 9 cycles.
+cycles after the frame's first beat was accepted, or after the input beat that
+completes that output beat where that input beat comes later. The nominal
+latency is 9 cycles.
 
 Rate
 ~~~~
