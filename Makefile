@@ -333,9 +333,10 @@ TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.
 
 include tools/checks.mk
 
-.PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix
+.PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix \
+  check-rate-trace
 
-checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix
+checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix check-rate-trace
 
 $(KIT_MODELS) &: checks/cell_models.py
 	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
@@ -425,3 +426,14 @@ check-mix: $(KIT_MODELS)
 	  --work $(CHECK_DIR)/mix_bad > $(CHECK_DIR)/mix_bad.log
 	grep '^FAIL mix_rate broken' $(CHECK_DIR)/mix_bad.log
 	$(MIX_CHECK) --design $(RTL) --name rtl --work $(CHECK_DIR)/mix
+
+# the model's own copy of the rate rule and latency bound judges the testbench's trace, and must
+# disagree with a trace whose first rate line is changed
+RATE_TRACE = python3 checks/rate_trace.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
+check-rate-trace: $(KIT_MODELS)
+	python3 model/hrw_model.py --self-test
+	$(RATE_TRACE) --design $(RTL) --work $(CHECK_DIR)/rate_trace
+	sed -f tests/cases/rate_trace_bad.sed $(CHECK_DIR)/rate_trace/w4.log > $(CHECK_DIR)/rate_trace_bad.log
+	! python3 checks/rate_trace.py --log $(CHECK_DIR)/rate_trace_bad.log --work $(CHECK_DIR)/rate_trace_bad \
+	  > $(CHECK_DIR)/rate_trace_bad.out
+	grep '^FAIL rate_trace' $(CHECK_DIR)/rate_trace_bad.out

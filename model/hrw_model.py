@@ -402,6 +402,280 @@ class Counters:
         return value
 
 
+# rate rule and latency bound of the interface specification (Packet streams, Rate)
+WAIT_AGE = 9
+CREDIT_WINDOW = 14
+LATENCY_LIMIT = 14
+SLOT_KINDS = ("gap", "hold", "dropped", "shrink")
+
+
+def beats(length):
+    return (length + 63) // 64
+
+
+def needed_beat(in_length, out_length, out_beat):
+    # last input beat holding a byte of this output beat; bytes behind the labels move by the length change
+    covered = min(64 * (out_beat + 1), out_length)
+    return min(beats(in_length) - 1, (covered - 1 - (out_length - in_length)) // 64)
+
+
+def slot_cycles(in_length, out_length, accepts):
+    """Input cycle whose slot carries each output beat of a frame, given the acceptance cycle of each input
+    beat. A frame that shrinks past a beat boundary leaves its first slot free, an extra beat rides on the
+    last beat's slot, and a beat that needs the next input beat waits for it, which stands one stage behind."""
+    in_beats = beats(in_length)
+    out_beats = beats(out_length)
+    cycles = []
+    for out_beat in range(out_beats):
+        carrier = out_beat + 1 if out_beats < in_beats else min(out_beat, in_beats - 1)
+        needed = needed_beat(in_length, out_length, out_beat)
+        cycles.append(max(accepts[carrier], accepts[needed] - 1))
+    return cycles
+
+
+def earliest_outputs(frames):
+    """Earliest output cycle of every beat of a back-to-back stream with the sink always ready, and the idle
+    cycles of that schedule in which a frame waits, which the rule must find credits for. frames holds
+    (input length, output length or None when dropped, acceptance cycle of each input beat), in order."""
+    schedule = []
+    waits = []
+    previous = None
+    for number, (in_length, out_length, accepts) in enumerate(frames):
+        if out_length is None:
+            continue
+        for out_beat, slot in enumerate(slot_cycles(in_length, out_length, accepts)):
+            cycle = slot + WAIT_AGE if previous is None else max(slot + WAIT_AGE, previous + 1)
+            start = accepts[0] + WAIT_AGE if previous is None else max(previous + 1, accepts[0] + WAIT_AGE)
+            waits.extend(range(start, cycle))
+            schedule.append((number, out_beat, cycle))
+            previous = cycle
+    return schedule, waits
+
+
+class RateJudge:
+    """The rule applied cycle by cycle, as the testbench applies it: input events first, then the output
+    event of the same edge, since a credit serves only later cycles."""
+
+    def __init__(self):
+        self.judged = False
+        self.reset()
+        self.start_tally()
+
+    def reset(self):
+        self.credits = []
+        self.owed = 0
+        self.access_open = False
+        self.access_credited = False
+        self.pending = []
+        self.output_frame = None
+        self.frame_info = {}
+
+    def start_tally(self):
+        self.tally = {"idle": 0, "missed": 0, "paid": 0, "made": dict.fromkeys(SLOT_KINDS, 0)}
+        self.miss_edges = []
+
+    def _expire(self, edge):
+        while self.credits and edge - self.credits[0] > CREDIT_WINDOW:
+            self.credits.pop(0)
+
+    def access_start(self):
+        self.access_open = True
+        self.access_credited = False
+
+    def access_end(self):
+        self.access_open = False
+
+    def free_slot(self, edge, kind, counted=True):
+        if self.owed:
+            self.owed -= 1
+            self.tally["paid"] += 1
+            return
+        if kind == "hold":
+            if not self.access_open or self.access_credited:
+                return
+            self.access_credited = True
+        self._expire(edge)
+        self.credits.append(edge)
+        if counted:
+            self.tally["made"][kind] += 1
+
+    def gap(self, edge, counted=True):
+        self.free_slot(edge, "gap", counted)
+
+    def hold(self, edge):
+        self.free_slot(edge, "hold")
+
+    def beat(self, edge, frame, beat, in_length, out_length, timed=False):
+        """An accepted input beat; out_length is None for a dropped frame."""
+        if beat == 0:
+            self.pending.append({"frame": frame, "accept": edge, "complete": edge, "sent": out_length is not None,
+                                 "timed": timed})
+        if out_length is not None and beat and beat == needed_beat(in_length, out_length, 0) and self.pending:
+            self.pending[-1]["complete"] = edge
+        if out_length is None:
+            self.free_slot(edge, "dropped")
+            return
+        if beat == 0 and beats(out_length) < beats(in_length):
+            self.free_slot(edge, "shrink")
+        if 64 * (beat + 1) >= in_length and beats(out_length) > beats(in_length):
+            self.owed += 1
+
+    def waiting(self):
+        if self.output_frame is not None:
+            return self.output_frame
+        for entry in self.pending:
+            if entry["sent"]:
+                return entry
+        return None
+
+    def idle(self, edge):
+        if not self.judged:
+            return
+        entry = self.waiting()
+        if entry is None or edge - entry["accept"] < WAIT_AGE:
+            return
+        self.tally["idle"] += 1
+        self._expire(edge)
+        if self.credits and self.credits[0] < edge:
+            self.credits.pop(0)
+        else:
+            self.tally["missed"] += 1
+            self.miss_edges.append((edge, entry["frame"]))
+
+    def output(self, edge, last):
+        """An output beat taken; returns the frame entry when it is the frame's first."""
+        first = None
+        if self.output_frame is None:
+            while self.pending and not self.pending[0]["sent"]:
+                self.pending.pop(0)
+            if not self.pending:
+                return None
+            self.output_frame = first = self.pending.pop(0)
+        if last:
+            self.output_frame = None
+        return first
+
+
+def judge_trace(lines):
+    """Reads the testbench's trace lines (+trace) and judges them by the rule and the latency bound. Returns
+    the tally at each of the testbench's rate lines, in order, and the latency counts."""
+    judge = RateJudge()
+    reports = []
+    latency = {"judged": 0, "over": 0, "largest": 0, "completing": 0}
+    earliest = {"idle": 0, "missed": 0}
+    stretch = None
+    frames = {}
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "rate" and len(words) > 1 and words[1] != "rule:" and words[1] != "cases:":
+            reports.append((line.strip(), judge.tally, judge.miss_edges))
+            judge.start_tally()
+            continue
+        if words[0] != "trace":
+            continue
+        kind = words[1]
+        if kind == "cases":
+            frames = {}
+        elif kind == "judged":
+            judge.judged = words[2] == "1"
+            if judge.judged:
+                judge.start_tally()
+                stretch = {"events": [], "frames": {}, "open": {}}
+            elif stretch is not None:
+                idle, missed = replay_earliest(stretch["events"], stretch["frames"])
+                earliest["idle"] += idle
+                earliest["missed"] += missed
+                stretch = None
+        elif kind == "f":
+            number, in_length, out_length, completing, timed = (int(word) for word in words[2:7])
+            frames[number] = (in_length, out_length or None, completing, bool(timed))
+            if out_length and needed_beat(in_length, out_length, 0) != completing:
+                latency["completing"] += 1
+        elif kind == "i":
+            edge = int(words[2])
+            token = words[3]
+            flags = words[4] if len(words) > 4 else ""
+            if token == "reset":
+                judge.reset()
+                stretch = None
+                continue
+            if "a" in flags:
+                judge.access_start()
+            if token in ("-", "_"):
+                judge.gap(edge, token == "-")
+            elif token == "h":
+                judge.hold(edge)
+            else:
+                number, beat = (int(part) for part in token[1:].split("."))
+                in_length, out_length, _, timed = frames[number]
+                judge.beat(edge, number, beat, in_length, out_length, timed)
+                if stretch is not None:
+                    # a frame sent in several passes is told apart by its acceptance
+                    if beat == 0:
+                        stretch["open"][number] = (number, edge)
+                        stretch["frames"][(number, edge)] = (in_length, out_length, [])
+                    key = stretch["open"].get(number)
+                    if key is not None:
+                        stretch["frames"][key][2].append(edge)
+                        stretch["events"].append((edge, "beat", key, beat, flags))
+            if stretch is not None and token in ("-", "_", "h"):
+                stretch["events"].append((edge, "hold" if token == "h" else "gap", None, 0, flags))
+            if "r" in flags:
+                judge.access_end()
+        elif kind == "o":
+            edge = int(words[2])
+            if words[3] == "i":
+                judge.idle(edge)
+            else:
+                first = judge.output(edge, words[3] == "O")
+                if first is not None and first["timed"]:
+                    value = edge - max(first["accept"], first["complete"])
+                    latency["judged"] += 1
+                    latency["largest"] = max(latency["largest"], value)
+                    latency["over"] += value > LATENCY_LIMIT
+    return reports, latency, earliest
+
+
+def replay_earliest(events, frames):
+    """Judges the earliest schedule of a judged stretch of input. events holds (edge, kind, frame, beat,
+    access flags) for each input cycle, frames maps a frame to (input length, output length or None, acceptance
+    cycles). Returns the idle cycles in which a frame waits and those of them left without a credit."""
+    order = sorted(frames, key=lambda number: frames[number][2][0])
+    schedule, _ = earliest_outputs([frames[number] for number in order])
+    taken = {}
+    for position, out_beat, cycle in schedule:
+        number = order[position]
+        taken[cycle] = out_beat == beats(frames[number][1]) - 1
+    judge = RateJudge()
+    judge.judged = True
+    by_edge = {}
+    for event in events:
+        by_edge.setdefault(event[0], []).append(event)
+    if not by_edge:
+        return 0, 0
+    last = max(max(by_edge), max(taken, default=0))
+    for edge in range(min(by_edge), last + 1):
+        for _, kind, number, beat, flags in by_edge.get(edge, []):
+            if "a" in flags:
+                judge.access_start()
+            if kind == "gap":
+                judge.gap(edge)
+            elif kind == "hold":
+                judge.hold(edge)
+            else:
+                in_length, out_length, _ = frames[number]
+                judge.beat(edge, number, beat, in_length, out_length)
+            if "r" in flags:
+                judge.access_end()
+        if edge in taken:
+            judge.output(edge, taken[edge])
+        else:
+            judge.idle(edge)
+    return judge.tally["idle"], judge.tally["missed"]
+
+
 def make_ipv4_header(rng, ttl, total_length=20, options=0, tos=None, valid_checksum=True):
     ihl = 5 + options
     header = bytearray(4 * ihl)
@@ -565,11 +839,130 @@ def _self_test_random(rng, count):
     return failures
 
 
+def _rate_events(schedule_frames, inputs, schedule, judged=True):
+    """Runs a RateJudge over input events and an output schedule; returns the judge and the latencies."""
+    judge = RateJudge()
+    judge.judged = judged
+    taken = {cycle: (number, out_beat) for number, out_beat, cycle in schedule}
+    latencies = []
+    last = max([cycle for cycle in taken] + [edge for edge, *_ in inputs])
+    by_edge = {edge: event for edge, *event in inputs}
+    for edge in range(last + 1):
+        kind, number, beat, flags = by_edge.get(edge, ("gap", None, 0, ""))
+        if "a" in flags:
+            judge.access_start()
+        if kind == "gap":
+            judge.gap(edge)
+        elif kind == "hold":
+            judge.hold(edge)
+        else:
+            in_length, out_length, _ = schedule_frames[number]
+            judge.beat(edge, number, beat, in_length, out_length, timed=True)
+        if "r" in flags:
+            judge.access_end()
+        if edge in taken:
+            number, out_beat = taken[edge]
+            first = judge.output(edge, out_beat == beats(schedule_frames[number][1]) - 1)
+            if first is not None:
+                latencies.append(edge - max(first["accept"], first["complete"]))
+        else:
+            judge.idle(edge)
+    return judge, latencies
+
+
+def _ideal_input(rng, count):
+    """Frames through a block that holds a first beat only to keep the latency bound or for a table access."""
+    frames = []
+    inputs = []
+    edge = 0
+    last_out = -1
+    access_left = 0
+    access_held = True
+    for number in range(count):
+        in_length = rng.choice((rng.randrange(14, 65), rng.randrange(49, 65), rng.randrange(60, 300)))
+        delta = rng.choice((-12, -8, -4, 0, 4, 8, 12, 16))
+        out_length = None if rng.random() < 0.1 else max(in_length + delta, 14)
+        accepts = []
+        beat = 0
+        while beat < beats(in_length):
+            flags = ""
+            if access_left == 0 and rng.random() < 0.02:
+                access_left = rng.randrange(4, 24)
+                access_held = False
+                flags = "a"
+            if access_left:
+                access_left -= 1
+                if access_left == 0:
+                    flags += "r"
+            gap_rate = 0.3 if number % 40 >= 30 else 0.02
+            if rng.random() < gap_rate:
+                inputs.append((edge, "gap", None, 0, flags))
+            elif beat == 0 and (last_out >= edge + 13 or (access_left and not access_held)):
+                access_held = access_held or bool(access_left)
+                inputs.append((edge, "hold", None, 0, flags))
+            else:
+                accepts.append(edge)
+                inputs.append((edge, "beat", number, beat, flags))
+                beat += 1
+                if beat == beats(in_length):
+                    frames.append((in_length, out_length, accepts))
+                    schedule, _ = earliest_outputs(frames)
+                    last_out = schedule[-1][2] if schedule else last_out
+            edge += 1
+    return frames, inputs
+
+
+def _self_test_rate(rng, count):
+    failures = 0
+    for trial in range(count):
+        frames, inputs = _ideal_input(rng, 120)
+        schedule, waits = earliest_outputs(frames)
+        judge, latencies = _rate_events(frames, inputs, schedule)
+        if judge.tally["missed"] or max(latencies) > LATENCY_LIMIT:
+            print(f"rate trial {trial}: the earliest schedule misses {judge.tally['missed']} cycles "
+                  f"at {judge.miss_edges[:4]}, largest latency {max(latencies)}")
+            failures += 1
+        if judge.tally["idle"] != len(waits):
+            print(f"rate trial {trial}: {judge.tally['idle']} idle cycles judged, the schedule has {len(waits)}")
+            failures += 1
+
+    # traces that must fail: output one cycle late with no credit, an extra beat paid by a source gap and
+    # the gap taken as a credit as well, a hold inside a frame, and a first beat 15 cycles late
+    plain = [(60, 60, [edge]) for edge in range(30)]
+    plain_inputs = [(edge, "beat", edge, 0, "") for edge in range(30)]
+    schedule, _ = earliest_outputs(plain)
+    late = [(number, beat, cycle + (cycle >= 20)) for number, beat, cycle in schedule]
+    growing = [(60, 68, [0])] + [(60, 60, [edge]) for edge in range(2, 30)]
+    growing_inputs = [(0, "beat", 0, 0, ""), (1, "gap", None, 0, "")]
+    growing_inputs += [(edge, "beat", edge - 1, 0, "") for edge in range(2, 30)]
+    schedule, _ = earliest_outputs(growing)
+    loose = [(number, beat, cycle + (cycle >= 11)) for number, beat, cycle in schedule]
+    held = [(60, 60, [edge]) for edge in range(10)] + [(128, 128, [10, 12])] + [(60, 60, [edge]) for edge in range(13, 30)]
+    held_inputs = [(edge, "beat", edge, 0, "") for edge in range(10)]
+    held_inputs += [(10, "beat", 10, 0, ""), (11, "hold", None, 0, ""), (12, "beat", 10, 1, "")]
+    held_inputs += [(edge, "beat", edge - 2, 0, "") for edge in range(13, 30)]
+    schedule, _ = earliest_outputs(held)
+    held_schedule = [(number, beat, cycle) for number, beat, cycle in schedule]
+    slow = [(number, beat, cycle + 6 * (number >= 5)) for number, beat, cycle in earliest_outputs(plain)[0]]
+    bad = (("one cycle late", plain, plain_inputs, late, 1, False),
+           ("extra beat paid by a gap", growing, growing_inputs, loose, 1, False),
+           ("hold inside a frame", held, held_inputs, held_schedule, 1, False),
+           ("first beat 15 cycles late", plain, plain_inputs, slow, None, True))
+    for name, bad_frames, bad_inputs, bad_schedule, misses, over in bad:
+        judge, latencies = _rate_events(bad_frames, bad_inputs, bad_schedule)
+        seen_over = max(latencies) > LATENCY_LIMIT
+        if (misses is not None and judge.tally["missed"] != misses) or seen_over != over:
+            print(f"rate bad trace '{name}': {judge.tally['missed']} misses, largest latency {max(latencies)}")
+            failures += 1
+    return failures
+
+
 def self_test():
     rng = random.Random(1624)
     failures = _self_test_checksum(rng, 20000)
     failures += _self_test_known(rng)
     failures += _self_test_random(rng, 5000)
+    failures += _self_test_rate(rng, 200)
     print(f"self-test: {failures} failures")
     return failures == 0
 

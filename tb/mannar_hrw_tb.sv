@@ -2,8 +2,8 @@
 
 module mannar_hrw_tb;
 
-  localparam int FRAMES_MAX = 2048;
-  localparam int VARIANTS_MAX = 16384;
+  localparam int FRAMES_MAX = 4096;
+  localparam int VARIANTS_MAX = 32768;
   localparam int IN_BEATS_MAX = 8192;
   localparam int OUT_BEATS_MAX = 16384;
   localparam int LOADS_MAX = 1024;
@@ -39,7 +39,6 @@ module mannar_hrw_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
 
-  localparam int CTRL_LATENCY = 0;
   localparam int CTRL_PAIR = 2;
   localparam int CTRL_FIGURE = 4;
   localparam int CTRL_WAKE = 5;
@@ -49,6 +48,7 @@ module mannar_hrw_tb;
   localparam int SEGMENT_INPUT_RATE = 2;
 
   localparam int SOURCE_RANDOM = 1;
+  localparam int SOURCE_LONG_GAPS = 2;
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_WINDOW = 2;
@@ -211,9 +211,12 @@ module mannar_hrw_tb;
   int rate_cases_missed = 0;
 
   // bench state
+  // complete_edge: acceptance of the input beat that completes the first output beat
   typedef struct {
     int frame;
     longint accept_edge;
+    longint complete_edge;
+    bit timed;
   } accepted_t;
 
   typedef struct {
@@ -243,6 +246,7 @@ module mannar_hrw_tb;
   int source_param = 0;
   bit source_hold = 1'b0;
   longint source_present_edge = 0;
+  int source_gap_left = -1;
   int segment_first = -1;
   longint segment_anchor = -1;
   int repeat_first = 0;
@@ -284,6 +288,10 @@ module mannar_hrw_tb;
   bit after_reset_bad = 1'b0;
   int whole_after_reset = 0;
   int latency_max = 0;
+  longint latency_judged = 0;
+  int latency_over = 0;
+  longint last_stall_edge = -1;
+  bit trace = 1'b0;
   int figure_latency = 0;
   longint figure_first = -1;
   longint figure_last = -1;
@@ -419,6 +427,8 @@ module mannar_hrw_tb;
     if (segments_judged > 0)
       $display("rate rule: %0d segments judged, %0d idle cycles while frames waited, %0d credits, %0d missed",
                segments_judged, idle_total, credits_total, misses_total);
+    $display("latency rule: %0d frames judged, %0d over %0d cycles, largest %0d", latency_judged, latency_over,
+             LATENCY_LIMIT, latency_max);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count == 0) begin
       $display("run %s: %0d frames out, largest latency %0d cycles", test_name, frames_out_seen, latency_max);
@@ -485,18 +495,14 @@ module mannar_hrw_tb;
     access_open = 1'b0;
   endfunction
 
-  // A free slot pays the oldest extra beat owed. A source gap and a dropped beat are credits all the
-  // same, a shrinking frame's first beat only where it paid nothing, and a hold by the block only
-  // once for each table access, while the access is outstanding, and where it paid nothing.
+  // A free slot pays the oldest extra beat owed, and only a slot that pays nothing is a credit. A hold
+  // by the block is a credit only once for each table access, while the access is outstanding.
   function automatic void free_slot(int kind);
-    bit paid;
-    paid = owed_beats > 0;
-    if (paid) begin
+    if (owed_beats > 0) begin
       owed_beats--;
       beats_paid++;
-    end
-    if (paid && kind != SLOT_GAP && kind != SLOT_DROPPED)
       return;
+    end
     if (kind == SLOT_ACCESS_HOLD) begin
       if (!access_open || access_credited)
         return;
@@ -506,25 +512,38 @@ module mannar_hrw_tb;
       void'(credit_edges.pop_front());
     credit_edges.push_back(edge_count);
     // the tally leaves out the cycles in which the source has nothing left to send
-    if (source_seq < source_stop || source_beat != 0)
+    if (source_active())
       credits_made[kind]++;
+  endfunction
+
+  function automatic bit source_active();
+    return source_seq < source_stop || source_beat != 0;
+  endfunction
+
+  function automatic bit access_closes();
+    return axil_clk && (s_axil_bvalid === 1'b1 && s_axil_bready || !axil_rst_n);
   endfunction
 
   function automatic void note_input_cycle(int frame);
     int in_beats;
     int out_beats;
+    string token;
     if (axil_clk && table_command_accepted()) begin
       access_open = 1'b1;
       access_credited = 1'b0;
     end
 
     if (!s_axis_tvalid) begin
+      token = source_active() ? "-" : "_";
       free_slot(SLOT_GAP);
     end else if (s_axis_tready !== 1'b1) begin
+      token = "h";
       free_slot(SLOT_ACCESS_HOLD);
     end else if (!frame_sent(frame)) begin
+      token = $sformatf("b%0d.%0d", frame, source_beat);
       free_slot(SLOT_DROPPED);
     end else begin
+      token = $sformatf("b%0d.%0d", frame, source_beat);
       in_beats = beats_of(frame_length(frame));
       out_beats = beats_of(expect_length(frame_expect(frame, 0)));
       if (source_beat == 0 && out_beats < in_beats)
@@ -533,23 +552,48 @@ module mannar_hrw_tb;
         owed_beats++;
     end
 
-    if (axil_clk && (s_axil_bvalid === 1'b1 && s_axil_bready || !axil_rst_n))
+    if (trace && s_axis_tvalid && s_axis_tready === 1'b1 && source_beat == 0)
+      $display("trace f %0d %0d %0d %0d %0d", frame, frame_length(frame),
+               frame_sent(frame) ? expect_length(frame_expect(frame, 0)) : 0, completing_beat(frame),
+               rate_judged && last_stall_edge < edge_count);
+    if (trace)
+      $display("trace i %0d %s %s%s", edge_count, token, axil_clk && table_command_accepted() ? "a" : "",
+               access_closes() ? "r" : "");
+    if (access_closes())
       access_open = 1'b0;
+  endfunction
+
+  // input beat that completes the first output beat: the last one for a frame of one output beat, the
+  // second where the frame loses bytes, else the first
+  function automatic int completing_beat(int frame);
+    int in_length;
+    int out_length;
+    int covered;
+    in_length = frame_length(frame);
+    out_length = expect_length(frame_expect(frame, 0));
+    covered = out_length < 64 ? out_length : 64;
+    if (covered - 1 - (out_length - in_length) >= in_length)
+      return beats_of(in_length) - 1;
+    return (covered - 1 - (out_length - in_length)) / 64;
   endfunction
 
   // packet source
   always @(posedge core_clk) begin
     int frame;
     frame = frame_of(source_seq);
-    if (core_rst_n)
+    if (core_rst_n) begin
       note_input_cycle(frame);
-    else
+    end else begin
       clear_rate_state();
+      if (trace)
+        $display("trace i %0d reset", edge_count);
+    end
     if (rate_window && segment_anchor >= 0 && s_axis_tvalid && s_axis_tready !== 1'b1)
       input_stalls++;
     if (s_axis_tvalid && s_axis_tready === 1'b1 && core_rst_n) begin
       if (source_beat == 0) begin
-        accepted_queue.push_back('{frame: frame, accept_edge: edge_count});
+        accepted_queue.push_back('{frame: frame, accept_edge: edge_count, complete_edge: edge_count,
+                                   timed: rate_judged && last_stall_edge < edge_count});
         count_events(frame);
         if (source_seq == segment_first)
           segment_anchor = edge_count;
@@ -557,6 +601,8 @@ module mannar_hrw_tb;
           error($sformatf("frame %0d: first beat after idle accepted %0d cycles after it was presented", frame,
                           edge_count - source_present_edge));
       end
+      if (source_beat != 0 && source_beat == completing_beat(frame) && accepted_queue.size() > 0)
+        accepted_queue[accepted_queue.size() - 1].complete_edge = edge_count;
       if (64 * (source_beat + 1) >= frame_length(frame)) begin
         source_seq++;
         source_beat = 0;
@@ -568,6 +614,7 @@ module mannar_hrw_tb;
         source_beat++;
       end
       source_hold = 1'b0;
+      source_gap_left = -1;
     end
     #(stream_delay);
     drive_source();
@@ -584,11 +631,22 @@ module mannar_hrw_tb;
         source_cut = 1'b1;
       end
       source_hold = 1'b0;
+      source_gap_left = -1;
       s_axis_tvalid = 1'b0;
       return;
     end
     if (source_hold)
       return;
+    // gaps of about four times the parameter in cycles, ahead of half the beats after a first beat
+    if (source_mode == SOURCE_LONG_GAPS && source_beat != 0) begin
+      if (source_gap_left < 0)
+        source_gap_left = source_random_byte() < 128 ? 4 * source_param + source_random_byte() % 64 : 0;
+      if (source_gap_left > 0) begin
+        source_gap_left--;
+        s_axis_tvalid = 1'b0;
+        return;
+      end
+    end
     if (source_beat == 0 && source_seq >= source_stop) begin
       s_axis_tvalid = 1'b0;
       return;
@@ -657,10 +715,16 @@ module mannar_hrw_tb;
                  || m_axis_tuser !== held_user)
           error("m_axis beat changed while m_axis_tready was low");
       end
-      if (m_axis_tvalid === 1'b1 && m_axis_tready)
+      if (!m_axis_tready)
+        last_stall_edge = edge_count;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
         take_beat();
-      else if (m_axis_tvalid === 1'b0 && m_axis_tready && rate_judged && core_rst_n && core_reset_prev)
-        judge_idle();
+      end else if (m_axis_tvalid === 1'b0 && m_axis_tready && core_rst_n && core_reset_prev) begin
+        if (trace)
+          $display("trace o %0d i", edge_count);
+        if (rate_judged)
+          judge_idle();
+      end
       hold_pending = m_axis_tvalid === 1'b1 && !m_axis_tready && core_rst_n;
       held_data = m_axis_tdata;
       held_keep = m_axis_tkeep;
@@ -768,6 +832,22 @@ module mannar_hrw_tb;
     end
   endfunction
 
+  // while the sink is ready, the first output beat leaves at most 14 cycles after the frame's first beat
+  // was accepted, or after the input beat that completes it where that one comes later
+  function automatic void judge_latency(accepted_t entry);
+    int latency;
+    latency = int'(edge_count - (entry.complete_edge > entry.accept_edge ? entry.complete_edge : entry.accept_edge));
+    latency_judged++;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (latency > LATENCY_LIMIT) begin
+      latency_over++;
+      error($sformatf("%s, frame %0d: first output beat %0d cycles after %s was accepted", case_label(), entry.frame,
+                      latency, entry.complete_edge > entry.accept_edge ? "the input beat that completes it"
+                                                                         : "its first beat"));
+    end
+  endfunction
+
   function automatic string beat_difference(int frame, int variant, int beat);
     int record;
     int length;
@@ -822,13 +902,8 @@ module mannar_hrw_tb;
       frame = output_frame.frame;
       ctrl = frame_ctrl(frame);
       latency = int'(edge_count - output_frame.accept_edge);
-      if (ctrl[CTRL_LATENCY]) begin
-        if (latency > latency_max)
-          latency_max = latency;
-        if (latency > LATENCY_LIMIT)
-          error($sformatf("frame %0d: first output beat %0d cycles after its first beat was accepted", frame,
-                          latency));
-      end
+      if (output_frame.timed)
+        judge_latency(output_frame);
       if (ctrl[CTRL_FIGURE] && latency > figure_latency)
         figure_latency = latency;
       if (ctrl[CTRL_PAIR]) begin
@@ -871,6 +946,9 @@ module mannar_hrw_tb;
     end
 
     record = frame_expect(frame, 0);
+    if (trace)
+      $display("trace o %0d %s", edge_count,
+               m_axis_tlast === 1'b1 || 64 * (output_beat + 1) >= expect_length(record) ? "O" : "o");
     if (m_axis_tlast === 1'b1 || 64 * (output_beat + 1) >= expect_length(record)) begin
       if (after_reset_open) begin
         if (after_reset_bad || m_axis_tlast !== 1'b1 || 64 * (output_beat + 1) < expect_length(record))
@@ -1130,6 +1208,8 @@ module mannar_hrw_tb;
   task automatic load_cases(input string name);
     string prefix;
     case_set = name;
+    if (trace)
+      $display("trace cases %s", name);
     prefix = {CASE_DIRECTORY, name, "."};
     $readmemh({prefix, "header.hex"}, header);
     frame_count = int'(header[0]);
@@ -1302,6 +1382,8 @@ module mannar_hrw_tb;
     end
     cycles(idle);
     rate_judged = 1'b0;
+    if (trace)
+      $display("trace judged 0");
     rate_case = "";
   endtask
 
@@ -1322,6 +1404,8 @@ module mannar_hrw_tb;
 
   function automatic void start_rate_tally(bit judged);
     rate_judged = judged;
+    if (trace)
+      $display("trace judged %0d", judged);
     idle_waiting = 0;
     credits_used = 0;
     beats_paid = 0;
@@ -2266,6 +2350,7 @@ module mannar_hrw_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     source_random ^= seed * 32'h9E37_79B9;
     sink_random ^= seed * 32'h85EB_CA6B;
     for (int i = 0; i < COUNTER_COUNT; i++) begin
