@@ -1284,10 +1284,12 @@ module mannar_hrw_tb;
   function automatic string rate_case_name(int word);
     string name;
     string form;
-    string kinds [5] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses"};
+    string kinds [11] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses", "push burst",
+                          "drop before a long shrinking frame", "MTU pair", "table write in full frames",
+                          "long source gaps", "mixed draw"};
     if (word == 0)
       return "";
-    if (word[15] && !word[7] && (word & 15) < 5)
+    if (word[15] && !word[7] && (word & 15) < 11)
       return $sformatf("%s %0d", kinds[word & 15], (word >> 8 & 127) | (word >> 4 & 7) << 7);
     if ((word & 15) == 0)
       return $sformatf("mixed sequence %0d", word >> 8 & 15);

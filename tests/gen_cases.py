@@ -26,6 +26,7 @@ SEGMENT_INPUT_RATE = 1 << 2
 
 SOURCE_ALWAYS = 0
 SOURCE_RANDOM = 1
+SOURCE_LONG_GAPS = 2
 SINK_ALWAYS = 0
 SINK_RANDOM = 1
 SINK_WINDOW = 2
@@ -38,7 +39,7 @@ NO_TRIGGER = 0xFFFF
 
 OTHER_ETHERTYPES = (0x0806, 0x88CC, 0x8848, 0x86DC, 0x0801, 0x9000, 0x8100)
 
-LIMITS = {"frames": 2048, "variants": 16384, "in_beats": 8192, "out_beats": 16384,
+LIMITS = {"frames": 4096, "variants": 32768, "in_beats": 8192, "out_beats": 16384,
           "loads": 1024, "segments": 512, "ops": 256}
 
 
@@ -630,6 +631,7 @@ def run_growth(run):
     add_admission_bursts(run)
     add_mix_segment(run, CTRL_LATENCY | CTRL_RATE)
     add_wait_segments(run)
+    add_push_bursts(run)
 
 
 def add_admission_bursts(run):
@@ -895,6 +897,7 @@ def run_shrink(run):
             trailing = one_beat_growing(run)
             add_tight_segment(run, burst, short_frame, dropped, last, trailing, idle_after=rng.choice((2, 12, 40)))
             variant += 1
+    add_drop_before_long_shrink(run)
 
 
 def one_beat_out(data, result):
@@ -1296,6 +1299,7 @@ def run_registers(run):
     for table, index, value in run.loads[::5]:
         if not any(op["table"] == table and op["index"] == index for op in run.ops):
             run.ops.append({"kind": OP_READ, "table": table, "index": index, "data": value})
+    add_mtu_pair(run)
 
 
 def add_spares(run, count):
@@ -1334,6 +1338,12 @@ RATE_W4_SEQUENCE = 1
 RATE_W4_DRAW = 2
 RATE_GAPS = 3
 RATE_ACCESS = 4
+RATE_PUSH_BURST = 5
+RATE_DROP_LONG_SHRINK = 6
+RATE_MTU_PAIR = 7
+RATE_ACCESS_FULL = 8
+RATE_LONG_GAPS = 9
+RATE_MIXED_DRAW = 10
 
 
 def case_word(kind, number):
@@ -1408,6 +1418,7 @@ def run_w4(run):
         frames += [growing_frame(run, rng.choice((1, 1, 2))) for _ in range(rng.randrange(3))]
         add_case(run, frames, case_word(RATE_W4_DRAW, number))
         number += 1
+    add_mixed_draws(run, 48)
 
 
 def traffic_mix(run, count, drops=True):
@@ -1456,6 +1467,7 @@ def run_gaps(run):
                 frames += w4_sequence(run, [rng.random() < 0.5 for _ in range(5)], delta)
             add_case(run, frames, case_word(RATE_GAPS, number), source=SOURCE_RANDOM, source_param=source_param)
             number += 1
+    add_long_gaps(run)
 
 
 def add_spare_write(run, trigger, table, index):
@@ -1523,7 +1535,153 @@ def run_access(run):
             else:
                 run.ops.append({"kind": OP_COUNTERS, "trigger": trigger})
             step += 1
+    add_access_in_full_frames(run)
     run.same_lengths = True
+
+
+def free_index(run, table):
+    used = {index for code, index, _ in run.loads if code == table}
+    return next(index for index in range(511, 0, -1) if index not in used)
+
+
+def add_push_bursts(run):
+    # Five one-beat frames of 60 bytes that push two labels, fifteen one-beat swaps of 48 bytes, which are
+    # no debt at the input, then two more growing frames, from idle and behind a lead-in. The five extra
+    # beats must be paid by holds, with every frame within 14 cycles.
+    with own_generator(run, "push bursts") as rng:
+        push_two = one_level(run, 0, model.OP_PUSH_TWO)
+        swap = one_level(run, 0, model.OP_SWAP)
+        for number in range(4):
+            frames = lead_in(run) if number % 2 else []
+            frames += [run.sample(sent_and(grows_past_beat), 60, delta=8, l1=push_two) for _ in range(5)]
+            frames += [run.sample(sent_and(), 48, delta=0, l1=swap, kind="mpls") for _ in range(15)]
+            frames += [run.sample(sent_and(grows_past_beat), rng.choice((60, 64)), delta=8, l1=push_two)
+                       for _ in range(2)]
+            add_case(run, frames, case_word(RATE_PUSH_BURST, number))
+
+
+def add_drop_before_long_shrink(run):
+    # With nothing owed, a one-beat frame dropped for its invalid level-1 entry, then a 12-beat frame that
+    # pops one label and ends on a full beat. The dropped beat is the only credit.
+    with own_generator(run, "drop before a long shrinking frame") as rng:
+        invalid = free_index(run, model.TABLE_L1)
+        run.load(model.TABLE_L1, invalid, model.encode_entry(valid=False, label_a=rng.getrandbits(20)))
+        pop_one = one_level(run, 1, model.OP_NONE)
+        number = 0
+        for lead in (False, True):
+            for dropped_length in (20, 64, 40):
+                frames = lead_in(run) if lead else []
+                frames.append(run.sample(lambda data, result: result.drop == "DROP_L1_INVALID", dropped_length,
+                                         l1=invalid, kind="mpls"))
+                frames.append(shrinking_in_beat(run, 12, -4, 768, pop_one))
+                frames.append(run.sample(looked_up, short(rng, 40, 200)))
+                add_case(run, frames, case_word(RATE_DROP_LONG_SHRINK, number))
+                number += 1
+
+
+def add_mtu_pair(run):
+    # A 60-byte frame that pushes two labels toward an MTU of 64, right behind it a 60-byte swap toward an
+    # MTU of 56. MTU_EXCEEDED must count both.
+    with own_generator(run, "MTU pair") as rng:
+        hops = []
+        for mtu in (64, 56):
+            hop = free_index(run, model.TABLE_NH)
+            run.load(model.TABLE_NH, hop, model.encode_next_hop(mtu, rng.randrange(32), rng.getrandbits(13)))
+            hops.append(hop)
+        push_two = one_level(run, 0, model.OP_PUSH_TWO)
+        swap = one_level(run, 0, model.OP_SWAP)
+        pushed = run.sample(sent_and(lambda data, result: result.mtu_exceeded), 60, delta=8, l1=push_two,
+                            hop=hops[0])
+        swapped = run.sample(sent_and(lambda data, result: result.mtu_exceeded), 60, delta=0, l1=swap, hop=hops[1],
+                             kind="mpls")
+        add_case(run, [pushed, swapped], case_word(RATE_MTU_PAIR, 0))
+
+
+def add_access_in_full_frames(run):
+    # With nothing owed, 64-byte swaps back to back and a table write during them, at three offsets. The
+    # write's slot may cost one idle output cycle, and the hold for it is the only credit.
+    with own_generator(run, "access in full frames") as rng:
+        swap = one_level(run, 0, model.OP_SWAP)
+        spare = []
+        for table in (model.TABLE_L1, model.TABLE_NH, model.TABLE_L2):
+            index = free_index(run, table)
+            run.load(table, index, rng.getrandbits(model.TABLE_WIDTH[table]))
+            # the tables after the writes so far take the new entry as well
+            run.latest().write(table, index, run.tables.read(table, index))
+            spare.append((table, index))
+        for number, offset in enumerate((6, 15, 27)):
+            frames = lead_in(run)
+            frames += [run.sample(sent_and(), 64, delta=0, l1=swap, kind="mpls") for _ in range(40)]
+            first = len(run.frames)
+            add_case(run, frames, case_word(RATE_ACCESS_FULL, number))
+            add_spare_write(run, first + 16 + offset, *spare[number])
+
+
+def long_gap_frames(run, count):
+    # frames of two or more beats, so that most of them carry a gap
+    rng = run.rng
+    shrink = [d for d in run.l1_by_delta if d < 0]
+    frames = []
+    for _ in range(count):
+        kind = rng.choice(("grow", "shrink_past", "shrink_in", "long", "drop", "short"))
+        if kind == "grow":
+            frames.append(growing_frame(run, rng.choice((2, 3))))
+        elif kind == "shrink_past":
+            frames.append(shrinking_past_beat(run, rng.choice((2, 3, 4)), rng.choice(shrink)))
+        elif kind == "shrink_in":
+            frames.append(shrinking_in_beat(run, rng.randrange(2, 6)))
+        elif kind == "long":
+            frames.append(run.sample(sent_and(), short(rng, 129, 400)))
+        elif kind == "drop":
+            frames.append(dropped_frame(run, rng.choice(("DROP_TTL", "DROP_UNDERFLOW")), short(rng, 65, 160)))
+        else:
+            frames.append(run.sample(looked_up, short(rng, 14, 64)))
+    return frames
+
+
+def add_long_gaps(run):
+    # Gaps of 200 to 263 cycles ahead of half the beats after a first beat, under random output stalls, where
+    # every beat is compared, and with the sink always ready, where the rule and latency are judged.
+    with own_generator(run, "long gaps") as rng:
+        number = 0
+        for sink, stall in ((SINK_RANDOM, 64), (SINK_RANDOM, 160), (SINK_ALWAYS, 0), (SINK_RANDOM, 224),
+                            (SINK_ALWAYS, 0), (SINK_ALWAYS, 0)):
+            frames = long_gap_frames(run, 10)
+            first = len(run.frames)
+            for data, tuser, _ in frames:
+                run.add_frame(data, tuser)
+            run.add_segment(first, len(frames), source=SOURCE_LONG_GAPS, source_param=50, sink=sink, param_b=stall,
+                            idle_after=10, rate_case=case_word(RATE_LONG_GAPS, number))
+            number += 1
+
+
+def mixed_draw(run):
+    # growing, shrinking, dropped and plain frames back to back, with shrinks and drops drawn mostly right
+    # behind growing frames
+    rng = run.rng
+    shrink = sorted(d for d in run.l1_by_delta if d < 0)
+    frames = []
+    while len(frames) < 12:
+        frames += [growing_frame(run, rng.choice((1, 1, 2))) for _ in range(rng.randrange(4))]
+        kind = rng.choice(("shrink_past", "shrink_past", "shrink_in", "drop", "drop", "full", "short"))
+        if kind == "shrink_past":
+            frames.append(shrinking_past_beat(run, rng.choice((2, 2, 3, 4)), rng.choice(shrink)))
+        elif kind == "shrink_in":
+            frames.append(shrinking_in_beat(run, rng.randrange(2, 13)))
+        elif kind == "drop":
+            cause = rng.choice(("DROP_TTL", "DROP_PAYLOAD", "DROP_UNDERFLOW"))
+            frames.append(dropped_frame(run, cause, short(rng, 41, 64) if rng.random() < 0.6 else short(rng, 65, 128)))
+        elif kind == "full":
+            frames.append(full_frame(run, rng.random() < 0.5))
+        else:
+            frames.append(run.sample(looked_up, short(rng, 14, 64)))
+    return frames
+
+
+def add_mixed_draws(run, count):
+    with own_generator(run, "mixed draws"):
+        for number in range(count):
+            add_case(run, lead_in(run) + mixed_draw(run), case_word(RATE_MIXED_DRAW, number))
 
 
 RUNS = {
