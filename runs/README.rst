@@ -211,3 +211,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 53 cells added, 43 removed, 12 resized, 0 moved; 211 nets rerouted
      - ``013_release_1_1_eco.rst``
+   * - release 2.0 testbench, strict rate rule, on the release 1.0 and 1.1 RTL (bench check only)
+     - 981ae76 (testbench), c8e3052 and 0702213 (RTL)
+     - testbench on the RTL: five of twelve runs fail on both (1.0: 187 misses, 1.1: 111)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``015_strict_rule_on_release_1_0.rst``
