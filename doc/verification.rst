@@ -9,7 +9,11 @@ reference model ``model/hrw_model.py`` through the case generator
 tables through the register port, drives frames with random stalls on both
 streams where a run asks for them, compares every output beat byte for byte
 within TKEEP, reads the counters, and checks the AXI4-Stream rules at the
-output. A watchdog ends a run that hangs.
+output. It judges the rate rule and the latency bound of the interface
+specification in every segment whose sink is always ready. A watchdog ends a
+run that hangs. The model holds its own copy of the rate rule, which judges
+the trace that the testbench prints with ``+trace`` (Rate rule and latency
+bound, below).
 
 Runs
 ----
@@ -138,6 +142,30 @@ with the same mixed segment under the rate check.
 Results
 -------
 
+The release 2.0 testbench, with the strict rate rule and the cases of
+release 2.0, fails five of the twelve runs on the release 1.0 RTL (commit
+c8e3052) and on the release 1.1 RTL (commit 0702213). The figures are from
+the sign-off bench check of each (run record "The strict rate rule on
+releases 1.0 and 1.1", testbench of commit 981ae76):
+
+=====================  ===================  ===================
+Run                    Release 1.0 RTL      Release 1.1 RTL
+=====================  ===================  ===================
+``w4``                 28                   28
+``gaps,access``        94                   18
+``pairs,shrink``       45                   45
+``growth``             5                    5
+``drops``              15                   15
+=====================  ===================  ===================
+
+Each figure is the number of idle output cycles without a credit. No frame of
+a judged segment exceeds the latency bound on either RTL. The other seven
+runs pass on both. Of the cases of release 2.0, the mixed draws miss 13
+cycles in 11 of 48 draws on both RTLs and the long source gaps 32 cycles on
+the release 1.0 RTL alone. The push bursts, the dropped frame ahead of a
+12-beat shrinking frame, the MTU pair and the table writes among 64-byte
+swaps pass on both.
+
 In the whole sign-off run of release 1.1 (``runs/013_release_1_1_eco.rst``,
 commit 7cd2df8), eight of the twelve runs of the 1.1 list passed on the
 patched RTL and on both netlists, the workload run with a throughput of 100%
@@ -214,28 +242,26 @@ cases there, where the patched testbench reads them. The cases of the release
 1.0 runs come out unchanged. The sign-off configuration of the ECO takes the
 design description ``eco/design.json``.
 
-Exact rate rule
-~~~~~~~~~~~~~~~
+Rate rule and latency bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rate groups of release 1.0 are replaced by the rate rule of the interface
-specification, applied cycle by cycle in every segment whose sink is always
-ready, with or without gaps in the source and table accesses. The input side
-of the rule is kept from the end of every core reset on, whether a segment is
-judged or not, because a credit made before a segment can serve an idle cycle
-inside it.
+The rate rule of the interface specification is applied cycle by cycle in
+every segment whose sink is always ready, with or without gaps in the source
+and table accesses. The input side of the rule is kept from the end of every
+core reset on, whether a segment is judged or not, because a credit made
+before a segment can serve an idle cycle inside it.
 
 At each ``core_clk`` edge the testbench classes the input cycle as a free
 slot or not: a cycle with ``s_axis_tvalid`` low, a beat held by the block,
 each accepted beat of a frame that the model drops, and the accepted first
 beat of a frame that the model gives one output beat fewer than input beats.
 The last beat of a frame with one output beat more adds one to the count of
-owed extra beats. A free slot first pays an owed extra beat. A source gap and
-a dropped beat then become a credit all the same, stamped with its edge. The
-first beat of a shrinking frame becomes a credit only where it paid nothing.
-A hold becomes a credit only where it paid nothing while a ``TABLE_COMMAND``
-access with a table code of 0 to 4 is outstanding (from the edge that accepts
-the write to the edge of its write response), and only for the first such
-hold of the access.
+owed extra beats. A free slot first pays an owed extra beat, and only a free
+slot that pays nothing becomes a credit, stamped with its edge. A hold by the
+block becomes a credit only while a ``TABLE_COMMAND`` access with a table
+code of 0 to 4 is outstanding (from the edge that accepts the write to the
+edge of its write response), and only for the first such hold of the access
+that pays nothing.
 
 At the output, an edge with ``m_axis_tready`` high and ``m_axis_tvalid`` low
 is an idle cycle. A frame waits in it when the oldest frame that the model
@@ -249,6 +275,36 @@ one line with its idle cycles while frames waited, its misses, its credits by
 kind and the extra beats paid, for example::
 
   rate w4 segment 25 (W4 draw 1): 1 idle cycles while frames waited, 1 missed, 0 credits (0 source gaps, 0 table holds, 0 dropped beats, 0 shrinking frames), 6 extra beats paid
+
+Every frame that the model sends and that is accepted in a judged segment is
+held to the latency bound. Its first output beat must be taken at most 14 cycles after
+the later of its first accepted beat and the input beat that completes the
+first output beat. That beat is the last input beat where the frame leaves as
+one beat, the second where the rewrite removes bytes from a longer frame,
+and the first otherwise. Each run prints the frames judged, those over the
+bound and the largest latency.
+
+The model (``model/hrw_model.py``) holds the same rule. Its trace judge reads
+the lines that the testbench prints with ``+trace`` (each input and output
+cycle, each frame's lengths, the judged stretches and the table accesses)
+and must reproduce every rate line and the latency counts. The model also
+gives the earliest output cycle of every beat from the acceptance cycles of
+the input beats and the frames' rewrite results. Each output beat rides on
+the slot of an input beat (the next one where the frame shrinks past a beat
+boundary, the last one for an extra beat) and leaves 9 cycles after it, or
+one cycle after the beat before it where that is later. A beat that needs the
+next input beat waits for it, one cycle behind. The idle cycles of that
+schedule in which a frame waits are the ones that need credits. The model's
+self-test builds 200 streams of 120 frames through a block that holds a
+first beat only for the latency bound or a table access, and checks that
+their earliest schedule passes the rule with every frame within 14 cycles.
+It also checks four traces that must fail: an output one cycle late with no
+credit, an extra beat paid by a source gap that is taken as a credit as well,
+a hold inside a frame, and a first beat 15 cycles late. ``make
+check-rate-trace`` runs the self-test, then five runs of the testbench with
+``+trace``, and judges each trace by the model, which also replays the
+earliest schedule of the same input and prints its misses as a guide to
+those the input causes.
 
 The credits in that line are those made while the segment's frames were
 sent. Segments that begin after idle see the credits of the idle source
@@ -308,17 +364,53 @@ with no miss, and the copy whose stages advance as one misses 14 cycles.
 On the release 1.0 RTL the twelve runs take 3.6 s of simulation in the
 sign-off bench check, and four of them fail (``runs/012_rate_rule_on_release_1_0.rst``).
 
+Runs of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the twelve runs and appends its cases to them, so the cases
+of releases 1.0 and 1.1 run as they did. Each case is a segment with a rate
+case of its own, preceded by idle or by a lead-in of 16 one-beat frames that
+neither grow nor are debts at the input.
+
+==================================================  ==================  ===============================================
+Cases                                               Run                 What they send
+==================================================  ==================  ===============================================
+push bursts (4)                                     ``growth``          five one-beat 60-byte frames that push two
+                                                                        labels, fifteen one-beat 48-byte swaps and
+                                                                        two more growing frames, back to back, from
+                                                                        idle and behind a lead-in
+dropped frame ahead of a 12-beat shrinking frame    ``pairs,shrink``    with nothing owed, a one-beat frame of 20, 40
+(6)                                                                     or 64 bytes with an invalid level-1 entry,
+                                                                        then a 768-byte frame that pops one label,
+                                                                        then a short frame
+MTU pair (1)                                        ``registers``       a 60-byte frame that pushes two labels toward
+                                                                        an MTU of 64, right behind it a 60-byte swap
+                                                                        toward an MTU of 56; ``MTU_EXCEEDED`` must
+                                                                        count both
+table write among 64-byte swaps (3)                 ``gaps,access``     with nothing owed, 40 64-byte swaps back to
+                                                                        back and a table write of an entry that no
+                                                                        frame uses during them
+long source gaps (6)                                ``gaps,access``     ten frames of mostly two or more beats, with
+                                                                        gaps of 200 to 263 cycles ahead of half the
+                                                                        beats after a first beat; three segments
+                                                                        under random output stalls, where every beat
+                                                                        is compared, and three with the sink always
+                                                                        ready, judged by the rule and the bound
+mixed draws (48)                                    ``w4``              at least 12 frames drawn as growing frames
+                                                                        followed by a frame that shrinks past or
+                                                                        within a beat count, a dropped frame, a full
+                                                                        frame or a short frame
+==================================================  ==================  ===============================================
+
+The W4 sequence and its 56 draws stay in the w4 run as they were, with W4
+draw 1 as segment 25.
+
 Readings of the rate rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The testbench follows the listed terms of the rule where the prose around
 them reads otherwise.
 
-* A dropped beat and a source gap are credits even where they pay an owed
-  extra beat, as the interface specification counts them. A hold after such a
-  slot that repays the same extra beat is then not seen, so this reading is
-  looser than the ideal pipeline. The stricter reading gives 15 misses in the
-  drops run on the release 1.0 RTL, where this one gives none.
 * A beat held for one or two cycles after a gap in the source inside a frame
   is a hold by the block and no credit. The interface specification lets
   ``s_axis_tready`` stay low for one or two cycles after a beat is presented
@@ -328,6 +420,14 @@ them reads otherwise.
   follow such a hold.
 * Of the holds during one table access, the first that pays no extra beat is
   the credit, also when an earlier hold of the same access paid one.
+* The latency bound counts from the input beat that completes the frame's
+  first output beat, where the interface specification says "the input beat
+  that completes it". The reading in which that beat is the frame's last
+  would let a long frame with a gap wait for its end, which no bound of 14
+  cycles can mean.
+* The latency bound is judged only in segments whose sink is always ready,
+  each of which starts after the frames before it have left, because after a
+  stall the beats that it held back still stand ahead of a new frame.
 * The input holds beats inside a frame for extra beats and for the latency
   bound with the output never stalled, which the list of reasons for a low
   ``s_axis_tready`` does not name. The testbench does not judge where a hold
@@ -340,11 +440,12 @@ In the release 1.0 testbench the rate rule is judged only where the source is
 always valid and no table access is made, and a frame that shrinks past a
 beat boundary starts a new rate group instead of adding its freed cycle to
 the group's allowance. The release 1.1 testbench lifts both limits and runs
-the sequence of design review item W4. It still judges the rate rule only in
-segments whose sink is always ready, not around the stall windows of the
-backpressure run or under random output stalls. In both testbenches the
-latency bound is judged only with the source valid through each frame, as
-the interface specification gives it.
+the sequence of design review item W4. The testbench still judges the rate
+rule and the latency bound only in segments whose sink is always ready, not
+around the stall windows of the backpressure run or under random output
+stalls, and it does not judge where a hold of the input falls, only its
+effect at the output. Since release 2.0 the latency bound is also judged with
+gaps in the source.
 
 ``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
 waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,
@@ -372,7 +473,13 @@ Each check that the project writes was run once on a bad input.
 ==================================  ==============================================================
 Check                               Bad input and result
 ==================================  ==============================================================
-``model/hrw_model.py --self-test``  three wrong checksum or label-layout variants, each failed
+``model/hrw_model.py --self-test``  three wrong checksum or label-layout variants, each failed;
+                                    the rate rule with a source gap that pays an extra beat taken
+                                    as a credit as well, which the trace of that case then passed
+                                    and the self-test failed
+``checks/rate_trace.py``            a w4 trace whose first rate line has another count of extra
+                                    beats paid (``tests/cases/rate_trace_bad.sed``), failed, run by
+                                    ``make check-rate-trace`` every time
 testbench compare                   a corrupted output byte, a wrong expected counter, and the
                                     table run without its alternative expectations, each failed
 ``checks/floorplan_check.py``       a copy of the placed DEF broken by

@@ -8,7 +8,7 @@ whatever its kind. It also holds every frame of those segments to the
 latency bound, measured from the input beat that completes the first output
 beat where that beat comes after the first, and adds the cases of the
 verification document (Runs of release 2.0) to the existing runs. It was run
-by the sign-off bench check (Verilator) on two RTLs, with the twelve runs of
+by the sign-off bench check on two RTLs, with the twelve runs of
 the list:
 
 * the release 1.0 RTL, the files of ``rtl/`` at commit c8e3052 copied to
