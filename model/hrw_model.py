@@ -419,10 +419,9 @@ def needed_beat(in_length, out_length, out_beat):
     return min(beats(in_length) - 1, (covered - 1 - (out_length - in_length)) // 64)
 
 
+# A frame that shrinks past a beat boundary leaves its first slot free and an extra beat rides on the last
+# beat's slot. A beat that needs the next input beat waits for it, one stage behind.
 def slot_cycles(in_length, out_length, accepts):
-    """Input cycle whose slot carries each output beat of a frame, given the acceptance cycle of each input
-    beat. A frame that shrinks past a beat boundary leaves its first slot free, an extra beat rides on the
-    last beat's slot, and a beat that needs the next input beat waits for it, which stands one stage behind."""
     in_beats = beats(in_length)
     out_beats = beats(out_length)
     cycles = []
@@ -433,10 +432,8 @@ def slot_cycles(in_length, out_length, accepts):
     return cycles
 
 
+# frames: (input length, output length or None when dropped, acceptance cycle of each input beat), in order
 def earliest_outputs(frames):
-    """Earliest output cycle of every beat of a back-to-back stream with the sink always ready, and the idle
-    cycles of that schedule in which a frame waits, which the rule must find credits for. frames holds
-    (input length, output length or None when dropped, acceptance cycle of each input beat), in order."""
     schedule = []
     waits = []
     previous = None
@@ -452,9 +449,8 @@ def earliest_outputs(frames):
     return schedule, waits
 
 
+# input events of an edge go first, since a credit serves only later cycles
 class RateJudge:
-    """The rule applied cycle by cycle, as the testbench applies it: input events first, then the output
-    event of the same edge, since a credit serves only later cycles."""
 
     def __init__(self):
         self.judged = False
@@ -468,7 +464,6 @@ class RateJudge:
         self.access_credited = False
         self.pending = []
         self.output_frame = None
-        self.frame_info = {}
 
     def start_tally(self):
         self.tally = {"idle": 0, "missed": 0, "paid": 0, "made": dict.fromkeys(SLOT_KINDS, 0)}
@@ -506,7 +501,6 @@ class RateJudge:
         self.free_slot(edge, "hold")
 
     def beat(self, edge, frame, beat, in_length, out_length, timed=False):
-        """An accepted input beat; out_length is None for a dropped frame."""
         if beat == 0:
             self.pending.append({"frame": frame, "accept": edge, "complete": edge, "sent": out_length is not None,
                                  "timed": timed})
@@ -543,7 +537,6 @@ class RateJudge:
             self.miss_edges.append((edge, entry["frame"]))
 
     def output(self, edge, last):
-        """An output beat taken; returns the frame entry when it is the frame's first."""
         first = None
         if self.output_frame is None:
             while self.pending and not self.pending[0]["sent"]:
@@ -556,9 +549,9 @@ class RateJudge:
         return first
 
 
+# the lines that the testbench prints with +trace, judged by the rule, the latency bound and the earliest
+# schedule; a tally for each of the testbench's rate lines
 def judge_trace(lines):
-    """Reads the testbench's trace lines (+trace) and judges them by the rule and the latency bound. Returns
-    the tally at each of the testbench's rate lines, in order, and the latency counts."""
     judge = RateJudge()
     reports = []
     latency = {"judged": 0, "over": 0, "largest": 0, "completing": 0}
@@ -638,10 +631,8 @@ def judge_trace(lines):
     return reports, latency, earliest
 
 
+# events: (edge, kind, frame, beat, access flags) for each input cycle of a judged stretch
 def replay_earliest(events, frames):
-    """Judges the earliest schedule of a judged stretch of input. events holds (edge, kind, frame, beat,
-    access flags) for each input cycle, frames maps a frame to (input length, output length or None, acceptance
-    cycles). Returns the idle cycles in which a frame waits and those of them left without a credit."""
     order = sorted(frames, key=lambda number: frames[number][2][0])
     schedule, _ = earliest_outputs([frames[number] for number in order])
     taken = {}
@@ -840,7 +831,6 @@ def _self_test_random(rng, count):
 
 
 def _rate_events(schedule_frames, inputs, schedule, judged=True):
-    """Runs a RateJudge over input events and an output schedule; returns the judge and the latencies."""
     judge = RateJudge()
     judge.judged = judged
     taken = {cycle: (number, out_beat) for number, out_beat, cycle in schedule}
@@ -870,8 +860,8 @@ def _rate_events(schedule_frames, inputs, schedule, judged=True):
     return judge, latencies
 
 
+# a block that holds a first beat only for the latency bound or a table access
 def _ideal_input(rng, count):
-    """Frames through a block that holds a first beat only to keep the latency bound or for a table access."""
     frames = []
     inputs = []
     edge = 0
