@@ -10,7 +10,6 @@ module hrw_delay_line (
   input  logic         beat_first,
   input  logic         beat_last,
   input  logic         beat_debt,
-  input  logic         beat_tight,
   input  logic [511:0] beat_data,
   input  logic [63:0]  beat_keep,
   input  logic [31:9]  beat_user,
@@ -21,6 +20,7 @@ module hrw_delay_line (
   input  logic [3:0]   growth_2,
   input  logic         passed_2,
   input  logic         debt_exact,
+  input  logic         lose_exact,
   input  logic         drop_ahead,
   input  logic         drop_3,
 
@@ -29,13 +29,14 @@ module hrw_delay_line (
   output logic [303:112] stage2_head,
   output logic [5:1]   stage_valid,
   output logic [5:1]   stage_debt,
+  output logic [5:3]   stage_none,
   output logic         stage4_first,
   output logic         stage4_last,
   output logic [3:0]   stage4_keep_high,
+  output logic [2:0]   stage4_keep_low,
   output logic [303:96] stage4_head,
   output logic [31:9]  stage4_user,
   output logic         stage5_first,
-  output logic         stage5_tight,
   output logic         stage5_last,
   output logic [511:0] stage5_data,
   output logic [63:0]  stage5_keep
@@ -45,7 +46,6 @@ module hrw_delay_line (
   logic         first_1;
   logic         last_1;
   logic         debt_1;
-  logic         tight_1;
   logic [511:0] data_1;
   logic [63:0]  keep_1;
   logic [31:9]  user_1;
@@ -54,7 +54,6 @@ module hrw_delay_line (
   logic         first_2;
   logic         last_2;
   logic         debt_2;
-  logic         tight_2;
   logic [511:0] data_2;
   logic [63:0]  keep_2;
   logic [31:9]  user_2;
@@ -63,7 +62,6 @@ module hrw_delay_line (
   logic         first_3;
   logic         last_3;
   logic         debt_3;
-  logic         tight_3;
   logic [511:0] data_3;
   logic [63:0]  keep_3;
   logic [31:9]  user_3;
@@ -72,7 +70,6 @@ module hrw_delay_line (
   logic         first_4;
   logic         last_4;
   logic         debt_4;
-  logic         tight_4;
   logic [511:0] data_4;
   logic [63:0]  keep_4;
   logic [31:9]  user_4;
@@ -88,7 +85,8 @@ module hrw_delay_line (
   logic         first_5;
   logic         last_5;
   logic         debt_5;
-  logic         tight_5;
+  logic         drop_5;
+  logic         lose_5;
   logic [511:0] data_5;
   logic [63:0]  keep_5;
 
@@ -102,7 +100,6 @@ module hrw_delay_line (
 
   always_ff @(posedge stage1_clk) begin
     debt_1 <= beat_debt;
-    tight_1 <= beat_tight;
     first_1 <= beat_first;
     last_1 <= beat_last;
     data_1 <= beat_data;
@@ -132,7 +129,6 @@ module hrw_delay_line (
 
   always_ff @(posedge stage2_clk) begin
     debt_2 <= debt_1 & may_need_extra;
-    tight_2 <= tight_1;
     if (valid_1 & first_1)
       frame_limit_2 <= limit;
     first_2 <= first_1;
@@ -164,7 +160,6 @@ module hrw_delay_line (
 
   always_ff @(posedge stage3_clk) begin
     debt_3 <= debt_2 & needs_extra;
-    tight_3 <= tight_2;
     if (valid_2 & first_2)
       frame_growth_3 <= growth;
     first_3 <= first_2;
@@ -184,7 +179,6 @@ module hrw_delay_line (
 
   always_ff @(posedge stage4_clk) begin
     debt_4 <= debt_3;
-    tight_4 <= tight_3;
     first_4 <= first_3;
     last_4 <= last_3;
     data_4 <= data_3;
@@ -202,7 +196,8 @@ module hrw_delay_line (
 
   always_ff @(posedge stage5_clk) begin
     debt_5 <= debt_exact;
-    tight_5 <= tight_4;
+    drop_5 <= drop_ahead;
+    lose_5 <= lose_exact;
     first_5 <= first_4;
     last_5 <= last_4;
     data_5 <= {data_4[511:304], patched_head, data_4[95:0]};
@@ -217,13 +212,15 @@ module hrw_delay_line (
   // from stage 3 on, where the drop is decided. A later beat takes the drop
   // of its first beat ahead.
   assign stage_debt = {debt_5, debt_4 & ~drop_ahead, debt_3 & ~(first_3 ? drop_3 : drop_ahead), debt_2, debt_1};
+  // beats that make no output beat, dropped or lost to a shrinking frame
+  assign stage_none = {drop_5 | lose_5, drop_ahead | lose_exact, first_3 ? drop_3 : drop_ahead};
   assign stage4_first = first_4;
   assign stage4_last = last_4;
   assign stage4_keep_high = {keep_4[48], keep_4[52], keep_4[56], keep_4[60]};
+  assign stage4_keep_low = {keep_4[12], keep_4[8], keep_4[4]};
   assign stage4_head = data_4[303:96];
   assign stage4_user = user_4;
   assign stage5_first = first_5;
-  assign stage5_tight = tight_5;
   assign stage5_last = last_5;
   assign stage5_data = data_5;
   assign stage5_keep = keep_5;

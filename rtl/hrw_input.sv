@@ -16,24 +16,22 @@ module hrw_input #(
   input  logic [31:0]  s_axis_tuser,
 
   input  logic         table_waiting,
+  input  logic [3:0]   fifo_count,
+  input  logic         main_valid,
+  input  logic         extra_valid,
+  input  logic         stage6_none,
+  input  logic         stage6_two,
   input  logic [5:1]   stage_valid,
+  input  logic [5:3]   stage_none,
   input  logic [5:1]   stage_debt,
-  input  logic         extra_beat,
-  input  logic         debt_absorbed,
-  input  logic         lag_debt,
-  input  logic         tail_pop,
 
   output logic         beat_valid,
   output logic         beat_first,
   output logic         beat_last,
   output logic         beat_debt,
-  output logic         beat_tight,
   output logic [511:0] beat_data,
   output logic [63:0]  beat_keep,
   output logic [31:0]  beat_user,
-
-  output logic         tail_known,
-  output logic [3:1]   tail_keep,
 
   output logic         frame_in_event
 );
@@ -41,22 +39,19 @@ module hrw_input #(
   // a last beat without this keep bit is short enough that the frame can never grow past it
   localparam int ShortKeep = 64 - 4 * PUSH_DEPTH;
 
-  // nominal latency 9 plus at most 5 holds stays within 14 cycles
-  localparam logic [3:0] HoldLimit = 4'd5;
-  localparam logic [3:0] HoldLimitTable = 4'd4;
+  // nominal latency 9 plus at most 5 beats ahead in the output FIFO stays within 14 cycles
+  localparam int Limit = 5;
+
+  // slots from the input end: skid, head, stages 1 to 7, then the FIFO
+  localparam int Slots = 10;
+  localparam int Levels = 4;
 
   logic         tvalid_q;
   logic         tready_q;
   logic         margin_q;
-  logic         tight_q;
-  logic         tight_next;
-  logic         head_tight;
-  logic         skid_tight;
   logic         expect_first_q;
   logic         head_valid;
   logic         skid_valid;
-  logic [3:0]   shift_debt_q;
-  logic [2:0]   shift_count_q;
   logic         frame_in_q;
 
   logic [511:0] head_data;
@@ -85,24 +80,14 @@ module hrw_input #(
   logic         skid_valid_next;
   logic         full_next;
   logic         expect_first_next;
-  logic [5:1]   follower_valid;
-  logic [5:1]   stage_hard;
-  logic         debt_push;
-  logic         debt_pop;
-  logic [3:0]   shift_debt_next;
-  logic [2:0]   shift_count_next;
-  logic [3:0]   holds_ahead;
-  logic [3:0]   hold_limit;
-  logic         room_without;
-  logic         room_with;
+  logic [Slots-1:0] slot_none;
+  logic [Slots-1:0] slot_two;
+  logic signed [5:0] sum [Levels+1][Slots];
+  logic [Slots-1:0] within_hold;
+  logic [Slots-1:0] within_beat;
+  logic [Slots-1:0] within_debt;
   logic         admit;
   logic         tready_next;
-  logic         tail_push;
-  logic [3:0]   tail_count;
-  logic [2:0]   tail_write_pointer;
-  logic [2:0]   tail_read_pointer;
-  logic [3:1]   tail_entry [8];
-  logic         tail_clk;
   logic         control_enable;
   logic         control_clk;
   logic         head_clk;
@@ -124,110 +109,65 @@ module hrw_input #(
   assign expect_first_next = accept ? s_axis_tlast : expect_first_q;
 
   // admission
-  // Each last beat of a growing frame that is followed directly by another
-  // beat costs one hold of stages 1 to 7 when its extra beat is sent. A first
-  // beat is admitted only while the holds that can still fall after it keep
-  // it within the latency bound. A debt followed by an empty slot is paid in
-  // that slot and is not counted, except in stage 3, where the stage loads
-  // do not keep the slot.
-  assign follower_valid = {stage_valid[4:1], head_valid};
-  assign stage_hard = stage_debt & stage_valid & {follower_valid[5:4], 1'b1, follower_valid[2:1]};
+  // Each slot adds its output beats less one, so an empty slot lets the FIFO
+  // shrink by a beat and a debt grows it by one. A first beat is admitted
+  // while no sum from a slot, or from the FIFO, to the input end passes the
+  // limit, which is the clamped count taken from the FIFO towards the input.
+  // An empty skid buffer is no slot, because the beat behind it moves up to
+  // the head without a gap.
+  assign slot_none = {1'b0, ~main_valid, stage6_none,
+                      ~stage_valid[5] | stage_none[5], ~stage_valid[4] | stage_none[4],
+                      ~stage_valid[3] | stage_none[3], ~stage_valid[2], ~stage_valid[1],
+                      ~head_valid, 1'b0};
+  assign slot_two = {1'b0, extra_valid, stage6_two,
+                     stage_valid[5] & stage_debt[5], stage_valid[4] & stage_debt[4],
+                     stage_valid[3] & stage_debt[3], stage_valid[2] & stage_debt[2],
+                     stage_valid[1] & stage_debt[1], head_valid & head_debt, skid_valid & skid_debt};
 
+  // parallel prefix over the slots, from the input end
   always_comb begin
-    holds_ahead = {3'b000, head_valid & head_debt} + {3'b000, skid_valid & skid_debt} + {3'b000, lag_debt};
-    for (int k = 1; k <= 5; k++)
-      holds_ahead = holds_ahead + {3'b000, stage_hard[k]};
-    holds_ahead = holds_ahead + {3'b000, shift_debt_q[0] & ~debt_absorbed};
-    for (int k = 1; k < 4; k++)
-      holds_ahead = holds_ahead + {3'b000, shift_debt_q[k]};
+    for (int i = 0; i < Slots - 1; i++)
+      sum[0][i] = slot_two[i] ? 6'sd1 : (slot_none[i] ? -6'sd1 : 6'sd0);
+    sum[0][Slots-1] = $signed({2'b00, fifo_count}) - 6'sd1;
+    for (int l = 0; l < Levels; l++)
+      for (int i = 0; i < Slots; i++)
+        sum[l+1][i] = (i >= (1 << l)) ? sum[l][i] + sum[l][i - (1 << l)] : sum[l][i];
   end
 
-  assign hold_limit = table_waiting ? HoldLimitTable : HoldLimit;
-  assign room_without = holds_ahead <= hold_limit;
-  assign room_with = holds_ahead < hold_limit;
+  // limits for a cycle with no beat accepted, a beat, and a beat that may owe an extra beat
+  always_comb begin
+    for (int i = 0; i < Slots; i++) begin
+      within_hold[i] = sum[Levels][i] <= $signed(6'(Limit + 1));
+      within_beat[i] = sum[Levels][i] <= $signed(6'(Limit));
+      within_debt[i] = sum[Levels][i] <= $signed(6'(Limit - 1));
+    end
+  end
 
   always_comb begin
     if (~expect_first_next)
       admit = 1'b1;
-    else if (accept & input_debt)
-      admit = room_with;
+    else if (~accept)
+      admit = &within_hold;
+    else if (input_debt)
+      admit = &within_debt;
     else
-      admit = room_without;
+      admit = &within_beat;
   end
-
-  // a first beat admitted with no spare hold must not start late at stage 6
-  assign tight_next = (accept & input_debt) ? (holds_ahead + 4'd1 >= hold_limit) : (holds_ahead >= hold_limit);
 
   // Inside a frame the input stays ready through a gap in the source, since
   // waking up again would hold the next beat for two cycles.
   assign tready_next = ~reset_port & ~full_next & admit & (tvalid_q | s_axis_tvalid | ~expect_first_next);
 
-  // debts that left stage 5, oldest first, set where a beat follows
-  // The shift network reports each extra beat once it is sent, so the entries
-  // leave in frame order.
-  // A lag debt is raised only while the lagging frame's last beat has not
-  // been taken, so no debt leaves stage 5 in the same cycle.
-  assign debt_push = (advance & stage_valid[5] & stage_debt[5]) | lag_debt;
-  assign debt_pop = extra_beat & (shift_count_q != 3'd0);
-
-  always_comb begin
-    shift_debt_next = shift_debt_q;
-    shift_count_next = shift_count_q;
-    if (debt_pop) begin
-      shift_debt_next = {1'b0, shift_debt_q[3:1]};
-      shift_count_next = shift_count_q - 3'd1;
-    end
-    if (debt_push & (shift_count_next != 3'd4)) begin
-      shift_debt_next[shift_count_next[1:0]] = stage_valid[4] | lag_debt;
-      shift_count_next = shift_count_next + 3'd1;
-    end
-  end
-
   // free-running state
   always_ff @(posedge clk) begin
     if (reset) begin
       tvalid_q <= 1'b0;
-      shift_debt_q <= 4'd0;
-      shift_count_q <= 3'd0;
       frame_in_q <= 1'b0;
     end else begin
       tvalid_q <= s_axis_tvalid;
-      shift_debt_q <= shift_debt_next;
-      shift_count_q <= shift_count_next;
       frame_in_q <= accept & expect_first_q;
     end
   end
-
-  // last-beat keep bits of the frames between the port and the end of stage 6
-  // At most eight beats lie between them, so eight entries never overflow.
-  assign tail_push = accept & s_axis_tlast;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tail_count <= 4'd0;
-      tail_write_pointer <= 3'd0;
-      tail_read_pointer <= 3'd0;
-    end else begin
-      tail_count <= tail_count + {3'b000, tail_push} - {3'b000, tail_pop};
-      if (tail_push)
-        tail_write_pointer <= tail_write_pointer + 3'd1;
-      if (tail_pop)
-        tail_read_pointer <= tail_read_pointer + 3'd1;
-    end
-  end
-
-  hrw_clock_gate u_gate_tail (
-    .clk       (clk),
-    .enable    (tail_push),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk)
-    tail_entry[tail_write_pointer] <= {s_axis_tkeep[12], s_axis_tkeep[8], s_axis_tkeep[4]};
-
-  assign tail_known = tail_count != 4'd0;
-  assign tail_keep = tail_entry[tail_read_pointer];
 
   // sleep and wake
   // The input stage is clocked while it holds a beat or may take one. Idle,
@@ -246,14 +186,12 @@ module hrw_input #(
     if (reset) begin
       tready_q <= 1'b0;
       margin_q <= 1'b0;
-      tight_q <= 1'b0;
       expect_first_q <= 1'b1;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       tready_q <= tready_next;
       margin_q <= table_waiting;
-      tight_q <= tight_next;
       expect_first_q <= expect_first_next;
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
@@ -284,7 +222,6 @@ module hrw_input #(
       head_first <= skid_first;
       head_holdable <= skid_holdable;
       head_debt <= skid_debt;
-      head_tight <= skid_tight;
     end else begin
       head_data <= s_axis_tdata;
       head_keep <= s_axis_tkeep;
@@ -293,7 +230,6 @@ module hrw_input #(
       head_first <= expect_first_q;
       head_holdable <= margin_q;
       head_debt <= input_debt;
-      head_tight <= tight_q;
     end
   end
 
@@ -305,14 +241,12 @@ module hrw_input #(
     skid_first <= expect_first_q;
     skid_holdable <= margin_q;
     skid_debt <= input_debt;
-    skid_tight <= tight_q;
   end
 
   assign s_axis_tready = tready_q;
   assign beat_first = head_first;
   assign beat_last = head_last;
   assign beat_debt = head_debt;
-  assign beat_tight = head_tight;
   assign beat_data = head_data;
   assign beat_keep = head_keep;
   assign beat_user = head_user;

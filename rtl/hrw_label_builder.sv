@@ -45,6 +45,7 @@ module hrw_label_builder #(
   input  logic          stage4_first,
   input  logic          stage4_last,
   input  logic [3:0]    stage4_keep_high,
+  input  logic [2:0]    stage4_keep_low,
   input  logic [303:96] stage4_head,
   input  logic [31:9]   stage4_user,
   output logic [303:96] patched_head,
@@ -60,6 +61,7 @@ module hrw_label_builder #(
   output logic [13:0]   in_mtu,
 
   output logic          debt_exact,
+  output logic          lose_exact,
   output logic          drop_ahead,
   output logic          drop_3,
   output logic [6:0]    drop_event,
@@ -140,6 +142,7 @@ module hrw_label_builder #(
   logic        beat_drop;
   logic [3:0]  beat_growth;
   logic        needs_extra;
+  logic        loses_beat;
   logic [6:0]  drop_event_q;
   logic        pass_through_q;
 
@@ -370,6 +373,18 @@ module hrw_label_builder #(
   end
 
   assign debt_exact = stage4_valid & stage4_last & ~beat_drop & needs_extra;
+
+  // last beat of a shrinking frame whose bytes all move into the beat before
+  always_comb begin
+    case (beat_growth)
+      4'hf: loses_beat = ~stage4_keep_low[0];
+      4'he: loses_beat = ~stage4_keep_low[1];
+      4'hd: loses_beat = ~stage4_keep_low[2];
+      default: loses_beat = 1'b0;
+    endcase
+  end
+
+  assign lose_exact = stage4_valid & stage4_last & ~stage4_first & ~beat_drop & loses_beat;
 
   // counter events
   always_ff @(posedge clk) begin

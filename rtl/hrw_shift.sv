@@ -5,7 +5,6 @@ module hrw_shift #(
   input  logic         scan_en,
   input  logic         reset,
   input  logic         advance,
-  input  logic         shift_ready,
 
   input  logic         in_valid,
   input  logic         in_first,
@@ -13,7 +12,6 @@ module hrw_shift #(
   input  logic [511:0] in_data,
   input  logic [63:0]  in_keep,
   input  logic         in_drop,
-  input  logic         in_tight,
   input  logic [2:0]   in_consume,
   input  logic [2:0]   in_insert,
   input  logic [127:0] in_labels,
@@ -23,20 +21,19 @@ module hrw_shift #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [13:0]  in_mtu,
 
-  input  logic         tail_known,
-  input  logic [3:1]   tail_keep,
+  output logic         stage6_wait,
+  output logic         stage6_none,
+  output logic         stage6_two,
 
-  output logic         shift_valid,
-  output logic         shift_last,
-  output logic [511:0] shift_data,
-  output logic [63:0]  shift_keep,
-  output logic [31:0]  shift_user,
-  output logic         shift_hold,
-  output logic         extra_beat,
-  output logic         debt_absorbed,
-  output logic         lag_debt,
-  output logic         tail_pop,
-  output logic         mtu_event
+  output logic         main_valid,
+  output logic         main_last,
+  output logic [511:0] main_data,
+  output logic [63:0]  main_keep,
+  output logic [31:0]  main_user,
+  output logic         extra_valid,
+  output logic [127:0] extra_data,
+  output logic [15:0]  extra_keep,
+  output logic         extra_over
 );
 
   // Shift classes, one-hot: bit 0 no change, bits 1..PUSH_DEPTH growth by
@@ -50,46 +47,34 @@ module hrw_shift #(
   // whose high half is the high source.
   localparam int ConfigGrow = 1;
   localparam int ConfigGrowHead = Grow + 1;
-  localparam int ConfigAhead = 2 * Grow + 1;
-  localparam int ConfigLag = 2 * Grow + Shrink + 1;
-  localparam int ConfigLagAhead = 2 * Grow + 2 * Shrink + 1;
-  localparam int Configs = 2 * Grow + 3 * Shrink + 1;
+  localparam int ConfigShrink = 2 * Grow + 1;
+  localparam int Configs = 2 * Grow + Shrink + 1;
 
   localparam int SourceResidue = 0;
   localparam int SourceHead = 1;
   localparam int SourceStage6 = 2;
-  localparam int SourceStage5 = 3;
 
   localparam int Groups = 8;
   localparam int HeadLanes = 30;
   localparam int HeadBytes = 4 * Grow;
+  localparam int ResidueBase = 64 - HeadBytes;
 
   function automatic int config_offset(input int c);
     if (c == 0)
       return 64;
     if (c < ConfigGrowHead)
       return 64 - 4 * (c - ConfigGrow + 1);
-    if (c < ConfigAhead)
+    if (c < ConfigShrink)
       return 64 - 4 * (c - ConfigGrowHead + 1);
-    if (c < ConfigLag)
-      return 4 * (c - ConfigAhead + 1);
-    if (c < ConfigLagAhead)
-      return 4 * (c - ConfigLag + 1);
-    return 4 * (c - ConfigLagAhead + 1);
+    return 4 * (c - ConfigShrink + 1);
   endfunction
 
   function automatic int config_low(input int c);
-    if (c >= ConfigGrowHead && c < ConfigAhead)
+    if (c >= ConfigGrowHead && c < ConfigShrink)
       return SourceHead;
-    if (c >= ConfigAhead && c < ConfigLag)
+    if (c >= ConfigShrink)
       return SourceStage6;
     return SourceResidue;
-  endfunction
-
-  function automatic int config_high(input int c);
-    if ((c >= ConfigAhead && c < ConfigLag) || c >= ConfigLagAhead)
-      return SourceStage5;
-    return SourceStage6;
   endfunction
 
   function automatic logic [Classes-1:0] class_of(input logic [2:0] consume, input logic [2:0] insert);
@@ -104,20 +89,14 @@ module hrw_shift #(
   endfunction
 
   // keep bit just past the bytes that stay in the beat: for growth, a last
-  // beat with it set needs an extra beat; for shrinkage, a last beat with
-  // it set still makes an output beat of its own
+  // beat with it set spills into an extra beat; for shrinkage, a last beat
+  // with it set still makes an output beat of its own
   function automatic logic tail_of(input logic [Classes-1:0] shift_class, input logic [63:0] keep);
     tail_of = 1'b0;
     for (int k = 1; k <= Grow; k++)
       tail_of = tail_of | (shift_class[k] & keep[64 - 4 * k]);
     for (int k = 1; k <= Shrink; k++)
       tail_of = tail_of | (shift_class[Grow + k] & keep[4 * k]);
-  endfunction
-
-  function automatic logic shrink_tail_of(input logic [Classes-1:0] shift_class, input logic [3:1] keep);
-    shrink_tail_of = 1'b0;
-    for (int k = 1; k <= Shrink; k++)
-      shrink_tail_of = shrink_tail_of | (shift_class[Grow + k] & keep[k]);
   endfunction
 
   function automatic logic signed [15:0] delta_of(input logic [Classes-1:0] shift_class);
@@ -148,13 +127,15 @@ module hrw_shift #(
   logic                frame_clk;
   logic                residue_clk;
   logic                select_clk;
-  logic                output_clk;
+  logic                main_clk;
+  logic                extra_clk;
 
+  logic                stage6_load;
   logic                load_beat;
   logic                load_frame;
   logic                residue_load;
-  logic                select_enable;
-  logic                output_load;
+  logic                main_load;
+  logic                extra_load;
 
   logic                stage6_valid;
   logic                stage6_first;
@@ -167,49 +148,29 @@ module hrw_shift #(
   logic [30:0]         stage6_user;
   logic [Classes-1:0]  stage6_class;
   logic                stage6_drop;
-  logic                stage6_tight;
   logic                stage6_live;
+  logic                stage6_grow;
   logic                stage6_shrink;
   logic                stage6_over;
 
-  logic                residue_last;
-  logic                residue_over;
-  logic [511:32]       residue_data;
-  logic [63:4]         residue_keep;
-  logic [30:0]         residue_user;
-  logic [Classes-1:0]  residue_class;
+  logic [8*HeadBytes-1:0] residue_data;
+  logic [HeadBytes-1:0] residue_keep;
 
-  logic                owe;
-  logic                debt;
-  logic                emitted;
   logic [Configs-1:0]  select [Groups];
   logic                high_keep_enable;
+  logic [Classes-1:0]  class_next;
+  logic [Configs-1:0]  select_next;
 
   logic                ahead_tail;
   logic                ahead_over;
-  logic                lag_start;
-  logic                lag_unknown;
-  logic [Classes-1:0]  carry_class;
-  logic                emit;
+  logic                emit_main;
+  logic                emit_extra;
   logic                out_last;
   logic                out_over;
-  logic                owe_next;
-  logic                debt_next;
-  logic [30:0]         out_user;
   logic [511:0]        out_data;
   logic [63:0]         out_keep;
-
-  logic                owe_after;
-  logic                stage6_valid_after;
-  logic                stage6_first_after;
-  logic                stage6_last_after;
-  logic                stage6_drop_after;
-  logic [Classes-1:0]  stage6_class_after;
-  logic                residue_last_after;
-  logic [Classes-1:0]  residue_class_after;
-  logic                hold_next;
-  logic [Configs-1:0]  select_next;
-  logic                high_keep_enable_next;
+  logic [127:0]        spill_data;
+  logic [15:0]         spill_keep;
 
   // descriptor decode
   assign in_class = class_of(in_consume, in_insert);
@@ -229,7 +190,7 @@ module hrw_shift #(
   // A first beat is rebuilt so that the plain shift of its class yields the
   // new head: lane q below 14 + 4*consume holds output byte q + delta, and
   // the output bytes that fall below lane 0 of a growing frame go to the
-  // head bytes, which stand in for the top lanes of the residue.
+  // head bytes, which stand in for the residue.
   for (genvar q = 0; q < 64; q++) begin : g_head_lane
     if (q < HeadLanes) begin : g_edit
       logic keep_input;
@@ -278,7 +239,15 @@ module hrw_shift #(
   end
 
   // stage 6
-  assign load_beat = advance & in_valid;
+  // A beat of a shrinking frame that is not its last waits here until the
+  // frame's next beat stands in stage 5, whose low bytes complete its output.
+  assign stage6_live = stage6_valid & ~stage6_drop;
+  assign stage6_grow = |stage6_class[Grow:1];
+  assign stage6_shrink = |stage6_class[Classes-1:Grow+1];
+  assign stage6_wait = stage6_live & stage6_shrink & ~stage6_last & ~in_valid;
+
+  assign stage6_load = advance & ~stage6_wait;
+  assign load_beat = stage6_load & in_valid;
   assign load_frame = load_beat & in_first;
 
   hrw_clock_gate u_gate_stage6 (
@@ -295,12 +264,14 @@ module hrw_shift #(
     .gated_clk (frame_clk)
   );
 
+  assign class_next = in_first ? in_class : stage6_class;
+
   always_ff @(posedge stage6_clk) begin
     stage6_first <= in_first;
     stage6_last <= in_last;
     stage6_data <= in_first ? head_data : in_data;
     stage6_keep <= in_first ? head_keep : in_keep;
-    stage6_tail <= tail_of(in_first ? in_class : stage6_class, in_keep);
+    stage6_tail <= tail_of(class_next, in_keep);
     stage6_remain <= in_first ? in_remain : stage6_remain - 16'sd64;
   end
 
@@ -309,23 +280,23 @@ module hrw_shift #(
     stage6_user <= {in_user[31:19], in_user[17:0]};
     stage6_class <= in_class;
     stage6_drop <= in_drop;
-    stage6_tight <= in_tight;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       stage6_valid <= 1'b0;
-    else if (advance)
+    else if (stage6_load)
       stage6_valid <= in_valid;
   end
 
-  assign stage6_live = stage6_valid & ~stage6_drop;
-  assign tail_pop = advance & stage6_valid & stage6_last;
-  assign stage6_shrink = |stage6_class[Classes-1:Grow+1];
   assign stage6_over = over_of(stage6_remain, stage6_keep);
 
-  // residue
-  assign residue_load = advance & stage6_live;
+  // output beats of the stage 6 beat, for admission
+  assign stage6_none = ~stage6_live | (stage6_shrink & stage6_last & ~stage6_first & ~stage6_tail);
+  assign stage6_two = stage6_live & stage6_grow & stage6_last & stage6_tail;
+
+  // residue, the top bytes of the last beat of a growing frame
+  assign residue_load = advance & stage6_live & stage6_grow;
 
   hrw_clock_gate u_gate_residue (
     .clk       (clk),
@@ -335,12 +306,8 @@ module hrw_shift #(
   );
 
   always_ff @(posedge residue_clk) begin
-    residue_last <= stage6_last;
-    residue_over <= stage6_over;
-    residue_data <= stage6_data[511:32];
-    residue_keep <= stage6_keep[63:4];
-    residue_user <= stage6_user;
-    residue_class <= stage6_class;
+    residue_data <= stage6_data[511:8*ResidueBase];
+    residue_keep <= stage6_keep[63:ResidueBase];
   end
 
   // beat decision
@@ -349,134 +316,42 @@ module hrw_shift #(
   assign ahead_tail = tail_of(stage6_class, in_keep);
   assign ahead_over = (stage6_remain < 64) | ((stage6_remain < 128) & in_keep[stage6_remain[5:0]]);
 
-  // A shrinking frame starts one beat late when the output is idle, so the
-  // beat that it loses falls ahead of it and a growing frame after it
-  // follows with no gap. The input stage keeps the keep bits of every last
-  // beat it has taken, so a frame that is known to keep its beat count never
-  // lags. A frame whose last beat has not arrived yet lags and owes one hold,
-  // which the input stage counts from this cycle on, before any later frame
-  // can be taken. Starting late also costs the frame itself a cycle, so a
-  // frame that was admitted with no hold to spare never lags.
-  assign lag_start = stage6_first & ~emitted & ~stage6_tight & in_valid & ~(tail_known & shrink_tail_of(stage6_class, tail_keep));
-  assign lag_unknown = lag_start & ~tail_known;
-
   always_comb begin
-    emit = 1'b0;
+    emit_main = 1'b0;
+    emit_extra = 1'b0;
     out_last = 1'b0;
-    out_over = 1'b0;
-    owe_next = owe;
-    if (owe) begin
-      if (residue_last) begin
-        emit = 1'b1;
-        out_last = 1'b1;
-        out_over = residue_over;
-        owe_next = ~shift_hold & stage6_live & stage6_shrink & ~stage6_last;
-      end else if (stage6_valid) begin
-        emit = 1'b1;
-        out_last = stage6_last & ~stage6_tail;
-        out_over = stage6_over;
-        owe_next = ~stage6_last | stage6_tail;
-      end else begin
-        // an empty stage 6 lets a lagging frame catch up from stage 5
-        emit = in_valid;
-        out_last = in_last & ~ahead_tail;
-        out_over = ahead_over;
-        owe_next = ~in_valid;
-      end
-    end else if (stage6_live) begin
+    out_over = stage6_over;
+    if (stage6_live) begin
       if (~stage6_shrink) begin
-        emit = 1'b1;
-        out_last = stage6_last & ~stage6_tail;
-        out_over = stage6_over;
-        owe_next = stage6_last & stage6_tail;
+        emit_main = 1'b1;
+        emit_extra = stage6_grow & stage6_last & stage6_tail;
+        out_last = stage6_last & ~emit_extra;
       end else if (stage6_last) begin
-        emit = stage6_first | stage6_tail;
+        emit_main = stage6_first | stage6_tail;
         out_last = 1'b1;
-        out_over = stage6_over;
-        owe_next = 1'b0;
       end else begin
-        emit = in_valid & ~lag_start;
+        emit_main = in_valid;
         out_last = in_last & ~ahead_tail;
         out_over = ahead_over;
-        owe_next = ~emit;
       end
     end
   end
 
-  // A debt is one cycle owed by a growing frame. It is paid by a hold, or
-  // absorbed when a lagging frame frees a cycle, and extra_beat tells the
-  // input stage when either happens.
-  assign debt_next = owe ? debt & owe_next : owe_next & (~stage6_shrink | lag_unknown);
-  assign extra_beat = shift_ready & owe & debt & ~owe_next;
-  assign lag_debt = shift_ready & ~owe & stage6_live & stage6_shrink & ~stage6_last & lag_unknown;
-
-  // A debt carried into a shrinking frame, from the extra beat before it or
-  // from its own late start, ends without a hold when that frame is known to
-  // lose a beat, so admission stops counting it then.
-  assign carry_class = residue_last ? stage6_class : residue_class;
-  assign debt_absorbed = owe & debt & (~residue_last | owe_next) & tail_known & ~shrink_tail_of(carry_class, tail_keep);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      owe <= 1'b0;
-      debt <= 1'b0;
-      emitted <= 1'b0;
-    end else if (shift_ready) begin
-      owe <= owe_next;
-      debt <= debt_next;
-      emitted <= emit;
-    end
-  end
-
-  // hold flag and selects for the next cycle
-  assign owe_after = shift_ready ? owe_next : owe;
-  assign stage6_valid_after = advance ? in_valid : stage6_valid;
-  assign stage6_first_after = load_beat ? in_first : stage6_first;
-  assign stage6_last_after = load_beat ? in_last : stage6_last;
-  assign stage6_drop_after = load_frame ? in_drop : stage6_drop;
-  assign stage6_class_after = load_frame ? in_class : stage6_class;
-  assign residue_last_after = residue_load ? stage6_last : residue_last;
-  assign residue_class_after = residue_load ? stage6_class : residue_class;
-
-  assign hold_next = owe_after & residue_last_after & stage6_valid_after & ~stage6_drop_after
-                   & ~(|stage6_class_after[Classes-1:Grow+1] & ~stage6_last_after);
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      shift_hold <= 1'b0;
-    else
-      shift_hold <= hold_next;
-  end
-
+  // selects for the beat that stage 6 takes next
   always_comb begin
     select_next = '0;
-    if (owe_after) begin
-      select_next[0] = residue_class_after[0];
-      for (int k = 1; k <= Grow; k++)
-        select_next[ConfigGrow + k - 1] = residue_class_after[k];
-      for (int k = 1; k <= Shrink; k++) begin
-        select_next[ConfigLag + k - 1] = residue_class_after[Grow + k] & stage6_valid_after;
-        select_next[ConfigLagAhead + k - 1] = residue_class_after[Grow + k] & ~stage6_valid_after;
-      end
-    end else begin
-      select_next[0] = stage6_class_after[0];
-      for (int k = 1; k <= Grow; k++) begin
-        select_next[ConfigGrow + k - 1] = stage6_class_after[k] & ~stage6_first_after;
-        select_next[ConfigGrowHead + k - 1] = stage6_class_after[k] & stage6_first_after;
-      end
-      for (int k = 1; k <= Shrink; k++)
-        select_next[ConfigAhead + k - 1] = stage6_class_after[Grow + k];
+    select_next[0] = class_next[0];
+    for (int k = 1; k <= Grow; k++) begin
+      select_next[ConfigGrow + k - 1] = class_next[k] & ~in_first;
+      select_next[ConfigGrowHead + k - 1] = class_next[k] & in_first;
     end
+    for (int k = 1; k <= Shrink; k++)
+      select_next[ConfigShrink + k - 1] = class_next[Grow + k];
   end
-
-  assign high_keep_enable_next = owe_after ? ~residue_last_after
-                                           : ~(|stage6_class_after[Classes-1:Grow+1] & stage6_last_after);
-
-  assign select_enable = shift_ready & (in_valid | stage6_valid | owe);
 
   hrw_clock_gate u_gate_select (
     .clk       (clk),
-    .enable    (select_enable),
+    .enable    (load_beat),
     .scan_en   (scan_en),
     .gated_clk (select_clk)
   );
@@ -485,7 +360,7 @@ module hrw_shift #(
   always_ff @(posedge select_clk) begin
     for (int g = 0; g < Groups; g++)
       select[g] <= select_next;
-    high_keep_enable <= high_keep_enable_next;
+    high_keep_enable <= ~in_last;
   end
 
   // byte network
@@ -500,18 +375,16 @@ module hrw_shift #(
 
       if (Position < 64) begin : g_low
         if (config_low(c) == SourceHead) begin : g_head
-          assign source = {1'b1, stage6_head[8*(Position - 64 + HeadBytes) +: 8]};
+          assign source = {1'b1, stage6_head[8*(Position - ResidueBase) +: 8]};
         end else if (config_low(c) == SourceStage6) begin : g_stage6
           assign source = {stage6_keep[Position], stage6_data[8*Position +: 8]};
         end else begin : g_residue
-          assign source = {residue_keep[Position], residue_data[8*Position +: 8]};
+          assign source = {residue_keep[Position - ResidueBase], residue_data[8*(Position - ResidueBase) +: 8]};
         end
+      end else if (c >= ConfigShrink) begin : g_stage5
+        assign source = {in_keep[Position - 64] & high_keep_enable, in_data[8*(Position - 64) +: 8]};
       end else begin : g_high
-        if (config_high(c) == SourceStage5) begin : g_stage5
-          assign source = {in_keep[Position - 64] & high_keep_enable, in_data[8*(Position - 64) +: 8]};
-        end else begin : g_stage6
-          assign source = {stage6_keep[Position - 64] & high_keep_enable, stage6_data[8*(Position - 64) +: 8]};
-        end
+        assign source = {stage6_keep[Position - 64], stage6_data[8*(Position - 64) +: 8]};
       end
 
       assign term[c] = {9{select[G][c]}} & source;
@@ -527,32 +400,58 @@ module hrw_shift #(
     assign out_keep[b] = merged[8];
   end
 
-  // stage 7
-  assign out_user = owe ? residue_user : stage6_user;
-  assign output_load = shift_ready & emit;
+  // extra beat, the top 4k bytes of a growing last beat moved to the bottom
+  always_comb begin
+    spill_data = '0;
+    spill_keep = '0;
+    for (int k = 1; k <= Grow; k++) begin
+      if (stage6_class[k]) begin
+        for (int j = 0; j < 4 * k; j++) begin
+          spill_data[8*j +: 8] = stage6_data[8*(64 - 4*k + j) +: 8];
+          spill_keep[j] = stage6_keep[64 - 4*k + j];
+        end
+      end
+    end
+  end
 
-  hrw_clock_gate u_gate_output (
+  // stage 7, the main beat and the extra beat beside it
+  assign main_load = advance & emit_main;
+  assign extra_load = advance & emit_extra;
+
+  hrw_clock_gate u_gate_main (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (main_load),
     .scan_en   (scan_en),
-    .gated_clk (output_clk)
+    .gated_clk (main_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    shift_last <= out_last;
-    shift_data <= out_data;
-    shift_keep <= out_keep;
-    shift_user <= {out_user[30:18], out_last & out_over, out_user[17:0]};
+  hrw_clock_gate u_gate_extra (
+    .clk       (clk),
+    .enable    (extra_load),
+    .scan_en   (scan_en),
+    .gated_clk (extra_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_last <= out_last;
+    main_data <= out_data;
+    main_keep <= out_keep;
+    main_user <= {stage6_user[30:18], out_last & out_over, stage6_user[17:0]};
+  end
+
+  always_ff @(posedge extra_clk) begin
+    extra_data <= spill_data;
+    extra_keep <= spill_keep;
+    extra_over <= stage6_over;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      shift_valid <= 1'b0;
-      mtu_event <= 1'b0;
-    end else begin
-      if (shift_ready)
-        shift_valid <= emit;
-      mtu_event <= output_load & out_last & out_over;
+      main_valid <= 1'b0;
+      extra_valid <= 1'b0;
+    end else if (advance) begin
+      main_valid <= emit_main;
+      extra_valid <= emit_extra;
     end
   end
 

@@ -53,8 +53,6 @@ module mannar_hrw #(
   logic         beat_first;
   logic         beat_last;
   logic         beat_debt;
-  logic         beat_tight;
-  logic         in_tight;
   logic [511:0] beat_data;
   logic [63:0]  beat_keep;
   logic [31:0]  beat_user;
@@ -136,9 +134,11 @@ module mannar_hrw #(
   logic [303:112] stage2_head;
   logic [5:1]   stage_valid;
   logic [5:1]   stage_debt;
+  logic [5:3]   stage_none;
   logic         stage4_first;
   logic         stage4_last;
   logic [3:0]   stage4_keep_high;
+  logic [2:0]   stage4_keep_low;
   logic [303:96] stage4_head;
   logic [31:9]  stage4_user;
   logic [303:96] patched_head;
@@ -154,23 +154,24 @@ module mannar_hrw #(
   logic [31:0]  in_user;
   logic [13:0]  in_mtu;
 
-  logic         shift_valid;
-  logic         shift_last;
-  logic [511:0] shift_data;
-  logic [63:0]  shift_keep;
-  logic [31:0]  shift_user;
-  logic         shift_hold;
-  logic         shift_ready;
-  logic         extra_beat;
-  logic         debt_absorbed;
-  logic         lag_debt;
-  logic         tail_pop;
-  logic         tail_known;
-  logic [3:1]   tail_keep;
+  logic         stage6_wait;
+  logic         stage6_none;
+  logic         stage6_two;
+  logic         main_valid;
+  logic         main_last;
+  logic [511:0] main_data;
+  logic [63:0]  main_keep;
+  logic [31:0]  main_user;
+  logic         extra_valid;
+  logic [127:0] extra_data;
+  logic [15:0]  extra_keep;
+  logic         extra_over;
+  logic [3:0]   fifo_count;
   logic         mtu_event;
   logic         frame_out_event;
 
   logic         debt_exact;
+  logic         lose_exact;
   logic         drop_ahead;
   logic         drop_3;
   logic         frame_in_event;
@@ -189,7 +190,6 @@ module mannar_hrw #(
   logic         reg_decode_error;
 
   logic [5:1]   stage_load;
-  logic         stage6_debt;
   logic [5:1]   stage_enable;
   logic         stage1_clk;
   logic         stage2_clk;
@@ -206,25 +206,13 @@ module mannar_hrw #(
 
   // stage loads
   // Stage k takes the content of stage k-1 when its own content moves on or
-  // when it is empty. An empty slot behind a held stage is thus closed up by
-  // the stages behind it, so a hold for an extra beat is paid by the empty
-  // slot that an admission wait left, and that slot never reaches the output.
-  // An empty slot right behind a last beat that owes an extra beat is kept,
-  // because admission counts on that beat leaving in it. Behind stage 3 the
-  // slot is not kept: the drop of a frame is decided there from its contents,
-  // too late for the load enables, and admission counts every stage-3 debt.
-  always_ff @(posedge core_clk) begin
-    if (reset)
-      stage6_debt <= 1'b0;
-    else if (advance)
-      stage6_debt <= stage_valid[5] & stage_debt[5];
-  end
-
-  assign stage_load[5] = advance | ~(stage_valid[5] | stage6_debt);
-  assign stage_load[4] = stage_load[5] | ~(stage_valid[4] | (stage_valid[5] & stage_debt[5]));
-  assign stage_load[3] = stage_load[4] | ~(stage_valid[3] | (stage_valid[4] & stage_debt[4]));
+  // when it is empty, so the stages behind an empty slot close it up while
+  // the stages ahead are held.
+  assign stage_load[5] = (advance & ~stage6_wait) | ~stage_valid[5];
+  assign stage_load[4] = stage_load[5] | ~stage_valid[4];
+  assign stage_load[3] = stage_load[4] | ~stage_valid[3];
   assign stage_load[2] = stage_load[3] | ~(stage_valid[2] | slot_2);
-  assign stage_load[1] = stage_load[2] | ~(stage_valid[1] | slot_1 | (stage_valid[2] & stage_debt[2]));
+  assign stage_load[1] = stage_load[2] | ~(stage_valid[1] | slot_1);
 
   // root gates of stages 1 to 5
   // A stage is clocked at a loading edge only when it or the stage before
@@ -287,22 +275,21 @@ module mannar_hrw #(
     .s_axis_tlast   (s_axis_tlast),
     .s_axis_tuser   (s_axis_tuser),
     .table_waiting  (table_waiting),
+    .fifo_count     (fifo_count),
+    .main_valid     (main_valid),
+    .extra_valid    (extra_valid),
+    .stage6_none    (stage6_none),
+    .stage6_two     (stage6_two),
     .stage_valid    (stage_valid),
+    .stage_none     (stage_none),
     .stage_debt     (stage_debt),
-    .extra_beat     (extra_beat),
-    .debt_absorbed  (debt_absorbed),
-    .lag_debt       (lag_debt),
-    .tail_pop       (tail_pop),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_last      (beat_last),
     .beat_debt      (beat_debt),
-    .beat_tight     (beat_tight),
     .beat_data      (beat_data),
     .beat_keep      (beat_keep),
     .beat_user      (beat_user),
-    .tail_known     (tail_known),
-    .tail_keep      (tail_keep),
     .frame_in_event (frame_in_event)
   );
 
@@ -441,6 +428,7 @@ module mannar_hrw #(
     .stage4_first       (stage4_first),
     .stage4_last        (stage4_last),
     .stage4_keep_high   (stage4_keep_high),
+    .stage4_keep_low    (stage4_keep_low),
     .stage4_head        (stage4_head),
     .stage4_user        (stage4_user),
     .patched_head       (patched_head),
@@ -453,6 +441,7 @@ module mannar_hrw #(
     .in_user            (in_user),
     .in_mtu             (in_mtu),
     .debt_exact         (debt_exact),
+    .lose_exact         (lose_exact),
     .drop_ahead         (drop_ahead),
     .drop_3             (drop_3),
     .drop_event         (drop_event),
@@ -470,7 +459,6 @@ module mannar_hrw #(
     .beat_first   (beat_first),
     .beat_last    (beat_last),
     .beat_debt    (beat_debt),
-    .beat_tight   (beat_tight),
     .beat_data    (beat_data),
     .beat_keep    (beat_keep),
     .beat_user    (beat_user[31:9]),
@@ -480,20 +468,22 @@ module mannar_hrw #(
     .growth_2     (growth_2),
     .passed_2     (passed_2),
     .debt_exact   (debt_exact),
+    .lose_exact   (lose_exact),
     .drop_ahead   (drop_ahead),
     .drop_3       (drop_3),
     .stage_valid  (stage_valid),
     .stage_debt   (stage_debt),
+    .stage_none   (stage_none),
     .stage1_keep  (stage1_keep),
     .stage1_type  (stage1_type),
     .stage2_head  (stage2_head),
     .stage4_first (stage4_first),
     .stage4_last  (stage4_last),
     .stage4_keep_high (stage4_keep_high),
+    .stage4_keep_low (stage4_keep_low),
     .stage4_head  (stage4_head),
     .stage4_user  (stage4_user),
     .stage5_first (in_first),
-    .stage5_tight (in_tight),
     .stage5_last  (in_last),
     .stage5_data  (in_data),
     .stage5_keep  (in_keep)
@@ -507,53 +497,54 @@ module mannar_hrw #(
     .scan_en     (scan_en),
     .reset       (reset),
     .advance     (advance),
-    .shift_ready (shift_ready),
     .in_valid    (stage_valid[5]),
     .in_first    (in_first),
     .in_last     (in_last),
     .in_data     (in_data),
     .in_keep     (in_keep),
     .in_drop     (in_drop),
-    .in_tight    (in_tight),
     .in_consume  (in_consume),
     .in_insert   (in_insert),
     .in_labels   (in_labels),
     .in_user     (in_user),
     .in_mtu      (in_mtu),
-    .tail_known  (tail_known),
-    .tail_keep   (tail_keep),
-    .shift_valid (shift_valid),
-    .shift_last  (shift_last),
-    .shift_data  (shift_data),
-    .shift_keep  (shift_keep),
-    .shift_user  (shift_user),
-    .shift_hold  (shift_hold),
-    .extra_beat  (extra_beat),
-    .debt_absorbed (debt_absorbed),
-    .lag_debt    (lag_debt),
-    .tail_pop    (tail_pop),
-    .mtu_event   (mtu_event)
+    .stage6_wait (stage6_wait),
+    .stage6_none (stage6_none),
+    .stage6_two  (stage6_two),
+    .main_valid  (main_valid),
+    .main_last   (main_last),
+    .main_data   (main_data),
+    .main_keep   (main_keep),
+    .main_user   (main_user),
+    .extra_valid (extra_valid),
+    .extra_data  (extra_data),
+    .extra_keep  (extra_keep),
+    .extra_over  (extra_over)
   );
 
   hrw_output u_output (
     .clk             (core_clk),
     .scan_en         (scan_en),
     .reset           (reset),
-    .shift_valid     (shift_valid),
-    .shift_last      (shift_last),
-    .shift_data      (shift_data),
-    .shift_keep      (shift_keep),
-    .shift_user      (shift_user),
-    .shift_hold      (shift_hold),
-    .shift_ready     (shift_ready),
+    .main_valid      (main_valid),
+    .main_last       (main_last),
+    .main_data       (main_data),
+    .main_keep       (main_keep),
+    .main_user       (main_user),
+    .extra_valid     (extra_valid),
+    .extra_data      (extra_data),
+    .extra_keep      (extra_keep),
+    .extra_over      (extra_over),
     .advance         (advance),
+    .fifo_count      (fifo_count),
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tdata    (m_axis_tdata),
     .m_axis_tkeep    (m_axis_tkeep),
     .m_axis_tuser    (m_axis_tuser),
     .m_axis_tready   (m_axis_tready),
-    .frame_out_event (frame_out_event)
+    .frame_out_event (frame_out_event),
+    .mtu_event       (mtu_event)
   );
 
   // tables
