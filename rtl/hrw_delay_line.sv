@@ -208,11 +208,11 @@ module hrw_delay_line (
   assign stage1_type = data_1[111:96];
   assign stage2_head = data_2[303:112];
   assign stage_valid = {valid_5, valid_4, valid_3, valid_2, valid_1};
-  // A frame known to be dropped owes no extra beat, so its debt is cleared
-  // from stage 3 on, where the drop is decided. A later beat takes the drop
-  // of its first beat ahead.
-  assign stage_debt = {debt_5, debt_4 & ~drop_ahead, debt_3 & ~(first_3 ? drop_3 : drop_ahead), debt_2, debt_1};
-  // beats that make no output beat, dropped or lost to a shrinking frame
+  // A dropped frame owes no extra beat. From stage 3 on, where the drop is
+  // decided, admission lets stage_none win over the debt, and a later beat
+  // takes the drop of its first beat ahead.
+  assign stage_debt = {debt_5 & valid_5, debt_4 & valid_4, debt_3 & valid_3, debt_2 & valid_2, debt_1 & valid_1};
+  // beats that make no output beat
   assign stage_none = {drop_5 | lose_5, drop_ahead | lose_exact, first_3 ? drop_3 : drop_ahead};
   assign stage4_first = first_4;
   assign stage4_last = last_4;

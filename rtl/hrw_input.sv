@@ -45,6 +45,7 @@ module hrw_input #(
   // slots from the input end: skid, head, stages 1 to 7, then the FIFO
   localparam int Slots = 10;
   localparam int Levels = 4;
+  localparam int StageThree = 4;
 
   logic         tvalid_q;
   logic         tready_q;
@@ -82,10 +83,14 @@ module hrw_input #(
   logic         expect_first_next;
   logic [Slots-1:0] slot_none;
   logic [Slots-1:0] slot_two;
-  logic signed [5:0] sum [Levels+1][Slots];
-  logic [Slots-1:0] within_hold;
-  logic [Slots-1:0] within_beat;
-  logic [Slots-1:0] within_debt;
+  logic signed [5:0] sum [2][Levels+1][Slots];
+  logic [Slots-1:0] within_hold [2];
+  logic [Slots-1:0] within_beat [2];
+  logic [Slots-1:0] within_debt [2];
+  logic [1:0]   room_hold;
+  logic [1:0]   room_beat;
+  logic [1:0]   room_debt;
+  logic         stage3_drop;
   logic         admit;
   logic         tready_next;
   logic         control_enable;
@@ -117,41 +122,52 @@ module hrw_input #(
   // the head without a gap.
   assign slot_none = {1'b0, ~main_valid, stage6_none,
                       ~stage_valid[5] | stage_none[5], ~stage_valid[4] | stage_none[4],
-                      ~stage_valid[3] | stage_none[3], ~stage_valid[2], ~stage_valid[1],
+                      ~stage_valid[3], ~stage_valid[2], ~stage_valid[1],
                       ~head_valid, 1'b0};
   assign slot_two = {1'b0, extra_valid, stage6_two,
-                     stage_valid[5] & stage_debt[5], stage_valid[4] & stage_debt[4],
-                     stage_valid[3] & stage_debt[3], stage_valid[2] & stage_debt[2],
-                     stage_valid[1] & stage_debt[1], head_valid & head_debt, skid_valid & skid_debt};
+                     stage_debt[5], stage_debt[4], stage_debt[3], stage_debt[2], stage_debt[1],
+                     head_debt, skid_valid & skid_debt};
 
-  // parallel prefix over the slots, from the input end
+  // The drop of a stage 3 beat comes late from the walk, so the prefix is
+  // built for both outcomes and the drop picks one at the end.
   always_comb begin
-    for (int i = 0; i < Slots - 1; i++)
-      sum[0][i] = slot_two[i] ? 6'sd1 : (slot_none[i] ? -6'sd1 : 6'sd0);
-    sum[0][Slots-1] = $signed({2'b00, fifo_count}) - 6'sd1;
-    for (int l = 0; l < Levels; l++)
-      for (int i = 0; i < Slots; i++)
-        sum[l+1][i] = (i >= (1 << l)) ? sum[l][i] + sum[l][i - (1 << l)] : sum[l][i];
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < Slots - 1; i++)
+        sum[d][0][i] = slot_none[i] ? -6'sd1 : (slot_two[i] ? 6'sd1 : 6'sd0);
+      if (d == 1)
+        sum[d][0][StageThree] = -6'sd1;
+      sum[d][0][Slots-1] = $signed({2'b00, fifo_count}) - 6'sd1;
+      for (int l = 0; l < Levels; l++)
+        for (int i = 0; i < Slots; i++)
+          sum[d][l+1][i] = (i >= (1 << l)) ? sum[d][l][i] + sum[d][l][i - (1 << l)] : sum[d][l][i];
+    end
   end
 
   // limits for a cycle with no beat accepted, a beat, and a beat that may owe an extra beat
   always_comb begin
-    for (int i = 0; i < Slots; i++) begin
-      within_hold[i] = sum[Levels][i] <= $signed(6'(Limit + 1));
-      within_beat[i] = sum[Levels][i] <= $signed(6'(Limit));
-      within_debt[i] = sum[Levels][i] <= $signed(6'(Limit - 1));
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < Slots; i++) begin
+        within_hold[d][i] = sum[d][Levels][i] <= $signed(6'(Limit + 1));
+        within_beat[d][i] = sum[d][Levels][i] <= $signed(6'(Limit));
+        within_debt[d][i] = sum[d][Levels][i] <= $signed(6'(Limit - 1));
+      end
+      room_hold[d] = &within_hold[d];
+      room_beat[d] = &within_beat[d];
+      room_debt[d] = &within_debt[d];
     end
   end
+
+  assign stage3_drop = stage_valid[3] & stage_none[3];
 
   always_comb begin
     if (~expect_first_next)
       admit = 1'b1;
     else if (~accept)
-      admit = &within_hold;
+      admit = room_hold[stage3_drop];
     else if (input_debt)
-      admit = &within_debt;
+      admit = room_debt[stage3_drop];
     else
-      admit = &within_beat;
+      admit = room_beat[stage3_drop];
   end
 
   // Inside a frame the input stays ready through a gap in the source, since
