@@ -458,7 +458,9 @@ four of them before any RTL was written.
      - medium
      - The shift network never starts a frame late. A beat that a shrinking
        frame loses frees the cycle after its last beat.
-     - this sequence in the shrink run
+     - this sequence in the shrink run; the pair check of the pairs run
+       allows that cycle between the frames of a shrink-first pair that
+       opens a segment
    * - R29
      - A 60-byte frame that pushes two labels toward an MTU of 64, right behind
        it a 60-byte swap frame toward an MTU of 56. Both events fell in one

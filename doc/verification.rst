@@ -311,8 +311,15 @@ sent. Segments that begin after idle see the credits of the idle source
 cycles for 14 cycles, so the cases of the new runs send a lead-in of 16
 one-beat frames that neither grow nor are debts at the input.
 
-The exact pair check (two frames take the sum of their beats at the output)
-and the input-stall bound of the table run's rate segment stay as they were.
+The exact pair check of the pairs run (two frames take the sum of their beats
+at the output, counted from the first output beat of the pair) allows one
+cycle more for the pair that opens a segment where the shrinking frame comes
+first. Nothing is owed then, so the cycle that the shrinking frame frees falls
+between the two frames, where the Mannar-HRW specification (Units and
+pipeline) puts it since release 2.0. Release 1.x started such a frame late and
+put the cycle ahead of the pair, outside the count. Every other pair is held
+to the exact sum, and the input-stall bound of the table run's rate segment
+stays as it was.
 
 Runs of release 1.1
 ~~~~~~~~~~~~~~~~~~~

@@ -40,6 +40,7 @@ module mannar_hrw_tb;
   localparam logic [1:0] DECERR = 2'b11;
 
   localparam int CTRL_PAIR = 2;
+  localparam int CTRL_GROUP_START = 3;
   localparam int CTRL_FIGURE = 4;
   localparam int CTRL_WAKE = 5;
 
@@ -911,6 +912,11 @@ module mannar_hrw_tb;
         pair_frame = frame;
         pair_beats = beats_of(expect_length(frame_expect(frame, 0)))
                      + beats_of(expect_length(frame_expect(frame + 1, 0)));
+        // a shrinking frame that opens its group finds nothing owed, so the
+        // cycle it frees falls between the two frames
+        if (ctrl[CTRL_GROUP_START]
+            && beats_of(expect_length(frame_expect(frame, 0))) < beats_of(frame_length(frame)))
+          pair_beats++;
       end
     end
     frame = output_frame.frame;
