@@ -214,8 +214,16 @@ admitted with no hold to spare never starts late (commit 55c62c7, for a
 29,448 cells.
 
 Release 2.0 changes the shift network, the output FIFO and admission (see
-Output FIFO and lag). Its RTL is frozen, and the outline derived from it,
-once its first synthesis and its placed timing are known.
+Output FIFO and lag), for design review items R22 and R23 and the runs that
+missed the strict rate rule on the release 1.1 RTL. Its first synthesis gave
+32,509 cells and 12,406 registers, 9.4% more cells than release 1.1, almost
+all of them the four added FIFO entries, so the planned size is now about
+32,500 cells under the same limit of 60,000. Placed at SS with scan flops,
+clock gates, derates and uncertainty on the release 1.0 outline, it met
+909 ps with 3 ps to spare, the worst path being the next-hop table read. The
+release 2.0 RTL was frozen at commit 1703bb6 (merged as 0b52cde), and the
+outline derived from it (see Floorplan). A later change to the RTL needs a
+reason from a report, a review or a failing test.
 
 Units and pipeline
 ------------------
@@ -328,7 +336,9 @@ count follows the FIFO from the output towards the input. It starts from the
 beats in the FIFO less the head and goes through stage 7, which holds 0, 1 or
 2 beats, then stages 6 to 1, the input stage's two buffers and a beat
 accepted in the same cycle. At each slot it adds the slot's beats less one
-and stops at zero. Drops and growth are known in stage 3 and the beat that a
+and stops at zero. The skid buffer is a slot only while it holds a beat,
+because a beat behind an empty skid buffer moves up to the head without a
+gap. Drops and growth are known in stage 3 and the beat that a
 shrinking frame loses in stage 4, so from there on the count is exact. Ahead
 of that a beat counts as one, and a last beat as a debt where it may owe an
 extra beat, so the count is an upper bound. A last beat of at most
@@ -423,11 +433,13 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle, long side west to east along the data flow, sized
-for 46% utilization of the synthesized cells and macros. The outline was fixed
-at RTL freeze from the netlist of that commit: with 4,779 um2 of cells and
-3,687 um2 of macros, a core of 166.698 x 110.430 um (409 rows) inside a die of
-168.885 x 112.590 um, 45.99% at the floorplan. The flow now takes the die from
-``FLOORPLAN_DIE`` and no longer derives it. The eight macros stand
+for 46% utilization of the synthesized cells and macros. The outline is fixed
+at RTL freeze from the netlist of that commit. At the release 2.0 freeze, with
+5,557 um2 of cells (scan flops included) and 3,687 um2 of macros, that gave a
+core of 173.988 x 115.290 um (427 rows) inside a die of 176.175 x 117.450 um
+(20,692 um2), 46.08% at the floorplan. Release 1.x had 168.885 x 112.590 um
+(19,015 um2), which the release 2.0 netlist would fill to 50.2%. The flow
+takes the die from ``FLOORPLAN_DIE`` and derives it only when that is empty. The eight macros stand
 in one row against the north core edge from about 15 um east of the west edge,
 west to east in lookup order: the two maps stacked, the L1 pair, the L2 pair and
 the next-hop pair. Their pins face channels of about 6 um, each shared by a
@@ -446,6 +458,13 @@ M7 straps, VDD and VSS alternating. The block draws the bumps' 16 um pads on M7
 as bars of their own net, and the chip's pads must coincide with them. Around
 each pad the other net's M7 straps stop 0.5 um short, and no signal runs on M7
 over a pad.
+
+The macro row and the northern row of pads keep their places against the
+north edge on every outline. The bump lattice is therefore placed from the
+die's north edge, with a VDD pad centre 2.41 um above it, which puts the
+block's origin 22.5 um east and 19.86 um north of a VDD pad centre on the
+release 2.0 outline (15 um north on release 1.x), and the M6 straps are
+counted from the core's north edge.
 
 Budgets
 -------

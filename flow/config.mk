@@ -30,7 +30,7 @@ export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_DIE_RATIO = 1.5
 # outline fixed at RTL freeze, from the 46% derivation on the frozen netlist
-export FLOORPLAN_DIE = 168.885 112.590
+export FLOORPLAN_DIE = 176.175 117.450
 export FLOORPLAN_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 
@@ -56,7 +56,7 @@ export POST_PDN_TCL = flow/bump_pads.tcl
 export BUMP_ROW_PITCH = 50
 export BUMP_COLUMN_PITCH = 25
 export BUMP_PAD = 16
-export BUMP_OFFSET = 22.5 15
+export BUMP_OFFSET = 22.5 19.86
 export BUMP_CLEARANCE = 0.5
 
 # placement; port buffers in LVT keep SLVT for the paths that need it

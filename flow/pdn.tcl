@@ -12,6 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
 lassign $::env(BUMP_OFFSET) column_offset
 set column_pitch $::env(BUMP_COLUMN_PITCH)
 set m7_width 0.544
@@ -23,7 +24,11 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# The M6 straps are counted from the core's north edge, 1.917 um below it, so that the straps
+# under the northern row of pads and over the macro row stand where they stood on the first
+# outline whatever the core's height.
+set m6_offset [expr {fmod($core_height - 1.917, 10.8)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset
 
 # each strap repeats at the column pitch from its first place inside the core, so that the
 # columns at the edges keep the straps that fall inside
