@@ -417,7 +417,7 @@ check-arrival: $(TREE_SPEF)
 	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --work $(CHECK_DIR)/arrival
 
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
-# whose stages advance as one and close no empty slot
+# whose stages advance as one, close no empty slot and whose output FIFO stores no lag
 MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
 check-mix: $(KIT_MODELS)
 	mkdir -p $(CHECK_DIR)/mix_bad_rtl

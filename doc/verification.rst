@@ -502,7 +502,7 @@ equivalence                         one AND gate of the placed netlist changed t
 ``checks/reset_sim.py``             the reset of the write response flag removed
                                     (``tests/cases/reset_bad.sed``), ``s_axil_bresp`` unknown
 ``checks/slvt_share.py``            ``tests/cases/slvt_bad.v``, 66.7% SLVT, failed
-``checks/utilization.py``           28 rows removed (``tests/cases/utilization_bad.sed``), failed
+``checks/utilization.py``           rows from ROW_380 on removed (``tests/cases/utilization_bad.sed``), failed
 ``checks/idle_power.py``            the workload run given as the idle run, 100%, failed (by hand,
                                     since the run takes six minutes)
 ``checks/port_arrival.py``          the placed layout without a clock tree, 788 ps of spread,

@@ -1,2 +1,2 @@
-# a floorplan whose 28 northernmost rows are gone, so the core is about 7% smaller
-/^ROW ROW_\(3[89][0-9]\|40[0-9]\)[_ ]/d
+# a floorplan whose rows from ROW_380 northwards are gone, so the core is about a tenth smaller
+/^ROW ROW_\(3[89][0-9]\|4[0-9][0-9]\)[_ ]/d
