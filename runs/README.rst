@@ -221,3 +221,13 @@ macros. The record of each run that decided something is beside this file.
      - not run
      - not run
      - ``015_strict_rule_on_release_1_0.rst``
+   * - release 2.0, outline derived from the frozen netlist, first layout to GDS
+     - ef74965
+     - GDS, hand-off views and the project's checks, all passed
+     - -19.7 placed, +28.9 routed
+     - -39.5 placed, 0 routed
+     - +8.69 at FF after the hold ECO (823 cells)
+     - 0
+     - 0 router markers
+     - 32,509 cells at synthesis, 5,557 um2 with scan flops; 46.08% at the floorplan, 54.9% routed
+     - ``016_release_2_0_outline_and_first_layout.rst``
