@@ -1056,6 +1056,12 @@ module mannar_hrw_tb;
     #(quarter);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
+    // the block must keep what it accepted, so the bus moves on at once
+    if (result.accepted) begin
+      s_axil_awaddr = address ^ 12'hFFC;
+      s_axil_wdata = ~data;
+      s_axil_wstrb = ~strobe;
+    end
     if (!axil_rst_n) begin
       result.aborted = 1'b1;
       return;
@@ -1091,6 +1097,8 @@ module mannar_hrw_tb;
     end
     #(quarter);
     s_axil_arvalid = 1'b0;
+    if (result.accepted)
+      s_axil_araddr = address ^ 12'hFFC;
     if (!axil_rst_n) begin
       result.aborted = 1'b1;
       return;
@@ -1544,7 +1552,6 @@ module mannar_hrw_tb;
     string where;
     int code;
     int index;
-    int drops;
     logic [31:0] low;
     logic [31:0] high;
     where = $sformatf("registers after reset variant %0d", variant);
@@ -1553,12 +1560,9 @@ module mannar_hrw_tb;
     wait_sent(source_stop);
     wait_drained(where);
     cycles(SETTLE_CYCLES);
-    drops = 0;
-    for (int i = COUNT_FRAMES_OUT + 1; i < COUNT_MTU_EXCEEDED; i++)
-      drops += int'(expected_events[i] - counter_sum[i]);
-    if (expected_events[COUNT_FRAMES_IN] == counter_sum[COUNT_FRAMES_IN]
-        || expected_events[COUNT_FRAMES_OUT] == counter_sum[COUNT_FRAMES_OUT] || drops == 0)
-      error($sformatf("%s: the frames left a frame counter or every drop counter at 0", where));
+    for (int i = 0; i < COUNTER_COUNT; i++)
+      if (expected_events[i] == counter_sum[i])
+        error($sformatf("%s: the frames left %s at 0", where, counter_names[i]));
 
     code = 0;
     index = 0;
@@ -1635,7 +1639,10 @@ module mannar_hrw_tb;
     reg_expect(REG_TABLE_DATA_LO, 32'h00BB_00DD);
     reg_write(REG_TABLE_DATA_LO, 32'h1122_3344, OKAY, 4'b1010);
     reg_expect(REG_TABLE_DATA_LO, 32'h11BB_33DD);
-    reg_write(REG_TABLE_DATA_HI, 32'h8765_4321);
+    reg_write(REG_TABLE_DATA_HI, 0);
+    reg_write(REG_TABLE_DATA_HI, 32'hAA65_BB21, OKAY, 4'b0101);
+    reg_expect(REG_TABLE_DATA_HI, 32'h0065_0021);
+    reg_write(REG_TABLE_DATA_HI, 32'h87CC_43DD, OKAY, 4'b1010);
     reg_expect(REG_TABLE_DATA_HI, 32'h8765_4321);
     reg_read(REG_TABLE_COMMAND, data);
     reg_write(REG_TABLE_COMMAND, 32'hFFFF_FF00, OKAY, 4'b1110);

@@ -1300,6 +1300,39 @@ def run_registers(run):
         if not any(op["table"] == table and op["index"] == index for op in run.ops):
             run.ops.append({"kind": OP_READ, "table": table, "index": index, "data": value})
     add_mtu_pair(run)
+    add_every_drop(run)
+
+
+def add_every_drop(run):
+    # One frame of each drop cause, so that every counter holds a count when the registers run resets the
+    # core. The walks that lead to the first three causes are loaded at free indices.
+    with own_generator(run, "every drop") as rng:
+        invalid_l1 = free_index(run, model.TABLE_L1)
+        run.load(model.TABLE_L1, invalid_l1, model.encode_entry(valid=False, label_a=rng.getrandbits(20)))
+        invalid_l2 = free_index(run, model.TABLE_L2)
+        run.load(model.TABLE_L2, invalid_l2, model.encode_entry(valid=False, label_a=rng.getrandbits(20)))
+        to_invalid = free_index(run, model.TABLE_L1)
+        run.load(model.TABLE_L1, to_invalid, model.encode_entry(l2_valid=True, l2_pointer=invalid_l2,
+                                                                 label_a=rng.getrandbits(20)))
+        pop_one = free_index(run, model.TABLE_L2)
+        run.load(model.TABLE_L2, pop_one, model.encode_entry(pops=1))
+        pop_four = free_index(run, model.TABLE_L1)
+        run.load(model.TABLE_L1, pop_four, model.encode_entry(l2_valid=True, l2_pointer=pop_one, pops=3))
+        walks_of = {"DROP_L1_INVALID": [invalid_l1], "DROP_L2_INVALID": [to_invalid], "DROP_LIMIT": [pop_four]}
+        frames = []
+        for cause in model.DROP_CAUSES:
+            length = short(rng, 14, 40) if cause == "DROP_TRUNCATED" else short(rng, 60, 120)
+            kinds = {"kind": "mpls"}
+            if cause == "DROP_TTL":
+                kinds["ttl"] = rng.randrange(2)
+            if cause == "DROP_PAYLOAD":
+                kinds.update(depth=1, payload="junk")
+            frames.append(run.sample(lambda data, result, cause=cause: result.drop == cause, length,
+                                     l1=walks_of.get(cause), **kinds))
+        first = len(run.frames)
+        for data, tuser, _ in frames:
+            run.add_frame(data, tuser)
+        run.add_segment(first, len(frames))
 
 
 def add_spares(run, count):
