@@ -1634,6 +1634,8 @@ module mannar_hrw_tb;
     reg_expect(REG_TABLE_INDEX, 32'h1FF);
     reg_write(REG_TABLE_INDEX, 0, OKAY, 4'b0010);
     reg_expect(REG_TABLE_INDEX, 32'h0FF);
+    reg_write(REG_TABLE_INDEX, 32'h1AA, OKAY, 4'b0001);
+    reg_expect(REG_TABLE_INDEX, 32'h0AA);
     reg_write(REG_TABLE_DATA_LO, 0);
     reg_write(REG_TABLE_DATA_LO, 32'hAABB_CCDD, OKAY, 4'b0101);
     reg_expect(REG_TABLE_DATA_LO, 32'h00BB_00DD);
