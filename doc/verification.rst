@@ -58,8 +58,9 @@ Run                                   What it shows
                                       the final counter read, which must set bit 16 of all eleven
                                       counters
 ``test=registers``                    the register map, byte strobes, SLVERR, table read-back,
-                                      every register's reset value after traffic and a reset of
-                                      the minimum length (core, both, register port alone)
+                                      every register's reset value after traffic that leaves
+                                      every counter at a count and a reset of the minimum length
+                                      (core, both, register port alone)
 ``test=reset``                        each reset alone in mid-traffic and mid-access at both
                                       phases of ``axil_clk``, an access in the first cycle after,
                                       read and write ordering across a register-port reset, core
@@ -141,6 +142,90 @@ with the same mixed segment under the rate check.
 
 Results
 -------
+
+Coverage and mutants of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off function checks (lock, design, bench,
+coverage and mutants) run together with four cores, first on the release 2.0
+RTL and testbench of commit 504e066, then on commit e918022, which adds the
+tests below and leaves the RTL as it was. The record of both runs is the run
+record "Coverage and mutants of release 2.0".
+
+==========================  ===================  ===================  ==========
+Figure                      Commit 504e066       Commit e918022       Bar
+==========================  ===================  ===================  ==========
+lines                       100% (823 of 823)    100% (823 of 823)    90%
+branches                    99.4% (323 of 325)   100% (325 of 325)    90%
+mutants, whole draw         29 of 30             29 of 30             85%
+mutants, control draw       20 of 20             20 of 20             70%
+wall time of the checks     6 min 40 s           6 min 28 s
+==========================  ===================  ===================  ==========
+
+Every line and branch of the logic that release 2.0 changed is reached: the
+output FIFO and its pointers, the extra beat and the stage 6 wait of the
+shift network, the admission count of the input stage, and the marks of
+dropped and lost beats in the delay line and the label builder. The two
+branches that release 1.0 left, the ``else`` arms of two byte strobes in
+``rtl/hrw_regs.sv``, are reached since commit e918022 by the byte-strobe
+writes of ``TABLE_INDEX`` and ``TABLE_DATA_HI`` in the registers run.
+
+Of the drawn mutants in the changed logic, every one that alters an output is
+caught. The others were proved equivalent by the mutation check and
+replaced, for these reasons:
+
+* ``valid_1`` and ``valid_3`` stuck at 1 where they mask ``stage_debt`` in
+  ``hrw_delay_line``. The admission sum takes an empty slot as -1 ahead of
+  its debt, and the slot of an invalid stage is always empty, so the mask
+  never changes the sum.
+* ``~beat_drop`` stuck at 1 in ``debt_exact`` of ``hrw_label_builder``. The
+  debt goes only to stage 5, where ``drop_5`` is loaded in the same cycle from
+  ``drop_ahead``, which equals ``beat_drop`` while stage 4 holds a beat. The
+  stage 5 slot of a dropped beat then counts as empty whatever its debt.
+* One bit of the copy index in ``select[G]`` of ``hrw_shift`` inverted (two
+  lanes in the first draw, two in the second). The eight copies of the
+  selects are loaded together with the same value, so every copy reads alike.
+* ``skid_valid`` stuck at 0 in ``control_enable`` of ``hrw_input`` (second
+  draw). The skid buffer is loaded only while the head register holds a beat
+  and drains into it, so ``head_valid`` is high whenever ``skid_valid`` is.
+
+The one survivor of the whole draw is outside the changed logic: ``request_q``
+stuck at 0 in ``channel_free`` of ``hrw_axil``, which lets the register port
+issue a request while one is outstanding and the core side is not busy. That
+state is never seen at an ``axil_clk`` edge, because ``hrw_regs`` takes a
+request and raises ``reg_busy`` at the ``core_clk`` edge between two
+``axil_clk`` edges. The only exception is a core reset that starts at that
+middle edge, which clears ``reg_busy`` one edge before the register port
+sees the reset. The request issued then is never taken, since the core side
+is in reset, and at the next ``axil_clk`` edge the core reset clears the
+pending requests and answers both outstanding accesses with SLVERR, as it
+does without the mutant. The proof of the mutation check clocks both domains
+alike and finds no such bound, so the mutant stays a survivor there.
+
+A second draw (``--seed 2``), run as a review and not part of the sign-off
+configuration, caught 47 of its mutants, proved three equivalent and left
+three survivors, all in the register port and the registers. Each got a test
+in commit aaa1202:
+
+=================================================  ===============================================
+Survivor                                           Test
+=================================================  ===============================================
+``read_accept`` stuck at 1 as the load of          the master changes the address, data and
+``read_address_q``                                 strobes right after each handshake, as
+                                                   AXI4-Lite allows
+``write_strobe_q[1]`` stuck at 1 for byte 1 of     byte-strobe writes of ``TABLE_DATA_HI`` in the
+``TABLE_DATA_HI``                                  registers run, as ``TABLE_DATA_LO`` had
+``reset`` stuck at 0 in the clock-gate enable of   one frame of every drop cause in the registers
+the ``DROP_PAYLOAD`` counter                       run, and every counter must hold a count before
+                                                   each reset after traffic
+=================================================  ===============================================
+
+With these tests, on commit e918022, the second draw catches 30 of 30 in the
+whole draw and 20 of 20 in the control draw, the three former survivors in
+the registers run.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
 
 The release 2.0 testbench, with the strict rate rule and the cases of
 release 2.0, fails five of the twelve runs on the release 1.0 RTL (commit
@@ -394,6 +479,8 @@ MTU pair (1)                                        ``registers``       a 60-byt
                                                                         an MTU of 64, right behind it a 60-byte swap
                                                                         toward an MTU of 56; ``MTU_EXCEEDED`` must
                                                                         count both
+every drop cause (1)                                ``registers``       one frame of each of the seven drop causes,
+                                                                        through walks loaded for the first three
 table write among 64-byte swaps (3)                 ``gaps,access``     with nothing owed, 40 64-byte swaps back to
                                                                         back and a table write of an entry that no
                                                                         frame uses during them
