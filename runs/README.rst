@@ -221,3 +221,14 @@ macros. The record of each run that decided something is beside this file.
      - not run
      - not run
      - ``015_strict_rule_on_release_1_0.rst``
+   * - function checks on release 2.0: coverage and mutants
+     - 504e066, then e918022
+     - lock, design, bench, coverage and mutants passed on both; lines 100%, branches 323 then
+       325 of 325, mutants 29 of 30 and 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``016_coverage_and_mutants_2_0.rst``
