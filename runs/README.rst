@@ -231,3 +231,14 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers
      - 32,509 cells at synthesis, 5,557 um2 with scan flops; 46.08% at the floorplan, 54.9% routed
      - ``016_release_2_0_outline_and_first_layout.rst``
+   * - function checks on release 2.0: coverage and mutants
+     - 504e066, then e918022
+     - lock, design, bench, coverage and mutants passed on both; lines 100%, branches 323 then
+       325 of 325, mutants 29 of 30 and 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``017_coverage_and_mutants_2_0.rst``
