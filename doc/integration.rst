@@ -5,47 +5,29 @@ Mannar-HRW is a flat hard block, ``mannar_hrw``, placed once in each of the 32
 egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
 These notes give what the chip must provide around it. Their figures are those
-of the release 1.0 layout and its hand-off views, recorded in
-``runs/011_release_1_0.rst``, and the section on release 1.1 gives what its
-ECO changed.
+of the release 2.0 layout and its hand-off views, from the release run
+recorded in ``runs/018_release_2_0.rst``.
 
-Release 1.1
------------
+Changes in release 2.0
+----------------------
 
-Release 1.1 changes the admission logic of the input stage by an ECO on the
-release 1.0 layout. Its ports, pins, pin order, outline, power grid, bump
-pads, clock tree and scan chains are those of release 1.0, and no release 1.0
-cell moved, so the placement rule, the clocks and the port constraints below
-stand unchanged. The netlist, the GDS, the parasitics and the timing models
-change, and the chip must take all the release 1.1 views together
-(``build/eco/handoff`` from ``make eco-handoff``).
+Release 2.0 is a new implementation of a changed RTL, so the chip must take
+all of its views together. Against release 1.x:
 
-The figures of the release 1.1 views that differ from those below, from the
-hand-off check and the insertion report of the release 1.1 layout in the
-release run on commit 7cd2df8 (``runs/013_release_1_1_eco.rst``):
-
-=====================================  ================  ================
-Figure                                 Release 1.0       Release 1.1
-=====================================  ================  ================
-``m_axis_tvalid`` clock-to-output      573.4 / 327.5 ps  627.1 / 356.3 ps
-(SS / FF)
-``s_axis_tready`` clock-to-output      437.5 / 242.2 ps  439.3 / 243.1 ps
-``s_axis_tvalid`` setup (SS / FF)      123.2 / 63.4 ps   163.5 / 84.7 ps
-``s_axis_tvalid`` hold (SS / FF)       175.4 / 103.0 ps  164.5 / 94.5 ps
-``core_rst_n`` setup (SS / FF)         36.3 / 21.2 ps    28.8 / 7.6 ps
-``core_rst_n`` hold (SS / FF)          144.8 / 93.7 ps   157.2 / 99.8 ps
-``core_clk`` register arrival at SS    263.9 ps          264.1 ps
-(late mean)
-=====================================  ================  ================
-
-The clock-to-output of ``m_axis_tvalid`` grew by 54 ps at SS. Its path starts
-at the core reset register, whose inverter tree also feeds the changed
-admission logic (the ready flop is cleared by the reset), and the ECO changed
-the loads of that tree. The path still meets the packet-out budget of the
-specification, with 64.5 ps of slack in the worst-path report of the release
-1.1 layout (125.5 ps in release 1.0). The other outputs and inputs of the tables below, the macro
-arrivals and ``axil_clk`` are unchanged to 0.1 ps. The scan chain description
-lists the same 16 chains of 10,360 flops.
+* The outline is 176.175 x 117.450 um, 7.29 um wider and 4.86 um taller,
+  derived at 46% from the release 2.0 netlist. The pins keep their edges,
+  layers and order, and they are spread over the longer edges by the same
+  script, so their positions change.
+* The bump lattice is placed from the north edge. The block's origin must lie
+  22.5 um east and 19.86 um north of a VDD pad centre (15 um north in release
+  1.x). Pads, bars and feed points are otherwise drawn as before.
+* The latency is unchanged, nominally 9 cycles and at most 14 while the sink
+  is ready. The output now stores the extra beat of a growing frame, so frames
+  leave back to back where release 1.x idled the output for a cycle, and the
+  block holds up to 6 beats behind the output beat.
+* ``FRAMES_OUT`` and ``MTU_EXCEEDED`` count at the output handshake.
+* Clock insertion, the reference registers of the port budgets, the timing
+  models and the scan chains change. The 16 chains hold 12,406 flops.
 
 Outline and pins
 ----------------
@@ -53,8 +35,8 @@ Outline and pins
 ==================  ===========================================================
 Item                Value
 ==================  ===========================================================
-Die                 168.885 x 112.590 um (19,014.8 um2), long side west to east
-Core                166.698 x 110.430 um (409 rows), lower left corner at
+Die                 176.175 x 117.450 um (20,691.8 um2), long side west to east
+Core                173.988 x 115.290 um (427 rows), lower left corner at
                     (1.080, 1.080) um
 Layers              M1 to M7 for signals and supplies, nothing above M7
 Packet in           west edge, ``tdata`` bits north to south in byte order,
@@ -67,7 +49,7 @@ Scan                north edge
 
 The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
-the floorplan of the release 1.0 layout (``DIEAREA`` and the rows of
+the floorplan of the release 2.0 layout (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
 
 Clocks and resets
@@ -104,14 +86,14 @@ constraints, and with the clocks propagated. Arrivals count from the edge at
 the clock pin of the block, which the driving cell of Port constraints drives.
 The table gives the late arrival in ps, with the 5% derate, as ``make
 check-arrival`` reads it. The figures come from the routed database and
-hand-off of the release 1.0 layout.
+hand-off of the release 2.0 layout.
 
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
 ============  =========  ======  =======  =======  =======  =======  =======  =======
-``core_clk``  registers  10,253  263.9    256.4    274.6    153.5    148.0    160.5
-``core_clk``  macros     8       364.0    343.1    372.7    201.5    191.0    207.1
-``axil_clk``  registers  107     305.4    304.7    306.0    176.0    175.1    176.6
+``core_clk``  registers  12,299  267.5    257.2    276.3    155.9    148.0    161.9
+``core_clk``  macros     8       367.3    345.8    376.4    204.2    189.8    210.2
+``axil_clk``  registers  107     310.6    310.1    311.3    178.0    177.4    178.8
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
 The macros' clocks pass through the clock gates of their wrappers, so they
@@ -123,21 +105,21 @@ clock arrival. That mean is taken over the registers alone, without the macros,
 and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
-(``u_shift/stage6_data[420]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/write_strobe_q[0]$_DFFE_PP_/CLK`` on ``axil_clk``).
+(``u_output/head[54]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/rdata_q[29]$_DFFE_PP_/CLK`` on ``axil_clk``).
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
-``core_clk``  246.4         143.6
-``axil_clk``  287.2         165.8
+``core_clk``  249.0         145.4
+``axil_clk``  292.4         167.9
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
-MAC's packet-out registers so that ``core_clk`` reaches them 246.4 ps after it
-reaches the block's ``core_clk`` pin at SS, and 143.6 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 287.2 ps
-after the block's ``axil_clk`` pin at SS, and 165.8 ps after at FF. An earlier
+MAC's packet-out registers so that ``core_clk`` reaches them 249.0 ps after it
+reaches the block's ``core_clk`` pin at SS, and 145.4 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 292.4 ps
+after the block's ``axil_clk`` pin at SS, and 167.9 ps after at FF. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
 setup or in hold.
 
@@ -191,9 +173,10 @@ The block is fed from the chip's bumps on M7. Bumps are assumed in rows 50 um
 apart, VDD and VSS alternating every 25 um along a row and the pattern shifted
 by 25 um from row to row, each on a 16 um square pad on M7. The block draws
 these pads itself, and the chip's pads must coincide with them. The block must
-be placed so that a VDD pad centre lies 22.5 um east and 15 um north of its
-origin. The table gives the pads as the abstract and the routed layout of
-release 1.0 draw them.
+be placed so that a VDD pad centre lies 22.5 um east and 19.86 um north of
+its origin, which puts a row of pads 2.41 um north of the die's north edge.
+The table gives the pads as the abstract and the routed layout of release 2.0
+draw them.
 
 ==========================  ========================================================
 Item                        Value
@@ -221,8 +204,8 @@ share. The chip's drop above the bumps adds to it.
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 hold the 10,253 ``core_clk`` flops, 683 or
-684 each, and chain 15 holds the 107 ``axil_clk`` flops. ``scan_en`` must be 0
+There are 16 chains. Chains 0 to 14 hold the 12,299 ``core_clk`` flops, 819 or
+820 each, and chain 15 holds the 107 ``axil_clk`` flops. ``scan_en`` must be 0
 in operation.
 
 The chains are stitched through whole clock-gate groups. The scan flops of each
@@ -231,14 +214,14 @@ one more group. The groups are laid end to end from west to east by the mean x
 of their flops and cut into chains of equal count, so a chain changes gate only
 at a group border. This leaves few scan links between gated branches of the
 clock tree, because such a link shares only the root of the tree and needs hold
-cells at FF. The release 1.0 layout has 35 of them over the 15 ``core_clk``
+cells at FF. The release 2.0 layout has 39 of them over the 15 ``core_clk``
 chains and none on chain 15. Each chain runs south from its scan input and
 back north to its scan output, so both ends lie among its northernmost flops,
 near the scan ports on the north edge.
 
 The scan flops of the kit have an inverting output, so a chain inverts what it
 shifts when its flops and the inverters between them add up to an odd number.
-In the release 1.0 layout chains 0, 2, 4, 6, 8, 10, 12 and 15 invert. The flow
+In the release 2.0 layout chains 0 and 15 invert. The flow
 writes the order of every chain to ``build/layout/scan_chains.txt``.
 
 Hand-off views
@@ -269,7 +252,7 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-In the hand-off of the release 1.0 layout the abstract has 1,365 signal pins,
+In the hand-off of the release 2.0 layout the abstract has 1,365 signal pins,
 1,222 of them on M4 along the west and east edges and 143 on M5 along the north
 edge, and the bars of the bump pads on M7 as VDD and VSS pins, with one port for
 each of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
@@ -287,15 +270,15 @@ models describe the functional mode. They are written from the functional
 constraints with the ports' ``set_driving_cell`` removed, to avoid a model
 whose arcs hold the delay of a driver outside the block. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. The models' clock tree arcs of the release 1.0 layout are given
+clock tree. The models' clock tree arcs of the release 2.0 layout are given
 below at an ideal clock edge (0 ps transition at the clock pin). They carry no
 derate, so they differ from the arrivals under Clock insertion delay.
 
 ============  ===========  ===========  ===========  ===========
 Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ============  ===========  ===========  ===========  ===========
-``core_clk``  215.8        336.6        128.1        189.3
-``axil_clk``  268.4        276.9        156.8        161.7
+``core_clk``  208.9        332.9        124.1        190.3
+``axil_clk``  273.2        281.4        158.9        163.6
 ============  ===========  ===========  ===========  ===========
 
 The two SDC files are the mode constraints in ``constraints/`` as the timer
@@ -311,31 +294,32 @@ ports with the same directions, that the abstract names no layer outside M1 to
 M7 and the vias between them, and that the worst clock-to-output of the FF
 model lies below that of the SS model. It must also fail on a copy of the
 abstract without ``scan_en`` and with the SS model given as the FF one. The
-figures below are read from the models of the release 1.0 layout at 20 ps
+figures below are read from the models of the release 2.0 layout at 20 ps
 input transition and a 4 fF load.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         573.4      327.5
-``m_axis_tdata[0]``       370.8      207.7
-``m_axis_tdata[511]``     371.3      207.6
-``s_axis_tready``         437.5      242.2
-``s_axil_rdata[0]``       493.0      276.1
+``m_axis_tvalid``         523.7      286.5
+``m_axis_tdata[0]``       378.2      213.7
+``m_axis_tdata[511]``     369.5      207.8
+``s_axis_tready``         414.4      229.6
+``s_axil_rdata[0]``       500.8      278.7
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         123.2         63.4          175.4        103.0
-``s_axis_tdata[0]``       -25.2         -26.3         140.9        92.6
-``m_axis_tready``         158.6         73.5          163.9        103.6
-``s_axil_wdata[0]``       -134.2        -86.5         217.6        134.9
-``core_rst_n``            36.3          21.2          144.8        93.7
+``s_axis_tvalid``         68.5          30.7          158.3        100.5
+``s_axis_tdata[0]``       -26.6         -30.2         146.3        99.2
+``m_axis_tready``         121.6         47.1          149.7        100.8
+``s_axil_wdata[0]``       -118.1        -77.2         204.4        127.1
+``core_rst_n``            47.8          24.8          145.7        96.9
 ========================  ============  ============  ===========  ===========
 
-The worst clock-to-output of both models is the one at ``m_axis_tvalid`` in
-the table above.
+The worst clock-to-output is 525.3 ps at ``s_axil_wready`` in the SS model
+and 293.5 ps at ``s_axil_awready`` in the FF model, both on the register port
+with its budget of 900 ps.
 
 Scan chain description
 ----------------------
@@ -374,17 +358,17 @@ that a flop captures is the bit at the scan input port inverted as many times
 as its ``flop`` record gives. It reaches the scan output port inverted the
 chain's ``inversions`` less that number of times. A chain that ``inverts``
 shifts out the complement of what was shifted in. The start of the file of the
-release 1.0 layout:
+release 2.0 layout:
 
 .. code-block:: text
 
    design mannar_hrw
    scan_enable scan_en active 1
    shift_frequency 100 MHz
-   chains 16 flops 10360
-   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 683 inversions 683 inverts yes
-   flop 0 0 u_input/head_data[65]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
-   flop 0 1 u_input/head_data[70]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+   chains 16 flops 12406
+   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 819 inversions 819 inverts yes
+   flop 0 0 u_input/head_user[8]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   flop 0 1 u_input/head_user[2]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
 ``make check-handoff`` traces the chains of the netlist again with its own
 reader and requires every record to agree with that trace. It finds each

@@ -224,6 +224,19 @@ With these tests, on commit e918022, the second draw catches 30 of 30 in the
 whole draw and 20 of 20 in the control draw, the three former survivors in
 the registers run.
 
+Sign-off of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the whole sign-off run of release 2.0 (``runs/018_release_2_0.rst``)
+every run of the list passed on the RTL and on the synthesized and routed
+netlists, the workload run with a throughput of 100% and a latency of 14
+cycles. Coverage was 100% of lines and branches, and the mutation check
+caught 29 of 30 drawn mutants and 20 of 20 control mutants, the survivor
+being the register-port mutant described above. ``make check-mix`` gave 100%
+on the RTL and 72.8% on its broken copy, which stores no lag and closes no
+empty slot (with the stage loads alone broken, release 2.0 still runs at
+100%, because the lag and not the stage loads carries the rate).
+
 Earlier releases
 ~~~~~~~~~~~~~~~~
 
@@ -269,8 +282,8 @@ Run                    Release 1.0 RTL      Release 1.1 RTL
 Each figure is the number of idle output cycles without a credit. They stand
 open in the sign-off of release 1.1, with their causes in the design review
 (W4, R22 and R23). Coverage and the mutant draw of the patched RTL are not
-counted while a run fails, so they are open too. ``make checks-eco1`` runs
-the mixed-growth rate on the patched RTL with the 1.1 testbench at 100%.
+counted while a run fails, so they were open too. At that commit the
+mixed-growth rate of the patched RTL with the 1.1 testbench was 100%.
 
 In the whole sign-off run of release 1.0 (``runs/011_release_1_0.rst``),
 every run of the list passed on the RTL and, from three random starts and
@@ -320,12 +333,10 @@ fails the run on that counter.
 Release 1.1 testbench
 ---------------------
 
-Release 1.1 keeps the testbench and cases of release 1.0 as they are and
-changes a copy of them with ``eco/1_tests.patch``. ``make eco-sources`` builds
-that copy in ``build/eco/src``, and its patched case generator writes the
-cases there, where the patched testbench reads them. The cases of the release
-1.0 runs come out unchanged. The sign-off configuration of the ECO takes the
-design description ``eco/design.json``.
+Release 1.1 changed a copy of the release 1.0 testbench and cases by a patch,
+kept at its commit (7cd2df8). Since release 2.0 that patch is applied in
+``tb/`` and ``tests/``, and the cases of the release 1.0 runs come out of the
+patched generator unchanged.
 
 Rate rule and latency bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,9 +460,9 @@ Run                             What it adds to release 1.0
 A frame near a table write may use either content, as the interface
 specification orders it, so the access run has one expectation for each
 write, as the table run does, and the generator checks that no write changes
-a frame's length or drop. ``make check-mix`` can run the 1.1 testbench with
-``BENCH=build/eco/src/tb/mannar_hrw_tb.sv``. The mix then passes on the RTL
-with no miss, and the copy whose stages advance as one misses 14 cycles.
+a frame's length or drop. With the 1.1 testbench at commit 7cd2df8 the mix
+passed on the patched RTL with no miss, and the copy whose stages advance as
+one missed 14 cycles.
 
 On the release 1.0 RTL the twelve runs take 3.6 s of simulation in the
 sign-off bench check, and four of them fail (``runs/012_rate_rule_on_release_1_0.rst``).
