@@ -216,7 +216,8 @@ admitted with no hold to spare never starts late (commit 55c62c7, for a
 Release 2.0 changes the shift network, the output FIFO and admission (see
 Output FIFO and lag), for design review items R22 and R23 and the runs that
 missed the strict rate rule on the release 1.1 RTL. Its first synthesis gave
-32,509 cells and 12,406 registers, 9.4% more cells than release 1.1, almost
+32,509 cells (32,501 standard cells and the eight macros) and 12,406
+registers, 9.4% more cells than release 1.1, almost
 all of them the four added FIFO entries, so the planned size is now about
 32,500 cells under the same limit of 60,000. Placed at SS with scan flops,
 clock gates, derates and uncertainty on the release 1.0 outline, it met

@@ -242,3 +242,13 @@ macros. The record of each run that decided something is beside this file.
      - not run
      - not run
      - ``017_coverage_and_mutants_2_0.rst``
+   * - release 2.0 (release run from a clean clone)
+     - df0f6cb
+     - GDS, hand-off views, project checks; SIGNOFF PASS, 28 passed
+     - +33.8 in sign-off
+     - 0
+     - +8.62 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 32,501 cells, 7,256 um2, 54.9%; 29 of 30 and 20 of 20 mutants caught
+     - ``018_release_2_0.rst``
