@@ -21,6 +21,7 @@ module mannar_hrw_tb;
   localparam int WAIT_AGE = 9;
   localparam int CREDIT_WINDOW = 14;
   localparam int RESET_CYCLES = 16;
+  localparam int LAG_AT_RESET = 4;
   localparam int READY_LIMIT = 8;
   localparam int SETTLE_CYCLES = 64;
   localparam int WAIT_LIMIT = 20000;
@@ -47,6 +48,7 @@ module mannar_hrw_tb;
   localparam int SEGMENT_DRAIN = 0;
   localparam int SEGMENT_IDLE_FIGURE = 1;
   localparam int SEGMENT_INPUT_RATE = 2;
+  localparam int SEGMENT_CORE_RESET = 3;
 
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_LONG_GAPS = 2;
@@ -249,6 +251,7 @@ module mannar_hrw_tb;
   longint source_present_edge = 0;
   int source_gap_left = -1;
   int segment_first = -1;
+  int frame_wrap = 0;
   longint segment_anchor = -1;
   int repeat_first = 0;
   int repeat_end = 0;
@@ -486,6 +489,8 @@ module mannar_hrw_tb;
   endfunction
 
   function automatic int frame_of(int seq);
+    if (frame_wrap > 0)
+      return seq % frame_wrap;
     return frame_count > 0 ? seq % frame_count : 0;
   endfunction
 
@@ -1298,12 +1303,12 @@ module mannar_hrw_tb;
   function automatic string rate_case_name(int word);
     string name;
     string form;
-    string kinds [11] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses", "push burst",
+    string kinds [12] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses", "push burst",
                           "drop before a long shrinking frame", "MTU pair", "table write in full frames",
-                          "long source gaps", "mixed draw"};
+                          "long source gaps", "mixed draw", "lag at a core reset"};
     if (word == 0)
       return "";
-    if (word[15] && !word[7] && (word & 15) < 11)
+    if (word[15] && !word[7] && (word & 15) < 12)
       return $sformatf("%s %0d", kinds[word & 15], (word >> 8 & 127) | (word >> 4 & 7) << 7);
     if ((word & 15) == 0)
       return $sformatf("mixed sequence %0d", word >> 8 & 15);
@@ -2237,6 +2242,7 @@ module mannar_hrw_tb;
     int traffic [4] = '{2, 1, 1, 1};
     int delays [4] = '{3, 0, 2, 1};
     collect_spares();
+    frame_wrap = segment_field(0, 16, 16);
     source_mode = segment_field(0, 32, 4);
     source_param = segment_field(0, 80, 8);
     for (int phase = 0; phase < 2; phase++) begin
@@ -2258,7 +2264,83 @@ module mannar_hrw_tb;
     order_after_port_reset(1'b0);
     check_counters("after the accesses held by the output");
     report_outcomes();
+    lag_resets();
     final_checks(1'b0);
+  endtask
+
+  // A core reset while the output FIFO holds lag, then traffic with the sink always ready. The rate rule
+  // and the latency bound start again from the first beat accepted after the reset.
+  task automatic lag_reset_segment(input int segment);
+    int first;
+    int count;
+    int frames_before;
+    int length;
+    int variant;
+    int whole_before;
+    string label;
+    first = segment_field(segment, 0, 16);
+    count = segment_field(segment, 16, 16);
+    frames_before = segment_field(segment, 88, 8);
+    length = segment_field(segment, 96, 8);
+    variant = segment_field(segment, 104, 4);
+
+    wait_drained($sformatf("segment %0d", segment));
+    frame_wrap = 0;
+    source_seq = first;
+    source_mode = segment_field(segment, 32, 4);
+    source_param = segment_field(segment, 80, 8);
+    sink_mode = segment_field(segment, 36, 4);
+    sink_b = segment_field(segment, 48, 8);
+    segment_first = first;
+    segment_anchor = -1;
+    segment_now = segment;
+    label = rate_case_name(segment_field(segment, 112, 16));
+    rate_case = {label, ", before the reset"};
+    start_rate_tally(sink_mode == SINK_ALWAYS);
+
+    // build lag
+    source_stop = first + count;
+    wait_sent(first + frames_before);
+    if (sink_mode == SINK_ALWAYS && owed_beats < LAG_AT_RESET)
+      error($sformatf("%s: %0d extra beats owed at the reset, expected %0d or more", case_label(), owed_beats,
+                      LAG_AT_RESET));
+    if (m_axis_tvalid !== 1'b1 || pending_sent < 2)
+      error($sformatf("%s: %0d frames at the output at the reset", case_label(), pending_sent));
+    $display("%s: core reset of %0d edges, variant %0d, with %0d extra beats owed and %0d frames at the output",
+             case_label(), length, variant, owed_beats, pending_sent);
+    if (rate_judged)
+      report_rate_tally();
+
+    // reset, then the rest of the frames
+    whole_before = whole_after_reset;
+    sink_mode = SINK_ALWAYS;
+    rate_case = {label, ", after the reset"};
+    start_rate_tally(1'b1);
+    core_reset_first = -1;
+    axil_reset_first = -1;
+    both_release = -1;
+    hold_resets(variant, length);
+    wait_sent(first + count);
+    wait_drained(case_label());
+    if (whole_after_reset == whole_before)
+      error($sformatf("%s: no whole frame out after the reset", case_label()));
+    report_rate_tally();
+    rate_judged = 1'b0;
+    check_counters(case_label());
+    rate_case = "";
+    cycles(segment_field(segment, 64, 16));
+  endtask
+
+  task automatic lag_resets();
+    int segments;
+    segments = 0;
+    for (int s = 1; s < segment_count; s++) begin
+      if (segment_field(s, 56, 8) & (1 << SEGMENT_CORE_RESET)) begin
+        lag_reset_segment(s);
+        segments++;
+      end
+    end
+    $display("lag resets: %0d segments", segments);
   endtask
 
   task automatic run_reset_min();

@@ -23,6 +23,7 @@ CTRL_WAKE = 1 << 5
 SEGMENT_DRAIN = 1 << 0
 SEGMENT_IDLE_FIGURE = 1 << 1
 SEGMENT_INPUT_RATE = 1 << 2
+SEGMENT_CORE_RESET = 1 << 3
 
 SOURCE_ALWAYS = 0
 SOURCE_RANDOM = 1
@@ -30,6 +31,10 @@ SOURCE_LONG_GAPS = 2
 SINK_ALWAYS = 0
 SINK_RANDOM = 1
 SINK_WINDOW = 2
+
+RESET_CORE = 0
+RESET_BOTH = 2
+RESET_CORE_FIRST = 3
 
 OP_WRITE = 1
 OP_READ = 2
@@ -76,11 +81,17 @@ class Run:
         return len(self.frames) - 1
 
     def add_segment(self, first, count, source=SOURCE_ALWAYS, source_param=0, sink=SINK_ALWAYS,
-                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0, passes=0, rate_case=0):
+                    param_a=0, param_b=0, flags=SEGMENT_DRAIN, idle_after=0, passes=0, rate_case=0, reset=None):
         if passes >= 1 << 24:
             raise RuntimeError(f"{self.name}: {passes} passes, the segment word holds 24 bits")
+        # a core reset takes the field of the passes: frames before it, its length, its variant
+        reset_word = 0
+        if reset is not None:
+            before, length, variant = reset
+            flags |= SEGMENT_CORE_RESET
+            reset_word = before | length << 8 | variant << 16
         self.segments.append((first, count, source, source_param, sink, param_a, param_b, flags, idle_after,
-                              passes, rate_case))
+                              passes, rate_case, reset_word))
 
     def latest(self):
         if self.current is None:
@@ -241,7 +252,7 @@ class Run:
     def write(self, directory):
         epochs = self.variants()
         sends = [1] * len(self.frames)
-        for first, count, *_, passes, _ in self.segments:
+        for first, count, *_, passes, _, _ in self.segments:
             for number in range(first, first + count):
                 sends[number] = max(passes, 1)
         header_counts = dict.fromkeys(model.COUNTERS, 0)
@@ -288,9 +299,10 @@ class Run:
         load_lines = [f"{table << 76 | index << 64 | value:020x}" for table, index, value in self.loads]
         segment_lines = []
         for (first, count, source, source_param, sink, param_a, param_b, flags, idle_after, passes,
-             rate_case) in self.segments:
+             rate_case, reset_word) in self.segments:
             word = first | count << 16 | source << 32 | sink << 36 | param_a << 40 | param_b << 48
-            word |= flags << 56 | idle_after << 64 | source_param << 80 | passes << 88 | rate_case << 112
+            word |= flags << 56 | idle_after << 64 | source_param << 80 | (passes | reset_word) << 88
+            word |= rate_case << 112
             segment_lines.append(f"{word:032x}")
         op_lines = []
         for op in self.ops:
@@ -1355,7 +1367,7 @@ def add_spares(run, count):
         run.ops.append({"kind": OP_SPARE, "table": table, "index": index, "data": new, "old": old})
 
 
-def run_reset(run, frames):
+def run_reset(run, frames, lag=False):
     rng = run.rng
     run.build_tables()
     add_spares(run, 10)
@@ -1364,6 +1376,8 @@ def run_reset(run, frames):
                                     lambda: rng.choice((rng.randrange(20, 65), rng.randrange(60, 200))))
         run.add_frame(data, tuser)
     run.add_segment(0, frames, sink=SINK_RANDOM, param_b=64)
+    if lag:
+        add_lag_resets(run)
 
 
 # rate case words of the runs judged by the exact rate rule: kind (3:0), case number (14:8 and 6:4), bit 15
@@ -1377,6 +1391,7 @@ RATE_MTU_PAIR = 7
 RATE_ACCESS_FULL = 8
 RATE_LONG_GAPS = 9
 RATE_MIXED_DRAW = 10
+RATE_LAG_RESET = 11
 
 
 def case_word(kind, number):
@@ -1717,6 +1732,33 @@ def add_mixed_draws(run, count):
             add_case(run, lead_in(run) + mixed_draw(run), case_word(RATE_MIXED_DRAW, number))
 
 
+def add_lag_resets(run):
+    # A lead-in, then one-beat 60-byte frames that push two labels, each leaving an extra beat of lag. The
+    # core reset comes while that lag is stored, and the frames behind it build lag again from an empty
+    # pipeline, so admission must not count anything that the reset cleared.
+    with own_generator(run, "lag at a core reset") as rng:
+        push_two = one_level(run, 0, model.OP_PUSH_TWO)
+        shrink = [d for d in run.l1_by_delta if d < 0]
+        cases = ((SINK_ALWAYS, RESET_CORE, 16, 12), (SINK_ALWAYS, RESET_BOTH, 16, 13),
+                 (SINK_ALWAYS, RESET_CORE_FIRST, 16, 14), (SINK_ALWAYS, RESET_CORE, 25, 15),
+                 (SINK_RANDOM, RESET_CORE, 16, 12))
+        for number, (sink, variant, length, burst) in enumerate(cases):
+            frames = lead_in(run)
+            frames += [run.sample(sent_and(grows_past_beat), 60, delta=8, l1=push_two) for _ in range(burst)]
+            before = len(frames)
+            frames += [run.sample(sent_and(grows_past_beat), rng.choice((60, 64)), delta=8, l1=push_two)
+                       for _ in range(10)]
+            frames += [full_frame(run, rng.random() < 0.5) for _ in range(3)]
+            frames.append(shrinking_past_beat(run, 2, rng.choice(shrink)))
+            frames += [one_beat_growing(run) for _ in range(3)]
+            frames.append(forty_bytes(run))
+            first = len(run.frames)
+            for data, tuser, _ in frames:
+                run.add_frame(data, tuser)
+            run.add_segment(first, len(frames), sink=sink, param_b=64 if sink == SINK_RANDOM else 0, idle_after=10,
+                            rate_case=case_word(RATE_LAG_RESET, number), reset=(before, length, variant))
+
+
 RUNS = {
     "workload": (101, run_workload),
     "idle": (102, run_idle),
@@ -1726,7 +1768,7 @@ RUNS = {
     "pairs": (106, run_pairs),
     "drops": (107, run_drops),
     "registers": (108, run_registers),
-    "reset": (109, lambda run: run_reset(run, 160)),
+    "reset": (109, lambda run: run_reset(run, 160, lag=True)),
     "reset_min": (110, lambda run: run_reset(run, 120)),
     "shrink": (111, run_shrink),
     "mix": (112, run_mix),
