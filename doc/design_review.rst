@@ -518,8 +518,9 @@ four of them before any RTL was written.
      - medium
      - A core reset ends the rule's accounting, and the rule starts again at
        the first beat accepted after it.
-     - the testbench keeps the rule's accounting from the end of each core
-       reset; no judged segment stores lag across a reset (open)
+     - the reset run, whose last five segments reset the core with lag
+       stored and judge the frames after each reset by the rate rule and
+       the latency bound
 
 The reader also noted that the admission path had no budget (one was added
 to the specification as a suffix-sum maximum), that the extra beat holds 1 to

@@ -65,7 +65,10 @@ Run                                   What it shows
                                       phases of ``axil_clk``, an access in the first cycle after,
                                       read and write ordering across a register-port reset, core
                                       resets in mid-frame on packet in, packet out and both, with
-                                      the neighbours' ports reset and the first frame after checked
+                                      the neighbours' ports reset and the first frame after checked,
+                                      and five core resets while the output FIFO holds lag, each
+                                      followed by growing traffic under the rate rule and the
+                                      latency bound
 ``test=reset_min``                    resets of the minimum length, alone and together, in every
                                       cycle of a table write
 ====================================  ==========================================================
@@ -236,6 +239,41 @@ being the register-port mutant described above. ``make check-mix`` gave 100%
 on the RTL and 72.8% on its broken copy, which stores no lag and closes no
 empty slot (with the stage loads alone broken, release 2.0 still runs at
 100%, because the lag and not the stage loads carries the rate).
+
+Lag across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset run ends with five segments in which a core reset meets stored lag
+(design review item R35). Each sends 16 lead-in frames and a burst of one-beat
+60-byte frames that push two labels, and drives the reset as soon as the last
+frame of the burst is accepted. The frames behind the reset are sent with the
+sink always ready and build lag again from an empty pipeline, so a FIFO count
+or admission count that the reset left behind would hold the input and idle
+the output while frames wait. The rate rule and the latency bound count again
+from the first beat accepted after the reset, and the first frame out must be
+whole. A segment fails when fewer than four extra beats are owed, or fewer than
+two frames stand at the output, as the reset is driven (the owed beats are not
+required after output stalls, since the holds that stalls cause pay them).
+
+=======  ===============================  ===========  ===========  ===========  ==========
+Segment  Reset                            Sink before  Beats owed   Frames at    Idle while
+                                                       at reset     the output   waiting
+=======  ===============================  ===========  ===========  ===========  ==========
+1        ``core_rst_n``, 16 edges         ready        6            8            0
+2        both resets, 16 edges            ready        6            8            0
+3        ``core_rst_n``, 16 edges, then   ready        6            8            0
+         ``axil_rst_n`` 5 edges later
+4        ``core_rst_n``, 25 edges         ready        6            8            0
+5        ``core_rst_n``, 16 edges         stalls       2            8            0
+=======  ===============================  ===========  ===========  ===========  ==========
+
+The figures are from the reset run of the sign-off function checks on commit
+9f81093, with the RTL of release 2.0. No segment missed the rate rule before
+or after its reset, and the largest latency of the 180 frames judged in the
+run was 14 cycles. Coverage stayed at 100% of lines and branches, and the
+mutation check caught 29 of 30 drawn mutants and 20 of 20 control mutants,
+as on commit e918022. The checks took 7 min 50 s with four cores, against
+6 min 28 s for commit e918022.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
