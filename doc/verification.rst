@@ -273,7 +273,8 @@ or after its reset, and the largest latency of the 180 frames judged in the
 run was 14 cycles. Coverage stayed at 100% of lines and branches, and the
 mutation check caught 29 of 30 drawn mutants and 20 of 20 control mutants,
 as on commit e918022. The checks took 7 min 50 s with four cores, against
-6 min 28 s for commit e918022.
+7 min 16 s for commit 6ca496d, the one before these segments, on the same
+machine.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
