@@ -57,5 +57,4 @@ Not checked
 
 Drop and power rest on the typical-only macro models and the specification's
 macro power. The DRC deck ran on 44 of the die's 216 windows, as the sign-off
-command draws them. No judged segment of the testbench stores lag across a
-core reset (design review R35).
+command draws them.
