@@ -1,12 +1,12 @@
 Release 2.0
 ===========
 
-Release 2.0 was built and signed off from a clean clone of commit df0f6cb,
+Release 2.0 was built and signed off from a clean clone of commit ae234ca,
 beside the lock folder, with an empty ``build/``::
 
   make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-The run took 26.0 minutes on 8 threads: synthesis, floorplan, placement with
+The run took 26.2 minutes on 8 threads: synthesis, floorplan, placement with
 the scan chains, clock trees, global and detailed routing, the hold ECO, GDS,
 the hand-off views and their check, the project's own checks, and the
 sign-off command, which renewed ``runs/signoff.csv``. Its last line::
@@ -14,9 +14,11 @@ sign-off command, which renewed ``runs/signoff.csv``. Its last line::
   SIGNOFF PASS mannar_hrw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The record check reads as not applicable because the run wrote the figures
-rather than comparing them. ``make ci`` from a clean clone of commit d3fb6f2,
-with an empty ``HOME``, passed in 10.8 minutes; the commits after it change
-only documents and records.
+rather than comparing them. ``make ci`` from a clean clone of the same
+commit, with an empty ``HOME``, passed in 10.0 minutes. An earlier release
+run on commit df0f6cb, before the reset run gained its segments with lag
+stored across a core reset, gave the same sign-off line and the same
+figures.
 
 Figures
 -------

@@ -243,7 +243,7 @@ macros. The record of each run that decided something is beside this file.
      - not run
      - ``017_coverage_and_mutants_2_0.rst``
    * - release 2.0 (release run from a clean clone)
-     - df0f6cb
+     - ae234ca
      - GDS, hand-off views, project checks; SIGNOFF PASS, 28 passed
      - +33.8 in sign-off
      - 0
