@@ -90,5 +90,7 @@ min = 100
 figure = "bench_latency_cycles"
 max = 14
 
-# the outline is fixed again at the release 2.0 RTL freeze, 3:2 at 46% starting utilization
-# (release 1.0: 168.885 x 112.590 um, 19,015 um2)
+# the outline fixed at the release 2.0 RTL freeze, 176.175 x 117.450 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20692

@@ -52,8 +52,3 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, so byte address bits 1 and 0 are ignored, as the interface specification says"
-
-# the outline fixed at the release 2.0 RTL freeze, 176.175 x 117.450 um at 46.08%
-[[goal]]
-figure = "die_area_um2"
-max = 20692
