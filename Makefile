@@ -15,8 +15,13 @@ RESULTS = $(FLOW_DIR)/results/asap7/mannar_hrw/base
 LAYOUT_DIR = build/layout
 REPORT_DIR = build/reports
 STAMP_DIR = build/stamps
+# the layout is closed at the 1.2 GHz grade (FLOW_SDC) and signed off at both grades; GRADE_SDC
+# holds the functional constraints of each grade, 1.1 GHz first
 FLOW_SDC = constraints/mannar_hrw_flow.sdc
-MODE_SDC = constraints/mannar_hrw_func.sdc constraints/mannar_hrw_scan.sdc
+SYNTH_SDC ?= $(FLOW_SDC)
+CLOSING_SDC = constraints/mannar_hrw_1200_func.sdc
+GRADE_SDC = constraints/mannar_hrw_func.sdc constraints/mannar_hrw_1200_func.sdc
+MODE_SDC = $(GRADE_SDC) constraints/mannar_hrw_func_common.sdc constraints/mannar_hrw_scan.sdc
 
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
   print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
@@ -44,8 +49,8 @@ include tools/handoff.mk
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
 STAMP_platform = flow/stack_trim.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
-STAMP_floorplan = flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
+STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
+STAMP_floorplan = $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
   flow/pdn_check.tcl flow/write_def.tcl tools/flow.mk
 STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
 STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
@@ -110,7 +115,7 @@ $(LAYOUT_DIR)/4_cts.def: $(STAMP_DIR)/cts.sha $(LAYOUT_DIR)/3_place.def
 	rm -f $(RESULTS)/4_* $(LAYOUT_DIR)/4_* $(LAYOUT_DIR)/5_* $(LAYOUT_DIR)/6_*
 	$(call run_stages,do-cts,cts)
 	$(call write_def,$(RESULTS)/4_cts.odb,$@.new)
-	$(call report_corners,$(RESULTS)/4_cts.odb,constraints/mannar_hrw_func.sdc,placement,$(REPORT_DIR)/4_cts.func.rpt)
+	$(call report_corners,$(RESULTS)/4_cts.odb,$(CLOSING_SDC),placement,$(REPORT_DIR)/4_cts.func.rpt)
 	$(call report_corners,$(RESULTS)/4_cts.odb,constraints/mannar_hrw_scan.sdc,placement,$(REPORT_DIR)/4_cts.scan.rpt)
 	grep -h '^macro clocks:' $(FLOW_DIR)/logs/asap7/mannar_hrw/base/4_1_cts.log
 	mv $@.new $@
@@ -133,7 +138,7 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LAYOUT_DIR)/5_route.* $(LAYOUT_DIR)/6_*
 	$(call run_stages,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
-	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_func.sdc,extracted,$(REPORT_DIR)/5_route.func.rpt)
+	$(call report_corners,$(RESULTS)/5_route.odb,$(CLOSING_SDC),extracted,$(REPORT_DIR)/5_route.func.rpt)
 	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_route.scan.rpt)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 	mv $@.new $@
@@ -146,7 +151,7 @@ $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def
 	rm -f $(LAYOUT_DIR)/5_eco.* $(LAYOUT_DIR)/6_*
 	$(call hold_eco,$(RESULTS)/5_route_routed.odb,$(RESULTS)/5_route.odb,$(REPORT_DIR)/5_eco.log)
 	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
-	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_func.sdc,extracted,$(REPORT_DIR)/5_eco.func.rpt)
+	$(call report_corners,$(RESULTS)/5_route.odb,$(CLOSING_SDC),extracted,$(REPORT_DIR)/5_eco.func.rpt)
 	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_eco.scan.rpt)
 	mv $@.new $@
 	$(call write_status,hold ECO,$(REPORT_DIR)/5_eco.func.rpt)

@@ -1,4 +1,5 @@
-source constraints/mannar_hrw_func.sdc
+# the layout is closed at the 1.2 GHz grade, which leaves the 1.1 GHz grade its margin
+source constraints/mannar_hrw_1200_func.sdc
 
 # the flow leaves scan shift free, so that shift paths are timed and get hold repair
 unset_case_analysis [get_ports scan_en]
