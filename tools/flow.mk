@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # synthesis; the rule fails where SLVT passes 32% of the standard cells
 define synthesize
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(TOP) $(PLATFORM_DIR) $(FLOW_SDC) $(SYNTH_DIR) "$(INCLUDES)" $(RTL) \
+	$(GATESYN) tools/synth.tcl $(TOP) $(PLATFORM_DIR) $(SYNTH_SDC) $(SYNTH_DIR) "$(INCLUDES)" $(RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
 	awk '$$1 ~ /_ASAP7_75t_/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
