@@ -16,9 +16,9 @@ LAYOUT_DIR = build/layout
 REPORT_DIR = build/reports
 STAMP_DIR = build/stamps
 # the layout is closed at the 1.2 GHz grade (FLOW_SDC) and signed off at both grades; GRADE_SDC
-# holds the functional constraints of each grade, 1.1 GHz first
+# holds the functional constraints of each grade, 1.1 GHz first; synthesis keeps those of release 2.0
 FLOW_SDC = constraints/mannar_hrw_flow.sdc
-SYNTH_SDC ?= $(FLOW_SDC)
+SYNTH_SDC = constraints/mannar_hrw_synth.sdc
 CLOSING_SDC = constraints/mannar_hrw_1200_func.sdc
 GRADE_SDC = constraints/mannar_hrw_func.sdc constraints/mannar_hrw_1200_func.sdc
 MODE_SDC = $(GRADE_SDC) constraints/mannar_hrw_func_common.sdc constraints/mannar_hrw_scan.sdc
@@ -96,7 +96,7 @@ $(LAYOUT_DIR)/3_place.def: $(STAMP_DIR)/place.sha $(LAYOUT_DIR)/2_floorplan.def
 	$(call write_def,$(RESULTS)/3_3_place_gp.odb,$(LAYOUT_DIR)/3_3_place_gp.def)
 	$(call write_def,$(RESULTS)/3_place.odb,$@.new)
 	mkdir -p $(REPORT_DIR)
-	$(foreach stage,3_3_place_gp 3_place,$(foreach mode,func scan,\
+	$(foreach stage,3_3_place_gp 3_place,$(foreach mode,func 1200_func scan,\
 	  $(call report_timing,$(RESULTS)/$(stage).odb,constraints/mannar_hrw_$(mode).sdc,$(REPORT_DIR)/$(stage).$(mode).rpt)$(newline)))
 	grep -H '^tns\|^worst slack' $(REPORT_DIR)/3_3_place_gp.*.rpt $(REPORT_DIR)/3_place.*.rpt
 	grep -h -A7 '^Placement Analysis' $(FLOW_DIR)/logs/asap7/mannar_hrw/base/3_5_place_dp.log
