@@ -118,6 +118,80 @@ foreach pad $pads {
   }
 }
 
+# An M6 strap that lies under a pad of the other net has lost its V6 cuts to M7 there. The upper
+# map lies under a VDD pad, so its upper VSS strap reached M7 only through the macro, and its
+# VSS current ran to the next VSS pad 41 um south: the VSS drop there was nearly twice the VDD
+# drop at the 1.2 GHz grade's power. Such a strap is carried along M6, west and east, to the far
+# edge of the nearest pad of its own net in the same pad row, where no M6 shape of the other net
+# comes within the M6 spacing; the pad's bars below then join it by V6 arrays.
+set m6_spacing [$m6 getSpacing [to_dbu 0.288]]
+set carried 0
+foreach net {VDD VSS} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set wire [lindex [[$block findNet $net] getSWires] 0]
+  set own_straps {}
+  set other_shapes {}
+  foreach {name list} [list $net own_straps $other other_shapes] {
+    foreach shape_wire [[$block findNet $name] getSWires] {
+      foreach box [$shape_wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m6} {
+          lappend $list [corners $box]
+        }
+      }
+    }
+  }
+  foreach strap $own_straps {
+    lassign $strap sx1 sy1 sx2 sy2
+    set under 0
+    foreach pad $pads {
+      lassign $pad pad_net square
+      lassign $square x1 y1 x2 y2
+      set keepout [list [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]]
+      if {$pad_net eq $other && [inside $strap $keepout]} {
+        set under 1
+      }
+    }
+    if {!$under} {
+      continue
+    }
+    set west ""
+    set east ""
+    foreach pad $pads {
+      lassign $pad pad_net square
+      lassign [clip $square [corners $core]] x1 y1 x2 y2
+      if {$pad_net ne $net || $sy1 < $y1 || $sy2 > $y2} {
+        continue
+      }
+      if {$x2 <= $sx1 && ($west eq "" || $x1 > $west)} {
+        set west $x1
+      }
+      if {$x1 >= $sx2 && ($east eq "" || $x2 < $east)} {
+        set east $x2
+      }
+    }
+    foreach piece [list [list $west $sy1 $sx1 $sy2] [list $sx2 $sy1 $east $sy2]] {
+      lassign $piece px1 py1 px2 py2
+      if {$px1 eq "" || $px2 eq ""} {
+        continue
+      }
+      set reach [list [expr {$px1 - $m6_spacing}] [expr {$py1 - $m6_spacing}] [expr {$px2 + $m6_spacing}] [expr {$py2 + $m6_spacing}]]
+      set free 1
+      foreach shape $other_shapes {
+        if {[overlap $shape $reach]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $wire $m6 {*}$piece STRIPE
+        incr carried
+        puts [format "bump pads: %s M6 strap at y %.3f carried on from x %.3f to x %.3f" $net \
+          [expr {($py1 + $py2) / 2.0 / $dbu}] [expr {$px1 / double($dbu)}] [expr {$px2 / double($dbu)}]]
+      }
+    }
+  }
+}
+
 # bars of each pad, inside the core where the M6 straps lie, each joined to every M6 strap of
 # its net that it crosses by the grid's own V6 array
 set bar_width 0.544
@@ -285,7 +359,7 @@ foreach pad $pads {
 }
 
 puts "bump pads: $pad_count(VDD) VDD and $pad_count(VSS) VSS pads, $bars bars with $vias V6 arrays,\
-  $extensions M6 extensions, $cuts straps cut, $removed_vias V6 arrays and $stubs stubs removed, $blockages blockages"
+  $extensions M6 extensions, $carried M6 straps carried to pads of their net, $cuts straps cut, $removed_vias V6 arrays and $stubs stubs removed, $blockages blockages"
 
 # connectivity of both rails
 source [file join [file dirname [info script]] pdn_check.tcl]
