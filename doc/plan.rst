@@ -202,8 +202,8 @@ commit 65889c4), so ``PUSH_DEPTH`` stays at 4, the largest value and the
 nearest to the plan, and the shift network covers -12 to +16 bytes in 4-byte
 steps. The planned size is corrected to about 30,000 cells. The difference
 lies in the combinational logic, since the register count is close to the
-plan's estimate of 11,000. The limit of 100,000 cells in the specification's
-limits still bounds the design.
+plan's estimate of 11,000. The specification's limit of 60,000 cells bounds
+the design.
 
 The RTL was frozen at commit 293a7c9, at 29,499 cells, and the outline was
 fixed with it (see Floorplan). A later change to the RTL needs a reason from a
@@ -394,12 +394,15 @@ one with the kit's pin names and behaviour.
 Clocks and resets
 -----------------
 
-=============  ========  =======  ===================================================
-Clock          Period    Scan     Sinks
-=============  ========  =======  ===================================================
-``core_clk``   909 ps    10 ns    datapath, walker, registers, counters, macros
-``axil_clk``   1818 ps   10 ns    AXI4-Lite protocol logic only
-=============  ========  =======  ===================================================
+=============  ===========  ===========  =======  =============================================
+Clock          1.1 GHz      1.2 GHz      Scan     Sinks
+=============  ===========  ===========  =======  =============================================
+``core_clk``   909 ps       833 ps       10 ns    datapath, walker, registers, counters, macros
+``axil_clk``   1,818 ps     1,666 ps     10 ns    AXI4-Lite protocol logic only
+=============  ===========  ===========  =======  =============================================
+
+The block is built once and sold in two speed grades, as binned parts of one
+die are (see Speed grades).
 
 ``axil_clk`` is ``core_clk`` divided by two outside the block with rising edges
 aligned, so the two are timed together and no path between them has a
@@ -467,6 +470,17 @@ block's origin 22.5 um east and 19.86 um north of a VDD pad centre on the
 release 2.0 outline (15 um north on release 1.x), and the M6 straps are
 counted from the core's north edge.
 
+The upper map lies under a VDD pad, where the VSS straps on M7 stop short, so
+its upper VSS strap on M6 had no V6 cut to M7 and its VSS current ran through
+the macro to the straps below the pad and on to the VSS pad 41 um south. At
+the 1.2 GHz grade's power that gave 2.85% on VSS at the map against 1.65% on
+VDD. The grid script therefore carries an M6 strap that lies under a pad of
+the other net along M6, west and east, to the nearest pads of its own net in
+the same pad row, where the pad's bars join it by V6 arrays. The map's VSS
+strap now reaches the VSS pads about 11 um west and 10 um east of it, and on the
+same netlist and flow the VSS drop falls to 1.93% (13.5 mV), with VDD
+unchanged at 1.64%.
+
 Budgets
 -------
 
@@ -488,3 +502,80 @@ take about eight levels of logic.
 
 These figures rest on typical-only macro models and are estimates until a
 routed run replaces them.
+
+Speed grades
+------------
+
+One layout, netlist and set of views serves two speed grades. It is closed at
+the 1.2 GHz grade and signed off twice, against the specification's limits at
+909 ps (``signoff/mannar_hrw.toml``) and against the grade's limits at 833 ps
+(``signoff/mannar_hrw_1200.toml``, with ``design_1200.json``, whose workload
+runs at 833 ps). ``axil_clk`` is still ``core_clk`` divided by two outside the
+block, so the register port runs at 1,666 ps in the faster grade. The grade's
+limits differ only in the periods and in the macro power of the drop analysis,
+the specification's figures scaled by 1.2/1.1 (3.3, 2.2 and 1.1 mW). Latency,
+rate, uncertainty, derates, corners, scan shift, drop, SLVT share, idle power,
+stack, outline, pins and scan chains are the same in both grades. The port
+budgets keep their values in ps, because they are set by the wires to the
+traffic manager, the MAC and the register master.
+
+=========================================  ==========  ==========
+Logic and wire behind (slow corner)          909 ps      833 ps
+=========================================  ==========  ==========
+a flop-to-flop stage                        about 720   about 650
+packet in, to the first flop                about 390   about 310
+packet out, from the clock pin              about 490   about 420
+register port, to the first flop            about 820   about 680
+a macro read, to the next flop              about 490   about 420
+=========================================  ==========  ==========
+
+Each figure is the period less the 27 ps setup uncertainty, the port budget
+where there is one and about 25 ps of setup, divided by the 1.05 derate. A
+stage also loses about 70 ps of clock to output and about 27 ps of derate on
+the unshared clock path. The macros' clock pins sit
+behind the wrappers' clock gates and see the clock about 100 ps after the
+registers, and the derated read takes 240 ps, so a read leaves less than a
+register launch does.
+
+Synthesis keeps the release 2.0 constraints at 909 ps, so the netlist is that
+of release 2.0 (32,509 cells, 46.08% at the floorplan), and the flow from the
+floorplan on is closed at 833 ps. Synthesis at 833 ps gave the same size
+(9,149 um2 against 9,147 um2 of cells and macros) but placed worse, at -34.9 ps
+on the next-hop address from the table access register against +56.9 ps, so
+it was not taken. Sizing for 833 ps is left to placement and repair, which
+raises the routed utilization and not the starting one.
+
+The worst path of each class at SS under the grade's constraints, in ps:
+
+==========================  =================  ==========  ===========  =========
+Class                       Release 2.0 layout  Placed      Clock tree   Routed
+==========================  =================  ==========  ===========  =========
+register to register        -47.1 (a)           +57.8 (b)   +26.7 (c)    +31.7 (a)
+packet in                   +54.7 (b)           +90.9 (b)   +79.7 (b)    +93.2 (b)
+admission count (b)         -25.1               +57.8       +38.9        +37.6
+packet out and m_axis       +62.0 (d)           +139.1 (e)  +94.1 (e)    +99.1 (d)
+from a macro (f)            -0.2                +85.5 (g)   +31.5        +64.7
+into a macro (f)            -0.2                +146.1 (h)  +19.3 (h)    +64.7
+register port               +133.7 (i)          +261.3 (i)  +149.5 (i)   +144.2 (i)
+==========================  =================  ==========  ===========  =========
+
+End points: (a) the IPv4 checksum register of stage 3, (b) the ``s_axis_tready``
+register, (c) a 32-bit event counter, (d) the head register's clock gate enable
+from ``m_axis_tready``, (e) the head valid flag from ``m_axis_tready``, (f) the
+L2 address and enable from the L1 read data, (g) a debt flag of the delay line
+from the L1 read data, (h) an L1 address, (i) the ``core_rst_n`` register of
+the register port, from the port. The first column is the routed release 2.0
+layout, closed at 909 ps, timed at 833 ps on its own extracted wires. The
+other columns are the layout of this release: placed (ideal clocks, placement
+estimates), after the clock tree (propagated clocks, placement estimates) and
+routed (extracted wires). All come from ``flow/report_classes.tcl``.
+
+The three classes that the release 2.0 layout misses at 833 ps have no cause
+in their logic depth or their wires. Its repair stopped where each path met
+909 ps, and a repair aimed at 833 ps sizes the same netlist to meet it with
+31.7 ps to spare. No RTL change was needed, so the release 2.0 RTL, its
+pipeline depth and its nominal latency of 9 cycles stand.
+
+The drop analysis at the grade's power found the VSS drop at 2.85% against
+1.65% on VDD, at the upper map (see Power grid), and the grid was mended
+before the timing work.
