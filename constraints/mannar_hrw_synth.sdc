@@ -1,6 +1,6 @@
 # Synthesis keeps the constraints of release 2.0, the 1.1 GHz grade with scan shift free, so that
-# the netlist keeps its size within the outline's starting utilization; sizing for 833 ps is left
-# to placement and repair (the plan, Release 2.1).
+# the netlist keeps its size within the outline's starting utilization. Sizing for 833 ps is left
+# to placement and repair.
 source constraints/mannar_hrw_func.sdc
 
 unset_case_analysis [get_ports scan_en]

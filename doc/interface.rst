@@ -12,7 +12,7 @@ Ports
 ======================  =====  =====  =========  ====================================================
 Port                    Dir    Bits   Clock      Use
 ======================  =====  =====  =========  ====================================================
-``core_clk``            in     1                 core clock, 909 ps
+``core_clk``            in     1                 core clock, 909 ps (1.1 GHz grade) or 833 ps (1.2 GHz)
 ``core_rst_n``          in     1      core_clk   synchronous reset of the core domain, active low
 ``axil_clk``            in     1                 register port clock, ``core_clk`` divided by two
 ``axil_rst_n``          in     1      axil_clk   synchronous reset of the register port, active low

@@ -474,12 +474,12 @@ The upper map lies under a VDD pad, where the VSS straps on M7 stop short, so
 its upper VSS strap on M6 had no V6 cut to M7 and its VSS current ran through
 the macro to the straps below the pad and on to the VSS pad 41 um south. At
 the 1.2 GHz grade's power that gave 2.85% on VSS at the map against 1.65% on
-VDD. The grid script therefore carries an M6 strap that lies under a pad of
+VDD on the release 2.0 layout. The grid script therefore carries an M6 strap that lies under a pad of
 the other net along M6, west and east, to the nearest pads of its own net in
 the same pad row, where the pad's bars join it by V6 arrays. The map's VSS
 strap now reaches the VSS pads about 11 um west and 10 um east of it, and on the
-same netlist and flow the VSS drop falls to 1.93% (13.5 mV), with VDD
-unchanged at 1.64%.
+same netlist and flow the VSS drop falls from 2.85% to 1.93% (20.0 to
+13.5 mV), with VDD at 1.64% in both.
 
 Budgets
 -------
@@ -490,7 +490,7 @@ unshared clock path, which leaves about 720 ps of logic and wire. A macro read
 takes 218 ps from clock to output (240 ps with the 10% derate on a
 typical-only view) and needs 50 ps of setup. Packet-in inputs have 909 - 455 -
 27 = 427 ps to their first flop, about 390 ps of logic and wire, and packet-out
-outputs must leave a flop within about 480 ps of its clock. The L2 address path
+outputs must leave a flop within about 490 ps of its clock. The L2 address path
 from the L1 read data has about 420 ps of the 882 ps (read, bank select, wire
 and setup).
 
@@ -523,16 +523,20 @@ traffic manager, the MAC and the register master.
 Logic and wire behind (slow corner)          909 ps      833 ps
 =========================================  ==========  ==========
 a flop-to-flop stage                        about 720   about 650
+the admission count, to ``s_axis_tready``   about 720   about 650
 packet in, to the first flop                about 390   about 310
 packet out, from the clock pin              about 490   about 420
 register port, to the first flop            about 820   about 680
 a macro read, to the next flop              about 490   about 420
+the L2 address from the L1 read data        about 420   about 340
 =========================================  ==========  ==========
 
 Each figure is the period less the 27 ps setup uncertainty, the port budget
-where there is one and about 25 ps of setup, divided by the 1.05 derate. A
-stage also loses about 70 ps of clock to output and about 27 ps of derate on
-the unshared clock path. The macros' clock pins sit
+where there is one and about 25 ps of setup at a capturing flop, divided by
+the 1.05 derate. A packet-out path ends at the port, so it has no setup term.
+A stage also loses about 70 ps of clock to output and about 27 ps of derate on
+the unshared clock path. The L2 address path launches and captures on macro
+clocks, and loses the 76 ps of the shorter period in full. The macros' clock pins sit
 behind the wrappers' clock gates and see the clock about 100 ps after the
 registers, and the derated read takes 240 ps, so a read leaves less than a
 register launch does.
