@@ -527,6 +527,121 @@ to the specification as a suffix-sum maximum), that the extra beat holds 1 to
 16 bytes and not 4 to 16, and that the read pointer depends on
 ``m_axis_tready`` as well as the head. Each was taken into the specification.
 
+Review of release 2.1
+---------------------
+
+Release 2.1 adds a 1.2 GHz grade of the release 2.0 block, one layout signed
+off at 909 ps and at 833 ps. Items R36 to R39 were found in the plan for the
+grade, against the locked testbench, the integration notes and the sign-off
+command, before any change was made. The changed specification (the Speed
+grades, Power grid, Budgets, Sizing and Clocks and resets sections of the
+Mannar-HRW specification), the constraints of both grades, both sign-off
+configurations and the make targets that run them were then read against the
+requirements by a reader with no part in them, at commit 247ccc9. Seven
+faults were found (R40 to R46), and each was fixed before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A stage added between input and output, with the debt limit at 4. In
+       the reset run a first beat accepted into an empty pipeline leaves one
+       cycle after the rule's 9, so the output idles with a frame waiting and
+       no credit.
+     - high
+     - No stage is added and the nominal latency stays 9 cycles. The paths
+       at 833 ps close by repair at the grade, and the release 2.0 RTL is
+       unchanged.
+     - every run of the locked testbench, at 909 ps and at 833 ps (the
+       bench check of each configuration)
+   * - R37
+     - The outline leaves 184 um2 for the grade's netlist within one point of
+       46%. One more stage of scan flops or a synthesis driven at 833 ps
+       would break the floorplan check.
+     - high
+     - Synthesis keeps the release 2.0 constraints, so the netlist is that of
+       release 2.0. Sizing for 833 ps is left to placement and repair.
+     - the floorplan check at 46.08%, the die-area goal in both
+       configurations
+   * - R38
+     - The plan gave 351 ps behind packet in at 833 ps without setup and
+       derate, and 510 ps after a macro read without the late macro clock.
+     - medium
+     - The budgets are derived in Speed grades: about 310 ps behind packet
+       in, 420 ps behind packet out and after a macro read, 680 ps behind the
+       register port and 340 ps for the L2 address.
+     - the class report of the first placement at 833 ps and the grade's
+       sign-off
+   * - R39
+     - Release 2.0 has neither the grade's limits nor the die-area goal in
+       its limits file, so beside the new lock its lock check fails.
+     - low
+     - Earlier releases are rebuilt from their commits in a clean clone with
+       no lock folder beside it, where the lock check reads not applicable.
+     - the lock check of commits c8e3052, 7cd2df8 and ae234ca in such a
+       clone, and the rebuild of release 2.0
+   * - R40
+     - The split of the functional constraints moved the ``source`` of the
+       port constraints into the common file, so the hand-off's edit of the
+       views SDC matched nothing and its guard stopped ``make handoff``.
+     - high
+     - The views SDC is made from the common file, with the guards kept.
+     - ``make handoff`` and its check in the release run
+   * - R41
+     - ``make signoff`` and CI ran only the 1.1 GHz configuration, so a layout
+       that missed 833 ps by up to 76 ps, or a port-register spread of 42 to
+       45 ps, still passed.
+     - high
+     - ``make signoff`` runs both configurations into their own folders and
+       fails unless both pass. CI runs the lock and early checks of both.
+     - the release run and CI
+   * - R42
+     - The figures of the grade in the specification (class table, drop
+       before and after, the trial synthesis at 833 ps) were backed by no
+       run record.
+     - medium
+     - Each figure names the run that made it, in the run records of the
+       grid, the first placement at 833 ps and the routing.
+     - the run records
+   * - R43
+     - The hand-off held only the 909 ps constraints and path reports, and
+       the integration notes gave only the 1.1 GHz periods.
+     - medium
+     - The hand-off holds the functional constraints of each grade, path
+       reports are made at both, and the notes and the interface
+       specification give both periods.
+     - the hand-off check, which also fails a 833 ps file with the 909 ps
+       period
+   * - R44
+     - The idle-power ratio and the port-register arrival spread were
+       measured at 909 ps only, where the window is 45.5 ps against 41.7 ps
+       at 833 ps.
+     - medium
+     - Both checks run at each grade, with the grade's constraints and
+       period.
+     - ``make checks`` in the release run
+   * - R45
+     - The budget table at 833 ps left out the admission count and the L2
+       address, two of the three classes that the release 2.0 layout misses
+       at 833 ps.
+     - low
+     - Both rows were added.
+     - the class table of Speed grades
+   * - R46
+     - The drop on VDD read 1.65% and 1.64% in one paragraph, packet out read
+       480 ps and 490 ps at 909 ps, and the rule of the budget table gave a
+       setup term to packet out.
+     - low
+     - The drop figures name their layouts, packet out reads 490 ps, and the
+       rule says that packet out has no setup term.
+     - the Speed grades, Power grid and Budgets sections
+
 Weaknesses found during implementation
 --------------------------------------
 
