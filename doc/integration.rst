@@ -5,8 +5,26 @@ Mannar-HRW is a flat hard block, ``mannar_hrw``, placed once in each of the 32
 egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
 These notes give what the chip must provide around it. Their figures are those
-of the release 2.0 layout and its hand-off views, from the release run
-recorded in ``runs/018_release_2_0.rst``.
+of the release 2.1 layout and its hand-off views, from the release run
+recorded in ``runs/022_release_2_1.rst``.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is the release 2.0 RTL on one new layout, closed at 833 ps and
+signed off in two speed grades, 1.1 GHz and 1.2 GHz. The chip takes the same
+views for both and the functional constraints of its grade. Against release
+2.0:
+
+* ``core_clk`` may run at 833 ps and ``axil_clk`` at 1,666 ps, still divided
+  by two and edge aligned. The port budgets keep their values in ps.
+* The outline, pins, bump lattice, latency, function and registers are
+  unchanged. The layout, clock insertion, the reference registers of the port
+  budgets, the timing models and the scan chains change.
+* The power grid carries one VSS strap on M6 from under a VDD pad to the
+  VSS pads beside it, so the grid differs over the upper map.
+* The hand-off holds ``mannar_hrw_1200_func.sdc`` beside
+  ``mannar_hrw_func.sdc``.
 
 Changes in release 2.0
 ----------------------
@@ -55,12 +73,16 @@ the floorplan of the release 2.0 layout (``DIEAREA`` and the rows of
 Clocks and resets
 -----------------
 
-==============  ======================  ======================
-Clock           ``func`` period         ``scan`` period
-==============  ======================  ======================
-``core_clk``    909 ps (1.1 GHz)        10,000 ps (100 MHz)
-``axil_clk``    1,818 ps (550 MHz)      10,000 ps (100 MHz)
-==============  ======================  ======================
+==============  ======================  ======================  ======================
+Clock           ``func``, 1.1 GHz       ``func``, 1.2 GHz       ``scan``
+==============  ======================  ======================  ======================
+``core_clk``    909 ps                  833 ps                  10,000 ps (100 MHz)
+``axil_clk``    1,818 ps (550 MHz)      1,666 ps (600 MHz)      10,000 ps (100 MHz)
+==============  ======================  ======================  ======================
+
+A part of either grade must get the functional constraints of its grade
+(``mannar_hrw_func.sdc`` or ``mannar_hrw_1200_func.sdc``). The two differ only
+in the periods.
 
 ``axil_clk`` must come from the same source as ``core_clk``, divided by two,
 with rising edges aligned, because paths between the two are timed as
@@ -136,8 +158,9 @@ insertion delay). Every minimum delay is 0 ps. Uncertainty is 27 ps for setup
 and 8 ps for hold in both modes.
 
 The traffic manager is far from the block and the MAC abuts it, so packet in
-has the larger budget. Scan ports have 40% of their clock period in ``func``
-mode, and in ``scan`` mode every port has 40% of the 10,000 ps shift period.
+has the larger budget. The budgets are the same in both grades, except that
+scan ports have 40% of their clock period in ``func`` mode (the 1.2 GHz
+figure in parentheses), and in ``scan`` mode every port has 40% of the 10,000 ps shift period.
 ``scan_en`` is held by case analysis and has no budget.
 
 ==================================  =========  ============  =============  =============
@@ -151,10 +174,10 @@ Ports                               Direction  Clock         ``func`` (ps)  ``sc
 ``s_axil_*`` inputs                 in         ``axil_clk``  900            4,000
 ``s_axil_*`` outputs                out        ``axil_clk``  900            4,000
 ``axil_rst_n``                      in         ``axil_clk``  900            4,000
-``scan_in[14:0]``                   in         ``core_clk``  363.6          4,000
-``scan_out[14:0]``                  out        ``core_clk``  363.6          4,000
-``scan_in[15]``                     in         ``axil_clk``  727.2          4,000
-``scan_out[15]``                    out        ``axil_clk``  727.2          4,000
+``scan_in[14:0]``                   in         ``core_clk``  363.6 (333.2)  4,000
+``scan_out[14:0]``                  out        ``core_clk``  363.6 (333.2)  4,000
+``scan_in[15]``                     in         ``axil_clk``  727.2 (666.4)  4,000
+``scan_out[15]``                    out        ``axil_clk``  727.2 (666.4)  4,000
 ``scan_en``                         in                       held at 0      held at 1
 ==================================  =========  ============  =============  =============
 
@@ -243,7 +266,8 @@ File                              Contents
 ``mannar_hrw_ff.lib``             timing model at FF (0.77 V, 0 C), library ``mannar_hrw_ff``
 ``mannar_hrw_ss.spef``            extracted parasitics that the SS model was timed with
 ``mannar_hrw_ff.spef``            extracted parasitics that the FF model was timed with
-``mannar_hrw_func.sdc``           functional mode constraints
+``mannar_hrw_func.sdc``           functional mode constraints of the 1.1 GHz grade
+``mannar_hrw_1200_func.sdc``      functional mode constraints of the 1.2 GHz grade
 ``mannar_hrw_scan.sdc``           scan shift mode constraints
 ``mannar_hrw_scan_chains.txt``    scan chain description traced from ``mannar_hrw.v``: scan
                                   enable, shift frequency, ports, clock, length and inversions
