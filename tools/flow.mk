@@ -85,3 +85,13 @@ define global_route_overflow
 	@grep '^Total ' $(1) | tail -1 | awk '{ if (NF < 8 || $$(NF-4) != 0 || $$(NF-2) != 0 || $$NF != 0) exit 1 }' \
 	  || { echo "global route: overflow left, or no congestion report"; exit 1; }
 endef
+
+# worst setup path of each class of the plan at SS under one grade's constraints: placement
+# estimates with ideal clocks, propagated clocks (PROPAGATED=1) or a SPEF
+define report_classes
+	@echo "laypnr: classes of $(1) under $(2)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) SDC_FILE=$(2) LIB_FILES="$(SLOW_LIBS)" $(4) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_classes.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -q '^class: register port, axil_clk registers' $(3) || { echo "classes: $(3) is incomplete"; exit 1; }
+	@grep -H '^worst slack' $(3)
+endef
