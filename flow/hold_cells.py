@@ -100,6 +100,28 @@ def gate_groups(layout, clocks):
     return group
 
 
+LAUNCHES = ("same gate", "other gate", "input port", "logic")
+
+
+def launch_kind(layout, group, cell, loads):
+    """Whether a hold cell's path starts at a flop under the gate of the flops it feeds, under another gate, at a port or in logic."""
+    net = layout.net_of.get((cell, "A"))
+    for _ in range(1000):
+        terms = layout.nets.get(net, [])
+        if any(inst == "PIN" for inst, pin in terms):
+            return LAUNCHES[2]
+        drivers = [inst for inst, pin in terms if pin in ("Y", "Q", "QN")]
+        if len(drivers) != 1:
+            return LAUNCHES[3]
+        if layout.master(drivers[0]).startswith("SDF"):
+            same = any(group.get(load) == group.get(drivers[0]) for load in loads)
+            return LAUNCHES[0] if same else LAUNCHES[1]
+        if not layout.is_buffer(drivers[0]):
+            return LAUNCHES[3]
+        net = layout.net_of.get((drivers[0], "A"))
+    return LAUNCHES[3]
+
+
 def lef_areas(folder):
     areas = {}
     for path in Path(folder).glob("*.lef"):
@@ -140,8 +162,10 @@ def main():
     cells = [inst for inst in layout.components if HOLD_CELL.match(inst)]
     count, area, masters = Counter(), defaultdict(float), defaultdict(Counter)
     delayed_links = defaultdict(set)
+    units = defaultdict(Counter)
     for inst in cells:
         kinds = set()
+        unit_loads = set()
         for load, pin in layout.loads(layout.net_of.get((inst, "Y"))):
             if load != "PIN" and layout.master(load).startswith("SDF") and pin == "SI":
                 kind = link_class(layout, group, load)
@@ -150,6 +174,8 @@ def main():
                 kind = MACRO
             else:
                 kind = FUNCTIONAL
+                if load != "PIN" and layout.master(load).startswith("SDF"):
+                    unit_loads.add(load)
             kinds.add(kind)
         scan = kinds & set(SCAN)
         # a cell ahead of both a scan input and a functional load delays both paths
@@ -161,6 +187,9 @@ def main():
             kind = MACRO
         else:
             kind = FUNCTIONAL if kinds else "no load"
+        if kind == FUNCTIONAL:
+            unit = Counter(load.split("/")[0] for load in unit_loads).most_common(1)
+            units[unit[0][0] if unit else "port or gate"][launch_kind(layout, group, inst, unit_loads)] += 1
         master = layout.master(inst)
         count[kind] += 1
         area[kind] += areas.get(master, 0.0)
@@ -177,6 +206,11 @@ def main():
                    if "ASAP7" in master and not re.match(r"(FILLER|DECAP|TAPCELL)", master))
     placed = sum(1 for master in layout.components.values() if "ASAP7" in master
                  and not re.match(r"(FILLER|DECAP|TAPCELL)", master))
+
+    print("functional path hold cells by the unit of the flops that they feed, and what launches the path")
+    print(f"{'unit':20} {'cells':>7} " + " ".join(f"{launch:>14}" for launch in LAUNCHES))
+    for unit, kinds in sorted(units.items(), key=lambda item: -sum(item[1].values())):
+        print(f"{unit:20} {sum(kinds.values()):7d} " + " ".join(f"{kinds[launch]:14d}" for launch in LAUNCHES))
     print(f"standard cells {placed}, area {standard:.2f} um2; hold cells {100 * len(cells) / placed:.1f}% of the cells, "
           f"{100 * sum(area.values()) / standard:.1f}% of the area")
     return 0

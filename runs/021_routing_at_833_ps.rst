@@ -63,17 +63,38 @@ final layout held 5,354. In release 2.1 the repair after the clock trees
 added 1,687 (``make hold-cells`` on the clock tree layout), the repair after
 global routing 1,014 and the ECO 743.
 
-Functional paths hold most of them in both releases. The cause, read from
-the design and not traced path by path, is that most stages pass their data
-from one register to the next with little or no logic (the delay line alone
-holds about 3,000 flops), under different root clock gates, so launch and
-capture share only the root of the tree. At FF the 8 ps hold uncertainty, the
-5% derate on the unshared clock path and the 5 ps repair margin then exceed
-the clock-to-output of the launching flop. The macro inputs need about 50 ps
-of hold. The ECO found no failing end point and padded 932 that met hold by
-less than the router's own allowance for coupling and variation. Why release
-2.1 needs 1,910 fewer cells was not traced. Repair at 833 ps upsizes and
-buffers more data paths before hold repair, which may lengthen short paths
-too, but no report here shows it.
+Functional paths hold most of them in both releases. ``make hold-cells`` also
+sorts those by the unit of the flops that they feed and by what launches the
+path: a flop under the same clock gate, a flop under another gate, an input
+port, or logic:
+
+============  =====  ==========  ==========  =====  =====  ==========
+Unit          2.1    other gate  input port  logic  2.0    other gate
+============  =====  ==========  ==========  =====  =====  ==========
+``u_input``   1,221  0           754         467    1,230  0
+``u_delay``   1,051  1,015       0           36     2,628  2,616
+``u_axil``    177    0           9           168    152    0
+``u_builder`` 95     53          0           42     142    125
+``u_output``  79     0           1           78     143    4
+``u_shift``   17     17          0           0      445    384
+others        92     43          45          4      145    111
+============  =====  ==========  ==========  =====  =====  ==========
+
+No hold cell lies on a path between two flops under the same gate. Two causes
+account for most of the rest. The delay line passes each beat from one
+stage's register to the next with no logic between, and each stage has its own
+root clock gate, so launch and capture share only the root of the tree. At FF
+the 8 ps hold uncertainty and the 5% derate on the unshared branches then
+exceed the clock-to-output of the launching flop. The packet-in inputs have a
+minimum delay of 0 ps against the mean register clock arrival, so every input
+bit whose first flop sees the clock later than the mean needs delay. The
+macro inputs need about 50 ps of hold. The ECO found no failing end point and
+padded 932 that met hold by less than the router's own allowance for coupling
+and variation.
+
+Release 2.1 has 1,601 fewer hold cells in the delay line and 367 fewer in the
+shift network, all on paths between gated branches. The skew between those
+branches in the two clock trees was not compared, so the cause of the
+difference is not known.
 
 Not checked here: the sign-off's own slack, which the release run gives.
