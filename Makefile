@@ -20,7 +20,22 @@ STAMP_DIR = build/stamps
 FLOW_SDC = constraints/mannar_hrw_flow.sdc
 SYNTH_SDC = constraints/mannar_hrw_synth.sdc
 CLOSING_SDC = constraints/mannar_hrw_1200_func.sdc
-GRADE_SDC = constraints/mannar_hrw_func.sdc constraints/mannar_hrw_1200_func.sdc
+
+# speed grades: functional mode, clock periods in ps, design description and sign-off configuration
+GRADES = 1100 1200
+GRADE_NAME_1100 = 1.1 GHz
+GRADE_MODE_1100 = func
+CORE_PERIOD_1100 = 909
+AXIL_PERIOD_1100 = 1818
+GRADE_DESIGN_1100 = design.json
+GRADE_CONFIG_1100 = signoff/mannar_hrw.toml
+GRADE_NAME_1200 = 1.2 GHz
+GRADE_MODE_1200 = 1200_func
+CORE_PERIOD_1200 = 833
+AXIL_PERIOD_1200 = 1666
+GRADE_DESIGN_1200 = design_1200.json
+GRADE_CONFIG_1200 = signoff/mannar_hrw_1200.toml
+GRADE_SDC = $(foreach grade,$(GRADES),constraints/mannar_hrw_$(GRADE_MODE_$(grade)).sdc)
 MODE_SDC = $(GRADE_SDC) constraints/mannar_hrw_func_common.sdc constraints/mannar_hrw_scan.sdc
 
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
@@ -172,24 +187,31 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(REPORT_DIR)/handoff
 HANDOFF_ODB = $(RESULTS)/6_final.odb
 HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/$(TOP)_func.views.sdc
+HANDOFF_COMMON_SDC = $(HANDOFF_WORK)/$(TOP)_func_common.views.sdc
+HANDOFF_PORTS_SDC = $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
+HANDOFF_MODES = $(foreach grade,$(GRADES),$(GRADE_MODE_$(grade))) scan
 HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
-  $(TOP)_func.sdc $(TOP)_scan.sdc $(TOP)_scan_chains.txt stack_trim.py
+  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(TOP)_scan_chains.txt stack_trim.py
 
 # The timing views are written from the functional constraints without the ports' driving cell,
-# so that no arc of the model holds the delay of a cell outside the block.
+# so that no arc of the model holds the delay of a cell outside the block. Both grades share
+# them, since the model's arcs do not depend on the period; the 1.1 GHz grade's file is read.
 handoff: check-handoff report-insertion report-paths
 $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -q '^set_driving_cell' constraints/$(TOP)_ports.sdc
-	sed '/^set_driving_cell/d' constraints/$(TOP)_ports.sdc > $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
-	sed 's|^source constraints/$(TOP)_ports.sdc$$|source $(HANDOFF_WORK)/$(TOP)_ports.views.sdc|' \
+	sed '/^set_driving_cell/d' constraints/$(TOP)_ports.sdc > $(HANDOFF_PORTS_SDC)
+	sed 's|^source constraints/$(TOP)_ports.sdc$$|source $(HANDOFF_PORTS_SDC)|' \
+	  constraints/$(TOP)_func_common.sdc > $(HANDOFF_COMMON_SDC)
+	grep -qx 'source $(HANDOFF_PORTS_SDC)' $(HANDOFF_COMMON_SDC)
+	sed 's|^source constraints/$(TOP)_func_common.sdc$$|source $(HANDOFF_COMMON_SDC)|' \
 	  constraints/$(TOP)_func.sdc > $(HANDOFF_VIEW_SDC)
-	grep -qx 'source $(HANDOFF_WORK)/$(TOP)_ports.views.sdc' $(HANDOFF_VIEW_SDC)
-	! grep 'set_driving_cell' $(HANDOFF_VIEW_SDC) $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
+	grep -qx 'source $(HANDOFF_COMMON_SDC)' $(HANDOFF_VIEW_SDC)
+	! grep '^source constraints/\|set_driving_cell' $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON_SDC) $(HANDOFF_PORTS_SDC)
 
 	$(call write_views,ss,$(SLOW_LIBS),$(HANDOFF_DIR)/$(TOP).lef)
 	$(call write_views,ff,$(FAST_LIBS))
-	$(foreach mode,func scan,$(call write_constraints,$(mode))$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(mode))$(newline))
 
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
@@ -200,24 +222,34 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
 	mv $@.new $@
 
-# the views against each other and the scan description against the netlist's chains; a copy
-# with one LEF pin gone, the slow Liberty given as the fast one and a scan description broken by
-# tests/cases/scan_chains_bad.awk must fail on the pin, the FF model, the flop count and chains 2 and 7
+# the views against each other, the scan description against the netlist's chains and each grade's
+# functional constraints against its periods; a copy with one LEF pin gone, the slow Liberty given
+# as the fast one, a scan description broken by tests/cases/scan_chains_bad.awk and the 1.2 GHz
+# constraints with the core clock of 909 ps must fail on the pin, the FF model, the flop count,
+# chains 2 and 7 and that clock
 HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
   --scan-sdc $(HANDOFF_DIR)/$(TOP)_scan.sdc
+grade_sdc_check = --grade-sdc $(1) core_clk=$(CORE_PERIOD_$(2)) axil_clk=$(AXIL_PERIOD_$(2))
 check-handoff: $(HANDOFF_DIR)/MANIFEST
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/bad.lef
 	awk -f tests/cases/scan_chains_bad.awk $(HANDOFF_DIR)/$(TOP)_scan_chains.txt > $(HANDOFF_WORK)/bad_scan_chains.txt
+	sed 's/^\(create_clock -name core_clk -period \)$(CORE_PERIOD_1200)\([. ]\)/\1$(CORE_PERIOD_1100)\2/' \
+	  $(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_1200).sdc > $(HANDOFF_WORK)/bad_$(GRADE_MODE_1200).sdc
 	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad.lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
 	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib --scan-chains $(HANDOFF_WORK)/bad_scan_chains.txt \
+	  $(call grade_sdc_check,$(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_1100).sdc,1100) \
+	  $(call grade_sdc_check,$(HANDOFF_WORK)/bad_$(GRADE_MODE_1200).sdc,1200) \
 	  > $(HANDOFF_WORK)/check_bad.log
-	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 5
+	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 6
 	grep -q '^FAIL handoff: scan chain 2 description differs: position 10 ' $(HANDOFF_WORK)/check_bad.log
 	grep -q '^FAIL handoff: scan chain 7 description differs: length ' $(HANDOFF_WORK)/check_bad.log
+	grep -q '^FAIL handoff: .*bad_$(GRADE_MODE_1200)\.sdc: clock core_clk has a period of $(CORE_PERIOD_1100) ps, not $(CORE_PERIOD_1200)$$' \
+	  $(HANDOFF_WORK)/check_bad.log
 	grep '^FAIL' $(HANDOFF_WORK)/check_bad.log
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
 	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib --scan-chains $(HANDOFF_DIR)/$(TOP)_scan_chains.txt \
+	  $(foreach grade,$(GRADES),$(call grade_sdc_check,$(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_$(grade)).sdc,$(grade))) \
 	  | tee $(HANDOFF_WORK)/check.log
 
 # clock arrival at every register and macro clock pin of the routed database, at SS and at FF,
@@ -227,10 +259,10 @@ report-insertion: $(HANDOFF_DIR)/MANIFEST
 	$(call report_insertion,ss,$(SLOW_LIBS))
 	$(call report_insertion,ff,$(FAST_LIBS))
 
-# worst paths of each class: setup at SS and hold at FF, in both modes
+# worst paths of each class: setup at SS and hold at FF, in the functional mode of each grade and in scan
 report-paths: $(HANDOFF_DIR)/MANIFEST
 	mkdir -p $(REPORT_DIR)
-	$(foreach mode,func scan,$(call report_paths,ss,$(mode),$(SLOW_LIBS),setup)$(newline)$(call report_paths,ff,$(mode),$(FAST_LIBS),hold)$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call report_paths,ss,$(mode),$(SLOW_LIBS),setup)$(newline)$(call report_paths,ff,$(mode),$(FAST_LIBS),hold)$(newline))
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -13,6 +13,10 @@ ROUTING_LAYERS = {f"M{number}" for number in range(1, 8)} | {f"V{number}" for nu
 SHOWN_OUTPUTS = ("m_axis_tvalid", "m_axis_tdata[0]", "m_axis_tdata[511]", "s_axis_tready", "s_axil_rdata[0]")
 SHOWN_INPUTS = ("s_axis_tvalid", "s_axis_tdata[0]", "m_axis_tready", "s_axil_wdata[0]", "core_rst_n")
 
+# input budgets (ps) that every grade's functional constraints must hand off, one port of each interface
+INPUT_BUDGETS = {"s_axis_tvalid": 455.0, "m_axis_tready": 365.0, "s_axil_awvalid": 900.0}
+DELAY_OPTIONS = {"-clock", "-reference_pin"}
+
 # ASAP7 cells on scan and clock paths; a scan flop shifts SI to QN inverted while SE is 1
 SCAN_FLOP = re.compile(r"SDF[HL]x")
 BUFFER = re.compile(r"(BUF|HB)\d*x")
@@ -347,12 +351,17 @@ def read_scan_description(path):
     return (header, chains), None
 
 
+def time_scale(text):
+    """Picoseconds in one time unit of written constraints, None for a unit not known."""
+    # The timer writes no set_units here, so its times are in the library unit, ps on ASAP7.
+    units = re.search(r"^set_units\b.*-time\s+(\S+)", text, re.M)
+    return {"ps": 1.0, "1ps": 1.0, "ns": 1000.0, "1ns": 1000.0}.get(units.group(1) if units else "ps")
+
+
 def scan_clock_periods(path):
     """Scan clock ports and their periods in ps from the hand-off scan constraints."""
     text = open(path).read()
-    # The timer writes no set_units here, so its times are in the library unit, ps on ASAP7.
-    units = re.search(r"^set_units\b.*-time\s+(\S+)", text, re.M)
-    scale = {"ps": 1.0, "1ps": 1.0, "ns": 1000.0, "1ns": 1000.0}.get(units.group(1) if units else "ps")
+    scale = time_scale(text)
     periods = {}
     for line in text.splitlines():
         if line.startswith("create_clock"):
@@ -360,6 +369,105 @@ def scan_clock_periods(path):
             port = re.search(r"\[get_ports\s+\{?([^}\]\s]+)\}?\]", line)
             if period and port and scale:
                 periods[port.group(1)] = float(period.group(1)) * scale
+    return periods
+
+
+def tcl_words(line):
+    words = []
+    word = ""
+    depth = 0
+    for char in line:
+        if char in "[{":
+            depth += 1
+        elif char in "]}":
+            depth -= 1
+        if char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if word:
+        words.append(word)
+    return words
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def grade_failures(path, expected):
+    """Clock periods and input budgets of one grade's hand-off functional constraints."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        return [f"constraints {path} not read: {error}"]
+    scale = time_scale(text)
+    if scale is None:
+        return [f"constraints {path}: time unit not known"]
+    failures = []
+    periods = {}
+    budgets = {port: [] for port in INPUT_BUDGETS}
+    for line_number, line in enumerate(text.splitlines(), 1):
+        words = tcl_words(line)
+        if not words or words[0] not in ("create_clock", "set_input_delay"):
+            continue
+        options = {}
+        flags = set()
+        values = []
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word.startswith("-") and number(word) is None:
+                if word in DELAY_OPTIONS or (words[0] == "create_clock" and word in ("-name", "-period", "-waveform")):
+                    options[word] = words[index + 1] if index + 1 < len(words) else None
+                    index += 1
+                else:
+                    flags.add(word)
+            else:
+                values.append(word)
+            index += 1
+        if words[0] == "create_clock":
+            period = number(options.get("-period") or "")
+            if options.get("-name") is None or period is None:
+                failures.append(f"constraints {path} line {line_number} is not understood: {line.strip()}")
+                continue
+            periods[options["-name"]] = period * scale
+            continue
+        objects = re.fullmatch(r"\[get_ports\s+(?:\{([^{}]*)\}|([^\s{}]+))\]", values[-1]) if len(values) == 2 else None
+        delay = number(values[0]) if len(values) == 2 else None
+        if delay is None or objects is None:
+            failures.append(f"constraints {path} line {line_number} is not understood: {line.strip()}")
+            continue
+        if "-max" in flags or "-min" not in flags:
+            for port in (objects.group(1) or objects.group(2)).split():
+                if port in budgets:
+                    budgets[port].append(delay * scale)
+
+    print(f"constraints {path}: " + ", ".join(f"{name} {period:g} ps" for name, period in sorted(periods.items())) +
+          "; input -max " + ", ".join(f"{port} {' '.join(f'{value:g}' for value in sorted(set(values))) or 'none'}"
+                                      for port, values in budgets.items()))
+    for name, period in expected.items():
+        if name not in periods:
+            failures.append(f"constraints {path}: no clock {name}")
+        elif abs(periods[name] - period) > 0.001:
+            failures.append(f"constraints {path}: clock {name} has a period of {periods[name]:g} ps, not {period:g}")
+    for port, budget in INPUT_BUDGETS.items():
+        if not any(abs(value - budget) < 0.001 for value in budgets[port]):
+            failures.append(f"constraints {path}: no set_input_delay -max of {budget:g} ps on {port}")
+    return failures
+
+
+def clock_periods(pairs):
+    periods = {}
+    for pair in pairs:
+        name, _, value = pair.partition("=")
+        if not name or number(value) is None:
+            sys.exit(f"FAIL handoff: expected period {pair} is not CLOCK=PS")
+        periods[name] = float(value)
     return periods
 
 
@@ -461,7 +569,14 @@ def main():
     parser.add_argument("--fast-liberty", required=True)
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--scan-sdc", required=True, help="scan mode constraints that are handed off")
+    parser.add_argument("--grade-sdc", nargs="+", action="append", required=True, metavar="FILE CLOCK=PS",
+                        help="a grade's hand-off functional constraints and the period of each of its clocks")
     args = parser.parse_args()
+    grades = []
+    for entry in args.grade_sdc:
+        if len(entry) < 2:
+            sys.exit(f"FAIL handoff: --grade-sdc {entry[0]} gives no clock period")
+        grades.append((entry[0], clock_periods(entry[1:])))
 
     failures = []
     ports = netlist_ports(args.netlist, args.top)
@@ -526,6 +641,10 @@ def main():
             print(f"worst clock-to-output {corner}: {worst[corner][1]:.1f} ps at {worst[corner][0]}")
         if worst["FF"][1] >= worst["SS"][1]:
             failures.append(f"FF worst clock-to-output {worst['FF'][1]:.1f} ps is not below SS {worst['SS'][1]:.1f} ps")
+
+    # functional constraints of each grade
+    for path, periods in grades:
+        failures.extend(grade_failures(path, periods))
 
     # scan description against the chains of the netlist
     try:
