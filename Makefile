@@ -371,7 +371,7 @@ TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.
 include tools/checks.mk
 
 .PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix \
-  check-rate-trace
+  check-rate-trace $(addprefix check-power-,$(GRADES)) $(addprefix check-arrival-,$(GRADES))
 
 checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix check-rate-trace
 
@@ -438,20 +438,27 @@ check-reset: check-netlist $(KIT_MODELS)
 $(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/MANIFEST
 	test -f $@
 
-check-power: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
+# idle power and port-register arrival at each grade's clocks
+check-power: $(addprefix check-power-,$(GRADES))
+
+$(addprefix check-power-,$(GRADES)): check-power-%: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
 	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench $(BENCH) --models $(CELL_MODELS) \
-	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
-	  --work $(CHECK_DIR)/power --simulator "$(SIMULATE_RANDOM_START)" --threads $(CHECK_THREADS)
+	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/$(TOP)_$(GRADE_MODE_$*).sdc \
+	  --period-ps $(CORE_PERIOD_$*) --grade "$(GRADE_NAME_$*)" --platform-dir $(PLATFORM_DIR) \
+	  --work $(CHECK_DIR)/power_$* --simulator "$(SIMULATE_RANDOM_START)" --threads $(CHECK_THREADS)
 
-# a layout without a clock tree must fail
-ARRIVAL_CHECK = python3 checks/port_arrival.py --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
-  --threads $(CHECK_THREADS)
-check-arrival: $(TREE_SPEF)
-	! $(ARRIVAL_CHECK) --layout $(LAYOUT_DIR)/3_place.def --work $(CHECK_DIR)/arrival_bad > $(CHECK_DIR)/arrival_bad.log
+# a layout without a clock tree must fail, which is shown at the 1.1 GHz grade alone
+ARRIVAL_CHECK = python3 checks/port_arrival.py --platform-dir $(PLATFORM_DIR) --threads $(CHECK_THREADS)
+check-arrival: $(addprefix check-arrival-,$(GRADES))
+	! $(ARRIVAL_CHECK) --sdc constraints/$(TOP)_$(GRADE_MODE_1100).sdc --grade "$(GRADE_NAME_1100)" \
+	  --layout $(LAYOUT_DIR)/3_place.def --work $(CHECK_DIR)/arrival_bad > $(CHECK_DIR)/arrival_bad.log
 	grep '^FAIL port_arrival' $(CHECK_DIR)/arrival_bad.log
+
+$(addprefix check-arrival-,$(GRADES)): check-arrival-%: $(TREE_SPEF)
 	test -n "$(CHECK_TREE)" || { echo "FAIL port_arrival: no layout with a clock tree under $(LAYOUT_DIR)"; exit 1; }
-	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --work $(CHECK_DIR)/arrival
+	$(ARRIVAL_CHECK) --sdc constraints/$(TOP)_$(GRADE_MODE_$*).sdc --grade "$(GRADE_NAME_$*)" \
+	  --layout $(CHECK_TREE) $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --work $(CHECK_DIR)/arrival_$*
 
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
 # whose stages advance as one, close no empty slot and whose output FIFO stores no lag

@@ -9,7 +9,6 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 LIMIT_PCT = 15.0
-CORE_PERIOD_NS = 0.909
 
 
 class CheckError(Exception):
@@ -26,7 +25,7 @@ def run(command, log, timeout, cwd=None, env=None):
     return status, Path(log).read_text(errors="replace")
 
 
-def window_activity(vcd, start_ps, end_ps, output):
+def window_activity(vcd, start_ps, end_ps, period_ps, output):
     """Toggles and high time of every net bit in a VCD that starts at the window's start."""
     names, state = {}, {}
     with open(vcd) as text:
@@ -74,7 +73,7 @@ def window_activity(vcd, start_ps, end_ps, output):
     duration = end_ps - start_ps
     if duration <= 0:
         raise CheckError("empty window")
-    periods = duration / (CORE_PERIOD_NS * 1000)
+    periods = duration / period_ps
     count = 0
     with open(output, "w") as file:
         for code, groups in names.items():
@@ -103,7 +102,7 @@ def measure(name, args, work):
     sources = [str(Path(path).resolve()) for path in [*args.models, args.netlist, args.bench]]
     plain.write_text("\n".join(sources) + "\n")
     windowed.write_text("\n".join([*sources, str(HERE / "power_window.sv")]) + "\n")
-    plusargs = [f"+test={name}", f"+period_ns={CORE_PERIOD_NS}"]
+    plusargs = [f"+test={name}", f"+period_ns={args.period_ps / 1000:g}"]
 
     # the whole run first, which must pass and gives the window
     command = shlex.split(args.simulator.format(files=plain, top="mannar_hrw_tb")) + plusargs
@@ -122,7 +121,7 @@ def measure(name, args, work):
     status, text = run(command, work / f"{name}_window.log", args.timeout)
     if status != 0 or "WINDOW" not in text or not vcd.is_file():
         raise CheckError(f"the {name} window was not written, log in {work / f'{name}_window.log'}")
-    nets = window_activity(vcd, round(start_ns * 1000), round(end_ns * 1000), work / f"{name}.activity")
+    nets = window_activity(vcd, round(start_ns * 1000), round(end_ns * 1000), args.period_ps, work / f"{name}.activity")
 
     environment = dict(os.environ, PLATFORM_DIR=args.platform_dir, LIB_FILES=" ".join(args.libs), DEF_FILE=args.layout,
                        SDC_FILE=args.sdc, SPEF_FILE=args.spef or "", PROPAGATED="1" if args.propagated else "0",
@@ -135,7 +134,7 @@ def measure(name, args, work):
         raise CheckError(f"power analysis of the {name} run failed, log in {log}")
     groups = power_groups(text.split("activity set on")[1], log)
     cells = groups["Total"] - groups["Macro"] - groups["Pad"]
-    print(f"{name}: window {start_ns:.1f} to {end_ns:.1f} ns, {nets} net bits in the window, activity set on "
+    print(f"{args.grade} grade, {name}: window {start_ns:.1f} to {end_ns:.1f} ns, {nets} net bits in the window, activity set on "
           f"{annotated.group(1)} nets, standard cells {1000 * cells:.3f} mW (clock {1000 * groups['Clock']:.3f}, "
           f"macros {1000 * groups['Macro']:.3f} mW left out)")
     return cells
@@ -152,6 +151,8 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--corner", required=True, help="name of the Liberty corner, for the result line")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--period-ps", type=float, required=True, help="core clock period of the grade, for the bench")
+    parser.add_argument("--grade", required=True, help="name of the speed grade, for the result lines")
     parser.add_argument("--platform-dir", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True, help="command with {files} and {top} in it")
@@ -163,6 +164,8 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
+        if args.period_ps <= 0:
+            raise CheckError(f"core clock period of {args.period_ps:g} ps")
         missing = [path for path in [args.netlist, args.layout, args.bench, args.sdc, *args.models, *args.libs,
                                      *([args.spef] if args.spef else [])] if not Path(path).is_file()]
         if missing:
@@ -170,16 +173,16 @@ def main():
         full = measure("workload", args, work)
         idle = measure(args.idle_run, args, work)
     except (OSError, CheckError, ValueError, KeyError) as error:
-        print(f"FAIL idle_power: could not run ({error})")
+        print(f"FAIL idle_power {args.grade} grade: could not run ({error})")
         return 1
     if full <= 0:
-        print("FAIL idle_power: no full-load power")
+        print(f"FAIL idle_power {args.grade} grade: no full-load power")
         return 1
 
     ratio = 100 * idle / full
     verdict = "PASS" if ratio <= LIMIT_PCT else "FAIL"
-    print(f"{verdict} idle_power {ratio:.1f}% of full load ({1000 * idle:.3f} over {1000 * full:.3f} mW of standard "
-          f"cells, limit {LIMIT_PCT:g}%) on {args.netlist}, {args.corner}, "
+    print(f"{verdict} idle_power {args.grade} grade: {ratio:.1f}% of full load ({1000 * idle:.3f} over {1000 * full:.3f} mW "
+          f"of standard cells, limit {LIMIT_PCT:g}%) at core_clk {args.period_ps:g} ps on {args.netlist}, {args.corner}, "
           f"{'extracted' if args.spef else 'placement'} parasitics")
     return 0 if verdict == "PASS" else 1
 

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF with a built clock tree")
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--grade", required=True, help="name of the speed grade, for the result lines")
     parser.add_argument("--platform-dir", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -75,18 +76,18 @@ def main():
                 worst = early if mean - early[0] >= late[0] - mean else late
                 verdict = "pass" if spread <= window else "FAIL"
                 failed += verdict == "FAIL"
-                print(f"{verdict}  {corner} {clock}: {len(arrivals)} port registers, mean arrival {mean:.1f} ps, "
+                print(f"{verdict}  {args.grade} grade, {corner} {clock}: {len(arrivals)} port registers, mean arrival {mean:.1f} ps, "
                       f"{early[0] - mean:+.1f} to {late[0] - mean:+.1f} ps around it, window {window:.1f} ps, "
                       f"farthest {worst[1]} ({worst[2]})")
                 summary.append(f"{corner} {clock} {spread:.1f}/{window:.1f}")
     except (OSError, ValueError, subprocess.TimeoutExpired) as error:
-        print(f"FAIL port_arrival: could not run ({error})")
+        print(f"FAIL port_arrival {args.grade} grade: could not run ({error})")
         return 1
 
     verdict = "FAIL" if failed else "PASS"
     parasitics = "extracted" if args.spef else "placement"
-    print(f"{verdict} port_arrival: largest distance from the mean over the window (ps): {', '.join(summary)} "
-          f"in {args.layout}, {parasitics} parasitics")
+    print(f"{verdict} port_arrival {args.grade} grade: largest distance from the mean over the window (ps): "
+          f"{', '.join(summary)} in {args.layout} under {args.sdc}, {parasitics} parasitics")
     return 0 if verdict == "PASS" else 1
 
 
