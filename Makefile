@@ -337,7 +337,7 @@ ci-function:
 
 ci-flow: check-floorplan early equiv
 
-ci: ci-function ci-flow
+ci: check-design-grades ci-function ci-flow
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
 # views, then the command
@@ -371,9 +371,21 @@ TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.
 include tools/checks.mk
 
 .PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix \
-  check-rate-trace $(addprefix check-power-,$(GRADES)) $(addprefix check-arrival-,$(GRADES))
+  check-rate-trace check-design-grades $(addprefix check-power-,$(GRADES)) $(addprefix check-arrival-,$(GRADES))
 
 checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix check-rate-trace
+
+# each grade's design description is the 1.1 GHz one but for the clock periods, which equal those of
+# its constraints; a copy that tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
+DESIGN_GRADES = python3 checks/design_grades.py --reference $(GRADE_DESIGN_1100) constraints/$(TOP)_$(GRADE_MODE_1100).sdc
+check-design-grades:
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/design_grade_bad.sed $(GRADE_DESIGN_1200) > $(CHECK_DIR)/design_grade_bad.json
+	! $(DESIGN_GRADES) --grade $(CHECK_DIR)/design_grade_bad.json constraints/$(TOP)_$(GRADE_MODE_1200).sdc \
+	  > $(CHECK_DIR)/design_grade_bad.log
+	grep -c '^FAIL' $(CHECK_DIR)/design_grade_bad.log | grep -qx 1
+	grep '^FAIL design_grades: .*: reset\.sync is false ' $(CHECK_DIR)/design_grade_bad.log
+	$(DESIGN_GRADES) $(foreach grade,$(filter-out 1100,$(GRADES)),--grade $(GRADE_DESIGN_$(grade)) constraints/$(TOP)_$(GRADE_MODE_$(grade)).sdc)
 
 $(KIT_MODELS) &: checks/cell_models.py
 	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
