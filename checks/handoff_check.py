@@ -448,8 +448,8 @@ def grade_failures(path, expected):
                     budgets[port].append(delay * scale)
 
     print(f"constraints {path}: " + ", ".join(f"{name} {period:g} ps" for name, period in sorted(periods.items())) +
-          "; input -max " + ", ".join(f"{port} {' '.join(f'{value:g}' for value in sorted(set(values))) or 'none'}"
-                                      for port, values in budgets.items()))
+          "; input -max " + ", ".join(f"{port} {' '.join(f'{value:g}' for value in sorted(set(delays))) or 'none'}"
+                                      for port, delays in budgets.items()))
     for name, period in expected.items():
         if name not in periods:
             failures.append(f"constraints {path}: no clock {name}")
