@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -298,9 +298,26 @@ picture-floorplan: $(LAYOUT_DIR)/6_final.def flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS)) \
 	  --width 1200 --output doc/layout_floorplan.png
 
-# sign-off's constraint and tap checks on the placed layout
+# one sign-off run of each grade's configuration, each into build/signoff/NAME$(1) with its own log; every
+# configuration runs even after one has failed, and each must end in SIGNOFF $(3)
+SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
+define signoff_each
+	mkdir -p build/signoff
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml)$(1); \
+	  signoff run $$config $(2) --out build/signoff/$$name | tee build/signoff/$$name.log || true; \
+	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF $(3)' || { echo "$$name: not SIGNOFF $(3)"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+# sign-off's lock check, and its constraint and tap checks on the placed layout
+lock:
+	$(call signoff_each,.lock,--only lock -j 4,PARTIAL)
+
 early: $(LAYOUT_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< | tee build/early.log
+	$(call signoff_each,.early,--early $< -j 4,PARTIAL)
 
 # feed points of the bump lattice for sign-off, from the floorplan's grid
 sources: $(LAYOUT_DIR)/2_floorplan.def
@@ -327,8 +344,9 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 6
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
 
-# continuous integration: the sign-off command's function checks, then the flow's part
-SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+# continuous integration: sign-off's lock check and the design descriptions of both grades, the
+# function checks of sign-off at the 1.1 GHz grade, then the flow's part at both grades
+SIGNOFF_FUNCTION = design,bench,coverage,mutants
 ci-function:
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
@@ -337,18 +355,19 @@ ci-function:
 
 ci-flow: check-floorplan early equiv
 
-ci: check-design-grades ci-function ci-flow
+ci: lock check-design-grades ci-function ci-flow
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
-# views, then the command
+# views, then the command on the one layout at each grade
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-signoff: gds check-layers handoff
+signoff: gds check-layers handoff check-design-grades
 	$(MAKE) checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mannar_hrw | tee build/signoff.log
+	$(call signoff_each,,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv \
+	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
 
 # checks of the targets that sign-off does not measure, on the final layout where there is one and
 # else on the placed layout, or on the one given as CHECK_LAYOUT (a DEF; CHECK_SPEF gives its
