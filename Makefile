@@ -20,7 +20,22 @@ STAMP_DIR = build/stamps
 FLOW_SDC = constraints/mannar_hrw_flow.sdc
 SYNTH_SDC = constraints/mannar_hrw_synth.sdc
 CLOSING_SDC = constraints/mannar_hrw_1200_func.sdc
-GRADE_SDC = constraints/mannar_hrw_func.sdc constraints/mannar_hrw_1200_func.sdc
+
+# speed grades: functional mode, clock periods in ps, design description and sign-off configuration
+GRADES = 1100 1200
+GRADE_NAME_1100 = 1.1 GHz
+GRADE_MODE_1100 = func
+CORE_PERIOD_1100 = 909
+AXIL_PERIOD_1100 = 1818
+GRADE_DESIGN_1100 = design.json
+GRADE_CONFIG_1100 = signoff/mannar_hrw.toml
+GRADE_NAME_1200 = 1.2 GHz
+GRADE_MODE_1200 = 1200_func
+CORE_PERIOD_1200 = 833
+AXIL_PERIOD_1200 = 1666
+GRADE_DESIGN_1200 = design_1200.json
+GRADE_CONFIG_1200 = signoff/mannar_hrw_1200.toml
+GRADE_SDC = $(foreach grade,$(GRADES),constraints/mannar_hrw_$(GRADE_MODE_$(grade)).sdc)
 MODE_SDC = $(GRADE_SDC) constraints/mannar_hrw_func_common.sdc constraints/mannar_hrw_scan.sdc
 
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; \
@@ -44,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -172,24 +187,31 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(REPORT_DIR)/handoff
 HANDOFF_ODB = $(RESULTS)/6_final.odb
 HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/$(TOP)_func.views.sdc
+HANDOFF_COMMON_SDC = $(HANDOFF_WORK)/$(TOP)_func_common.views.sdc
+HANDOFF_PORTS_SDC = $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
+HANDOFF_MODES = $(foreach grade,$(GRADES),$(GRADE_MODE_$(grade))) scan
 HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v $(TOP)_ss.spef $(TOP)_ff.spef \
-  $(TOP)_func.sdc $(TOP)_scan.sdc $(TOP)_scan_chains.txt stack_trim.py
+  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) $(TOP)_scan_chains.txt stack_trim.py
 
 # The timing views are written from the functional constraints without the ports' driving cell,
-# so that no arc of the model holds the delay of a cell outside the block.
+# so that no arc of the model holds the delay of a cell outside the block. Both grades share
+# them, since the model's arcs do not depend on the period; the 1.1 GHz grade's file is read.
 handoff: check-handoff report-insertion report-paths
 $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -q '^set_driving_cell' constraints/$(TOP)_ports.sdc
-	sed '/^set_driving_cell/d' constraints/$(TOP)_ports.sdc > $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
-	sed 's|^source constraints/$(TOP)_ports.sdc$$|source $(HANDOFF_WORK)/$(TOP)_ports.views.sdc|' \
+	sed '/^set_driving_cell/d' constraints/$(TOP)_ports.sdc > $(HANDOFF_PORTS_SDC)
+	sed 's|^source constraints/$(TOP)_ports.sdc$$|source $(HANDOFF_PORTS_SDC)|' \
+	  constraints/$(TOP)_func_common.sdc > $(HANDOFF_COMMON_SDC)
+	grep -qx 'source $(HANDOFF_PORTS_SDC)' $(HANDOFF_COMMON_SDC)
+	sed 's|^source constraints/$(TOP)_func_common.sdc$$|source $(HANDOFF_COMMON_SDC)|' \
 	  constraints/$(TOP)_func.sdc > $(HANDOFF_VIEW_SDC)
-	grep -qx 'source $(HANDOFF_WORK)/$(TOP)_ports.views.sdc' $(HANDOFF_VIEW_SDC)
-	! grep 'set_driving_cell' $(HANDOFF_VIEW_SDC) $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
+	grep -qx 'source $(HANDOFF_COMMON_SDC)' $(HANDOFF_VIEW_SDC)
+	! grep '^source constraints/\|set_driving_cell' $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON_SDC) $(HANDOFF_PORTS_SDC)
 
 	$(call write_views,ss,$(SLOW_LIBS),$(HANDOFF_DIR)/$(TOP).lef)
 	$(call write_views,ff,$(FAST_LIBS))
-	$(foreach mode,func scan,$(call write_constraints,$(mode))$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(mode))$(newline))
 
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
@@ -200,24 +222,34 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
 	mv $@.new $@
 
-# the views against each other and the scan description against the netlist's chains; a copy
-# with one LEF pin gone, the slow Liberty given as the fast one and a scan description broken by
-# tests/cases/scan_chains_bad.awk must fail on the pin, the FF model, the flop count and chains 2 and 7
+# the views against each other, the scan description against the netlist's chains and each grade's
+# functional constraints against its periods; a copy with one LEF pin gone, the slow Liberty given
+# as the fast one, a scan description broken by tests/cases/scan_chains_bad.awk and the 1.2 GHz
+# constraints with the core clock of 909 ps must fail on the pin, the FF model, the flop count,
+# chains 2 and 7 and that clock
 HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
   --scan-sdc $(HANDOFF_DIR)/$(TOP)_scan.sdc
+grade_sdc_check = --grade-sdc $(1) core_clk=$(CORE_PERIOD_$(2)) axil_clk=$(AXIL_PERIOD_$(2))
 check-handoff: $(HANDOFF_DIR)/MANIFEST
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/bad.lef
 	awk -f tests/cases/scan_chains_bad.awk $(HANDOFF_DIR)/$(TOP)_scan_chains.txt > $(HANDOFF_WORK)/bad_scan_chains.txt
+	sed 's/^\(create_clock -name core_clk -period \)$(CORE_PERIOD_1200)\([. ]\)/\1$(CORE_PERIOD_1100)\2/' \
+	  $(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_1200).sdc > $(HANDOFF_WORK)/bad_$(GRADE_MODE_1200).sdc
 	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad.lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
 	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib --scan-chains $(HANDOFF_WORK)/bad_scan_chains.txt \
+	  $(call grade_sdc_check,$(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_1100).sdc,1100) \
+	  $(call grade_sdc_check,$(HANDOFF_WORK)/bad_$(GRADE_MODE_1200).sdc,1200) \
 	  > $(HANDOFF_WORK)/check_bad.log
-	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 5
+	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 6
 	grep -q '^FAIL handoff: scan chain 2 description differs: position 10 ' $(HANDOFF_WORK)/check_bad.log
 	grep -q '^FAIL handoff: scan chain 7 description differs: length ' $(HANDOFF_WORK)/check_bad.log
+	grep -q '^FAIL handoff: .*bad_$(GRADE_MODE_1200)\.sdc: clock core_clk has a period of $(CORE_PERIOD_1100) ps, not $(CORE_PERIOD_1200)$$' \
+	  $(HANDOFF_WORK)/check_bad.log
 	grep '^FAIL' $(HANDOFF_WORK)/check_bad.log
 	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --slow-liberty $(HANDOFF_DIR)/$(TOP)_ss.lib \
 	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib --scan-chains $(HANDOFF_DIR)/$(TOP)_scan_chains.txt \
+	  $(foreach grade,$(GRADES),$(call grade_sdc_check,$(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_$(grade)).sdc,$(grade))) \
 	  | tee $(HANDOFF_WORK)/check.log
 
 # clock arrival at every register and macro clock pin of the routed database, at SS and at FF,
@@ -227,10 +259,10 @@ report-insertion: $(HANDOFF_DIR)/MANIFEST
 	$(call report_insertion,ss,$(SLOW_LIBS))
 	$(call report_insertion,ff,$(FAST_LIBS))
 
-# worst paths of each class: setup at SS and hold at FF, in both modes
+# worst paths of each class: setup at SS and hold at FF, in the functional mode of each grade and in scan
 report-paths: $(HANDOFF_DIR)/MANIFEST
 	mkdir -p $(REPORT_DIR)
-	$(foreach mode,func scan,$(call report_paths,ss,$(mode),$(SLOW_LIBS),setup)$(newline)$(call report_paths,ff,$(mode),$(FAST_LIBS),hold)$(newline))
+	$(foreach mode,$(HANDOFF_MODES),$(call report_paths,ss,$(mode),$(SLOW_LIBS),setup)$(newline)$(call report_paths,ff,$(mode),$(FAST_LIBS),hold)$(newline))
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -266,9 +298,26 @@ picture-floorplan: $(LAYOUT_DIR)/6_final.def flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS)) \
 	  --width 1200 --output doc/layout_floorplan.png
 
-# sign-off's constraint and tap checks on the placed layout
+# one sign-off run of each grade's configuration, each into build/signoff/NAME$(1) with its own log; every
+# configuration runs even after one has failed, and each must end in SIGNOFF $(3)
+SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
+define signoff_each
+	mkdir -p build/signoff
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml)$(1); \
+	  signoff run $$config $(2) --out build/signoff/$$name | tee build/signoff/$$name.log || true; \
+	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF $(3)' || { echo "$$name: not SIGNOFF $(3)"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+# sign-off's lock check, and its constraint and tap checks on the placed layout
+lock:
+	$(call signoff_each,.lock,--only lock -j 4,PARTIAL)
+
 early: $(LAYOUT_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< | tee build/early.log
+	$(call signoff_each,.early,--early $< -j 4,PARTIAL)
 
 # feed points of the bump lattice for sign-off, from the floorplan's grid
 sources: $(LAYOUT_DIR)/2_floorplan.def
@@ -295,8 +344,9 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 6
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
 
-# continuous integration: the sign-off command's function checks, then the flow's part
-SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+# continuous integration: sign-off's lock check and the design descriptions of both grades, the
+# function checks of sign-off at the 1.1 GHz grade, then the flow's part at both grades
+SIGNOFF_FUNCTION = design,bench,coverage,mutants
 ci-function:
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
@@ -305,18 +355,19 @@ ci-function:
 
 ci-flow: check-floorplan early equiv
 
-ci: ci-function ci-flow
+ci: lock check-design-grades ci-function ci-flow
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
-# views, then the command
+# views, then the command on the one layout at each grade
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-signoff: gds check-layers handoff
+signoff: gds check-layers handoff check-design-grades
 	$(MAKE) checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mannar_hrw | tee build/signoff.log
+	$(call signoff_each,,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/early.log build/equiv build/layout_picture.png build/signoff/mannar_hrw.early
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv \
+	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
 
 # checks of the targets that sign-off does not measure, on the final layout where there is one and
 # else on the placed layout, or on the one given as CHECK_LAYOUT (a DEF; CHECK_SPEF gives its
@@ -339,9 +390,21 @@ TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.
 include tools/checks.mk
 
 .PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix \
-  check-rate-trace
+  check-rate-trace check-design-grades $(addprefix check-power-,$(GRADES)) $(addprefix check-arrival-,$(GRADES))
 
 checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix check-rate-trace
+
+# each grade's design description is the 1.1 GHz one but for the clock periods, which equal those of
+# its constraints; a copy that tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
+DESIGN_GRADES = python3 checks/design_grades.py --reference $(GRADE_DESIGN_1100) constraints/$(TOP)_$(GRADE_MODE_1100).sdc
+check-design-grades:
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/design_grade_bad.sed $(GRADE_DESIGN_1200) > $(CHECK_DIR)/design_grade_bad.json
+	! $(DESIGN_GRADES) --grade $(CHECK_DIR)/design_grade_bad.json constraints/$(TOP)_$(GRADE_MODE_1200).sdc \
+	  > $(CHECK_DIR)/design_grade_bad.log
+	grep -c '^FAIL' $(CHECK_DIR)/design_grade_bad.log | grep -qx 1
+	grep '^FAIL design_grades: .*: reset\.sync is false ' $(CHECK_DIR)/design_grade_bad.log
+	$(DESIGN_GRADES) $(foreach grade,$(filter-out 1100,$(GRADES)),--grade $(GRADE_DESIGN_$(grade)) constraints/$(TOP)_$(GRADE_MODE_$(grade)).sdc)
 
 $(KIT_MODELS) &: checks/cell_models.py
 	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
@@ -406,20 +469,27 @@ check-reset: check-netlist $(KIT_MODELS)
 $(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/MANIFEST
 	test -f $@
 
-check-power: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
+# idle power and port-register arrival at each grade's clocks
+check-power: $(addprefix check-power-,$(GRADES))
+
+$(addprefix check-power-,$(GRADES)): check-power-%: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
 	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench $(BENCH) --models $(CELL_MODELS) \
-	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
-	  --work $(CHECK_DIR)/power --simulator "$(SIMULATE_RANDOM_START)" --threads $(CHECK_THREADS)
+	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/$(TOP)_$(GRADE_MODE_$*).sdc \
+	  --period-ps $(CORE_PERIOD_$*) --grade "$(GRADE_NAME_$*)" --platform-dir $(PLATFORM_DIR) \
+	  --work $(CHECK_DIR)/power_$* --simulator "$(SIMULATE_RANDOM_START)" --threads $(CHECK_THREADS)
 
-# a layout without a clock tree must fail
-ARRIVAL_CHECK = python3 checks/port_arrival.py --sdc constraints/mannar_hrw_func.sdc --platform-dir $(PLATFORM_DIR) \
-  --threads $(CHECK_THREADS)
-check-arrival: $(TREE_SPEF)
-	! $(ARRIVAL_CHECK) --layout $(LAYOUT_DIR)/3_place.def --work $(CHECK_DIR)/arrival_bad > $(CHECK_DIR)/arrival_bad.log
+# a layout without a clock tree must fail, which is shown at the 1.1 GHz grade alone
+ARRIVAL_CHECK = python3 checks/port_arrival.py --platform-dir $(PLATFORM_DIR) --threads $(CHECK_THREADS)
+check-arrival: $(addprefix check-arrival-,$(GRADES))
+	! $(ARRIVAL_CHECK) --sdc constraints/$(TOP)_$(GRADE_MODE_1100).sdc --grade "$(GRADE_NAME_1100)" \
+	  --layout $(LAYOUT_DIR)/3_place.def --work $(CHECK_DIR)/arrival_bad > $(CHECK_DIR)/arrival_bad.log
 	grep '^FAIL port_arrival' $(CHECK_DIR)/arrival_bad.log
+
+$(addprefix check-arrival-,$(GRADES)): check-arrival-%: $(TREE_SPEF)
 	test -n "$(CHECK_TREE)" || { echo "FAIL port_arrival: no layout with a clock tree under $(LAYOUT_DIR)"; exit 1; }
-	$(ARRIVAL_CHECK) --layout $(CHECK_TREE) $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --work $(CHECK_DIR)/arrival
+	$(ARRIVAL_CHECK) --sdc constraints/$(TOP)_$(GRADE_MODE_$*).sdc --grade "$(GRADE_NAME_$*)" \
+	  --layout $(CHECK_TREE) $(if $(TREE_SPEF),--spef $(TREE_SPEF)) --work $(CHECK_DIR)/arrival_$*
 
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
 # whose stages advance as one, close no empty slot and whose output FIFO stores no lag
