@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -115,6 +115,7 @@ $(LAYOUT_DIR)/3_place.def: $(STAMP_DIR)/place.sha $(LAYOUT_DIR)/2_floorplan.def
 	  $(call report_timing,$(RESULTS)/$(stage).odb,constraints/mannar_hrw_$(mode).sdc,$(REPORT_DIR)/$(stage).$(mode).rpt)$(newline)))
 	grep -H '^tns\|^worst slack' $(REPORT_DIR)/3_3_place_gp.*.rpt $(REPORT_DIR)/3_place.*.rpt
 	grep -h -A7 '^Placement Analysis' $(FLOW_DIR)/logs/asap7/mannar_hrw/base/3_5_place_dp.log
+	$(call report_classes,$(RESULTS)/3_place.odb,$(CLOSING_SDC),$(REPORT_DIR)/classes_3_place.rpt)
 	cp $(RESULTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 	mv $@.new $@
 
@@ -133,6 +134,7 @@ $(LAYOUT_DIR)/4_cts.def: $(STAMP_DIR)/cts.sha $(LAYOUT_DIR)/3_place.def
 	$(call report_corners,$(RESULTS)/4_cts.odb,$(CLOSING_SDC),placement,$(REPORT_DIR)/4_cts.func.rpt)
 	$(call report_corners,$(RESULTS)/4_cts.odb,constraints/mannar_hrw_scan.sdc,placement,$(REPORT_DIR)/4_cts.scan.rpt)
 	grep -h '^macro clocks:' $(FLOW_DIR)/logs/asap7/mannar_hrw/base/4_1_cts.log
+	$(call report_classes,$(RESULTS)/4_cts.odb,$(CLOSING_SDC),$(REPORT_DIR)/classes_4_cts.rpt,PROPAGATED=1)
 	mv $@.new $@
 	$(call write_status,clock tree,$(REPORT_DIR)/4_cts.func.rpt)
 
@@ -196,7 +198,7 @@ HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v $(TOP
 # The timing views are written from the functional constraints without the ports' driving cell,
 # so that no arc of the model holds the delay of a cell outside the block. Both grades share
 # them, since the model's arcs do not depend on the period; the 1.1 GHz grade's file is read.
-handoff: check-handoff report-insertion report-paths
+handoff: check-handoff report-insertion report-paths report-classes
 $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -q '^set_driving_cell' constraints/$(TOP)_ports.sdc
@@ -263,6 +265,12 @@ report-insertion: $(HANDOFF_DIR)/MANIFEST
 report-paths: $(HANDOFF_DIR)/MANIFEST
 	mkdir -p $(REPORT_DIR)
 	$(foreach mode,$(HANDOFF_MODES),$(call report_paths,ss,$(mode),$(SLOW_LIBS),setup)$(newline)$(call report_paths,ff,$(mode),$(FAST_LIBS),hold)$(newline))
+
+# worst path of each class of the plan at SS, at each grade, on the hand-off parasitics
+report-classes: $(HANDOFF_DIR)/MANIFEST
+	mkdir -p $(REPORT_DIR)
+	$(foreach grade,$(GRADES),$(call report_classes,$(HANDOFF_ODB),constraints/$(TOP)_$(GRADE_MODE_$(grade)).sdc,\
+	  $(REPORT_DIR)/classes_6_final.$(GRADE_MODE_$(grade)).rpt,SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_ss.spef)$(newline))
 
 # the routed GDS holds no shape above M7; the check must also fail a copy with one M8 shape
 LAYER_CHECK = $(PYTHON_EXE) checks/layer_check.py --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -355,7 +363,9 @@ ci-function:
 
 ci-flow: check-floorplan early equiv
 
-ci: lock check-design-grades ci-function ci-flow
+# the function checks run beside the flow's part, which keeps CI within 20 minutes
+ci: lock check-design-grades
+	$(MAKE) -j 2 ci-function ci-flow
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
 # views, then the command on the one layout at each grade
