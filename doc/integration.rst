@@ -67,7 +67,7 @@ Scan                north edge
 
 The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
-the floorplan of the release 2.0 layout (``DIEAREA`` and the rows of
+the floorplan of the release 2.1 layout, as in release 2.0 (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
 
 Clocks and resets
@@ -108,18 +108,18 @@ constraints, and with the clocks propagated. Arrivals count from the edge at
 the clock pin of the block, which the driving cell of Port constraints drives.
 The table gives the late arrival in ps, with the 5% derate, as ``make
 check-arrival`` reads it. The figures come from the routed database and
-hand-off of the release 2.0 layout.
+hand-off of the release 2.1 layout. Arrivals do not depend on the grade.
 
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
 ============  =========  ======  =======  =======  =======  =======  =======  =======
-``core_clk``  registers  12,299  267.5    257.2    276.3    155.9    148.0    161.9
-``core_clk``  macros     8       367.3    345.8    376.4    204.2    189.8    210.2
-``axil_clk``  registers  107     310.6    310.1    311.3    178.0    177.4    178.8
+``core_clk``  registers  12,299  279.4    268.8    286.1    163.6    157.1    169.1
+``core_clk``  macros     8       389.4    377.0    396.4    220.0    215.2    224.9
+``axil_clk``  registers  107     317.7    317.2    318.1    183.3    182.5    183.7
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
 The macros' clocks pass through the clock gates of their wrappers, so they
-arrive about 100 ps after the registers at SS. The early arrivals, which the
+arrive about 110 ps after the registers at SS. The early arrivals, which the
 hold checks use, are in the same reports.
 
 The port budgets of Port constraints count from the block's mean register
@@ -127,21 +127,23 @@ clock arrival. That mean is taken over the registers alone, without the macros,
 and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
-(``u_output/head[54]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/rdata_q[29]$_DFFE_PP_/CLK`` on ``axil_clk``).
+(``u_delay/keep_1[11]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/read_address_q[5]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
+files of both grades.
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
-``core_clk``  249.0         145.4
-``axil_clk``  292.4         167.9
+``core_clk``  261.0         153.2
+``axil_clk``  298.8         172.8
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
-MAC's packet-out registers so that ``core_clk`` reaches them 249.0 ps after it
-reaches the block's ``core_clk`` pin at SS, and 145.4 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 292.4 ps
-after the block's ``axil_clk`` pin at SS, and 167.9 ps after at FF. An earlier
+MAC's packet-out registers so that ``core_clk`` reaches them 261.0 ps after it
+reaches the block's ``core_clk`` pin at SS, and 153.2 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 298.8 ps
+after the block's ``axil_clk`` pin at SS, and 172.8 ps after at FF, in both
+grades. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
 setup or in hold.
 
@@ -198,7 +200,7 @@ by 25 um from row to row, each on a 16 um square pad on M7. The block draws
 these pads itself, and the chip's pads must coincide with them. The block must
 be placed so that a VDD pad centre lies 22.5 um east and 19.86 um north of
 its origin, which puts a row of pads 2.41 um north of the die's north edge.
-The table gives the pads as the abstract and the routed layout of release 2.0
+The table gives the pads as the abstract and the routed layout of release 2.1
 draw them.
 
 ==========================  ========================================================
@@ -237,14 +239,14 @@ one more group. The groups are laid end to end from west to east by the mean x
 of their flops and cut into chains of equal count, so a chain changes gate only
 at a group border. This leaves few scan links between gated branches of the
 clock tree, because such a link shares only the root of the tree and needs hold
-cells at FF. The release 2.0 layout has 39 of them over the 15 ``core_clk``
+cells at FF. The release 2.1 layout has 39 of them over the 15 ``core_clk``
 chains and none on chain 15. Each chain runs south from its scan input and
 back north to its scan output, so both ends lie among its northernmost flops,
 near the scan ports on the north edge.
 
 The scan flops of the kit have an inverting output, so a chain inverts what it
 shifts when its flops and the inverters between them add up to an odd number.
-In the release 2.0 layout chains 0 and 15 invert. The flow
+In the release 2.1 layout chains 0 and 15 invert. The flow
 writes the order of every chain to ``build/layout/scan_chains.txt``.
 
 Hand-off views
@@ -276,7 +278,7 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-In the hand-off of the release 2.0 layout the abstract has 1,365 signal pins,
+In the hand-off of the release 2.1 layout the abstract has 1,365 signal pins,
 1,222 of them on M4 along the west and east edges and 143 on M5 along the north
 edge, and the bars of the bump pads on M7 as VDD and VSS pins, with one port for
 each of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
@@ -291,21 +293,23 @@ from exactly the file that is handed off. ASAP7's extraction rules hold a
 single process model, so both SPEF files carry the same wire resistance and
 capacitance, and they differ only in the last digits of a few values. The
 models describe the functional mode. They are written from the functional
-constraints with the ports' ``set_driving_cell`` removed, to avoid a model
-whose arcs hold the delay of a driver outside the block. Their arcs count from
+constraints of the 1.1 GHz grade with the ports' ``set_driving_cell`` removed,
+to avoid a model
+whose arcs hold the delay of a driver outside the block. The arcs do not
+depend on the period, so both grades take the same models. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. The models' clock tree arcs of the release 2.0 layout are given
+clock tree. The models' clock tree arcs of the release 2.1 layout are given
 below at an ideal clock edge (0 ps transition at the clock pin). They carry no
 derate, so they differ from the arrivals under Clock insertion delay.
 
 ============  ===========  ===========  ===========  ===========
 Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ============  ===========  ===========  ===========  ===========
-``core_clk``  208.9        332.9        124.1        190.3
-``axil_clk``  273.2        281.4        158.9        163.6
+``core_clk``  221.4        352.5        134.3        204.7
+``axil_clk``  278.7        287.1        163.3        168.0
 ============  ===========  ===========  ===========  ===========
 
-The two SDC files are the mode constraints in ``constraints/`` as the timer
+The three SDC files are the mode constraints in ``constraints/`` as the timer
 reads them on the routed block with the SS parasitics, written back out as
 plain SDC. Every port budget then names the register clock pin that the
 constraints chose as its reference, the clocks are propagated, and the files
@@ -316,34 +320,37 @@ source files use. Times are in ps and loads in fF.
 with OpenSTA and requires that they, the abstract and the netlist have the same
 ports with the same directions, that the abstract names no layer outside M1 to
 M7 and the vias between them, and that the worst clock-to-output of the FF
-model lies below that of the SS model. It must also fail on a copy of the
-abstract without ``scan_en`` and with the SS model given as the FF one. The
-figures below are read from the models of the release 2.0 layout at 20 ps
+model lies below that of the SS model. It also requires that the functional
+constraints of each grade create both clocks with the grade's periods and
+carry the packet-in, packet-out and register port budgets. It must also fail
+on a copy of the abstract without ``scan_en``, with the SS model given as the
+FF one and with the 1.2 GHz constraints carrying the 909 ps period. The
+figures below are read from the models of the release 2.1 layout at 20 ps
 input transition and a 4 fF load.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         523.7      286.5
-``m_axis_tdata[0]``       378.2      213.7
-``m_axis_tdata[511]``     369.5      207.8
-``s_axis_tready``         414.4      229.6
-``s_axil_rdata[0]``       500.8      278.7
+``m_axis_tvalid``         442.2      263.3
+``m_axis_tdata[0]``       406.2      228.1
+``m_axis_tdata[511]``     370.8      213.0
+``s_axis_tready``         430.7      243.0
+``s_axil_rdata[0]``       505.1      281.9
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         68.5          30.7          158.3        100.5
-``s_axis_tdata[0]``       -26.6         -30.2         146.3        99.2
-``m_axis_tready``         121.6         47.1          149.7        100.8
-``s_axil_wdata[0]``       -118.1        -77.2         204.4        127.1
-``core_rst_n``            47.8          24.8          145.7        96.9
+``s_axis_tvalid``         28.5          12.6          176.5        111.3
+``s_axis_tdata[0]``       -39.3         -37.0         160.5        106.4
+``m_axis_tready``         70.6          27.0          169.7        109.8
+``s_axil_wdata[0]``       -144.0        -92.6         228.9        141.6
+``core_rst_n``            -20.4         -15.3         152.8        97.0
 ========================  ============  ============  ===========  ===========
 
-The worst clock-to-output is 525.3 ps at ``s_axil_wready`` in the SS model
-and 293.5 ps at ``s_axil_awready`` in the FF model, both on the register port
-with its budget of 900 ps.
+The worst clock-to-output is 506.9 ps at ``s_axil_rdata[30]`` in the SS model
+and 283.9 ps at the same port in the FF model, on the register port with its
+budget of 900 ps.
 
 Scan chain description
 ----------------------
@@ -382,7 +389,7 @@ that a flop captures is the bit at the scan input port inverted as many times
 as its ``flop`` record gives. It reaches the scan output port inverted the
 chain's ``inversions`` less that number of times. A chain that ``inverts``
 shifts out the complement of what was shifted in. The start of the file of the
-release 2.0 layout:
+release 2.1 layout:
 
 .. code-block:: text
 
@@ -392,7 +399,7 @@ release 2.0 layout:
    chains 16 flops 12406
    chain 0 in scan_in[0] out scan_out[0] clock core_clk length 819 inversions 819 inverts yes
    flop 0 0 u_input/head_user[8]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
-   flop 0 1 u_input/head_user[2]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+   flop 0 1 u_input/head_user[0]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
 ``make check-handoff`` traces the chains of the netlist again with its own
 reader and requires every record to agree with that trace. It finds each

@@ -645,6 +645,14 @@ equivalence                         one AND gate of the placed netlist changed t
 ``checks/port_arrival.py``          the placed layout without a clock tree, 788 ps of spread,
                                     failed on every call
 ``checks/layer_check.py``           a copy of the GDS with one M8 shape, failed on every call
+``checks/handoff_check.py``         a copy of the abstract without ``scan_en``, the SS model given
+                                    as the FF one, a scan description with two flops swapped and a
+                                    chain one flop short, and the 1.2 GHz constraints with the
+                                    909 ps period, six failures, run by ``make check-handoff``
+                                    every time
+``checks/design_grades.py``         a copy of ``design_1200.json`` with an asynchronous core reset
+                                    (``tests/cases/design_grade_bad.sed``), failed on that field
+                                    alone, run by ``make ci`` every time
 counter high bits (drops run)       a copy of the RTL with bit 16 of ``DROP_PAYLOAD`` held at 0,
                                     failed on that counter's count and its high bits
 ==================================  ==============================================================
