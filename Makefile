@@ -363,9 +363,13 @@ ci-function:
 
 ci-flow: check-floorplan early equiv
 
-# the function checks run beside the flow's part, which keeps CI within 20 minutes
+# The function checks run beside the flow's part, which keeps CI within 20 minutes. The flow's
+# part runs with one job, since the flow's own stages must not start side by side.
 ci: lock check-design-grades
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) ci-function & job=$$!; \
+	flow=0; $(MAKE) -j 1 ci-flow || flow=$$?; \
+	function=0; wait $$job || function=$$?; \
+	test $$flow -eq 0 -a $$function -eq 0
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
 # views, then the command on the one layout at each grade
