@@ -551,9 +551,9 @@ raises the routed utilization and not the starting one.
 
 The worst path of each class at SS under the grade's constraints, in ps:
 
-==========================  =================  ==========  ===========  =========
+==========================  ==================  ==========  ===========  =========
 Class                       Release 2.0 layout  Placed      Clock tree   Routed
-==========================  =================  ==========  ===========  =========
+==========================  ==================  ==========  ===========  =========
 register to register        -47.1 (a)           +57.8 (b)   +26.7 (c)    +31.7 (a)
 packet in                   +54.7 (b)           +90.9 (b)   +79.7 (b)    +93.2 (b)
 admission count (b)         -25.1               +57.8       +38.9        +37.6
@@ -561,7 +561,7 @@ packet out and m_axis       +62.0 (d)           +139.1 (e)  +94.1 (e)    +99.1 (
 from a macro (f)            -0.2                +85.5 (g)   +31.5        +64.7
 into a macro (f)            -0.2                +146.1 (h)  +19.3 (h)    +64.7
 register port               +133.7 (i)          +261.3 (i)  +149.5 (i)   +144.2 (i)
-==========================  =================  ==========  ===========  =========
+==========================  ==================  ==========  ===========  =========
 
 End points: (a) the IPv4 checksum register of stage 3, (b) the ``s_axis_tready``
 register, (c) a 32-bit event counter, (d) the head register's clock gate enable

@@ -240,6 +240,19 @@ on the RTL and 72.8% on its broken copy, which stores no lag and closes no
 empty slot (with the stage loads alone broken, release 2.0 still runs at
 100%, because the lag and not the stage loads carries the rate).
 
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps the release 2.0 RTL and testbench. The sign-off command
+runs the testbench at the period that each configuration states, so in the
+release run (``runs/022_release_2_1.rst``) every run of the list passed at
+909 ps in ``mannar_hrw`` and at 833 ps in ``mannar_hrw_1200``, on the RTL and
+on the synthesized and routed netlists. Both gave a throughput of 100% and a
+latency of 14 cycles in the workload run, 100% of lines and branches, and 29
+of 30 drawn mutants and 20 of 20 control mutants caught, the survivor being
+the register-port mutant described above. ``make check-mix`` gave 100% on the
+RTL and 72.8% on its broken copy.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -22,16 +22,16 @@ the closing grade's constraints, on placement estimates up to the clock trees
 and on extracted wires after routing. Timed at 909 ps, the routed layout has
 +107.7 ps.
 
-==========================  =================  ==========  =========
+==========================  ==================  ==========  =========
 Class                       Release 2.0 layout  Routed      at 909 ps
-==========================  =================  ==========  =========
+==========================  ==================  ==========  =========
 register to register        -47.1               +31.7       +107.7
 packet in                   +54.7               +93.2       +169.2
 admission count             -25.1               +37.6       +113.6
 packet out and m_axis       +62.0               +99.1       +175.1
 from and into a macro       -0.2                +64.7       +140.7
 register port               +133.7              +144.2      +220.2
-==========================  =================  ==========  =========
+==========================  ==================  ==========  =========
 
 The three classes that the release 2.0 layout missed at 833 ps met once the
 repair aimed at 833 ps, on the same netlist. None needed a change of logic
@@ -68,17 +68,17 @@ sorts those by the unit of the flops that they feed and by what launches the
 path: a flop under the same clock gate, a flop under another gate, an input
 port, or logic:
 
-============  =====  ==========  ==========  =====  =====  ==========
-Unit          2.1    other gate  input port  logic  2.0    other gate
-============  =====  ==========  ==========  =====  =====  ==========
-``u_input``   1,221  0           754         467    1,230  0
-``u_delay``   1,051  1,015       0           36     2,628  2,616
-``u_axil``    177    0           9           168    152    0
-``u_builder`` 95     53          0           42     142    125
-``u_output``  79     0           1           78     143    4
-``u_shift``   17     17          0           0      445    384
-others        92     43          45          4      145    111
-============  =====  ==========  ==========  =====  =====  ==========
+=============  =====  ==========  ==========  =====  =====  ==========
+Unit           2.1    other gate  input port  logic  2.0    other gate
+=============  =====  ==========  ==========  =====  =====  ==========
+``u_input``    1,221  0           754         467    1,230  0
+``u_delay``    1,051  1,015       0           36     2,628  2,616
+``u_axil``     177    0           9           168    152    0
+``u_builder``  95     53          0           42     142    125
+``u_output``   79     0           1           78     143    4
+``u_shift``    17     17          0           0      445    384
+others         92     43          45          4      145    111
+=============  =====  ==========  ==========  =====  =====  ==========
 
 No hold cell lies on a path between two flops under the same gate. Two causes
 account for most of the rest. The delay line passes each beat from one

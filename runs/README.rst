@@ -252,3 +252,73 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 32,501 cells, 7,256 um2, 54.9%; 29 of 30 and 20 of 20 mutants caught
      - ``018_release_2_0.rst``
+   * - release 2.0 layout at the 1.2 GHz grade's power (drop only)
+     - ae234ca
+     - GDS; sign-off power and drop of ``signoff/mannar_hrw_1200.toml``
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not checked
+     - VDD 1.65%, VSS 2.85% at 29.74 mW
+     - ``019_grid_at_the_1_2_ghz_grade.rst``
+   * - synthesis at 909 ps, layout closed at 833 ps, grid of release 2.0
+     - 37b36e3
+     - GDS; sign-off power and drop at the grade
+     - +14.6 at 833 ps, routed (flow)
+     - 0
+     - +7.14 at FF (flow)
+     - 0
+     - 0 router violations
+     - VDD 1.64%, VSS 2.85% at 29.71 mW
+     - ``019_grid_at_the_1_2_ghz_grade.rst``
+   * - synthesis at 833 ps, placed at 833 ps (trial)
+     - e7330a1
+     - clock trees
+     - -34.9 placed, +7.4 after the clock trees, at 833 ps
+     - 0 after the clock trees
+     - +5.46 at FF (flow)
+     - not routed
+     - not routed
+     - 32,509 cells, 9,149.5 um2 at synthesis
+     - ``020_first_placement_at_833_ps.rst``
+   * - layout closed at 833 ps with the grid fix
+     - 6e8a91b
+     - GDS; sign-off power and drop at the grade
+     - +57.8 placed, +19.3 after the clock trees, +31.7 routed (flow), at 833 ps; +107.7 at 909 ps
+     - 0
+     - +7.51 at FF (flow)
+     - 0
+     - 0 router violations
+     - 41,035 cells, 7,265 um2, 55%; VDD 1.64%, VSS 1.93% at 29.68 mW
+     - ``020_first_placement_at_833_ps.rst``, ``021_routing_at_833_ps.rst``
+   * - release 2.0 rebuilt without a lock folder
+     - ae234ca
+     - GDS, hand-off views, project checks; SIGNOFF PASS, 28 passed, lock not applicable
+     - +33.8 in sign-off
+     - 0
+     - +8.62 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 32,501 cells, 7,256 um2, 54.9%; record check passed
+     - ``022_release_2_1.rst``
+   * - release 2.1, first release run with --record (CI then failed)
+     - 5a03164
+     - GDS, hand-off views, project checks at both grades; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 28 passed each
+     - +118.0 at 909 ps, +42.0 at 833 ps, in sign-off
+     - 0
+     - +6.03 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - the same as the release run
+     - ``022_release_2_1.rst``
+   * - release 2.1 (release run from a clean clone)
+     - 405219b
+     - GDS, hand-off views, project checks at both grades; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 29 passed each
+     - +118.0 at 909 ps, +42.0 at 833 ps, in sign-off
+     - 0
+     - +6.03 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 32,501 cells, 7,203 um2, 54.6%; 29 of 30 and 20 of 20 mutants caught
+     - ``022_release_2_1.rst``
