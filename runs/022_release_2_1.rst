@@ -120,18 +120,34 @@ growth at 100% (72.8% on the broken copy), the rate trace judged alike by the
 model and the testbench, the design descriptions of both grades, the layers
 above M7 and the hand-off check with each grade's constraints.
 
-Release 2.0 without a lock folder
----------------------------------
+Earlier releases without a lock folder
+--------------------------------------
 
-Commit ae234ca was cloned into a folder with no lock beside it and built with
-``make signoff THREADS=8``. It ended in::
+Commits ae234ca (release 2.0), c8e3052 (release 1.0) and 7cd2df8 (release
+1.1) were each cloned into a folder with no lock beside it and built from an
+empty ``build/`` with their own ``make signoff THREADS=8``, one after the
+other:
 
-  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+=======  ============  =========================================================================
+Release  Time          Sign-off lines
+=======  ============  =========================================================================
+2.0      about 40 min  ``SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen,
+                       antenna, rebuilt, levels, faults``
+1.0      20.4 min      ``SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen,
+                       antenna, rebuilt, levels, faults``
+1.1      38.1 min      ``SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen,
+                       antenna, rebuilt, levels, faults``, then ``SIGNOFF OPEN mannar_hrw_eco1
+                       (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
+                       not applicable: lock, antenna, rebuilt, levels, faults, record``
+=======  ============  =========================================================================
 
-and its record check passed against the figures of its own
-``runs/signoff.csv``. The lock check of commits c8e3052 (release 1.0) and
-7cd2df8 (release 1.1, both configurations) in such clones reads not
-applicable as well (``signoff run ... --only lock``).
+The record check of each ``mannar_hrw`` run passed against the figures of
+its own commit. Release 1.1 was built as its release run was, with
+``ECO_SIGNOFF_FLAGS=--record``, because its commit holds no recorded figures
+of ``mannar_hrw_eco1``. A first rebuild of it without that flag ended in
+``SIGNOFF FAIL mannar_hrw_eco1`` on that record check alone, with the same
+open items. The release 2.0 rebuild shared the machine with other runs, so
+its time is only approximate.
 
 The routed layout is ``022_routed_layout.png`` beside this record.
 
@@ -141,5 +157,4 @@ Not checked
 Drop and power rest on the typical-only macro models and the grade's macro
 power. The DRC deck ran on the windows that the sign-off command draws, not on
 the whole die. The cause of the smaller hold cell count against release 2.0
-was not traced. Releases 1.0 and 1.1 were not rebuilt in full without a lock
-folder for this release.
+was not traced.

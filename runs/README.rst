@@ -322,3 +322,23 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 32,501 cells, 7,203 um2, 54.6%; 29 of 30 and 20 of 20 mutants caught
      - ``022_release_2_1.rst``
+   * - release 1.0 rebuilt without a lock folder
+     - c8e3052
+     - GDS, hand-off views, project checks; SIGNOFF PASS, 28 passed, lock not applicable
+     - as release 1.0; record check passed
+     - 0
+     - as release 1.0
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 29,628 cells
+     - ``022_release_2_1.rst``
+   * - release 1.1 rebuilt without a lock folder
+     - 7cd2df8
+     - release 1.0 to GDS, then the ECO; SIGNOFF PASS mannar_hrw, SIGNOFF OPEN mannar_hrw_eco1 as in its release run, lock not applicable
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - 0
+     - 0 router markers
+     - as release 1.1
+     - ``022_release_2_1.rst``
