@@ -39,10 +39,14 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
-# power and drop from the bench's workload run, fed at the bump lattice of the sources file
+# power and drop at full load: the window of the bench's workload run in which packets stream at
+# the full rate, without the reset and table loading ahead of it; fed at the bump lattice of the
+# sources file
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
