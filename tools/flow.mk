@@ -3,6 +3,11 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 TOOL_VERSIONS = $(shell $(GATESYN) --version) $(shell $(LAYPNR) -version)
 
+# Hold repair in the router's own option: an end point that meets the margin gets no delay
+# cell. Without it, the repair pads ends up to about 6 ps past the margin, one cell a bit on a
+# wide transfer. The flow's repairs after the clock tree and global route and the hold ECO take it.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(SYNTH_DIR)/netlist.v
@@ -38,11 +43,12 @@ define report_timing
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
-# hold repair on a routed database at the fast corner, with its own incremental route
+# hold repair on a routed database at the fast corner in one mode (4: name, 5: constraints,
+# 6: margin in ps), with its own incremental route
 define hold_eco
-	@echo "laypnr: hold ECO of $(1)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(FLOW_SDC) FAST_LIB_FILES="$(FAST_LIBS)" \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRC_REPORT=$(3:.log=.drc) \
+	@echo "laypnr: hold ECO of $(1), $(4) mode"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(5) FAST_LIB_FILES="$(FAST_LIBS)" \
+	  ECO_MODE=$(4) ECO_HOLD_MARGIN=$(6) ECO_DRC_REPORT=$(3:.log=.drc) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_hold.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@grep -h '^eco:\|Number of violations' $(3)
 	@grep -q 'Number of violations = 0\.' $(3) || { echo "hold ECO: the router left violations"; exit 1; }
