@@ -68,18 +68,18 @@ STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) cons
 STAMP_floorplan = $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
   flow/pdn_check.tcl flow/write_def.tcl tools/flow.mk
 STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
-STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
+STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/flow.mk
-STAMP_grt = flow/config.mk flow/fastroute.tcl tools/flow.mk
+STAMP_grt = flow/config.mk flow/fastroute.tcl flow/pre_grt.tcl tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
-STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) tools/flow.mk
+STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc tools/flow.mk
 STAMP_gds = flow/config.mk tools/flow.mk
 STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py flow/scan_description.py $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/handoff.mk
 
 $(STAMP_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(TOP) $(INCLUDES) $(THREADS)"; sha256sum $(STAMP_$*); } > $@.new
+	@{ echo "$(TOOL_VERSIONS) $(TOP) $(INCLUDES) $(THREADS)$(if $(STAMP_SETTINGS_$*), $(STAMP_SETTINGS_$*))"; sha256sum $(STAMP_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # seven-metal platform
@@ -161,12 +161,16 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 	mv $@.new $@
 	$(call write_status,detailed route,$(REPORT_DIR)/5_route.func.rpt)
 
-# hold ECO on the routed database, which the final stage then takes as its route
-ECO_HOLD_MARGIN = 2.5
+# hold ECO on the routed database on extracted wires, in the functional mode and then in scan
+# shift, which the final stage then takes as its route
+ECO_HOLD_MARGIN_FUNC = 2.5
+ECO_HOLD_MARGIN_SCAN = 2.5
+STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN)
 eco: $(LAYOUT_DIR)/5_eco.def
 $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def
 	rm -f $(LAYOUT_DIR)/5_eco.* $(LAYOUT_DIR)/6_*
-	$(call hold_eco,$(RESULTS)/5_route_routed.odb,$(RESULTS)/5_route.odb,$(REPORT_DIR)/5_eco.log)
+	$(call hold_eco,$(RESULTS)/5_route_routed.odb,$(RESULTS)/5_eco_func.odb,$(REPORT_DIR)/5_eco.func.log,func,$(FLOW_SDC),$(ECO_HOLD_MARGIN_FUNC))
+	$(call hold_eco,$(RESULTS)/5_eco_func.odb,$(RESULTS)/5_route.odb,$(REPORT_DIR)/5_eco.scan.log,scan,constraints/mannar_hrw_scan.sdc,$(ECO_HOLD_MARGIN_SCAN))
 	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
 	$(call report_corners,$(RESULTS)/5_route.odb,$(CLOSING_SDC),extracted,$(REPORT_DIR)/5_eco.func.rpt)
 	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_eco.scan.rpt)

@@ -71,17 +71,25 @@ export SCAN_CHAINS = 15 1
 
 # clock tree; repair waits for post_cts.tcl, which reads the constraints again against the built tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
+export CLOCK_STAGE_GATES = u_input/u_gate_head u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 u_gate_stage5 \
+  u_shift/u_gate_stage6 u_shift/u_gate_frame u_shift/u_gate_main
 export POST_CTS_TCL = flow/post_cts.tcl
 export FLOW_SDC = constraints/mannar_hrw_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 20 -max_slew 50
 
+# macro clock arrival after the register mean, in ps late at the slow corner, per memory wrapper:
+# the release 2.1 routed layout's worst setup slack into each wrapper's macros at 833 ps, less
+# 30 ps, is taken off its 90 to 100 ps gate offset, and no macro is clocked before the registers
+export MACRO_CLOCK_OFFSET = u_mem_l1 25 u_mem_l2 60 u_mem_maps 0 u_mem_nh 15
+
 # repair margins, in ps; the fakeram inputs ask about 50 ps of hold
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
 # global and detailed routing, on M2 to M7
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

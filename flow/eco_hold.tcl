@@ -1,4 +1,5 @@
-# hold on the routed database at the fast corner alone, where hold binds
+# hold on the routed database at the fast corner alone, where hold binds, in one mode; the flow
+# runs it for the functional mode and then for scan shift
 foreach file $::env(FAST_LIB_FILES) { read_liberty $file }
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
@@ -9,7 +10,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
 extract_parasitics -for_timing -ext_model_file $rules
-puts "eco: before, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
+puts "eco: $::env(ECO_MODE) mode, before, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
 
 # fillers out, keeping their masters for the refill
 set fill_masters {}
@@ -28,10 +29,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
-puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+puts "eco: $::env(ECO_MODE) mode, [expr {[llength [$block getInsts]] - $before}] cells added"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
 
 filler_placement [dict keys $fill_masters]
@@ -39,5 +40,5 @@ global_connect
 check_placement
 
 extract_parasitics -for_timing -ext_model_file $rules
-puts "eco: after, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
+puts "eco: $::env(ECO_MODE) mode, after, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
 write_db $::env(OUTPUT_ODB)

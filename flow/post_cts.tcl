@@ -40,6 +40,8 @@ while {$gap > 12 && $added < 12} {
 global_connect
 puts [format "clock balance: %d buffers at the axil_clk root, core_clk mean arrival %.1f ps later" $added $gap]
 
+source flow/macro_clock.tcl
+
 # port delays count from the built trees' mean arrival, so the constraints are read again
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -50,7 +52,7 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # setup at the slow corner and hold at the fast one, against the propagated trees
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
