@@ -43,6 +43,15 @@ define report_timing
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# power recovery on a database after the clock tree, written back in place
+define recover_power
+	@echo "laypnr: power recovery of $(1)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(1) SDC_FILE=$(FLOW_SDC) LIB_FILES="$(SLOW_LIBS)" \
+	  POWER_RECOVERY_MARGIN=$(POWER_RECOVERY_MARGIN) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/recover_power.tcl \
+	  > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@grep -h '^worst slack\|^Total' $(2)
+endef
+
 # hold repair on a routed database at the fast corner in one mode (4: name, 5: constraints,
 # 6: margin in ps), with its own incremental route
 define hold_eco
