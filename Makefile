@@ -68,7 +68,7 @@ STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) cons
 STAMP_floorplan = $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
   flow/pdn_check.tcl flow/write_def.tcl tools/flow.mk
 STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
-STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clock.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
+STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gate_sizing.tcl flow/macro_clock.tcl flow/recover_power.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/flow.mk
 STAMP_grt = flow/config.mk flow/fastroute.tcl flow/pre_grt.tcl tools/flow.mk
 STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
@@ -125,11 +125,15 @@ define write_status
 	  > $(LAYOUT_DIR)/STATUS.txt
 endef
 
-# clock trees, then setup and hold repair against them
+# clock trees, then setup and hold repair against them, then power recovery with this much
+# setup slack kept at SS (ps)
+POWER_RECOVERY_MARGIN = 0
+STAMP_SETTINGS_cts = $(POWER_RECOVERY_MARGIN)
 cts: $(LAYOUT_DIR)/4_cts.def
 $(LAYOUT_DIR)/4_cts.def: $(STAMP_DIR)/cts.sha $(LAYOUT_DIR)/3_place.def
 	rm -f $(RESULTS)/4_* $(LAYOUT_DIR)/4_* $(LAYOUT_DIR)/5_* $(LAYOUT_DIR)/6_*
 	$(call run_stages,do-cts,cts)
+	$(call recover_power,$(RESULTS)/4_cts.odb,$(REPORT_DIR)/4_cts.recover.log)
 	$(call write_def,$(RESULTS)/4_cts.odb,$@.new)
 	$(call report_corners,$(RESULTS)/4_cts.odb,$(CLOSING_SDC),placement,$(REPORT_DIR)/4_cts.func.rpt)
 	$(call report_corners,$(RESULTS)/4_cts.odb,constraints/mannar_hrw_scan.sdc,placement,$(REPORT_DIR)/4_cts.scan.rpt)

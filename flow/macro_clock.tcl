@@ -35,8 +35,10 @@ foreach {term net} $::macro_clock_pins {
     }
   }
   if {$best ne [$gate_input getNet]} {
+    unset_dont_touch [get_cells [$gate getName]]
     $gate_input disconnect
     $gate_input connect $best
+    set_dont_touch [get_cells [$gate getName]]
   }
 }
 estimate_parasitics -placement

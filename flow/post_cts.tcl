@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/gate_sizing.tcl
 
 # The axil_clk tree has a tenth of the sinks and comes out about 120 ps earlier than the
 # core_clk tree, while the two clocks are timed together. Buffers at the axil_clk root delay
@@ -53,7 +54,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # setup at the slow corner and hold at the fast one, against the propagated trees
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+
+# the repair may move a held gate off a sagging rail, so the gates are legalized with the rest
+unset_dont_touch $gates
 detailed_placement
+set_dont_touch $gates
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
