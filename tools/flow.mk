@@ -52,11 +52,11 @@ define recover_power
 	@grep -h '^worst slack\|^Total' $(2)
 endef
 
-# hold repair on a routed database at the fast corner in one mode (4: name, 5: constraints,
+# hold repair on a routed database at both corners in one mode (4: name, 5: constraints,
 # 6: margin in ps), with its own incremental route
 define hold_eco
 	@echo "laypnr: hold ECO of $(1), $(4) mode"
-	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(5) FAST_LIB_FILES="$(FAST_LIBS)" \
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(5) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	  ECO_MODE=$(4) ECO_HOLD_MARGIN=$(6) ECO_DRC_REPORT=$(3:.log=.drc) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_hold.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@grep -h '^eco:\|Number of violations' $(3)
