@@ -167,8 +167,8 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 
 # hold ECO on the routed database on extracted wires, in the functional mode and then in scan
 # shift, which the final stage then takes as its route
-ECO_HOLD_MARGIN_FUNC = 2.5
-ECO_HOLD_MARGIN_SCAN = 2.5
+ECO_HOLD_MARGIN_FUNC = 6.5
+ECO_HOLD_MARGIN_SCAN = 6.5
 STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN)
 eco: $(LAYOUT_DIR)/5_eco.def
 $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def

@@ -71,7 +71,7 @@ export SCAN_CHAINS = 15 1
 
 # clock tree; repair waits for post_cts.tcl, which reads the constraints again against the built tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
-export CLOCK_STAGE_GATES = u_input/u_gate_head u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 u_gate_stage5 \
+export CLOCK_STAGE_GATES = u_input/u_gate_head u_input/u_gate_skid u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 u_gate_stage5 \
   u_shift/u_gate_stage6 u_shift/u_gate_frame u_shift/u_gate_main
 export POST_CTS_TCL = flow/post_cts.tcl
 export FLOW_SDC = constraints/mannar_hrw_flow.sdc

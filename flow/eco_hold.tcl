@@ -1,6 +1,9 @@
-# hold on the routed database at the fast corner alone, where hold binds, in one mode; the flow
-# runs it for the functional mode and then for scan shift
-foreach file $::env(FAST_LIB_FILES) { read_liberty $file }
+# Hold on the routed database in one mode; the flow runs it for the functional mode and then for
+# scan shift. Both corners are loaded, so that a delay cell added for hold at FF never takes
+# the setup slack of the path at SS.
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
+foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -10,7 +13,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
 extract_parasitics -for_timing -ext_model_file $rules
-puts "eco: $::env(ECO_MODE) mode, before, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
+puts "eco: $::env(ECO_MODE) mode, before, worst hold [format %.2f [worst_slack -min]] ps, worst setup [format %.2f [worst_slack -max]] ps"
 
 # fillers out, keeping their masters for the refill
 set fill_masters {}
@@ -40,5 +43,5 @@ global_connect
 check_placement
 
 extract_parasitics -for_timing -ext_model_file $rules
-puts "eco: $::env(ECO_MODE) mode, after, worst hold at the fast corner [format %.2f [worst_slack -min]] ps"
+puts "eco: $::env(ECO_MODE) mode, after, worst hold [format %.2f [worst_slack -min]] ps, worst setup [format %.2f [worst_slack -max]] ps"
 write_db $::env(OUTPUT_ODB)
