@@ -5,11 +5,6 @@ module hrw_delay_line (
   input  logic         stage3_clk,
   input  logic         stage4_clk,
   input  logic         stage5_clk,
-  input  logic [7:0]   stage1_lane_clk,
-  input  logic [7:0]   stage2_lane_clk,
-  input  logic [7:0]   stage3_lane_clk,
-  input  logic [7:0]   stage4_lane_clk,
-  input  logic [7:0]   stage5_lane_clk,
 
   input  logic         beat_valid,
   input  logic         beat_first,
@@ -94,7 +89,6 @@ module hrw_delay_line (
   logic         lose_5;
   logic [511:0] data_5;
   logic [63:0]  keep_5;
-  logic [511:0] data_5_next;
 
   // stage 1
   always_ff @(posedge stage1_clk) begin
@@ -108,6 +102,8 @@ module hrw_delay_line (
     debt_1 <= beat_debt;
     first_1 <= beat_first;
     last_1 <= beat_last;
+    data_1 <= beat_data;
+    keep_1 <= beat_keep;
     user_1 <= beat_user;
   end
 
@@ -137,6 +133,8 @@ module hrw_delay_line (
       frame_limit_2 <= limit;
     first_2 <= first_1;
     last_2 <= last_1;
+    data_2 <= data_1;
+    keep_2 <= keep_1;
     user_2 <= user_1;
   end
 
@@ -166,6 +164,8 @@ module hrw_delay_line (
       frame_growth_3 <= growth;
     first_3 <= first_2;
     last_3 <= last_2;
+    data_3 <= data_2;
+    keep_3 <= keep_2;
     user_3 <= user_2;
   end
 
@@ -181,6 +181,8 @@ module hrw_delay_line (
     debt_4 <= debt_3;
     first_4 <= first_3;
     last_4 <= last_3;
+    data_4 <= data_3;
+    keep_4 <= keep_3;
     user_4 <= user_3;
   end
 
@@ -198,36 +200,8 @@ module hrw_delay_line (
     lose_5 <= lose_exact;
     first_5 <= first_4;
     last_5 <= last_4;
-  end
-
-  assign data_5_next = {data_4[511:304], patched_head, data_4[95:0]};
-
-  // beat lanes under their own gates
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    always_ff @(posedge stage1_lane_clk[lane]) begin
-      data_1[64*lane +: 64] <= beat_data[64*lane +: 64];
-      keep_1[8*lane +: 8] <= beat_keep[8*lane +: 8];
-    end
-
-    always_ff @(posedge stage2_lane_clk[lane]) begin
-      data_2[64*lane +: 64] <= data_1[64*lane +: 64];
-      keep_2[8*lane +: 8] <= keep_1[8*lane +: 8];
-    end
-
-    always_ff @(posedge stage3_lane_clk[lane]) begin
-      data_3[64*lane +: 64] <= data_2[64*lane +: 64];
-      keep_3[8*lane +: 8] <= keep_2[8*lane +: 8];
-    end
-
-    always_ff @(posedge stage4_lane_clk[lane]) begin
-      data_4[64*lane +: 64] <= data_3[64*lane +: 64];
-      keep_4[8*lane +: 8] <= keep_3[8*lane +: 8];
-    end
-
-    always_ff @(posedge stage5_lane_clk[lane]) begin
-      data_5[64*lane +: 64] <= data_5_next[64*lane +: 64];
-      keep_5[8*lane +: 8] <= keep_4[8*lane +: 8];
-    end
+    data_5 <= {data_4[511:304], patched_head, data_4[95:0]};
+    keep_5 <= keep_4;
   end
 
   assign stage1_keep = keep_1;

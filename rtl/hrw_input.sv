@@ -47,8 +47,6 @@ module hrw_input #(
   localparam int Levels = 4;
   localparam int StageThree = 4;
 
-  localparam int Lanes = 8;
-
   logic         tvalid_q;
   logic         tready_q;
   logic         margin_q;
@@ -99,8 +97,6 @@ module hrw_input #(
   logic         control_clk;
   logic         head_clk;
   logic         skid_clk;
-  logic [Lanes-1:0] head_lane_clk;
-  logic [Lanes-1:0] skid_lane_clk;
 
   // handshake and skid buffer
   assign accept = s_axis_tvalid & tready_q;
@@ -235,12 +231,16 @@ module hrw_input #(
 
   always_ff @(posedge head_clk) begin
     if (skid_valid) begin
+      head_data <= skid_data;
+      head_keep <= skid_keep;
       head_last <= skid_last;
       head_user <= skid_user;
       head_first <= skid_first;
       head_holdable <= skid_holdable;
       head_debt <= skid_debt;
     end else begin
+      head_data <= s_axis_tdata;
+      head_keep <= s_axis_tkeep;
       head_last <= s_axis_tlast;
       head_user <= s_axis_tuser;
       head_first <= expect_first_q;
@@ -250,45 +250,13 @@ module hrw_input #(
   end
 
   always_ff @(posedge skid_clk) begin
+    skid_data <= s_axis_tdata;
+    skid_keep <= s_axis_tkeep;
     skid_last <= s_axis_tlast;
     skid_user <= s_axis_tuser;
     skid_first <= expect_first_q;
     skid_holdable <= margin_q;
     skid_debt <= input_debt;
-  end
-
-  // beat lanes
-  // Data and keep have a gate per 64-bit lane, as stages 1 to 5 do, so that
-  // a lane and its copy in stage 1 share the clock tree down to the gates.
-  for (genvar lane = 0; lane < Lanes; lane++) begin : g_lane
-    hrw_clock_gate u_gate_head (
-      .clk       (clk),
-      .enable    (head_load),
-      .scan_en   (scan_en),
-      .gated_clk (head_lane_clk[lane])
-    );
-
-    hrw_clock_gate u_gate_skid (
-      .clk       (clk),
-      .enable    (skid_load),
-      .scan_en   (scan_en),
-      .gated_clk (skid_lane_clk[lane])
-    );
-
-    always_ff @(posedge head_lane_clk[lane]) begin
-      if (skid_valid) begin
-        head_data[64*lane +: 64] <= skid_data[64*lane +: 64];
-        head_keep[8*lane +: 8] <= skid_keep[8*lane +: 8];
-      end else begin
-        head_data[64*lane +: 64] <= s_axis_tdata[64*lane +: 64];
-        head_keep[8*lane +: 8] <= s_axis_tkeep[8*lane +: 8];
-      end
-    end
-
-    always_ff @(posedge skid_lane_clk[lane]) begin
-      skid_data[64*lane +: 64] <= s_axis_tdata[64*lane +: 64];
-      skid_keep[8*lane +: 8] <= s_axis_tkeep[8*lane +: 8];
-    end
   end
 
   assign s_axis_tready = tready_q;

@@ -124,7 +124,6 @@ module hrw_shift #(
   logic signed [15:0]  in_remain;
 
   logic                stage6_clk;
-  logic [7:0]          stage6_lane_clk;
   logic                frame_clk;
   logic                residue_clk;
   logic                select_clk;
@@ -270,23 +269,10 @@ module hrw_shift #(
   always_ff @(posedge stage6_clk) begin
     stage6_first <= in_first;
     stage6_last <= in_last;
+    stage6_data <= in_first ? head_data : in_data;
+    stage6_keep <= in_first ? head_keep : in_keep;
     stage6_tail <= tail_of(class_next, in_keep);
     stage6_remain <= in_first ? in_remain : stage6_remain - 16'sd64;
-  end
-
-  // beat lanes under their own gates, like those of the stages ahead
-  for (genvar lane = 0; lane < 8; lane++) begin : g_beat_lane
-    hrw_clock_gate u_gate_stage6 (
-      .clk       (clk),
-      .enable    (load_beat),
-      .scan_en   (scan_en),
-      .gated_clk (stage6_lane_clk[lane])
-    );
-
-    always_ff @(posedge stage6_lane_clk[lane]) begin
-      stage6_data[64*lane +: 64] <= in_first ? head_data[64*lane +: 64] : in_data[64*lane +: 64];
-      stage6_keep[8*lane +: 8] <= in_first ? head_keep[8*lane +: 8] : in_keep[8*lane +: 8];
-    end
   end
 
   always_ff @(posedge frame_clk) begin

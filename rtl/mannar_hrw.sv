@@ -196,11 +196,6 @@ module mannar_hrw #(
   logic         stage3_clk;
   logic         stage4_clk;
   logic         stage5_clk;
-  logic [7:0]   stage1_lane_clk;
-  logic [7:0]   stage2_lane_clk;
-  logic [7:0]   stage3_lane_clk;
-  logic [7:0]   stage4_lane_clk;
-  logic [7:0]   stage5_lane_clk;
 
   // core reset
   always_ff @(posedge core_clk) begin
@@ -262,48 +257,6 @@ module mannar_hrw #(
     .scan_en   (scan_en),
     .gated_clk (stage5_clk)
   );
-
-  // lane gates of the delay line
-  // Each 64-bit lane of data and keep has a gate of its own in every stage,
-  // with the stage's enable, to keep hold cells off the plain copy of a lane
-  // from one stage to the next. Its launch and capture then share the tree
-  // down to the gate clock pins instead of only the root.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    hrw_clock_gate u_gate_stage1 (
-      .clk       (core_clk),
-      .enable    (stage_enable[1]),
-      .scan_en   (scan_en),
-      .gated_clk (stage1_lane_clk[lane])
-    );
-
-    hrw_clock_gate u_gate_stage2 (
-      .clk       (core_clk),
-      .enable    (stage_enable[2]),
-      .scan_en   (scan_en),
-      .gated_clk (stage2_lane_clk[lane])
-    );
-
-    hrw_clock_gate u_gate_stage3 (
-      .clk       (core_clk),
-      .enable    (stage_enable[3]),
-      .scan_en   (scan_en),
-      .gated_clk (stage3_lane_clk[lane])
-    );
-
-    hrw_clock_gate u_gate_stage4 (
-      .clk       (core_clk),
-      .enable    (stage_enable[4]),
-      .scan_en   (scan_en),
-      .gated_clk (stage4_lane_clk[lane])
-    );
-
-    hrw_clock_gate u_gate_stage5 (
-      .clk       (core_clk),
-      .enable    (stage_enable[5]),
-      .scan_en   (scan_en),
-      .gated_clk (stage5_lane_clk[lane])
-    );
-  end
 
   // stage 0
   hrw_input #(
@@ -502,11 +455,6 @@ module mannar_hrw #(
     .stage3_clk   (stage3_clk),
     .stage4_clk   (stage4_clk),
     .stage5_clk   (stage5_clk),
-    .stage1_lane_clk (stage1_lane_clk),
-    .stage2_lane_clk (stage2_lane_clk),
-    .stage3_lane_clk (stage3_lane_clk),
-    .stage4_lane_clk (stage4_lane_clk),
-    .stage5_lane_clk (stage5_lane_clk),
     .beat_valid   (beat_valid),
     .beat_first   (beat_first),
     .beat_last    (beat_last),
