@@ -642,6 +642,98 @@ faults were found (R40 to R46), and each was fixed before the release run.
        rule says that packet out has no setup term.
      - the Speed grades, Power grid and Budgets sections
 
+Review of release 2.2
+---------------------
+
+Release 2.2 recovers the hold cells of release 2.1 and the power that they
+draw, on the same function, ports, pipeline, outline and limits. Items R47 to
+R52 were found in the plan for the release (the Clock gates and hold section
+of the Mannar-HRW specification) before any change was made. R52 comes from
+the reading of release 2.1 that led to the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R47
+     - The input stage's beat registers send the 609-bit beat to stage 1 with
+       no logic between. Clocking the packet-in registers early by D to save
+       the 754 packet-in hold cells takes D of hold from each of those 609
+       copies (already negative without D), from ``s_axis_tready`` output
+       hold and from the L1 address.
+     - high
+     - The packet-in registers are not clocked early. Their hold cells are
+       the cost of the specification's 0 ps minimum input delay, and the first
+       flops stay near their pins. The head and skid gates share a buffer with
+       the stage gates, so the copy from stage 0 to stage 1 shares the tree
+       down to it (lane-group gates were built for it as well and taken out
+       for their clock power). The total target is set at 2,400 cells.
+     - ``make hold-cells`` by class and by launch on the release layout
+       against run 022, and the sign-off's hold at FF in both modes
+   * - R48
+     - An early clock for the packet-in registers must fit the port-register
+       window at every corner (41.65 ps at 833 ps, or 30 ps), while an offset
+       made of cell delay at SS is about twice its size at FF, and moving
+       1,220 registers also moves the mean that the other port registers are
+       balanced to.
+     - medium
+     - The early clock is dropped (R47), so the window and the mean stay as in
+       release 2.1.
+     - the sign-off's clock checks and ``make check-arrival`` at both grades
+   * - R49
+     - Margins measured on release 2.1, whose hold-critical end points hang
+       on root-gated trees, do not hold once the tree is rebuilt and the
+       macro clocks move. A margin below the largest difference on the new
+       end points leaves each end point with a larger difference failing at
+       FF.
+     - medium
+     - The hold ECO runs on extracted wires in the functional mode and then
+       in scan shift, with both corners loaded, and its margin (6.5 ps in both
+       modes) covers the largest difference between the flow's extraction and
+       the sign-off's at FF among the end points within 20 ps of failing
+       (``flow/hold_margins.tcl``), checked on the release layout. The
+       estimates of placement and global routing differ by up to 14.3 ps at
+       macro data inputs. Those margins set to 14.5 ps gave 4,585 hold cells
+       and left the ECO nothing to do, so they stay at 5 ps, and the ECO's
+       margin protects the sign-off.
+     - the margins record of release 2.2, and the sign-off's hold at FF in
+       both modes at both grades
+   * - R50
+     - The requirements build the tree to meet the clock slew limit at the
+       slow corner. Settings that just meet 60 ps at TT fail at SS, and a
+       lane-group gate drives 72 clock pins.
+     - medium
+     - The tree's settings and the gates' sizes are derived at SS with a
+       target of 54 ps, which also meets TT (see Clock gates and hold).
+     - the sign-off's clock-pin slew and electrical checks at both grades,
+       and the tree by level in the release record
+   * - R51
+     - The SLVT share is counted over cells, so removing about 1,000 hold
+       cells and buying back setup with SLVT raises it.
+     - low
+     - None needed at 3.41% against 32%. The share is reported.
+     - ``make check-slvt`` on the release layout
+   * - R52
+     - The idle check gave 30.79 mW of standard-cell power at full load,
+       about four times the cells' part of the sign-off's 27.15 mW on the same
+       run and layout. If the check's dynamic power were overstated, the
+       idle ratio of 2.8% would be understated, and the lane-group gates raise
+       idle power further.
+     - high
+     - The sign-off averaged the whole workload run, four fifths of it reset
+       and table loading, while the check measured the full-load window. Each
+       method over the other's stretch agrees within 2.1%. Both sign-off
+       configurations now state the full-load window, the idle ratio of
+       release 2.1 stays 2.8% at both grades, and the power target is on the
+       sign-off's full-load figure.
+     - ``runs/023_power_measurement.rst``, and the idle check at both grades
+       on the release layout
+
 Weaknesses found during implementation
 --------------------------------------
 

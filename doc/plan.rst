@@ -255,9 +255,9 @@ shrinking frame whose next beat has not reached stage 5. Each of stages 1 to 5
 loads from the stage before it when its own content moves on or when it is
 empty, so while the stages ahead are held, the stages behind an empty slot
 close it up. The load enables are computed from registers only (the advance
-enable, the stage 6 wait and the stage valid bits) and enable the root clock
-gates of stages 1 to 5, so a stall stops their clock at the first level, and
-so does an empty pipeline.
+enable, the stage 6 wait and the stage valid bits) and enable the clock gates
+of stages 1 to 5 (see Clock gates and hold), so a stall stops their clock at
+the gates, and so does an empty pipeline.
 
 The shift amount of a frame is decoded one cycle ahead and held in eight
 replicated registers, one for each 64-bit lane group, so no select net spans
@@ -427,11 +427,97 @@ clock are laid end to end, west to east by their mean position, and cut into
 chains of equal length. A chain therefore changes gate only where it passes
 from one group to the next, at most once for each border between groups, and
 the ``axil_clk`` chain never does. The flops of a scan link between two gated
-branches share only the root of the clock tree, so with the derates such a
-link often needs hold cells, where a link inside a group seldom does. Within a
+branches share less of the clock tree, so with the derates such a link often
+needs hold cells, where a link inside a group seldom does. Within a
 group the flops are visited along a path that halves the group's box again and
 again, so that each link is short. Every chain starts and ends at flops among
 its northernmost fifth, near the scan ports.
+
+Clock gates and hold
+--------------------
+
+The beat moves from stage to stage as a plain register copy, so the hold check
+of each copy depends only on how much of the clock path the launching and the
+capturing flop share. The 5% early and late derates apply to the unshared
+part, and the 8 ps hold uncertainty comes on top. A flop's clock to output at
+FF is about 15 ps, so two branches that split more than about 40 ps above the
+flops need delay cells on every bit.
+
+=============================  ==========================================  ====================
+Register group                 Gates                                       Enable
+=============================  ==========================================  ====================
+input stage                    control, head, skid                         wake, head, skid load
+delay line, stages 1 to 5      one per stage                               stage enable
+shift network, stage 6         stage, frame, main, residue, select, extra  stage 6 load and kin
+output FIFO                    one per entry, one for the head             write, read
+registers and counters         one per event group                         write, count
+macros                         one per macro, inside its wrapper           access
+=============================  ==========================================  ====================
+
+Before the tree is built, the gates on the stage-to-stage copies (head, skid,
+stages 1 to 5, stage 6, frame and main) are put behind one buffer of their own
+at their centroid (``CLOCK_STAGE_GATES``). The builder then hangs that buffer
+on the tree like one sink, and every copy between these stages shares the
+tree down to it. On release 2.1 the builder had clustered the gates by place,
+the stage gates shared only the upper levels, and the copies between them
+carried 1,128 hold cells.
+
+One gate per 64-bit lane group, eight for each of these register groups, was
+built and routed as well, so that the same lanes of consecutive stages would
+share the tree down to the gate inputs. With a buffer for each lane's gates it
+left 112 to 159 hold cells on copies between gates, against 208 with the
+shared stage buffer alone, but the 64 gates and their subtrees drew 1.9 mW
+more at full load (31.24 against 29.37 mW of standard cells at 909 ps), where
+all the removed hold cells had drawn 0.37 mW. The lane-group gates were
+therefore taken out again (runs 024 and 025).
+
+The tree is built for the clock-pin slew limit of 60 ps met at SS, with a
+tenth kept for routing (54 ps). On the release 2.1 tree a BUFx8 leaf net gave
+10.6 + 0.62 N + 0.25 L ps at SS for N sinks and L um of wire, with at most
+9 ps more on any net, so leaves of 36 sinks in 50 um clusters meet the target.
+After the tree every gate that the placer placed is given the smallest drive
+(ICGx1 to ICGx8DC) whose clock pins see at most 54 ps at SS, and is held at
+that size, so that the repair no longer upsizes gates for setup. The macro gates stand fixed in the gaps beside their macros' pins and
+keep ICGx2.
+
+Each macro's gate hung on a leaf net of the register tree, so the macros saw
+the clock 90 to 100 ps after the registers at SS. That arrival was never
+chosen, and the 50 ps hold of the macro inputs then needed 448 cells. The gate
+is now moved up its own branch to the net whose arrival comes nearest to a
+planned offset from the register mean. The offset is the present one less the
+worst setup slack into the wrapper's macros at 833 ps on the release 2.1
+layout, less 30 ps, and no macro is clocked before the registers:
+
+==============  =============  =================  ====================
+Wrapper         Setup in (ps)  Setup out (ps)     Planned offset (ps)
+==============  =============  =================  ====================
+``u_mem_l1``    103.9          64.7               25
+``u_mem_l2``    64.7           78.7               60
+``u_mem_maps``  143.4          169.8              0
+``u_mem_nh``    115.5          201.2              15
+==============  =============  =================  ====================
+
+An earlier macro clock adds the same amount to the setup slack out of the
+macro, and the L1 to L2 address path gains the difference of the two offsets.
+
+The repairs after the tree and after global routing aim at 5 ps of hold and
+leave every end point that already meets it as it is. By default the repair
+padded transfers up to about 6 ps past its margin, which gave most of release
+2.1's cells. The hold ECO then runs on extracted wires, in the functional mode
+and then in scan shift, with both corners loaded so that no delay cell takes
+setup slack at SS. Its margin, 6.5 ps in both modes, covers the largest
+difference between the flow's extraction and the sign-off's at FF among the
+end points within 20 ps of failing (``flow/hold_margins.tcl``). The placement
+and global-route estimates differ from the sign-off by up to 14.3 ps, at macro
+data inputs. Those margins were tried at 14.5 ps and gave 4,585 hold cells,
+none of them added by the ECO, so they stay at 5 ps and the ECO's margin is
+the one that protects the sign-off.
+
+After the repair the flow recovers power at SS alone, downsizing cells or
+moving them to LVT where setup slack remains above the repair's own allowance
+for the wires to come. It may use the kit's weakest sizes (xp33 to xp67),
+which the platform bars elsewhere and which are the only smaller sizes of most
+gates. With both corners loaded the recovery made no move.
 
 Floorplan
 ---------
