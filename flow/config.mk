@@ -71,15 +71,15 @@ export SCAN_CHAINS = 15 1
 
 # clock tree; repair waits for post_cts.tcl, which reads the constraints again against the built tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
-export CLOCK_STAGE_GATES = u_input/u_gate_head u_input/u_gate_skid u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 u_gate_stage5 \
+export CLOCK_STAGE_GATES = u_input/u_gate_head u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 u_gate_stage5 \
   u_shift/u_gate_stage6 u_shift/u_gate_frame u_shift/u_gate_main
 export POST_CTS_TCL = flow/post_cts.tcl
 export FLOW_SDC = constraints/mannar_hrw_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # The clock-pin slew limit is 60 ps, met at SS with a tenth kept for routing (54 ps). On the
 # release 2.1 tree a BUFx8 leaf net gave 10.6 + 0.62 N + 0.25 L ps at SS (N sinks, L um of wire,
-# 9 ps worst residue), so a leaf of 36 sinks in a 50 um cluster meets it; each lane gate's 72
-# flops then take two leaf buffers.
+# 9 ps worst residue), so a leaf of 36 sinks in a 50 um cluster gives 45.4 ps, 54.4 ps with the
+# worst residue.
 export CLOCK_SLEW_TARGET = 54
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 36 -sink_clustering_max_diameter 50 -max_skew 20 -max_slew $(CLOCK_SLEW_TARGET)

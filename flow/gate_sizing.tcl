@@ -22,16 +22,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   # the macro gates stand fixed in the gaps beside their macros' pins, which fit no larger cell
   if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "FIXED"} continue
-  # The gates on the stage-to-stage copies (lane groups and stage control bits) carry unshared
-  # delay on every copy, so they take the strongest drive.
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {lane\[\d+\]\.u_gate_} $name] || [lsearch -exact $::env(CLOCK_STAGE_GATES) [file dirname $name]] >= 0} {
-    replace_cell [get_cells [$inst getName]] [lindex $gate_masters end]
-  } else {
-    foreach master $gate_masters {
-      replace_cell [get_cells [$inst getName]] $master
-      if {[worst_load_slew $inst] <= $::env(CLOCK_SLEW_TARGET)} break
-    }
+  foreach master $gate_masters {
+    replace_cell [get_cells [$inst getName]] $master
+    if {[worst_load_slew $inst] <= $::env(CLOCK_SLEW_TARGET)} break
   }
   lappend gates [get_cells [$inst getName]]
   dict incr sizes [[$inst getMaster] getName]

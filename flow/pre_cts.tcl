@@ -18,41 +18,37 @@ puts "macro clocks: [expr {[llength $::macro_clock_pins] / 2}] clock pins taken 
 
 # The gates of consecutive pipeline stages sit on the register tree like any other sink, and the
 # builder clusters them by place, so a register copied from one stage to the next would be
-# launched and captured on branches that share only the upper levels. Each lane group's gates
-# (input stage to stage 6) and the stage gates of the control bits (CLOCK_STAGE_GATES) are put
-# behind one buffer of their own, so that those transfers share the tree down to that buffer.
-set groups {}
+# launched and captured on branches that share only the upper levels. The gates of the copies
+# (CLOCK_STAGE_GATES) are put behind one buffer of their own, and those copies share the tree
+# down to that buffer.
+set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {lane\[(\d+)\]\.u_gate_} $name -> lane]} {
-    dict lappend groups lane_$lane $inst
-  } elseif {[lsearch -exact $::env(CLOCK_STAGE_GATES) [file dirname $name]] >= 0} {
-    dict lappend groups stage $inst
-  }
+  if {[lsearch -exact $::env(CLOCK_STAGE_GATES) [file dirname $name]] >= 0} { lappend gates $inst }
 }
-set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-dict for {group gates} $groups {
-  set root [[[lindex $gates 0] findITerm CLK] getNet]
-  set net [odb::dbNet_create [ord::get_db_block] ${group}_clock]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create [ord::get_db_block] $group_master ${group}_clock_buffer]
-  set x 0
-  set y 0
-  foreach gate $gates {
-    set term [$gate findITerm CLK]
-    if {[$term getNet] ne $root} { error "stage clocks: [$gate getName] is not on [$root getName]" }
-    $term disconnect
-    $term connect $net
-    lassign [$gate getLocation] gate_x gate_y
-    incr x $gate_x
-    incr y $gate_y
-  }
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
-  $buffer setPlacementStatus PLACED
-  puts "stage clocks: ${group}_clock_buffer over [llength $gates] gates"
+if {[llength $gates] != [llength $::env(CLOCK_STAGE_GATES)]} {
+  error "stage clocks: [llength $gates] of the [llength $::env(CLOCK_STAGE_GATES)] stage gates found"
 }
+set root [[[lindex $gates 0] findITerm CLK] getNet]
+set net [odb::dbNet_create [ord::get_db_block] stage_clock]
+$net setSigType CLOCK
+set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] stage_clock_buffer]
+set x 0
+set y 0
+foreach gate $gates {
+  set term [$gate findITerm CLK]
+  if {[$term getNet] ne $root} { error "stage clocks: [$gate getName] is not on [$root getName]" }
+  $term disconnect
+  $term connect $net
+  lassign [$gate getLocation] gate_x gate_y
+  incr x $gate_x
+  incr y $gate_y
+}
+[$buffer findITerm A] connect $root
+[$buffer findITerm Y] connect $net
+$buffer setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+$buffer setPlacementStatus PLACED
 detailed_placement
 global_connect
+puts "stage clocks: stage_clock_buffer over [llength $gates] gates"
