@@ -647,9 +647,12 @@ Review of release 2.2
 
 Release 2.2 recovers the hold cells of release 2.1 and the power that they
 draw, on the same function, ports, pipeline, outline and limits. Items R47 to
-R52 were found in the plan for the release (the Clock gates and hold section
-of the Mannar-HRW specification) before any change was made. R52 comes from
-the reading of release 2.1 that led to the release.
+R52 were found in the plan for the release before any change was made, and
+R52 comes from the reading of release 2.1 that led to the release. The changed
+specification (the Clock gates and hold section of the Mannar-HRW
+specification, the sign-off's power window, the flow scripts and the run
+records) was then read against the requirements by a reader with no part in
+it, at commit f63354d. Eight faults were found (R53 to R60).
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +709,7 @@ the reading of release 2.1 that led to the release.
    * - R50
      - The requirements build the tree to meet the clock slew limit at the
        slow corner. Settings that just meet 60 ps at TT fail at SS, and a
-       lane-group gate drives 72 clock pins.
+       lane-group gate would drive 72 clock pins.
      - medium
      - The tree's settings and the gates' sizes are derived at SS with a
        target of 54 ps, which also meets TT (see Clock gates and hold).
@@ -733,6 +736,76 @@ the reading of release 2.1 that led to the release.
        sign-off's full-load figure.
      - ``runs/023_power_measurement.rst``, and the idle check at both grades
        on the release layout
+   * - R53
+     - The setup repair clones the stage gates' buffer. In the release
+       layout ``stage_clock_buffer`` has three clones on the root net, and
+       stages 1 and 2, stage 3, stages 4 and 5 with the head and stage 6, and
+       the main register sit under different ones, so the copies 0 to 1, 2 to
+       3 and 5 to main split at the root again. 346 hold cells remain on
+       copies between gates against the target of 150.
+     - high
+     - A held buffer was built and routed (no clone): 233 cells on copies
+       between gates, but 1,137 on the packet-in ports against 905, 2,349 in
+       all, and +9.8 ps of setup at 833 ps against +21.5 ps, so it was not
+       taken. The target of 150 stays open (best figure 94 with lane-group
+       gates, run 025).
+     - ``make hold-cells`` on the release layout, the README's targets
+   * - R54
+     - The figures of the specification and the ECO margin came from layouts
+       that the released flow does not build: the margin of 6.5 ps from a
+       lane-gated layout, with 0.3 ps over the difference found there.
+     - high
+     - The release record gives every figure from the release run's layout,
+       and ``flow/hold_margins.tcl`` was run again on it in both modes
+       against the sign-off's extraction.
+     - the release record
+   * - R55
+     - At full load the 1.2 GHz drop on VSS is 2.967% on the release 2.1
+       layout (20.8 mV, 0.23 mV under the limit), and no release 2.2 layout
+       had been checked.
+     - medium
+     - The drop is judged at full load at both grades in the release run. No
+       grid change was made, so the margin stays small and is listed as open.
+     - the sign-off's drop check of both configurations
+   * - R56
+     - The power target (28.63 mW at 909 ps, 31.23 mW at 833 ps) was missed
+       at 909 ps, never measured at 833 ps, and not recorded.
+     - medium
+     - Both grades are measured in the release run and the miss is recorded
+       with its best figures and cause in the README and the release record.
+     - the release record, the README
+   * - R57
+     - The power recovery at SS alone also rebuilds cones of logic, which can
+       make a path faster at FF, and its saving was not shown apart.
+     - medium
+     - The hold repair after global routing and the hold ECO run with both
+       corners, and the sign-off judges hold at FF. The recovery's own
+       saving is not isolated, and is listed as open.
+     - the sign-off's hold at FF in both modes
+   * - R58
+     - The macro clock offsets keep 30 ps on the macros' data pins only. A
+       macro gate moved up its branch loses the same time on its own enable
+       check (``u_mem_nh/u_gate_0`` at 16.1 ps at 833 ps on placement
+       estimates).
+     - low
+     - None in the flow. The gating checks are timed by the sign-off at both
+       grades.
+     - the sign-off's setup at SS in both configurations
+   * - R59
+     - The integration notes gave the release 2.1 insertion delays, port
+       references and macro offset.
+     - low
+     - Restated from ``make report-insertion`` on the release layout.
+     - the integration notes
+   * - R60
+     - Lane-group text stayed in the scripts after the lane gates were taken
+       out, and the slew model gives 45.4 ps for a leaf of 36 sinks in 50 um,
+       54.4 ps with the worst residue, above the 54 ps target.
+     - low
+     - The lane branch was removed. The target is met by the model's fit and
+       missed by 0.4 ps at its worst residue, which the sign-off's clock-pin
+       slew check (60 ps at TT) covers.
+     - the sign-off's clock-pin slew check
 
 Weaknesses found during implementation
 --------------------------------------

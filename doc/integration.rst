@@ -5,8 +5,27 @@ Mannar-HRW is a flat hard block, ``mannar_hrw``, placed once in each of the 32
 egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
 These notes give what the chip must provide around it. Their figures are those
-of the release 2.1 layout and its hand-off views, from the release run
-recorded in ``runs/022_release_2_1.rst``.
+of the release 2.2 layout and its hand-off views, from the release run
+recorded in ``runs/026_release_2_2.rst``.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is the release 2.1 RTL on a new layout, in the same two speed
+grades. Against release 2.1:
+
+* The outline, pins, bump lattice, grid, latency, function and registers are
+  unchanged.
+* The clock tree is rebuilt: the gates of the pipeline stages hang behind a
+  buffer of their own, the leaves carry up to 36 sinks, and the macros' gates
+  are moved up the tree, so the macros now see the clock about 48 ps after
+  the registers at SS, against about 110 ps.
+* The insertion delays, the reference registers of the port budgets, the
+  timing models and the scan chains change, and the layout carries 1,993 hold
+  cells against 3,444.
+* The sign-off's power is now the full-load figure, so the power and drop
+  figures of Power are higher than those given for release 2.1 on the same
+  workload, which averaged the reset and table loading in.
 
 Changes in release 2.1
 ----------------------
@@ -67,7 +86,7 @@ Scan                north edge
 
 The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
-the floorplan of the release 2.1 layout, as in release 2.0 (``DIEAREA`` and the rows of
+the floorplan of the release 2.2 layout, as in release 2.0 (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
 
 Clocks and resets
@@ -108,41 +127,43 @@ constraints, and with the clocks propagated. Arrivals count from the edge at
 the clock pin of the block, which the driving cell of Port constraints drives.
 The table gives the late arrival in ps, with the 5% derate, as ``make
 check-arrival`` reads it. The figures come from the routed database and
-hand-off of the release 2.1 layout. Arrivals do not depend on the grade.
+hand-off of the release 2.2 layout. Arrivals do not depend on the grade.
 
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
 ============  =========  ======  =======  =======  =======  =======  =======  =======
-``core_clk``  registers  12,299  279.4    268.8    286.1    163.6    157.1    169.1
-``core_clk``  macros     8       389.4    377.0    396.4    220.0    215.2    224.9
-``axil_clk``  registers  107     317.7    317.2    318.1    183.3    182.5    183.7
+``core_clk``  registers  12,299  265.6    252.3    293.1    153.0    143.9    162.3
+``core_clk``  macros     8       314.0    293.8    356.5    169.8    156.9    193.4
+``axil_clk``  registers  107     287.8    287.2    288.5    165.5    164.7    166.0
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
-The macros' clocks pass through the clock gates of their wrappers, so they
-arrive about 110 ps after the registers at SS. The early arrivals, which the
-hold checks use, are in the same reports.
+The macros' clocks pass through the clock gates of their wrappers, each moved
+up the tree to a planned offset from the register mean (0 to 60 ps at SS, see
+the Mannar-HRW specification, Clock gates and hold), so they arrive about
+48 ps after the registers at SS on average. The early arrivals, which the hold
+checks use, are in the same reports.
 
 The port budgets of Port constraints count from the block's mean register
 clock arrival. That mean is taken over the registers alone, without the macros,
 and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
-(``u_delay/keep_1[11]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/read_address_q[5]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
+(``u_delay/data_1[184]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/rdata_q[5]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
 files of both grades.
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
-``core_clk``  261.0         153.2
-``axil_clk``  298.8         172.8
+``core_clk``  247.1         142.9
+``axil_clk``  270.6         156.0
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
-MAC's packet-out registers so that ``core_clk`` reaches them 261.0 ps after it
-reaches the block's ``core_clk`` pin at SS, and 153.2 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 298.8 ps
-after the block's ``axil_clk`` pin at SS, and 172.8 ps after at FF, in both
+MAC's packet-out registers so that ``core_clk`` reaches them 247.1 ps after it
+reaches the block's ``core_clk`` pin at SS, and 142.9 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 270.6 ps
+after the block's ``axil_clk`` pin at SS, and 156.0 ps after at FF, in both
 grades. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
 setup or in hold.
@@ -239,14 +260,14 @@ one more group. The groups are laid end to end from west to east by the mean x
 of their flops and cut into chains of equal count, so a chain changes gate only
 at a group border. This leaves few scan links between gated branches of the
 clock tree, because such a link shares only the root of the tree and needs hold
-cells at FF. The release 2.1 layout has 39 of them over the 15 ``core_clk``
+cells at FF. The release 2.2 layout has 39 of them over the 15 ``core_clk``
 chains and none on chain 15. Each chain runs south from its scan input and
 back north to its scan output, so both ends lie among its northernmost flops,
 near the scan ports on the north edge.
 
 The scan flops of the kit have an inverting output, so a chain inverts what it
 shifts when its flops and the inverters between them add up to an odd number.
-In the release 2.1 layout chains 0 and 15 invert. The flow
+In the release 2.2 layout chains 0 and 15 invert. The flow
 writes the order of every chain to ``build/layout/scan_chains.txt``.
 
 Hand-off views
@@ -278,7 +299,7 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-In the hand-off of the release 2.1 layout the abstract has 1,365 signal pins,
+In the hand-off of the release 2.2 layout the abstract has 1,365 signal pins,
 1,222 of them on M4 along the west and east edges and 143 on M5 along the north
 edge, and the bars of the bump pads on M7 as VDD and VSS pins, with one port for
 each of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
@@ -298,15 +319,15 @@ to avoid a model
 whose arcs hold the delay of a driver outside the block. The arcs do not
 depend on the period, so both grades take the same models. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. The models' clock tree arcs of the release 2.1 layout are given
+clock tree. The models' clock tree arcs of the release 2.2 layout are given
 below at an ideal clock edge (0 ps transition at the clock pin). They carry no
 derate, so they differ from the arrivals under Clock insertion delay.
 
 ============  ===========  ===========  ===========  ===========
 Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ============  ===========  ===========  ===========  ===========
-``core_clk``  221.4        352.5        134.3        204.7
-``axil_clk``  278.7        287.1        163.3        168.0
+``core_clk``  211.8        323.1        124.5        177.0
+``axil_clk``  251.4        259.7        146.8        151.5
 ============  ===========  ===========  ===========  ===========
 
 The three SDC files are the mode constraints in ``constraints/`` as the timer
@@ -325,27 +346,28 @@ constraints of each grade create both clocks with the grade's periods and
 carry the packet-in, packet-out and register port budgets. It must also fail
 on a copy of the abstract without ``scan_en``, with the SS model given as the
 FF one and with the 1.2 GHz constraints carrying the 909 ps period. The
-figures below are read from the models of the release 2.1 layout at 20 ps
-input transition and a 4 fF load.
+figures below are read from the models of the release 2.2 layout at 20 ps
+input transition and a 4 fF load, the larger of the rising and falling
+values.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         442.2      263.3
-``m_axis_tdata[0]``       406.2      228.1
-``m_axis_tdata[511]``     370.8      213.0
-``s_axis_tready``         430.7      243.0
-``s_axil_rdata[0]``       505.1      281.9
+``m_axis_tvalid``         463.3      267.6
+``m_axis_tdata[0]``       444.9      240.8
+``m_axis_tdata[511]``     362.0      205.6
+``s_axis_tready``         447.2      246.1
+``s_axil_rdata[0]``       487.6      270.9
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         28.5          12.6          176.5        111.3
-``s_axis_tdata[0]``       -39.3         -37.0         160.5        106.4
-``m_axis_tready``         70.6          27.0          169.7        109.8
-``s_axil_wdata[0]``       -144.0        -92.6         228.9        141.6
-``core_rst_n``            -20.4         -15.3         152.8        97.0
+``s_axis_tvalid``         45.6          21.5          196.3        108.2
+``s_axis_tdata[0]``       -67.5         -47.4         179.4        112.2
+``m_axis_tready``         98.8          39.0          179.2        105.5
+``s_axil_wdata[0]``       -121.4        -78.6         202.9        125.8
+``core_rst_n``            -19.5         -13.5         185.2        115.4
 ========================  ============  ============  ===========  ===========
 
 The worst clock-to-output is 506.9 ps at ``s_axil_rdata[30]`` in the SS model
@@ -389,7 +411,7 @@ that a flop captures is the bit at the scan input port inverted as many times
 as its ``flop`` record gives. It reaches the scan output port inverted the
 chain's ``inversions`` less that number of times. A chain that ``inverts``
 shifts out the complement of what was shifted in. The start of the file of the
-release 2.1 layout:
+release 2.2 layout:
 
 .. code-block:: text
 

@@ -457,10 +457,14 @@ macros                         one per macro, inside its wrapper           acces
 Before the tree is built, the gates on the stage-to-stage copies (head, skid,
 stages 1 to 5, stage 6, frame and main) are put behind one buffer of their own
 at their centroid (``CLOCK_STAGE_GATES``). The builder then hangs that buffer
-on the tree like one sink, and every copy between these stages shares the
-tree down to it. On release 2.1 the builder had clustered the gates by place,
-the stage gates shared only the upper levels, and the copies between them
-carried 1,128 hold cells.
+on the tree like one sink, and the copies between these stages share the tree
+down to it. On release 2.1 the builder had clustered the gates by place, the
+stage gates shared only the upper levels, and the copies between them carried
+1,128 hold cells. The setup repair clones the buffer, and in the release layout
+the gates hang on four copies of it (stages 1 and 2; stage 3; the head, stages
+4 and 5, stage 6 and frame; main), so some copies split at the root again. A
+buffer held against cloning gave fewer cells on those copies but more on the
+packet-in ports and less setup slack (design review item R53).
 
 One gate per 64-bit lane group, eight for each of these register groups, was
 built and routed as well, so that the same lanes of consecutive stages would

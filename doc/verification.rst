@@ -253,6 +253,21 @@ of 30 drawn mutants and 20 of 20 control mutants caught, the survivor being
 the register-port mutant described above. ``make check-mix`` gave 100% on the
 RTL and 72.8% on its broken copy.
 
+Sign-off of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 keeps the release 2.1 RTL and the locked testbench, on a new
+layout (``runs/026_release_2_2.rst``). Every run passed at 909 ps and at
+833 ps on the RTL and on the synthesized and routed netlists, with 100%
+throughput and 14 cycles of latency in the workload run, 100% of lines and
+branches, and 29 of 30 drawn mutants and 20 of 20 control mutants caught, the
+survivor being the register-port mutant described above. The lane-group gates
+that were built and taken out during the release passed the same runs, with
+the same coverage and mutant figures, and the placed netlist proved equal to
+its RTL. ``make check-mix`` gave 100% on the RTL and 72.8% on its broken copy.
+The idle check gave 2.9% at both grades, on the sign-off's full-load window,
+which now both configurations state.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -342,3 +342,83 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers
      - as release 1.1
      - ``022_release_2_1.rst``
+   * - release 2.1 layout, power and drop on the full-load window
+     - 405219b, rebuilt beside the lock
+     - sign-off power and drop of both grades on the window; SIGNOFF PASS for both configurations, 29 passed each
+     - as release 2.1
+     - 0
+     - as release 2.1
+     - 0
+     - as release 2.1
+     - cells 30.14 and 32.88 mW at full load; VSS 2.72% and 2.97%
+     - ``023_power_measurement.rst``
+   * - lane-group gates, shared buffers, hold repair that leaves met ends alone
+     - 5525b5b
+     - GDS; sign-off timing at 833 ps and power at 909 ps
+     - +23.9 at 833 ps (flow)
+     - 0
+     - +6.5 at FF in sign-off at 833 ps
+     - 0
+     - 0 router violations
+     - 38,707 cells, 7,111 um2; 1,493 hold cells; cells 31.26 mW at full load
+     - ``024_lane_group_gates.rst``
+   * - tree from the slew limit at SS, gate sizes, power recovery (lane gates)
+     - 3daf1a0
+     - GDS; sign-off power of both grades, timing and drop at 833 ps
+     - +39.1 at 833 ps (flow), +47 in sign-off
+     - 0
+     - +0.06 at FF in sign-off at 833 ps
+     - 0
+     - 0 router violations
+     - 38,884 cells, 7,081 um2; 1,543 hold cells; cells 31.24 and 34.08 mW
+     - ``025_power_attempts_and_margins.rst``
+   * - leaves of 72 sinks with BUFx16f (lane gates)
+     - 3daf1a0 with the tree settings changed, in a work tree
+     - GDS, with one overflowed edge passed by hand; sign-off power at 909 ps
+     - +30.1 at 833 ps (flow)
+     - 0
+     - +3.35 at FF (flow)
+     - 1 edge after global routing
+     - not checked
+     - 38,782 cells, 7,099 um2; 1,533 hold cells; cells 31.82 mW
+     - ``025_power_attempts_and_margins.rst``
+   * - without lane gates (release 2.1 RTL)
+     - 3daf1a0 flow with the release 2.1 RTL, in a work tree
+     - GDS; sign-off power at 909 ps
+     - +21.5 at 833 ps (flow)
+     - 0
+     - +2.53 at FF (flow)
+     - 0
+     - not checked
+     - 39,005 cells, 6,983 um2; 1,824 hold cells; cells 29.37 mW
+     - ``025_power_attempts_and_margins.rst``
+   * - stage and ECO margins of 14.5 and 6.5 ps (lane gates)
+     - 3daf1a0 with the margins changed
+     - GDS
+     - +30.2 at 833 ps (flow)
+     - 0
+     - +8.64 at FF (flow)
+     - 0
+     - not checked
+     - 4,585 hold cells
+     - ``025_power_attempts_and_margins.rst``
+   * - stage buffer held against cloning
+     - f63354d with the buffer held, in a work tree
+     - GDS
+     - +9.8 at 833 ps (flow)
+     - 0
+     - +6.60 at FF (flow)
+     - 0
+     - not checked
+     - 39,661 cells, 7,025 um2; 2,349 hold cells, 233 on copies between gates
+     - ``026_release_2_2.rst``
+   * - release 2.2 flow in the working build, with --record
+     - f5dba67
+     - GDS, hand-off views, project checks at both grades; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 28 passed each
+     - +109.0 at 909 ps, +33.0 at 833 ps, in sign-off
+     - 0
+     - +2.47 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 39,174 cells, 6,993 um2, 53.6%; 1,993 hold cells; cells 29.39 mW at 909 ps
+     - ``026_release_2_2.rst``
