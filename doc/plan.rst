@@ -569,7 +569,11 @@ the other net along M6, west and east, to the nearest pads of its own net in
 the same pad row, where the pad's bars join it by V6 arrays. The map's VSS
 strap now reaches the VSS pads about 11 um west and 10 um east of it, and on the
 same netlist and flow the VSS drop falls from 2.85% to 1.93% (20.0 to
-13.5 mV), with VDD at 1.64% in both.
+13.5 mV), with VDD at 1.64% in both. Those figures averaged the whole workload
+run. At full load, which the sign-off judges from release 2.2 on, the release
+2.2 layout gives VDD 2.25% and VSS 2.72% at 909 ps and VDD 2.46% and VSS 2.96%
+at 833 ps, the worst point still under the upper map, so the grid has little
+margin left at the faster grade.
 
 Budgets
 -------
