@@ -1,17 +1,36 @@
 Release 2.2
 ===========
 
-Release 2.2 is commit RELEASE_COMMIT: the release 2.1 RTL on a layout whose
+Release 2.2 is commit 9dd12af: the release 2.1 RTL on a layout whose
 clock tree, hold repair and macro clocks were rebuilt (runs 023 to 025). The
 flow of that commit was first run in the working build with
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (commit f5dba67 with the
 same flow and RTL), which wrote ``runs/signoff.csv`` and gave every figure
 below. The release run then rebuilt it from a clean clone beside the lock
-folder with an empty ``build/`` (``make signoff THREADS=8``, RELEASE_MINUTES
+folder with an empty ``build/`` (``make signoff THREADS=8``, 44.4
 minutes)::
 
-  RELEASE_LINE_1100
-  RELEASE_LINE_1200
+  SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of the release run equal those of the first run, and its layout
+the same (1,993 hold cells, +21.46 ps at 833 ps on the flow's extraction).
+Excerpts of the sign-off's reports, 1.1 GHz and then 1.2 GHz::
+
+  setup/func/SS 0.10905 ns (at least 0), u_delay/data_2[216]$_DFF_P_/QN to u_parser/checksum_3[31]$_DFF_P_/D
+  hold/func/FF 0.002466 ns (at least 0), s_axis_tkeep[11] to u_input/head_keep[11]$_DFF_P_/D
+  drop/VDD 2.2534 % (at most 3), 15.8 mV at clkbuf_leaf_8__12811_ (10.098, 110.97)
+  drop/VSS 2.7199 % (at most 3), 19 mV at u_mem_maps/u_macro_pipe (22.327, 113.088)
+  port_skew/func/SS/core_clk 0.028783 ns (at most 0.04545), u_input/tvalid_q$_SDFF_PP0_/CLK at 0.2746, mean 0.2458
+  slew/func/TT 36.332 ps (at most 60), u_regs/read_data_q[0]$_DFF_P_/CLK; 0 of 12406 pins over
+
+  setup/func/SS 0.033045 ns (at least 0), u_delay/data_2[216]$_DFF_P_/QN to u_parser/checksum_3[31]$_DFF_P_/D
+  drop/VDD 2.459 % (at most 3), 17.2 mV at clkbuf_leaf_8__12811_ (10.098, 110.97)
+  drop/VSS 2.9647 % (at most 3), 20.8 mV at u_mem_maps/u_macro_pipe (22.327, 113.088)
+  port_skew/func/SS/core_clk 0.028783 ns (at most 0.04165), u_input/tvalid_q$_SDFF_PP0_/CLK at 0.2746, mean 0.2458
+
+The worst hold end point is a packet-in port into the head register at FF, in
+both modes and grades, and the worst setup the IPv4 checksum of stage 3.
 
 Release 2.1 was rebuilt from commit 405219b the same way at the start of this
 release (47.4 minutes)::
@@ -152,6 +171,9 @@ into a macro           140.7 / 64.7   196.8 / 120.8  9.7            7.5
 
 The sign-off's own worst slacks are those of the README. The SLVT share is
 3.72% of the cells (``make check-slvt``), against 3.41%.
+
+``make ci`` from a clean clone of 9dd12af with an empty ``HOME`` (``.ci/run``)
+passed in 7.8 minutes.
 
 Not checked: the power of the idle window at 833 ps in the sign-off; the
 recovery's own saving.

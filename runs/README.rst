@@ -422,3 +422,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 39,174 cells, 6,993 um2, 53.6%; 1,993 hold cells; cells 29.39 mW at 909 ps
      - ``026_release_2_2.rst``
+   * - release 2.2 (release run from a clean clone)
+     - 9dd12af
+     - GDS, hand-off views, project checks at both grades; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 29 passed each
+     - +109.0 at 909 ps, +33.0 at 833 ps, in sign-off
+     - 0
+     - +2.47 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 39,174 cells, 6,993 um2, 53.6%; 1,993 hold cells; cells 29.39 and 32.07 mW at full load
+     - ``026_release_2_2.rst``
