@@ -64,10 +64,21 @@ export PRE_GLOBAL_PLACE_TCL = flow/pre_place.tcl
 export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 
-# scan chains, stitched by place after global placement: 15 on core_clk, one on axil_clk
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+# scan chains, stitched by place after global placement: 15 on core_clk, one on axil_clk; the
+# spare cells follow, so that their flops stay off the chains
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export SCAN_CLOCKS = core_clk axil_clk
 export SCAN_CHAINS = 15 1
+
+# spare clusters on a 25 um lattice whose origin, from the core's south-west corner, puts a row
+# 10.5 um below the macro row's rows and the south edge and a column 12 um from either side edge;
+# a point with no room moves up to half a pitch, and four more clusters stand by units
+export SPARE_PITCH = 25
+export SPARE_ORIGIN = 12.0 10.5
+export SPARE_MOVE = 12.5
+export SPARE_CELL_GAP = 0.432
+export SPARE_LINE_STEP = 4
+export SPARE_UNITS = regport:u_axil,u_regs walker:u_walker builder:u_builder output:u_output
 
 # clock tree; repair waits for post_cts.tcl, which reads the constraints again against the built tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
