@@ -67,7 +67,7 @@ STAMP_platform = flow/stack_trim.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_
 STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
 STAMP_floorplan = $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
   flow/pdn_check.tcl flow/write_def.tcl tools/flow.mk
-STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl tools/flow.mk
+STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_timing.tcl tools/flow.mk
 STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gate_sizing.tcl flow/macro_clock.tcl flow/recover_power.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/flow.mk
 STAMP_grt = flow/config.mk flow/fastroute.tcl flow/pre_grt.tcl tools/flow.mk
@@ -236,7 +236,7 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 # functional constraints against its periods; a copy with one LEF pin gone, the slow Liberty given
 # as the fast one, a scan description broken by tests/cases/scan_chains_bad.awk and the 1.2 GHz
 # constraints with the core clock of 909 ps must fail on the pin, the FF model, the flop count,
-# chains 2 and 7 and that clock
+# chains 2 and 7, the spare flop left out of the unstitched list and that clock
 HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
   --scan-sdc $(HANDOFF_DIR)/$(TOP)_scan.sdc
 grade_sdc_check = --grade-sdc $(1) core_clk=$(CORE_PERIOD_$(2)) axil_clk=$(AXIL_PERIOD_$(2))
@@ -251,7 +251,9 @@ check-handoff: $(HANDOFF_DIR)/MANIFEST
 	  $(call grade_sdc_check,$(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_1100).sdc,1100) \
 	  $(call grade_sdc_check,$(HANDOFF_WORK)/bad_$(GRADE_MODE_1200).sdc,1200) \
 	  > $(HANDOFF_WORK)/check_bad.log
-	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 6
+	grep -c '^FAIL' $(HANDOFF_WORK)/check_bad.log | grep -qx 8
+	grep -q '^FAIL handoff: scan description lists [0-9]* spare flops under a count of ' $(HANDOFF_WORK)/check_bad.log
+	grep -q '^FAIL handoff: 1 scan flops of the netlist lie on no chain and are not described as spares' $(HANDOFF_WORK)/check_bad.log
 	grep -q '^FAIL handoff: scan chain 2 description differs: position 10 ' $(HANDOFF_WORK)/check_bad.log
 	grep -q '^FAIL handoff: scan chain 7 description differs: length ' $(HANDOFF_WORK)/check_bad.log
 	grep -q '^FAIL handoff: .*bad_$(GRADE_MODE_1200)\.sdc: clock core_clk has a period of $(CORE_PERIOD_1100) ps, not $(CORE_PERIOD_1200)$$' \

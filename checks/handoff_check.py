@@ -19,6 +19,7 @@ DELAY_OPTIONS = {"-clock", "-reference_pin"}
 
 # ASAP7 cells on scan and clock paths; a scan flop shifts SI to QN inverted while SE is 1
 SCAN_FLOP = re.compile(r"SDF[HL]x")
+TIE_CELL = re.compile(r"TIE(LO|HI)x")
 BUFFER = re.compile(r"(BUF|HB)\d*x")
 INVERTER = re.compile(r"(CK)?INV(DC)?x")
 CLOCK_GATE = re.compile(r"ICGx")
@@ -337,6 +338,10 @@ def read_scan_description(path):
                     raise ValueError
                 chains.append({"in": words[3], "out": words[5], "clock": words[7], "length": int(words[9]),
                                "inversions": int(words[11]), "inverts": words[13], "flops": []})
+            elif key == "unstitched" and len(words) == 2:
+                header["unstitched"] = int(words[1])
+            elif key == "spare" and len(words) == 3:
+                header.setdefault("spares", []).append((words[1], words[2]))
             elif key == "flop" and len(words) == 6 and chains:
                 if int(words[1]) != len(chains) - 1 or int(words[2]) != len(chains[-1]["flops"]):
                     raise ValueError
@@ -345,7 +350,7 @@ def read_scan_description(path):
                 raise ValueError
         except ValueError:
             return None, f"line {number} is not understood: {line.strip()}"
-    missing = {"design", "enable", "frequency", "chains"} - set(header)
+    missing = {"design", "enable", "frequency", "chains", "unstitched"} - set(header)
     if missing:
         return None, f"no {', '.join(sorted(missing))} line"
     return (header, chains), None
@@ -496,7 +501,8 @@ def scan_failures(description_path, netlist_path, sdc_path, top, ports):
     print(f"scan netlist: {len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
           f"{flops} flops")
     print(f"scan description: design {header['design']}, enable {header['enable'][0]} at {header['enable'][1]}, "
-          f"shift {header['frequency']:g} MHz, {header['chains']} chains of {header['flops']} flops")
+          f"shift {header['frequency']:g} MHz, {header['chains']} chains of {header['flops']} flops, "
+          f"{header['unstitched']} unstitched spare flops")
 
     if header["design"] != top:
         failures.append(f"scan description is of design {header['design']}, not {top}")
@@ -505,11 +511,26 @@ def scan_failures(description_path, netlist_path, sdc_path, top, ports):
                         f"the netlist {len(chains)} of {flops}")
     if len(described) != header["chains"]:
         failures.append(f"scan description lists {len(described)} chains under a header of {header['chains']}")
-    scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
+    # flops off the chains are the described spares, each with its inputs on tie cells and its output unloaded
     chained = {name for chain in chains for name, _, _ in chain["flops"]}
-    if scan_flops - chained:
-        failures.append(f"{len(scan_flops - chained)} scan flops of the netlist lie on no chain, "
-                        f"{sorted(scan_flops - chained)[0]} first")
+    listed = dict(header.get("spares", []))
+    if len(listed) != header["unstitched"]:
+        failures.append(f"scan description lists {len(listed)} spare flops under a count of {header['unstitched']}")
+    off_chain = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)} - chained
+    if off_chain != set(listed):
+        unlisted = sorted(off_chain - set(listed))
+        absent = sorted(set(listed) - off_chain)
+        failures.append(f"{len(unlisted)} scan flops of the netlist lie on no chain and are not described as spares"
+                        f"{', ' + unlisted[0] + ' first' if unlisted else ''}; {len(absent)} described spares are "
+                        f"not unstitched flops of the netlist{', ' + absent[0] + ' first' if absent else ''}")
+    for name in sorted(off_chain & set(listed)):
+        cell, pins = cells[name]
+        tied = {"D", "SI", "SE"} <= set(pins) and all(any(TIE_CELL.match(cells[other][0]) for other, _ in paths.loads.get(net, []))
+                   for pin, net in pins.items() if pin not in ("CLK", "QN"))
+        loaded = [load for load in paths.loads.get(pins.get("QN"), []) if load[0] != name]
+        if cell != listed[name] or not tied or loaded:
+            failures.append(f"spare flop {name} ({cell}) is not an unloaded {listed[name]} with its inputs on tie cells")
+    scan_flops = chained
 
     # scan enable reaches every SE pin, and its active value makes SE 1
     enable_port, active = header["enable"]

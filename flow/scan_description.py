@@ -88,6 +88,8 @@ def cell_roles(cells):
                 roles[name] = ("buffer", inputs[0], outputs[0], table[0])
         elif cell["ff"] is not None and {"SI", "SE"} <= set(inputs) and len(outputs) == 1:
             roles[name] = ("flop",) + scan_flop(name, cell, inputs, outputs[0])
+        elif not inputs and len(outputs) == 1 and cell["pins"][outputs[0]].get("function") in ("0", "1"):
+            roles[name] = ("tie", None, outputs[0])
     return roles
 
 
@@ -290,6 +292,21 @@ def trace_chains(netlist):
     return chains
 
 
+def unstitched_spare(netlist, name):
+    """Whether a flop off the chains is a spare: every input but the clock on a tie cell, the output unloaded."""
+    cell, pins = netlist.instances[name]
+    role = netlist.roles[cell]
+    if netlist.loads.get(pins.get(role[2])):
+        return False
+    for pin, net in pins.items():
+        if pin in (role[2], role[3]):
+            continue
+        driver = netlist.drivers.get(net, (None, None))[0]
+        if driver is None or netlist.roles.get(netlist.instances[driver][0], ("",))[0] != "tie":
+            return False
+    return True
+
+
 def clock_of(netlist, chain):
     clocks = set()
     for name, cell, _ in chain["flops"]:
@@ -372,8 +389,10 @@ def main():
         flops = [flop for chain in chains for flop in chain["flops"]]
         scan_flops = {name for name, (cell, _) in instances.items() if roles.get(cell, ("",))[0] == "flop"}
         outside = scan_flops - {name for name, _, _ in flops}
-        if outside:
-            raise ScanError(f"{len(outside)} scan flops lie on no chain, {sorted(outside)[0]} first")
+        spares = sorted(name for name in outside if unstitched_spare(netlist, name))
+        if len(spares) != len(outside):
+            stray = sorted(outside - set(spares))
+            raise ScanError(f"{len(stray)} scan flops lie on no chain and are not tied spares, {stray[0]} first")
         enable_port, enable_level = scan_enable(netlist, flops)
 
         periods = shift_periods(args.sdc)
@@ -391,18 +410,21 @@ def main():
     lines = [f"design {args.top}",
              f"scan_enable {enable_port} active {enable_level}",
              f"shift_frequency {frequencies.pop():g} MHz",
-             f"chains {len(chains)} flops {len(flops)}"]
+             f"chains {len(chains)} flops {len(flops)}",
+             f"unstitched {len(spares)}"]
     for number, chain in enumerate(chains):
         inverts = "yes" if chain["inversions"] % 2 else "no"
         lines.append(f"chain {number} in {chain['in']} out {chain['out']} clock {chain['clock']} "
                      f"length {len(chain['flops'])} inversions {chain['inversions']} inverts {inverts}")
         for position, (name, cell, inversions) in enumerate(chain["flops"]):
             lines.append(f"flop {number} {position} {name} {cell} {inversions}")
+    for name in spares:
+        lines.append(f"spare {name} {instances[name][0]}")
     Path(args.output).write_text("\n".join(lines) + "\n")
 
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"scan description: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} flops, "
-          f"enable {enable_port} at {enable_level}, written to {args.output}")
+          f"{len(spares)} unstitched spares, enable {enable_port} at {enable_level}, written to {args.output}")
     return 0
 
 
