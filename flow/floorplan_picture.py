@@ -72,7 +72,7 @@ def main():
     layout.dbu = 1.0 / scale
     top = layout.create_cell("floorplan")
     layers = {name: layout.layer(number, 0) for number, name in
-              enumerate(("die", "rows", "cells", "macros", "VDD", "VSS", "labels"), 1)}
+              enumerate(("die", "rows", "cells", "macros", "VDD", "VSS", "labels", "spares"), 1)}
     top.shapes(layers["die"]).insert(db.Box(*die))
 
     # standard-cell rows
@@ -89,6 +89,7 @@ def main():
     # placed cells and the macro row
     macro_count = 0
     cell_count = 0
+    clusters = {}
     for words in def_statements(args.def_file, "COMPONENTS"):
         name, master = words[1], words[2]
         placement = next((index for index, word in enumerate(words) if word in ("PLACED", "FIXED")), None)
@@ -107,6 +108,13 @@ def main():
         else:
             top.shapes(layers["cells"]).insert(box)
             cell_count += 1
+            spare = re.match(r"(spare_[a-z0-9]+)_", name)
+            if spare:
+                clusters[spare.group(1)] = clusters.get(spare.group(1), db.Box()) + box
+
+    # spare clusters, each drawn as a frame around its cells
+    for box in clusters.values():
+        top.shapes(layers["spares"]).insert(box.enlarged(600, 600))
 
     # bump pads: the bars of each supply pin port, closed up with the M7 blockages that fill the
     # rest of the pad square
@@ -149,7 +157,8 @@ def main():
     view.clear_layers()
     styles = (("rows", 0xe8eef4, 0xb8c4d0, 0, 1), ("cells", 0x9fb3c8, 0x9fb3c8, 0, 0),
               ("macros", 0xf2d9a6, 0x8a5a00, 0, 1), ("VDD", 0xd02020, 0xd02020, 1, 3),
-              ("VSS", 0x2040d0, 0x2040d0, 1, 3), ("die", 0x000000, 0x404040, 1, 2), ("labels", 0, 0x202020, 0, 1))
+              ("VSS", 0x2040d0, 0x2040d0, 1, 3), ("die", 0x000000, 0x404040, 1, 2), ("labels", 0, 0x202020, 0, 1),
+              ("spares", 0x10a040, 0x087030, 0, 3))
     for name, fill, frame, pattern, width in styles:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layers[name]).layer}/0@1"
@@ -163,8 +172,8 @@ def main():
     height = round(args.width * target.height() / target.width())
     # half resolution doubles lines and text, which keeps them legible at the README's scale
     view.save_image_with_options(args.output, args.width, height, 0, 0, 0.5, target, False)
-    print(f"floorplan picture: {macro_count} macros, {cell_count} cells, {len(pads['VDD'])} VDD and "
-          f"{len(pads['VSS'])} VSS pads, {args.output}")
+    print(f"floorplan picture: {macro_count} macros, {cell_count} cells, {len(clusters)} spare clusters, "
+          f"{len(pads['VDD'])} VDD and {len(pads['VSS'])} VSS pads, {args.output}")
 
 
 if __name__ == "__main__":
