@@ -10,6 +10,7 @@ ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "M
 NORTH = ("s_axil_", "core_clk", "axil_clk", "core_rst_n", "axil_rst_n", "scan_")
 TOP_METAL = 7
 BUFFERS = r"(CK)?(BUF|INV)|HB"
+SPARE_FLOP = r"spare_\w+_flop"
 SUPPLIES = ("VDD", "VSS")
 # the technology LEF's M7 spacing for shapes wider than 0.032 um
 M7_SPACING = 0.072
@@ -365,7 +366,8 @@ def clock_domains(layout, clocks):
 
 def check_chains(layout, config, check):
     flops = {name for name, part in layout.components.items() if part["master"].startswith("SDF")}
-    check.expect(bool(flops), f"{len(flops)} scan flops in the layout")
+    spares = {name for name in flops if re.fullmatch(SPARE_FLOP, name)}
+    check.expect(bool(flops - spares), f"{len(flops - spares)} scan flops in the layout besides {len(spares)} spare flops")
     scan_in = sorted((name for name in layout.pins if name.startswith("scan_in[")), key=lambda name: int(name[8:-1]))
     chains = []
     for port in scan_in:
@@ -391,12 +393,16 @@ def check_chains(layout, config, check):
     domains = clock_domains(layout, clocks)
     check.expect(len(chains) == sum(counts), f"{len(chains)} chains stitched, {sum(counts)} planned")
     stitched = [flop for chain, _ in chains for flop in chain]
-    check.expect(len(stitched) == len(set(stitched)) == len(flops),
-                 f"{len(set(stitched))} of {len(flops)} scan flops on a chain, none twice")
+    unstitched = sorted(spares - set(stitched))
+    wanted = flops - set(unstitched)
+    check.expect(len(stitched) == len(set(stitched)) and set(stitched) == wanted,
+                 f"{len(set(stitched))} of {len(wanted)} scan flops on a chain, none twice")
+    if unstitched:
+        print(f"note  {len(unstitched)} spare flops unstitched: {' '.join(unstitched)}")
     first = 0
     for clock, count in zip(clocks, counts):
         group = chains[first:first + count]
-        owned = {flop for flop, found in domains.items() if found == {clock}}
+        owned = {flop for flop, found in domains.items() if found == {clock} and flop not in unstitched}
         on_chains = {flop for chain, _ in group for flop in chain}
         check.expect(on_chains == owned,
                      f"chains {first} to {first + count - 1} hold exactly the {len(owned)} flops of {clock}")
