@@ -348,8 +348,9 @@ hold-cells: $(LAYOUT_DIR)/6_final.gds
 	  > $(REPORT_DIR)/hold_cells.$(stage).rpt$(newline))
 	cat $(REPORT_DIR)/hold_cells.4_cts.rpt $(REPORT_DIR)/hold_cells.6_final.rpt
 
-# the placed layout against the floorplan, bump pad and scan targets; the check must also fail
-# a copy that tests/cases/floorplan_bad.sed breaks
+# the placed layout against the floorplan, bump pad, scan and spare cell targets; the check must
+# also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed and
+# spare_input_bad.sed break, the last two on the spare rule alone
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --config flow/config.mk --netlist $(SYNTH_DIR)/netlist.v \
   --lef-dir $(PLATFORM_DIR)/lef
 check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
@@ -361,6 +362,19 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/floorplan_bad.def > $(REPORT_DIR)/floorplan_bad.log
 	grep -c '^FAIL' $(REPORT_DIR)/floorplan_bad.log | grep -qx 6
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
+	sed -f tests/cases/spare_cluster_bad.sed $(LAYOUT_DIR)/3_place.def > $(REPORT_DIR)/spare_cluster_bad.def
+	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/spare_cluster_bad.def > $(REPORT_DIR)/spare_cluster_bad.log
+	grep -c '^FAIL' $(REPORT_DIR)/spare_cluster_bad.log | grep -qx 2
+	grep -qx 'FAIL  [0-9]* of [0-9]* lattice clusters present, [0-9]* points without room: missing spare_r1c3' \
+	  $(REPORT_DIR)/spare_cluster_bad.log
+	grep -qx 'FAIL  every placed standard cell within 20 um of a cluster centre, [0-9]* of [0-9]* farther, worst .* um from spare_r[0-9]*c[0-9]*' \
+	  $(REPORT_DIR)/spare_cluster_bad.log
+	grep '^FAIL' $(REPORT_DIR)/spare_cluster_bad.log
+	sed -f tests/cases/spare_input_bad.sed $(LAYOUT_DIR)/3_place.def > $(REPORT_DIR)/spare_input_bad.def
+	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/spare_input_bad.def > $(REPORT_DIR)/spare_input_bad.log
+	grep -c '^FAIL' $(REPORT_DIR)/spare_input_bad.log | grep -qx 1
+	grep -qx 'FAIL  every spare input on a tie net of its own cluster: spare_r2c4_nand1 B floating' $(REPORT_DIR)/spare_input_bad.log
+	grep '^FAIL' $(REPORT_DIR)/spare_input_bad.log
 
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
 # function checks of sign-off at the 1.1 GHz grade, then the flow's part at both grades

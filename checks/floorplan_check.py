@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -11,6 +12,15 @@ NORTH = ("s_axil_", "core_clk", "axil_clk", "core_rst_n", "axil_rst_n", "scan_")
 TOP_METAL = 7
 BUFFERS = r"(CK)?(BUF|INV)|HB"
 SPARE_FLOP = r"spare_\w+_flop"
+SPARE_MIX = {"inv0": "INVx2", "inv1": "INVx2", "buf0": "BUFx4", "buf1": "BUFx4", "nand0": "NAND2xp5",
+             "nand1": "NAND2xp5", "nor0": "NOR2xp33", "nor1": "NOR2xp33", "aoi": "AOI22xp5", "oai": "OAI22xp5",
+             "xnor": "XNOR2xp5", "and": "AND2x2", "or": "OR2x2", "flop": "SDFHx1", "tielo": "TIELOx1",
+             "tiehi": "TIEHIx1"}
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_TIES = {"tielo": ("L", "lo"), "tiehi": ("H", "hi")}
+# a cluster's cells fit in a box of this size, which is also the tolerance on its centre
+SPARE_BOX = 4.0
+SPARE_REACH = 20.0
 SUPPLIES = ("VDD", "VSS")
 # the technology LEF's M7 spacing for shapes wider than 0.032 um
 M7_SPACING = 0.072
@@ -70,6 +80,14 @@ class Layout:
                 self.net_of[term] = name
 
         self.blockages = re.findall(r"- PLACEMENT RECT", text)
+        self.keepouts = []
+        for entry in statements(text, "BLOCKAGES"):
+            if entry.split()[1] != "PLACEMENT":
+                continue
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if not rect:
+                raise ValueError(f"placement blockage without a rectangle: {entry}")
+            self.keepouts.append(tuple(int(value) / self.units for value in rect.groups()))
         self.layers = set(re.findall(r"^TRACKS [XY] \S+ DO \S+ STEP \S+ LAYER (\S+) ;", text, re.M))
         special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
         self.layers |= set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", special.group(1) if special else ""))
@@ -285,6 +303,19 @@ def lef_sizes(folder):
     return sizes
 
 
+def lef_pins(folder):
+    """Signal pin directions of every LEF macro, by master and pin."""
+    pins = {}
+    for path in Path(folder).glob("*.lef"):
+        for name, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", path.read_text(), re.S | re.M):
+            pins[name] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                if not re.search(r"USE (POWER|GROUND)", pin_body):
+                    pins[name][pin] = direction.group(1) if direction else "INOUT"
+    return pins
+
+
 def netlist_area(path, sizes):
     cells = macros = 0.0
     unknown = set()
@@ -419,6 +450,230 @@ def check_chains(layout, config, check):
             check.expect(min(ends_y) >= north, f"chain {index} starts and ends among its northernmost flops")
 
 
+def box_of(part, sizes):
+    x, y, orient = part["place"]
+    width, height = sizes[part["master"]][:2]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def ungated_sinks(layout, pins, port):
+    """Pins reached from a port through buffers and inverters alone."""
+    sinks, nets, seen = set(), [layout.net_of.get(("PIN", port))], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in layout.nets.get(net, []):
+            master = layout.components.get(inst, {}).get("master", "")
+            if re.match(BUFFERS, master) and pins.get(master, {}).get(pin) == "INPUT":
+                nets += [layout.net_of.get((inst, out)) for out, way in pins[master].items() if way == "OUTPUT"]
+            elif inst != "PIN":
+                sinks.add((inst, pin))
+    return sinks
+
+
+class FreeRows:
+    """Standard-cell rows less the macros, their halos and the placement blockages."""
+
+    def __init__(self, layout, sizes):
+        self.height = sizes[layout.rows[0][0]][1]
+        blocked = list(layout.keepouts)
+        for part in layout.components.values():
+            if part["place"] and sizes.get(part["master"], (0, 0, False))[2]:
+                left, bottom, right, top = part["halo"] or (0, 0, 0, 0)
+                x1, y1, x2, y2 = box_of(part, sizes)
+                blocked.append((x1 - left, y1 - bottom, x2 + right, y2 + top))
+        self.spans = defaultdict(list)
+        for _, x, y, width in layout.rows:
+            bottom = y / layout.units
+            spans = [(x / layout.units, (x + width) / layout.units)]
+            for x1, y1, x2, y2 in blocked:
+                if y1 < bottom + self.height and bottom < y2:
+                    spans = [piece for a, b in spans for piece in ((a, min(b, x1)), (max(a, x2), b)) if piece[0] < piece[1]]
+            self.spans[round(bottom, 4)] += spans
+        self.bottoms = sorted(self.spans)
+
+    def fits(self, x, y, half):
+        """Whether a square of side 2 * half centred on (x, y) lies on free rows alone."""
+        low, high, tolerance = y - half, y + half, 1e-4
+        covered = low
+        for bottom in self.bottoms[max(0, bisect.bisect_left(self.bottoms, low - self.height)):]:
+            if bottom >= high:
+                break
+            if bottom + self.height <= low:
+                continue
+            if bottom > covered + tolerance:
+                return False
+            if not any(a <= x - half + tolerance and x + half <= b + tolerance for a, b in self.spans[bottom]):
+                return False
+            covered = max(covered, bottom + self.height)
+        return covered >= high - tolerance
+
+
+def expected_lattice(free, core, config):
+    """Lattice points by cluster name, each moved to the nearest place where a cluster fits, or None."""
+    pitch, move = float(config["SPARE_PITCH"]), float(config["SPARE_MOVE"])
+    origin_x, origin_y = (float(value) for value in config["SPARE_ORIGIN"].split())
+    left, bottom, right, top = core
+    step_x, step_y = 0.054, free.height
+    offsets = sorted((math.hypot(i * step_x, j * step_y), i * step_x, j * step_y)
+                     for i in range(-int(move / step_x), int(move / step_x) + 1)
+                     for j in range(-int(move / step_y), int(move / step_y) + 1)
+                     if math.hypot(i * step_x, j * step_y) <= move)
+    points = {}
+    row = 0
+    while bottom + origin_y + row * pitch < top:
+        y = bottom + origin_y + row * pitch
+        column = 0
+        while left + origin_x + column * pitch < right:
+            x = left + origin_x + column * pitch
+            points[f"spare_r{row}c{column}"] = next(((x + dx, y + dy) for _, dx, dy in offsets
+                                                     if free.fits(x + dx, y + dy, SPARE_BOX / 2)), None)
+            column += 1
+        row += 1
+    return points
+
+
+def check_spares(layout, config, sizes, pins, core, check):
+    """Spare clusters on their lattice, by the units and in occupied macro channels, complete, tied and unloaded."""
+    needed = ("SPARE_PITCH", "SPARE_ORIGIN", "SPARE_MOVE", "SPARE_UNITS")
+    if not all(key in config for key in needed):
+        check.expect(False, f"the flow settings give the spare lattice and units ({', '.join(needed)})")
+        return
+
+    # clusters by name
+    pattern = re.compile(rf"(spare_\w+?)_({'|'.join(SPARE_MIX)})")
+    units = {entry.split(":")[0]: entry.split(":")[1].split(",") for entry in config["SPARE_UNITS"].split()}
+    clusters, strays = defaultdict(dict), []
+    for name, part in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = pattern.fullmatch(name)
+        cluster = match.group(1) if match else None
+        if not match or not re.fullmatch(r"spare_(r\d+c\d+|ch\d+)", cluster) and cluster[6:] not in units:
+            strays.append(name)
+        elif not part["place"]:
+            strays.append(f"{name} unplaced")
+        else:
+            clusters[cluster][match.group(2)] = name
+    check.expect(not strays, f"{sum(map(len, clusters.values()))} spare cells in {len(clusters)} clusters, each named"
+                 f" cluster_kind{': not ' + ', '.join(sorted(strays)[:6]) if strays else ''}")
+
+    def center(names):
+        boxes = [box_of(layout.components[name], sizes) for name in names]
+        return (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes), sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
+
+    centers = {cluster: center(cells.values()) for cluster, cells in clusters.items()}
+
+    # lattice
+    free = FreeRows(layout, sizes)
+    points = expected_lattice(free, core, config)
+    expected = {name: point for name, point in points.items() if point}
+    missing = sorted(name for name in expected if name not in clusters)
+    check.expect(expected and not missing, f"{len(expected) - len(missing)} of {len(expected)} lattice clusters present,"
+                 f" {len(points) - len(expected)} points without room{': missing ' + ', '.join(missing) if missing else ''}")
+    off = [f"{name} {math.dist(centers[name], point):.2f} um" for name, point in sorted(expected.items())
+           if name in clusters and math.dist(centers[name], point) > SPARE_BOX]
+    check.expect(not off, f"every lattice cluster within {SPARE_BOX:g} um of its point{': ' + ', '.join(off) if off else ''}")
+    extra = sorted(name for name in clusters if re.fullmatch(r"spare_r\d+c\d+", name) and name not in expected)
+    if extra:
+        print(f"note  lattice clusters at points that have no room for a {SPARE_BOX:g} um box: {' '.join(extra)}")
+
+    # unit clusters, beside the centre of each unit's cells
+    far = []
+    for unit, prefixes in units.items():
+        cells = [name for name, part in layout.components.items()
+                 if part["place"] and name.split("/")[0] in prefixes]
+        name = f"spare_{unit}"
+        if name not in clusters or not cells:
+            far.append(f"{name} {'missing' if cells else 'has no unit cells'}")
+            continue
+        distance = math.dist(centers[name], center(cells))
+        if distance > float(config["SPARE_MOVE"]) + SPARE_BOX:
+            far.append(f"{name} {distance:.2f} um")
+    check.expect(not far, f"{len(units)} unit clusters, each within {float(config['SPARE_MOVE']) + SPARE_BOX:g} um of its"
+                 f" unit's centre{': ' + ', '.join(far) if far else ''}")
+
+    # a macro channel that holds placed cells gets one cluster
+    macros = sorted((box_of(part, sizes) for part in layout.components.values()
+                     if part["place"] and sizes.get(part["master"], (0, 0, False))[2]), key=lambda box: box[0])
+    channels = []
+    for west, east in zip(macros, macros[1:]):
+        if east[0] > west[2] and west[1] < east[3] and east[1] < west[3]:
+            channels.append((west[2], max(west[1], east[1]), east[0], min(west[3], east[3])))
+    wrong = []
+    for cluster in sorted(name for name in clusters if name.startswith("spare_ch")):
+        if not any(box[0] < centers[cluster][0] < box[2] and box[1] < centers[cluster][1] < box[3] for box in channels):
+            wrong.append(f"{cluster} outside every channel")
+    others = [center([name]) for name, part in layout.components.items() if part["place"] and not name.startswith("spare_")
+              and part["master"] in sizes and not sizes[part["master"]][2]]
+    for box in channels:
+        held = [x for x, y in others if box[0] < x < box[2] and box[1] < y < box[3]]
+        inside = [cluster for cluster in clusters if cluster.startswith("spare_ch")
+                  and box[0] < centers[cluster][0] < box[2] and box[1] < centers[cluster][1] < box[3]]
+        if bool(held) != (len(inside) == 1):
+            wrong.append(f"channel at x {box[0]:.2f} to {box[2]:.2f} um holds {len(held)} cells and {len(inside)} clusters")
+    check.expect(not wrong, f"one cluster in each of the macro channels that hold cells{': ' + ', '.join(wrong) if wrong else ''}")
+
+    # mix, ties, loads and clock
+    clock = ungated_sinks(layout, pins, "core_clk")
+    incomplete, floating, undriven, loaded, unclocked = [], [], [], [], []
+    for cluster, cells in sorted(clusters.items()):
+        incomplete += [f"{cluster} without {kind}" for kind in SPARE_MIX if kind not in cells]
+        incomplete += [f"{name} a {layout.components[name]['master']}" for kind, name in cells.items()
+                       if layout.components[name]["master"] != SPARE_MIX[kind] + SPARE_FLAVOUR]
+        ties = {f"{cluster}_lo", f"{cluster}_hi"}
+        for kind, (pin, suffix) in SPARE_TIES.items():
+            if kind in cells and layout.net_of.get((cells[kind], pin)) != f"{cluster}_{suffix}":
+                undriven.append(f"{cluster}_{suffix}")
+        for kind, name in cells.items():
+            master = layout.components[name]["master"]
+            for pin, way in pins.get(master, {}).items():
+                net = layout.net_of.get((name, pin))
+                if kind == "flop" and pin == "CLK":
+                    if (name, pin) not in clock:
+                        unclocked.append(name)
+                elif way == "INPUT" and net not in ties:
+                    floating.append(f"{name} {pin} {'on ' + net if net else 'floating'}")
+                elif way == "OUTPUT" and kind not in SPARE_TIES and net and len(layout.nets[net]) > 1:
+                    loaded.append(f"{name} {pin}")
+    check.expect(clusters and not incomplete, f"every cluster holds the {len(SPARE_MIX)} cells of the mix"
+                 f"{': ' + ', '.join(incomplete[:6]) if incomplete else ''}")
+    check.expect(clusters and not undriven, f"the tie nets of every cluster driven by its own tie cells"
+                 f"{': not ' + ', '.join(undriven[:6]) if undriven else ''}")
+    check.expect(clusters and not floating, f"every spare input on a tie net of its own cluster"
+                 f"{': ' + ', '.join(floating[:6]) if floating else ''}")
+    check.expect(clusters and not loaded, f"no spare output loaded{': ' + ', '.join(loaded[:6]) if loaded else ''}")
+    check.expect(clusters and not unclocked, f"every spare flop a sink of core_clk through buffers and inverters alone"
+                 f"{': not ' + ', '.join(unclocked[:6]) if unclocked else ''}")
+
+    # every placed standard cell near a cluster
+    worst, count, cells = (0.0, None, None), 0, 0
+    anchors = list(centers.items())
+    for name, part in layout.components.items():
+        if not part["place"] or part["master"] not in sizes or sizes[part["master"]][2]:
+            continue
+        x1, y1, x2, y2 = box_of(part, sizes)
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        distance, nearest = min(((math.hypot(x - ax, y - ay), cluster) for cluster, (ax, ay) in anchors), default=(math.inf, None))
+        cells += 1
+        count += distance > SPARE_REACH
+        if distance > worst[0]:
+            worst = (distance, name, nearest, (x, y))
+    if anchors and worst[1]:
+        check.expect(count == 0, f"every placed standard cell within {SPARE_REACH:g} um of a cluster centre, {count} of"
+                     f" {cells} farther, worst {worst[1]} at ({worst[3][0]:.2f}, {worst[3][1]:.2f}) um, {worst[0]:.2f} um"
+                     f" from {worst[2]}")
+    else:
+        check.expect(False, f"every placed standard cell within {SPARE_REACH:g} um of a cluster centre, of {cells} cells"
+                     f" and {len(anchors)} clusters")
+    spare_cells = sum(map(len, clusters.values()))
+    print(f"note  {spare_cells} spare cells, {100 * spare_cells / max(cells, 1):.2f}% of {cells} placed standard cells")
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -520,6 +775,9 @@ def main():
     check_pads(layout, config, args.lef_dir, check)
 
     check_chains(layout, config, check)
+
+    # spare cells
+    check_spares(layout, config, sizes, lef_pins(args.lef_dir), (core_left, core_bottom, core_right, core_top), check)
 
     print(f"{check.failures} failed" if check.failures else "floorplan check passed")
     sys.exit(1 if check.failures else 0)
