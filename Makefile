@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -347,6 +347,14 @@ hold-cells: $(LAYOUT_DIR)/6_final.gds
 	$(foreach stage,4_cts 6_final,python3 flow/hold_cells.py --def $(LAYOUT_DIR)/$(stage).def --lef-dir $(PLATFORM_DIR)/lef \
 	  > $(REPORT_DIR)/hold_cells.$(stage).rpt$(newline))
 	cat $(REPORT_DIR)/hold_cells.4_cts.rpt $(REPORT_DIR)/hold_cells.6_final.rpt
+
+# spare cells of the final layout by cluster and type (spares.rpt), and one line per spare cell
+# with its place and whether it is still free (spares.tsv), from which a metal ECO picks its cells
+spare-report: $(LAYOUT_DIR)/6_final.def
+	mkdir -p $(REPORT_DIR)
+	python3 flow/spare_report.py --def $< --lef-dir $(PLATFORM_DIR)/lef --table $(REPORT_DIR)/spares.rpt \
+	  --cells $(REPORT_DIR)/spares.tsv
+	cat $(REPORT_DIR)/spares.rpt
 
 # the placed layout against the floorplan, bump pad, scan and spare cell targets; the check must
 # also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed and
