@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -355,6 +355,20 @@ spare-report: $(LAYOUT_DIR)/6_final.def
 	python3 flow/spare_report.py --def $< --lef-dir $(PLATFORM_DIR)/lef --table $(REPORT_DIR)/spares.rpt \
 	  --cells $(REPORT_DIR)/spares.tsv
 	cat $(REPORT_DIR)/spares.rpt
+
+# digest of the final layout's base (master, place and orientation of every cell, fill and taps
+# included) and of its shapes on M5 to M7 and V4 to V6, which a metal ECO must start from; a copy
+# with one cell moved by a site (tests/cases/digest_bad.awk) must fail on the cells alone
+BASE_DIGEST = python3 checks/base_digest.py --lef-dir $(PLATFORM_DIR)/lef
+base-digest: $(LAYOUT_DIR)/6_final.def
+	mkdir -p $(REPORT_DIR)
+	$(BASE_DIGEST) --def $< --output $(REPORT_DIR)/base.digest
+	awk -f tests/cases/digest_bad.awk $< > $(REPORT_DIR)/digest_bad.def
+	! $(BASE_DIGEST) --def $(REPORT_DIR)/digest_bad.def --compare $(REPORT_DIR)/base.digest > $(REPORT_DIR)/digest_bad.log
+	grep -c '^FAIL' $(REPORT_DIR)/digest_bad.log | grep -qx 1
+	grep -qx 'FAIL  cells differ from $(REPORT_DIR)/base.digest' $(REPORT_DIR)/digest_bad.log
+	grep -qx 'pass  shapes equal to $(REPORT_DIR)/base.digest' $(REPORT_DIR)/digest_bad.log
+	grep '^FAIL' $(REPORT_DIR)/digest_bad.log
 
 # the placed layout against the floorplan, bump pad, scan and spare cell targets; the check must
 # also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed and
