@@ -73,7 +73,8 @@ class Layout:
         self.nets = {}
         for entry in statements(text, "NETS"):
             name = plain(entry.split()[1])
-            self.nets[name] = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+            connections = re.split(r"\s\+\s", entry)[0]
+            self.nets[name] = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         self.net_of = {}
         for name, terms in self.nets.items():
             for term in terms:
@@ -470,7 +471,7 @@ def ungated_sinks(layout, pins, port):
             master = layout.components.get(inst, {}).get("master", "")
             if re.match(BUFFERS, master) and pins.get(master, {}).get(pin) == "INPUT":
                 nets += [layout.net_of.get((inst, out)) for out, way in pins[master].items() if way == "OUTPUT"]
-            elif inst != "PIN":
+            elif inst != "PIN" and pins.get(master, {}).get(pin) != "OUTPUT":
                 sinks.add((inst, pin))
     return sinks
 
