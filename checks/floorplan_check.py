@@ -672,7 +672,9 @@ def check_spares(layout, config, sizes, pins, core, check):
         check.expect(False, f"every placed standard cell within {SPARE_REACH:g} um of a cluster centre, of {cells} cells"
                      f" and {len(anchors)} clusters")
     spare_cells = sum(map(len, clusters.values()))
-    print(f"note  {spare_cells} spare cells, {100 * spare_cells / max(cells, 1):.2f}% of {cells} placed standard cells")
+    logic = sum(1 for part in layout.components.values() if part["place"] and part["master"] in sizes
+                and not sizes[part["master"]][2] and not re.match(r"(FILLER|DECAP|TAPCELL)", part["master"]))
+    print(f"note  {spare_cells} spare cells, {100 * spare_cells / max(logic, 1):.2f}% of {logic} placed cells besides fill and taps")
 
 
 def main():
