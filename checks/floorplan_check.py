@@ -480,7 +480,7 @@ class FreeRows:
     """Standard-cell rows less the macros, their halos and the placement blockages."""
 
     def __init__(self, layout, sizes):
-        self.height = sizes[layout.rows[0][0]][1]
+        self.site, self.height = sizes[layout.rows[0][0]][:2]
         blocked = list(layout.keepouts)
         for part in layout.components.values():
             if part["place"] and sizes.get(part["master"], (0, 0, False))[2]:
@@ -519,7 +519,7 @@ def expected_lattice(free, core, config):
     pitch, move = float(config["SPARE_PITCH"]), float(config["SPARE_MOVE"])
     origin_x, origin_y = (float(value) for value in config["SPARE_ORIGIN"].split())
     left, bottom, right, top = core
-    step_x, step_y = 0.054, free.height
+    step_x, step_y = free.site, free.height
     offsets = sorted((math.hypot(i * step_x, j * step_y), i * step_x, j * step_y)
                      for i in range(-int(move / step_x), int(move / step_x) + 1)
                      for j in range(-int(move / step_y), int(move / step_y) + 1)

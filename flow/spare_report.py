@@ -133,7 +133,7 @@ def main():
 
     # clusters by type, free of total
     header = f"{'cluster':<16}{'role':<9}{'x':>9}{'y':>9}" + "".join(f"{kind:>7}" for kind in TYPES) + f"{'free':>7}{'cells':>7}"
-    rows = [f"# spare cells of {args.def_file}, free of total by type; centres in um", header]
+    rows = [f"# spare cells of {args.def_file} by cluster, free of total by type, centres in um", header]
     totals, free_totals = defaultdict(int), defaultdict(int)
     for cluster in sorted(clusters, key=order):
         names = clusters[cluster]
