@@ -449,10 +449,10 @@ TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.
 
 include tools/checks.mk
 
-.PHONY: checks check-slvt check-utilization check-scan check-reset check-power check-arrival check-netlist check-mix \
+.PHONY: checks check-slvt check-utilization check-spares check-scan check-reset check-power check-arrival check-netlist check-mix \
   check-rate-trace check-design-grades $(addprefix check-power-,$(GRADES)) $(addprefix check-arrival-,$(GRADES))
 
-checks: check-slvt check-utilization check-scan check-reset check-power check-arrival check-mix check-rate-trace
+checks: check-slvt check-utilization check-spares check-scan check-reset check-power check-arrival check-mix check-rate-trace
 
 # each grade's design description is the 1.1 GHz one but for the clock periods, which equal those of
 # its constraints; a copy that tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
@@ -484,6 +484,14 @@ check-slvt:
 	python3 checks/slvt_share.py $(CHECK_LAYOUT)
 
 UTILIZATION_CHECK = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --lef-dir $(PLATFORM_DIR)/lef
+# the floorplan check, spare rule included, on the checked layout, where every spare flop must
+# hang on the ungated core_clk tree through its buffers alone
+check-spares:
+	mkdir -p $(CHECK_DIR)
+	test -f $(CHECK_LAYOUT)
+	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) > $(CHECK_DIR)/spares.log || { grep '^FAIL' $(CHECK_DIR)/spares.log; exit 1; }
+	grep -E 'spare|cluster' $(CHECK_DIR)/spares.log
+
 check-utilization:
 	mkdir -p $(CHECK_DIR)
 	sed -f tests/cases/utilization_bad.sed $(LAYOUT_DIR)/2_floorplan.def > $(CHECK_DIR)/utilization_bad.def
