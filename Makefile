@@ -483,7 +483,6 @@ check-slvt:
 	grep '^FAIL slvt_share' $(CHECK_DIR)/slvt_bad.log
 	python3 checks/slvt_share.py $(CHECK_LAYOUT)
 
-UTILIZATION_CHECK = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --lef-dir $(PLATFORM_DIR)/lef
 # the floorplan check, spare rule included, on the checked layout, where every spare flop must
 # hang on the ungated core_clk tree through its buffers alone
 check-spares:
@@ -492,6 +491,7 @@ check-spares:
 	$(FLOORPLAN_CHECK) --def $(CHECK_LAYOUT) > $(CHECK_DIR)/spares.log || { grep '^FAIL' $(CHECK_DIR)/spares.log; exit 1; }
 	grep -E 'spare|cluster' $(CHECK_DIR)/spares.log
 
+UTILIZATION_CHECK = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --lef-dir $(PLATFORM_DIR)/lef
 check-utilization:
 	mkdir -p $(CHECK_DIR)
 	sed -f tests/cases/utilization_bad.sed $(LAYOUT_DIR)/2_floorplan.def > $(CHECK_DIR)/utilization_bad.def
