@@ -418,10 +418,10 @@ ci: lock check-design-grades
 	test $$flow -eq 0 -a $$function -eq 0
 
 # the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
-# views, then the command on the one layout at each grade
+# views, the spare report and base digest, then the command on the one layout at each grade
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-signoff: gds check-layers handoff check-design-grades
+signoff: gds check-layers handoff check-design-grades spare-report base-digest
 	$(MAKE) checks
 	$(call signoff_each,,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
