@@ -807,6 +807,87 @@ it, at commit f63354d. Eight faults were found (R53 to R60).
        slew check (60 ps at TT) covers.
      - the sign-off's clock-pin slew check
 
+Review of release 2.3
+---------------------
+
+Release 2.3 adds spare cells to the release 2.2 layout and widens its drop
+margin, and prepares the metal revision of release 2.4. Items R61 to R65 were
+found in the plan of both releases before any change was made. R61 and R64
+concern the metal revision and stay open until release 2.4 covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R61
+     - The ``CONTROL`` flop sits by the register port and its bit must reach
+       the label builder's header update about 100 um away. An incremental
+       route of the new nets rips up and reroutes neighbours and clock
+       trunks, FIXED wires and ``dont_touch`` notwithstanding, so bus wires on
+       M6 move and the frozen layers check fails. Lowering the top layer on
+       the routed database stops at the old guides.
+     - high
+     - The touched nets are routed in a scratch session from the release 2.3
+       DEF with every other net held as special wiring and M4 as the top
+       routing layer, and their wiring is spliced into the patched DEF.
+     - open until release 2.4: its sign-off's frozen check (layers M5 to M7
+       and V4 to V6, placement, base layers and clock tree kept)
+   * - R62
+     - make rebuilds release 2.3 from its scripts and the metal revision's
+       frozen check starts from that rebuild. A rebuild that differs from the
+       release run in one cell place (another tool version, thread count or
+       kit file) still reports no cell moved, while the masks go onto wafers
+       of the released base.
+     - high
+     - Release 2.3 commits the digest of its base (cells' masters, places and
+       orientations, fill included) and of its M5 to M7 and V4 to V6 shapes
+       from its release run, with the script that computes it
+       (``checks/base_digest.py``). The metal revision stops when its rebuilt
+       base gives another digest.
+     - ``make base-digest``, which fails on a copy with one cell moved by a
+       site; the digest check of the release 2.4 run
+   * - R63
+     - A 25 um lattice from the core corner loses about 10 of 35 points to
+       the macro row, leaving 464 cells against the 500 target, and a cell
+       under the macro row or at the east edge lies more than 20 um from the
+       nearest point.
+     - medium
+     - The origin is derived (see Spare cells in the Mannar-HRW
+       specification): 12 um east and 10.5 um north of the core corner, a
+       point without room moves up to half a pitch, and four unit clusters
+       are added. The placed lattice gives 32 clusters and 512 cells, every
+       cell within 17.5 um of a cluster. No macro channel holds rows, so none
+       needs a cluster.
+     - the spare rule of ``make check-floorplan``, seen to fail on a copy
+       without one cluster and on one with a floating spare input;
+       ``make check-spares`` on the final layout; the spare report
+   * - R64
+     - A uniform-mode frame pops its last label over IPv4 and ends 10 bytes
+       into the IPv4 header. With ``KEEP_IP_HEADER`` at 1 no header is
+       updated, so a model written from a rule that drops a frame ending
+       inside "the IP header it updates" keeps the frame, while the netlist,
+       whose drop logic the metal revision leaves alone, drops it.
+     - low
+     - The bit gates only the header write, and the drop decision is made as
+       with the bit at 0.
+     - open until release 2.4: a case of its testbench with that frame at the
+       bit's value 1, on the patched RTL and on the ECO netlist
+   * - R65
+     - The plan traced the north-west drop to the maps and the register port,
+       but the register port lies east of the macro row, about 130 um away.
+       The loads there are the maps, the west end of the L1 pair, the walker
+       and the input stage with its packet-in first flops.
+     - low
+     - The drop map of the release 2.2 layout was read for those loads'
+       paths to the VSS pads, and the grid was changed at that cause.
+     - the drop record of release 2.3 and the sign-off's drop check at both
+       grades
+
 Weaknesses found during implementation
 --------------------------------------
 

@@ -270,6 +270,30 @@ shifts when its flops and the inverters between them add up to an odd number.
 In the release 2.2 layout chains 0 and 15 invert. The flow
 writes the order of every chain to ``build/layout/scan_chains.txt``.
 
+Spare cells
+-----------
+
+From release 2.3 the layout holds 512 spare cells in 32 clusters of 16, placed
+over the whole standard-cell area so that every cell lies within 20 um of a
+cluster. They let a later change of the function be made as a metal
+revision, with every cell and every base layer of the released layout kept.
+Each cluster has two inverters, two buffers, two NAND2, two NOR2, an AOI22,
+an OAI22, an XNOR2, an AND2, an OR2, one scan flop and one tie cell of each
+value, with every input on one of the cluster's tie cells and every output
+open. The spare flops are sinks of the ungated ``core_clk`` tree and lie on
+no scan chain. The cells are named ``spare_CLUSTER_KIND`` (for example
+``spare_r2c3_nand1``) in the netlist, the DEF and the GDS, and draw only
+leakage and, for the flops, clock power, which the sign-off's power figures
+include.
+
+``make spare-report`` lists the clusters with their centres and free cells by
+type (``build/reports/spares.rpt``) and every spare cell with its place,
+orientation and state (``build/reports/spares.tsv``). ``make base-digest``
+writes the digest of the layout's base, every cell's master, place and
+orientation and every shape on M5 to M7 and V4 to V6. The copies of both from
+the release 2.3 run are kept under ``eco/``, and a metal revision must start
+from a rebuilt database whose digest equals the committed one.
+
 Hand-off views
 --------------
 
@@ -386,7 +410,7 @@ through the clock tree and its gates. The shift frequency is taken from the
 scan mode constraints.
 
 The file is plain text, one record a line, with fields separated by spaces.
-Four header lines come first. Each chain then has one line, followed by one
+Five header lines come first. Each chain then has one line, followed by one
 line for each of its flops in shift order, from the scan input to the scan
 output.
 
@@ -396,12 +420,14 @@ Record                 Fields
 ``design``             block name
 ``scan_enable``        port, then ``active`` and the value that selects shift
 ``shift_frequency``    shift clock frequency of every chain, then ``MHz``
-``chains``             number of chains, then ``flops`` and the number of scan flops
+``chains``             number of chains, then ``flops`` and the number of stitched scan flops
+``unstitched``         number of spare scan flops that no chain holds (from release 2.3)
 ``chain``              chain number, then the keyword and value pairs ``in`` (scan input
                        port), ``out`` (scan output port), ``clock`` (clock port),
                        ``length`` (flops), ``inversions`` and ``inverts`` (``yes`` or ``no``)
 ``flop``               chain number, position from 0 at the scan input, instance name,
                        cell, and the inversions from the scan input port to its scan input
+``spare``              instance name and cell of an unstitched spare flop, after the chains
 =====================  ===================================================================
 
 Instance names are those of the netlist without the Verilog escape character.
@@ -429,4 +455,11 @@ flop's clock forward from the clock ports of ``mannar_hrw_scan.sdc``, checks
 that ``scan_en`` at its active value sets the scan enable of every scan flop,
 and compares the shift frequency with the periods of that file. It must also
 fail on a copy, made by ``tests/cases/scan_chains_bad.awk``, in which two
-flops of chain 2 are swapped and chain 7 is one flop short.
+flops of chain 2 are swapped, chain 7 is one flop short and one spare flop is
+left out of the unstitched list.
+
+The spare flops have D, SI and SE on a tie cell, their clock on the ungated
+``core_clk`` tree and their output open. They shift nothing and capture 0 in
+every mode, so a pattern generator must treat them as unscanned flops held at
+a known value. The check requires every flop that no chain holds to be
+listed, tied and unloaded.

@@ -543,6 +543,85 @@ TUSER, TVALID, TREADY and TLAST sit at the north end of the west edge and in
 the same order on the east edge. The register port, clocks, resets and scan
 ports are on the north edge.
 
+Spare cells
+-----------
+
+From release 2.3 the layout carries spare cells, so that a small change of the
+function can be made in the metal layers alone, on base layers that are
+already on wafers. They serve no function until an ECO connects them, so the
+flow places them and the RTL does not hold them. They stand in clusters of 16
+cells of the ``_ASAP7_75t_L`` flavour.
+
+==============  =====  ===================================================
+Cell            Count  Inputs tied to
+==============  =====  ===================================================
+``INVx2``       2      ``TIELOx1``
+``BUFx4``       2      ``TIELOx1``
+``NAND2xp5``    2      ``TIEHIx1``
+``NOR2xp33``    2      ``TIELOx1``
+``AOI22xp5``    1      ``TIEHIx1``
+``OAI22xp5``    1      ``TIELOx1``
+``XNOR2xp5``    1      ``TIELOx1``
+``AND2x2``      1      ``TIEHIx1``
+``OR2x2``       1      ``TIELOx1``
+``SDFHx1``      1      ``TIELOx1`` on D, SI and SE, clock on ``core_clk``
+``TIELOx1``     1      none, drives the cluster's low inputs
+``TIEHIx1``     1      none, drives the cluster's high inputs
+==============  =====  ===================================================
+
+Every spare input is on one of its own cluster's two tie nets, which split
+the 29 inputs about two to one, and every spare output is left open. A
+cluster is four lines of cells in rows four apart, with 0.432 um between
+cells for pin access, about 3.5 um tall and 3 um wide. The flop is the scan
+flop that the scan swap uses. Its clock pin is put on the ``core_clk`` port
+net before the clock tree is built, so the tree balances it like any other
+sink of the ungated tree and an ECO flop needs no change to the tree. It is
+not stitched into a chain, and the scan chain description lists it as an
+unstitched spare. The spares are placed ``FIXED``. The combinational spares,
+the tie cells and the tie nets are ``dont_touch``, so that no repair removes,
+resizes or buffers them. The flops are not, because the tree builder stops on
+a ``dont_touch`` sink.
+
+The clusters stand on a lattice of 25 um pitch and are placed right after the
+first global placement, once the units have their places, into free sites at
+their points. Detailed placement then legalizes the other cells around them.
+Between two columns a cell lies up to 12.5 um off a column, so every cell must
+lie within √(20² − 12.5²) = 15.6 um of a lattice row north or south of it to
+be within 20 um of a cluster. The rows below the macro row span 71 um, from
+the core's south edge to the macro row's lowest cell row, so three lattice
+rows cover them when the first lies 6.5 to 16.7 um above the south edge. The
+origin puts it 10.5 um above, which leaves the south edge and the band under
+the macro row both 10.5 um from a lattice row. Seven columns 150 um apart fill the 174 um core width with 12
+um to spare at each side, so one column lies 12 um from the east edge. The
+origin is therefore 12 um east and 10.5 um north of the core's south-west
+corner.
+
+A lattice point whose cluster would not fit on free rows (the macro row, its
+halos, the maps' corner) moves to the nearest place where it fits within half
+a pitch, since a cluster there still serves the cells around the point, and
+is skipped beyond that. On the release 2.3 layout 21 points fit where they
+fall, four move by 3.0 to 11.0 um (west of the upper map, west of the L1 pair
+and twice east of the next-hop pair), and seven inside the macro row are
+skipped. The channels between macros hold no rows, so no channel needs a
+cluster. One more cluster stands at the nearest free place to the centre of
+each of the register port (``u_axil`` and ``u_regs``), the walker, the label
+builder and the output stage as global placement leaves them. That gives 32
+clusters and 512 spare cells, 1.28% of the 39,916 placed cells besides fill
+and taps, where the plan's estimate of about 37 clusters counted a cluster
+for each macro channel. Every placed cell, fill and taps included, lies
+within 17.5 um of a cluster centre.
+
+The spares add 47.6 um2 of cells. The floorplan's utilization of the
+synthesized cells and macros stays 46.08%, and 46.32% with the spares.
+
+A spare report lists the clusters with their centres and the free cells of
+each by type, and every spare cell with its place, orientation and state.
+The base digest records the base of a released layout: a SHA-256 over the
+master, place and orientation of every component, fill, taps and macros
+included, and one over every shape on M5 to M7 and every via with a cut on V4
+to V6, each reduced to its geometry so that net names and DEF order do not
+count. A metal revision must start from a database with the same digest.
+
 Power grid
 ----------
 
