@@ -433,6 +433,12 @@ group the flops are visited along a path that halves the group's box again and
 again, so that each link is short. Every chain starts and ends at flops among
 its northernmost fifth, near the scan ports.
 
+The chains hold the 12,406 flops of the design. From release 2.3 the layout
+also holds 32 spare scan flops (see Spare cells), which are placed after the
+chains are stitched and stay on no chain. The scan chain description lists
+them as unstitched spares, with D, SI and SE tied low, so they capture 0 at
+every edge in both modes.
+
 Clock gates and hold
 --------------------
 

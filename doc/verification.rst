@@ -674,10 +674,20 @@ equivalence                         one AND gate of the placed netlist changed t
                                     failed on every call
 ``checks/layer_check.py``           a copy of the GDS with one M8 shape, failed on every call
 ``checks/handoff_check.py``         a copy of the abstract without ``scan_en``, the SS model given
-                                    as the FF one, a scan description with two flops swapped and a
-                                    chain one flop short, and the 1.2 GHz constraints with the
-                                    909 ps period, six failures, run by ``make check-handoff``
+                                    as the FF one, a scan description with two flops swapped, a
+                                    chain one flop short and one spare flop left out of the
+                                    unstitched list, and the 1.2 GHz constraints with the 909 ps
+                                    period, eight failures, run by ``make check-handoff`` every
+                                    time
+spare rule of the floorplan check   a copy of the placed DEF without cluster ``spare_r1c3``
+                                    (``tests/cases/spare_cluster_bad.sed``), failed on the lattice
+                                    and on the cells left beyond 20 um; a copy with the B input of
+                                    ``spare_r2c4_nand1`` floating (``tests/cases/spare_input_bad.sed``),
+                                    failed on that pin alone; both run by ``make check-floorplan``
                                     every time
+``checks/base_digest.py``           a copy of the final DEF with one cell moved by a site
+                                    (``tests/cases/digest_bad.awk``), failed on the cells and not
+                                    on the shapes, run by ``make base-digest`` every time
 ``checks/design_grades.py``         a copy of ``design_1200.json`` with an asynchronous core reset
                                     (``tests/cases/design_grade_bad.sed``), failed on that field
                                     alone, run by ``make ci`` every time
