@@ -432,3 +432,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 39,174 cells, 6,993 um2, 53.6%; 1,993 hold cells; cells 29.39 and 32.07 mW at full load
      - ``026_release_2_2.rst``
+   * - spare cells on the release 2.2 flow
+     - ec76b89
+     - GDS, hand-off views, project checks; sign-off at 833 ps with --only (11 of 11 passed)
+     - +21.6 at 833 ps, in sign-off
+     - 0
+     - +2.97 at FF in sign-off
+     - 0
+     - 0 router markers; DRC not run
+     - 39,916 cells (512 spares), 7,049 um2, 53.8%; 2,194 hold cells
+     - ``027_spare_cells.rst``
