@@ -192,6 +192,86 @@ foreach net {VDD VSS} {
   }
 }
 
+# pdngen stops the core M6 straps at the maps' grid, 2.3 um short of the VDD pad over the maps.
+# West of the maps that left the upper VDD strap with no V6 cut at all, and the corner's cells
+# drew their VDD through the one strap below it. A run of M6 that ends short of a pad of its own
+# net, with no pad of the other net between, is carried on to that pad's centre.
+set joined 0
+foreach net {VDD VSS} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set wire [lindex [[$block findNet $net] getSWires] 0]
+  set runs {}
+  set other_shapes {}
+  foreach {name kind} [list $net own $other other] {
+    foreach shape_wire [[$block findNet $name] getSWires] {
+      foreach box [$shape_wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m6} {
+          continue
+        }
+        if {$kind eq "other"} {
+          lappend other_shapes [corners $box]
+        } else {
+          dict lappend runs "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  dict for {rows spans} $runs {
+    lassign $rows sy1 sy2
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      if {$merged ne {} && [lindex $span 0] <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    foreach run $merged {
+      lassign $run sx1 sx2
+      set west ""
+      set east ""
+      foreach pad $pads {
+        lassign $pad pad_net square
+        lassign [clip $square [corners $core]] x1 y1 x2 y2
+        if {$sy1 < $y1 || $sy2 > $y2} {
+          continue
+        }
+        set center [expr {([lindex $square 0] + [lindex $square 2]) / 2}]
+        if {$x2 <= $sx1 && ($west eq "" || $x2 > [lindex $west 2])} {
+          set west [list $pad_net $center $x2]
+        }
+        if {$x1 >= $sx2 && ($east eq "" || $x1 < [lindex $east 2])} {
+          set east [list $pad_net $center $x1]
+        }
+      }
+      set pieces {}
+      if {$west ne "" && [lindex $west 0] eq $net} {
+        lappend pieces [list [lindex $west 1] $sy1 $sx1 $sy2]
+      }
+      if {$east ne "" && [lindex $east 0] eq $net} {
+        lappend pieces [list $sx2 $sy1 [lindex $east 1] $sy2]
+      }
+      foreach piece $pieces {
+        lassign $piece px1 py1 px2 py2
+        set reach [list [expr {$px1 - $m6_spacing}] [expr {$py1 - $m6_spacing}] [expr {$px2 + $m6_spacing}] [expr {$py2 + $m6_spacing}]]
+        set free 1
+        foreach shape $other_shapes {
+          if {[overlap $shape $reach]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          odb::dbSBox_create $wire $m6 {*}$piece STRIPE
+          incr joined
+          puts [format "bump pads: %s M6 strap at y %.3f carried on from x %.3f to x %.3f" $net \
+            [expr {($py1 + $py2) / 2.0 / $dbu}] [expr {$px1 / double($dbu)}] [expr {$px2 / double($dbu)}]]
+        }
+      }
+    }
+  }
+}
+
 # bars of each pad, inside the core where the M6 straps lie, each joined to every M6 strap of
 # its net that it crosses by the grid's own V6 array
 set bar_width 0.544
@@ -359,7 +439,7 @@ foreach pad $pads {
 }
 
 puts "bump pads: $pad_count(VDD) VDD and $pad_count(VSS) VSS pads, $bars bars with $vias V6 arrays,\
-  $extensions M6 extensions, $carried M6 straps carried to pads of their net, $cuts straps cut, $removed_vias V6 arrays and $stubs stubs removed, $blockages blockages"
+  $extensions M6 extensions, $carried M6 straps carried to pads of their net, $joined carried into a pad of their net, $cuts straps cut, $removed_vias V6 arrays and $stubs stubs removed, $blockages blockages"
 
 # connectivity of both rails
 source [file join [file dirname [info script]] pdn_check.tcl]

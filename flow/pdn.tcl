@@ -61,6 +61,15 @@ define_pdn_grid -name maps -macro -cells {fakeram7_64x28} -voltage_domains CORE 
   -halo {1.0 1.0 1.0 1.0} -starts_with POWER
 add_pdn_stripe -grid maps -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid maps -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.312
+
+# The maps' VSS straps on M7 stop at the VDD pad over the upper map, so at full load most of
+# their VSS current ran 41 um down those straps to the VSS pad south, where the upper map lost
+# 18 of its 20.8 mV. Two more VSS straps in each map give the upper map three under the pad, and
+# flow/bump_pads.tcl carries them to the VSS pads west and east. The higher one stays 0.325 um
+# clear of the core VSS strap beside it there, because straps that partly overlap get
+# overlapping V6 arrays under the bars.
+add_pdn_stripe -grid maps -layer M6 -width 0.288 -pitch 6.0 -offset 1.854 -nets VSS
+add_pdn_stripe -grid maps -layer M6 -width 0.288 -pitch 6.0 -offset 5.098 -nets VSS
 add_pdn_connect -grid maps -layers {M4 M5}
 add_pdn_connect -grid maps -layers {M5 M6}
 add_pdn_connect -grid maps -layers {M6 M7} -cut_pitch {0.34 0.08}
