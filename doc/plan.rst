@@ -660,6 +660,26 @@ run. At full load, which the sign-off judges from release 2.2 on, the release
 at 833 ps, the worst point still under the upper map, so the grid has little
 margin left at the faster grade.
 
+The maps' VSS straps on M7 end at the VDD pad over the upper map. Their VSS
+current therefore reaches the VSS pads either 41 um south on the six VSS
+straps of that bump column, or along M6 under the VDD pad to the VSS pads of
+the same row, 12 um west and east. With one M6 strap on the northern path, two
+thirds of the maps' 5.9 mA at 833 ps went south, which cost 17 to 19 mV of the
+upper map's 20.8 mV on the release 2.2 layout. From release 2.3 each map's
+grid carries two more VSS straps on M6, 1.854 and 5.098 um above the macro's
+lower edge, between its pairs. Over the upper map the three VSS straps under
+the VDD pad are carried along M6 to the VSS pads on both sides and take
+3.4 mA. The higher one stands 0.325 um above the core VSS strap at
+y = 114.837 um, because partly overlapping straps of one net get overlapping
+V6 arrays under the pad bars. pdngen stops the core M6 straps at the maps'
+grid, 2.3 um short of the VDD pad, so a strap that ends short of a pad of its
+own net, with no pad of the other net between, is carried on to that pad's
+centre. This joins the core VDD strap at y = 114.453 um through the VDD pad
+and feeds the north-west corner's cells, which had drawn their VDD through a
+single V6 array. The bump lattice and the pads are unchanged. On the release
+2.2 netlist and flow the worst drop at full load falls to 2.04% on VDD and
+2.09% on VSS at 833 ps, and to 1.87% and 1.92% at 909 ps (run 028).
+
 Budgets
 -------
 

@@ -9,6 +9,10 @@ changed there, and the new layout (``make gds THREADS=8``) was measured with
 ``signoff run signoff/mannar_hrw_1200.toml --only power,ir -j 4`` and the same
 for ``signoff/mannar_hrw.toml``, each with its own folder.
 
+The grid was changed on the release 2.2 netlist and flow (commit a9d5b62)
+without the spare cells of run 027, which were built beside it. The release
+run gives the figures of both changes together (run 029).
+
 The drop map
 ------------
 
@@ -97,7 +101,7 @@ Three grids were tried:
    beside the VSS pads, so the bars drew two overlapping V6 arrays.
 3. The higher strap moved to 5.098 um (y = 115.450 um on the upper map), 0.325
    um clear of the core strap. This is the layout measured below. A second
-   ``make gds THREADS=8`` from commit 95fc773 gave the same final DEF.
+   ``make gds THREADS=8`` of the same sources gave the same final DEF.
 
 Results
 -------

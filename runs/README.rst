@@ -442,3 +442,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers; DRC not run
      - 39,916 cells (512 spares), 7,049 um2, 53.8%; 2,194 hold cells
      - ``027_spare_cells.rst``
+   * - drop margin: VSS straps in the maps' grids carried to the pads (no spares)
+     - the grid of 16ccafa on a9d5b62, without the spare cells, in a work tree
+     - GDS; sign-off power and ir at both grades (--only)
+     - +12.0 at 833 ps (flow)
+     - 0
+     - +6.56 at FF (flow)
+     - 0
+     - 0 router markers; DRC not run
+     - drop at full load 2.04% VDD, 2.09% VSS at 833 ps; 1.87%, 1.92% at 909 ps
+     - ``028_drop_margin.rst``
