@@ -8,6 +8,25 @@ These notes give what the chip must provide around it. Their figures are those
 of the release 2.2 layout and its hand-off views, from the release run
 recorded in ``runs/026_release_2_2.rst``.
 
+Changes in release 2.3
+----------------------
+
+Release 2.3 is the release 2.2 RTL on a new layout, in the same two speed
+grades. Against release 2.2:
+
+* The outline, pins, bump lattice, pads, function and registers are
+  unchanged.
+* The layout holds 512 spare cells in 32 clusters (see Spare cells), which
+  appear in the netlist, the DEF, the GDS and the hand-off netlist. The 32
+  spare flops are sinks of the ungated ``core_clk`` tree and lie on no scan
+  chain, and the scan chain description lists them as unstitched.
+* The grid carries more VSS straps on M6 over the maps and joins a VDD strap
+  in the north-west corner to its pad, which lowers the drop at full load
+  (see Power).
+* The design was placed and routed afresh, so the insertion delays, the
+  reference registers of the port budgets, the timing models, the scan chains
+  and the hold cells change.
+
 Changes in release 2.2
 ----------------------
 
