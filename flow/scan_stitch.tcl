@@ -177,6 +177,8 @@ proc chain_order {segments} {
 # The gate groups of a clock, west to east by their mean x and each west to east inside, are cut
 # into chains of equal count. A chain then holds whole groups and at most one part of a group at
 # each end, so the chains together cross between gates no more often than there are group borders.
+# Where the count does not divide, the eastern chains are the short ones, so that a flop added by
+# a metal revision near the register port joins a chain that keeps the lengths within one.
 set chains {}
 set owner_of {}
 foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
@@ -190,8 +192,8 @@ foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
   set total [llength $sequence]
   if {$total < $count} { error "scan stitch: $total flops of $clock for $count chains" }
   for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
+    set first [expr {($index * $total + $count - 1) / $count}]
+    set last [expr {(($index + 1) * $total + $count - 1) / $count - 1}]
     set segments {}
     set segment {}
     foreach place [lrange $sequence $first $last] {
