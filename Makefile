@@ -357,22 +357,33 @@ spare-report: $(LAYOUT_DIR)/6_final.def
 	cat $(REPORT_DIR)/spares.rpt
 
 # digest of the final layout's base (master, place and orientation of every cell, fill and taps
-# included) and of its shapes on M5 to M7 and V4 to V6, which a metal ECO must start from; a copy
-# with one cell moved by a site (tests/cases/digest_bad.awk) must fail on the cells alone
+# included), of its shapes on M5 to M7 and V4 to V6, and of the kit views that its cells come
+# from; a copy with one cell moved by a site (tests/cases/digest_bad.awk) must fail on the cells
+# alone, and a copy of the GDS libraries with one changed must fail on the views alone
 BASE_DIGEST = python3 checks/base_digest.py --lef-dir $(PLATFORM_DIR)/lef
 base-digest: $(LAYOUT_DIR)/6_final.def
 	mkdir -p $(REPORT_DIR)
-	$(BASE_DIGEST) --def $< --output $(REPORT_DIR)/base.digest
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $< --output $(REPORT_DIR)/base.digest
 	awk -f tests/cases/digest_bad.awk $< > $(REPORT_DIR)/digest_bad.def
-	! $(BASE_DIGEST) --def $(REPORT_DIR)/digest_bad.def --compare $(REPORT_DIR)/base.digest > $(REPORT_DIR)/digest_bad.log
+	! $(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(REPORT_DIR)/digest_bad.def --compare $(REPORT_DIR)/base.digest \
+	  > $(REPORT_DIR)/digest_bad.log
 	grep -c '^FAIL' $(REPORT_DIR)/digest_bad.log | grep -qx 1
 	grep -qx 'FAIL  cells differ from $(REPORT_DIR)/base.digest' $(REPORT_DIR)/digest_bad.log
 	grep -qx 'pass  shapes equal to $(REPORT_DIR)/base.digest' $(REPORT_DIR)/digest_bad.log
 	grep '^FAIL' $(REPORT_DIR)/digest_bad.log
+	rm -rf $(REPORT_DIR)/digest_bad_gds && mkdir $(REPORT_DIR)/digest_bad_gds
+	cp $(PLATFORM_DIR)/gds/*.gds $(REPORT_DIR)/digest_bad_gds/
+	printf '\0' >> $(REPORT_DIR)/digest_bad_gds/$(notdir $(firstword $(wildcard $(PLATFORM_DIR)/gds/*.gds)))
+	! $(BASE_DIGEST) --gds-dir $(REPORT_DIR)/digest_bad_gds --def $< --compare $(REPORT_DIR)/base.digest \
+	  > $(REPORT_DIR)/digest_bad_gds.log
+	grep -c '^FAIL' $(REPORT_DIR)/digest_bad_gds.log | grep -qx 1
+	grep -qx 'FAIL  views differ from $(REPORT_DIR)/base.digest' $(REPORT_DIR)/digest_bad_gds.log
+	grep '^FAIL' $(REPORT_DIR)/digest_bad_gds.log
+	rm -r $(REPORT_DIR)/digest_bad_gds
 
 # the placed layout against the floorplan, bump pad, scan and spare cell targets; the check must
-# also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed and
-# spare_input_bad.sed break, the last two on the spare rule alone
+# also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed,
+# spare_input_bad.sed and spare_tie_bad.awk break, the last three on the spare rule alone
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --config flow/config.mk --netlist $(SYNTH_DIR)/netlist.v \
   --lef-dir $(PLATFORM_DIR)/lef
 check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
@@ -397,6 +408,11 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -c '^FAIL' $(REPORT_DIR)/spare_input_bad.log | grep -qx 1
 	grep -qx 'FAIL  every spare input on a tie net of its own cluster: spare_r2c4_nand1 B floating' $(REPORT_DIR)/spare_input_bad.log
 	grep '^FAIL' $(REPORT_DIR)/spare_input_bad.log
+	awk -f tests/cases/spare_tie_bad.awk $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.def > $(REPORT_DIR)/spare_tie_bad.def
+	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/spare_tie_bad.def > $(REPORT_DIR)/spare_tie_bad.log
+	grep -c '^FAIL' $(REPORT_DIR)/spare_tie_bad.log | grep -qx 1
+	grep -qx 'FAIL  no pin outside its cluster on a spare tie net: _[0-9]*_ A on spare_r0c0_lo' $(REPORT_DIR)/spare_tie_bad.log
+	grep '^FAIL' $(REPORT_DIR)/spare_tie_bad.log
 
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
 # function checks of sign-off at the 1.1 GHz grade, then the flow's part at both grades

@@ -328,8 +328,28 @@ def cell_items(text):
     return items
 
 
+def view_items(text, lef_folder, gds_folder):
+    """The LEF files that define a master of the layout, with the technology LEF, and every GDS library."""
+    masters = {entry.split()[2] for entry in sections(text, "COMPONENTS")}
+    items = []
+    for path in sorted(Path(lef_folder).glob("*.lef")):
+        content = path.read_bytes()
+        defined = set(re.findall(rb"^MACRO (\S+)", content, re.M))
+        if defined & {name.encode() for name in masters} or re.search(rb"^LAYER \S+\s*$", content, re.M):
+            items.append(f"{path.name} {hashlib.sha256(content).hexdigest()}")
+    libraries = sorted(path for pattern in ("*.gds", "*.gds.gz") for path in Path(gds_folder).glob(pattern))
+    if not libraries:
+        raise ValueError(f"no GDS library under {gds_folder}")
+    items += [f"{path.name} {hashlib.sha256(path.read_bytes()).hexdigest()}" for path in libraries]
+    return items
+
+
 def digest(items):
     return hashlib.sha256("\n".join(sorted(items)).encode()).hexdigest()
+
+
+PARTS = ("cells", "shapes", "views")
+COUNTED = {"cells": "cells", "view files": "views"}
 
 
 def read_digest(path):
@@ -338,21 +358,22 @@ def read_digest(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] in ("cells", "shapes") and len(words) == 2:
+        if words[0] in PARTS and len(words) == 2:
             digests[words[0]] = words[1]
         elif words[0] == "count" and len(words) >= 3 and words[-1].isdigit():
             counts[" ".join(words[1:-1])] = int(words[-1])
         else:
             raise ValueError(f"cannot read '{line}' in {path}")
-    if not all(key in digests for key in ("cells", "shapes")):
-        raise ValueError(f"{path} lacks the cells or shapes digest")
+    if not all(key in digests for key in PARTS):
+        raise ValueError(f"{path} lacks the {' or '.join(key for key in PARTS if key not in digests)} digest")
     return digests, counts
 
 
 def main():
     parser = argparse.ArgumentParser(description="digest of a layout's base layers: cells and the top metal")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef-dir", required=True, help="holds the technology LEF, for via and wire sizes")
+    parser.add_argument("--lef-dir", required=True, help="holds the technology LEF, for via and wire sizes, and the cells' LEFs")
+    parser.add_argument("--gds-dir", required=True, help="holds the cells' GDS libraries that the merge reads")
     parser.add_argument("--output", help="digest file to write")
     parser.add_argument("--compare", help="digest file that the layout must match")
     args = parser.parse_args()
@@ -367,19 +388,23 @@ def main():
         regular_nets(text, shapes, technology)
         pin_shapes(text, shapes)
         fill_shapes(text, shapes)
+        views = view_items(text, args.lef_dir, args.gds_dir)
     except (OSError, ValueError, AttributeError, IndexError, KeyError) as error:
         print(f"FAIL  base digest of {args.def_file}: {error or type(error).__name__}")
         sys.exit(1)
 
-    counts = {"cells": len(cells), **{key: shapes.counts[key] for key in sorted(shapes.counts)}}
+    counts = {"cells": len(cells), **{key: shapes.counts[key] for key in sorted(shapes.counts)}, "view files": len(views)}
+    parts = {"cells": digest(cells), "shapes": digest(shapes.items), "views": digest(views)}
     lines = [f"# base digest of {Path(args.def_file).name}, written by checks/base_digest.py",
              "# cells: master, place and orientation of every component, fill, taps and macros included",
              f"# shapes: wires, pins and fill on {', '.join(METALS)} and the vias of {', '.join(CUTS)},"
              " by their geometry alone",
-             f"cells {digest(cells)}",
-             f"shapes {digest(shapes.items)}"]
+             "# views: the LEF files of the masters in use and the technology, and the GDS libraries",
+             f"cells {parts['cells']}",
+             f"shapes {parts['shapes']}",
+             f"views {parts['views']}"]
     lines += [f"count {key} {value}" for key, value in counts.items()]
-    print("\n".join(lines[3:]))
+    print("\n".join(lines[4:]))
     if args.output:
         Path(args.output).write_text("\n".join(lines) + "\n")
 
@@ -390,11 +415,11 @@ def main():
             print(f"FAIL  reference digest: {error}")
             sys.exit(1)
         failed = False
-        for part, ours in (("cells", digest(cells)), ("shapes", digest(shapes.items))):
+        for part, ours in parts.items():
             if ours != reference[part]:
                 changed = [f"{key} {reference_counts.get(key, 0)} against {counts.get(key, 0)}"
                            for key in sorted(set(counts) | set(reference_counts))
-                           if counts.get(key, 0) != reference_counts.get(key, 0) and (key == "cells") == (part == "cells")]
+                           if counts.get(key, 0) != reference_counts.get(key, 0) and COUNTED.get(key, "shapes") == part]
                 print(f"FAIL  {part} differ from {args.compare}{': ' + ', '.join(changed) if changed else ''}")
                 failed = True
             else:

@@ -21,6 +21,8 @@ SPARE_TIES = {"tielo": ("L", "lo"), "tiehi": ("H", "hi")}
 # a cluster's cells fit in a box of this size, which is also the tolerance on its centre
 SPARE_BOX = 4.0
 SPARE_REACH = 20.0
+SPARE_COUNT = 500
+SPARE_SHARE = (1.0, 2.0)
 SUPPLIES = ("VDD", "VSS")
 # the technology LEF's M7 spacing for shapes wider than 0.032 um
 M7_SPACING = 0.072
@@ -648,6 +650,10 @@ def check_spares(layout, config, sizes, pins, core, check):
     check.expect(clusters and not floating, f"every spare input on a tie net of its own cluster"
                  f"{': ' + ', '.join(floating[:6]) if floating else ''}")
     check.expect(clusters and not loaded, f"no spare output loaded{': ' + ', '.join(loaded[:6]) if loaded else ''}")
+    foreign = [f"{inst} {pin} on {cluster}_{suffix}" for cluster in sorted(clusters) for suffix in ("lo", "hi")
+               for inst, pin in layout.nets.get(f"{cluster}_{suffix}", []) if inst not in clusters[cluster].values()]
+    check.expect(clusters and not foreign, f"no pin outside its cluster on a spare tie net"
+                 f"{': ' + ', '.join(foreign[:6]) if foreign else ''}")
     check.expect(clusters and not unclocked, f"every spare flop a sink of core_clk through buffers and inverters alone"
                  f"{': not ' + ', '.join(unclocked[:6]) if unclocked else ''}")
 
@@ -674,7 +680,10 @@ def check_spares(layout, config, sizes, pins, core, check):
     spare_cells = sum(map(len, clusters.values()))
     logic = sum(1 for part in layout.components.values() if part["place"] and part["master"] in sizes
                 and not sizes[part["master"]][2] and not re.match(r"(FILLER|DECAP|TAPCELL)", part["master"]))
-    print(f"note  {spare_cells} spare cells, {100 * spare_cells / max(logic, 1):.2f}% of {logic} placed cells besides fill and taps")
+    share = 100 * spare_cells / max(logic, 1)
+    check.expect(spare_cells >= SPARE_COUNT and SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f"{spare_cells} spare cells, {share:.2f}% of {logic} placed cells besides fill and taps, at least "
+                 f"{SPARE_COUNT} and {SPARE_SHARE[0]:g}% to {SPARE_SHARE[1]:g}%")
 
 
 def main():
