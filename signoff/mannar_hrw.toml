@@ -56,3 +56,8 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, so byte address bits 1 and 0 are ignored, as the interface specification says"
+
+# release 2.3's drop margin: the worst rail at full load at most 2.8%, inside the specification's 3%
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.8
