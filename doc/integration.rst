@@ -74,9 +74,9 @@ all of its views together. Against release 1.x:
   derived at 46% from the release 2.0 netlist. The pins keep their edges,
   layers and order, and they are spread over the longer edges by the same
   script, so their positions change.
-* The bump lattice is placed from the north edge. The block's origin must lie
-  22.5 um east and 19.86 um north of a VDD pad centre (15 um north in release
-  1.x). Pads, bars and feed points are otherwise drawn as before.
+* The bump lattice is placed from the north edge. A VDD pad centre must lie
+  22.5 um east and 19.86 um north of the block's origin (15 um north in
+  release 1.x). Pads, bars and feed points are otherwise drawn as before.
 * The latency is unchanged, nominally 9 cycles and at most 14 while the sink
   is ready. The output now stores the extra beat of a growing frame, so frames
   leave back to back where release 1.x idled the output for a cycle, and the
@@ -309,9 +309,12 @@ include.
 type (``build/reports/spares.rpt``) and every spare cell with its place,
 orientation and state (``build/reports/spares.tsv``). ``make base-digest``
 writes the digest of the layout's base, every cell's master, place and
-orientation and every shape on M5 to M7 and V4 to V6. The copies of both from
-the release 2.3 run are kept under ``eco/``, and a metal revision must start
-from a rebuilt database whose digest equals the committed one.
+orientation and every shape on M5 to M7 and V4 to V6. The copies from the release
+2.3 run are kept as ``eco/base_2_3.digest``, ``eco/spares_2_3.rpt`` and
+``eco/spares_2_3.tsv``, and a metal revision must start from a rebuilt
+database whose digest equals the committed one. The digest also covers the
+kit's LEF files of the masters in use and its GDS libraries, so a rebuild on
+changed kit views fails it.
 
 Hand-off views
 --------------

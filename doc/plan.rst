@@ -595,7 +595,7 @@ Between two columns a cell lies up to 12.5 um off a column, so every cell must
 lie within √(20² − 12.5²) = 15.6 um of a lattice row north or south of it to
 be within 20 um of a cluster. The rows below the macro row span 71 um, from
 the core's south edge to the macro row's lowest cell row, so three lattice
-rows cover them when the first lies 6.5 to 16.7 um above the south edge. The
+rows cover them when the first lies 5.4 to 15.6 um above the south edge. The
 origin puts it 10.5 um above, which leaves the south edge and the band under
 the macro row both 10.5 um from a lattice row. Seven columns 150 um apart fill the 174 um core width with 12
 um to spare at each side, so one column lies 12 um from the east edge. The
@@ -605,7 +605,7 @@ corner.
 A lattice point whose cluster would not fit on free rows (the macro row, its
 halos, the maps' corner) moves to the nearest place where it fits within half
 a pitch, since a cluster there still serves the cells around the point, and
-is skipped beyond that. On the release 2.3 layout 21 points fit where they
+is skipped beyond that. On the release 2.3 layout 24 points fit where they
 fall, four move by 3.0 to 11.0 um (west of the upper map, west of the L1 pair
 and twice east of the next-hop pair), and seven inside the macro row are
 skipped. The channels between macros hold no rows, so no channel needs a
@@ -640,8 +640,8 @@ over a pad.
 
 The macro row and the northern row of pads keep their places against the
 north edge on every outline. The bump lattice is therefore placed from the
-die's north edge, with a VDD pad centre 2.41 um above it, which puts the
-block's origin 22.5 um east and 19.86 um north of a VDD pad centre on the
+die's north edge, with a VDD pad centre 2.41 um above it, which puts a
+VDD pad centre 22.5 um east and 19.86 um north of the block's origin on the
 release 2.0 outline (15 um north on release 1.x), and the M6 straps are
 counted from the core's north edge.
 
