@@ -888,6 +888,98 @@ concern the metal revision and stay open until release 2.4 covers them.
      - the drop record of release 2.3 and the sign-off's drop check at both
        grades
 
+The changed specification (the Spare cells section, the grid change of the
+Power grid section and the scan paragraph of the Mannar-HRW specification, the
+integration notes' spare and scan sections), the flow and check scripts of
+both changes and runs 027 and 028 were then read against the requirements and
+the plan by a reader with no part in them, at commit 886b765. Eight faults
+were found (R66 to R73), and one weakness that concerns release 2.4 (R74).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R66
+     - The 12,299 ``core_clk`` flops stitch as 14 chains of 820 and one of
+       819, and the short one was chain 0 at the west edge. The spare flop
+       nearest the register port, where the ``CONTROL`` flop of release 2.4
+       belongs, lies 0.54 um from chain 14, which held 820. Joining it gives
+       chains of 819 to 821 and fails the floorplan check's balance rule,
+       and release 2.4 may move no chain.
+     - medium
+     - Where the count does not divide, the stitch makes the eastern chains
+       the short ones, so chain 14, which passes the register port's
+       cluster, holds 819.
+     - the chain lengths of ``make check-floorplan`` on the release layout;
+       the scan shift simulation of release 2.4
+   * - R67
+     - The job's drop target of 2.8% stood in no check: the configurations
+       hold only the specification's 3%, so a release at 2.9% would give
+       SIGNOFF PASS. The spare count of at least 500 was printed as a note.
+     - medium
+     - Both configurations carry a goal of at most 2.8% on the worst drop,
+       and the floorplan check fails below 500 spares or outside 1% to 2% of
+       the placed cells.
+     - the sign-off's goals check at both grades; ``make check-spares``
+   * - R68
+     - The base digest covered cell names, places and orientations but not
+       the kit's views. A kit update that changes a cell's GDS or M1 pins
+       under the same name would leave the digest equal while the metal
+       revision's masks meet other cells on the wafers.
+     - medium
+     - The digest also covers the LEF files of the masters in use with the
+       technology LEF, and the GDS libraries that the merge reads.
+     - ``make base-digest``, seen to fail on the views alone on a copy of the
+       libraries with one file changed
+   * - R69
+     - A functional input moved onto a spare tie net passed the spare rule,
+       which only looked at the spare cells' own pins.
+     - low
+     - Every pin on a cluster's tie nets must belong to that cluster.
+     - ``make check-floorplan`` on ``tests/cases/spare_tie_bad.awk``
+   * - R70
+     - The lattice derivation gave 6.5 to 16.7 um for the first row, a
+       figure in the die's frame. At 16.7 um above the core edge a cell
+       between two columns on the south edge lies 20.9 um from a cluster.
+     - low
+     - Restated as 5.4 to 15.6 um from the core's south edge.
+     - the Spare cells section; the distance rule of the floorplan check
+   * - R71
+     - The specification counted 21 lattice points in place, 4 moved and 7
+       skipped, 32 of 35 points; the flow's log gives 24 in place.
+     - low
+     - Corrected to 24.
+     - the flow's log in run 027
+   * - R72
+     - The integration notes named copies of the digest and spare report
+       under ``eco/`` that no step wrote.
+     - low
+     - The release record commits them under named files, which the notes
+       give.
+     - the release 2.3 record
+   * - R73
+     - The integration notes and the specification placed the block's origin
+       22.5 um east and 19.86 um north of a VDD pad centre. The grid and the
+       feed points put the pad centre at that offset from the origin, so the
+       stated reading places the pad rows 10.28 um off and no pad on its bars.
+     - low
+     - Both now give a VDD pad centre 22.5 um east and 19.86 um north of the
+       block's origin, as the Power section does.
+     - the integration notes
+   * - R74
+     - The spare rule requires every spare input tied and every spare output
+       open, so it fails by construction on a layout whose ECO has used
+       spares.
+     - low
+     - Release 2.4 must give the rule the used state that the spare report
+       already has, from the ECO's list of cells.
+     - open until release 2.4: the floorplan check on the ECO layout
+
 Weaknesses found during implementation
 --------------------------------------
 
