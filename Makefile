@@ -166,10 +166,12 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 	$(call write_status,detailed route,$(REPORT_DIR)/5_route.func.rpt)
 
 # hold ECO on the routed database on extracted wires, in the functional mode and then in scan
-# shift, which the final stage then takes as its route
+# shift, which the final stage then takes as its route; inputs are repaired ECO_INPUT_HOLD_OFFSET ps
+# harder, since the reference register of the port budgets differs from the one that sign-off takes
 ECO_HOLD_MARGIN_FUNC = 6.5
 ECO_HOLD_MARGIN_SCAN = 6.5
-STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN)
+export ECO_INPUT_HOLD_OFFSET = 12
+STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN) $(ECO_INPUT_HOLD_OFFSET)
 eco: $(LAYOUT_DIR)/5_eco.def
 $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def
 	rm -f $(LAYOUT_DIR)/5_eco.* $(LAYOUT_DIR)/6_*

@@ -8,6 +8,15 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The port budgets count from the register nearest the mean clock arrival, which this session
+# picks over both corners and among the macros too, while sign-off picks it at FF alone and
+# without them. On the release 2.3 layout the register taken here saw the clock 11.2 ps later at
+# FF than the one that sign-off took, so the inputs' hold is repaired here against data that
+# arrives ECO_INPUT_HOLD_OFFSET ps earlier than the constraints give.
+set offset [expr {-$::env(ECO_INPUT_HOLD_OFFSET)}]
+set_input_delay {*}$core_reference -min $offset [concat $packet_in $packet_out_ready $core_scan_in]
+set_input_delay {*}$axil_reference -min $offset [concat $register_in $axil_scan_in]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
