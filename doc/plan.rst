@@ -523,6 +523,17 @@ data inputs. Those margins were tried at 14.5 ps and gave 4,585 hold cells,
 none of them added by the ECO, so they stay at 5 ps and the ECO's margin is
 the one that protects the sign-off.
 
+The port budgets count from the register nearest the mean clock arrival. The
+flow's sessions load both corners and count the macros' clock pins among the
+candidates, while the sign-off picks the register at each corner alone and
+without the macros, so the two can time the inputs against different
+registers. On the release 2.3 layout the flow's reference saw the clock
+11.2 ps later at FF than the sign-off's, and an input that the ECO left at
++6.57 ps read -1.15 ps in the sign-off. From release 2.3 the ECO therefore
+repairs the inputs' hold against data 12 ps earlier than the constraints
+give, which added 77 delay cells and gave +4.50 ps in the sign-off on that
+layout.
+
 After the repair the flow recovers power at SS alone, downsizing cells or
 moving them to LVT where setup slack remains above the repair's own allowance
 for the wires to come. It may use the kit's weakest sizes (xp33 to xp67),
