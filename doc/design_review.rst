@@ -861,7 +861,7 @@ concern the metal revision and stay open until release 2.4 covers them.
        specification): 12 um east and 10.5 um north of the core corner, a
        point without room moves up to half a pitch, and four unit clusters
        are added. The placed lattice gives 32 clusters and 512 cells, every
-       cell within 17.5 um of a cluster. No macro channel holds rows, so none
+       cell within 17.7 um of a cluster. No macro channel holds rows, so none
        needs a cluster.
      - the spare rule of ``make check-floorplan``, seen to fail on a copy
        without one cluster and on one with a floating spare input;

@@ -21,11 +21,13 @@ grades. Against release 2.2:
   spare flops are sinks of the ungated ``core_clk`` tree and lie on no scan
   chain, and the scan chain description lists them as unstitched.
 * The grid carries more VSS straps on M6 over the maps and joins a VDD strap
-  in the north-west corner to its pad, which lowers the drop at full load
-  (see Power).
+  in the north-west corner to its pad, which lowers the worst drop at full
+  load from 2.96% to 2.10% at 1.2 GHz and from 2.72% to 1.92% at 1.1 GHz.
 * The design was placed and routed afresh, so the insertion delays, the
   reference registers of the port budgets, the timing models, the scan chains
-  and the hold cells change.
+  and the hold cells change. The spare flops hang on the ungated tree all
+  over the die and the tree is deeper, so the registers see ``core_clk``
+  about 45 ps later at SS than in release 2.2 (see Clock insertion delay).
 
 Changes in release 2.2
 ----------------------
@@ -153,7 +155,7 @@ Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 ``core_clk``  registers  12,331  311.0    279.5    334.4    177.8    158.5    189.3
 ``core_clk``  macros     8       352.2    332.5    374.2    193.2    181.5    206.5
-``axil_clk``  registers  107     355.6    355.2    356.1    205.5    205.0    206.4
+``axil_clk``  registers  107     355.6    355.2    356.1    205.6    205.0    206.4
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
 The macros' clocks pass through the clock gates of their wrappers, each moved
@@ -168,20 +170,20 @@ and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
 (``u_delay/data_5[165]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/write_address_q[8]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
+``u_axil/write_address_q[3]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
 files of both grades.
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
 ``core_clk``  289.6         166.0
-``axil_clk``  335.3         194.1
+``axil_clk``  335.4         194.1
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
 MAC's packet-out registers so that ``core_clk`` reaches them 289.6 ps after it
 reaches the block's ``core_clk`` pin at SS, and 166.0 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 335.3 ps
+registers that drive and take the register port must see ``axil_clk`` 335.4 ps
 after the block's ``axil_clk`` pin at SS, and 194.1 ps after at FF, in both
 grades. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
@@ -403,7 +405,7 @@ Output                    SS (ps)    FF (ps)
 ``m_axis_tdata[0]``       458.0      248.6
 ``m_axis_tdata[511]``     418.1      232.0
 ``s_axis_tready``         423.8      240.8
-``s_axil_rdata[0]``       515.1      294.0
+``s_axil_rdata[0]``       515.2      294.0
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
@@ -411,8 +413,8 @@ Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
 ``s_axis_tvalid``         21.1          8.2           196.4        115.5
 ``s_axis_tdata[0]``       -58.5         -45.4         180.0        114.8
-``m_axis_tready``         34.9          12.6          199.3        119.7
-``s_axil_wdata[0]``       -160.0        -103.1        250.0        155.1
+``m_axis_tready``         34.9          12.6          199.3        119.8
+``s_axil_wdata[0]``       -141.8        -94.2         234.5        147.6
 ``core_rst_n``            -80.0         -42.6         208.0        120.9
 ========================  ============  ============  ===========  ===========
 

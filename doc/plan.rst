@@ -623,10 +623,10 @@ skipped. The channels between macros hold no rows, so no channel needs a
 cluster. One more cluster stands at the nearest free place to the centre of
 each of the register port (``u_axil`` and ``u_regs``), the walker, the label
 builder and the output stage as global placement leaves them. That gives 32
-clusters and 512 spare cells, 1.28% of the 39,916 placed cells besides fill
-and taps, where the plan's estimate of about 37 clusters counted a cluster
-for each macro channel. Every placed cell, fill and taps included, lies
-within 17.5 um of a cluster centre.
+clusters and 512 spare cells, 1.27% of the 40,352 placed cells besides fill
+and taps. An earlier estimate of about 37 clusters had counted a cluster for
+each macro channel. Every placed cell, fill and taps included, lies
+within 17.7 um of a cluster centre.
 
 The spares add 47.6 um2 of cells. The floorplan's utilization of the
 synthesized cells and macros stays 46.08%, and 46.32% with the spares.
