@@ -268,6 +268,21 @@ its RTL. ``make check-mix`` gave 100% on the RTL and 72.8% on its broken copy.
 The idle check gave 2.9% at both grades, on the sign-off's full-load window,
 which now both configurations state.
 
+Sign-off of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 keeps the release 2.2 RTL and the locked testbench, on a new
+layout with 512 spare cells (``runs/029_release_2_3.rst``). Every run passed
+at 909 ps and at 833 ps on the RTL and on the synthesized and routed
+netlists, with 100% throughput and 14 cycles of latency in the workload run,
+100% of lines and branches, and 29 of 30 drawn mutants and 20 of 20 control
+mutants caught, the survivor being the register-port mutant described above.
+The spare cells are not in the RTL. The sign-off's equivalence and RTL
+checks, the placed netlist's equivalence with the RTL, the gate-level runs,
+the scan shift simulation of the 12,406 stitched flops and the four-state
+reset simulation all passed with them in the netlist, and none needed a
+change for them. The idle check gave 3.3% at both grades.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
