@@ -132,13 +132,16 @@ read is outstanding. A write to a read-write register takes the bytes that
 ``s_axil_wstrb`` enables. Writes to read-only registers and counters are
 ignored and answered OKAY. An address with no register is answered DECERR,
 and a read of it returns 0. SLVERR is kept for a table command with a code of
-5 to 7 and for accesses that a core reset cuts short.
+5 to 7 and for accesses that a core reset cuts short. Offset 0x008 holds no
+register up to release 2.3 and is answered DECERR there. From release 2.4 it
+holds ``CONTROL`` and is answered OKAY.
 
 ======  ===================  ======  ==========  ===================================================
 Offset  Register             Access  Reset       Contents
 ======  ===================  ======  ==========  ===================================================
 0x000   ``ID``               RO      0x4D485257  block identifier
 0x004   ``CONFIG``           RO      4           bits 2:0 ``PUSH_DEPTH``
+0x008   ``CONTROL``          RW      0           bit 0 ``KEEP_IP_HEADER``, other bits read 0 (release 2.4)
 0x010   ``TABLE_INDEX``      RW      0           bits 8:0 entry index, other bits read 0
 0x014   ``TABLE_DATA_LO``    RW      0           entry bits 31:0
 0x018   ``TABLE_DATA_HI``    RW      0           entry bits 63:32
@@ -155,6 +158,15 @@ Offset  Register             Access  Reset       Contents
 0x124   ``MTU_EXCEEDED``     RC      0           sent with the MTU flag
 0x128   ``PASS_THROUGH``     RC      0           frames of another ethertype
 ======  ===================  ======  ==========  ===================================================
+
+``CONTROL`` is written when ``s_axil_wstrb[0]`` is set, and bits 31:1 are
+not stored. With ``KEEP_IP_HEADER`` at 1 a frame whose last label is popped
+keeps its IP header unchanged in uniform mode as well as in pipe mode (see the
+Rewrite section of the Mannar-HRW specification). Each frame uses one value of
+the bit. A frame whose first beat is accepted at the input after the write
+response of a ``CONTROL`` write uses the new value. A frame whose first beat
+was taken at the output before that write was accepted used the old value.
+For a frame in between either value may be used.
 
 The counters are 32 bits wide, wrap, and are cleared by a read (RC). A counter
 event in any cycle is counted exactly once: either in the value that a read
@@ -213,7 +225,7 @@ Each reset must be held low for at least 16 rising edges of ``core_clk``
 overlap in any way. Table contents survive both.
 
 ``core_rst_n`` clears the packet pipeline, the registers of the table
-interface and the counters. Frames in flight are lost. A frame that was partly
+interface, ``CONTROL`` (from release 2.4) and the counters. Frames in flight are lost. A frame that was partly
 sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid`` is low from the
 first edge that samples the reset low. ``s_axis_tready`` comes from a
 register, so it is low from the first edge that samples ``core_rst_n`` low
@@ -237,7 +249,8 @@ before the register port samples the reset, but it is carried out whole or not
 at all. A response that was already valid before that edge keeps its OKAY.
 
 ``axil_rst_n`` clears the register port's protocol state. The registers of
-the table interface and the counters keep their values. Responses that are
+the table interface, ``CONTROL`` (from release 2.4) and the counters keep
+their values. Responses that are
 pending are dropped (``s_axil_bvalid`` and ``s_axil_rvalid`` fall), and while
 it is low the register port accepts no transfer. An access that was
 outstanding when the reset began may or may not take effect, but a table

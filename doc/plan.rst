@@ -177,6 +177,16 @@ and the header checksum is updated incrementally (RFC 1624, equation 3), and
 the IPv6 hop limit is set to the new TTL. In pipe mode the IP header is left as
 it is. A push onto an unlabelled frame leaves its IP header unchanged.
 
+From release 2.4, when bit 0 of the ``CONTROL`` register (``KEEP_IP_HEADER``)
+is 1, the IP header after the last pop is left as it is in uniform mode too:
+the IPv4 TTL and header checksum and the IPv6 hop limit are not rewritten.
+The bit gates only that header write. Every other part of the rewrite, and
+every drop decision in particular, is made exactly as with the bit at 0, so a
+frame whose bytes end inside the IP header after its last pop is still
+dropped as truncated. Each frame uses one value of the bit, under the
+ordering rule that the Mannar-HRW interface specification gives for a
+``CONTROL`` write.
+
 Each drop increments one counter, that of the first cause met in the order of
 the steps above. A frame is never partly sent: its drop is decided before its
 first beat reaches the output stage, which then discards all its beats.
