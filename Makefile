@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: eco-sources eco-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-flow signoff clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -414,6 +414,30 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -qx 'FAIL  no pin outside its cluster on a spare tie net: _[0-9]*_ A on spare_r0c0_lo' $(REPORT_DIR)/spare_tie_bad.log
 	grep '^FAIL' $(REPORT_DIR)/spare_tie_bad.log
 
+# release 2.4: the locked sources of release 2.3 copied into the build folder with the patches
+# of eco/ applied in order, and the bench's cases written again from the patched copy
+ECO_DIR = build/eco2
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+STAMP_eco_sources = $(ECO_PATCHES) $(sort $(shell find rtl tb tests model models -type f -not -path '*/__pycache__/*'))
+eco-sources: $(ECO_SRC)/.built
+$(ECO_SRC)/.built: $(STAMP_DIR)/eco_sources.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model models $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(patch)$(newline))
+	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases
+	touch $@
+
+# release 2.4 synthesis: the patched RTL with the synthesis script and constraints of release 2.3
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+STAMP_eco_synth = tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
+eco-synth: $(ECO_SYNTH_DIR)/netlist.v
+$(ECO_SYNTH_DIR)/netlist.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/netlist.v: RTL = $(ECO_RTL)
+$(ECO_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/.built $(PLATFORM_DIR)/.built
+	$(synthesize)
+
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
 # function checks of sign-off at the 1.1 GHz grade, then the flow's part at both grades
 SIGNOFF_FUNCTION = design,bench,coverage,mutants
@@ -442,7 +466,7 @@ signoff: gds check-layers handoff check-design-grades spare-report base-digest
 	$(call signoff_each,,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv \
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv $(ECO_DIR) \
 	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
 
 # checks of the targets that sign-off does not measure, on the final layout where there is one and
