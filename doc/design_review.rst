@@ -875,8 +875,10 @@ concern the metal revision and stay open until release 2.4 covers them.
      - low
      - The bit gates only the header write, and the drop decision is made as
        with the bit at 0.
-     - open until release 2.4: a case of its testbench with that frame at the
-       bit's value 1, on the patched RTL and on the ECO netlist
+     - the control set of the release 2.4 testbench, whose frames cut
+       inside the 20 header bytes after the last pop are dropped with the bit
+       at 1 (twelve of them in uniform mode), on the patched RTL; on the ECO
+       netlist by the gate-level check of the release 2.4 configurations
    * - R65
      - The plan traced the north-west drop to the maps and the register port,
        but the register port lies east of the macro row, about 130 um away.

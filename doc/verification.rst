@@ -605,6 +605,80 @@ them reads otherwise.
   ``s_axis_tready`` does not name. The testbench does not judge where a hold
   falls.
 
+Release 2.4 testbench
+---------------------
+
+Release 2.4 adds the ``CONTROL`` register at 0x008, whose bit 0,
+``KEEP_IP_HEADER``, keeps the IP header after the last pop in uniform mode.
+The testbench, the case generator and the reference model of release 2.3 stay
+as they are. ``eco/0_model.patch`` and ``eco/1_tests.patch`` change copies of
+them, which ``make eco-sources`` builds in ``build/eco2/src`` beside the
+patched RTL. The patched generator writes the cases there and the patched
+testbench reads them from there. The cases of every release 2.3 run come out
+unchanged and run with the bit at 0, the workload run included at 100% of
+full rate and a latency of 14 cycles. The model takes the bit as an argument
+of the rewrite, and its self-test checks both values
+(``python3 build/eco2/src/model/hrw_model.py --self-test``).
+
+The list still holds twelve runs. The new ``control`` case set runs after the
+registers run in the same simulation (``+test=registers,control`` in
+``eco/design.json``).
+
+==========================  ==================================================================
+Run                         What release 2.4 adds
+==========================  ==================================================================
+``test=registers``          ``CONTROL`` reads 0 after power-up. Writes with the strobe
+                            patterns that set, clear and keep bit 0, with the other bits set
+                            and clear, and at each of the four byte addresses of the word,
+                            each read back (bits 31:1 read 0). Writes of 0x004, 0x00C, 0x108
+                            and 0x808 leave it alone. Reads and writes at 0x008 are answered
+                            OKAY, and 0x024 takes its place in the list of unmapped
+                            addresses. Before each of the run's three resets (core, both,
+                            port) ``CONTROL`` is set to 1, and the first access after the
+                            reset reads it: 0 after a core reset and after both, 1 after the
+                            port reset alone.
+``test=registers,control``  the control set, 774 frames in twelve segments and 24 operations,
+                            described below
+``test=reset_min``          a write of 1 to ``CONTROL`` met by each of the five reset variants
+                            at every delay up to the span of a table write. ``CONTROL`` must
+                            then read 0 after a write answered SLVERR or answered before a
+                            core reset, 1 after a write accepted after the reset or answered
+                            before the port reset alone, and 0 or 1 after a write whose
+                            response the port reset dropped. No frame follows these cases.
+==========================  ==================================================================
+
+The control set loads tables built as those of the other runs. Its first four
+segments send 68 frames each: for IPv4 and IPv6 in uniform and
+pipe mode, six frames whose last label is popped, three cut inside the 20
+header bytes that the rewrite reads (dropped as truncated with either value
+of the bit) and, for each version, two cut after them (an IPv6 header or IPv4
+options cut short, which are sent), two frames dropped for their TTL, two for
+their payload, and 24 frames of the mix that the gaps and access runs send. The bit is 0 in
+the first segment and 1 in the second, with the source always valid and the
+sink always ready. The third keeps the bit at 1 by a write of 0xFFFFFFFE with
+strobes 1110 and the fourth clears it with strobes 0001, both with random
+source gaps and output stalls. The next two segments send 270 and 160
+frames, three in four of them one-beat frames that pop their last label in
+uniform mode, with a ``CONTROL`` write every 30 and 35 frames during the
+traffic (eight and four writes, the second segment with gaps and stalls).
+Six short segments follow, each behind a reset of minimum length: the core
+reset alone, the port reset alone, both, the core reset first and the port
+reset first, with ``CONTROL`` at 1 before each, and a read of ``CONTROL`` or a
+write of it in the first cycle after the reset.
+
+Every ``CONTROL`` write and every reset starts an epoch, as a table write
+does in the table and access runs, and each frame has one expectation for
+each epoch. A frame whose first beat was accepted after the write response
+of an epoch (or after the reset) must match that epoch or a later one, and a
+frame whose first beat left before the next write was accepted must match
+that epoch or an earlier one. All the header bytes lie in the first beat, so
+a frame that mixes the two values (a TTL kept and a checksum rewritten) fails
+against both. The segments that follow a write or a reset wait for it to
+finish, so all their frames are bound to one value. The drops are taken from
+the expectation with the bit at 0, and the generator stops when a frame's
+drop or MTU flag differs between epochs, so a frame cut inside its header
+must be dropped with the bit at 1 as well (design review R64).
+
 Limits of the testbench
 -----------------------
 
@@ -693,4 +767,13 @@ spare rule of the floorplan check   a copy of the placed DEF without cluster ``s
                                     alone, run by ``make ci`` every time
 counter high bits (drops run)       a copy of the RTL with bit 16 of ``DROP_PAYLOAD`` held at 0,
                                     failed on that counter's count and its high bits
+release 2.4 self-test of the model  the bit ignored, the bit also lifting the truncation drop after
+                                    the last pop, and the IPv6 hop limit rewritten with the bit at
+                                    1, each failed
+release 2.4 testbench cases         the release 2.3 RTL failed ``registers,control`` and
+                                    ``reset_min``; so did faulty copies of a change of the
+                                    project's own (the bit applied 32 cycles late, not cleared by
+                                    the core reset, written without ``s_axil_wstrb[0]``, not gating
+                                    the IPv6 hop limit, lifting the truncation drop), each in the
+                                    cases that it concerns (``runs/029_release_2_4_testbench.rst``)
 ==================================  ==============================================================
