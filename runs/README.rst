@@ -452,3 +452,14 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers; DRC not run
      - drop at full load 2.04% VDD, 2.09% VSS at 833 ps; 1.87%, 1.92% at 909 ps
      - ``028_drop_margin.rst``
+   * - release 2.4 testbench on the patched RTL and on the release 2.3 RTL (bench check only)
+     - 3f51426 (testbench and model patches), 24c80db (RTL patch)
+     - testbench on the RTL: twelve of twelve runs pass on the patched RTL; two fail on release 2.3
+       (``registers,control`` and ``reset_min``, every access at 0x008 answered DECERR)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``029_release_2_4_testbench.rst``
