@@ -596,3 +596,99 @@ check-rate-trace: $(KIT_MODELS)
 	! python3 checks/rate_trace.py --log $(CHECK_DIR)/rate_trace_bad.log --work $(CHECK_DIR)/rate_trace_bad \
 	  > $(CHECK_DIR)/rate_trace_bad.out
 	grep '^FAIL rate_trace' $(CHECK_DIR)/rate_trace_bad.out
+
+# Release 2.4: metal ECO on the release 2.3 layout. The patched RTL's netlist comes from
+# eco-synth; the changed logic is mapped onto spare cells, their pins are reconnected and only
+# the touched nets are routed, on M4 and below, in a session where every other net is fixed.
+include tools/eco.mk
+
+.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-layout eco2-report
+
+ECO2_DIR = build/eco2
+ECO2_SRC ?= $(ECO2_DIR)/src
+ECO2_NETLIST ?= $(ECO2_DIR)/synth/netlist.v
+ECO2_PATCH = $(ECO2_DIR)/patch
+ECO2_LAYOUT = $(ECO2_DIR)/layout
+ECO2_REPORTS = $(ECO2_DIR)/reports
+ECO2_FLOW_DIR = $(ECO2_DIR)/flow
+ECO2_RESULTS = $(ECO2_FLOW_DIR)/results/asap7/mannar_hrw/base
+ECO2_DIGEST ?= $(firstword $(wildcard eco/base_2_3.digest) $(REPORT_DIR)/base.digest)
+ECO2_TOP_LAYER = M4
+ECO2_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
+ECO2_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef)
+
+# the rebuilt release 2.3 layout must be the released one
+eco2-start: $(ECO2_DIR)/start.log
+$(ECO2_DIR)/start.log: $(LAYOUT_DIR)/6_final.def $(ECO2_DIGEST)
+	mkdir -p $(ECO2_DIR)
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $< --compare $(ECO2_DIGEST) > $@.new \
+	  || { grep FAIL $@.new; echo "ECO: the rebuilt base differs from $(ECO2_DIGEST)"; exit 1; }
+	mv $@.new $@
+
+# registers whose inputs the patched RTL changes, proven, and their new logic as cones over
+# nets of the layout
+eco2-cones: $(ECO2_PATCH)/cones.v
+# the release 2.3 netlist is read as it stands, so that no flow stage runs again here
+$(ECO2_PATCH)/cones.v: flow/eco_cones.py flow/eco_netlist.py $(ECO2_DIR)/start.log $(ECO2_NETLIST)
+	mkdir -p $(ECO2_PATCH)
+	python3 flow/eco_cones.py --top $(TOP) --before $(SYNTH_DIR)/netlist.v --after $(ECO2_NETLIST) \
+	  --layout $(LAYOUT_DIR)/6_final.v --def $(LAYOUT_DIR)/6_final.def --liberty $(SLOW_LIBS) \
+	  --rtl $(RTL) --patched-rtl $(addprefix $(ECO2_SRC)/,$(RTL)) \
+	  --spare-masters $(addsuffix _ASAP7_75t_L,$(ECO2_SPARES)) --spare-liberty $(ECO2_PATCH)/spares.lib \
+	  --boundary $(ECO2_PATCH)/boundary.json --proof $(ECO2_PATCH)/changed_proof.v --cones $@.new | tee $(ECO2_PATCH)/cones.log
+	mv $@.new $@
+
+eco2-map: $(ECO2_PATCH)/mapped.v
+$(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/cones.v tools/eco.mk
+	$(call eco2_map,$<,$(ECO2_PATCH)/spares.lib,$@)
+
+# spares nearest to the pins that they serve, the new flop on a chain, proven against the netlist
+eco2-bind: $(ECO2_PATCH)/edits.tcl
+$(ECO2_PATCH)/edits.tcl: flow/eco_bind.py $(ECO2_PATCH)/mapped.v $(REPORT_DIR)/spares.tsv $(LAYOUT_DIR)/scan_chains.txt
+	python3 flow/eco_bind.py --top $(TOP) --after $(ECO2_NETLIST) --layout $(LAYOUT_DIR)/6_final.v \
+	  --def $(LAYOUT_DIR)/6_final.def --liberty $(SLOW_LIBS) --boundary $(ECO2_PATCH)/boundary.json \
+	  --mapped $(ECO2_PATCH)/mapped.v --spares $(REPORT_DIR)/spares.tsv --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --nets $(ECO2_PATCH)/nets.txt --chains-out $(ECO2_PATCH)/scan_chains.txt --cells-out $(ECO2_PATCH)/cells.tsv \
+	  --proof $(ECO2_PATCH)/bind_proof.v --edits $@.new | tee $(ECO2_PATCH)/bind.log
+	mv $@.new $@
+
+$(REPORT_DIR)/spares.tsv: $(LAYOUT_DIR)/6_final.def
+	$(MAKE) --no-print-directory spare-report
+
+eco2-edit: $(ECO2_LAYOUT)/1_edit.def
+$(ECO2_LAYOUT)/1_edit.def: flow/eco_edit.tcl $(ECO2_PATCH)/edits.tcl tools/eco.mk
+	mkdir -p $(ECO2_LAYOUT)
+	$(call eco2_laypnr,flow/eco_edit.tcl,$(ECO2_LAYOUT)/1_edit.log,ODB_FILE=$(RESULTS)/6_final.odb \
+	  ECO_EDITS=$(ECO2_PATCH)/edits.tcl ECO_NETS=$(ECO2_PATCH)/nets.txt OUTPUT_DEF=$@)
+	grep -h '^eco edit' $(ECO2_LAYOUT)/1_edit.log
+
+# the touched nets routed in a scratch layout where every other net is special wiring, then
+# spliced back; the result must keep every other net's wiring and the base digest
+eco2-route: $(ECO2_LAYOUT)/4_route.def
+$(ECO2_LAYOUT)/4_route.def: flow/eco_hold_nets.py flow/eco_route.tcl flow/eco_splice.py $(ECO2_LAYOUT)/1_edit.def
+	python3 flow/eco_hold_nets.py --def $(ECO2_LAYOUT)/1_edit.def --base $(LAYOUT_DIR)/6_final.def \
+	  --nets $(ECO2_PATCH)/nets.txt --lef-dir $(PLATFORM_DIR)/lef --top-layer $(ECO2_TOP_LAYER) \
+	  --output $(ECO2_LAYOUT)/2_scratch.def
+	$(call eco2_laypnr,flow/eco_route.tcl,$(ECO2_LAYOUT)/3_route.log,LEF_FILES="$(ECO2_LEFS)" \
+	  DEF_FILE=$(ECO2_LAYOUT)/2_scratch.def BOTTOM_LAYER=M2 TOP_LAYER=$(ECO2_TOP_LAYER) \
+	  DRC_REPORT=$(ECO2_LAYOUT)/3_route.drc OUTPUT_DEF=$(ECO2_LAYOUT)/3_routed.def)
+	grep -h 'eco route\|Number of violations' $(ECO2_LAYOUT)/3_route.log | tail -2
+	test ! -s $(ECO2_LAYOUT)/3_route.drc || { echo "ECO route: the router left violations"; exit 1; }
+	python3 flow/eco_splice.py --def $(ECO2_LAYOUT)/1_edit.def --routed $(ECO2_LAYOUT)/3_routed.def \
+	  --base $(LAYOUT_DIR)/6_final.def --nets $(ECO2_PATCH)/nets.txt --top-layer $(ECO2_TOP_LAYER) --output $@.new \
+	  | tee $(ECO2_LAYOUT)/4_splice.log
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $@.new --compare $(ECO2_DIGEST) > $(ECO2_LAYOUT)/4_digest.log \
+	  || { grep FAIL $(ECO2_LAYOUT)/4_digest.log; exit 1; }
+	grep '^pass' $(ECO2_LAYOUT)/4_digest.log
+	mv $@.new $@
+
+# setup at SS and hold at FF on extracted wires, both grades and scan shift
+eco2-timing: $(ECO2_REPORTS)/timing.done
+$(ECO2_REPORTS)/timing.done: $(ECO2_LAYOUT)/4_route.def flow/eco_database.tcl
+	mkdir -p $(ECO2_REPORTS)
+	$(call eco2_laypnr,flow/eco_database.tcl,$(ECO2_LAYOUT)/4_route.odb.log,LEF_FILES="$(ECO2_LEFS)" \
+	  DEF_FILE=$< OUTPUT_ODB=$(ECO2_LAYOUT)/4_route.odb)
+	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/4_route.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
+	  $(ECO2_REPORTS)/after.$(mode).rpt)$(newline))
+	touch $@
