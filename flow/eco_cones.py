@@ -1,15 +1,24 @@
 #!/usr/bin/env python3
 import argparse
+import copy
+import itertools
 import json
 import re
 import sys
 from pathlib import Path
 
-from eco_netlist import (MASK, Design, Floor, PatchError, Signatures, cone_module, informative, leaf_port, liberty_subset, prove, read_cells,
+import eco_netlist
+from eco_netlist import (Design, Floor, PatchError, Signatures, cone_module, informative, leaf_port, liberty_subset, prove, read_cells,
                          register_name)
 from scan_description import ScanError
 
 TOP_METAL = 4
+# search limits of the corrections inside old cones
+CONE_DEPTH = 8
+FANOUT_NETS = 40
+SOURCES = 120
+NEAR_PATTERNS = 64
+PRODUCTS = 40
 
 
 def verilog_function(function, nets):
@@ -79,6 +88,7 @@ def main():
     layout_keys = Signatures(layout)
     before_points = before_keys.endpoints()
     after_points = after_keys.endpoints()
+    after_bits = {point: value[0] for point, value in after_points.items() if value is not None}
 
     layout_leaf = {register_name(name): name for name in layout_keys.leaf_names}
     before_leaves = {register_name(name) for name in before_keys.leaf_names}
@@ -102,6 +112,87 @@ def main():
         return any(int(layer[1:]) > TOP_METAL for layer in floor.layers.get(net, ()))
 
 
+    # Fan-out of a layout net through its logic, with the inputs that it reaches: those of
+    # registers, clock gates and macros, by register name. A net that reaches a port is left out.
+    fanout_cache = {}
+
+    def fanout(net):
+        if net in fanout_cache:
+            return fanout_cache[net]
+        points, nets, order, pending = set(), {net}, [], [(net, False)]
+        while pending:
+            current, done = pending.pop()
+            if done:
+                order.append(current)
+                continue
+            pending.append((current, True))
+            for name, pin in layout.loads.get(current, []):
+                if name is None:
+                    fanout_cache[net] = None
+                    return None
+                if layout.kind(name) in ("register", "gate", "macro"):
+                    points.add((register_name(layout_keys.leaf_names[name]), pin))
+                    continue
+                for _, output in layout.outputs(name):
+                    if output and output not in nets:
+                        nets.add(output)
+                        pending.append((output, False))
+            if len(nets) > FANOUT_NETS:
+                fanout_cache[net] = None
+                return None
+        fanout_cache[net] = (points, nets, order[::-1])
+        return fanout_cache[net]
+
+    def evaluate(net, value, points, order):
+        values = {net: value}
+        for current in order[1:]:
+            name, pin = layout.drivers[current]
+            local = {input_pin: values[input_net] if input_net in values else layout_keys.of(input_net)[0]
+                     for input_pin, input_net in layout.inputs(name)}
+            values[current] = layout_keys.function(layout.instances[name][0], pin)(local)
+        return {point: values.get(net_in, layout_keys.of(net_in)[0]) for point, net_in in points_nets(points)}
+
+    def points_nets(points):
+        return [((leaf, pin), layout.instances[layout_leaf[leaf]][1][pin]) for leaf, pin in points if leaf in layout_leaf]
+
+    def holds(net, value, points, order):
+        """Whether a new value at the net gives every reached input its function in the new netlist."""
+        values = {net: value}
+        for current in order[1:]:
+            name, pin = layout.drivers[current]
+            inputs = layout.inputs(name)
+            local = {input_pin: values[input_net] if input_net in values else layout_keys.of(input_net)[0]
+                     for input_pin, input_net in inputs}
+            values[current] = layout_keys.function(layout.instances[name][0], pin)(local)
+        for leaf, pin in points:
+            instance = layout_leaf.get(leaf)
+            if instance is None:
+                return False
+            net_in = layout.instances[instance][1][pin]
+            got = values.get(net_in, layout_keys.of(net_in)[0])
+            if (leaf, pin) in changed_points:
+                if got != after_bits.get((leaf, pin)):
+                    return False
+            elif got != layout_keys.of(net_in)[0]:
+                return False
+        return True
+
+    def layout_cone(net):
+        """Nets of the layout's logic in front of a net, nearest first, with their depth."""
+        found, pending = {net: 0}, [net]
+        while pending:
+            current = pending.pop(0)
+            driver = layout.drivers.get(current)
+            if driver is None or driver[0] is None or layout.kind(driver[0]) not in ("logic", "buffer"):
+                continue
+            if found[current] >= CONE_DEPTH:
+                continue
+            for _, input_net in layout.inputs(driver[0]):
+                if input_net and input_net not in found:
+                    found[input_net] = found[current] + 1
+                    pending.append(input_net)
+        return sorted(found.items(), key=lambda item: item[1])
+
     # Endpoints outside the patched modules can differ too, where synthesis filled the RTL's
     # don't-care values otherwise. They keep their base logic, which equivalence accepts.
     # Inside them a proof decides, because random values seldom meet a wide address decode.
@@ -122,6 +213,17 @@ def main():
         print(f"eco cones: {error}", file=sys.stderr)
         return 1
     changed = sorted(names[name] for name in unproven)
+    changed_points = set(changed)
+
+    # signatures again, with patterns near those where the changed inputs differ
+    positions = 0
+    for point in changed:
+        positions |= after_points[point][0] ^ before_points[point][0]
+    eco_netlist.near([index for index in range(eco_netlist.WIDTH) if positions >> index & 1][:NEAR_PATTERNS])
+    before_keys, after_keys, layout_keys = Signatures(before), Signatures(after), Signatures(layout)
+    before_points, after_points = before_keys.endpoints(), after_keys.endpoints()
+    after_bits = {point: value[0] for point, value in after_points.items() if value is not None}
+    internal_points, internal_checked, blocked, register_pins = {}, {}, set(), []
 
     # Nets of the layout by function. A net that reaches M5 or above is no source, since its
     # new load would reroute it on the layers that must keep their masks. The old function of
@@ -153,12 +255,14 @@ def main():
                           "output": after.outputs(name)[0][0]})
 
     def build(untrusted, plain, notes):
+        internal_points.clear()
+        internal_checked.clear()
         # cones from each changed input back to nets that the layout has, or their complements
         inputs, outputs, wires, gates, expected = {}, [], {}, [], {}
         register_outputs = {net: leaf for leaf in new_leaves for _, net in after.outputs(after_leaf[leaf]) if net}
 
         def complement(key):
-            return (MASK ^ key[0], key[1])
+            return (eco_netlist.MASK ^ key[0], key[1])
 
         def source_of(net):
             """How a net of the new netlist is had: a register, a layout net, its complement, or a gate."""
@@ -223,8 +327,8 @@ def main():
         operations = {
             "or": (lambda old, new: old | new, "{old} | {new}"),
             "and": (lambda old, new: old & new, "{old} & {new}"),
-            "or not": (lambda old, new: old | (MASK ^ new), "{old} | ~{new}"),
-            "and not": (lambda old, new: old & (MASK ^ new), "{old} & ~{new}"),
+            "or not": (lambda old, new: old | (eco_netlist.MASK ^ new), "{old} | ~{new}"),
+            "and not": (lambda old, new: old & (eco_netlist.MASK ^ new), "{old} & ~{new}"),
             "xor": (lambda old, new: old ^ new, "{old} ^ {new}"),
         }
 
@@ -262,11 +366,148 @@ def main():
                             best = (price, operation, candidate)
             return best
 
+        def layout_input(net):
+            if f"layout {net}" not in wires:
+                wires[f"layout {net}"] = boundary([net])
+            return wires[f"layout {net}"]
+
+        def products(net, old_bits, points, order, endpoint):
+            """Products of two nets of the old cone or new registers that the value at the net needs."""
+            full = eco_netlist.MASK
+            ends = []
+            for value in (0, full):
+                ends.append(evaluate(net, value, points, order))
+            care, ones = 0, 0
+            for point, net_in in points_nets(points):
+                target = after_bits.get(point) if point in changed_points else layout_keys.of(net_in)[0]
+                low, high = ends[0][point], ends[1][point]
+                if (low ^ target) & (high ^ target) & full:
+                    return []
+                care |= low ^ high
+                ones |= high & ~low & ~(high ^ target) & full
+            care &= full
+            ones &= care
+            zeros = care & ~ones & full
+            sides = [(candidate, after_keys.of(candidate)[0]) for candidate in register_pins]
+            sides += [(candidate, layout_keys.of(candidate)[0]) for candidate, _ in layout_cone(endpoint)
+                      if candidate != net and not reaches_top(candidate) and candidate not in fanout(net)[1]]
+            found = []
+            for need_ones, need_zeros in ((ones, zeros & old_bits), (zeros & old_bits, ones),
+                                          (ones & ~old_bits, zeros), (zeros, ones & ~old_bits)):
+                if not need_zeros:
+                    continue
+                # every factor must be 1 wherever the product must be
+                literals = []
+                for candidate, bits in sides:
+                    for inverted in (False, True):
+                        value = (full ^ bits) if inverted else bits
+                        if (full ^ value) & need_ones == 0:
+                            literals.append(((candidate, inverted), value))
+                for size in (1, 2, 3):
+                    for group in itertools.combinations(literals, size):
+                        bits = full
+                        for _, value in group:
+                            bits &= value
+                        if bits & need_zeros == 0:
+                            found.append((size - 1 + (size > 1), ("layout", [literal for literal, _ in group]), bits))
+                            if len(found) >= PRODUCTS:
+                                return found
+                    if found:
+                        break
+            return found
+
+        def internal_corrections(notes, net_for, cost, operations, fanin):
+            """Gates at nets inside the old cones, each proven by random values at every input it reaches."""
+            chosen, taken = {}, set()
+            register_outputs = [net for leaf in new_leaves for _, net in after.outputs(after_leaf[leaf]) if net]
+            register_pins[:] = register_outputs
+            pending = [point for point in changed if point[0] in layout_leaf]
+            # sources from every changed cone, so that one decode serves them all
+            pool = []
+            targets = [after.instances[after_leaf[leaf]][1][pin] for leaf, pin in pending]
+            targets += [after.instances[after_leaf[register["register"]]][1]["D"] for register in registers]
+            for target in targets:
+                pool += [net for net in fanin(target) if net not in pool]
+            while pending:
+                best = None
+                for leaf, pin in pending:
+                    old = layout.instances[layout_leaf[leaf]][1][pin]
+                    target = after.instances[after_leaf[leaf]][1][pin]
+                    single = []
+                    for candidate in pool:
+                        try:
+                            single.append((cost(candidate, set()), candidate))
+                        except PatchError:
+                            continue
+                    single = sorted(single)[:SOURCES]
+                    sources = [(price, candidate, after_keys.of(candidate)[0]) for price, candidate in single]
+                    # products of a new register with one cheap net, such as its address decode
+                    cheap = [(price, candidate) for price, candidate in single if price <= 1]
+                    for first_price, first_net in [(0, net) for net in register_outputs]:
+                        for second_price, second_net in cheap:
+                            first_bits, second_bits = after_keys.of(first_net)[0], after_keys.of(second_net)[0]
+                            for first_inverted, second_inverted in ((False, False), (False, True), (True, False)):
+                                bits = ((eco_netlist.MASK ^ first_bits) if first_inverted else first_bits) & \
+                                       ((eco_netlist.MASK ^ second_bits) if second_inverted else second_bits)
+                                sources.append((1 + first_price + second_price,
+                                                ("and", first_net, first_inverted, second_net, second_inverted), bits))
+                    for net, depth in layout_cone(old):
+                        if net in blocked or net in taken or reaches_top(net):
+                            continue
+                        reach = fanout(net)
+                        if reach is None or reach[1] & taken:
+                            continue
+                        points, order = reach[0], reach[2]
+                        mending = [point for point in points if point in changed]
+                        if len(mending) > len(pending) or any(point not in pending for point in mending):
+                            continue
+                        old_bits = layout_keys.of(net)[0]
+                        for price, candidate, bits in sources + products(net, old_bits, points, order, old):
+                            for operation, (function, _) in operations.items():
+                                value = function(old_bits, bits)
+                                if value == old_bits or not holds(net, value, points, order):
+                                    continue
+                                key = ((1 + price) / len(mending), depth, -len(mending))
+                                if best is None or key < best[0]:
+                                    best = (key, net, operation, candidate, mending, price)
+                if best is None:
+                    break
+                _, net, operation, candidate, mending, price = best
+                old_input = boundary([net])
+                wire = f"w{len(wires)}"
+                wires[f"internal {net}"] = wire
+                if isinstance(candidate, tuple) and candidate[0] == "layout":
+                    factors = [f"{'~' if inverted else ''}{net_for(net) if net in register_pins else layout_input(net)}"
+                               for net, inverted in candidate[1]]
+                    source = f"({' & '.join(factors)})"
+                elif isinstance(candidate, tuple):
+                    _, first_net, first_inverted, second_net, second_inverted = candidate
+                    source = (f"({'~' if first_inverted else ''}{net_for(first_net)} & "
+                              f"{'~' if second_inverted else ''}{net_for(second_net)})")
+                else:
+                    source = net_for(candidate)
+                gates.append((wire, operations[operation][1].format(old=old_input, new=source)))
+                chosen[net] = wire
+                internal_points[net] = mending
+                internal_checked[net] = sorted(fanout(net)[0])
+                taken.update(fanout(net)[1])
+                pending = [point for point in pending if point not in mending]
+                notes.append(f"eco cones: net {net} of the layout takes {operation} a net of the new netlist, {1 + price} gates, "
+                             f"for {', '.join(f'{leaf} {pin}' for leaf, pin in mending)}")
+            return chosen
+
         targets_by_pin, corrected = {}, {}
+        repaired = internal_corrections(notes, net_for, cost, operations, fanin)
+        for net, wire in repaired.items():
+            for load in layout.loads[net]:
+                corrected[load] = wire
+        fixed = {point for net in repaired for point in internal_points[net]}
         if True:
             for leaf, pin in changed:
                 if leaf not in layout_leaf:
                     raise PatchError(f"changed register {leaf} is not in the layout")
+                if (leaf, pin) in fixed:
+                    continue
                 net = after.instances[after_leaf[leaf]][1][pin]
                 price, operation, candidate = correction(layout_leaf[leaf], pin, net)
                 if operation is None:
@@ -314,6 +555,70 @@ def main():
 
         return inputs, outputs, gates, expected, heads
 
+    # The corrections inside old cones rest on random values that seldom meet an address
+    # decode, so the whole edit is applied to a copy of the layout and proven at every input
+    # that it reaches; a correction whose inputs fail is not offered again.
+    def edit_proof(inputs, outputs, gates, registers):
+        edited = copy.deepcopy(layout)
+        edited.cells = dict(cells)
+        nets = {name: data["nets"][0] for name, data in inputs.items() if "nets" in data}
+        flops = {}
+        for register in registers:
+            name = after_leaf[register["register"]]
+            flops[register["register"]] = f"proof_{register['register']}"
+            nets.update({wire: f"proof_{register['register']}_q" for wire, data in inputs.items()
+                         if data.get("register") == register["register"]})
+        nets.update({wire: f"proof_{wire}" for wire, _ in gates})
+        for wire, expression in gates:
+            pins = sorted(set(re.findall(r"(?<!['\w])[brw][0-9]+\b", expression)))
+            cell = f"PROOF_{wire}"
+            function = re.sub(r"(?<!['\w])([brw][0-9]+)\b", lambda match: "P" + match.group(1), expression)
+            edited.cells[cell] = {"ff": None, "gate": False,
+                                  "pins": dict({f"P{pin}": {"direction": "input"} for pin in pins},
+                                               Y={"direction": "output", "function": function})}
+            edited.instances[cell] = (cell, {})
+            for pin in pins:
+                edited.connect(nets[pin], cell, f"P{pin}")
+            edited.connect(nets[wire], cell, "Y")
+        for register in registers:
+            name = after_leaf[register["register"]]
+            cell = after.instances[name][0]
+            edited.instances[flops[register["register"]]] = (cell, {})
+            edited.connect(f"proof_{register['register']}_q", flops[register["register"]], register["output"])
+        for output in outputs:
+            for instance, pin in output["pins"]:
+                edited.connect(nets[output["source"]], instance, pin)
+            for leaf in output["registers"]:
+                edited.connect(nets[output["source"]], flops[leaf], "D")
+        renamed = {flop: leaf for leaf, flop in flops.items()}
+        edited_keys = Signatures(edited, renamed)
+        edited_leaf = dict(layout_leaf)
+        edited_leaf.update(flops)
+        points = sorted(set(changed) | {tuple(point) for points in internal_checked.values() for point in points})
+        points += [(register["register"], "D") for register in registers]
+        names = {f"p{index}": point for index, point in enumerate(points)}
+        gold_nets, gate_nets = {}, {}
+        for name, (leaf, pin) in names.items():
+            gate_nets[name] = edited.instances[edited_leaf[leaf]][1][pin]
+            gold_nets[name] = (after.instances[after_leaf[leaf]][1][pin] if (leaf, pin) in changed_points or leaf in flops
+                               else layout.instances[layout_leaf[leaf]][1][pin])
+        gold_after = {name: net for name, net in gold_nets.items() if names[name] in changed_points or names[name][0] in flops}
+        gold_layout = {name: net for name, net in gold_nets.items() if name not in gold_after}
+        unproven = set()
+        if gold_after:
+            unproven |= prove(args.proof, cone_module(after, after_keys, gold_after, "gold"),
+                              cone_module(edited, edited_keys, {name: gate_nets[name] for name in gold_after}, "gate"))
+        if gold_layout:
+            unproven |= prove(args.proof, cone_module(layout, layout_keys, gold_layout, "gold"),
+                              cone_module(edited, edited_keys, {name: gate_nets[name] for name in gold_layout}, "gate"))
+        wrong = {net for net, reached in internal_checked.items()
+                 if any(tuple(names[name]) in {tuple(point) for point in reached} for name in unproven)}
+        if unproven and not wrong:
+            wrong = set(internal_points)
+        for net in wrong:
+            print(f"eco cones: the correction at {net} fails its proof", file=sys.stderr)
+        return wrong
+
     # Functions found by random values are proven, each input net against the net of the new
     # netlist that it stands for and each output against its input of the new netlist; what
     # fails is built from the gates of the new netlist instead.
@@ -341,8 +646,22 @@ def main():
         if any("after" in data and not data["nets"] for data in inputs.values()):
             continue
 
+        # a net behind a corrected net would read the correction and may close a loop
+        downstream = {net for internal in internal_points for net in fanout(internal)[1] - {internal}}
+        looped = False
+        for name, data in inputs.items():
+            if "after" in data and set(data["nets"]) & downstream:
+                if all(net in downstream for net in data["nets"]):
+                    blocked.update(internal for internal in internal_points if set(data["nets"]) & fanout(internal)[1])
+                    looped = True
+                data["nets"] = [net for net in data["nets"] if net not in downstream]
+        if looped:
+            continue
+
+        # corrections inside old cones are proven at the inputs that they reach, after binding
+        proven = [output for output in outputs if output["source"] in expected]
         gold = cone_module(after, after_keys, {f"p{index}": expected[output["source"]]
-                                               for index, output in enumerate(outputs)}, "gold")
+                                               for index, output in enumerate(proven)}, "gold")
         leaves, lines, named = cone_module(layout, layout_keys, {name: data["nets"][0] for name, data in inputs.items()
                                                                  if "nets" in data}, "gate")
         for name, data in inputs.items():
@@ -353,13 +672,18 @@ def main():
             named[name] = f"gate_{name}"
             translated = re.sub(r"(?<!['\w])[brw][0-9]+\b", lambda match: named[match.group(0)], expression)
             lines.append(f"  wire gate_{name} = {translated};")
-        outs = {f"p{index}": named[output["source"]] for index, output in enumerate(outputs)}
+        outs = {f"p{index}": named[output["source"]] for index, output in enumerate(proven)}
         failed = prove(args.proof, gold, (leaves, lines, outs))
+        if not failed and internal_points:
+            wrong = edit_proof(inputs, outputs, gates, registers)
+            if wrong:
+                blocked.update(wrong)
+                continue
         if not failed:
             break
         retry = False
         for name in failed:
-            output = outputs[int(name[1:])]
+            output = proven[int(name[1:])]
             for instance, pin in output["pins"]:
                 if (instance, pin) not in plain and any(text.startswith(f"eco cones: {register_name(instance)} {pin} ") for text in notes):
                     plain.add((instance, pin))
@@ -385,7 +709,9 @@ def main():
 
     with open(args.boundary, "w") as file:
         json.dump({"inputs": inputs, "outputs": outputs, "registers": registers,
-                   "changed": [[leaf, pin] for leaf, pin in changed]}, file, indent=1)
+                   "changed": [[leaf, pin] for leaf, pin in changed],
+                   "checked": sorted({tuple(point) for points in internal_checked.values() for point in points})},
+                  file, indent=1)
 
     print(f"eco cones: {len(changed)} changed inputs of {len({leaf for leaf, _ in changed})} registers, "
           f"{len(registers)} new registers, {len(gates)} gates of the new netlist, {len(inputs)} inputs, "

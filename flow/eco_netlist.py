@@ -168,8 +168,30 @@ def leaf_mask(name):
     return (1 << state.randrange(WIDTH)) | (1 << state.randrange(WIDTH)) | (1 << state.randrange(WIDTH))
 
 
+# Patterns near those where a changed input first differs: each copies one such pattern and
+# flips every leaf with a chance of 1 in 16, so that rare decodes are met often enough to tell
+# one candidate net from another.
+NEAR = []
+COPIES = 64
+
+
+def near(positions):
+    global MASK
+    NEAR[:] = positions
+    MASK = (1 << (WIDTH + COPIES * len(NEAR))) - 1
+
+
 def leaf(name):
-    return leaf_bits(name), leaf_mask(name)
+    bits = leaf_bits(name)
+    if NEAR:
+        state = random.Random(hashlib.blake2b(f"near {name}".encode(), digest_size=8).digest())
+        extra = 0
+        for index, position in enumerate(NEAR):
+            copies = ((1 << COPIES) - 1) if bits >> position & 1 else 0
+            flips = state.getrandbits(COPIES) & state.getrandbits(COPIES) & state.getrandbits(COPIES) & state.getrandbits(COPIES)
+            extra |= (copies ^ flips) << (index * COPIES)
+        bits |= extra << WIDTH
+    return bits, leaf_mask(name)
 
 
 def compile_function(function):
