@@ -674,7 +674,7 @@ $(ECO2_PATCH)/edits.tcl: flow/eco_bind.py $(ECO2_PATCH)/mapped.v $(REPORT_DIR)/s
 	  --def $(LAYOUT_DIR)/6_final.def --liberty $(SLOW_LIBS) --boundary $(ECO2_PATCH)/boundary.json \
 	  --mapped $(ECO2_PATCH)/mapped.v --spares $(REPORT_DIR)/spares.tsv --chains $(LAYOUT_DIR)/scan_chains.txt \
 	  --nets $(ECO2_PATCH)/nets.txt --chains-out $(ECO2_PATCH)/scan_chains.txt --cells-out $(ECO2_PATCH)/cells.tsv \
-	  --proof $(ECO2_PATCH)/bind_proof.v --edits $@.new | tee $(ECO2_PATCH)/bind.log
+	  --proof $(ECO2_PATCH)/bind_proof.v --flop-cluster spare_regport --edits $@.new | tee $(ECO2_PATCH)/bind.log
 	mv $@.new $@
 
 $(REPORT_DIR)/spares.tsv: $(LAYOUT_DIR)/6_final.def

@@ -62,6 +62,7 @@ def main():
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--cells-out", required=True, help="table of the spare cells used")
     parser.add_argument("--proof", required=True)
+    parser.add_argument("--flop-cluster", help="cluster whose spare flop takes the new register")
     args = parser.parse_args()
 
     try:
@@ -82,8 +83,8 @@ def main():
     def place_of(name):
         return floor.places.get(name)
 
-    def take_spare(master, point):
-        free = [row for row in spares if row["master"] == master]
+    def take_spare(master, point, cluster=None):
+        free = [row for row in spares if row["master"] == master and cluster in (None, row["cluster"])]
         if not free:
             raise PatchError(f"no free spare {master} left")
         row = min(free, key=lambda row: distance(row["place"], point))
@@ -126,7 +127,7 @@ def main():
             points = [place_of(name) for output in (reached(reader[0]) if reader else ())
                       for name, _ in outputs[output]["pins"]]
             point = mean(points) or mean(place_of(name) for output in outputs.values() for name, _ in output["pins"])
-            flops[leaf] = take_spare("SDFHx1_ASAP7_75t_L", point)
+            flops[leaf] = take_spare("SDFHx1_ASAP7_75t_L", point, args.flop_cluster)
             flops[leaf]["net"] = PREFIX + re.sub(r"\W", "_", leaf) + "_qn"
 
         def output_points(output):
@@ -251,9 +252,10 @@ def main():
     layout_keys = Signatures(layout, renamed)
     after_keys = Signatures(after)
     after_leaf = {register_name(name): name for name in after_keys.leaf_names}
-    layout_leaf = {register_name(name): name for name in layout.instances if layout.kind(name) == "register"}
+    layout_leaf = {register_name(name): name for name in layout.instances if layout.kind(name) in ("register", "gate", "macro")}
     layout_leaf.update({leaf: row["instance"] for leaf, row in flops.items()})
     points = [tuple(point) for point in boundary["changed"]] + [(leaf, "D") for leaf in flops]
+    points += [tuple(point) for point in boundary.get("checked", []) if tuple(point) not in points]
     wrong = [f"{leaf} {pin}" for leaf, pin in points
              if layout_keys.of(layout.instances[layout_leaf[leaf]][1][pin])[0]
              != after_keys.of(after.instances[after_leaf[leaf]][1][pin])[0]]
