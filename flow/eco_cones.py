@@ -16,7 +16,7 @@ TOP_METAL = 4
 # search limits of the corrections inside old cones
 CONE_DEPTH = 8
 FANOUT_NETS = 40
-SOURCES = 120
+SOURCES = 600
 NEAR_PATTERNS = 64
 PRODUCTS = 40
 
