@@ -12,6 +12,8 @@ from eco_netlist import Design, Floor, PatchError, Signatures, cone_module, prov
 from scan_description import ScanError, read_netlist
 
 PREFIX = "eco2_"
+REPEATER = "BUFx4_ASAP7_75t_L"
+REACH = 35.0
 
 
 def distance(first, second):
@@ -166,11 +168,58 @@ def main():
                     points += [places[other] for other in others if other != name]
                 places[name] = mean(points) or places[name]
 
-        # spares by kind, scarce kinds first, each nearest to its place
+        # A gate goes to the cluster nearest to the pins of the cone that it serves, and further
+        # out only when that cluster has no spare of its kind left, so that a cone stays in one or
+        # two clusters and no wire runs between scattered gates.
+        anchors = {}
+        for name, (cell, pins) in mapped.items():
+            served = set()
+            for pin, net in pins.items():
+                if net and layout.direction(cell, pin) == "output":
+                    served |= reached(net)
+            anchors[name] = mean(point for output in served for point in output_points(output)) or places[name]
+        clusters = collections.defaultdict(list)
+        for row in spares:
+            clusters[row["cluster"]].append(row["place"])
+        centres = {cluster: mean(points) for cluster, points in clusters.items()}
         count = collections.Counter(cell for cell, _ in mapped.values())
         binding = {}
         for name in sorted(mapped, key=lambda name: (count[mapped[name][0]], name)):
-            binding[name] = take_spare(mapped[name][0], places[name])
+            for cluster in sorted(centres, key=lambda cluster: distance(centres[cluster], anchors[name])):
+                if any(row["master"] == mapped[name][0] and row["cluster"] == cluster for row in spares):
+                    binding[name] = take_spare(mapped[name][0], anchors[name], cluster)
+                    break
+            else:
+                raise PatchError(f"no free spare {mapped[name][0]} left")
+            places[name] = binding[name]["place"]
+
+        # Repeaters: a net whose loads lie further than REACH from its driver is carried to them
+        # on spare buffers of the clusters along the way, each hop at most REACH long.
+        repeaters = {}
+        for net in sorted(set(mapped_loads) | set(chosen)):
+            if net in mapped_driver:
+                start = binding[mapped_driver[net]]["place"]
+            elif net in fixed and fixed[net] is not None:
+                start = fixed[net]
+            else:
+                continue
+            far = [name for name in mapped_loads.get(net, []) if distance(start, places[name]) > REACH]
+            if not far:
+                continue
+            target = mean(places[name] for name in far)
+            hops, here = [], start
+            while distance(here, target) > REACH:
+                options = [cluster for cluster in centres
+                           if distance(here, centres[cluster]) <= REACH
+                           and distance(centres[cluster], target) < distance(here, target) - REACH / 4
+                           and any(row["master"] == REPEATER and row["cluster"] == cluster for row in spares)]
+                if not options:
+                    break
+                cluster = min(options, key=lambda cluster: distance(centres[cluster], target))
+                hops.append(take_spare(REPEATER, centres[cluster], cluster))
+                here = hops[-1]["place"]
+            if hops:
+                repeaters[net] = (hops, far)
     except PatchError as error:
         print(f"eco bind: {error}", file=sys.stderr)
         return 1
@@ -206,6 +255,16 @@ def main():
         for pin, net in pins.items():
             if net is not None:
                 connect(layout_net(net), binding[name]["instance"], pin)
+    for net, (hops, far) in repeaters.items():
+        source = layout_net(net)
+        for index, row in enumerate(hops):
+            connect(source, row["instance"], "A")
+            source = f"{layout_net(net)}_hop{index + 1}"
+            connect(source, row["instance"], "Y")
+        for name in far:
+            for pin, other in mapped[name][1].items():
+                if other == net:
+                    connect(source, binding[name]["instance"], pin)
     for name, output in outputs.items():
         for instance, pin in output["pins"]:
             connect(layout_net(name), instance, pin)
@@ -287,10 +346,16 @@ def main():
         output = [net for pin, net in mapped[name][1].items() if net and layout.direction(mapped[name][0], pin) == "output"]
         rows.append((row["cluster"], row["kind"], row["master"], row["instance"], row["x"], row["y"],
                      f"gate {layout_net(output[0]) if output else ''}"))
-    Path(args.cells_out).write_text("\n".join("\t".join(row) for row in rows) + "\n")
 
-    clusters = collections.Counter(row["cluster"] for row in list(binding.values()) + list(flops.values()))
-    print(f"eco bind: {len(binding)} gates and {len(flops)} flops on spares of {len(clusters)} clusters "
+    for net, (hops, _) in repeaters.items():
+        for index, row in enumerate(hops):
+            rows.append((row["cluster"], row["kind"], row["master"], row["instance"], row["x"], row["y"],
+                         f"repeater {layout_net(net)}_hop{index + 1}"))
+    Path(args.cells_out).write_text("\n".join("\t".join(row) for row in rows) + "\n")
+    used = list(binding.values()) + list(flops.values()) + [row for hops, _ in repeaters.values() for row in hops]
+    clusters = collections.Counter(row["cluster"] for row in used)
+    print(f"eco bind: {len(binding)} gates, {sum(len(hops) for hops, _ in repeaters.values())} repeaters and "
+          f"{len(flops)} flops on spares of {len(clusters)} clusters "
           f"({', '.join(f'{cluster} {count}' for cluster, count in clusters.most_common())}), "
           f"{len(touched)} nets touched, {len(points)} inputs proven equal to the patched netlist")
     for instance, chain, position, previous, following in inserted:
