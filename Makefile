@@ -626,7 +626,7 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-layout eco2-report
+.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-base-timing eco2-scan eco2-layout eco2-report
 
 ECO2_DIR = build/eco2
 ECO2_SRC ?= $(ECO2_DIR)/src
@@ -712,7 +712,24 @@ eco2-timing: $(ECO2_REPORTS)/timing.done
 $(ECO2_REPORTS)/timing.done: $(ECO2_LAYOUT)/4_route.def flow/eco_database.tcl
 	mkdir -p $(ECO2_REPORTS)
 	$(call eco2_laypnr,flow/eco_database.tcl,$(ECO2_LAYOUT)/4_route.odb.log,LEF_FILES="$(ECO2_LEFS)" \
-	  DEF_FILE=$< OUTPUT_ODB=$(ECO2_LAYOUT)/4_route.odb)
+	  DEF_FILE=$< OUTPUT_ODB=$(ECO2_LAYOUT)/4_route.odb OUTPUT_VERILOG=$(ECO2_LAYOUT)/4_route.v)
 	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/4_route.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
 	  $(ECO2_REPORTS)/after.$(mode).rpt)$(newline))
 	touch $@
+
+# the base layout timed the same way, for comparison
+eco2-base-timing: $(ECO2_REPORTS)/before.done
+$(ECO2_REPORTS)/before.done: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO2_REPORTS)
+	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$<,constraints/$(TOP)_$(mode).sdc,extracted,\
+	  $(ECO2_REPORTS)/before.$(mode).rpt)$(newline))
+	touch $@
+
+# the new flop on chain 14 by metal: every chain shifted through on the ECO netlist
+eco2-scan: $(ECO2_REPORTS)/scan_shift.log
+$(ECO2_REPORTS)/scan_shift.log: $(ECO2_REPORTS)/timing.done $(ECO2_PATCH)/scan_chains.txt $(KIT_MODELS)
+	python3 checks/scan_shift.py --chains $(ECO2_PATCH)/scan_chains.txt --models $(CELL_MODELS) \
+	  --simulator "$(SIMULATE)" --netlist $(ECO2_LAYOUT)/4_route.v --work $(ECO2_DIR)/scan > $@.new \
+	  || { tail -5 $@.new; exit 1; }
+	grep '^PASS' $@.new
+	mv $@.new $@
