@@ -664,7 +664,7 @@ $(ECO2_PATCH)/cones.v: flow/eco_cones.py flow/eco_netlist.py $(ECO2_DIR)/start.l
 	mv $@.new $@
 
 eco2-map: $(ECO2_PATCH)/mapped.v
-$(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/cones.v tools/eco.mk
+$(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/cones.v tools/eco.mk flow/eco_cones.sdc
 	$(call eco2_map,$<,$(ECO2_PATCH)/spares.lib,$@)
 
 # spares nearest to the pins that they serve, the new flop on a chain, proven against the netlist
