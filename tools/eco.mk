@@ -9,7 +9,7 @@ endef
 
 # the cones with only the spare masters in the library (1: cones, 2: Liberty, 3: mapped netlist)
 define eco2_map
-	$(GATESYN) --top eco_cones --lib $(2) --threads $(THREADS) -o $(3).new $(1) > $(3:.v=.log) 2>&1 \
+	$(GATESYN) --top eco_cones --lib $(2) --threads $(THREADS) --sdc flow/eco_cones.sdc -o $(3).new $(1) > $(3:.v=.log) 2>&1 \
 	  || { tail -20 $(3:.v=.log); exit 1; }
 	grep -h 'PROOF-001\|FLOW-040' $(3:.v=.log)
 	mv $(3).new $(3)
