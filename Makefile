@@ -626,7 +626,7 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-base-timing eco2-scan eco2-layout eco2-report
+.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-layout eco2-report
 
 ECO2_DIR = build/eco2
 ECO2_SRC ?= $(ECO2_DIR)/src
@@ -715,6 +715,14 @@ $(ECO2_REPORTS)/timing.done: $(ECO2_LAYOUT)/4_route.def flow/eco_database.tcl
 	  DEF_FILE=$< OUTPUT_ODB=$(ECO2_LAYOUT)/4_route.odb OUTPUT_VERILOG=$(ECO2_LAYOUT)/4_route.v)
 	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/4_route.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
 	  $(ECO2_REPORTS)/after.$(mode).rpt)$(newline))
+	touch $@
+
+# worst setup and hold through each spare that the ECO uses, every mode
+eco2-paths: $(ECO2_REPORTS)/paths.done
+$(ECO2_REPORTS)/paths.done: $(ECO2_REPORTS)/timing.done flow/eco_paths.tcl
+	$(foreach mode,$(HANDOFF_MODES),$(call eco2_laypnr,flow/eco_paths.tcl,$(ECO2_REPORTS)/paths.$(mode).rpt,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(ECO2_LAYOUT)/4_route.odb SDC_FILE=constraints/$(TOP)_$(mode).sdc \
+	  ECO_CELLS=$(ECO2_PATCH)/cells.tsv SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")$(newline))
 	touch $@
 
 # the base layout timed the same way, for comparison
