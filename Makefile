@@ -683,7 +683,7 @@ $(REPORT_DIR)/spares.tsv: $(LAYOUT_DIR)/6_final.def
 eco2-edit: $(ECO2_LAYOUT)/1_edit.def
 $(ECO2_LAYOUT)/1_edit.def: flow/eco_edit.tcl $(ECO2_PATCH)/edits.tcl tools/eco.mk
 	mkdir -p $(ECO2_LAYOUT)
-	$(call eco2_laypnr,flow/eco_edit.tcl,$(ECO2_LAYOUT)/1_edit.log,ODB_FILE=$(RESULTS)/6_final.odb \
+	$(call eco2_laypnr,flow/eco_edit.tcl,$(ECO2_LAYOUT)/1_edit.log,LEF_FILES="$(ECO2_LEFS)" DEF_FILE=$(LAYOUT_DIR)/6_final.def \
 	  ECO_EDITS=$(ECO2_PATCH)/edits.tcl ECO_NETS=$(ECO2_PATCH)/nets.txt OUTPUT_DEF=$@)
 	grep -h '^eco edit' $(ECO2_LAYOUT)/1_edit.log
 
@@ -716,6 +716,24 @@ $(ECO2_REPORTS)/timing.done: $(ECO2_LAYOUT)/4_route.def flow/eco_database.tcl
 	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/4_route.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
 	  $(ECO2_REPORTS)/after.$(mode).rpt)$(newline))
 	touch $@
+
+# the base's finishing and GDS merge on the ECO database, in a work folder of its own, and the
+# result held to the base digest again
+ECO2_BASE_RESULTS := $(RESULTS)
+eco2-layout: $(ECO2_LAYOUT)/6_final.gds
+$(ECO2_LAYOUT)/6_final.gds: FLOW_DIR = $(ECO2_FLOW_DIR)
+$(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
+	rm -rf $(ECO2_FLOW_DIR) && mkdir -p $(ECO2_RESULTS)
+	cp $(ECO2_LAYOUT)/4_route.odb $(ECO2_RESULTS)/5_route.odb
+	cp $(ECO2_BASE_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(call run_stages,do-finish do-gds,gds)
+	$(call write_def,$(ECO2_RESULTS)/6_final.odb,$(ECO2_LAYOUT)/6_final.def)
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(ECO2_LAYOUT)/6_final.def --compare $(ECO2_DIGEST) \
+	  > $(ECO2_LAYOUT)/6_digest.log || { grep FAIL $(ECO2_LAYOUT)/6_digest.log; exit 1; }
+	grep '^pass' $(ECO2_LAYOUT)/6_digest.log
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_LAYOUT)/6_final.v
+	cp $(ECO2_RESULTS)/6_final.gds $@.new
+	mv $@.new $@
 
 # worst setup and hold through each spare that the ECO uses, every mode
 eco2-paths: $(ECO2_REPORTS)/paths.done

@@ -1,4 +1,5 @@
-read_db $::env(ODB_FILE)
+foreach lef $::env(LEF_FILES) { read_lef $lef }
+read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
 # Spares and their tie nets are dont_touch, which the edit lifts for one connection and then
