@@ -733,6 +733,17 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
 	grep '^pass' $(ECO2_LAYOUT)/6_digest.log
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_LAYOUT)/6_final.v
 	cp $(ECO2_RESULTS)/6_final.gds $@.new
+	$(LAYER_CHECK) --gds $@.new
+	mv $@.new $@
+
+# spares used and left on the ECO layout, the cells that the ECO uses and its routed nets
+eco2-report: $(ECO2_REPORTS)/summary.txt
+$(ECO2_REPORTS)/summary.txt: $(ECO2_LAYOUT)/6_final.gds flow/eco_summary.py flow/spare_report.py
+	python3 flow/spare_report.py --def $(ECO2_LAYOUT)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --table $(ECO2_REPORTS)/spares.rpt --cells $(ECO2_REPORTS)/spares.tsv
+	python3 flow/eco_summary.py --def $(ECO2_LAYOUT)/6_final.def --cells $(ECO2_PATCH)/cells.tsv \
+	  --nets $(ECO2_PATCH)/nets.txt --spares $(ECO2_REPORTS)/spares.tsv --output $@.new
+	tail -1 $@.new
 	mv $@.new $@
 
 # worst setup and hold through each spare that the ECO uses, every mode
