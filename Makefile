@@ -626,7 +626,7 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-layout eco2-report
+.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report
 
 ECO2_DIR = build/eco2
 ECO2_SRC ?= $(ECO2_DIR)/src
@@ -735,6 +735,15 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
 	cp $(ECO2_RESULTS)/6_final.gds $@.new
 	$(LAYER_CHECK) --gds $@.new
 	mv $@.new $@
+
+# the ECO netlist against the patched RTL, as equiv does for the base layout
+eco2-equiv: $(ECO2_REPORTS)/equiv.done
+$(ECO2_REPORTS)/equiv.done: private EQUIV_DIR = $(realpath $(ECO2_DIR))/equiv
+$(ECO2_REPORTS)/equiv.done: private RTL = $(ECO_RTL)
+$(ECO2_REPORTS)/equiv.done: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO2_REPORTS)/equiv.done: $(ECO2_REPORTS)/timing.done
+	$(call check_equivalence,$(ECO2_LAYOUT)/4_route.odb,$(ECO2_LAYOUT)/4_route.equiv.v)
+	touch $@
 
 # spares used and left on the ECO layout, the cells that the ECO uses and its routed nets
 eco2-report: $(ECO2_REPORTS)/summary.txt
