@@ -1,0 +1,129 @@
+Release 2.4 metal ECO
+=====================
+
+Release 2.4 adds ``CONTROL`` to release 2.3 in the metal layers alone. The
+change is made by a script on the release 2.3 layout, with spare cells of the
+base wired up by new metal on M1 to M4. Every cell, cell position and fill
+cell of release 2.3 stays, and M5 to M7 and V4 to V6 keep their shapes. The
+RTL and testbench changes are the patches of ``eco/``, which ``make
+eco-sources`` applies to a copy of the sources in ``build/eco2/src``.
+
+Targets
+-------
+
+Each target builds the ones above it.
+
+====================  ==========================================================  ===================================
+Target                Result                                                      Output
+====================  ==========================================================  ===================================
+``eco-sources``       release 2.3 sources with the patches of ``eco/``            ``build/eco2/src``
+``eco-synth``         the patched RTL, synthesized by the release 2.3 script      ``build/eco2/synth/netlist.v``
+``eco2-start``        the base layout held to the release 2.3 digest              ``build/eco2/start.log``
+``eco2-cones``        changed register inputs and the logic that corrects them    ``build/eco2/patch/cones.v``
+``eco2-map``          that logic mapped onto the spare kinds                      ``build/eco2/patch/mapped.v``
+``eco2-bind``         spares chosen, the edit written and proven, new scan        ``build/eco2/patch/edits.tcl``
+                      chains
+``eco2-edit``         the edit applied to the base DEF                            ``build/eco2/layout/1_edit.def``
+``eco2-route``        touched nets routed on M4 and below and spliced back        ``build/eco2/layout/4_route.def``
+``eco2-timing``       database, netlist and timing of the spliced layout          ``build/eco2/reports/after.*.rpt``
+``eco2-paths``        setup and hold through every spare that the ECO uses        ``build/eco2/reports/paths.*.rpt``
+``eco2-base-timing``  the base layout timed the same way                          ``build/eco2/reports/before.*.rpt``
+``eco2-scan``         scan shift through every chain of the ECO netlist           ``build/eco2/reports/scan_shift.log``
+``eco2-equiv``        the ECO netlist against the patched RTL                     ``build/eco2/equiv``
+``eco2-layout``       final DEF, netlist and GDS by the base's finishing stages   ``build/eco2/layout/6_final.*``
+``eco2-report``       spares used and left, the ECO's cells and routed nets       ``build/eco2/reports/summary.txt``
+====================  ==========================================================  ===================================
+
+The stages read the DEF and netlist of the release 2.3 layout in
+``build/layout``, which must be built first. None of them depends on a stage
+of the base flow, so they can run at another thread count than the base.
+
+Changed inputs and their corrections
+------------------------------------
+
+Register, clock gate and macro inputs of the patched modules are compared
+between the release 2.3 and patched netlists by a proof, since random values
+seldom meet a full address decode. Five inputs change: ``ipv4_patch_4`` and
+``ipv6_patch_4`` of the label builder, and ``decode_error_q``, ``error_q`` and
+``read_data_q[0]`` of the register port. ``control_q`` is new.
+
+A changed input is not rebuilt from the patched netlist where one gate can
+correct a net inside its old cone. The correction is the old net combined by
+AND, OR, AND NOT or OR NOT with one net of the patched netlist, or with a
+product of old nets and a new register. It must give every input that the net
+reaches its patched function, and it is chosen on signatures (see below) and
+then proven by applying the whole edit to a copy of the layout. What has no
+correction is rebuilt from the patched netlist as far as nets of the layout
+reach. The new register's input is always rebuilt that way.
+
+Signatures are 4,096 random bits a leaf, evaluated through the gates. The
+change shows on only a few of them, so 64 further patterns are drawn near
+each of the first 64 bits where a changed input differs. Each is a copy of
+that bit with every leaf flipped at a chance of 1 in 16. Corrections found
+without them passed the signatures and failed the proof.
+
+================================  ==========================================================
+Changed input                     New function
+================================  ==========================================================
+builder header update             the old ``uniform_last`` term AND the QN of ``control_q``
+decode error and error flags      the old unmapped term AND NOT the decode of 0x008
+read data bit 0                   the old value OR (the decode of 0x008 AND ``control_q``)
+``control_q``                     rebuilt: the write under the decode and
+                                  ``s_axil_wstrb[0]``, cleared by the core reset
+================================  ==========================================================
+
+The decode of 0x008 is built once, from three nets of the layout's own
+address decode. After mapping, the ECO takes 17 gates, one of them by the
+builder.
+
+Mapping and spares
+------------------
+
+The corrections and rebuilt logic are mapped onto the spare kinds for delay
+(``flow/eco_cones.sdc``). Mapped for area they took 5 cells fewer, but the
+``control_q`` input then ran through four NOR2xp33 in series and missed
+833 ps by 21.5 ps.
+
+The new register takes ``spare_regport_flop``, whose clock pin is already on
+the ungated ``core_clk`` tree. Each gate goes to the cluster nearest to the
+pins of the cone that it serves, and to the next cluster only when that one
+has no spare of its kind left. A net whose loads lie more than 35 um from its
+driver is carried on spare ``BUFx4`` cells of the clusters on the way, each hop
+at most 35 um. ``control_q`` reaches the builder so, through ``spare_r3c5``,
+``spare_r2c5``, ``spare_r2c4`` and ``spare_r2c3``.
+
+``control_q`` joins ``core_clk`` chain 14, which then holds 820 flops like the
+others: 12,300 ``core_clk`` flops and 12,407 in all. The chain description
+of the ECO is ``build/eco2/patch/scan_chains.txt``.
+
+Routing
+-------
+
+An incremental route on the routed database would move neighbours and clock
+trunks on every layer. The edited DEF is therefore routed in a scratch session
+in which every other net is held as special wiring and M4 is the top layer,
+and the new wiring of the touched nets is spliced into the edited DEF. The
+splice must keep every other net's wiring, and the result must give the
+release 2.3 digest of cells, M5 to M7 and V4 to V6 shapes and kit views,
+before and after the finishing and GDS merge.
+
+Results
+-------
+
+Setup at SS and hold at FF, on extracted wires of the ECO layout:
+
+=====================================  ================  ================
+Figure                                 Release 2.3       Release 2.4 ECO
+=====================================  ================  ================
+worst setup, 909 ps (ps)               +83.28            +83.27
+worst setup, 833 ps (ps)               +7.28             +7.27
+worst hold at FF, every mode (ps)      +6.57             +6.57
+setup through ECO spares, 909 ps       none              +176.27
+setup through ECO spares, 833 ps       none              +100.27
+hold through ECO spares, every mode    none              +17.88
+spare cells used, free                 0, 512            22, 490
+touched nets, wire                     none              45, 596 um
+=====================================  ================  ================
+
+The worst paths of the ECO layout are those of release 2.3. The run is
+recorded in ``runs/029_release_2_4_eco.rst``.
