@@ -435,7 +435,9 @@ STAMP_eco_synth = tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constra
 eco-synth: $(ECO_SYNTH_DIR)/netlist.v
 $(ECO_SYNTH_DIR)/netlist.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_DIR)/netlist.v: RTL = $(ECO_RTL)
-$(ECO_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/.built $(PLATFORM_DIR)/.built
+# the platform is taken as the base left it, since its stamp holds the thread count and a
+# rebuild would put every base stage out of date
+$(ECO_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/.built $(PLATFORM_DIR)/lef
 	$(synthesize)
 
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
@@ -763,11 +765,13 @@ $(ECO2_REPORTS)/paths.done: $(ECO2_REPORTS)/timing.done flow/eco_paths.tcl
 	  ECO_CELLS=$(ECO2_PATCH)/cells.tsv SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")$(newline))
 	touch $@
 
-# the base layout timed the same way, for comparison
+# the base layout read from its DEF and timed the same way, for comparison
 eco2-base-timing: $(ECO2_REPORTS)/before.done
-$(ECO2_REPORTS)/before.done: $(RESULTS)/6_final.odb
-	mkdir -p $(ECO2_REPORTS)
-	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$<,constraints/$(TOP)_$(mode).sdc,extracted,\
+$(ECO2_REPORTS)/before.done: $(ECO2_DIR)/start.log flow/eco_database.tcl
+	mkdir -p $(ECO2_REPORTS) $(ECO2_LAYOUT)
+	$(call eco2_laypnr,flow/eco_database.tcl,$(ECO2_LAYOUT)/0_base.odb.log,LEF_FILES="$(ECO2_LEFS)" \
+	  DEF_FILE=$(LAYOUT_DIR)/6_final.def OUTPUT_ODB=$(ECO2_LAYOUT)/0_base.odb OUTPUT_VERILOG=$(ECO2_LAYOUT)/0_base.v)
+	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/0_base.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
 	  $(ECO2_REPORTS)/before.$(mode).rpt)$(newline))
 	touch $@
 

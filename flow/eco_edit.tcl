@@ -2,8 +2,8 @@ foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
-# Spares and their tie nets are dont_touch, which the edit lifts for one connection and then
-# sets again, so that no later repair resizes a spare that now carries the change.
+# A spare or tie net read from a database may be dont_touch: the edit lifts that for one
+# connection and sets it again, so that no later repair resizes a spare that carries the change.
 proc eco_guarded {inst net body} {
   set objects [list $inst]
   if {$net ne "NULL"} { lappend objects $net }
