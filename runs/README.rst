@@ -452,3 +452,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers; DRC not run
      - drop at full load 2.04% VDD, 2.09% VSS at 833 ps; 1.87%, 1.92% at 909 ps
      - ``028_drop_margin.rst``
+   * - release 2.4 metal ECO on the release 2.3 layout: corrections inside the old cones, spares by cone, repeaters to the builder
+     - 6519266, ECO stages on the release 2.3 build
+     - spliced route, finishing and GDS merge; no sign-off
+     - +7.27 at 833 ps, +83.27 at 909 ps (flow, extracted; through the ECO +100.27, +176.27)
+     - 0
+     - +6.57 at FF (flow; through the ECO +17.88)
+     - not global routed (scratch route on M1 to M4)
+     - 0 router markers; DRC not run
+     - 17 spare gates, 4 spare buffers and 1 spare flop; 45 nets, 596 um of wire
+     - ``029_release_2_4_eco.rst``

@@ -1,0 +1,99 @@
+Release 2.4 ECO
+===============
+
+The metal ECO of release 2.4 was run on the release 2.3 layout of the build
+(its digest equal to ``build/reports/base.digest``) with the patched RTL of
+``eco/2_rtl.patch``, by ``make eco2-timing eco2-paths eco2-scan eco2-layout
+eco2-report THREADS=4``. The run decided how the changed logic is found and
+where its spares are taken.
+
+Cones against corrections
+-------------------------
+
+The first run on the real patch rebuilt the whole input cone of each changed
+register from the patched netlist. That gave 34 spare gates on eight
+clusters, of which 30 rebuilt the address decode and the error and read-data
+logic of ``hrw_regs``, and a setup miss of 200 ps at 909 ps on a chain of
+gates spread over six clusters.
+
+``flow/eco_cones.py`` now first looks for a net inside the old cones that one
+gate can correct: the old net with AND, OR, AND NOT or OR NOT of one net of
+the patched netlist, or of a product of old nets and a new register. A
+correction must give every register input that the net reaches its new
+function. It is chosen on random values and then proven by applying the whole
+edit to a copy of the layout. The random values seldom meet the address
+0x008, so a second set of patterns is drawn near those where a changed input
+first differs. Without that set three false corrections passed the random
+values and failed the proof. The search found three corrections::
+
+  eco cones: net _31951_ of the layout takes and a net of the new netlist, 1 gates, for u_builder/ipv6_patch_4 D, u_builder/ipv4_patch_4 D
+  eco cones: net _32019_ of the layout takes and not a net of the new netlist, 2 gates, for u_regs/decode_error_q D, u_regs/error_q D
+  eco cones: net _30134_ of the layout takes or a net of the new netlist, 2 gates, for u_regs/read_data_q[0] D
+
+The builder's header update takes the old ``uniform_last`` term AND the
+``CONTROL`` flop's QN, so only one gate sits by the builder. The decode of
+0x008 is built once and serves the error flags, the read data and the flop's
+write enable.
+
+Placement of the spares
+-----------------------
+
+A gate now goes to the cluster nearest to the pins of the cone that it
+serves, and further out only when that cluster has no spare of its kind left.
+The ``CONTROL`` flop is held on ``spare_regport_flop``. A net whose loads lie
+more than 35 um from its driver is carried on spare buffers of the clusters
+on the way, so the flop's QN reaches the builder through ``spare_r3c5``,
+``spare_r2c5``, ``spare_r2c4`` and ``spare_r2c3`` in hops of 25 to 30 um.
+
+With the cones mapped for area (12 cells), the flop's input path missed 833 ps
+by 21.5 ps. It ran through four NOR2xp33 in series from the late address
+decode, with slews up to 157 ps. The cones are now mapped for delay
+(``flow/eco_cones.sdc``), which takes 17 cells with NAND2xp5, INVx2 and one
+OAI22xp5 on that path. The path now ends 173.8 ps inside the period at
+833 ps::
+
+  eco path spare_regport_flop setup 173.75 hold 17.88
+  eco path spare_r4c6_and setup 100.27 hold 123.85
+
+Results
+-------
+
+Setup is at SS and hold at FF, on extracted wires of the spliced layout, by
+``flow/report_corners.tcl`` for the whole layout and ``flow/eco_paths.tcl``
+for the paths through the ECO's spares.
+
+================================================  ================  ================  ================  ================
+Figure                                            Release 2.3       Whole cones       Corrections,      Corrections,
+                                                                                      area map          delay map
+================================================  ================  ================  ================  ================
+spare gates, buffers and flops                    none              34, 0, 1          12, 4, 1          17, 4, 1
+clusters used                                     none              8                 8                 8
+touched nets                                      none              77                40                45
+worst setup at 909 / 833 ps (ps)                  +83.28 / +7.28    -200.04 / -276.04 +54.50 / -21.50   +83.27 / +7.27
+worst setup through ECO spares, 909 / 833 (ps)    none              -200.04 / -276.04 +54.50 / -21.50   +176.27 / +100.27
+worst hold at FF, every mode (ps)                 +6.57             +6.43             +6.57             +6.57
+worst hold through ECO spares, every mode (ps)    none              not measured      not measured      +17.88
+================================================  ================  ================  ================  ================
+
+The worst setup and hold of the ECO layout are those of release 2.3, on paths
+that the ECO does not touch. No spare was needed for hold. The 45 touched nets
+are routed on M1 to M4 with 596 um of wire, the splice keeps the wiring of
+the other 41,063 nets, and the layout keeps the base digest (cells, M5 to M7
+and V4 to V6 shapes, kit views) before and after the finishing and GDS merge.
+Against the release 2.3 GDS, the ECO GDS differs on M2, M3, M4 and V1 to V3
+alone, and it has no shape on M8, M9, V7 or V8. The scan shift check passes on
+the ECO netlist::
+
+  PASS scan_shift: every bit arrives after the chain length, 16 chains, 12407 flops (820 to 820 on core_clk, 107 on axil_clk)
+
+The ECO uses 22 spare cells and leaves 490 (``build/eco2/reports/summary.txt``).
+
+Not run
+-------
+
+Sign-off of the two ECO configurations (``signoff/mannar_hrw_eco2.toml`` and
+``signoff/mannar_hrw_1200_eco2.toml``) was not run, so the frozen check, the
+gate-level simulation of the patched testbench, crossings and electrical
+checks are open. Setup and hold here come from the flow's own extraction and
+not from sign-off's. The figures are at the slow and fast corners with the
+typical-only SRAM models, so the paths into the macros are estimates.
