@@ -734,6 +734,7 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
 	  > $(ECO2_LAYOUT)/6_digest.log || { grep FAIL $(ECO2_LAYOUT)/6_digest.log; exit 1; }
 	grep '^pass' $(ECO2_LAYOUT)/6_digest.log
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_LAYOUT)/6_final.v
+	cp $(ECO2_PATCH)/scan_chains.txt $(ECO2_LAYOUT)/scan_chains.txt
 	cp $(ECO2_RESULTS)/6_final.gds $@.new
 	$(LAYER_CHECK) --gds $@.new
 	mv $@.new $@

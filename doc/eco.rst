@@ -30,7 +30,8 @@ Target                Result                                                    
 ``eco2-base-timing``  the base layout timed the same way                          ``build/eco2/reports/before.*.rpt``
 ``eco2-scan``         scan shift through every chain of the ECO netlist           ``build/eco2/reports/scan_shift.log``
 ``eco2-equiv``        the ECO netlist against the patched RTL                     ``build/eco2/equiv``
-``eco2-layout``       final DEF, netlist and GDS by the base's finishing stages   ``build/eco2/layout/6_final.*``
+``eco2-layout``       final DEF, netlist and GDS by the base's finishing stages,  ``build/eco2/layout/6_final.*``
+                      and the scan chains                                         ``build/eco2/layout/scan_chains.txt``
 ``eco2-report``       spares used and left, the ECO's cells and routed nets       ``build/eco2/reports/summary.txt``
 ====================  ==========================================================  ===================================
 

@@ -62,18 +62,17 @@ Setup is at SS and hold at FF, on extracted wires of the spliced layout, by
 ``flow/report_corners.tcl`` for the whole layout and ``flow/eco_paths.tcl``
 for the paths through the ECO's spares.
 
-================================================  ================  ================  ================  ================
-Figure                                            Release 2.3       Whole cones       Corrections,      Corrections,
-                                                                                      area map          delay map
-================================================  ================  ================  ================  ================
-spare gates, buffers and flops                    none              34, 0, 1          12, 4, 1          17, 4, 1
-clusters used                                     none              8                 8                 8
-touched nets                                      none              77                40                45
-worst setup at 909 / 833 ps (ps)                  +83.28 / +7.28    -200.04 / -276.04 +54.50 / -21.50   +83.27 / +7.27
-worst setup through ECO spares, 909 / 833 (ps)    none              -200.04 / -276.04 +54.50 / -21.50   +176.27 / +100.27
-worst hold at FF, every mode (ps)                 +6.57             +6.43             +6.57             +6.57
-worst hold through ECO spares, every mode (ps)    none              not measured      not measured      +17.88
-================================================  ================  ================  ================  ================
+================================================  ================  ===================  =======================  =======================
+Figure                                            Release 2.3       Whole cones          Corrections, area map    Corrections, delay map
+================================================  ================  ===================  =======================  =======================
+spare gates, buffers and flops                    none              34, 0, 1             12, 4, 1                 17, 4, 1
+clusters used                                     none              8                    8                        8
+touched nets                                      none              77                   40                       45
+worst setup at 909 / 833 ps (ps)                  +83.28 / +7.28    -200.04 / -276.04    +54.50 / -21.50          +83.27 / +7.27
+worst setup through ECO spares, 909 / 833 (ps)    none              -200.04 / -276.04    +54.50 / -21.50          +176.27 / +100.27
+worst hold at FF, every mode (ps)                 +6.57             +6.43                +6.57                    +6.57
+worst hold through ECO spares, every mode (ps)    none              not measured         not measured             +17.88
+================================================  ================  ===================  =======================  =======================
 
 The worst setup and hold of the ECO layout are those of release 2.3, on paths
 that the ECO does not touch. No spare was needed for hold. The 45 touched nets
