@@ -88,7 +88,6 @@ def main():
     layout_keys = Signatures(layout)
     before_points = before_keys.endpoints()
     after_points = after_keys.endpoints()
-    after_bits = {point: value[0] for point, value in after_points.items() if value is not None}
 
     layout_leaf = {register_name(name): name for name in layout_keys.leaf_names}
     before_leaves = {register_name(name) for name in before_keys.leaf_names}
@@ -157,25 +156,12 @@ def main():
 
     def holds(net, value, points, order):
         """Whether a new value at the net gives every reached input its function in the new netlist."""
-        values = {net: value}
-        for current in order[1:]:
-            name, pin = layout.drivers[current]
-            inputs = layout.inputs(name)
-            local = {input_pin: values[input_net] if input_net in values else layout_keys.of(input_net)[0]
-                     for input_pin, input_net in inputs}
-            values[current] = layout_keys.function(layout.instances[name][0], pin)(local)
-        for leaf, pin in points:
-            instance = layout_leaf.get(leaf)
-            if instance is None:
-                return False
-            net_in = layout.instances[instance][1][pin]
-            got = values.get(net_in, layout_keys.of(net_in)[0])
-            if (leaf, pin) in changed_points:
-                if got != after_bits.get((leaf, pin)):
-                    return False
-            elif got != layout_keys.of(net_in)[0]:
-                return False
-        return True
+        pairs = points_nets(points)
+        if len(pairs) < len(points):
+            return False
+        got = evaluate(net, value, points, order)
+        return all(got[point] == (after_bits.get(point) if point in changed_points else layout_keys.of(net_in)[0])
+                   for point, net_in in pairs)
 
     def layout_cone(net):
         """Nets of the layout's logic in front of a net, nearest first, with their depth."""
