@@ -743,7 +743,6 @@ $(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
 eco2-equiv: $(ECO2_REPORTS)/equiv.done
 $(ECO2_REPORTS)/equiv.done: private EQUIV_DIR = $(realpath $(ECO2_DIR))/equiv
 $(ECO2_REPORTS)/equiv.done: private RTL = $(ECO_RTL)
-$(ECO2_REPORTS)/equiv.done: private SYNTH_DIR = $(ECO_SYNTH_DIR)
 $(ECO2_REPORTS)/equiv.done: $(ECO2_REPORTS)/timing.done
 	$(call check_equivalence,$(ECO2_LAYOUT)/4_route.odb,$(ECO2_LAYOUT)/4_route.equiv.v)
 	touch $@
