@@ -126,5 +126,8 @@ spare cells used, free                 0, 512            22, 490
 touched nets, wire                     none              45, 596 um
 =====================================  ================  ================
 
-The worst paths of the ECO layout are those of release 2.3. The run is
-recorded in ``runs/029_release_2_4_eco.rst``.
+The worst paths of the ECO layout are those of release 2.3. Sign-off's
+frozen check gives 0 cells added, removed, resized and moved and 45 nets
+rerouted, and its equivalence check proves the ECO netlist equal to the
+patched synthesized netlist. The run is recorded in
+``runs/029_release_2_4_eco.rst``.

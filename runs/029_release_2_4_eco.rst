@@ -87,12 +87,26 @@ the ECO netlist::
 
 The ECO uses 22 spare cells and leaves 490 (``build/eco2/reports/summary.txt``).
 
+Two checks of ``signoff/mannar_hrw_eco2.toml`` were run alone. The frozen
+check passed all 13 items with ``cells_added=0 cells_removed=0
+cells_resized=0 cells_moved=0 nets_rerouted=45``, and the equivalence check
+proved the ECO netlist equal to the patched synthesized netlist::
+
+  pass registers: 12415 of 12415 registers' next states proved equal to the synthesised netlist
+  pass macros: 460 of 460 macro inputs proved equal to the synthesised netlist
+
+``make eco2-equiv``, which compares the ECO netlist with the patched RTL as
+``make equiv`` does for the placed base, ended ``INCONCLUSIVE (exit 2)`` after
+8 minutes, with the hints of either synthesis. It paired no registers behind
+``m_axis_tvalid`` and asked for the reset to be named. It was not run on the
+routed base netlist, so it is not known whether the routed netlist or the ECO
+stops it.
+
 Not run
 -------
 
-Sign-off of the two ECO configurations (``signoff/mannar_hrw_eco2.toml`` and
-``signoff/mannar_hrw_1200_eco2.toml``) was not run, so the frozen check, the
-gate-level simulation of the patched testbench, crossings and electrical
-checks are open. Setup and hold here come from the flow's own extraction and
-not from sign-off's. The figures are at the slow and fast corners with the
-typical-only SRAM models, so the paths into the macros are estimates.
+The rest of sign-off of the two ECO configurations was not run, in
+particular the gate-level simulation of the patched testbench, crossings,
+DRC and LVS. Setup and hold here come from the flow's own extraction. The
+figures are at the slow and fast corners with the typical-only SRAM models,
+so the paths into the macros are estimates.
