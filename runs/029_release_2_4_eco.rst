@@ -95,6 +95,12 @@ proved the ECO netlist equal to the patched synthesized netlist::
   pass registers: 12415 of 12415 registers' next states proved equal to the synthesised netlist
   pass macros: 460 of 460 macro inputs proved equal to the synthesised netlist
 
+Sign-off's slack and electrical checks of both configurations, run alone,
+pass. At 833 ps setup is +15.35 ps at SS, as on the release 2.3 layout, and
++91.35 ps at 909 ps. Hold at FF is +0.55 ps in both modes, on the packet-in
+ports (``s_axis_tdata[508]`` to ``u_input/head_data[508]``), which the ECO
+does not touch. No path through an ECO spare is among the reported worst.
+
 ``make eco2-equiv``, which compares the ECO netlist with the patched RTL as
 ``make equiv`` does for the placed base, ended ``INCONCLUSIVE (exit 2)`` after
 8 minutes, with the hints of either synthesis. It paired no registers behind
@@ -106,7 +112,7 @@ Not run
 -------
 
 The rest of sign-off of the two ECO configurations was not run, in
-particular the gate-level simulation of the patched testbench, crossings,
-DRC and LVS. Setup and hold here come from the flow's own extraction. The
-figures are at the slow and fast corners with the typical-only SRAM models,
-so the paths into the macros are estimates.
+particular the bench, the gate-level simulation of the patched testbench,
+crossings, routing, DRC and LVS. The table's figures come from the flow's own
+extraction. Paths into the macros rest on their typical-only timing views and
+are estimates.
