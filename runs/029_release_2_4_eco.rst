@@ -103,10 +103,12 @@ does not touch. No path through an ECO spare is among the reported worst.
 
 ``make eco2-equiv``, which compares the ECO netlist with the patched RTL as
 ``make equiv`` does for the placed base, ended ``INCONCLUSIVE (exit 2)`` after
-8 minutes, with the hints of either synthesis. It paired no registers behind
-``m_axis_tvalid`` and asked for the reset to be named. It was not run on the
-routed base netlist, so it is not known whether the routed netlist or the ECO
-stops it.
+8 minutes, with the hints of either synthesis and also with the new flop
+renamed as in the patched netlist. It paired no registers behind
+``m_axis_tvalid`` and asked for the reset to be named. The same comparison of
+the routed release 2.3 netlist with the release 2.3 RTL gives ``EQUIVALENT
+(exit 0)`` in 7 s, so the routed netlist alone does not stop it. Whether the
+patched RTL or the edit does was not found.
 
 Not run
 -------
