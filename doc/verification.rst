@@ -790,5 +790,5 @@ release 2.4 testbench cases         the release 2.3 RTL failed ``registers,contr
                                     project's own (the bit applied 32 cycles late, not cleared by
                                     the core reset, written without ``s_axil_wstrb[0]``, not gating
                                     the IPv6 hop limit, lifting the truncation drop), each in the
-                                    cases that it concerns (``runs/029_release_2_4_testbench.rst``)
+                                    cases that it concerns (``runs/030_release_2_4_testbench.rst``)
 ==================================  ==============================================================
