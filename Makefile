@@ -642,7 +642,7 @@ ECO2_LAYOUT = $(ECO2_DIR)/layout
 ECO2_REPORTS = $(ECO2_DIR)/reports
 ECO2_FLOW_DIR = $(ECO2_DIR)/flow
 ECO2_RESULTS = $(ECO2_FLOW_DIR)/results/asap7/mannar_hrw/base
-ECO2_DIGEST ?= $(firstword $(wildcard eco/base_2_3.digest) $(REPORT_DIR)/base.digest)
+ECO2_DIGEST = eco/base_2_3.digest
 ECO2_TOP_LAYER = M4
 ECO2_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
 ECO2_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -650,11 +650,17 @@ ECO2_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 
 # the rebuilt release 2.3 layout must be the released one
 eco2-start: $(ECO2_DIR)/start.log
-$(ECO2_DIR)/start.log: $(LAYOUT_DIR)/6_final.def $(ECO2_DIGEST)
+$(ECO2_DIR)/start.log: $(ECO2_DIGEST) $(LAYOUT_DIR)/6_final.def
 	mkdir -p $(ECO2_DIR)
-	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $< --compare $(ECO2_DIGEST) > $@.new \
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(LAYOUT_DIR)/6_final.def --compare $(ECO2_DIGEST) > $@.new \
 	  || { grep FAIL $@.new; echo "ECO: the rebuilt base differs from $(ECO2_DIGEST)"; exit 1; }
 	mv $@.new $@
+
+# The digest is the one committed from the release run of 2.3. A digest of the base in this build
+# would pass any rebuild, so none stands in for a missing file.
+$(ECO2_DIGEST):
+	@echo "ECO: $@ is missing. It holds the digest of the release 2.3 base from its release run (make base-digest) and must be committed."
+	@exit 1
 
 # registers whose inputs the patched RTL changes, proven, and their new logic as cones over
 # nets of the layout
