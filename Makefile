@@ -733,7 +733,7 @@ $(ECO2_REPORTS)/timing.done: $(ECO2_LAYOUT)/4_route.def flow/eco_database.tcl
 # result held to the base digest again
 ECO2_BASE_RESULTS := $(RESULTS)
 eco2-layout: $(ECO2_LAYOUT)/6_final.gds
-$(ECO2_LAYOUT)/6_final.gds: FLOW_DIR = $(ECO2_FLOW_DIR)
+$(ECO2_LAYOUT)/6_final.gds: private FLOW_DIR = $(ECO2_FLOW_DIR)
 $(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
 	rm -rf $(ECO2_FLOW_DIR) && mkdir -p $(ECO2_RESULTS)
 	cp $(ECO2_LAYOUT)/4_route.odb $(ECO2_RESULTS)/5_route.odb
