@@ -194,10 +194,11 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_eco.def
 	mv $@.new $@
 	$(call write_status,GDS,$(REPORT_DIR)/5_eco.func.rpt)
 
-# hand-off views of the routed database
+# hand-off views of the routed database, from its GDS and netlist in HANDOFF_LAYOUT
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(REPORT_DIR)/handoff
 HANDOFF_ODB = $(RESULTS)/6_final.odb
+HANDOFF_LAYOUT = $(LAYOUT_DIR)
 HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/$(TOP)_func.views.sdc
 HANDOFF_COMMON_SDC = $(HANDOFF_WORK)/$(TOP)_func_common.views.sdc
 HANDOFF_PORTS_SDC = $(HANDOFF_WORK)/$(TOP)_ports.views.sdc
@@ -208,8 +209,7 @@ HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v $(TOP
 # The timing views are written from the functional constraints without the ports' driving cell,
 # so that no arc of the model holds the delay of a cell outside the block. Both grades share
 # them, since the model's arcs do not depend on the period; the 1.1 GHz grade's file is read.
-handoff: check-handoff report-insertion report-paths report-classes
-$(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
+define write_handoff
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -q '^set_driving_cell' constraints/$(TOP)_ports.sdc
 	sed '/^set_driving_cell/d' constraints/$(TOP)_ports.sdc > $(HANDOFF_PORTS_SDC)
@@ -225,14 +225,19 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 	$(call write_views,ff,$(FAST_LIBS))
 	$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(mode))$(newline))
 
-	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	python3 flow/scan_description.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v --sdc constraints/$(TOP)_scan.sdc \
 	  --liberty $(SLOW_LIBS) --output $(HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	cp flow/stack_trim.py $(HANDOFF_DIR)/stack_trim.py
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > MANIFEST.new
 	test "$$(ls $(HANDOFF_DIR) | grep -vx 'MANIFEST.new' | wc -l)" -eq $(words $(HANDOFF_FILES))
 	mv $@.new $@
+endef
+
+handoff: check-handoff report-insertion report-paths report-classes
+$(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
+	$(write_handoff)
 
 # the views against each other, the scan description against the netlist's chains and each grade's
 # functional constraints against its periods; a copy with one LEF pin gone, the slow Liberty given
@@ -242,7 +247,7 @@ $(HANDOFF_DIR)/MANIFEST: $(STAMP_DIR)/handoff.sha $(LAYOUT_DIR)/6_final.gds
 HANDOFF_CHECK = $(PYTHON_EXE) checks/handoff_check.py --top $(TOP) --netlist $(HANDOFF_DIR)/$(TOP).v \
   --scan-sdc $(HANDOFF_DIR)/$(TOP)_scan.sdc
 grade_sdc_check = --grade-sdc $(1) core_clk=$(CORE_PERIOD_$(2)) axil_clk=$(AXIL_PERIOD_$(2))
-check-handoff: $(HANDOFF_DIR)/MANIFEST
+define check_handoff
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c MANIFEST
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/bad.lef
 	awk -f tests/cases/scan_chains_bad.awk $(HANDOFF_DIR)/$(TOP)_scan_chains.txt > $(HANDOFF_WORK)/bad_scan_chains.txt
@@ -265,6 +270,10 @@ check-handoff: $(HANDOFF_DIR)/MANIFEST
 	  --fast-liberty $(HANDOFF_DIR)/$(TOP)_ff.lib --scan-chains $(HANDOFF_DIR)/$(TOP)_scan_chains.txt \
 	  $(foreach grade,$(GRADES),$(call grade_sdc_check,$(HANDOFF_DIR)/$(TOP)_$(GRADE_MODE_$(grade)).sdc,$(grade))) \
 	  | tee $(HANDOFF_WORK)/check.log
+endef
+
+check-handoff: $(HANDOFF_DIR)/MANIFEST
+	$(check_handoff)
 
 # clock arrival at every register and macro clock pin of the routed database, at SS and at FF,
 # each corner with its own libraries and hand-off parasitics
@@ -793,3 +802,4 @@ $(ECO2_REPORTS)/scan_shift.log: $(ECO2_REPORTS)/timing.done $(ECO2_PATCH)/scan_c
 	  || { tail -5 $@.new; exit 1; }
 	grep '^PASS' $@.new
 	mv $@.new $@
+
