@@ -641,7 +641,8 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report
+.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
+  eco2-handoff eco2-check-handoff
 
 ECO2_DIR = build/eco2
 ECO2_SRC ?= $(ECO2_DIR)/src
@@ -802,4 +803,23 @@ $(ECO2_REPORTS)/scan_shift.log: $(ECO2_REPORTS)/timing.done $(ECO2_PATCH)/scan_c
 	  || { tail -5 $@.new; exit 1; }
 	grep '^PASS' $@.new
 	mv $@.new $@
+
+# hand-off views of release 2.4 from the ECO database, by the base's recipes and checks. The
+# folders are private to these targets, so that no rule below them, the base stages in
+# particular, runs with them.
+ECO2_HANDOFF_DIR = $(ECO2_DIR)/handoff
+eco2-handoff: eco2-check-handoff
+$(ECO2_HANDOFF_DIR)/MANIFEST eco2-check-handoff: private HANDOFF_DIR = $(ECO2_HANDOFF_DIR)
+$(ECO2_HANDOFF_DIR)/MANIFEST eco2-check-handoff: private HANDOFF_WORK = $(ECO2_REPORTS)/handoff
+$(ECO2_HANDOFF_DIR)/MANIFEST: private HANDOFF_ODB = $(ECO2_RESULTS)/6_final.odb
+$(ECO2_HANDOFF_DIR)/MANIFEST: private HANDOFF_LAYOUT = $(ECO2_LAYOUT)
+$(ECO2_HANDOFF_DIR)/MANIFEST: $(STAMP_handoff) $(ECO2_LAYOUT)/6_final.gds
+	$(write_handoff)
+
+# CONTROL sits on spare_regport_flop in chain 14, and the other 31 spare flops stay unstitched
+eco2-check-handoff: $(ECO2_HANDOFF_DIR)/MANIFEST
+	$(check_handoff)
+	grep -x 'chains 16 flops 12407' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	grep -x 'unstitched 31' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	grep '^flop 14 [0-9]* spare_regport_flop ' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
 
