@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: eco-sources eco-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-flow signoff clean FORCE
+.PHONY: eco-sources eco-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-flow signoff signoff-base signoff-eco2 clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -327,26 +327,27 @@ picture-floorplan: $(LAYOUT_DIR)/6_final.def flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS)) \
 	  --width 1200 --output doc/layout_floorplan.png
 
-# one sign-off run of each grade's configuration, each into build/signoff/NAME$(1) with its own log; every
-# configuration runs even after one has failed, and each must end in SIGNOFF $(3)
+# one sign-off run of each configuration of the list $(1), each into build/signoff/NAME$(2) with its own
+# log; every configuration runs even after one has failed, and each must end in SIGNOFF $(4)
 SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(GRADE_CONFIG_$(grade)))
 define signoff_each
 	mkdir -p build/signoff
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml)$(1); \
-	  signoff run $$config $(2) --out build/signoff/$$name | tee build/signoff/$$name.log || true; \
-	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF $(3)' || { echo "$$name: not SIGNOFF $(3)"; status=1; }; \
+	for config in $(1); do \
+	  name=$$(basename $$config .toml)$(2); \
+	  signoff run $$config $(3) --out build/signoff/$$name | tee build/signoff/$$name.log || true; \
+	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF $(4)' || { echo "$$name: not SIGNOFF $(4)"; status=1; }; \
 	done; \
 	exit $$status
 endef
 
-# sign-off's lock check, and its constraint and tap checks on the placed layout
+# sign-off's lock check of the base and ECO configurations, and its constraint and tap checks on
+# the placed layout
 lock:
-	$(call signoff_each,.lock,--only lock -j 4,PARTIAL)
+	$(call signoff_each,$(SIGNOFF_CONFIGS) $(ECO2_CONFIGS),.lock,--only lock -j 4,PARTIAL)
 
 early: $(LAYOUT_DIR)/3_place.def
-	$(call signoff_each,.early,--early $< -j 4,PARTIAL)
+	$(call signoff_each,$(SIGNOFF_CONFIGS),.early,--early $< -j 4,PARTIAL)
 
 # feed points of the bump lattice for sign-off, from the floorplan's grid
 sources: $(LAYOUT_DIR)/2_floorplan.def
@@ -472,17 +473,24 @@ ci: lock check-design-grades
 	function=0; wait $$job || function=$$?; \
 	test $$flow -eq 0 -a $$function -eq 0
 
-# the whole sign-off from a clean checkout: layout to GDS, the project's own checks, the hand-off
-# views, the spare report and base digest, then the command on the one layout at each grade
+# the whole sign-off from a clean checkout: release 2.3 as signoff-base builds and signs it off,
+# then its metal ECO (release 2.4) as signoff-eco2 does, with all four configurations required to
+# end in SIGNOFF PASS. It keeps going (-k), so that a base configuration that fails does not stop
+# the ECO and one run gives every verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-signoff: gds check-layers handoff check-design-grades spare-report base-digest
+signoff:
+	$(MAKE) -k signoff-base signoff-eco2
+
+# release 2.3 alone: layout to GDS, the project's own checks, the hand-off views, the spare report
+# and base digest, then the command on the one layout at each grade
+signoff-base: gds check-layers handoff check-design-grades spare-report base-digest
 	$(MAKE) checks
-	$(call signoff_each,,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
+	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv $(ECO_DIR) \
-	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
+	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS) $(ECO2_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
 
 # checks of the targets that sign-off does not measure, on the final layout where there is one and
 # else on the placed layout, or on the one given as CHECK_LAYOUT (a DEF; CHECK_SPEF gives its
@@ -653,6 +661,7 @@ ECO2_REPORTS = $(ECO2_DIR)/reports
 ECO2_FLOW_DIR = $(ECO2_DIR)/flow
 ECO2_RESULTS = $(ECO2_FLOW_DIR)/results/asap7/mannar_hrw/base
 ECO2_DIGEST = eco/base_2_3.digest
+ECO2_CONFIGS = signoff/mannar_hrw_eco2.toml signoff/mannar_hrw_1200_eco2.toml
 ECO2_TOP_LAYER = M4
 ECO2_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
 ECO2_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -823,3 +832,7 @@ eco2-check-handoff: $(ECO2_HANDOFF_DIR)/MANIFEST
 	grep -x 'unstitched 31' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
 	grep '^flop 14 [0-9]* spare_regport_flop ' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
 
+# release 2.4 on the release 2.3 layout of the build: the ECO layout, its scan shift, spares used
+# and left and hand-off views, then both ECO configurations
+signoff-eco2: eco2-layout eco2-scan eco2-report eco2-handoff
+	$(call signoff_each,$(ECO2_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
