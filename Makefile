@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: eco-sources eco-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-flow signoff signoff-base signoff-eco2 clean FORCE
+.PHONY: eco-sources eco-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-eco2 ci-flow signoff signoff-base signoff-eco2 clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -455,7 +455,8 @@ $(ECO_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/.built $(PLATF
 	$(synthesize)
 
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
-# function checks of sign-off at the 1.1 GHz grade, then the flow's part at both grades
+# function checks of sign-off at the 1.1 GHz grade on the sources and on the ECO's patched copy,
+# then the flow's part at both grades
 SIGNOFF_FUNCTION = design,bench,coverage,mutants
 ci-function:
 	python3 model/hrw_model.py --self-test
@@ -463,15 +464,24 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
 	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
 
+ci-function-eco2: eco-sources
+	python3 $(ECO_SRC)/model/hrw_model.py --self-test
+	signoff run signoff/mannar_hrw_eco2.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function_eco2 \
+	  | tee build/function_eco2.log
+	tail -1 build/function_eco2.log | grep -q '^SIGNOFF PARTIAL'
+
 ci-flow: check-floorplan early equiv
 
-# The function checks run beside the flow's part, which keeps CI within 20 minutes. The flow's
-# part runs with one job, since the flow's own stages must not start side by side.
+# The function checks of the base and of the ECO run beside the flow's part, which keeps CI within
+# 20 minutes. The flow's part runs with one job, since the flow's own stages must not start side
+# by side.
 ci: lock check-design-grades
 	$(MAKE) ci-function & job=$$!; \
+	$(MAKE) ci-function-eco2 & eco_job=$$!; \
 	flow=0; $(MAKE) -j 1 ci-flow || flow=$$?; \
 	function=0; wait $$job || function=$$?; \
-	test $$flow -eq 0 -a $$function -eq 0
+	function_eco2=0; wait $$eco_job || function_eco2=$$?; \
+	test $$flow -eq 0 -a $$function -eq 0 -a $$function_eco2 -eq 0
 
 # the whole sign-off from a clean checkout: release 2.3 as signoff-base builds and signs it off,
 # then its metal ECO (release 2.4) as signoff-eco2 does, with all four configurations required to
