@@ -13,31 +13,40 @@ Targets
 
 Each target builds the ones above it.
 
-====================  ==========================================================  ===================================
-Target                Result                                                      Output
-====================  ==========================================================  ===================================
-``eco-sources``       release 2.3 sources with the patches of ``eco/``            ``build/eco2/src``
-``eco-synth``         the patched RTL, synthesized by the release 2.3 script      ``build/eco2/synth/netlist.v``
-``eco2-start``        the base layout held to the release 2.3 digest              ``build/eco2/start.log``
-``eco2-cones``        changed register inputs and the logic that corrects them    ``build/eco2/patch/cones.v``
-``eco2-map``          that logic mapped onto the spare kinds                      ``build/eco2/patch/mapped.v``
-``eco2-bind``         spares chosen, the edit written and proven, new scan        ``build/eco2/patch/edits.tcl``
-                      chains
-``eco2-edit``         the edit applied to the base DEF                            ``build/eco2/layout/1_edit.def``
-``eco2-route``        touched nets routed on M4 and below and spliced back        ``build/eco2/layout/4_route.def``
-``eco2-timing``       database, netlist and timing of the spliced layout          ``build/eco2/reports/after.*.rpt``
-``eco2-paths``        setup and hold through every spare that the ECO uses        ``build/eco2/reports/paths.*.rpt``
-``eco2-base-timing``  the base layout timed the same way                          ``build/eco2/reports/before.*.rpt``
-``eco2-scan``         scan shift through every chain of the ECO netlist           ``build/eco2/reports/scan_shift.log``
-``eco2-equiv``        the ECO netlist against the patched RTL                     ``build/eco2/equiv``
-``eco2-layout``       final DEF, netlist and GDS by the base's finishing stages,  ``build/eco2/layout/6_final.*``
-                      and the scan chains                                         ``build/eco2/layout/scan_chains.txt``
-``eco2-report``       spares used and left, the ECO's cells and routed nets       ``build/eco2/reports/summary.txt``
-====================  ==========================================================  ===================================
+========================  ==========================================================  =======================================
+Target                    Result                                                      Output
+========================  ==========================================================  =======================================
+``eco-sources``           release 2.3 sources with the patches of ``eco/``            ``build/eco2/src``
+``eco-synth``             the patched RTL, synthesized by the release 2.3 script      ``build/eco2/synth/netlist.v``
+``eco2-start``            the base layout held to the release 2.3 digest              ``build/eco2/start.log``
+``eco2-cones``            changed register inputs and the logic that corrects them    ``build/eco2/patch/cones.v``
+``eco2-map``              that logic mapped onto the spare kinds                      ``build/eco2/patch/mapped.v``
+``eco2-bind``             spares chosen, the edit written and proven, new scan        ``build/eco2/patch/edits.tcl``
+                          chains
+``eco2-edit``             the edit applied to the base DEF                            ``build/eco2/layout/1_edit.def``
+``eco2-route``            touched nets routed on M4 and below and spliced back        ``build/eco2/layout/4_route.def``
+``eco2-timing``           database, netlist and timing of the spliced layout          ``build/eco2/reports/after.*.rpt``
+``eco2-paths``            setup and hold through every spare that the ECO uses        ``build/eco2/reports/paths.*.rpt``
+``eco2-base-timing``      the base layout timed the same way                          ``build/eco2/reports/before.*.rpt``
+``eco2-scan``             scan shift through every chain of the ECO netlist           ``build/eco2/reports/scan_shift.log``
+``eco2-equiv``            the ECO netlist against the patched RTL                     ``build/eco2/equiv``
+``eco2-layout``           final DEF, netlist and GDS by the base's finishing stages,  ``build/eco2/layout/6_final.*``
+                          and the scan chains                                         ``build/eco2/layout/scan_chains.txt``
+``eco2-report``           spares used and left, the ECO's cells and routed nets       ``build/eco2/reports/summary.txt``
+``eco2-handoff``          hand-off views of the ECO layout, checked as the base's     ``build/eco2/handoff``
+                          are (``eco2-check-handoff``)                                ``build/eco2/reports/handoff``
+``signoff-eco2``          the ECO layout, scan shift, spare report and hand-off       ``build/signoff/mannar_hrw_eco2``
+                          views, then both ECO configurations                         ``build/signoff/mannar_hrw_1200_eco2``
+========================  ==========================================================  =======================================
 
 The stages read the DEF and netlist of the release 2.3 layout in
 ``build/layout``, which must be built first. None of them depends on a stage
 of the base flow, so they can run at another thread count than the base.
+
+The rebuilt base is compared with ``eco/base_2_3.digest``, the digest of the
+release 2.3 release run, which is committed. Every ECO stage stops with a
+message when that file is missing. A digest of the base in the build folder
+never stands in for it, because it would pass any rebuild.
 
 Changed inputs and their corrections
 ------------------------------------
@@ -107,6 +116,23 @@ and the new wiring of the touched nets is spliced into the edited DEF. The
 splice must keep every other net's wiring, and the result must give the
 release 2.3 digest of cells, M5 to M7 and V4 to V6 shapes and kit views,
 before and after the finishing and GDS merge.
+
+Hand-off and sign-off
+---------------------
+
+The hand-off views of release 2.4 are written from the ECO database by the
+recipe of the base's ``handoff`` and hold the same files, listed in their own
+``MANIFEST``. They are checked as the base's are, and the broken copies must
+fail the same way. The scan description must also list 12,407 flops on 16
+chains, with ``spare_regport_flop`` (``CONTROL``) on chain 14, and the other
+31 spare flops as unstitched.
+
+``make signoff`` runs ``make signoff-base``, which builds and signs off
+release 2.3 alone, and then ``make signoff-eco2``. Both ECO configurations
+must end in SIGNOFF PASS like the base ones. A base configuration that fails
+does not stop the ECO. CI runs the function checks of
+``signoff/mannar_hrw_eco2.toml`` on the patched copy (``make
+ci-function-eco2``) beside those of the base.
 
 Results
 -------
