@@ -659,7 +659,7 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
+.PHONY: eco2-check-spares eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
   eco2-handoff eco2-check-handoff
 
 ECO2_DIR = build/eco2
@@ -821,6 +821,19 @@ $(ECO2_REPORTS)/scan_shift.log: $(ECO2_REPORTS)/timing.done $(ECO2_PATCH)/scan_c
 	  --simulator "$(SIMULATE)" --netlist $(ECO2_LAYOUT)/4_route.v --work $(ECO2_DIR)/scan > $@.new \
 	  || { tail -5 $@.new; exit 1; }
 	grep '^PASS' $@.new
+	mv $@.new $@
+
+# the floorplan check on the ECO layout, spare rule included, with the spares that the ECO lists
+# as used taken as connected; the same check must fail when the list leaves one of them out
+eco2-check-spares: $(ECO2_REPORTS)/spares_check.log
+$(ECO2_REPORTS)/spares_check.log: $(ECO2_LAYOUT)/6_final.gds $(ECO2_PATCH)/cells.tsv
+	$(FLOORPLAN_CHECK) --def $(ECO2_LAYOUT)/6_final.def --used $(ECO2_PATCH)/cells.tsv > $@.new \
+	  || { grep '^FAIL' $@.new; exit 1; }
+	sed '2d' $(ECO2_PATCH)/cells.tsv > $(ECO2_REPORTS)/cells_bad.tsv
+	! $(FLOORPLAN_CHECK) --def $(ECO2_LAYOUT)/6_final.def --used $(ECO2_REPORTS)/cells_bad.tsv \
+	  > $(ECO2_REPORTS)/spares_check_bad.log
+	grep '^FAIL' $(ECO2_REPORTS)/spares_check_bad.log
+	grep -E 'used by a metal|spare input|output loaded' $@.new
 	mv $@.new $@
 
 # hand-off views of release 2.4 from the ECO database, by the base's recipes and checks. The

@@ -540,7 +540,18 @@ def expected_lattice(free, core, config):
     return points
 
 
-def check_spares(layout, config, sizes, pins, core, check):
+def read_used(path):
+    """Spare instances that a metal revision uses, from the instance column of its cell list."""
+    if not path:
+        return set()
+    lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    if not lines or "instance" not in lines[0]:
+        raise ValueError(f"{path} has no instance column")
+    column = lines[0].index("instance")
+    return {row[column] for row in lines[1:]}
+
+
+def check_spares(layout, config, sizes, pins, core, check, used=frozenset()):
     """Spare clusters on their lattice, by the units and in occupied macro channels, complete, tied and unloaded."""
     needed = ("SPARE_PITCH", "SPARE_ORIGIN", "SPARE_MOVE", "SPARE_UNITS")
     if not all(key in config for key in needed):
@@ -639,6 +650,8 @@ def check_spares(layout, config, sizes, pins, core, check):
                 if kind == "flop" and pin == "CLK":
                     if (name, pin) not in clock:
                         unclocked.append(name)
+                elif name in used:
+                    continue
                 elif way == "INPUT" and net not in ties:
                     floating.append(f"{name} {pin} {'on ' + net if net else 'floating'}")
                 elif way == "OUTPUT" and kind not in SPARE_TIES and net and len(layout.nets[net]) > 1:
@@ -651,7 +664,12 @@ def check_spares(layout, config, sizes, pins, core, check):
                  f"{': ' + ', '.join(floating[:6]) if floating else ''}")
     check.expect(clusters and not loaded, f"no spare output loaded{': ' + ', '.join(loaded[:6]) if loaded else ''}")
     foreign = [f"{inst} {pin} on {cluster}_{suffix}" for cluster in sorted(clusters) for suffix in ("lo", "hi")
-               for inst, pin in layout.nets.get(f"{cluster}_{suffix}", []) if inst not in clusters[cluster].values()]
+               for inst, pin in layout.nets.get(f"{cluster}_{suffix}", [])
+               if inst not in clusters[cluster].values() and inst not in used]
+    listed = {name for cells in clusters.values() for name in cells.values()}
+    if used:
+        check.expect(used <= listed, f"{len(used)} spare cells used by a metal revision, each a spare of the layout"
+                     f"{': not ' + ', '.join(sorted(used - listed)[:6]) if used - listed else ''}")
     check.expect(clusters and not foreign, f"no pin outside its cluster on a spare tie net"
                  f"{': ' + ', '.join(foreign[:6]) if foreign else ''}")
     check.expect(clusters and not unclocked, f"every spare flop a sink of core_clk through buffers and inverters alone"
@@ -692,6 +710,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, which sized the core")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--used", help="cell list of a metal revision, whose spares are connected")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
@@ -789,7 +808,13 @@ def main():
     check_chains(layout, config, check)
 
     # spare cells
-    check_spares(layout, config, sizes, lef_pins(args.lef_dir), (core_left, core_bottom, core_right, core_top), check)
+    try:
+        used = read_used(args.used)
+    except (OSError, ValueError) as error:
+        check.expect(False, f"the metal revision's cell list: {error}")
+        used = set()
+    check_spares(layout, config, sizes, lef_pins(args.lef_dir), (core_left, core_bottom, core_right, core_top), check,
+                 frozenset(used))
 
     print(f"{check.failures} failed" if check.failures else "floorplan check passed")
     sys.exit(1 if check.failures else 0)
