@@ -857,5 +857,5 @@ eco2-check-handoff: $(ECO2_HANDOFF_DIR)/MANIFEST
 
 # release 2.4 on the release 2.3 layout of the build: the ECO layout, its scan shift, spares used
 # and left and hand-off views, then both ECO configurations
-signoff-eco2: eco2-layout eco2-scan eco2-report eco2-handoff
+signoff-eco2: eco2-layout eco2-scan eco2-report eco2-check-spares eco2-handoff
 	$(call signoff_each,$(ECO2_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
