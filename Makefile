@@ -528,7 +528,7 @@ include tools/checks.mk
 checks: check-slvt check-utilization check-spares check-scan check-reset check-power check-arrival check-mix check-rate-trace
 
 # each grade's design description is the 1.1 GHz one but for the clock periods, which equal those of
-# its constraints; a copy that tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
+# its constraints, for the base and for the release 2.4 copy; a copy that tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
 DESIGN_GRADES = python3 checks/design_grades.py --reference $(GRADE_DESIGN_1100) constraints/$(TOP)_$(GRADE_MODE_1100).sdc
 check-design-grades:
 	mkdir -p $(CHECK_DIR)
@@ -538,6 +538,8 @@ check-design-grades:
 	grep -c '^FAIL' $(CHECK_DIR)/design_grade_bad.log | grep -qx 1
 	grep '^FAIL design_grades: .*: reset\.sync is false ' $(CHECK_DIR)/design_grade_bad.log
 	$(DESIGN_GRADES) $(foreach grade,$(filter-out 1100,$(GRADES)),--grade $(GRADE_DESIGN_$(grade)) constraints/$(TOP)_$(GRADE_MODE_$(grade)).sdc)
+	python3 checks/design_grades.py --reference eco/design.json constraints/$(TOP)_$(GRADE_MODE_1100).sdc \
+	  --grade eco/design_1200.json constraints/$(TOP)_$(GRADE_MODE_1200).sdc
 
 $(KIT_MODELS) &: checks/cell_models.py
 	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
