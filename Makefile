@@ -528,7 +528,8 @@ include tools/checks.mk
 checks: check-slvt check-utilization check-spares check-scan check-reset check-power check-arrival check-mix check-rate-trace
 
 # each grade's design description is the 1.1 GHz one but for the clock periods, which equal those of
-# its constraints, for the base and for the release 2.4 copy; a copy that tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
+# its constraints, for the base and for the release 2.4 copy; a copy that
+# tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
 DESIGN_GRADES = python3 checks/design_grades.py --reference $(GRADE_DESIGN_1100) constraints/$(TOP)_$(GRADE_MODE_1100).sdc
 check-design-grades:
 	mkdir -p $(CHECK_DIR)
