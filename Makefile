@@ -662,7 +662,7 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-check-spares eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
+.PHONY: eco2-checks eco2-check-spares eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
   eco2-handoff eco2-check-handoff
 
 ECO2_DIR = build/eco2
@@ -860,5 +860,13 @@ eco2-check-handoff: $(ECO2_HANDOFF_DIR)/MANIFEST
 
 # release 2.4 on the release 2.3 layout of the build: the ECO layout, its scan shift, spares used
 # and left and hand-off views, then both ECO configurations
-signoff-eco2: eco2-layout eco2-scan eco2-report eco2-check-spares eco2-handoff
+# the project's own checks on the ECO layout that the chains and spares do not cover: reset from X
+# on the patched RTL and the ECO netlist, idle power on the patched testbench, and the port-register
+# arrival on the ECO's hand-off parasitics
+ECO2_CHECKS = CHECK_LAYOUT=$(ECO2_LAYOUT)/6_final.def CHECK_SPEF=$(ECO2_DIR)/handoff/$(TOP)_ss.spef \
+  CHECK_TREE=$(ECO2_LAYOUT)/6_final.def CHECK_DIR=$(ECO2_DIR)/checks RTL="$(ECO_RTL)" BENCH=$(ECO_SRC)/tb/mannar_hrw_tb.sv
+eco2-checks: eco2-handoff
+	$(MAKE) check-reset check-power check-arrival $(ECO2_CHECKS)
+
+signoff-eco2: eco2-layout eco2-scan eco2-report eco2-check-spares eco2-handoff eco2-checks
 	$(call signoff_each,$(ECO2_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)

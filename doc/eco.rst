@@ -5,6 +5,8 @@ Release 2.4 adds ``CONTROL`` to release 2.3 in the metal layers alone. The
 change is made by a script on the release 2.3 layout, with spare cells of the
 base wired up by new metal on M1 to M4. Every cell, cell position and fill
 cell of release 2.3 stays, and M5 to M7 and V4 to V6 keep their shapes. The
+masks of M1 to M4 and V1 to V3 are cut anew, so the base digest covers the
+cells and the layers that stay, not M1 to M4. The
 RTL and testbench changes are the patches of ``eco/``, which ``make
 eco-sources`` applies to a copy of the sources in ``build/eco2/src``.
 
@@ -82,8 +84,8 @@ read data bit 0                   the old value OR (the decode of 0x008 AND ``co
                                   ``s_axil_wstrb[0]``, cleared by the core reset
 ================================  ==========================================================
 
-The decode of 0x008 is built once, from three nets of the layout's own
-address decode. After mapping, the ECO takes 17 gates, one of them by the
+The decode of 0x008 is built from three nets of the layout's own address
+decode, in its true form and in its inverse. After mapping, the ECO takes 17 gates, one of them by the
 builder.
 
 Mapping and spares
@@ -145,9 +147,9 @@ Figure                                 Release 2.3       Release 2.4 ECO
 worst setup, 909 ps (ps)               +83.28            +83.27
 worst setup, 833 ps (ps)               +7.28             +7.27
 worst hold at FF, every mode (ps)      +6.57             +6.57
-setup through ECO spares, 909 ps       none              +176.27
-setup through ECO spares, 833 ps       none              +100.27
-hold through ECO spares, every mode    none              +17.88
+setup through ECO spares, 909 ps       none              +175.36
+setup through ECO spares, 833 ps       none              +99.36
+hold through ECO spares, every mode    none              +18.01
 spare cells used, free                 0, 512            22, 490
 touched nets, wire                     none              45, 596 um
 =====================================  ================  ================

@@ -110,6 +110,27 @@ the routed release 2.3 netlist with the release 2.3 RTL gives ``EQUIVALENT
 (exit 0)`` in 7 s, so the routed netlist alone does not stop it. Whether the
 patched RTL or the edit does was not found.
 
+On the release 2.3 layout
+-------------------------
+
+The figures above come from the layout of an earlier build of release 2.3,
+whose hold ECO predates the input offset of the release (commit 04b2fa5). The
+stages were run again on the release layout, whose DEF equals that of the
+release run, with the same 17 gates, 4 buffers and flop on the same clusters
+and 45 touched nets, 41,140 nets held as special wiring, and the digest of
+cells, shapes and views equal after the splice and after the GDS merge::
+
+  eco path spare_regport_flop setup 171.02 hold 18.01   (833 ps)
+  eco path spare_r4c6_and setup 99.36 hold 124.37       (833 ps)
+  eco path spare_r4c6_and setup 175.36 hold 124.37      (909 ps)
+
+The whole layout keeps +83.27 ps and +7.27 ps of setup and +6.57 ps of hold on
+the flow's extraction, the scan shift passes with 12,407 flops, the hand-off
+views pass their checks with the CONTROL flop on chain 14 and 31 unstitched
+spare flops, and the floorplan check's spare rule passes with the ECO's list
+of the 22 spares that it uses and fails when the list leaves out the CONTROL
+flop.
+
 Not run
 -------
 
