@@ -8,6 +8,22 @@ These notes give what the chip must provide around it. Their figures are those
 of the release 2.3 layout and its hand-off views, from the release run
 recorded in ``runs/029_release_2_3.rst``.
 
+Release 2.4, in progress
+------------------------
+
+Release 2.4 is a metal revision of release 2.3 that adds ``CONTROL`` at
+0x008 (see the Mannar-HRW interface specification). It is not yet signed off,
+and the figures of these notes remain those of release 2.3. Against release
+2.3 it changes, in the metal layers alone:
+
+* 22 of the 512 spare cells are connected, among them ``spare_regport_flop``,
+  which holds ``CONTROL``. 490 spares remain free.
+* ``spare_regport_flop`` joins scan chain 14 at position 227, so every
+  ``core_clk`` chain holds 820 flops, 12,407 flops in all, and chain 14 no
+  longer inverts. The scan chain description lists 31 unstitched spare flops.
+* Its hand-off views are written to ``build/eco2/handoff`` by ``make
+  eco2-handoff``, with the same files as the base's.
+
 Changes in release 2.3
 ----------------------
 
