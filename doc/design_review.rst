@@ -982,6 +982,80 @@ were found (R66 to R73), and one weakness that concerns release 2.4 (R74).
        already has, from the ECO's list of cells.
      - open until release 2.4: the floorplan check on the ECO layout
 
+Review of release 2.4
+---------------------
+
+The changed specification of release 2.4 (``CONTROL`` in the interface
+specification and the Rewrite section), the RTL, model and testbench
+patches, the ECO script, its sign-off configurations and runs 030 and 031
+were read by a reader with no part in them, at commit 1a61693. Six faults
+were found (R75 to R80). R74 is fixed by the spare rule's cell list of a
+metal revision (``make eco2-check-spares``). R61 and R64 are covered by the
+frozen check and the patched testbench, and stay open until the release 2.4
+sign-off has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R75
+     - No digest of the release 2.3 release run was committed, so the ECO's
+       start and its checks after the splice compared the rebuild with a
+       digest made from the same build, which any rebuild passes.
+     - high
+     - The release run's ``base.digest`` is committed as
+       ``eco/base_2_3.digest``, and every ECO stage stops when it is missing.
+     - ``make eco2-start`` against the committed file; ``make base-digest``
+       seen to fail on a moved cell
+   * - R76
+     - ``eco/design_1200.json`` ran ``+test=registers`` where the 1.1 GHz
+       copy runs ``+test=registers,control``, so the 1.2 GHz ECO
+       configuration could pass without a frame at ``KEEP_IP_HEADER`` 1, the
+       R64 frame or a ``CONTROL`` write in traffic.
+     - medium
+     - The control set is added, and the design-grades check holds the ECO
+       pair to each other as it does the base pair.
+     - ``make check-design-grades``, which failed on the old file on that
+       plusarg
+   * - R77
+     - The integration notes gave the release 2.3 chains (chain 14 of 819
+       flops that inverts), while the ECO puts ``CONTROL`` on chain 14, which
+       then holds 820 flops and does not invert.
+     - low
+     - The notes give release 2.4's changes to the chains.
+     - the integration notes; ``make eco2-check-handoff``
+   * - R78
+     - ``make signoff-eco2`` ran no reset, idle power or port arrival check
+       on the ECO layout, whose ``CONTROL`` clear is made of spare gates.
+     - low
+     - ``make eco2-checks`` runs the reset check on the patched RTL and the
+       ECO netlist, the idle check on the patched testbench and the arrival
+       check on the ECO's parasitics. The reset check's register list does
+       not hold ``CONTROL`` yet.
+     - ``make eco2-checks`` (the ``CONTROL`` clear rests on the patched
+       testbench's reset cases)
+   * - R79
+     - The digest leaves out M1 to M4, so a rebuild with an M1 rail moved
+       would pass the start check if the M1 mask were reused.
+     - low
+     - The masks of M1 to M4 and V1 to V3 are cut anew for release 2.4, as
+       the ECO document states, so only the kept layers are held to the
+       digest.
+     - the ECO document
+   * - R80
+     - The ECO record's figures came from an earlier build of release 2.3,
+       and the document said that the 0x008 decode is built once where the
+       mapping builds it and its inverse.
+     - low
+     - The stages were run again on the release layout and the figures of
+       that run are recorded. The text is corrected.
+     - run 031
+
 Weaknesses found during implementation
 --------------------------------------
 
