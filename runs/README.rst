@@ -452,3 +452,23 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers; DRC not run
      - drop at full load 2.04% VDD, 2.09% VSS at 833 ps; 1.87%, 1.92% at 909 ps
      - ``028_drop_margin.rst``
+   * - spare cells and grid change together, eastern chain short, first record run
+     - 83368a7, in the working build
+     - GDS, hand-off views, project checks; SIGNOFF FAIL for mannar_hrw on hold (1 end point); the 1.2 GHz run stopped
+     - +7.28 at 833 ps (flow)
+     - 0
+     - -1.15 at FF in sign-off (s_axis_tdata[508])
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 40,275 cells, 7,154 um2; 2,361 hold cells
+     - ``029_release_2_3.rst``
+   * - release 2.3 flow in the working build, with --record
+     - 04b2fa5
+     - GDS, hand-off views, spare report, base digest, project checks at both grades; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 28 passed each
+     - +91.3 at 909 ps, +15.3 at 833 ps, in sign-off
+     - 0
+     - +4.50 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 40,352 cells (512 spares), 7,159 um2, 54.4%; 2,438 hold cells; drop 1.92% and 2.10%
+     - ``029_release_2_3.rst``
