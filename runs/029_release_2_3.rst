@@ -11,7 +11,9 @@ run then rebuilt it from a clean clone beside the lock folder with an empty
   SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-@SAME@ Excerpts of the sign-off's reports, 1.1 GHz and then 1.2 GHz::
+The release run's final DEF equals the record run's byte for byte, and its
+figures equal the recorded ones (the record check passed 21 of 21 items in
+each configuration). Excerpts of the sign-off's reports, 1.1 GHz and then 1.2 GHz::
 
   setup/func/SS 0.091348 ns (at least 0), u_delay/data_2[237]$_DFF_P_/QN to u_parser/checksum_3[31]$_DFF_P_/D
   hold/func/FF 0.004499 ns (at least 0), s_axis_tdata[472] to u_input/head_data[472]$_DFF_P_/D
@@ -135,7 +137,15 @@ Spares and digest
 
 The spare report and the base digest of the release run are committed as
 ``eco/spares_2_3.rpt``, ``eco/spares_2_3.tsv`` and ``eco/base_2_3.digest``.
-@DIGEST@
+The release run's digest equals that of the record run::
+
+  cells bd5ad5bb1b18bea0f72a242c0c7b302d2b3702eb6bc4f4d00d7a60603cd440de
+  shapes 07eac13920bb3ce3efd5eb635ed5d41eefdfb0b635cf70a75efde0c289c8b043
+  views 438be3f42550f8eaf834a6cae6fccbf23e529faf1116cfa3a36f2b0ebcefd6c3
+
+``make base-digest`` failed, as it must, on the copy with one cell moved (on
+the cells alone) and on the copy of the GDS libraries with one changed (on
+the views alone).
 
 Not run or not checked
 ----------------------
