@@ -6,7 +6,7 @@ cells (run 027) and the grid change of run 028. The flow was first run in the
 working build with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on
 commit 04b2fa5 (51.1 minutes), which wrote ``runs/signoff.csv``. The release
 run then rebuilt it from a clean clone beside the lock folder with an empty
-``build/`` (``make signoff THREADS=8``, @REL_MIN@ minutes)::
+``build/`` (``make signoff THREADS=8``, 55.9 minutes)::
 
   SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

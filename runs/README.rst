@@ -472,3 +472,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 40,352 cells (512 spares), 7,159 um2, 54.4%; 2,438 hold cells; drop 1.92% and 2.10%
      - ``029_release_2_3.rst``
+   * - release 2.3 (release run from a clean clone)
+     - 1f636d5
+     - GDS, hand-off views, spare report, base digest, project checks at both grades; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 29 passed each
+     - +91.3 at 909 ps, +15.3 at 833 ps, in sign-off
+     - 0
+     - +4.50 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 40,352 cells (512 spares), 7,159 um2, 54.4%; 2,438 hold cells; drop 1.92% and 2.10%; cells 29.90 and 32.62 mW at full load
+     - ``029_release_2_3.rst``
