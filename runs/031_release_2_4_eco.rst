@@ -131,11 +131,42 @@ spare flops, and the floorplan check's spare rule passes with the ECO's list
 of the 22 spares that it uses and fails when the list leaves out the CONTROL
 flop.
 
+Sign-off in the working build
+-----------------------------
+
+Both ECO configurations were then run whole on that layout, in the working
+build (commit 6d035a8, ``signoff run ... -j 8 --record``, 35.8 minutes for the
+two), which wrote their rows of ``runs/signoff.csv``::
+
+  SIGNOFF PASS mannar_hrw_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Excerpts, 1.1 GHz and then 1.2 GHz::
+
+  setup/func/SS 0.091348 ns (at least 0), u_delay/data_2[237]$_DFF_P_/QN to u_parser/checksum_3[31]$_DFF_P_/D
+  hold/func/FF 0.004376 ns (at least 0), s_axis_tdata[472] to u_input/head_data[472]$_DFF_P_/D
+  cells_added 0 (at most 0)
+  cells_removed 0 (at most 0)
+  cells_moved 0 (at most 0)
+  cells_resized 0 (at most 0)
+  ir_drop_pct 1.9226 (at most 2.8)
+
+  setup/func/SS 0.015348 ns (at least 0), u_delay/data_2[237]$_DFF_P_/QN to u_parser/checksum_3[31]$_DFF_P_/D
+  drop/VSS 2.0957 % (at most 3), 14.7 mV at u_mem_maps/u_macro_tc (22.327, 105.984)
+
+The frozen check found no change in ports, placement, base layers, clock
+tree, pins, pin order and outline, and none on M5, V4, V5, M6, V6 and M7, with
+45 nets rerouted. The ECO netlist's 12,415 register next states and 652
+outputs were proved equal to the patched synthesized netlist, and against
+the patched RTL 12,405 of 12,415 next states were proved and the rest held
+over 64 random runs of 20,000 cycles. The patched testbench passed on the
+RTL (16 of 16 runs) and on the ECO netlist from four starts, with 100% of
+lines and branches and 29 of 30 and 20 of 20 mutants caught.
+
 Not run
 -------
 
-The rest of sign-off of the two ECO configurations was not run, in
-particular the bench, the gate-level simulation of the patched testbench,
-crossings, routing, DRC and LVS. The table's figures come from the flow's own
+The release run of release 2.4, ``make signoff`` of all four configurations
+from a clean clone, was not run. The table's figures come from the flow's own
 extraction. Paths into the macros rest on their typical-only timing views and
 are estimates.

@@ -503,3 +503,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers; DRC not run
      - 17 spare gates, 4 spare buffers and 1 spare flop; 45 nets, 596 um of wire
      - ``031_release_2_4_eco.rst``
+   * - release 2.4 sign-off of both ECO configurations in the working build, with --record
+     - 6d035a8
+     - ECO layout, checks and hand-off views; SIGNOFF PASS for mannar_hrw_eco2 and mannar_hrw_1200_eco2, 29 passed each
+     - +91.3 at 909 ps, +15.3 at 833 ps, in sign-off
+     - 0
+     - +4.38 at FF in sign-off
+     - 0 (scratch route on M4 and below)
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 0 cells added, removed, moved and resized; 45 nets rerouted; 22 spares used
+     - ``031_release_2_4_eco.rst``

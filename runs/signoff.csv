@@ -37,3 +37,41 @@ mannar_hrw_1200,setup_slack_ns,0.015348
 mannar_hrw_1200,synth_cells,32501
 mannar_hrw_1200,timed_endpoints,51948
 mannar_hrw_1200,wire_length_um,333528
+mannar_hrw_1200_eco2,bench_cycles,5919
+mannar_hrw_1200_eco2,bench_idle_end_ns,5404.94
+mannar_hrw_1200_eco2,bench_idle_start_ns,3736.95
+mannar_hrw_1200_eco2,bench_latency_cycles,14
+mannar_hrw_1200_eco2,bench_throughput_pct,100
+mannar_hrw_1200_eco2,bench_workload_end_ns,4764.23
+mannar_hrw_1200_eco2,bench_workload_start_ns,3746.74
+mannar_hrw_1200_eco2,cell_area_um2,7158.77
+mannar_hrw_1200_eco2,core_area_um2,20059.1
+mannar_hrw_1200_eco2,die_area_um2,20691.8
+mannar_hrw_1200_eco2,excepted_endpoints,0
+mannar_hrw_1200_eco2,exceptions,2
+mannar_hrw_1200_eco2,hold_slack_ns,0.004376
+mannar_hrw_1200_eco2,period_ns,0.833
+mannar_hrw_1200_eco2,power_mw,57.2577
+mannar_hrw_1200_eco2,setup_slack_ns,0.015348
+mannar_hrw_1200_eco2,synth_cells,32376
+mannar_hrw_1200_eco2,timed_endpoints,51952
+mannar_hrw_1200_eco2,wire_length_um,333976
+mannar_hrw_eco2,bench_cycles,5919
+mannar_hrw_eco2,bench_idle_end_ns,5897.48
+mannar_hrw_eco2,bench_idle_start_ns,4077.48
+mannar_hrw_eco2,bench_latency_cycles,14
+mannar_hrw_eco2,bench_throughput_pct,100
+mannar_hrw_eco2,bench_workload_end_ns,5198.38
+mannar_hrw_eco2,bench_workload_start_ns,4088.18
+mannar_hrw_eco2,cell_area_um2,7158.77
+mannar_hrw_eco2,core_area_um2,20059.1
+mannar_hrw_eco2,die_area_um2,20691.8
+mannar_hrw_eco2,excepted_endpoints,0
+mannar_hrw_eco2,exceptions,2
+mannar_hrw_eco2,hold_slack_ns,0.004376
+mannar_hrw_eco2,period_ns,0.909
+mannar_hrw_eco2,power_mw,52.4226
+mannar_hrw_eco2,setup_slack_ns,0.091348
+mannar_hrw_eco2,synth_cells,32376
+mannar_hrw_eco2,timed_endpoints,51952
+mannar_hrw_eco2,wire_length_um,333976
