@@ -837,8 +837,8 @@ concern the metal revision and stay open until release 2.4 covers them.
        routing layer, and their wiring is spliced into the patched DEF.
      - the frozen check of both release 2.4 configurations in the working
        build (run 031: no change on M5 to M7 and V4 to V6, placement, base
-       layers and clock tree, 45 nets rerouted); open until the release 2.4
-       release run
+       layers and clock tree, 45 nets rerouted) and of the release 2.4
+       release run (run 032); closed
    * - R62
      - make rebuilds release 2.3 from its scripts and the metal revision's
        frozen check starts from that rebuild. A rebuild that differs from the
@@ -881,7 +881,7 @@ concern the metal revision and stay open until release 2.4 covers them.
        inside the 20 header bytes after the last pop are dropped with the bit
        at 1 (twelve of them in uniform mode), passed on the patched RTL and,
        by the gate-level check of both release 2.4 configurations, on the ECO
-       netlist (run 031); open until the release 2.4 release run
+       netlist (runs 031 and 032); closed
    * - R65
      - The plan traced the north-west drop to the maps and the register port,
        but the register port lies east of the macro row, about 130 um away.
@@ -995,8 +995,8 @@ were read by a reader with no part in them, at commit 1a61693. Six faults
 were found (R75 to R80). R74 is fixed by the spare rule's cell list of a
 metal revision (``make eco2-check-spares``). R61 and R64 are covered by the
 frozen check and the patched testbench, which passed in the sign-off of both
-release 2.4 configurations in the working build (run 031), and stay open until
-its release run.
+release 2.4 configurations in the working build (run 031) and in the release
+run (run 032), and are closed.
 
 .. list-table::
    :header-rows: 1

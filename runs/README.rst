@@ -513,3 +513,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 0 cells added, removed, moved and resized; 45 nets rerouted; 22 spares used
      - ``031_release_2_4_eco.rst``
+   * - release 2.4 (release run from a clean clone, release 2.3 and the ECO)
+     - 9e0725a
+     - release 2.3 to GDS, the ECO, both hand-offs and project checks; SIGNOFF PASS for mannar_hrw, mannar_hrw_1200 (29 passed each), mannar_hrw_eco2 and mannar_hrw_1200_eco2 (30 passed each)
+     - +91.3 at 909 ps, +15.3 at 833 ps, in sign-off
+     - 0
+     - +4.38 at FF in sign-off (ECO)
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 0 cells added, removed, moved and resized; 45 nets rerouted; 22 spares used
+     - ``032_release_2_4.rst``
