@@ -662,7 +662,7 @@ check-rate-trace: $(KIT_MODELS)
 # the touched nets are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-checks eco2-check-spares eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
+.PHONY: eco2-picture eco2-checks eco2-check-spares eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
   eco2-handoff eco2-check-handoff
 
 ECO2_DIR = build/eco2
@@ -825,6 +825,12 @@ $(ECO2_REPORTS)/scan_shift.log: $(ECO2_REPORTS)/timing.done $(ECO2_PATCH)/scan_c
 	  || { tail -5 $@.new; exit 1; }
 	grep '^PASS' $@.new
 	mv $@.new $@
+
+# picture of the ECO layout with the spares that it uses in red and its routed nets in magenta
+eco2-picture: $(ECO2_LAYOUT)/6_final.gds flow/eco_picture.py
+	cd flow && $(PYTHON_EXE) eco_picture.py --def $(abspath $(ECO2_LAYOUT)/6_final.def) \
+	  --lef $(abspath $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS))) --cells $(abspath $(ECO2_PATCH)/cells.tsv) \
+	  --nets $(abspath $(ECO2_PATCH)/nets.txt) --output $(abspath $(ECO2_DIR)/eco_layout.png)
 
 # the floorplan check on the ECO layout, spare rule included, with the spares that the ECO lists
 # as used taken as connected; the same check must fail when the list leaves one of them out

@@ -36,6 +36,12 @@ idle check (3.3% at both grades) and the port-register arrival at both
 grades. The figures of the four configurations equal those of runs 029 and
 031.
 
+``032_eco_layout.png`` (``make eco2-picture``) shows the ECO layout with the
+spare clusters framed in green, the 22 spares that the ECO uses in red and the
+wiring of its 45 nets in magenta: the register port's logic in three clusters
+at the north-east, and ``CONTROL``'s bit carried west on four spare buffers to
+the AND gate by the label builder.
+
 Not run or not checked: ``make eco2-equiv`` is not part of ``make signoff``
 and ends inconclusive (run 031). The reset check's register list does not
 hold ``CONTROL``, whose clear the patched testbench's reset cases check.
