@@ -4,6 +4,7 @@ module hrw_label_builder #(
   input  logic          clk,
   input  logic          reset,
   input  logic          advance,
+  input  logic          keep_ip_header,
   input  logic          stage4_clk,
   input  logic          stage5_clk,
 
@@ -260,7 +261,9 @@ module hrw_label_builder #(
       cause[CausePayload] = 1'b1;
   end
 
-  assign uniform_last = ~(l2_used_3 ? l2_pipe_3 : l1_pipe_3);
+  // KEEP_IP_HEADER is taken with the frame's first beat into stage 4, the
+  // only beat whose header update is used, so a frame sees one value of it.
+  assign uniform_last = ~(l2_used_3 ? l2_pipe_3 : l1_pipe_3) & ~keep_ip_header;
 
   assign drop_3 = |cause;
 

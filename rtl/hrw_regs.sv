@@ -28,13 +28,16 @@ module hrw_regs #(
   input  logic [6:0]  drop_event,
   input  logic        pass_through_event,
   input  logic        frame_out_event,
-  input  logic        mtu_event
+  input  logic        mtu_event,
+
+  output logic        keep_ip_header
 );
 
   localparam int COUNTERS = 11;
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CONFIG = 10'h001;
+  localparam logic [9:0] ADDRESS_CONTROL = 10'h002;
   localparam logic [9:0] ADDRESS_TABLE_INDEX = 10'h004;
   localparam logic [9:0] ADDRESS_TABLE_DATA_LO = 10'h005;
   localparam logic [9:0] ADDRESS_TABLE_DATA_HI = 10'h006;
@@ -63,6 +66,7 @@ module hrw_regs #(
   // address decode
   logic                hit_id;
   logic                hit_config;
+  logic                hit_control;
   logic                hit_index;
   logic                hit_data_lo;
   logic                hit_data_hi;
@@ -72,6 +76,7 @@ module hrw_regs #(
 
   assign hit_id = reg_address == ADDRESS_ID;
   assign hit_config = reg_address == ADDRESS_CONFIG;
+  assign hit_control = reg_address == ADDRESS_CONTROL;
   assign hit_index = reg_address == ADDRESS_TABLE_INDEX;
   assign hit_data_lo = reg_address == ADDRESS_TABLE_DATA_LO;
   assign hit_data_hi = reg_address == ADDRESS_TABLE_DATA_HI;
@@ -81,7 +86,7 @@ module hrw_regs #(
     assign hit_count[i] = reg_address == ADDRESS_COUNTERS + 10'(i);
   end
 
-  assign mapped = hit_id | hit_config | hit_index | hit_data_lo | hit_data_hi | hit_command | (|hit_count);
+  assign mapped = hit_id | hit_config | hit_control | hit_index | hit_data_lo | hit_data_hi | hit_command | (|hit_count);
 
   // table command
   logic command_strobe;
@@ -140,6 +145,21 @@ module hrw_regs #(
   assign reg_done = done_q;
   assign reg_error = error_q;
   assign reg_decode_error = decode_error_q;
+
+  // control register
+  // It sits on the ungated clock, since a metal revision can only place it
+  // on a spare flop of the core_clk tree.
+  logic control_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      control_q <= 1'b0;
+    end else if (write_take & hit_control & reg_wstrb[0]) begin
+      control_q <= reg_wdata[0];
+    end
+  end
+
+  assign keep_ip_header = control_q;
 
   // table index
   logic       index_enable;
@@ -330,6 +350,9 @@ module hrw_regs #(
     end
     if (hit_config) begin
       read_value = 32'(PUSH_DEPTH);
+    end
+    if (hit_control) begin
+      read_value = {31'd0, control_q};
     end
     if (hit_index) begin
       read_value = {23'd0, index_q};

@@ -177,6 +177,7 @@ module mannar_hrw #(
   logic         frame_in_event;
   logic [6:0]   drop_event;
   logic         pass_through_event;
+  logic         keep_ip_header;
 
   logic         reg_request;
   logic         reg_write;
@@ -390,6 +391,7 @@ module mannar_hrw #(
     .clk                (core_clk),
     .reset              (reset),
     .advance            (advance),
+    .keep_ip_header     (keep_ip_header),
     .stage4_clk         (stage4_clk),
     .stage5_clk         (stage5_clk),
     .short_3            (short_3),
@@ -651,7 +653,8 @@ module mannar_hrw #(
     .drop_event         (drop_event),
     .pass_through_event (pass_through_event),
     .frame_out_event    (frame_out_event),
-    .mtu_event          (mtu_event)
+    .mtu_event          (mtu_event),
+    .keep_ip_header     (keep_ip_header)
   );
 
   // scan chains are stitched by the flow

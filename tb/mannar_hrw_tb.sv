@@ -29,6 +29,7 @@ module mannar_hrw_tb;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_CONTROL = 12'h008;
   localparam logic [11:0] REG_TABLE_INDEX = 12'h010;
   localparam logic [11:0] REG_TABLE_DATA_LO = 12'h014;
   localparam logic [11:0] REG_TABLE_DATA_HI = 12'h018;
@@ -49,6 +50,7 @@ module mannar_hrw_tb;
   localparam int SEGMENT_IDLE_FIGURE = 1;
   localparam int SEGMENT_INPUT_RATE = 2;
   localparam int SEGMENT_CORE_RESET = 3;
+  localparam int SEGMENT_AFTER_OPS = 4;
 
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_LONG_GAPS = 2;
@@ -61,11 +63,14 @@ module mannar_hrw_tb;
   localparam int OP_READ = 2;
   localparam int OP_COUNTERS = 3;
   localparam int OP_SPARE = 4;
+  localparam int OP_CONTROL = 5;
+  localparam int OP_CONTROL_RESET = 6;
 
   localparam int ACCESS_TABLE_WRITE = 0;
   localparam int ACCESS_TABLE_READ = 1;
   localparam int ACCESS_INDEX_WRITE = 2;
   localparam int ACCESS_INDEX_READ = 3;
+  localparam int ACCESS_CONTROL_WRITE = 4;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_AXIL = 1;
@@ -190,7 +195,7 @@ module mannar_hrw_tb;
   );
 
   // cases
-  localparam string CASE_DIRECTORY = "tests/cases/";
+  localparam string CASE_DIRECTORY = "build/eco2/src/tests/cases/";
   string test_name = "workload";
   string case_set = "";
   int seed = 1;
@@ -257,6 +262,7 @@ module mannar_hrw_tb;
   int repeat_end = 0;
   int repeats_left = 0;
   bit ops_running = 1'b0;
+  int ops_done = 0;
   int pending_sent = 0;
   bit rate_window = 1'b0;
   int input_stalls = 0;
@@ -326,6 +332,8 @@ module mannar_hrw_tb;
   bit epoch_open = 1'b0;
   longint epoch_accepts [$];
   longint epoch_responses [$];
+  int epoch_bound = 0;
+  int epoch_free = 0;
 
   // register port monitor
   bit axil_checks = 1'b0;
@@ -349,6 +357,9 @@ module mannar_hrw_tb;
   int spare_next = 0;
   logic [31:0] index_value = 0;
   int outcomes [6] = '{0, 0, 0, 0, 0, 0};
+  int control_outcomes [6] = '{0, 0, 0, 0, 0, 0};
+  string outcome_names [6] = '{"answered before the reset", "answered SLVERR", "accepted after the reset",
+                               "dropped by the port reset", "not answered", "accepted during the core reset"};
 
   // case fields
   function automatic int frame_length(int frame);
@@ -778,8 +789,13 @@ module mannar_hrw_tb;
            && s_axil_awaddr[11:2] == REG_TABLE_COMMAND[11:2] && s_axil_wstrb[0] && s_axil_wdata[6:4] <= 4;
   endfunction
 
+  function automatic bit control_write_accepted();
+    return s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wvalid && s_axil_wready === 1'b1
+           && s_axil_awaddr[11:2] == REG_CONTROL[11:2];
+  endfunction
+
   function automatic void track_epochs();
-    if (table_command_accepted() && s_axil_wdata[0]) begin
+    if (table_command_accepted() && s_axil_wdata[0] || control_write_accepted()) begin
       epoch_accepts.push_back(edge_count);
       epoch_open = 1'b1;
     end else if (s_axil_bvalid === 1'b1 && s_axil_bready && epoch_open) begin
@@ -905,6 +921,12 @@ module mannar_hrw_tb;
       after_reset_watch = 1'b0;
       after_reset_bad = 1'b0;
       output_candidates = candidates_of(output_frame);
+      if (epoch_tracking) begin
+        if ($countones(output_candidates) == 1)
+          epoch_bound++;
+        else
+          epoch_free++;
+      end
       frame = output_frame.frame;
       ctrl = frame_ctrl(frame);
       latency = int'(edge_count - output_frame.accept_edge);
@@ -1354,6 +1376,9 @@ module mannar_hrw_tb;
     // passes wait for the last operation, because a counter read among them would clear the counters
     if (passes > 1)
       wait (!ops_running);
+    if (flags[SEGMENT_AFTER_OPS])
+      while (ops_done < ops_due(first))
+        cycles(1);
 
     source_mode = segment_field(segment, 32, 4);
     source_param = segment_field(segment, 80, 8);
@@ -1447,6 +1472,18 @@ module mannar_hrw_tb;
     misses_total += rate_misses;
   endfunction
 
+  function automatic int ops_due(int first);
+    int count;
+    int trigger;
+    count = 0;
+    for (int k = 0; k < op_count; k++) begin
+      trigger = int'(op_mem[k][35:20]);
+      if (trigger != 16'hFFFF && trigger <= first)
+        count++;
+    end
+    return count;
+  endfunction
+
   task automatic run_ops();
     int kind;
     int code;
@@ -1454,6 +1491,7 @@ module mannar_hrw_tb;
     int trigger;
     int waited;
     ops_running = 1'b1;
+    ops_done = 0;
     for (int k = 0; k < op_count; k++) begin
       kind = int'(op_mem[k][3:0]);
       code = int'(op_mem[k][7:4]);
@@ -1468,8 +1506,14 @@ module mannar_hrw_tb;
         OP_WRITE: table_write(code, index, op_mem[k][127:64]);
         OP_READ: table_expect(code, index, op_mem[k][127:64]);
         OP_COUNTERS: read_counters();
+        OP_CONTROL: begin
+          reg_write(REG_CONTROL, op_mem[k][95:64], OKAY, 4'(code));
+          reg_expect(REG_CONTROL, op_mem[k][159:128]);
+        end
+        OP_CONTROL_RESET: control_reset(code, index[0], op_mem[k][95:64], op_mem[k][159:128]);
         default: ;
       endcase
+      ops_done++;
     end
     ops_running = 1'b0;
   endtask
@@ -1543,6 +1587,7 @@ module mannar_hrw_tb;
   task automatic check_reset_values();
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CONFIG, push_depth);
+    reg_expect(REG_CONTROL, 0);
     reg_expect(REG_TABLE_INDEX, 0);
     reg_expect(REG_TABLE_DATA_LO, 0);
     reg_expect(REG_TABLE_DATA_HI, 0);
@@ -1559,6 +1604,7 @@ module mannar_hrw_tb;
     int index;
     logic [31:0] low;
     logic [31:0] high;
+    access_t first;
     where = $sformatf("registers after reset variant %0d", variant);
 
     source_stop = source_seq + frame_count;
@@ -1581,6 +1627,7 @@ module mannar_hrw_tb;
       error($sformatf("%s: no spare entry outside the level-1 table", where));
     low = 32'hC3A5_5A3C ^ 32'(variant);
     high = 32'h1E2D_3C4B ^ 32'(variant << 8);
+    reg_write(REG_CONTROL, 1);
     reg_write(REG_TABLE_INDEX, index);
     reg_write(REG_TABLE_COMMAND, code << 4);
     reg_write(REG_TABLE_DATA_LO, low);
@@ -1594,6 +1641,15 @@ module mannar_hrw_tb;
     both_release = -1;
     hold_resets(variant, RESET_CYCLES);
 
+    // CONTROL in the first cycle after the reset: cleared by core_rst_n, kept by axil_rst_n
+    axil_read(REG_CONTROL, first);
+    if (!first.responded || first.resp !== OKAY || first.data !== 32'(variant == RESET_AXIL))
+      error($sformatf("%s: CONTROL read in the first cycle after the reset answered %b with %h, expected %h", where,
+                      first.resp, first.data, 32'(variant == RESET_AXIL)));
+    if (first.accept_edge > both_release + READY_LIMIT)
+      error($sformatf("%s: CONTROL read in the first cycle after the reset accepted %0d cycles after it", where,
+                      (first.accept_edge - both_release) / 2));
+
     if (variant == RESET_AXIL) begin
       reg_expect(REG_ID, ID_VALUE);
       reg_expect(REG_CONFIG, push_depth);
@@ -1602,9 +1658,40 @@ module mannar_hrw_tb;
       reg_expect(REG_TABLE_DATA_HI, high);
       reg_expect(REG_TABLE_COMMAND, code << 4);
       check_counters(where);
+      reg_write(REG_CONTROL, 0);
     end else begin
       check_reset_values();
     end
+  endtask
+
+  // bit 0 alone is stored, under wstrb[0], at every byte address of the word and at no other word
+  task automatic control_register();
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 1);
+    reg_write(REG_CONTROL, 32'h0000_0000, OKAY, 4'b1110);
+    reg_expect(REG_CONTROL, 1);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE, OKAY, 4'b0001);
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF, OKAY, 4'b1110);
+    reg_expect(REG_CONTROL, 0);
+    reg_write(REG_CONTROL, 32'h0000_0001, OKAY, 4'b0001);
+    for (int a = 0; a < 4; a++)
+      reg_expect(REG_CONTROL + 12'(a), 1);
+    reg_write(REG_CONTROL + 12'h3, 0, OKAY, 4'b0000);
+    reg_expect(REG_CONTROL, 1);
+
+    // the words around it and its aliases in the other address bits
+    reg_write(REG_CONFIG, 0);
+    reg_write(12'h00C, 0, DECERR);
+    reg_write(12'h808, 0, DECERR);
+    reg_write(12'h108, 0);
+    reg_expect(REG_CONTROL, 1);
+    reg_expect(12'h00C, 0, DECERR);
+    reg_expect(12'h808, 0, DECERR);
+    reg_expect(REG_CONFIG, push_depth);
+    reg_write(REG_CONTROL + 12'h2, 32'h8000_0000);
+    reg_expect(REG_CONTROL, 0);
   endtask
 
   // register map
@@ -1616,7 +1703,7 @@ module mannar_hrw_tb;
     int code;
     int index;
     logic [63:0] value;
-    logic [11:0] holes [8] = '{12'h008, 12'h00C, 12'h020, 12'h0FC, 12'h12C, 12'h130, 12'h800, 12'hFFC};
+    logic [11:0] holes [8] = '{12'h024, 12'h00C, 12'h020, 12'h0FC, 12'h12C, 12'h130, 12'h800, 12'hFFC};
 
     for (int a = 0; a < 4; a++)
       reg_expect(REG_ID + 12'(a), ID_VALUE);
@@ -1633,6 +1720,7 @@ module mannar_hrw_tb;
     reg_write(REG_COUNTERS + 12'h28, 32'h55);
     reg_expect(REG_COUNTERS, 0);
     reg_expect(REG_COUNTERS + 12'h28, 0);
+    control_register();
 
     // byte strobes and unused bits
     reg_write(REG_TABLE_INDEX, 32'hFFFF_FFFF);
@@ -1847,6 +1935,7 @@ module mannar_hrw_tb;
     logic [63:0] entry;
     logic [31:0] index_before;
     logic [31:0] index_new;
+    logic [31:0] control;
     bit core_hit;
     string where;
 
@@ -1882,6 +1971,8 @@ module mannar_hrw_tb;
     end else if (access == ACCESS_TABLE_READ) begin
       reg_write(REG_TABLE_INDEX, index);
       index_value = index;
+    end else if (access == ACCESS_CONTROL_WRITE) begin
+      reg_write(REG_CONTROL, 0);
     end
     index_before = index_value;
 
@@ -1894,6 +1985,7 @@ module mannar_hrw_tb;
           ACCESS_TABLE_WRITE: axil_write(REG_TABLE_COMMAND, code << 4 | 1, 4'hF, interrupted);
           ACCESS_TABLE_READ: axil_write(REG_TABLE_COMMAND, code << 4, 4'hF, interrupted);
           ACCESS_INDEX_WRITE: axil_write(REG_TABLE_INDEX, index_new, 4'hF, interrupted);
+          ACCESS_CONTROL_WRITE: axil_write(REG_CONTROL, 1, 4'hF, interrupted);
           default: axil_read(REG_TABLE_INDEX, interrupted);
         endcase
       end
@@ -1906,7 +1998,8 @@ module mannar_hrw_tb;
           sink_mode = SINK_RANDOM;
           source_stop = source_seq + 4;
         end else begin
-          source_stop = source_seq + 1;
+          // no frame behind a CONTROL write, whose bit may be either value until it is read
+          source_stop = source_seq + (access == ACCESS_CONTROL_WRITE ? 0 : 1);
         end
         // the first cycle after the resets end
         if (access == ACCESS_INDEX_READ) begin
@@ -1927,6 +2020,8 @@ module mannar_hrw_tb;
     // the interrupted access
     outcome = access_outcome(interrupted);
     outcomes[outcome]++;
+    if (access == ACCESS_CONTROL_WRITE)
+      control_outcomes[outcome]++;
     case (outcome)
       OUTCOME_LOST: error($sformatf("%s: no response", where));
       OUTCOME_DURING: error($sformatf("%s: accepted at edge %0d during the core reset", where, interrupted.accept_edge));
@@ -2003,6 +2098,18 @@ module mannar_hrw_tb;
       end
     end else if (access == ACCESS_TABLE_READ) begin
       table_expect(code, index, spare_value[spare]);
+    end
+
+    // CONTROL: a write cut short by the core reset has no effect after it, one dropped by the port reset may
+    if (access == ACCESS_CONTROL_WRITE) begin
+      reg_read(REG_CONTROL, control);
+      if (outcome == OUTCOME_DROPPED) begin
+        if (control !== 0 && control !== 1)
+          error($sformatf("%s: CONTROL reads %h", where, control));
+      end else if (control !== 32'(outcome == OUTCOME_AFTER || !core_hit && outcome == OUTCOME_BEFORE)) begin
+        error($sformatf("%s: CONTROL reads %h after a write of 1 %s", where, control, outcome_names[outcome]));
+      end
+      reg_write(REG_CONTROL, 0);
     end
     reg_read(REG_TABLE_INDEX, index_value);
   endtask
@@ -2234,6 +2341,10 @@ module mannar_hrw_tb;
   task automatic report_outcomes();
     $display("accesses met by a reset: %0d answered before it, %0d answered SLVERR, %0d accepted after it, %0d dropped",
              outcomes[OUTCOME_BEFORE], outcomes[OUTCOME_SLVERR], outcomes[OUTCOME_AFTER], outcomes[OUTCOME_DROPPED]);
+    if (control_outcomes.sum() > 0)
+      $display("CONTROL writes among them: %0d answered before it, %0d answered SLVERR, %0d accepted after it, %0d dropped",
+               control_outcomes[OUTCOME_BEFORE], control_outcomes[OUTCOME_SLVERR], control_outcomes[OUTCOME_AFTER],
+               control_outcomes[OUTCOME_DROPPED]);
   endtask
 
   task automatic run_reset();
@@ -2360,7 +2471,7 @@ module mannar_hrw_tb;
     $display("table write takes %0d core cycles from command to response", span - 3);
 
     number = 0;
-    for (int access = 0; access < 4; access++) begin
+    for (int access = 0; access <= ACCESS_CONTROL_WRITE; access++) begin
       for (int variant = 0; variant < 5; variant++) begin
         for (int delay = 0; delay <= span; delay++) begin
           reset_case(variant, -1, access, delay, RESET_CYCLES, 0);
@@ -2372,6 +2483,51 @@ module mannar_hrw_tb;
     end
     report_outcomes();
     final_checks(1'b0);
+  endtask
+
+  // A reset ends an epoch of CONTROL as a write does. The frames behind it use the value that the reset
+  // leaves, or that the access in the first cycle after it writes.
+  task automatic control_reset(input int variant, input bit write_first, input logic [31:0] data,
+                               input logic [31:0] expected);
+    access_t after;
+    string where;
+    where = $sformatf("CONTROL at reset variant %0d", variant);
+    wait_drained(where);
+    check_counters(where);
+    core_reset_first = -1;
+    axil_reset_first = -1;
+    both_release = -1;
+    hold_resets(variant, RESET_CYCLES);
+    epoch_accepts.push_back(edge_count);
+    epoch_responses.push_back(edge_count);
+
+    if (write_first)
+      axil_write(REG_CONTROL, data, 4'hF, after);
+    else
+      axil_read(REG_CONTROL, after);
+    if (!after.responded || after.resp !== OKAY)
+      error($sformatf("%s: %s in the first cycle after the reset answered %b", where, write_first ? "write" : "read",
+                      after.resp));
+    if (after.accept_edge > both_release + READY_LIMIT)
+      error($sformatf("%s: access in the first cycle after the reset accepted %0d cycles after it", where,
+                      (after.accept_edge - both_release) / 2));
+    if (!write_first && after.data !== expected)
+      error($sformatf("%s: CONTROL read %h in the first cycle after the reset, expected %h", where, after.data,
+                      expected));
+    reg_expect(REG_CONTROL, expected);
+  endtask
+
+  task automatic run_control();
+    reg_expect(REG_CONTROL, 0);
+    epoch_bound = 0;
+    epoch_free = 0;
+    fork
+      run_segments();
+      run_ops();
+    join
+    final_checks(1'b0);
+    $display("KEEP_IP_HEADER: %0d frames out bound to one value, %0d free between a CONTROL write and its response",
+             epoch_bound, epoch_free);
   endtask
 
   // case sets: +test=A,B runs the cases of A, then those of B on the same block
@@ -2423,6 +2579,8 @@ module mannar_hrw_tb;
       run_reset();
     end else if (name == "reset_min") begin
       run_reset_min();
+    end else if (name == "control") begin
+      run_control();
     end else if (name == "mix") begin
       run_mix();
     end else if (name == "idle" || name == "backpressure" || name == "growth" || name == "pairs" || name == "shrink"

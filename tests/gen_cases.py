@@ -24,6 +24,7 @@ SEGMENT_DRAIN = 1 << 0
 SEGMENT_IDLE_FIGURE = 1 << 1
 SEGMENT_INPUT_RATE = 1 << 2
 SEGMENT_CORE_RESET = 1 << 3
+SEGMENT_AFTER_OPS = 1 << 4
 
 SOURCE_ALWAYS = 0
 SOURCE_RANDOM = 1
@@ -33,13 +34,17 @@ SINK_RANDOM = 1
 SINK_WINDOW = 2
 
 RESET_CORE = 0
+RESET_AXIL = 1
 RESET_BOTH = 2
 RESET_CORE_FIRST = 3
+RESET_AXIL_FIRST = 4
 
 OP_WRITE = 1
 OP_READ = 2
 OP_COUNTERS = 3
 OP_SPARE = 4
+OP_CONTROL = 5
+OP_CONTROL_RESET = 6
 NO_TRIGGER = 0xFFFF
 
 OTHER_ETHERTYPES = (0x0806, 0x88CC, 0x8848, 0x86DC, 0x0801, 0x9000, 0x8100)
@@ -239,14 +244,18 @@ class Run:
         raise RuntimeError(f"{self.name}: no frame found after {tries} tries")
 
     # output
+    # an epoch for every table write and for every change of KEEP_IP_HEADER that an operation makes
     def variants(self):
-        epochs = [self.tables]
+        epochs = [(self.tables, False)]
         tables = self.tables
+        keep = False
         for op in self.ops:
             if op["kind"] == OP_WRITE:
                 tables = tables.copy()
                 tables.write(op["table"], op["index"], op["data"])
-                epochs.append(tables)
+                epochs.append((tables, keep))
+            for keep in op.get("keeps", ()):
+                epochs.append((tables, keep))
         return epochs
 
     def write(self, directory):
@@ -269,7 +278,7 @@ class Run:
                 chunk += bytes(self.rng.getrandbits(8) for _ in range(64 - len(chunk)))
                 in_lines.append(f"{int.from_bytes(chunk, 'little'):0128x}")
             expect_base = len(expect_lines)
-            results = [model.rewrite(data, frame["tuser"], tables, self.push_depth) for tables in epochs]
+            results = [model.rewrite(data, frame["tuser"], tables, self.push_depth, keep) for tables, keep in epochs]
             first = results[0]
             if self.same_lengths and any(result.data is not None and len(result.data) != len(first.data) for result in results):
                 raise RuntimeError(f"{self.name}: frame {number} changes length between epochs")
@@ -1759,6 +1768,148 @@ def add_lag_resets(run):
                             rate_case=case_word(RATE_LAG_RESET, number), reset=(before, length, variant))
 
 
+def popped_frame(run, version, pipe, length):
+    tag = f"pop_last_v{version}_{'pipe' if pipe else 'uniform'}"
+    return run.sample(sent_and(lambda data, result: tag in result.tags), length, kind="mpls", payload=f"v{version}")
+
+
+def payload_offset(data, result):
+    # after the last pop the output is the addresses, the ethertype and the input from the payload on
+    return len(data) - len(result.data) + 14
+
+
+def cut_in_header(run, version, pipe):
+    # ends inside the 20 header bytes that the rewrite reads, so it is dropped with the bit at 1 too
+    data, tuser, result = popped_frame(run, version, pipe, short(run.rng, 60, 160))
+    cut = data[:payload_offset(data, result) + run.rng.randrange(20)]
+    for keep in (False, True):
+        if model.rewrite(cut, tuser, run.tables, run.push_depth, keep).drop != "DROP_TRUNCATED":
+            raise RuntimeError(f"{run.name}: a frame cut inside its IP header is not dropped")
+    return cut, tuser, model.rewrite(cut, tuser, run.tables, run.push_depth)
+
+
+def cut_after_20(run, version):
+    # an IPv6 header, or IPv4 options, cut after the 20 bytes read: the frame is sent
+    rng = run.rng
+    while True:
+        data, tuser, result = popped_frame(run, version, False, short(rng, 100, 160))
+        header = payload_offset(data, result)
+        if version == 6:
+            cut = data[:header + rng.randrange(20, 40)]
+        elif data[header] & 0xF > 5:
+            cut = data[:header + rng.randrange(20, 4 * (data[header] & 0xF))]
+        else:
+            continue
+        result = model.rewrite(cut, tuser, run.tables, run.push_depth)
+        if result.sent:
+            return cut, tuser, result
+
+
+def popped_length(rng):
+    return lambda: rng.choice((rng.randrange(38, 65), rng.randrange(65, 201), 64 * rng.randrange(1, 4)))
+
+
+def keep_mix(run):
+    # both TTL modes over IPv4 and IPv6, headers cut inside and after what the rewrite reads, other
+    # drops, and frames that pop nothing
+    rng = run.rng
+    frames = []
+    for version in (4, 6):
+        for pipe in (False, True):
+            frames += [popped_frame(run, version, pipe, popped_length(rng)) for _ in range(6)]
+            frames += [cut_in_header(run, version, pipe) for _ in range(3)]
+        frames += [cut_after_20(run, version) for _ in range(2)]
+    for cause in ("DROP_TTL", "DROP_PAYLOAD"):
+        frames += [dropped_frame(run, cause, short(rng, 41, 120)) for _ in range(2)]
+    frames += traffic_mix(run, 24)
+    rng.shuffle(frames)
+    return frames
+
+
+def toggle_mix(run, count):
+    # mostly one-beat frames whose header the bit decides, so that every frame near a write shows its value
+    rng = run.rng
+    frames = []
+    for _ in range(count):
+        draw = rng.random()
+        if draw < 0.75:
+            frames.append(popped_frame(run, rng.choice((4, 6)), False, short(rng, 40, 64)))
+        elif draw < 0.85:
+            frames.append(popped_frame(run, rng.choice((4, 6)), True, short(rng, 40, 130)))
+        else:
+            frames += traffic_mix(run, 1)
+    return frames
+
+
+def add_control_segment(run, frames, after_ops=True, **options):
+    first = len(run.frames)
+    for data, tuser, _ in frames:
+        run.add_frame(data, tuser)
+    flags = SEGMENT_DRAIN | (SEGMENT_AFTER_OPS if after_ops else 0)
+    run.add_segment(first, len(frames), flags=flags, **options)
+    return first
+
+
+class Control:
+    def __init__(self, run):
+        self.run = run
+        self.value = 0
+
+    def write(self, trigger, data, strobe=0xF):
+        if strobe & 1:
+            self.value = data & 1
+        self.run.ops.append({"kind": OP_CONTROL, "table": strobe, "trigger": trigger, "data": data,
+                             "old": self.value, "keeps": [bool(self.value)]})
+
+    # the reset, then a read of CONTROL or a write of data in the first cycle after it
+    def reset(self, trigger, variant, data=None):
+        if variant != RESET_AXIL:
+            self.value = 0
+        keeps = [bool(self.value)]
+        if data is not None:
+            self.value = data & 1
+            keeps.append(bool(self.value))
+        self.run.ops.append({"kind": OP_CONTROL_RESET, "table": variant, "index": int(data is not None),
+                             "trigger": trigger, "data": data or 0, "old": self.value, "keeps": keeps})
+
+
+def run_control(run):
+    rng = run.rng
+    run.build_tables()
+    control = Control(run)
+
+    # the bit at 0 and at 1 with the source always valid and the sink always ready, then at 1 and at 0
+    # under gaps and stalls; the strobes leave the bit as it is in the second write
+    add_control_segment(run, keep_mix(run), after_ops=False)
+    control.write(len(run.frames), 0x0000_0001)
+    add_control_segment(run, keep_mix(run))
+    control.write(len(run.frames), 0xFFFF_FFFE, 0xE)
+    add_control_segment(run, keep_mix(run), source=SOURCE_RANDOM, source_param=48, sink=SINK_RANDOM, param_b=96)
+    control.write(len(run.frames), 0xFFFF_FFFE, 0x1)
+    add_control_segment(run, keep_mix(run), source=SOURCE_RANDOM, source_param=48, sink=SINK_RANDOM, param_b=96)
+
+    # writes in traffic, one every 30 frames, judged by the ordering rule
+    writes = ((0xFFFF_FFFF, 0xF), (0x0000_0000, 0xF), (0x0000_0001, 0x1), (0xFFFF_FFFE, 0xE),
+              (0x5A5A_5A5A, 0x1), (0xA5A5_A5A5, 0xF), (0x0000_0000, 0x1), (0x0000_0001, 0xF))
+    first = add_control_segment(run, toggle_mix(run, 270), after_ops=False)
+    for number, (data, strobe) in enumerate(writes):
+        control.write(first + 20 + 30 * number, data, strobe)
+    writes = ((0x0000_0000, 0xF), (0x0000_0001, 0xF), (0x0000_0000, 0x3), (0x0000_0001, 0x1))
+    first = add_control_segment(run, toggle_mix(run, 160), after_ops=False, source=SOURCE_RANDOM, source_param=40,
+                                sink=SINK_RANDOM, param_b=80)
+    for number, (data, strobe) in enumerate(writes):
+        control.write(first + 20 + 35 * number, data, strobe)
+
+    # each reset alone and both, at the minimum length, with an access in the first cycle after it
+    resets = ((RESET_CORE, None), (RESET_AXIL, None), (RESET_BOTH, 1), (RESET_CORE_FIRST, None),
+              (RESET_AXIL_FIRST, 1), (RESET_AXIL, 0))
+    for variant, data in resets:
+        if control.value == 0:
+            control.write(len(run.frames), 0x0000_0001)
+        control.reset(len(run.frames), variant, data)
+        add_control_segment(run, toggle_mix(run, 12), idle_after=10)
+    control.write(len(run.frames), 0x0000_0000)
+
 RUNS = {
     "workload": (101, run_workload),
     "idle": (102, run_idle),
@@ -1775,6 +1926,7 @@ RUNS = {
     "w4": (113, run_w4),
     "gaps": (114, run_gaps),
     "access": (115, run_access),
+    "control": (116, run_control),
 }
 
 
