@@ -586,15 +586,16 @@ check-scan: check-netlist $(KIT_MODELS)
 	grep '^FAIL scan_shift' $(CHECK_DIR)/scan_bad.log
 	$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
 
-# the broken copies must fail on s_axil_bresp and on the DROP_UNDERFLOW register alone; the RTL and
-# the netlist both run before the verdict
+# the broken copies must fail on s_axil_bresp, on the DROP_UNDERFLOW register alone and on CONTROL
+# alone; the RTL and the netlist both run before the verdict
 RESET_CHECK = python3 checks/reset_sim.py --models $(CELL_MODELS) --simulator "$(SIMULATE)" \
   --random-start-simulator "$(SIMULATE_RANDOM_START)"
 check-reset: check-netlist $(KIT_MODELS)
-	mkdir -p $(CHECK_DIR)/reset_bad_rtl $(CHECK_DIR)/reset_counter_bad_rtl
+	mkdir -p $(CHECK_DIR)/reset_bad_rtl $(CHECK_DIR)/reset_counter_bad_rtl $(CHECK_DIR)/reset_control_bad_rtl
 	for file in $(RTL); do \
 	  sed -f tests/cases/reset_bad.sed $$file > $(CHECK_DIR)/reset_bad_rtl/$$(basename $$file); \
 	  sed -f tests/cases/reset_counter_bad.sed $$file > $(CHECK_DIR)/reset_counter_bad_rtl/$$(basename $$file); \
+	  sed -f tests/cases/reset_control_bad.sed $$file > $(CHECK_DIR)/reset_control_bad_rtl/$$(basename $$file); \
 	done
 	! $(RESET_CHECK) --design $(addprefix $(CHECK_DIR)/reset_bad_rtl/,$(notdir $(RTL))) --name broken \
 	  --work $(CHECK_DIR)/reset_bad > $(CHECK_DIR)/reset_bad.log
@@ -605,6 +606,11 @@ check-reset: check-netlist $(KIT_MODELS)
 	grep -c '^register ' $(CHECK_DIR)/reset_counter_bad.log | grep -qx 1
 	grep '^register DROP_UNDERFLOW ' $(CHECK_DIR)/reset_counter_bad.log
 	grep '^FAIL reset_sim' $(CHECK_DIR)/reset_counter_bad.log
+	! $(RESET_CHECK) --design $(addprefix $(CHECK_DIR)/reset_control_bad_rtl/,$(notdir $(RTL))) --name broken-control \
+	  --work $(CHECK_DIR)/reset_control_bad > $(CHECK_DIR)/reset_control_bad.log
+	! grep '^register ' $(CHECK_DIR)/reset_control_bad.log | grep -v '^register CONTROL '
+	grep '^register CONTROL ' $(CHECK_DIR)/reset_control_bad.log
+	grep '^FAIL reset_sim' $(CHECK_DIR)/reset_control_bad.log
 	status=0; \
 	$(RESET_CHECK) --design $(RTL) --name rtl --work $(CHECK_DIR)/reset_rtl || status=1; \
 	$(RESET_CHECK) --design $(CHECK_NETLIST) --name $(notdir $(CHECK_NETLIST)) --work $(CHECK_DIR)/reset_netlist || status=1; \

@@ -74,16 +74,16 @@ module reset_tb;
   end
 
   // the register map with reset values, from the interface specification
-  localparam int REGISTERS = 17;
+  localparam int REGISTERS = 18;
   localparam string REGISTER_NAMES [REGISTERS] = '{
-    "ID", "CONFIG", "TABLE_INDEX", "TABLE_DATA_LO", "TABLE_DATA_HI", "TABLE_COMMAND", "FRAMES_IN", "FRAMES_OUT",
+    "ID", "CONFIG", "CONTROL", "TABLE_INDEX", "TABLE_DATA_LO", "TABLE_DATA_HI", "TABLE_COMMAND", "FRAMES_IN", "FRAMES_OUT",
     "DROP_L1_INVALID", "DROP_L2_INVALID", "DROP_LIMIT", "DROP_TRUNCATED", "DROP_UNDERFLOW", "DROP_TTL",
     "DROP_PAYLOAD", "MTU_EXCEEDED", "PASS_THROUGH"};
   localparam logic [11:0] REGISTER_ADDRESSES [REGISTERS] = '{
-    12'h000, 12'h004, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h100, 12'h104, 12'h108, 12'h10C, 12'h110, 12'h114,
+    12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h100, 12'h104, 12'h108, 12'h10C, 12'h110, 12'h114,
     12'h118, 12'h11C, 12'h120, 12'h124, 12'h128};
   localparam logic [31:0] REGISTER_RESETS [REGISTERS] = '{
-    32'h4D48_5257, 32'd4, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'h4D48_5257, 32'd4, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
     32'd0, 32'd0, 32'd0};
 
   // Inputs move at the falling edge of core_clk. A handshake seen there with axil_clk low is taken at
