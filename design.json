@@ -60,7 +60,7 @@
       "+test=growth",
       "+test=pairs,shrink",
       "+test=drops",
-      "+test=registers",
+      "+test=registers,control",
       "+test=reset",
       "+test=reset_min",
       "+test=w4",
