@@ -6,102 +6,11 @@ egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
 These notes give what the chip must provide around it. Their figures are those
 of the release 2.3 layout and its hand-off views, from the release run
-recorded in ``runs/029_release_2_3.rst``.
-
-Release 2.4, in progress
-------------------------
-
-Release 2.4 is a metal revision of release 2.3 that adds ``CONTROL`` at
-0x008 (see the Mannar-HRW interface specification). It is not yet signed off,
-and the figures of these notes remain those of release 2.3. Against release
-2.3 it changes, in the metal layers alone:
-
-* 22 of the 512 spare cells are connected, among them ``spare_regport_flop``,
-  which holds ``CONTROL``. 490 spares remain free.
-* ``spare_regport_flop`` joins scan chain 14 at position 227, so every
-  ``core_clk`` chain holds 820 flops, 12,407 flops in all, and chain 14 no
-  longer inverts. The scan chain description lists 31 unstitched spare flops.
-* Its hand-off views are written to ``build/eco2/handoff`` by ``make
-  eco2-handoff``, with the same files as the base's.
-
-Changes in release 2.3
-----------------------
-
-Release 2.3 is the release 2.2 RTL on a new layout, in the same two speed
-grades. Against release 2.2:
-
-* The outline, pins, bump lattice, pads, function and registers are
-  unchanged.
-* The layout holds 512 spare cells in 32 clusters (see Spare cells), which
-  appear in the netlist, the DEF, the GDS and the hand-off netlist. The 32
-  spare flops are sinks of the ungated ``core_clk`` tree and lie on no scan
-  chain, and the scan chain description lists them as unstitched.
-* The grid carries more VSS straps on M6 over the maps and joins a VDD strap
-  in the north-west corner to its pad, which lowers the worst drop at full
-  load from 2.96% to 2.10% at 1.2 GHz and from 2.72% to 1.92% at 1.1 GHz.
-* The design was placed and routed afresh, so the insertion delays, the
-  reference registers of the port budgets, the timing models, the scan chains
-  and the hold cells change. The spare flops hang on the ungated tree all
-  over the die and the tree is deeper, so the registers see ``core_clk``
-  about 45 ps later at SS than in release 2.2 (see Clock insertion delay).
-
-Changes in release 2.2
-----------------------
-
-Release 2.2 is the release 2.1 RTL on a new layout, in the same two speed
-grades. Against release 2.1:
-
-* The outline, pins, bump lattice, grid, latency, function and registers are
-  unchanged.
-* The clock tree is rebuilt: the gates of the pipeline stages hang behind a
-  buffer of their own, the leaves carry up to 36 sinks, and the macros' gates
-  are moved up the tree, so the macros now see the clock about 48 ps after
-  the registers at SS, against about 110 ps.
-* The insertion delays, the reference registers of the port budgets, the
-  timing models and the scan chains change, and the layout carries 1,993 hold
-  cells against 3,444.
-* The sign-off's power is now the full-load figure, so the power and drop
-  figures of Power are higher than those given for release 2.1 on the same
-  workload, which averaged the reset and table loading in.
-
-Changes in release 2.1
-----------------------
-
-Release 2.1 is the release 2.0 RTL on one new layout, closed at 833 ps and
-signed off in two speed grades, 1.1 GHz and 1.2 GHz. The chip takes the same
-views for both and the functional constraints of its grade. Against release
-2.0:
-
-* ``core_clk`` may run at 833 ps and ``axil_clk`` at 1,666 ps, still divided
-  by two and edge aligned. The port budgets keep their values in ps.
-* The outline, pins, bump lattice, latency, function and registers are
-  unchanged. The layout, clock insertion, the reference registers of the port
-  budgets, the timing models and the scan chains change.
-* The power grid carries one VSS strap on M6 from under a VDD pad to the
-  VSS pads beside it, so the grid differs over the upper map.
-* The hand-off holds ``mannar_hrw_1200_func.sdc`` beside
-  ``mannar_hrw_func.sdc``.
-
-Changes in release 2.0
-----------------------
-
-Release 2.0 is a new implementation of a changed RTL, so the chip must take
-all of its views together. Against release 1.x:
-
-* The outline is 176.175 x 117.450 um, 7.29 um wider and 4.86 um taller,
-  derived at 46% from the release 2.0 netlist. The pins keep their edges,
-  layers and order, and they are spread over the longer edges by the same
-  script, so their positions change.
-* The bump lattice is placed from the north edge. A VDD pad centre must lie
-  22.5 um east and 19.86 um north of the block's origin (15 um north in
-  release 1.x). Pads, bars and feed points are otherwise drawn as before.
-* The latency is unchanged, nominally 9 cycles and at most 14 while the sink
-  is ready. The output now stores the extra beat of a growing frame, so frames
-  leave back to back where release 1.x idled the output for a cycle, and the
-  block holds up to 6 beats behind the output beat.
-* ``FRAMES_OUT`` and ``MTU_EXCEEDED`` count at the output handshake.
-* Clock insertion, the reference registers of the port budgets, the timing
-  models and the scan chains change. The 16 chains hold 12,406 flops.
+recorded in ``runs/029_release_2_3.rst``. Release 3.0 keeps the outline, pins,
+bump lattice, pads, clocks and port budgets, and places and routes the block
+afresh, so its insertion delays, reference registers, timing models, scan order
+and hold cells come from its own release run (RUN). What each release changed
+for the chip is given in the release notes.
 
 Outline and pins
 ----------------
