@@ -1060,6 +1060,73 @@ run (run 032), and are closed.
        that run are recorded. The text is corrected.
      - run 031
 
+Review of releases 3.0 and 3.1
+------------------------------
+
+The plan of release 3.0 (release 2.4's change in the RTL, laid out by the
+release 2.3 flow) and of release 3.1 (the derivative with 128-word table
+macros) was read with the requirements and the kit's macro views, before any
+work, by a reader with no part in it. Three faults were found (R81 to R83).
+The derivative's macro area (+80.2 um2, 46.48% starting utilization), the
+depth of a stacked pair, the macro timing and the four-way read select
+against stalls and table slots were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R81
+     - At 1.2 GHz the derivative's west level-1 pair draws 4.4 mW where the
+       base's west macro drew 3.3 mW, under the north-west corner that held
+       the worst VSS drop (2.96% in release 2.2, 2.10% in release 2.3). With
+       a third of the drop there from the level-1 macros, it rises by about
+       11%, which passes 3% on a grid with release 2.2's margin. The 2 mW a
+       macro is itself assumed, since the kit's Liberty charges a 128x64
+       access as much as a 256x64 one. No drop was run before the timing
+       work.
+     - medium
+     - The static drop is run on the derivative's floorplan at the 1.2 GHz
+       grade's power before the timing work, and again with every
+       ``fakeram7_128x64`` at 3 mW. A grid change for it stays on M5, M6 and
+       V4 to V6 over the macro row, so the M7 straps, pads, feed points and
+       the abstract's power pads stay those of the base.
+     - release 3.1: the derivative's early drop run and its 3 mW run, and
+       the sign-off's drop check of both derivative configurations (at most
+       2.8% on each rail); not yet run
+   * - R82
+     - ``fakeram7_128x64`` has 138 signal pins (64 read, 64 write, 7 address,
+       write enable, chip enable and clock), not 139, so a channel between
+       two facing stacked pairs holds 552 pins. A channel sized from its pins
+       is about 1.6 times wider than its nets need, because a table's four
+       macros share write data and address (about 336 nets leave such a
+       channel, against about 205 in the base), and every extra micron
+       lengthens the macro row.
+     - low
+     - The counts are corrected, and each channel's width is derived from
+       the nets that cross it and from pin access on the macro edges, then
+       judged on the global route's overflow map.
+     - release 3.1: the floorplan derivation of the derivative in the
+       specification and the overflow map of its first global route; not
+       yet run
+   * - R83
+     - The ECO netlist of release 2.4 holds ``CONTROL`` in a spare flop named
+       after its cluster, while a fresh synthesis of the patched RTL names it
+       after the RTL register. Split into two steps with that flop left
+       unpaired, the second step (the ECO netlist against the patched
+       synthesized netlist) meets the mismatch that left run 031
+       inconclusive, and can end the same way.
+     - low
+     - The second step pairs the spare flop with the ``CONTROL`` register by
+       an explicit register map. Its result goes into release 2.4's record,
+       conclusive or not.
+     - the split equivalence in ``runs/031_release_2_4_eco.rst`` (Split
+       equivalence): FIGURE
+
 Weaknesses found during implementation
 --------------------------------------
 
