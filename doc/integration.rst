@@ -196,9 +196,9 @@ share. The chip's drop above the bumps adds to it.
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 hold the 12,299 ``core_clk`` flops, 819 or
-820 each, and chain 15 holds the 107 ``axil_clk`` flops. ``scan_en`` must be 0
-in operation.
+There are 16 chains. Chains 0 to 14 hold the 12,300 ``core_clk`` flops, 820
+each, the ``CONTROL`` flop among them, and chain 15 holds the 107 ``axil_clk``
+flops. ``scan_en`` must be 0 in operation.
 
 The chains are stitched through whole clock-gate groups. The scan flops of each
 clock are grouped by the clock gate above them, with the flops under no gate as

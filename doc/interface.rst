@@ -132,16 +132,14 @@ read is outstanding. A write to a read-write register takes the bytes that
 ``s_axil_wstrb`` enables. Writes to read-only registers and counters are
 ignored and answered OKAY. An address with no register is answered DECERR,
 and a read of it returns 0. SLVERR is kept for a table command with a code of
-5 to 7 and for accesses that a core reset cuts short. Offset 0x008 holds no
-register up to release 2.3 and is answered DECERR there. From release 2.4 it
-holds ``CONTROL`` and is answered OKAY.
+5 to 7 and for accesses that a core reset cuts short.
 
 ======  ===================  ======  ==========  ===================================================
 Offset  Register             Access  Reset       Contents
 ======  ===================  ======  ==========  ===================================================
 0x000   ``ID``               RO      0x4D485257  block identifier
 0x004   ``CONFIG``           RO      4           bits 2:0 ``PUSH_DEPTH``
-0x008   ``CONTROL``          RW      0           bit 0 ``KEEP_IP_HEADER``, other bits read 0 (release 2.4)
+0x008   ``CONTROL``          RW      0           bit 0 ``KEEP_IP_HEADER``, other bits read 0
 0x010   ``TABLE_INDEX``      RW      0           bits 8:0 entry index, other bits read 0
 0x014   ``TABLE_DATA_LO``    RW      0           entry bits 31:0
 0x018   ``TABLE_DATA_HI``    RW      0           entry bits 63:32
@@ -225,9 +223,9 @@ Each reset must be held low for at least 16 rising edges of ``core_clk``
 overlap in any way. Table contents survive both.
 
 ``core_rst_n`` clears the packet pipeline, the registers of the table
-interface, ``CONTROL`` (from release 2.4) and the counters. Frames in flight are lost. A frame that was partly
-sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid`` is low from the
-first edge that samples the reset low. ``s_axis_tready`` comes from a
+interface, ``CONTROL`` and the counters. Frames in flight are lost. A frame
+that was partly sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid``
+is low from the first edge that samples the reset low. ``s_axis_tready`` comes from a
 register, so it is low from the first edge that samples ``core_rst_n`` low
 until at least one cycle after the first edge that samples it high. A beat
 accepted at the first of these edges is lost with the frames in flight. After
@@ -249,10 +247,10 @@ before the register port samples the reset, but it is carried out whole or not
 at all. A response that was already valid before that edge keeps its OKAY.
 
 ``axil_rst_n`` clears the register port's protocol state. The registers of
-the table interface, ``CONTROL`` (from release 2.4) and the counters keep
-their values. Responses that are
-pending are dropped (``s_axil_bvalid`` and ``s_axil_rvalid`` fall), and while
-it is low the register port accepts no transfer. An access that was
+the table interface, ``CONTROL`` and the counters keep their values.
+Responses that are pending are dropped (``s_axil_bvalid`` and
+``s_axil_rvalid`` fall), and while it is low the register port accepts no
+transfer. An access that was
 outstanding when the reset began may or may not take effect, but a table
 access is always carried out whole or not at all. The packet streams are not
 affected.
@@ -267,7 +265,8 @@ Scan
 
 With ``scan_en`` high and both clocks running, each chain shifts one bit per
 edge of its clock from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
-clocked by ``core_clk`` and chain 15 by ``axil_clk``. The scan flops of the
+clocked by ``core_clk`` and hold 820 flops each, and chain 15 is clocked by
+``axil_clk`` and holds 107, 12,407 flops in all. The scan flops of the
 kit have an inverting output, so a chain with an odd number of flops inverts
 the bits it shifts. The order and length of each chain are given in the scan
 chain description that the flow writes.

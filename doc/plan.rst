@@ -177,8 +177,8 @@ and the header checksum is updated incrementally (RFC 1624, equation 3), and
 the IPv6 hop limit is set to the new TTL. In pipe mode the IP header is left as
 it is. A push onto an unlabelled frame leaves its IP header unchanged.
 
-From release 2.4, when bit 0 of the ``CONTROL`` register (``KEEP_IP_HEADER``)
-is 1, the IP header after the last pop is left as it is in uniform mode too:
+When bit 0 of the ``CONTROL`` register (``KEEP_IP_HEADER``) is 1, the IP
+header after the last pop is left as it is in uniform mode too:
 the IPv4 TTL and header checksum and the IPv6 hop limit are not rewritten.
 The bit gates only that header write. Every other part of the rewrite, and
 every drop decision in particular, is made exactly as with the bit at 0, so a
@@ -235,6 +235,11 @@ clock gates, derates and uncertainty on the release 1.0 outline, it met
 release 2.0 RTL was frozen at commit 1703bb6 (merged as 0b52cde), and the
 outline derived from it (see Floorplan). A later change to the RTL needs a
 reason from a report, a review or a failing test.
+
+Release 3.0 adds the ``CONTROL`` register and the gating of the header write
+that it controls (see Rewrite), one flop with its decode, read path and
+clear, so the design holds 12,407 registers. Nothing else changes in the
+function, ports, register map or pipeline, and the outline stays fixed.
 
 Units and pipeline
 ------------------
@@ -426,6 +431,9 @@ Registers and counters sit behind clock gates that open only on their own
 write or count events. Each of these gates is also enabled by the registered
 reset, so a register that no event has clocked since power-up, or a counter
 that has stopped, takes its reset value at the second edge of the reset.
+``CONTROL`` is the exception. Its one flop sits on the ungated ``core_clk``
+with the write as a load enable, as the spare flop that held it in release
+2.4 did, and the registered core reset clears it.
 
 In scan mode both clocks run at 100 MHz and ``scan_en`` is 1. There are 16
 chains: chains 0 to 14 hold the ``core_clk`` flops, balanced in length, and
@@ -443,7 +451,10 @@ group the flops are visited along a path that halves the group's box again and
 again, so that each link is short. Every chain starts and ends at flops among
 its northernmost fifth, near the scan ports.
 
-The chains hold the 12,406 flops of the design. From release 2.3 the layout
+The chains hold the 12,407 flops of the design: 12,300 ``core_clk`` flops in
+chains 0 to 14, 820 each, and 107 ``axil_clk`` flops in chain 15. The
+``CONTROL`` flop is stitched by the flow like every other register. From
+release 2.3 the layout
 also holds 32 spare scan flops (see Spare cells), which are placed after the
 chains are stitched and stay on no chain. The scan chain description lists
 them as unstitched spares, with D, SI and SE tied low, so they capture 0 at

@@ -83,6 +83,16 @@ Against release 2.3, in the metal layers alone:
 * The hand-off views are written from the ECO database with the same files
   as the base's.
 
+The change to the RTL, the reference model, the testbench and the case
+generator was kept as three patches (``eco/0_model.patch``,
+``eco/1_tests.patch`` and ``eco/2_rtl.patch``), which make applied to a copy
+of the release 2.3 sources, so that make still rebuilt release 2.3. The
+patched testbench passed on the patched RTL and failed on release 2.3
+(``runs/030_release_2_4_testbench.rst``). The ECO had its own sign-off
+configurations, ``signoff/mannar_hrw_eco2.toml`` and
+``signoff/mannar_hrw_1200_eco2.toml``, each with a ``[frozen]`` table on the
+release 2.3 layout, and its own design descriptions of the patched copy.
+
 The ECO's timing on extracted wires, at SS for setup and FF for hold, from the
 ECO stages on the release 2.3 layout (``runs/031_release_2_4_eco.rst``):
 

@@ -283,6 +283,16 @@ the scan shift simulation of the 12,406 stitched flops and the four-state
 reset simulation all passed with them in the netlist, and none needed a
 change for them. The idle check gave 3.3% at both grades.
 
+Sign-off of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs the locked testbench, the control set included, on the RTL
+with ``CONTROL`` and on the synthesized and routed netlists at 909 ps and
+833 ps, in its release run (RUN). Throughput and latency of the workload run,
+lines and branches, and mutants caught: FIGURE. The scan shift simulation of
+the 12,407 stitched flops, the four-state reset simulation with ``CONTROL``
+in its register list, and the idle check at both grades: FIGURE.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -620,35 +630,29 @@ them reads otherwise.
   ``s_axis_tready`` does not name. The testbench does not judge where a hold
   falls.
 
-Release 2.4 testbench
----------------------
+Control register
+----------------
 
-Release 2.4 adds the ``CONTROL`` register at 0x008, whose bit 0,
-``KEEP_IP_HEADER``, keeps the IP header after the last pop in uniform mode.
-The testbench, the case generator and the reference model of release 2.3 stay
-as they are. ``eco/0_model.patch`` and ``eco/1_tests.patch`` change copies of
-them, which ``make eco-sources`` builds in ``build/eco2/src`` beside the
-patched RTL. The patched generator writes the cases there and the patched
-testbench reads them from there. The cases of every release 2.3 run come out
-unchanged and run with the bit at 0, the workload run included at 100% of
-full rate and a latency of 14 cycles. The model takes the bit as an argument
-of the rewrite, and its self-test checks both values
-(``python3 build/eco2/src/model/hrw_model.py --self-test``).
+``CONTROL`` at 0x008 holds ``KEEP_IP_HEADER`` in bit 0, which keeps the IP
+header after the last pop in uniform mode. The reference model takes the bit
+as an argument of the rewrite, and its self-test checks both values
+(``python3 model/hrw_model.py --self-test``). The cases of every other run are
+written with the bit at 0, the workload run included at 100% of full rate and
+a latency of 14 cycles.
 
-The list still holds twelve runs. The new ``control`` case set runs after the
-registers run in the same simulation (``+test=registers,control`` in
-``eco/design.json``).
+The list holds twelve runs. The ``control`` case set runs after the registers
+run in the same simulation (``+test=registers,control``).
 
 ==========================  ==================================================================
-Run                         What release 2.4 adds
+Run                         What it checks of ``CONTROL``
 ==========================  ==================================================================
 ``test=registers``          ``CONTROL`` reads 0 after power-up. Writes with the strobe
                             patterns that set, clear and keep bit 0, with the other bits set
                             and clear, and at each of the four byte addresses of the word,
                             each read back (bits 31:1 read 0). Writes of 0x004, 0x00C, 0x108
                             and 0x808 leave it alone. Reads and writes at 0x008 are answered
-                            OKAY, and 0x024 takes its place in the list of unmapped
-                            addresses. Before each of the run's three resets (core, both,
+                            OKAY, and the unmapped addresses that the run tries include
+                            0x024. Before each of the run's three resets (core, both,
                             port) ``CONTROL`` is set to 1, and the first access after the
                             reset reads it: 0 after a core reset and after both, 1 after the
                             port reset alone.
@@ -718,7 +722,7 @@ of the 16 chains arrives whole at its scan output, inverted where the chain
 has an odd number of flops. From an unknown start, with both resets held for
 16 ``core_clk`` cycles, none of the ten control outputs is unknown in the 64
 cycles after release, on the RTL or on the netlist, and every register reads
-its reset value over the register port. The register read-back also runs from
+its reset value over the register port, ``CONTROL`` among them. The register read-back also runs from
 a random two-state start, because from an unknown start an unknown clock-gate
 enable clocks a register during the reset and hides a gate that the reset
 does not open. The data buses
@@ -782,12 +786,12 @@ spare rule of the floorplan check   a copy of the placed DEF without cluster ``s
                                     alone, run by ``make ci`` every time
 counter high bits (drops run)       a copy of the RTL with bit 16 of ``DROP_PAYLOAD`` held at 0,
                                     failed on that counter's count and its high bits
-release 2.4 self-test of the model  the bit ignored, the bit also lifting the truncation drop after
-                                    the last pop, and the IPv6 hop limit rewritten with the bit at
+self-test of the model,             the bit ignored, the bit also lifting the truncation drop after
+``KEEP_IP_HEADER``                  the last pop, and the IPv6 hop limit rewritten with the bit at
                                     1, each failed
-release 2.4 testbench cases         the release 2.3 RTL failed ``registers,control`` and
-                                    ``reset_min``; so did faulty copies of a change of the
-                                    project's own (the bit applied 32 cycles late, not cleared by
+control cases of the testbench      the release 2.3 RTL, which has no ``CONTROL``, failed
+                                    ``registers,control`` and ``reset_min``, and so did faulty
+                                    copies of a change of the project's own (the bit applied 32 cycles late, not cleared by
                                     the core reset, written without ``s_axil_wstrb[0]``, not gating
                                     the IPv6 hop limit, lifting the truncation drop), each in the
                                     cases that it concerns (``runs/030_release_2_4_testbench.rst``)
