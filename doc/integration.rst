@@ -236,10 +236,10 @@ include.
 type (``build/reports/spares.rpt``) and every spare cell with its place,
 orientation and state (``build/reports/spares.tsv``). ``make base-digest``
 writes the digest of the layout's base, every cell's master, place and
-orientation and every shape on M5 to M7 and V4 to V6. The copies from the release
-2.3 run are kept as ``eco/base_2_3.digest``, ``eco/spares_2_3.rpt`` and
-``eco/spares_2_3.tsv``, and a metal revision must start from a rebuilt
-database whose digest equals the committed one. The digest also covers the
+orientation and every shape on M5 to M7 and V4 to V6. The copies from the
+release 3.0 release run are kept as ``eco/base_3_0.digest``,
+``eco/spares_3_0.rpt`` and ``eco/spares_3_0.tsv``, and a metal revision must
+start from a rebuilt database whose digest equals the committed one. The digest also covers the
 kit's LEF files of the masters in use and its GDS libraries, so a rebuild on
 changed kit views fails it.
 
