@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: eco-sources eco-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-eco2 ci-flow signoff signoff-base signoff-eco2 clean FORCE
+.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-base signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -344,7 +344,7 @@ endef
 # sign-off's lock check of the base and ECO configurations, and its constraint and tap checks on
 # the placed layout
 lock:
-	$(call signoff_each,$(SIGNOFF_CONFIGS) $(ECO2_CONFIGS),.lock,--only lock -j 4,PARTIAL)
+	$(call signoff_each,$(SIGNOFF_CONFIGS) $(METAL_CONFIGS),.lock,--only lock -j 4,PARTIAL)
 
 early: $(LAYOUT_DIR)/3_place.def
 	$(call signoff_each,$(SIGNOFF_CONFIGS),.early,--early $< -j 4,PARTIAL)
@@ -428,79 +428,94 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep -qx 'FAIL  no pin outside its cluster on a spare tie net: _[0-9]*_ A on spare_r0c0_lo' $(REPORT_DIR)/spare_tie_bad.log
 	grep '^FAIL' $(REPORT_DIR)/spare_tie_bad.log
 
-# release 2.4: the locked sources of release 2.3 copied into the build folder with the patches
-# of eco/ applied in order, and the bench's cases written again from the patched copy
-ECO_DIR = build/eco2
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-STAMP_eco_sources = $(ECO_PATCHES) $(sort $(shell find rtl tb tests model models -type f -not -path '*/__pycache__/*'))
-eco-sources: $(ECO_SRC)/.built
-$(ECO_SRC)/.built: $(STAMP_DIR)/eco_sources.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests model models $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(patch)$(newline))
-	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases
+# A metal revision of the released layout brings its patches to eco/, which are applied in order
+# to a copy of the sources, and its two sign-off configurations with the design descriptions that
+# name that copy. Release 3.0 has none.
+METAL_CONFIGS =
+METAL_DESIGN_1100 =
+METAL_DESIGN_1200 =
+
+# the sources copied into the build folder with the patches of eco/ applied in order, and the
+# bench's cases written again from the patched copy
+METAL_DIR = build/metal
+METAL_SRC = $(METAL_DIR)/src
+METAL_PATCHES = $(sort $(wildcard eco/*.patch))
+STAMP_metal_sources = $(METAL_PATCHES) $(sort $(shell find rtl tb tests model models -type f -not -path '*/__pycache__/*'))
+metal-sources: $(METAL_SRC)/.built
+$(METAL_SRC)/.built: $(STAMP_DIR)/metal_sources.sha
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb tests model models $(METAL_SRC)/
+	$(foreach patch,$(METAL_PATCHES),patch -p1 -s --no-backup-if-mismatch -d $(METAL_SRC) < $(patch)$(newline))
+	python3 $(METAL_SRC)/tests/gen_cases.py --out $(METAL_SRC)/tests/cases
 	touch $@
 
-# release 2.4 synthesis: the patched RTL with the synthesis script and constraints of release 2.3
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-STAMP_eco_synth = tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
-eco-synth: $(ECO_SYNTH_DIR)/netlist.v
-$(ECO_SYNTH_DIR)/netlist.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/netlist.v: RTL = $(ECO_RTL)
+# the patched RTL with the base's synthesis script and constraints
+METAL_SYNTH_DIR = $(METAL_DIR)/synth
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
+STAMP_metal_synth = tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
+metal-synth: $(METAL_SYNTH_DIR)/netlist.v
+$(METAL_SYNTH_DIR)/netlist.v: SYNTH_DIR = $(METAL_SYNTH_DIR)
+$(METAL_SYNTH_DIR)/netlist.v: RTL = $(METAL_RTL)
 # the platform is taken as the base left it, since its stamp holds the thread count and a
 # rebuild would put every base stage out of date
-$(ECO_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/.built $(PLATFORM_DIR)/lef
+$(METAL_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/metal_synth.sha $(METAL_SRC)/.built $(PLATFORM_DIR)/lef
 	$(synthesize)
 
+# The testbench reads its cases from build/eco2/src/tests/cases/, where release 2.4 kept those of
+# its patched copy, and the locked testbench keeps that path. The committed cases are copied there
+# before every run of the testbench, and the design descriptions name that folder.
+BENCH_CASES = build/eco2/src/tests/cases
+bench-cases:
+	mkdir -p $(BENCH_CASES)
+	rm -f $(BENCH_CASES)/*.hex
+	cp tests/cases/*.hex $(BENCH_CASES)/
+
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
-# function checks of sign-off at the 1.1 GHz grade on the sources and on the ECO's patched copy,
-# then the flow's part at both grades
+# function checks of sign-off at the 1.1 GHz grade on the sources and, with a metal revision, on
+# its patched copy, then the flow's part at both grades
 SIGNOFF_FUNCTION = design,bench,coverage,mutants
-ci-function:
+ci-function: bench-cases
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
 	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
 
-ci-function-eco2: eco-sources
-	python3 $(ECO_SRC)/model/hrw_model.py --self-test
-	signoff run signoff/mannar_hrw_eco2.toml --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function_eco2 \
-	  | tee build/function_eco2.log
-	tail -1 build/function_eco2.log | grep -q '^SIGNOFF PARTIAL'
+ci-function-metal: metal-sources
+	python3 $(METAL_SRC)/model/hrw_model.py --self-test
+	test -n "$(METAL_CONFIGS)" || { echo "metal revision: METAL_CONFIGS names no configuration"; exit 1; }
+	signoff run $(firstword $(METAL_CONFIGS)) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function_metal \
+	  | tee build/function_metal.log
+	tail -1 build/function_metal.log | grep -q '^SIGNOFF PARTIAL'
 
 ci-flow: check-floorplan early equiv
 
-# The function checks of the base and of the ECO run beside the flow's part, which keeps CI within
-# 20 minutes. The flow's part runs with one job, since the flow's own stages must not start side
-# by side.
+# The function checks run beside the flow's part, which keeps CI within 20 minutes. The flow's part
+# runs with one job, since the flow's own stages must not start side by side.
 ci: lock check-design-grades
 	$(MAKE) ci-function & job=$$!; \
-	$(MAKE) ci-function-eco2 & eco_job=$$!; \
+	$(if $(METAL_CONFIGS),$(MAKE) ci-function-metal & metal_job=$$!;,metal_job=;) \
 	flow=0; $(MAKE) -j 1 ci-flow || flow=$$?; \
 	function=0; wait $$job || function=$$?; \
-	function_eco2=0; wait $$eco_job || function_eco2=$$?; \
-	test $$flow -eq 0 -a $$function -eq 0 -a $$function_eco2 -eq 0
+	function_metal=0; test -z "$$metal_job" || wait $$metal_job || function_metal=$$?; \
+	test $$flow -eq 0 -a $$function -eq 0 -a $$function_metal -eq 0
 
-# the whole sign-off from a clean checkout: release 2.3 as signoff-base builds and signs it off,
-# then its metal ECO (release 2.4) as signoff-eco2 does, with all four configurations required to
-# end in SIGNOFF PASS. It keeps going (-k), so that a base configuration that fails does not stop
-# the ECO and one run gives every verdict.
+# the whole sign-off from a clean checkout: the base layout as signoff-base builds and signs it off,
+# then a metal revision, where there is one, as signoff-metal does, every configuration required
+# to end in SIGNOFF PASS. It keeps going (-k), so that one run gives every verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) -k signoff-base signoff-eco2
+	$(MAKE) -k signoff-base $(if $(METAL_CONFIGS),signoff-metal)
 
-# release 2.3 alone: layout to GDS, the project's own checks, the hand-off views, the spare report
-# and base digest, then the command on the one layout at each grade
-signoff-base: gds check-layers handoff check-design-grades spare-report base-digest
+# the base layout alone: layout to GDS, the project's own checks, the hand-off views, the spare
+# report and base digest, then the command on the one layout at each grade
+signoff-base: gds check-layers handoff check-design-grades spare-report base-digest bench-cases
 	$(MAKE) checks
 	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv $(ECO_DIR) \
-	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS) $(ECO2_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv $(METAL_DIR) build/eco2 \
+	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS) $(METAL_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
 
 # checks of the targets that sign-off does not measure, on the final layout where there is one and
 # else on the placed layout, or on the one given as CHECK_LAYOUT (a DEF; CHECK_SPEF gives its
@@ -528,7 +543,7 @@ include tools/checks.mk
 checks: check-slvt check-utilization check-spares check-scan check-reset check-power check-arrival check-mix check-rate-trace
 
 # each grade's design description is the 1.1 GHz one but for the clock periods, which equal those of
-# its constraints, for the base and for the release 2.4 copy; a copy that
+# its constraints, for the base and for a metal revision's copy; a copy that
 # tests/cases/design_grade_bad.sed breaks must fail on the core reset alone
 DESIGN_GRADES = python3 checks/design_grades.py --reference $(GRADE_DESIGN_1100) constraints/$(TOP)_$(GRADE_MODE_1100).sdc
 check-design-grades:
@@ -539,8 +554,8 @@ check-design-grades:
 	grep -c '^FAIL' $(CHECK_DIR)/design_grade_bad.log | grep -qx 1
 	grep '^FAIL design_grades: .*: reset\.sync is false ' $(CHECK_DIR)/design_grade_bad.log
 	$(DESIGN_GRADES) $(foreach grade,$(filter-out 1100,$(GRADES)),--grade $(GRADE_DESIGN_$(grade)) constraints/$(TOP)_$(GRADE_MODE_$(grade)).sdc)
-	python3 checks/design_grades.py --reference eco/design.json constraints/$(TOP)_$(GRADE_MODE_1100).sdc \
-	  --grade eco/design_1200.json constraints/$(TOP)_$(GRADE_MODE_1200).sdc
+	$(if $(METAL_DESIGN_1100),python3 checks/design_grades.py --reference $(METAL_DESIGN_1100) \
+	  constraints/$(TOP)_$(GRADE_MODE_1100).sdc --grade $(METAL_DESIGN_1200) constraints/$(TOP)_$(GRADE_MODE_1200).sdc)
 
 $(KIT_MODELS) &: checks/cell_models.py
 	python3 checks/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog --output $(CHECK_DIR)/models
@@ -622,7 +637,7 @@ $(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/MANIFEST
 # idle power and port-register arrival at each grade's clocks
 check-power: $(addprefix check-power-,$(GRADES))
 
-$(addprefix check-power-,$(GRADES)): check-power-%: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
+$(addprefix check-power-,$(GRADES)): check-power-%: check-netlist $(KIT_MODELS) $(CHECK_SPEF) bench-cases
 	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench $(BENCH) --models $(CELL_MODELS) \
 	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/$(TOP)_$(GRADE_MODE_$*).sdc \
@@ -644,7 +659,7 @@ $(addprefix check-arrival-,$(GRADES)): check-arrival-%: $(TREE_SPEF)
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
 # whose stages advance as one, close no empty slot and whose output FIFO stores no lag
 MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
-check-mix: $(KIT_MODELS)
+check-mix: $(KIT_MODELS) bench-cases
 	mkdir -p $(CHECK_DIR)/mix_bad_rtl
 	for file in $(RTL); do sed -f tests/cases/mix_bad.sed $$file > $(CHECK_DIR)/mix_bad_rtl/$$(basename $$file); done
 	! $(MIX_CHECK) --design $(addprefix $(CHECK_DIR)/mix_bad_rtl/,$(notdir $(RTL))) --name broken \
@@ -655,7 +670,7 @@ check-mix: $(KIT_MODELS)
 # the model's own copy of the rate rule and latency bound judges the testbench's trace, and must
 # disagree with a trace whose first rate line is changed
 RATE_TRACE = python3 checks/rate_trace.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
-check-rate-trace: $(KIT_MODELS)
+check-rate-trace: $(KIT_MODELS) bench-cases
 	python3 model/hrw_model.py --self-test
 	$(RATE_TRACE) --design $(RTL) --work $(CHECK_DIR)/rate_trace
 	sed -f tests/cases/rate_trace_bad.sed $(CHECK_DIR)/rate_trace/w4.log > $(CHECK_DIR)/rate_trace_bad.log
@@ -663,222 +678,221 @@ check-rate-trace: $(KIT_MODELS)
 	  > $(CHECK_DIR)/rate_trace_bad.out
 	grep '^FAIL rate_trace' $(CHECK_DIR)/rate_trace_bad.out
 
-# Release 2.4: metal ECO on the release 2.3 layout. The patched RTL's netlist comes from
-# eco-synth; the changed logic is mapped onto spare cells, their pins are reconnected and only
-# the touched nets are routed, on M4 and below, in a session where every other net is fixed.
+# Metal revision of the released layout. The patched RTL's netlist comes from metal-synth; the
+# changed logic is mapped onto spare cells, their pins are reconnected and only the touched nets
+# are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: eco2-picture eco2-checks eco2-check-spares eco2-start eco2-cones eco2-map eco2-bind eco2-edit eco2-route eco2-timing eco2-paths eco2-base-timing eco2-scan eco2-equiv eco2-layout eco2-report \
-  eco2-handoff eco2-check-handoff
+.PHONY: metal-picture metal-checks metal-check-spares metal-start metal-cones metal-map metal-bind metal-edit metal-route metal-timing metal-paths metal-base-timing metal-scan metal-equiv metal-layout metal-report \
+  metal-handoff metal-check-handoff
 
-ECO2_DIR = build/eco2
-ECO2_SRC ?= $(ECO2_DIR)/src
-ECO2_NETLIST ?= $(ECO2_DIR)/synth/netlist.v
-ECO2_PATCH = $(ECO2_DIR)/patch
-ECO2_LAYOUT = $(ECO2_DIR)/layout
-ECO2_REPORTS = $(ECO2_DIR)/reports
-ECO2_FLOW_DIR = $(ECO2_DIR)/flow
-ECO2_RESULTS = $(ECO2_FLOW_DIR)/results/asap7/mannar_hrw/base
-ECO2_DIGEST = eco/base_2_3.digest
-ECO2_CONFIGS = signoff/mannar_hrw_eco2.toml signoff/mannar_hrw_1200_eco2.toml
-ECO2_TOP_LAYER = M4
-ECO2_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
-ECO2_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+METAL_NETLIST ?= $(METAL_DIR)/synth/netlist.v
+METAL_PATCH = $(METAL_DIR)/patch
+METAL_LAYOUT = $(METAL_DIR)/layout
+METAL_REPORTS = $(METAL_DIR)/reports
+METAL_FLOW_DIR = $(METAL_DIR)/flow
+METAL_RESULTS = $(METAL_FLOW_DIR)/results/asap7/mannar_hrw/base
+METAL_DIGEST = eco/base_3_0.digest
+METAL_FLOP_CLUSTER = spare_regport
+METAL_TOP_LAYER = M4
+METAL_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
+METAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef)
 
-# the rebuilt release 2.3 layout must be the released one
-eco2-start: $(ECO2_DIR)/start.log
-$(ECO2_DIR)/start.log: $(ECO2_DIGEST) $(LAYOUT_DIR)/6_final.def
-	mkdir -p $(ECO2_DIR)
-	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(LAYOUT_DIR)/6_final.def --compare $(ECO2_DIGEST) > $@.new \
-	  || { grep FAIL $@.new; echo "ECO: the rebuilt base differs from $(ECO2_DIGEST)"; exit 1; }
+# the rebuilt base layout must be the released one
+metal-start: $(METAL_DIR)/start.log
+$(METAL_DIR)/start.log: $(METAL_DIGEST) $(LAYOUT_DIR)/6_final.def
+	mkdir -p $(METAL_DIR)
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(LAYOUT_DIR)/6_final.def --compare $(METAL_DIGEST) > $@.new \
+	  || { grep FAIL $@.new; echo "ECO: the rebuilt base differs from $(METAL_DIGEST)"; exit 1; }
 	mv $@.new $@
 
-# The digest is the one committed from the release run of 2.3. A digest of the base in this build
-# would pass any rebuild, so none stands in for a missing file.
-$(ECO2_DIGEST):
-	@echo "ECO: $@ is missing. It holds the digest of the release 2.3 base from its release run (make base-digest) and must be committed."
+# The digest is the one committed from the base release's release run. A digest of the base in
+# this build would pass any rebuild, so none stands in for a missing file.
+$(METAL_DIGEST):
+	@echo "ECO: $@ is missing. It holds the digest of the base layout from its release run (make base-digest) and must be committed."
 	@exit 1
 
 # registers whose inputs the patched RTL changes, proven, and their new logic as cones over
 # nets of the layout
-eco2-cones: $(ECO2_PATCH)/cones.v
-# the release 2.3 netlist is read as it stands, so that no flow stage runs again here
-$(ECO2_PATCH)/cones.v: flow/eco_cones.py flow/eco_netlist.py $(ECO2_DIR)/start.log $(ECO2_NETLIST)
-	mkdir -p $(ECO2_PATCH)
-	python3 flow/eco_cones.py --top $(TOP) --before $(SYNTH_DIR)/netlist.v --after $(ECO2_NETLIST) \
+metal-cones: $(METAL_PATCH)/cones.v
+# the base netlist is read as it stands, so that no flow stage runs again here
+$(METAL_PATCH)/cones.v: flow/eco_cones.py flow/eco_netlist.py $(METAL_DIR)/start.log $(METAL_NETLIST)
+	mkdir -p $(METAL_PATCH)
+	python3 flow/eco_cones.py --top $(TOP) --before $(SYNTH_DIR)/netlist.v --after $(METAL_NETLIST) \
 	  --layout $(LAYOUT_DIR)/6_final.v --def $(LAYOUT_DIR)/6_final.def --liberty $(SLOW_LIBS) \
-	  --rtl $(RTL) --patched-rtl $(addprefix $(ECO2_SRC)/,$(RTL)) \
-	  --spare-masters $(addsuffix _ASAP7_75t_L,$(ECO2_SPARES)) --spare-liberty $(ECO2_PATCH)/spares.lib \
-	  --boundary $(ECO2_PATCH)/boundary.json --proof $(ECO2_PATCH)/changed_proof.v --cones $@.new | tee $(ECO2_PATCH)/cones.log
+	  --rtl $(RTL) --patched-rtl $(addprefix $(METAL_SRC)/,$(RTL)) \
+	  --spare-masters $(addsuffix _ASAP7_75t_L,$(METAL_SPARES)) --spare-liberty $(METAL_PATCH)/spares.lib \
+	  --boundary $(METAL_PATCH)/boundary.json --proof $(METAL_PATCH)/changed_proof.v --cones $@.new | tee $(METAL_PATCH)/cones.log
 	mv $@.new $@
 
-eco2-map: $(ECO2_PATCH)/mapped.v
-$(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/cones.v tools/eco.mk flow/eco_cones.sdc
-	$(call eco2_map,$<,$(ECO2_PATCH)/spares.lib,$@)
+metal-map: $(METAL_PATCH)/mapped.v
+$(METAL_PATCH)/mapped.v: $(METAL_PATCH)/cones.v tools/eco.mk flow/eco_cones.sdc
+	$(call metal_map,$<,$(METAL_PATCH)/spares.lib,$@)
 
 # spares nearest to the pins that they serve, the new flop on a chain, proven against the netlist
-eco2-bind: $(ECO2_PATCH)/edits.tcl
-$(ECO2_PATCH)/edits.tcl: flow/eco_bind.py $(ECO2_PATCH)/mapped.v $(REPORT_DIR)/spares.tsv $(LAYOUT_DIR)/scan_chains.txt
-	python3 flow/eco_bind.py --top $(TOP) --after $(ECO2_NETLIST) --layout $(LAYOUT_DIR)/6_final.v \
-	  --def $(LAYOUT_DIR)/6_final.def --liberty $(SLOW_LIBS) --boundary $(ECO2_PATCH)/boundary.json \
-	  --mapped $(ECO2_PATCH)/mapped.v --spares $(REPORT_DIR)/spares.tsv --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --nets $(ECO2_PATCH)/nets.txt --chains-out $(ECO2_PATCH)/scan_chains.txt --cells-out $(ECO2_PATCH)/cells.tsv \
-	  --proof $(ECO2_PATCH)/bind_proof.v --flop-cluster spare_regport --edits $@.new | tee $(ECO2_PATCH)/bind.log
+metal-bind: $(METAL_PATCH)/edits.tcl
+$(METAL_PATCH)/edits.tcl: flow/eco_bind.py $(METAL_PATCH)/mapped.v $(REPORT_DIR)/spares.tsv $(LAYOUT_DIR)/scan_chains.txt
+	python3 flow/eco_bind.py --top $(TOP) --after $(METAL_NETLIST) --layout $(LAYOUT_DIR)/6_final.v \
+	  --def $(LAYOUT_DIR)/6_final.def --liberty $(SLOW_LIBS) --boundary $(METAL_PATCH)/boundary.json \
+	  --mapped $(METAL_PATCH)/mapped.v --spares $(REPORT_DIR)/spares.tsv --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --nets $(METAL_PATCH)/nets.txt --chains-out $(METAL_PATCH)/scan_chains.txt --cells-out $(METAL_PATCH)/cells.tsv \
+	  --proof $(METAL_PATCH)/bind_proof.v --flop-cluster $(METAL_FLOP_CLUSTER) --edits $@.new | tee $(METAL_PATCH)/bind.log
 	mv $@.new $@
 
 $(REPORT_DIR)/spares.tsv: $(LAYOUT_DIR)/6_final.def
 	$(MAKE) --no-print-directory spare-report
 
-eco2-edit: $(ECO2_LAYOUT)/1_edit.def
-$(ECO2_LAYOUT)/1_edit.def: flow/eco_edit.tcl $(ECO2_PATCH)/edits.tcl tools/eco.mk
-	mkdir -p $(ECO2_LAYOUT)
-	$(call eco2_laypnr,flow/eco_edit.tcl,$(ECO2_LAYOUT)/1_edit.log,LEF_FILES="$(ECO2_LEFS)" DEF_FILE=$(LAYOUT_DIR)/6_final.def \
-	  ECO_EDITS=$(ECO2_PATCH)/edits.tcl ECO_NETS=$(ECO2_PATCH)/nets.txt OUTPUT_DEF=$@)
-	grep -h '^eco edit' $(ECO2_LAYOUT)/1_edit.log
+metal-edit: $(METAL_LAYOUT)/1_edit.def
+$(METAL_LAYOUT)/1_edit.def: flow/eco_edit.tcl $(METAL_PATCH)/edits.tcl tools/eco.mk
+	mkdir -p $(METAL_LAYOUT)
+	$(call metal_laypnr,flow/eco_edit.tcl,$(METAL_LAYOUT)/1_edit.log,LEF_FILES="$(METAL_LEFS)" DEF_FILE=$(LAYOUT_DIR)/6_final.def \
+	  ECO_EDITS=$(METAL_PATCH)/edits.tcl ECO_NETS=$(METAL_PATCH)/nets.txt OUTPUT_DEF=$@)
+	grep -h '^eco edit' $(METAL_LAYOUT)/1_edit.log
 
 # the touched nets routed in a scratch layout where every other net is special wiring, then
 # spliced back; the result must keep every other net's wiring and the base digest
-eco2-route: $(ECO2_LAYOUT)/4_route.def
-$(ECO2_LAYOUT)/4_route.def: flow/eco_hold_nets.py flow/eco_route.tcl flow/eco_splice.py $(ECO2_LAYOUT)/1_edit.def
-	python3 flow/eco_hold_nets.py --def $(ECO2_LAYOUT)/1_edit.def --base $(LAYOUT_DIR)/6_final.def \
-	  --nets $(ECO2_PATCH)/nets.txt --lef-dir $(PLATFORM_DIR)/lef --top-layer $(ECO2_TOP_LAYER) \
-	  --output $(ECO2_LAYOUT)/2_scratch.def
-	$(call eco2_laypnr,flow/eco_route.tcl,$(ECO2_LAYOUT)/3_route.log,LEF_FILES="$(ECO2_LEFS)" \
-	  DEF_FILE=$(ECO2_LAYOUT)/2_scratch.def BOTTOM_LAYER=M2 TOP_LAYER=$(ECO2_TOP_LAYER) \
-	  DRC_REPORT=$(ECO2_LAYOUT)/3_route.drc OUTPUT_DEF=$(ECO2_LAYOUT)/3_routed.def)
-	grep -h 'eco route\|Number of violations' $(ECO2_LAYOUT)/3_route.log | tail -2
-	test ! -s $(ECO2_LAYOUT)/3_route.drc || { echo "ECO route: the router left violations"; exit 1; }
-	python3 flow/eco_splice.py --def $(ECO2_LAYOUT)/1_edit.def --routed $(ECO2_LAYOUT)/3_routed.def \
-	  --base $(LAYOUT_DIR)/6_final.def --nets $(ECO2_PATCH)/nets.txt --top-layer $(ECO2_TOP_LAYER) --output $@.new \
-	  | tee $(ECO2_LAYOUT)/4_splice.log
-	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $@.new --compare $(ECO2_DIGEST) > $(ECO2_LAYOUT)/4_digest.log \
-	  || { grep FAIL $(ECO2_LAYOUT)/4_digest.log; exit 1; }
-	grep '^pass' $(ECO2_LAYOUT)/4_digest.log
+metal-route: $(METAL_LAYOUT)/4_route.def
+$(METAL_LAYOUT)/4_route.def: flow/eco_hold_nets.py flow/eco_route.tcl flow/eco_splice.py $(METAL_LAYOUT)/1_edit.def
+	python3 flow/eco_hold_nets.py --def $(METAL_LAYOUT)/1_edit.def --base $(LAYOUT_DIR)/6_final.def \
+	  --nets $(METAL_PATCH)/nets.txt --lef-dir $(PLATFORM_DIR)/lef --top-layer $(METAL_TOP_LAYER) \
+	  --output $(METAL_LAYOUT)/2_scratch.def
+	$(call metal_laypnr,flow/eco_route.tcl,$(METAL_LAYOUT)/3_route.log,LEF_FILES="$(METAL_LEFS)" \
+	  DEF_FILE=$(METAL_LAYOUT)/2_scratch.def BOTTOM_LAYER=M2 TOP_LAYER=$(METAL_TOP_LAYER) \
+	  DRC_REPORT=$(METAL_LAYOUT)/3_route.drc OUTPUT_DEF=$(METAL_LAYOUT)/3_routed.def)
+	grep -h 'eco route\|Number of violations' $(METAL_LAYOUT)/3_route.log | tail -2
+	test ! -s $(METAL_LAYOUT)/3_route.drc || { echo "ECO route: the router left violations"; exit 1; }
+	python3 flow/eco_splice.py --def $(METAL_LAYOUT)/1_edit.def --routed $(METAL_LAYOUT)/3_routed.def \
+	  --base $(LAYOUT_DIR)/6_final.def --nets $(METAL_PATCH)/nets.txt --top-layer $(METAL_TOP_LAYER) --output $@.new \
+	  | tee $(METAL_LAYOUT)/4_splice.log
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $@.new --compare $(METAL_DIGEST) > $(METAL_LAYOUT)/4_digest.log \
+	  || { grep FAIL $(METAL_LAYOUT)/4_digest.log; exit 1; }
+	grep '^pass' $(METAL_LAYOUT)/4_digest.log
 	mv $@.new $@
 
 # setup at SS and hold at FF on extracted wires, both grades and scan shift
-eco2-timing: $(ECO2_REPORTS)/timing.done
-$(ECO2_REPORTS)/timing.done: $(ECO2_LAYOUT)/4_route.def flow/eco_database.tcl
-	mkdir -p $(ECO2_REPORTS)
-	$(call eco2_laypnr,flow/eco_database.tcl,$(ECO2_LAYOUT)/4_route.odb.log,LEF_FILES="$(ECO2_LEFS)" \
-	  DEF_FILE=$< OUTPUT_ODB=$(ECO2_LAYOUT)/4_route.odb OUTPUT_VERILOG=$(ECO2_LAYOUT)/4_route.v)
-	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/4_route.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
-	  $(ECO2_REPORTS)/after.$(mode).rpt)$(newline))
+metal-timing: $(METAL_REPORTS)/timing.done
+$(METAL_REPORTS)/timing.done: $(METAL_LAYOUT)/4_route.def flow/eco_database.tcl
+	mkdir -p $(METAL_REPORTS)
+	$(call metal_laypnr,flow/eco_database.tcl,$(METAL_LAYOUT)/4_route.odb.log,LEF_FILES="$(METAL_LEFS)" \
+	  DEF_FILE=$< OUTPUT_ODB=$(METAL_LAYOUT)/4_route.odb OUTPUT_VERILOG=$(METAL_LAYOUT)/4_route.v)
+	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(METAL_LAYOUT)/4_route.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
+	  $(METAL_REPORTS)/after.$(mode).rpt)$(newline))
 	touch $@
 
 # the base's finishing and GDS merge on the ECO database, in a work folder of its own, and the
 # result held to the base digest again
-ECO2_BASE_RESULTS := $(RESULTS)
-eco2-layout: $(ECO2_LAYOUT)/6_final.gds
-$(ECO2_LAYOUT)/6_final.gds: private FLOW_DIR = $(ECO2_FLOW_DIR)
-$(ECO2_LAYOUT)/6_final.gds: $(ECO2_REPORTS)/timing.done
-	rm -rf $(ECO2_FLOW_DIR) && mkdir -p $(ECO2_RESULTS)
-	cp $(ECO2_LAYOUT)/4_route.odb $(ECO2_RESULTS)/5_route.odb
-	cp $(ECO2_BASE_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+METAL_BASE_RESULTS := $(RESULTS)
+metal-layout: $(METAL_LAYOUT)/6_final.gds
+$(METAL_LAYOUT)/6_final.gds: private FLOW_DIR = $(METAL_FLOW_DIR)
+$(METAL_LAYOUT)/6_final.gds: $(METAL_REPORTS)/timing.done
+	rm -rf $(METAL_FLOW_DIR) && mkdir -p $(METAL_RESULTS)
+	cp $(METAL_LAYOUT)/4_route.odb $(METAL_RESULTS)/5_route.odb
+	cp $(METAL_BASE_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
 	$(call run_stages,do-finish do-gds,gds)
-	$(call write_def,$(ECO2_RESULTS)/6_final.odb,$(ECO2_LAYOUT)/6_final.def)
-	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(ECO2_LAYOUT)/6_final.def --compare $(ECO2_DIGEST) \
-	  > $(ECO2_LAYOUT)/6_digest.log || { grep FAIL $(ECO2_LAYOUT)/6_digest.log; exit 1; }
-	grep '^pass' $(ECO2_LAYOUT)/6_digest.log
-	cp $(ECO2_RESULTS)/6_final.v $(ECO2_LAYOUT)/6_final.v
-	cp $(ECO2_PATCH)/scan_chains.txt $(ECO2_LAYOUT)/scan_chains.txt
-	cp $(ECO2_RESULTS)/6_final.gds $@.new
+	$(call write_def,$(METAL_RESULTS)/6_final.odb,$(METAL_LAYOUT)/6_final.def)
+	$(BASE_DIGEST) --gds-dir $(PLATFORM_DIR)/gds --def $(METAL_LAYOUT)/6_final.def --compare $(METAL_DIGEST) \
+	  > $(METAL_LAYOUT)/6_digest.log || { grep FAIL $(METAL_LAYOUT)/6_digest.log; exit 1; }
+	grep '^pass' $(METAL_LAYOUT)/6_digest.log
+	cp $(METAL_RESULTS)/6_final.v $(METAL_LAYOUT)/6_final.v
+	cp $(METAL_PATCH)/scan_chains.txt $(METAL_LAYOUT)/scan_chains.txt
+	cp $(METAL_RESULTS)/6_final.gds $@.new
 	$(LAYER_CHECK) --gds $@.new
 	mv $@.new $@
 
 # the ECO netlist against the patched RTL, as equiv does for the base layout
-eco2-equiv: $(ECO2_REPORTS)/equiv.done
-$(ECO2_REPORTS)/equiv.done: private EQUIV_DIR = $(realpath $(ECO2_DIR))/equiv
-$(ECO2_REPORTS)/equiv.done: private RTL = $(ECO_RTL)
-$(ECO2_REPORTS)/equiv.done: $(ECO2_REPORTS)/timing.done
-	$(call check_equivalence,$(ECO2_LAYOUT)/4_route.odb,$(ECO2_LAYOUT)/4_route.equiv.v)
+metal-equiv: $(METAL_REPORTS)/equiv.done
+$(METAL_REPORTS)/equiv.done: private EQUIV_DIR = $(realpath $(METAL_DIR))/equiv
+$(METAL_REPORTS)/equiv.done: private RTL = $(METAL_RTL)
+$(METAL_REPORTS)/equiv.done: $(METAL_REPORTS)/timing.done
+	$(call check_equivalence,$(METAL_LAYOUT)/4_route.odb,$(METAL_LAYOUT)/4_route.equiv.v)
 	touch $@
 
 # spares used and left on the ECO layout, the cells that the ECO uses and its routed nets
-eco2-report: $(ECO2_REPORTS)/summary.txt
-$(ECO2_REPORTS)/summary.txt: $(ECO2_LAYOUT)/6_final.gds flow/eco_summary.py flow/spare_report.py
-	python3 flow/spare_report.py --def $(ECO2_LAYOUT)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
-	  --table $(ECO2_REPORTS)/spares.rpt --cells $(ECO2_REPORTS)/spares.tsv
-	python3 flow/eco_summary.py --def $(ECO2_LAYOUT)/6_final.def --cells $(ECO2_PATCH)/cells.tsv \
-	  --nets $(ECO2_PATCH)/nets.txt --spares $(ECO2_REPORTS)/spares.tsv --output $@.new
+metal-report: $(METAL_REPORTS)/summary.txt
+$(METAL_REPORTS)/summary.txt: $(METAL_LAYOUT)/6_final.gds flow/eco_summary.py flow/spare_report.py
+	python3 flow/spare_report.py --def $(METAL_LAYOUT)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	  --table $(METAL_REPORTS)/spares.rpt --cells $(METAL_REPORTS)/spares.tsv
+	python3 flow/eco_summary.py --def $(METAL_LAYOUT)/6_final.def --cells $(METAL_PATCH)/cells.tsv \
+	  --nets $(METAL_PATCH)/nets.txt --spares $(METAL_REPORTS)/spares.tsv --output $@.new
 	tail -1 $@.new
 	mv $@.new $@
 
 # worst setup and hold through each spare that the ECO uses, every mode
-eco2-paths: $(ECO2_REPORTS)/paths.done
-$(ECO2_REPORTS)/paths.done: $(ECO2_REPORTS)/timing.done flow/eco_paths.tcl
-	$(foreach mode,$(HANDOFF_MODES),$(call eco2_laypnr,flow/eco_paths.tcl,$(ECO2_REPORTS)/paths.$(mode).rpt,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(ECO2_LAYOUT)/4_route.odb SDC_FILE=constraints/$(TOP)_$(mode).sdc \
-	  ECO_CELLS=$(ECO2_PATCH)/cells.tsv SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")$(newline))
+metal-paths: $(METAL_REPORTS)/paths.done
+$(METAL_REPORTS)/paths.done: $(METAL_REPORTS)/timing.done flow/eco_paths.tcl
+	$(foreach mode,$(HANDOFF_MODES),$(call metal_laypnr,flow/eco_paths.tcl,$(METAL_REPORTS)/paths.$(mode).rpt,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(METAL_LAYOUT)/4_route.odb SDC_FILE=constraints/$(TOP)_$(mode).sdc \
+	  ECO_CELLS=$(METAL_PATCH)/cells.tsv SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)")$(newline))
 	touch $@
 
 # the base layout read from its DEF and timed the same way, for comparison
-eco2-base-timing: $(ECO2_REPORTS)/before.done
-$(ECO2_REPORTS)/before.done: $(ECO2_DIR)/start.log flow/eco_database.tcl
-	mkdir -p $(ECO2_REPORTS) $(ECO2_LAYOUT)
-	$(call eco2_laypnr,flow/eco_database.tcl,$(ECO2_LAYOUT)/0_base.odb.log,LEF_FILES="$(ECO2_LEFS)" \
-	  DEF_FILE=$(LAYOUT_DIR)/6_final.def OUTPUT_ODB=$(ECO2_LAYOUT)/0_base.odb OUTPUT_VERILOG=$(ECO2_LAYOUT)/0_base.v)
-	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(ECO2_LAYOUT)/0_base.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
-	  $(ECO2_REPORTS)/before.$(mode).rpt)$(newline))
+metal-base-timing: $(METAL_REPORTS)/before.done
+$(METAL_REPORTS)/before.done: $(METAL_DIR)/start.log flow/eco_database.tcl
+	mkdir -p $(METAL_REPORTS) $(METAL_LAYOUT)
+	$(call metal_laypnr,flow/eco_database.tcl,$(METAL_LAYOUT)/0_base.odb.log,LEF_FILES="$(METAL_LEFS)" \
+	  DEF_FILE=$(LAYOUT_DIR)/6_final.def OUTPUT_ODB=$(METAL_LAYOUT)/0_base.odb OUTPUT_VERILOG=$(METAL_LAYOUT)/0_base.v)
+	$(foreach mode,$(HANDOFF_MODES),$(call report_corners,$(METAL_LAYOUT)/0_base.odb,constraints/$(TOP)_$(mode).sdc,extracted,\
+	  $(METAL_REPORTS)/before.$(mode).rpt)$(newline))
 	touch $@
 
 # the new flop on chain 14 by metal: every chain shifted through on the ECO netlist
-eco2-scan: $(ECO2_REPORTS)/scan_shift.log
-$(ECO2_REPORTS)/scan_shift.log: $(ECO2_REPORTS)/timing.done $(ECO2_PATCH)/scan_chains.txt $(KIT_MODELS)
-	python3 checks/scan_shift.py --chains $(ECO2_PATCH)/scan_chains.txt --models $(CELL_MODELS) \
-	  --simulator "$(SIMULATE)" --netlist $(ECO2_LAYOUT)/4_route.v --work $(ECO2_DIR)/scan > $@.new \
+metal-scan: $(METAL_REPORTS)/scan_shift.log
+$(METAL_REPORTS)/scan_shift.log: $(METAL_REPORTS)/timing.done $(METAL_PATCH)/scan_chains.txt $(KIT_MODELS)
+	python3 checks/scan_shift.py --chains $(METAL_PATCH)/scan_chains.txt --models $(CELL_MODELS) \
+	  --simulator "$(SIMULATE)" --netlist $(METAL_LAYOUT)/4_route.v --work $(METAL_DIR)/scan > $@.new \
 	  || { tail -5 $@.new; exit 1; }
 	grep '^PASS' $@.new
 	mv $@.new $@
 
 # picture of the ECO layout with the spares that it uses in red and its routed nets in magenta
-eco2-picture: $(ECO2_LAYOUT)/6_final.gds flow/eco_picture.py
-	cd flow && $(PYTHON_EXE) eco_picture.py --def $(abspath $(ECO2_LAYOUT)/6_final.def) \
-	  --lef $(abspath $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS))) --cells $(abspath $(ECO2_PATCH)/cells.tsv) \
-	  --nets $(abspath $(ECO2_PATCH)/nets.txt) --output $(abspath $(ECO2_DIR)/eco_layout.png)
+metal-picture: $(METAL_LAYOUT)/6_final.gds flow/eco_picture.py
+	cd flow && $(PYTHON_EXE) eco_picture.py --def $(abspath $(METAL_LAYOUT)/6_final.def) \
+	  --lef $(abspath $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS))) --cells $(abspath $(METAL_PATCH)/cells.tsv) \
+	  --nets $(abspath $(METAL_PATCH)/nets.txt) --output $(abspath $(METAL_DIR)/eco_layout.png)
 
 # the floorplan check on the ECO layout, spare rule included, with the spares that the ECO lists
 # as used taken as connected; the same check must fail when the list leaves one of them out
-eco2-check-spares: $(ECO2_REPORTS)/spares_check.log
-$(ECO2_REPORTS)/spares_check.log: $(ECO2_LAYOUT)/6_final.gds $(ECO2_PATCH)/cells.tsv
-	$(FLOORPLAN_CHECK) --def $(ECO2_LAYOUT)/6_final.def --used $(ECO2_PATCH)/cells.tsv > $@.new \
+metal-check-spares: $(METAL_REPORTS)/spares_check.log
+$(METAL_REPORTS)/spares_check.log: $(METAL_LAYOUT)/6_final.gds $(METAL_PATCH)/cells.tsv
+	$(FLOORPLAN_CHECK) --def $(METAL_LAYOUT)/6_final.def --used $(METAL_PATCH)/cells.tsv > $@.new \
 	  || { grep '^FAIL' $@.new; exit 1; }
-	sed '2d' $(ECO2_PATCH)/cells.tsv > $(ECO2_REPORTS)/cells_bad.tsv
-	! $(FLOORPLAN_CHECK) --def $(ECO2_LAYOUT)/6_final.def --used $(ECO2_REPORTS)/cells_bad.tsv \
-	  > $(ECO2_REPORTS)/spares_check_bad.log
-	grep '^FAIL' $(ECO2_REPORTS)/spares_check_bad.log
+	sed '2d' $(METAL_PATCH)/cells.tsv > $(METAL_REPORTS)/cells_bad.tsv
+	! $(FLOORPLAN_CHECK) --def $(METAL_LAYOUT)/6_final.def --used $(METAL_REPORTS)/cells_bad.tsv \
+	  > $(METAL_REPORTS)/spares_check_bad.log
+	grep '^FAIL' $(METAL_REPORTS)/spares_check_bad.log
 	grep -E 'used by a metal|spare input|output loaded' $@.new
 	mv $@.new $@
 
-# hand-off views of release 2.4 from the ECO database, by the base's recipes and checks. The
+# hand-off views of the revision from the ECO database, by the base's recipes and checks. The
 # folders are private to these targets, so that no rule below them, the base stages in
 # particular, runs with them.
-ECO2_HANDOFF_DIR = $(ECO2_DIR)/handoff
-eco2-handoff: eco2-check-handoff
-$(ECO2_HANDOFF_DIR)/MANIFEST eco2-check-handoff: private HANDOFF_DIR = $(ECO2_HANDOFF_DIR)
-$(ECO2_HANDOFF_DIR)/MANIFEST eco2-check-handoff: private HANDOFF_WORK = $(ECO2_REPORTS)/handoff
-$(ECO2_HANDOFF_DIR)/MANIFEST: private HANDOFF_ODB = $(ECO2_RESULTS)/6_final.odb
-$(ECO2_HANDOFF_DIR)/MANIFEST: private HANDOFF_LAYOUT = $(ECO2_LAYOUT)
-$(ECO2_HANDOFF_DIR)/MANIFEST: $(STAMP_handoff) $(ECO2_LAYOUT)/6_final.gds
+METAL_HANDOFF_DIR = $(METAL_DIR)/handoff
+metal-handoff: metal-check-handoff
+$(METAL_HANDOFF_DIR)/MANIFEST metal-check-handoff: private HANDOFF_DIR = $(METAL_HANDOFF_DIR)
+$(METAL_HANDOFF_DIR)/MANIFEST metal-check-handoff: private HANDOFF_WORK = $(METAL_REPORTS)/handoff
+$(METAL_HANDOFF_DIR)/MANIFEST: private HANDOFF_ODB = $(METAL_RESULTS)/6_final.odb
+$(METAL_HANDOFF_DIR)/MANIFEST: private HANDOFF_LAYOUT = $(METAL_LAYOUT)
+$(METAL_HANDOFF_DIR)/MANIFEST: $(STAMP_handoff) $(METAL_LAYOUT)/6_final.gds
 	$(write_handoff)
 
-# CONTROL sits on spare_regport_flop in chain 14, and the other 31 spare flops stay unstitched
-eco2-check-handoff: $(ECO2_HANDOFF_DIR)/MANIFEST
+# the scan description must hold every chain's length as the binding left it
+metal-check-handoff: $(METAL_HANDOFF_DIR)/MANIFEST
 	$(check_handoff)
-	grep -x 'chains 16 flops 12407' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
-	grep -x 'unstitched 31' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
-	grep '^flop 14 [0-9]* spare_regport_flop ' $(ECO2_HANDOFF_DIR)/$(TOP)_scan_chains.txt
+	awk '/^chain / { flops += $$NF; chains++ } END { print "chains", chains, "flops", flops }' $(METAL_PATCH)/scan_chains.txt \
+	  > $(METAL_REPORTS)/chains.txt
+	grep -x -f $(METAL_REPORTS)/chains.txt $(METAL_HANDOFF_DIR)/$(TOP)_scan_chains.txt
 
-# release 2.4 on the release 2.3 layout of the build: the ECO layout, its scan shift, spares used
-# and left and hand-off views, then both ECO configurations
 # the project's own checks on the ECO layout that the chains and spares do not cover: reset from X
 # on the patched RTL and the ECO netlist, idle power on the patched testbench, and the port-register
 # arrival on the ECO's hand-off parasitics
-ECO2_CHECKS = CHECK_LAYOUT=$(ECO2_LAYOUT)/6_final.def CHECK_SPEF=$(ECO2_DIR)/handoff/$(TOP)_ss.spef \
-  CHECK_TREE=$(ECO2_LAYOUT)/6_final.def CHECK_DIR=$(ECO2_DIR)/checks RTL="$(ECO_RTL)" BENCH=$(ECO_SRC)/tb/mannar_hrw_tb.sv
-eco2-checks: eco2-handoff
-	$(MAKE) check-reset check-power check-arrival $(ECO2_CHECKS)
+METAL_CHECKS = CHECK_LAYOUT=$(METAL_LAYOUT)/6_final.def CHECK_SPEF=$(METAL_DIR)/handoff/$(TOP)_ss.spef \
+  CHECK_TREE=$(METAL_LAYOUT)/6_final.def CHECK_DIR=$(METAL_DIR)/checks RTL="$(METAL_RTL)" BENCH=$(METAL_SRC)/tb/mannar_hrw_tb.sv
+metal-checks: metal-handoff
+	$(MAKE) check-reset check-power check-arrival $(METAL_CHECKS)
 
-signoff-eco2: eco2-layout eco2-scan eco2-report eco2-check-spares eco2-handoff eco2-checks
-	$(call signoff_each,$(ECO2_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
+# the revision on the base layout of the build: the ECO layout, its scan shift, spares used and
+# left and hand-off views, then both of its configurations
+signoff-metal: metal-layout metal-scan metal-report metal-check-spares metal-handoff metal-checks
+	test -n "$(METAL_CONFIGS)" || { echo "metal revision: METAL_CONFIGS names no configuration"; exit 1; }
+	$(call signoff_each,$(METAL_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)

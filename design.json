@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco2/src/tests/cases"
     ],
     "seconds": 1,
     "plusargs": [

@@ -147,8 +147,8 @@ module hrw_regs #(
   assign reg_decode_error = decode_error_q;
 
   // control register
-  // It sits on the ungated clock, since a metal revision can only place it
-  // on a spare flop of the core_clk tree.
+  // It stays on the ungated clock, where release 2.4 placed it on a spare
+  // flop of the core_clk tree.
   logic control_q;
 
   always_ff @(posedge clk) begin

@@ -1,100 +1,0 @@
-# release 2.4, the metal revision of release 2.3, is held to the same limits as release 2.3 at 1.2 GHz
-
-kind = "block"
-kit = "asap7"
-
-# twice the planned size, since synthesis settings alone move the count by half. The first
-# synthesis at the largest push depth gave 29,271 cells, so the plan of 50,000 was corrected
-# to 30,000.
-cells = 60000
-
-# the core clock and the AXI4-Lite clock are one source, divided by two outside
-related_clocks = [["core_clk", "axil_clk"]]
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "M7"
-top_supply_layer = "M7"
-
-# macro power for the drop analysis, the specification's figures scaled by 1.2/1.1 and rounded up
-[power.macro_mw]
-fakeram_256x64 = 3.3
-fakeram7_256x32 = 2.2
-fakeram7_64x28 = 1.1
-
-# functional mode, the 1.2 GHz grade
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["func"]
-period_ns = 0.833
-uncertainty_ns = [0.008, 0.027]
-
-[[timing.clock]]
-name = ["axil_clk"]
-modes = ["func"]
-period_ns = 1.666
-uncertainty_ns = [0.008, 0.027]
-
-# scan shift mode
-[[timing.clock]]
-name = ["core_clk", "axil_clk"]
-modes = ["scan"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.027]
-
-# scan ports in every mode
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-# port budgets keep their absolute values at the faster grade, since the wires to the neighbours do not shorten
-
-# packet in: the traffic manager is far
-[[timing.port]]
-name = ["s_axis_*", "core_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
-
-# packet out: the MAC is adjacent
-[[timing.port]]
-name = ["m_axis_*"]
-modes = ["func"]
-input_ns = [0.0, 0.365]
-output_ns = [0.0, 0.365]
-
-# register port, on the divided clock
-[[timing.port]]
-name = ["s_axil_*", "axil_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.9]
-output_ns = [0.0, 0.9]
-
-# every port during scan shift
-[[timing.port]]
-name = ["*"]
-modes = ["scan"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-# sustained rate and latency from the bench's workload run
-[[goal]]
-figure = "bench_throughput_pct"
-min = 100
-
-[[goal]]
-figure = "bench_latency_cycles"
-max = 14
-
-# the outline fixed at the release 2.0 RTL freeze, 176.175 x 117.450 um at 46% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 20692
