@@ -163,6 +163,85 @@ over 64 random runs of 20,000 cycles. The patched testbench passed on the
 RTL (16 of 16 runs) and on the ECO netlist from four starts, with 100% of
 lines and branches and 29 of 30 and 20 of 20 mutants caught.
 
+Split equivalence
+-----------------
+
+The inconclusive comparison of the ECO netlist with the patched RTL was then
+split in two steps, each with its own target, run in a copy of the release
+build with four threads of the equivalence checker and a wall budget of
+1800 s::
+
+  make eco2-equiv-synth THREADS=4
+  make eco2-equiv-eco THREADS=4
+
+The first step compares the patched synthesized netlist
+(``build/eco2/synth/netlist.v``) with a reference written from the patched
+RTL in ``build/eco2/src/rtl``, in the mode of ``make equiv``, with the stage
+hints that the patched synthesis wrote beside its netlist. That netlist holds
+no scan chains and ties ``scan_out`` low as the RTL does, so the scan outputs
+stay on both sides. The second step compares the ECO netlist, written from
+``build/eco2/layout/4_route.odb`` without ``scan_out``, with the patched
+synthesized netlist without its tied scan outputs. It pairs the registers one
+to one and uses no hints. Both steps hold ``scan_en`` at 0 and read the ECO's
+files as they stand, and ``make -n`` showed that no flow stage would run.
+
+The equivalence checker has no job key for a register map. The map is
+therefore built from the ECO's cell list (``build/eco2/patch/cells.tsv``) and
+the register list of the patched synthesis, and applied by renaming the
+mapped spare flop in the compared copy of the ECO netlist, so that the names
+pair it. The map holds one pair::
+
+  spare_regport_flop    u_regs/control_q$_DFFE_PP_
+
+The second target fails if the checker has to pair any register that the
+names do not pair. In this run it paired 12,454 registers by name and left
+31 registers of the ECO netlist unpaired, which are the spare flops that the
+ECO does not use.
+
+=============================  =========================  ===========================  ====================
+Figure                         Run 031, ECO netlist       Step 1, patched synthesis    Step 2, ECO netlist
+                               against patched RTL        against patched RTL          against patched
+                                                                                       synthesis
+=============================  =========================  ===========================  ====================
+verdict                        inconclusive (exit 2)      equivalent (exit 0)          equivalent (exit 0)
+registers                      free, no relation found    free                         paired one to one
+registers paired by the map    renamed in one run         not applicable               1 of 12,454
+hints                          did not serve              served                       none
+outputs compared               652                        668                          652
+macro pins compared            460                        460                          460
+checker's wall time            8 minutes                  7.1 s                        5.9 s
+target's wall time             not measured               8.6 s                        6.9 s
+=============================  =========================  ===========================  ====================
+
+Both steps pass, so the ECO netlist equals the patched RTL through the
+patched synthesized netlist. The first step holds in the mode of ``make
+equiv``, in which registers may be merged and an unknown value of the RTL may
+take any value. The second step holds register by register.
+
+No difference stopped run 031. The direct comparison ran out of search. The
+hints that make the base comparison fast describe how one synthesis went from
+the RTL to its own netlist. The ECO netlist is the release 2.3 netlist with
+22 spare cells edited in, while the patched synthesis mapped the whole design
+again (32,384 cells against the 32,509 of release 2.3), so the hints of
+neither synthesis describe it. The checker's report of run 031 gives the
+hints as not served, with 50,970 compare points undecided when their share
+of the budget ran out, after which no relation between the registers was
+found. In the split, the hints serve in the first step, whose candidate is
+the netlist that they describe, and the second step needs none because every
+used register pairs by name.
+
+The unpaired ``CONTROL`` flop did not stop the second step. Two further runs
+on the same inputs without the rename, started by hand, also passed: one in
+the mode of ``make equiv`` (13.7 s) and one register by register (6.2 s), in
+which the checker paired ``spare_regport_flop`` with
+``u_regs/control_q$_DFFE_PP_`` by itself and listed it as a pair that the
+names do not give. The map decides how the pair is found, not the verdict.
+
+The steps do not check scan mode (``scan_en`` is held at 0), the scan outputs
+of the ECO netlist, or pulses on clocks and resets, which are not looked for
+with two clocks. The macros are compared at their pins, and the 31 unused
+spare flops are not compared.
+
 Not run
 -------
 
