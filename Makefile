@@ -683,7 +683,7 @@ check-rate-trace: $(KIT_MODELS) bench-cases
 # are routed, on M4 and below, in a session where every other net is fixed.
 include tools/eco.mk
 
-.PHONY: metal-picture metal-checks metal-check-spares metal-start metal-cones metal-map metal-bind metal-edit metal-route metal-timing metal-paths metal-base-timing metal-scan metal-equiv metal-layout metal-report \
+.PHONY: metal-picture metal-checks metal-check-spares metal-start metal-cones metal-map metal-bind metal-edit metal-route metal-timing metal-paths metal-base-timing metal-scan metal-layout metal-report \
   metal-handoff metal-check-handoff
 
 METAL_NETLIST ?= $(METAL_DIR)/synth/netlist.v
@@ -800,14 +800,6 @@ $(METAL_LAYOUT)/6_final.gds: $(METAL_REPORTS)/timing.done
 	$(LAYER_CHECK) --gds $@.new
 	mv $@.new $@
 
-# the ECO netlist against the patched RTL, as equiv does for the base layout
-metal-equiv: $(METAL_REPORTS)/equiv.done
-$(METAL_REPORTS)/equiv.done: private EQUIV_DIR = $(realpath $(METAL_DIR))/equiv
-$(METAL_REPORTS)/equiv.done: private RTL = $(METAL_RTL)
-$(METAL_REPORTS)/equiv.done: $(METAL_REPORTS)/timing.done
-	$(call check_equivalence,$(METAL_LAYOUT)/4_route.odb,$(METAL_LAYOUT)/4_route.equiv.v)
-	touch $@
-
 # spares used and left on the ECO layout, the cells that the ECO uses and its routed nets
 metal-report: $(METAL_REPORTS)/summary.txt
 $(METAL_REPORTS)/summary.txt: $(METAL_LAYOUT)/6_final.gds flow/eco_summary.py flow/spare_report.py
@@ -893,6 +885,7 @@ metal-checks: metal-handoff
 
 # the revision on the base layout of the build: the ECO layout, its scan shift, spares used and
 # left and hand-off views, then both of its configurations
-signoff-metal: metal-layout metal-scan metal-report metal-check-spares metal-handoff metal-checks
+signoff-metal: metal-layout metal-scan metal-report metal-check-spares metal-handoff metal-checks metal-equiv-synth \
+  metal-equiv-eco
 	test -n "$(METAL_CONFIGS)" || { echo "metal revision: METAL_CONFIGS names no configuration"; exit 1; }
 	$(call signoff_each,$(METAL_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
