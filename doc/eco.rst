@@ -24,7 +24,8 @@ A revision adds three kinds of file to the tree:
 * two sign-off configurations, one for each grade, listed in
   ``METAL_CONFIGS``,
 * the design descriptions of the patched copy at each grade, which those
-  configurations name.
+  configurations name, listed in ``METAL_DESIGN_1100`` and
+  ``METAL_DESIGN_1200``.
 
 Each configuration includes the locked limits of its grade, so the limits
 equal those of the base configuration, and adds a ``[frozen]`` table that
@@ -35,7 +36,14 @@ run on the patched copy, and its equivalence check and gate-level simulation
 of the patched testbench on the revision's netlist. With a revision in place, ``make signoff`` runs
 ``signoff-metal`` after the base, and every configuration of
 ``METAL_CONFIGS`` must end in SIGNOFF PASS like the base ones. With no patch
-in ``eco/`` the stages have nothing to do.
+in ``eco/`` the stages have nothing to do, and in release 3.0 none of them
+has run, since the release carries no revision.
+
+The testbench reads its cases from ``build/eco2/src/tests/cases/``, the
+folder of release 2.4's patched copy, and the base's ``bench-cases`` target
+copies the committed cases there. A revision whose patches change the cases
+must therefore also point the testbench's ``CASE_DIRECTORY`` at
+``build/metal/src/tests/cases/``, where ``metal-sources`` writes them.
 
 Stages
 ------
@@ -65,6 +73,9 @@ Target                    Result
 ``metal-report``          spares used and left, the revision's cells and routed nets
 ``metal-check-spares``    the spare rule with the revision's list of used spares
 ``metal-handoff``         hand-off views of the revision, checked as the base's are
+``metal-equiv-synth``     the patched synthesized netlist proven equal to the patched RTL
+``metal-equiv-eco``       the ECO netlist proven equal to the patched synthesized netlist,
+                          each used spare flop paired with its register by name
 ``metal-picture``         the layout with the spare clusters, the used spares and the new
                           wiring marked
 ``signoff-metal``         the stages above, then every configuration of ``METAL_CONFIGS``
@@ -145,9 +156,25 @@ Hand-off
 The hand-off views of a revision are written from its database by the recipe
 of the base's ``handoff`` and hold the same files, listed in their own
 ``MANIFEST``. They are checked as the base's are, and the broken copies must
-fail the same way. The scan chain description must list the base's 12,407
-flops on 16 chains with the revision's new flops on the chains that they
-joined, and every other spare flop as unstitched.
+fail the same way. The scan chain description must give the chain and flop
+counts of the binding's chains, which hold the base's 12,407 flops on 16
+chains with the revision's new flops on the chains that they joined, and list
+every other spare flop as unstitched.
+
+Equivalence
+-----------
+
+A fresh synthesis of the patched RTL maps the whole design anew, so neither
+synthesis's hints describe the ECO netlist, which is the base netlist with a
+few spare cells wired up. The comparison is therefore made in two steps:
+the patched synthesized netlist against the patched RTL, with that
+synthesis's hints, then the ECO netlist against the patched synthesized
+netlist, register by register. The second step pairs each spare flop that the
+revision uses with its register through a map built from the binding's cell
+list and the synthesis's register list, and fails when any other pair has to
+be found beyond the names. In release 2.4 the one-step comparison ended
+inconclusive and both steps passed (``runs/031_release_2_4_eco.rst``, Split
+equivalence).
 
 Release 2.4
 -----------

@@ -5,7 +5,11 @@ The design is verified at the top level by one self-checking testbench,
 ``tb/mannar_hrw_tb.sv``, written from the specification and the interface
 specification. Expected frames, TUSER values and counters come from the
 reference model ``model/hrw_model.py`` through the case generator
-``tests/gen_cases.py``, which writes ``tests/cases/``. The testbench loads the
+``tests/gen_cases.py``, which writes ``tests/cases/``. The testbench reads them
+from ``build/eco2/src/tests/cases/``, the folder of release 2.4's patched copy,
+which the locked testbench keeps, so ``make bench-cases`` copies them there
+before every run and the design descriptions name that folder. Without the
+copy every run fails on its first register read. The testbench loads the
 tables through the register port, drives frames with random stalls on both
 streams where a run asks for them, compares every output beat byte for byte
 within TKEEP, reads the counters, and checks the AXI4-Stream rules at the
@@ -758,7 +762,9 @@ equivalence                         one AND gate of the placed netlist changed t
 ``checks/scan_shift.py``            one flop's scan input tied low (``tests/cases/scan_bad.sed``),
                                     exactly that chain failed
 ``checks/reset_sim.py``             the reset of the write response flag removed
-                                    (``tests/cases/reset_bad.sed``), ``s_axil_bresp`` unknown
+                                    (``tests/cases/reset_bad.sed``), ``s_axil_bresp`` unknown;
+                                    the core reset setting ``CONTROL``
+                                    (``tests/cases/reset_control_bad.sed``), ``CONTROL`` alone failed
 ``checks/slvt_share.py``            ``tests/cases/slvt_bad.v``, 66.7% SLVT, failed
 ``checks/utilization.py``           rows from ROW_380 on removed (``tests/cases/utilization_bad.sed``), failed
 ``checks/idle_power.py``            the workload run given as the idle run, 100%, failed (by hand,
