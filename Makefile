@@ -167,11 +167,16 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 
 # hold ECO on the routed database on extracted wires, in the functional mode and then in scan
 # shift, which the final stage then takes as its route; inputs are repaired ECO_INPUT_HOLD_OFFSET ps
-# harder, since the reference register of the port budgets differs from the one that sign-off takes
+# harder, since the reference register of the port budgets differs from the one that sign-off takes,
+# macro data inputs ECO_MACRO_HOLD_OFFSET ps harder, and no delay cell takes setup slack below
+# ECO_SETUP_MARGIN ps at SS (flow/eco_hold.tcl gives the reasons)
 ECO_HOLD_MARGIN_FUNC = 6.5
 ECO_HOLD_MARGIN_SCAN = 6.5
 export ECO_INPUT_HOLD_OFFSET = 12
-STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN) $(ECO_INPUT_HOLD_OFFSET)
+export ECO_MACRO_HOLD_OFFSET = 6
+export ECO_SETUP_MARGIN = 20
+STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN) $(ECO_INPUT_HOLD_OFFSET) $(ECO_MACRO_HOLD_OFFSET) \
+  $(ECO_SETUP_MARGIN)
 eco: $(LAYOUT_DIR)/5_eco.def
 $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def
 	rm -f $(LAYOUT_DIR)/5_eco.* $(LAYOUT_DIR)/6_*

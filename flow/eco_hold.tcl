@@ -17,6 +17,16 @@ set_propagated_clock [all_clocks]
 set offset [expr {-$::env(ECO_INPUT_HOLD_OFFSET)}]
 set_input_delay {*}$core_reference -min $offset [concat $packet_in $packet_out_ready $core_scan_in]
 set_input_delay {*}$axil_reference -min $offset [concat $register_in $axil_scan_in]
+
+# Sign-off gives the long hold paths into the macro data inputs about 4% less delay at FF than
+# this session does (release 3.0: 1.8 ps where this session saw 7.6 ps, through a path of 110 ps),
+# so the macro clock pins are repaired against ECO_MACRO_HOLD_OFFSET ps more than the
+# constraints' 8 ps of hold uncertainty.
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_clocks [get_pins [$inst getName]/clk] }
+}
+set_clock_uncertainty -hold [expr {8 + $::env(ECO_MACRO_HOLD_OFFSET)}] $macro_clocks
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
@@ -41,7 +51,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap {*}$::env(HOLD_REPAIR_ARGS)
+# Without a setup margin the repair took an input port's buffer down to a delay cell, which cost
+# the port's clock gate enable 40 ps of setup at SS (release 3.0).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
+  {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
 puts "eco: $::env(ECO_MODE) mode, [expr {[llength [$block getInsts]] - $before}] cells added"
