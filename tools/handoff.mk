@@ -29,6 +29,15 @@ define report_insertion
 	@tail -n +5 $(REPORT_DIR)/insertion_$(1).rpt
 endef
 
+# buffer levels and register clock arrival of a built tree at SS, on placement estimates
+# (1: database, 2: report)
+define report_tree_depth
+	@echo "laypnr: tree depth of $(1)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) LIB_FILES="$(SLOW_LIBS)" SDC_FILE=constraints/$(TOP)_1200_func.sdc \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_tree_depth.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@grep '^tree:\|^depth:\|^arrival:\|^spare flops:' $(2)
+endef
+
 # worst paths of each class in one mode at one corner, on that corner's hand-off parasitics
 define report_paths
 	@echo "laypnr: worst paths, $(2) at $(1), $(4)"
