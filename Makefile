@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-base signoff-metal clean FORCE
+.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-base signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -286,6 +286,11 @@ report-insertion: $(HANDOFF_DIR)/MANIFEST
 	mkdir -p $(REPORT_DIR)
 	$(call report_insertion,ss,$(SLOW_LIBS))
 	$(call report_insertion,ff,$(FAST_LIBS))
+
+# buffer levels from the port and register clock arrival of the built tree (build/layout/4_cts)
+report-tree: $(LAYOUT_DIR)/4_cts.def
+	mkdir -p $(REPORT_DIR)
+	$(call report_tree_depth,$(RESULTS)/4_cts.odb,$(REPORT_DIR)/tree_4_cts.rpt)
 
 # worst paths of each class: setup at SS and hold at FF, in the functional mode of each grade and in scan
 report-paths: $(HANDOFF_DIR)/MANIFEST

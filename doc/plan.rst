@@ -555,6 +555,18 @@ repairs the inputs' hold against data 12 ps earlier than the constraints
 give, which added 77 delay cells and gave +4.50 ps in the sign-off on that
 layout.
 
+Two more rules come from the release 3.0 layout. Loading both corners keeps a
+delay cell from breaking setup, but not from taking setup slack down to zero,
+and the repair there changed the buffer of ``s_axis_tvalid`` into a delay cell,
+which left the input's path to its clock gate enable +5.1 ps at 833 ps in the
+sign-off. The ECO therefore keeps 20 ps of setup slack at SS
+(``ECO_SETUP_MARGIN``). The sign-off also reads the long hold paths into the
+macro data inputs about 4% faster at FF than the ECO's session (1.8 ps where
+the session read 7.6 ps, on a path of 110 ps), so the macro clock pins carry
+6 ps more hold uncertainty in the ECO (``ECO_MACRO_HOLD_OFFSET``). With both,
+the sign-off of that layout read setup +119.6 and +43.6 ps and hold +4.70 ps
+(``runs/033_clock_arrival.rst``).
+
 After the repair the flow recovers power at SS alone, downsizing cells or
 moving them to LVT where setup slack remains above the repair's own allowance
 for the wires to come. It may use the kit's weakest sizes (xp33 to xp67),
