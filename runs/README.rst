@@ -523,3 +523,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 0 cells added, removed, moved and resized; 45 nets rerouted; 22 spares used
      - ``032_release_2_4.rst``
+   * - clock tree stage on fixed placements of releases 2.2, 2.3 and 3.0, spare flops on, off and apart from the tree
+     - 68b6e13
+     - clock tree, 14 runs; release 3.0 routed with the hold ECO before and after its setup margin and macro offset
+     - +43.6 at 833 ps, +119.6 at 909 ps, in sign-off (release 3.0, ECO kept)
+     - 0
+     - +4.70 at FF in sign-off
+     - 0
+     - 0 router markers
+     - registers' arrival 259.9 to 307.9 ps at SS over placements; hold cells at the tree stage 1,178 to 2,926
+     - ``033_clock_arrival.rst``
