@@ -1125,7 +1125,9 @@ against stalls and table slots were worked through and held.
        an explicit register map. Its result goes into release 2.4's record,
        conclusive or not.
      - the split equivalence in ``runs/031_release_2_4_eco.rst`` (Split
-       equivalence): FIGURE
+       equivalence): both steps equivalent, the ``CONTROL`` flop paired by
+       the map; without the map the checker also paired it by itself, so the
+       one-step comparison failed on the hints, not on the pairing
 
 Weaknesses found during implementation
 --------------------------------------

@@ -115,8 +115,9 @@ sign-off's RTL check proves 12,405 of 12,415 next states and holds the rest
 over random runs, and the project's reset check did not list ``CONTROL``.
 For release 3.0 the comparison was split in two, the patched synthesized
 netlist against the patched RTL and the ECO netlist against the patched
-synthesized netlist with the ``CONTROL`` flop paired by a register map, with
-the result FIGURE (``runs/031_release_2_4_eco.rst``, Split equivalence).
+synthesized netlist with the ``CONTROL`` flop paired by a register map, and
+both steps are equivalent (``runs/031_release_2_4_eco.rst``, Split
+equivalence).
 Release 3.0 also adds ``CONTROL`` to the reset check.
 
 Release 2.3
@@ -362,16 +363,14 @@ Releases 2.3 and 2.4, for release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Releases 2.3 and 2.4 were rebuilt together from commit 9e0725a with no lock
-folder beside it (``make signoff THREADS=8``, FIGURE minutes, RUN):
+folder beside it (``make signoff THREADS=8``, 95.2 minutes,
+``runs/034_release_3_0.rst``). Every figure and record check equals that of
+the release run::
 
-=========================  ========================
-Configuration              Sign-off line
-=========================  ========================
-``mannar_hrw``             FIGURE
-``mannar_hrw_1200``        FIGURE
-``mannar_hrw_eco2``        FIGURE
-``mannar_hrw_1200_eco2``   FIGURE
-=========================  ========================
+  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Release 2.2, for release 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

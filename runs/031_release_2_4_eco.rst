@@ -174,6 +174,9 @@ build with four threads of the equivalence checker and a wall budget of
   make eco2-equiv-synth THREADS=4
   make eco2-equiv-eco THREADS=4
 
+From release 3.0 the two targets belong to the metal revision flow as
+``metal-equiv-synth`` and ``metal-equiv-eco``.
+
 The first step compares the patched synthesized netlist
 (``build/eco2/synth/netlist.v``) with a reference written from the patched
 RTL in ``build/eco2/src/rtl``, in the mode of ``make equiv``, with the stage
