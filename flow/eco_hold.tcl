@@ -55,8 +55,13 @@ global_route -start_incremental
 # the port's clock gate enable 40 ps of setup at SS (release 3.0).
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
   {*}$::env(HOLD_REPAIR_ARGS)
+
+# A weak delay cell that the repair puts on a shared net can break the slew limit: on the
+# release 3.0 layout an HB1xp67 on the write data of two macros gave 358 ps at SS.
+repair_design
 detailed_placement
 global_route -end_incremental
+
 puts "eco: $::env(ECO_MODE) mode, [expr {[llength [$block getInsts]] - $before}] cells added"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
 
