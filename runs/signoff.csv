@@ -6,18 +6,18 @@ mannar_hrw,bench_latency_cycles,14
 mannar_hrw,bench_throughput_pct,100
 mannar_hrw,bench_workload_end_ns,5198.38
 mannar_hrw,bench_workload_start_ns,4088.18
-mannar_hrw,cell_area_um2,7158.77
+mannar_hrw,cell_area_um2,7102.46
 mannar_hrw,core_area_um2,20059.1
 mannar_hrw,die_area_um2,20691.8
 mannar_hrw,excepted_endpoints,0
 mannar_hrw,exceptions,2
-mannar_hrw,hold_slack_ns,0.004499
+mannar_hrw,hold_slack_ns,0.004704
 mannar_hrw,period_ns,0.909
-mannar_hrw,power_mw,52.4213
-mannar_hrw,setup_slack_ns,0.091348
-mannar_hrw,synth_cells,32501
-mannar_hrw,timed_endpoints,51948
-mannar_hrw,wire_length_um,333528
+mannar_hrw,power_mw,52.2058
+mannar_hrw,setup_slack_ns,0.119562
+mannar_hrw,synth_cells,32376
+mannar_hrw,timed_endpoints,51952
+mannar_hrw,wire_length_um,338801
 mannar_hrw_1200,bench_cycles,5919
 mannar_hrw_1200,bench_idle_end_ns,5404.94
 mannar_hrw_1200,bench_idle_start_ns,3736.95
@@ -25,18 +25,18 @@ mannar_hrw_1200,bench_latency_cycles,14
 mannar_hrw_1200,bench_throughput_pct,100
 mannar_hrw_1200,bench_workload_end_ns,4764.23
 mannar_hrw_1200,bench_workload_start_ns,3746.74
-mannar_hrw_1200,cell_area_um2,7158.77
+mannar_hrw_1200,cell_area_um2,7102.46
 mannar_hrw_1200,core_area_um2,20059.1
 mannar_hrw_1200,die_area_um2,20691.8
 mannar_hrw_1200,excepted_endpoints,0
 mannar_hrw_1200,exceptions,2
-mannar_hrw_1200,hold_slack_ns,0.004499
+mannar_hrw_1200,hold_slack_ns,0.004704
 mannar_hrw_1200,period_ns,0.833
-mannar_hrw_1200,power_mw,57.2563
-mannar_hrw_1200,setup_slack_ns,0.015348
-mannar_hrw_1200,synth_cells,32501
-mannar_hrw_1200,timed_endpoints,51948
-mannar_hrw_1200,wire_length_um,333528
+mannar_hrw_1200,power_mw,57.0228
+mannar_hrw_1200,setup_slack_ns,0.043562
+mannar_hrw_1200,synth_cells,32376
+mannar_hrw_1200,timed_endpoints,51952
+mannar_hrw_1200,wire_length_um,338801
 mannar_hrw_1200_eco2,bench_cycles,5919
 mannar_hrw_1200_eco2,bench_idle_end_ns,5404.94
 mannar_hrw_1200_eco2,bench_idle_start_ns,3736.95
