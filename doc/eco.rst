@@ -85,7 +85,7 @@ Base digest and spare report
 ----------------------------
 
 The rebuilt base is compared with ``eco/base_3_0.digest``, the digest that
-the release 3.0 release run (RUN) wrote with ``make base-digest``. The digest
+the release 3.0 release run (``runs/034_release_3_0.rst``) wrote with ``make base-digest``. The digest
 covers every cell's master, place and orientation, fill, taps and macros
 included, every shape on M5 to M7 and every via with a cut on V4 to V6, and
 the kit's LEF and GDS views of the masters in use. Every stage stops with a

@@ -4,13 +4,13 @@ Mannar-HRW integration notes
 Mannar-HRW is a flat hard block, ``mannar_hrw``, placed once in each of the 32
 egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
-These notes give what the chip must provide around it. Their figures are those
-of the release 2.3 layout and its hand-off views, from the release run
-recorded in ``runs/029_release_2_3.rst``. Release 3.0 keeps the outline, pins,
-bump lattice, pads, clocks and port budgets, and places and routes the block
-afresh, so its insertion delays, reference registers, timing models, scan order
-and hold cells come from its own release run (RUN). What each release changed
-for the chip is given in the release notes.
+These notes give what the chip must provide around it. Release 3.0 keeps the
+outline, pins, bump lattice, pads, clocks and port budgets of release 2.3, and
+places and routes the block afresh, so its insertion delays, reference
+registers, timing models and scan order are those of its own release run
+(``runs/034_release_3_0.rst``), which the figures below come from unless they
+name another. What each release changed for the chip is given in the release
+notes.
 
 Outline and pins
 ----------------
@@ -32,7 +32,7 @@ Scan                north edge
 
 The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
-the floorplan of the release 2.3 layout, as in release 2.0 (``DIEAREA`` and the rows of
+the floorplan of the release 3.0 layout, as in release 2.0 (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
 
 Clocks and resets
@@ -73,20 +73,21 @@ constraints, and with the clocks propagated. Arrivals count from the edge at
 the clock pin of the block, which the driving cell of Port constraints drives.
 The table gives the late arrival in ps, with the 5% derate, as ``make
 check-arrival`` reads it. The figures come from the routed database and
-hand-off of the release 2.3 layout. Arrivals do not depend on the grade.
+hand-off of the release 3.0 release run (``runs/034_release_3_0.rst``).
+Arrivals do not depend on the grade.
 
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
 ============  =========  ======  =======  =======  =======  =======  =======  =======
-``core_clk``  registers  12,331  311.0    279.5    334.4    177.8    158.5    189.3
-``core_clk``  macros     8       352.2    332.5    374.2    193.2    181.5    206.5
-``axil_clk``  registers  107     355.6    355.2    356.1    205.6    205.0    206.4
+``core_clk``  registers  12,332  282.1    261.0    304.8    161.1    146.5    170.5
+``core_clk``  macros     8       324.3    301.5    362.6    176.5    164.0    195.4
+``axil_clk``  registers  107     302.9    301.7    303.4    174.8    173.4    175.5
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
 The macros' clocks pass through the clock gates of their wrappers, each moved
 up the tree to a planned offset from the register mean (0 to 60 ps at SS, see
 the Mannar-HRW specification, Clock gates and hold), so they arrive about
-41 ps after the registers at SS on average. The early arrivals, which the hold
+42 ps after the registers at SS on average. The early arrivals, which the hold
 checks use, are in the same reports.
 
 The port budgets of Port constraints count from the block's mean register
@@ -94,22 +95,22 @@ clock arrival. That mean is taken over the registers alone, without the macros,
 and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
-(``u_delay/data_5[165]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/write_address_q[3]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
+(``u_output/g_entry[5].entry[62]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/read_address_q[0]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
 files of both grades.
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
-``core_clk``  289.6         166.0
-``axil_clk``  335.4         194.1
+``core_clk``  263.1         150.7
+``axil_clk``  285.4         164.9
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
-MAC's packet-out registers so that ``core_clk`` reaches them 289.6 ps after it
-reaches the block's ``core_clk`` pin at SS, and 166.0 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 335.4 ps
-after the block's ``axil_clk`` pin at SS, and 194.1 ps after at FF, in both
+MAC's packet-out registers so that ``core_clk`` reaches them 263.1 ps after it
+reaches the block's ``core_clk`` pin at SS, and 150.7 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 285.4 ps
+after the block's ``axil_clk`` pin at SS, and 164.9 ps after at FF, in both
 grades. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
 setup or in hold.
@@ -167,8 +168,8 @@ by 25 um from row to row, each on a 16 um square pad on M7. The block draws
 these pads itself, and the chip's pads must coincide with them. The block must
 be placed so that a VDD pad centre lies 22.5 um east and 19.86 um north of
 its origin, which puts a row of pads 2.41 um north of the die's north edge.
-The table gives the pads as the abstract and the routed layout of release 2.3
-draw them.
+The table gives the pads as the abstract and the routed layout of release 3.0
+draw them, as those of release 2.3 did.
 
 ==========================  ========================================================
 Item                        Value
@@ -206,14 +207,14 @@ one more group. The groups are laid end to end from west to east by the mean x
 of their flops and cut into chains of equal count, so a chain changes gate only
 at a group border. This leaves few scan links between gated branches of the
 clock tree, because such a link shares only the root of the tree and needs hold
-cells at FF. The release 2.3 layout has 39 of them over the 15 ``core_clk``
+cells at FF. The release 3.0 layout has 39 of them over the 15 ``core_clk``
 chains and none on chain 15. Each chain runs south from its scan input and
 back north to its scan output, so both ends lie among its northernmost flops,
 near the scan ports on the north edge.
 
 The scan flops of the kit have an inverting output, so a chain inverts what it
 shifts when its flops and the inverters between them add up to an odd number.
-In the release 2.3 layout chains 14 and 15 invert. The flow
+In the release 3.0 layout chain 15 alone inverts. The flow
 writes the order of every chain to ``build/layout/scan_chains.txt``.
 
 Spare cells
@@ -272,7 +273,7 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-In the hand-off of the release 2.3 layout the abstract has 1,365 signal pins,
+In the hand-off of the release 3.0 layout, as of release 2.3, the abstract has 1,365 signal pins,
 1,222 of them on M4 along the west and east edges and 143 on M5 along the north
 edge, and the bars of the bump pads on M7 as VDD and VSS pins, with one port for
 each of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
@@ -292,15 +293,15 @@ to avoid a model
 whose arcs hold the delay of a driver outside the block. The arcs do not
 depend on the period, so both grades take the same models. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. The models' clock tree arcs of the release 2.3 layout are given
+clock tree. The models' clock tree arcs of the release 3.0 layout are given
 below at an ideal clock edge (0 ps transition at the clock pin). They carry no
 derate, so they differ from the arrivals under Clock insertion delay.
 
 ============  ===========  ===========  ===========  ===========
 Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ============  ===========  ===========  ===========  ===========
-``core_clk``  239.2        335.0        139.1        187.9
-``axil_clk``  316.1        323.7        185.1        189.7
+``core_clk``  222.6        327.8        126.5        178.4
+``axil_clk``  265.7        273.3        155.5        160.2
 ============  ===========  ===========  ===========  ===========
 
 The three SDC files are the mode constraints in ``constraints/`` as the timer
@@ -319,28 +320,28 @@ constraints of each grade create both clocks with the grade's periods and
 carry the packet-in, packet-out and register port budgets. It must also fail
 on a copy of the abstract without ``scan_en``, with the SS model given as the
 FF one and with the 1.2 GHz constraints carrying the 909 ps period. The
-figures below are read from the models of the release 2.3 layout at 20 ps
+figures below are read from the models of the release 3.0 layout at 20 ps
 input transition and a 4 fF load, the larger of the rising and falling
 values.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         537.2      312.8
-``m_axis_tdata[0]``       458.0      248.6
-``m_axis_tdata[511]``     418.1      232.0
-``s_axis_tready``         423.8      240.8
-``s_axil_rdata[0]``       515.2      294.0
+``m_axis_tvalid``         545.2      298.5
+``m_axis_tdata[0]``       431.2      238.2
+``m_axis_tdata[511]``     383.2      215.8
+``s_axis_tready``         408.5      224.2
+``s_axil_rdata[0]``       523.7      292.4
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         21.1          8.2           196.4        115.5
-``s_axis_tdata[0]``       -58.5         -45.4         180.0        114.8
-``m_axis_tready``         34.9          12.6          199.3        119.8
-``s_axil_wdata[0]``       -141.8        -94.2         234.5        147.6
-``core_rst_n``            -80.0         -42.6         208.0        120.9
+``s_axis_tvalid``         33.7          16.5          175.4        98.8
+``s_axis_tdata[0]``       -35.8         -29.2         157.5        97.9
+``m_axis_tready``         97.7          37.0          172.6        108.2
+``s_axil_wdata[0]``       -67.6         -54.7         171.5        107.7
+``core_rst_n``            -17.6         -2.2          182.9        103.2
 ========================  ============  ============  ===========  ===========
 
 The worst clock-to-output is 537.2 ps at ``m_axis_tvalid`` in the SS model
@@ -386,16 +387,16 @@ that a flop captures is the bit at the scan input port inverted as many times
 as its ``flop`` record gives. It reaches the scan output port inverted the
 chain's ``inversions`` less that number of times. A chain that ``inverts``
 shifts out the complement of what was shifted in. The start of the file of the
-release 2.3 layout:
+release 3.0 layout:
 
 .. code-block:: text
 
    design mannar_hrw
    scan_enable scan_en active 1
    shift_frequency 100 MHz
-   chains 16 flops 12406
+   chains 16 flops 12407
    unstitched 32
-   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 820 inversions 820 inverts no
+   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 820 inversions 830 inverts no
    flop 0 0 u_input/head_user[0]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
    flop 0 1 u_input/head_user[8]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 

@@ -8,7 +8,7 @@ grade that it names. Its release run is recorded in ``runs/``.
 =======  ========  ====================================  ==============================================
 Release  Commit    Release run                           Change
 =======  ========  ====================================  ==============================================
-3.0      COMMIT    RUN                                   ``CONTROL`` in the RTL, full-layer layout
+3.0      b21ae13   ``runs/034_release_3_0.rst``          ``CONTROL`` in the RTL, full-layer layout
 2.4      9e0725a   ``runs/032_release_2_4.rst``          ``CONTROL`` added to release 2.3 in metal
 2.3      1f636d5   ``runs/029_release_2_3.rst``          512 spare cells, drop margin
 2.2      9dd12af   ``runs/026_release_2_2.rst``          clock tree and hold repair rebuilt
@@ -21,7 +21,8 @@ Release  Commit    Release run                           Change
 Release 3.0
 -----------
 
-Release 3.0 is commit COMMIT, signed off by its release run RUN. Against
+Release 3.0 is commit b21ae13, signed off by its release run
+(``runs/034_release_3_0.rst``, 41.4 minutes). Against
 release 2.4:
 
 * ``CONTROL`` and the gating of the header write are part of the RTL, the
@@ -40,14 +41,20 @@ release 2.4:
   the metal revision flow (``doc/eco.rst``), which starts from release 3.0's
   committed digest and spare report.
 
-The sign-off lines of the release run:
+The sign-off lines of the release run::
 
-=====================  ========================
-Configuration          Sign-off line
-=====================  ========================
-``mannar_hrw``         FIGURE
-``mannar_hrw_1200``    FIGURE
-=====================  ========================
+  SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside release 2.3, setup rose from +91.3 and +15.3 ps to +119.6 and
++43.6 ps and hold from +4.50 to +4.70 ps, since the hold ECO keeps 20 ps of
+setup and repairs the macro inputs 6 ps harder (``runs/033_clock_arrival.rst``).
+The hold cells rose from 2,438 to 3,667, 1,551 of them on copies between
+stage gates, and the registers' mean clock arrival at SS fell from 288.6 to
+263.1 ps. Cell area fell from 7,158.8 to 7,102.5 um2 and the sign-off's power at full
+load from 52.42 / 57.26 to 52.21 / 57.02 mW.
+``make ci`` passed on the same commit from a clean clone with an empty
+``HOME`` in 7.0 minutes.
 
 Its figures against the targets are in the README.
 

@@ -292,10 +292,13 @@ Sign-off of release 3.0
 
 Release 3.0 runs the locked testbench, the control set included, on the RTL
 with ``CONTROL`` and on the synthesized and routed netlists at 909 ps and
-833 ps, in its release run (RUN). Throughput and latency of the workload run,
-lines and branches, and mutants caught: FIGURE. The scan shift simulation of
-the 12,407 stitched flops, the four-state reset simulation with ``CONTROL``
-in its register list, and the idle check at both grades: FIGURE.
+833 ps, in its release run (``runs/034_release_3_0.rst``). Every run passes,
+the workload at 100% throughput and 14 cycles of latency, with 100% of lines
+(830) and branches (330) covered and 29 of 30 and 20 of 20 mutants caught,
+the survivor being the register-port one of earlier releases. The scan shift
+simulation of the 12,407 stitched flops, the four-state reset simulation with
+``CONTROL`` among its 18 registers, and the idle check (3.0% at both grades)
+passed.
 
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -533,3 +533,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers
      - registers' arrival 259.9 to 307.9 ps at SS over placements; hold cells at the tree stage 1,178 to 2,926
      - ``033_clock_arrival.rst``
+   * - release 3.0 (release run from a clean clone), with releases 2.3 and 2.4 rebuilt from 9e0725a
+     - b21ae13
+     - RTL to GDS, project checks, hand-off views, spare report and digest; SIGNOFF PASS for mannar_hrw and mannar_hrw_1200, 29 passed each
+     - +119.6 at 909 ps, +43.6 at 833 ps, in sign-off
+     - 0
+     - +4.70 at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - 32,376 cells at synthesis, 40,775 placed, 7,102.5 um2, 3,667 hold cells
+     - ``034_release_3_0.rst``
