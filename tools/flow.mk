@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # synthesis; the rule fails where SLVT passes 32% of the standard cells
 define synthesize
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(TOP) $(PLATFORM_DIR) $(SYNTH_SDC) $(SYNTH_DIR) "$(INCLUDES)" $(RTL) \
+	MACRO_MASTERS="$(MACROS)" $(GATESYN) tools/synth.tcl $(TOP) $(PLATFORM_DIR) $(SYNTH_SDC) $(SYNTH_DIR) "$(INCLUDES)" $(RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
 	awk '$$1 ~ /_ASAP7_75t_/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
@@ -76,7 +76,7 @@ endef
 # a symbolic link and inputs in its working folder, so it runs in the real build folder with its
 # inputs one folder below, and only its exit code 0 passes.
 EQCHECK ?= eqcheck
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR = $(realpath build)/equiv$(PRODUCT_SUFFIX)
 define check_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	ODB_FILE=$(1) NETLIST=$(2) COMPARED_NETLIST=$(EQUIV_DIR)/in/netlist.v \

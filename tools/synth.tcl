@@ -10,7 +10,7 @@ foreach vt {L SL} vt_name {LVT SLVT} {
     read_liberty $found
   }
 }
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+foreach macro $::env(MACRO_MASTERS) {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
@@ -23,7 +23,7 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_po
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+foreach macro $::env(MACRO_MASTERS) {
   read_lef $platform/lef/$macro.lef
 }
 flow_source $platform/setRC.tcl
