@@ -3,18 +3,35 @@ SHELL = bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
-DESIGN_JSON ?= design.json
+# The base product and its derivative (PRODUCT=m128) build from one tree, each in a folder of its
+# own. They differ in the level-1 and level-2 memory wrappers and the macros behind them.
+PRODUCT ?= base
+ifeq ($(PRODUCT),base)
+BUILD = build
+PRODUCT_SUFFIX =
+TABLE_MACRO = fakeram_256x64
+else ifeq ($(PRODUCT),m128)
+BUILD = build/m128
+PRODUCT_SUFFIX = _m128
+TABLE_MACRO = fakeram7_128x64
+else
+$(error PRODUCT is base or m128)
+endif
+export PRODUCT BUILD
+MACROS = $(TABLE_MACRO) fakeram7_256x32 fakeram7_64x28
+
+DESIGN_JSON ?= design$(PRODUCT_SUFFIX).json
 THREADS ?= 8
 PYTHON_EXE ?= python3
-SIGNOFF_CONFIG ?= signoff/mannar_hrw.toml
+SIGNOFF_CONFIG ?= signoff/mannar_hrw$(PRODUCT_SUFFIX).toml
 
-PLATFORM_DIR = build/platform/asap7_m7
-SYNTH_DIR = build/synth
-FLOW_DIR = build/flow
+PLATFORM_DIR = $(BUILD)/platform/asap7_m7
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/mannar_hrw/base
-LAYOUT_DIR = build/layout
-REPORT_DIR = build/reports
-STAMP_DIR = build/stamps
+LAYOUT_DIR = $(BUILD)/layout
+REPORT_DIR = $(BUILD)/reports
+STAMP_DIR = $(BUILD)/stamps
 # the layout is closed at the 1.2 GHz grade (FLOW_SDC) and signed off at both grades; GRADE_SDC
 # holds the functional constraints of each grade, 1.1 GHz first; synthesis keeps those of release 2.0
 FLOW_SDC = constraints/mannar_hrw_flow.sdc
@@ -27,14 +44,14 @@ GRADE_NAME_1100 = 1.1 GHz
 GRADE_MODE_1100 = func
 CORE_PERIOD_1100 = 909
 AXIL_PERIOD_1100 = 1818
-GRADE_DESIGN_1100 = design.json
-GRADE_CONFIG_1100 = signoff/mannar_hrw.toml
+GRADE_DESIGN_1100 = design$(PRODUCT_SUFFIX).json
+GRADE_CONFIG_1100 = signoff/mannar_hrw$(PRODUCT_SUFFIX).toml
 GRADE_NAME_1200 = 1.2 GHz
 GRADE_MODE_1200 = 1200_func
 CORE_PERIOD_1200 = 833
 AXIL_PERIOD_1200 = 1666
-GRADE_DESIGN_1200 = design_1200.json
-GRADE_CONFIG_1200 = signoff/mannar_hrw_1200.toml
+GRADE_DESIGN_1200 = design_1200$(PRODUCT_SUFFIX).json
+GRADE_CONFIG_1200 = signoff/mannar_hrw_1200$(PRODUCT_SUFFIX).toml
 GRADE_SDC = $(foreach grade,$(GRADES),constraints/mannar_hrw_$(GRADE_MODE_$(grade)).sdc)
 MODE_SDC = $(GRADE_SDC) constraints/mannar_hrw_func_common.sdc constraints/mannar_hrw_scan.sdc
 
@@ -45,10 +62,10 @@ RTL = $(call design_field,files)
 INCLUDES = $(call design_field,inc)
 SLOW_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
-  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 FAST_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*) \
-  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 comma = ,
 define newline
@@ -59,21 +76,22 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-base signoff-metal clean FORCE
+.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
+FLOW_CONFIG = flow/config.mk $(if $(PRODUCT_SUFFIX),flow/config$(PRODUCT_SUFFIX).mk)
 STAMP_platform = flow/stack_trim.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 STAMP_synth = $(RTL) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc
-STAMP_floorplan = $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
+STAMP_floorplan = $(FLOW_SDC) $(FLOW_CONFIG) flow/floorplan.tcl flow/macro_row.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/bump_pads.tcl \
   flow/pdn_check.tcl flow/write_def.tcl tools/flow.mk
-STAMP_place = flow/config.mk flow/fastroute.tcl flow/pre_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_timing.tcl tools/flow.mk
-STAMP_cts = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/gate_sizing.tcl flow/macro_clock.tcl flow/recover_power.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
+STAMP_place = $(FLOW_CONFIG) flow/fastroute.tcl flow/pre_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_timing.tcl tools/flow.mk
+STAMP_cts = $(FLOW_CONFIG) flow/pre_cts.tcl flow/post_cts.tcl flow/gate_sizing.tcl flow/macro_clock.tcl flow/recover_power.tcl flow/report_corners.tcl $(FLOW_SDC) $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/flow.mk
-STAMP_grt = flow/config.mk flow/fastroute.tcl flow/pre_grt.tcl tools/flow.mk
-STAMP_route = flow/config.mk flow/report_corners.tcl tools/flow.mk
+STAMP_grt = $(FLOW_CONFIG) flow/fastroute.tcl flow/pre_grt.tcl tools/flow.mk
+STAMP_route = $(FLOW_CONFIG) flow/report_corners.tcl tools/flow.mk
 STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc tools/flow.mk
-STAMP_gds = flow/config.mk tools/flow.mk
+STAMP_gds = $(FLOW_CONFIG) tools/flow.mk
 STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py flow/scan_description.py $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/handoff.mk
 
@@ -200,7 +218,7 @@ $(LAYOUT_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha $(LAYOUT_DIR)/5_eco.def
 	$(call write_status,GDS,$(REPORT_DIR)/5_eco.func.rpt)
 
 # hand-off views of the routed database, from its GDS and netlist in HANDOFF_LAYOUT
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(REPORT_DIR)/handoff
 HANDOFF_ODB = $(RESULTS)/6_final.odb
 HANDOFF_LAYOUT = $(LAYOUT_DIR)
@@ -316,26 +334,27 @@ equiv: $(LAYOUT_DIR)/3_place.def
 	$(call check_equivalence,$(RESULTS)/3_place.odb,$(LAYOUT_DIR)/3_place.v)
 
 # picture of the placed layout
-picture: build/layout_picture.png
-build/layout_picture.png: $(LAYOUT_DIR)/3_place.def flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=800 \
+picture: $(BUILD)/layout_picture.png
+$(BUILD)/layout_picture.png: $(LAYOUT_DIR)/3_place.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACROS)" DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=800 \
 	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
 
 # picture of the routed layout, with the signal wires and straps of M2 to M7 over the cells
-picture-routed: build/layout_routed.png
-build/layout_routed.png: $(LAYOUT_DIR)/6_final.def flow/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=1200 HIDDEN_LAYERS="M1 V1" \
+picture-routed: $(BUILD)/layout_routed.png
+$(BUILD)/layout_routed.png: $(LAYOUT_DIR)/6_final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_MASTERS="$(MACROS)" DEF_FILE=$< PICTURE=$(abspath $@) WIDTH=1200 \
+	  HIDDEN_LAYERS="M1 V1" \
 	  openroad -exit -no_init -threads $(THREADS) flow/layout_picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	test -s $@
 
 # floorplan picture of the README, drawn from the final layout without its wiring; it is
 # committed, so it is written afresh on every call
 FLOORPLAN_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef
+  $(TABLE_MACRO).lef fakeram7_256x32.lef fakeram7_64x28.lef
 picture-floorplan: $(LAYOUT_DIR)/6_final.def flow/floorplan_picture.py
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(addprefix $(PLATFORM_DIR)/lef/,$(FLOORPLAN_LEFS)) \
-	  --width 1200 --output doc/layout_floorplan.png
+	  --width 1200 --output doc/layout_floorplan$(PRODUCT_SUFFIX).png
 
 # one sign-off run of each configuration of the list $(1), each into build/signoff/NAME$(2) with its own
 # log; every configuration runs even after one has failed, and each must end in SIGNOFF $(4)
@@ -407,7 +426,8 @@ base-digest: $(LAYOUT_DIR)/6_final.def
 # also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed,
 # spare_input_bad.sed and spare_tie_bad.awk break, the last three on the spare rule alone (the copy
 # without a cluster also on the spare count, 496 cells)
-FLOORPLAN_CHECK = python3 checks/floorplan_check.py --config flow/config.mk --netlist $(SYNTH_DIR)/netlist.v \
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --config flow/config.mk $(if $(PRODUCT_SUFFIX),--config flow/config$(PRODUCT_SUFFIX).mk) \
+  --netlist $(SYNTH_DIR)/netlist.v \
   --lef-dir $(PLATFORM_DIR)/lef
 check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/3_place.def
@@ -487,8 +507,9 @@ SIGNOFF_FUNCTION = design,bench,coverage,mutants
 ci-function: bench-cases
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function | tee build/function.log
-	tail -1 build/function.log | grep -q '^SIGNOFF PARTIAL'
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function$(PRODUCT_SUFFIX) \
+	  | tee build/function$(PRODUCT_SUFFIX).log
+	tail -1 build/function$(PRODUCT_SUFFIX).log | grep -q '^SIGNOFF PARTIAL'
 
 ci-function-metal: metal-sources
 	python3 $(METAL_SRC)/model/hrw_model.py --self-test
@@ -509,41 +530,46 @@ ci: lock check-design-grades
 	function_metal=0; test -z "$$metal_job" || wait $$metal_job || function_metal=$$?; \
 	test $$flow -eq 0 -a $$function -eq 0 -a $$function_metal -eq 0
 
-# the whole sign-off from a clean checkout: the base layout as signoff-base builds and signs it off,
-# then a metal revision, where there is one, as signoff-metal does, every configuration required
-# to end in SIGNOFF PASS. It keeps going (-k), so that one run gives every verdict.
+# the whole sign-off from a clean checkout: each product as signoff-product builds and signs it off,
+# the base first with a metal revision where there is one (signoff-metal), then the derivative,
+# every configuration required to end in SIGNOFF PASS. It keeps going, so that one run gives
+# every verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) -k signoff-base $(if $(METAL_CONFIGS),signoff-metal)
+	status=0; \
+	$(MAKE) -k PRODUCT=base signoff-product $(if $(METAL_CONFIGS),signoff-metal) || status=1; \
+	$(MAKE) -k PRODUCT=m128 signoff-product || status=1; \
+	exit $$status
 
-# the base layout alone: layout to GDS, the project's own checks, the hand-off views, the spare
-# report and base digest, then the command on the one layout at each grade
-signoff-base: gds check-layers handoff check-design-grades spare-report base-digest bench-cases
+# one product alone (PRODUCT=base or m128): layout to GDS, the project's own checks, the hand-off
+# views, the spare report and base digest, then the command on the one layout at each grade
+signoff-product: gds check-layers handoff check-design-grades spare-report base-digest bench-cases
 	$(MAKE) checks
 	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv $(METAL_DIR) build/eco2 \
-	  build/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS) $(METAL_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv$(PRODUCT_SUFFIX) $(METAL_DIR) \
+	  $(BUILD)/layout_picture.png $(foreach config,$(SIGNOFF_CONFIGS) $(METAL_CONFIGS),$(addprefix build/signoff/$(basename $(notdir $(config))),.early .early.log .lock .lock.log))
 
 # checks of the targets that sign-off does not measure, on the final layout where there is one and
 # else on the placed layout, or on the one given as CHECK_LAYOUT (a DEF; CHECK_SPEF gives its
 # parasitics). The final layout is timed on the parasitics extracted for the hand-off views, and
 # only a layout before routing on placement estimates.
-CHECK_DIR = build/checks
+CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def) $(LAYOUT_DIR)/3_place.def)
 CHECK_TREE ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/4_cts.def))
 CHECK_SPEF ?= $(if $(filter %/6_final.def,$(CHECK_LAYOUT)),$(HANDOFF_DIR)/$(TOP)_ss.spef)
 TREE_SPEF = $(if $(filter $(CHECK_LAYOUT),$(CHECK_TREE)),$(CHECK_SPEF))
 CHECK_NETLIST = $(CHECK_DIR)/netlist/$(notdir $(CHECK_LAYOUT:.def=.v))
-KIT_MODELS = $(CHECK_DIR)/models/cells.v $(CHECK_DIR)/models/fakeram_256x64.v $(CHECK_DIR)/models/fakeram7_256x32.v
-CELL_MODELS = $(KIT_MODELS) models/fakeram7_64x28.v
+KIT_MODELS = $(CHECK_DIR)/models/cells.v $(if $(filter fakeram_256x64,$(MACROS)),$(CHECK_DIR)/models/fakeram_256x64.v) \
+  $(CHECK_DIR)/models/fakeram7_256x32.v
+CELL_MODELS = $(KIT_MODELS) models/fakeram7_64x28.v $(if $(filter fakeram7_128x64,$(MACROS)),models/fakeram7_128x64.v)
 BENCH ?= tb/mannar_hrw_tb.sv
 TYPICAL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*) \
-  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 include tools/checks.mk
 
@@ -707,7 +733,7 @@ METAL_FLOP_CLUSTER = spare_regport
 METAL_TOP_LAYER = M4
 METAL_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
 METAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef)
+  asap7sc7p5t_28_SL_1x_220121a.lef $(TABLE_MACRO).lef fakeram7_256x32.lef fakeram7_64x28.lef)
 
 # the rebuilt base layout must be the released one
 metal-start: $(METAL_DIR)/start.log

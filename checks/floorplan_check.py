@@ -707,14 +707,16 @@ def check_spares(layout, config, sizes, pins, core, check, used=frozenset()):
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="flow settings, later files taking the place of earlier ones")
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, which sized the core")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--used", help="cell list of a metal revision, whose spares are connected")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
-    config = settings(args.config)
+    config = {}
+    for path in args.config or ["flow/config.mk"]:
+        config.update(settings(path))
     sizes = lef_sizes(args.lef_dir)
     check = Check()
     left, bottom, right, top = layout.die
@@ -740,28 +742,38 @@ def main():
     print(f"note  placed utilization {100 * placed / ((core_right - core_left) * (core_top - core_bottom)):.2f}%"
           " (cells, taps and macros in the layout)")
 
-    # macro row
+    # macro row: two macros stacked or paired, or four as two stacked pairs facing one channel
     wrappers = config.get("MACRO_ROW", "").split()
     macros_found = {name: part for name, part in layout.components.items() if sizes.get(part["master"], (0, 0, False))[2]}
-    check.expect(len(macros_found) == 2 * len(wrappers), f"{len(macros_found)} macros, {2 * len(wrappers)} in the planned row")
+    grouped = sum(1 for name in macros_found if any(name.startswith(wrapper + "/") for wrapper in wrappers))
+    check.expect(grouped == len(macros_found) and len(macros_found) >= 2 * len(wrappers),
+                 f"{len(macros_found)} macros, {grouped} of them in the planned row of {len(wrappers)} wrappers")
     west = []
     for wrapper in wrappers:
         group = sorted(name for name in macros_found if name.startswith(wrapper + "/"))
-        if len(group) != 2:
+        if len(group) not in (2, 4):
             check.expect(False, f"{wrapper} holds {len(group)} macros")
             continue
         places = [macros_found[name]["place"] for name in group]
         boxes = [(x, y, x + sizes[macros_found[name]["master"]][0], y + sizes[macros_found[name]["master"]][1])
                  for name, (x, y, _) in zip(group, places)]
         orients = [ORIENTS[place[2]] for place in places]
-        stacked = abs(boxes[0][0] - boxes[1][0]) < 0.01
-        planned = ["R0", "R0"] if stacked else ["MY", "R0"]
+        columns = sorted({round(box[0], 2) for box in boxes})
+        stacked = len(columns) == 1
+        if len(group) == 4:
+            planned = ["MY" if round(box[0], 2) == columns[0] else "R0" for box in boxes]
+            check.expect(len(columns) == 2 and planned.count("MY") == 2,
+                         f"{wrapper} stands as two stacked pairs")
+        else:
+            planned = ["R0", "R0"] if stacked else ["MY", "R0"]
         check.expect(orients == planned, f"{wrapper}: {', '.join(f'{n} {o}' for n, o in zip(group, orients))}, planned {', '.join(planned)}")
         check.expect(core_top - max(box[3] for box in boxes) < 0.05,
                      f"{wrapper} stands against the north core edge ({core_top - max(box[3] for box in boxes):.3f} um below it)")
         if not stacked:
-            channel = boxes[1][0] - boxes[0][2]
-            check.expect(4.0 <= channel <= 8.0, f"{wrapper} pins face a channel of {channel:.2f} um")
+            west_right = max(box[2] for box in boxes if round(box[0], 2) == columns[0])
+            channel = columns[-1] - west_right
+            widest = 12.0 if len(group) == 4 else 8.0
+            check.expect(4.0 <= channel <= widest, f"{wrapper} pins face a channel of {channel:.2f} um")
         check.expect(all(macros_found[name]["halo"] for name in group), f"{wrapper} macros have halos")
         west.append(min(box[0] for box in boxes))
     check.expect(west == sorted(west), f"macro row west to east: {' '.join(wrappers)}")

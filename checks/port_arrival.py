@@ -8,7 +8,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 CORNERS = {"slow": "SS", "fast": "FF"}
-MACROS = ("fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28")
+MACROS = ("fakeram_256x64", "fakeram7_128x64", "fakeram7_256x32", "fakeram7_64x28")
 
 # the sign-off window on ASAP7: 5% of the period, and never under 30 ps
 WINDOW_PCT = 5.0

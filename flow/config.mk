@@ -2,7 +2,7 @@
 export DESIGN_NAME = mannar_hrw
 export DESIGN_NICKNAME = mannar_hrw
 export PLATFORM = asap7
-export PLATFORM_DIR = build/platform/asap7_m7
+export PLATFORM_DIR = $(BUILD)/platform/asap7_m7
 export SDC_FILE = constraints/mannar_hrw_flow.sdc
 
 # cells
@@ -52,6 +52,7 @@ export POST_MACRO_PLACE_TCL = flow/pins.tcl
 # and shifted by 25 um from row to row; the block's origin lies at BUMP_OFFSET on that lattice.
 # The other net's M7 straps stop BUMP_CLEARANCE short of each pad.
 export PDN_TCL = flow/pdn.tcl
+export PDN_MACRO_CELLS = fakeram_256x64 fakeram7_256x32
 export POST_PDN_TCL = flow/bump_pads.tcl
 export BUMP_ROW_PITCH = 50
 export BUMP_COLUMN_PITCH = 25
@@ -109,3 +110,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# the derivative's settings (PRODUCT=m128) take the place of those above
+ifeq ($(PRODUCT),m128)
+include flow/config_m128.mk
+endif

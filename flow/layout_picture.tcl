@@ -1,6 +1,6 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a {*}$::env(MACRO_MASTERS)] {
   read_lef $platform/lef/$lef.lef
 }
 read_def $::env(DEF_FILE)

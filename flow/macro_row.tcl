@@ -12,20 +12,24 @@ set groups {}
 set tallest 0
 foreach wrapper $::env(MACRO_ROW) {
   set names [lsort -dictionary [dict keys $macros $wrapper/*]]
-  if {[llength $names] != 2} {
-    error "macro row: $wrapper holds [llength $names] macros, expected 2"
+  if {[llength $names] ni {2 4}} {
+    error "macro row: $wrapper holds [llength $names] macros, expected 2 or 4"
   }
   lappend groups [lmap name $names { dict get $macros $name }]
   foreach name $names {
     set tallest [expr {max($tallest, [[[dict get $macros $name] getMaster] getHeight])}]
   }
 }
-if {[dict size $macros] != 2 * [llength $groups]} {
-  error "macro row: the design holds [dict size $macros] macros, the row places [expr {2 * [llength $groups]}]"
+set placed [tcl::mathop::+ {*}[lmap group $groups { llength $group }]]
+if {[dict size $macros] != $placed} {
+  error "macro row: the design holds [dict size $macros] macros, the row places $placed"
 }
 
 set halo [lmap value $::env(MACRO_PLACE_HALO) { expr {round($value * $dbu)} }]
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+set stacked_channel $channel
+if {[info exists ::env(MACRO_STACKED_CHANNEL)]} { set stacked_channel [expr {round($::env(MACRO_STACKED_CHANNEL) * $dbu)}] }
+set stack_gap [expr {round($::env(MACRO_STACK_GAP) * $dbu)}]
 set gap [expr {round($::env(MACRO_GAP) * $dbu)}]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set core_left [$core xMin]
@@ -50,9 +54,20 @@ foreach group $groups {
   # short macros stack against the core edge with their pins west; tall ones pair as mirror
   # images whose pins face one channel
   set left [expr {$core_left + (($cursor - $core_left + $site_width - 1) / $site_width) * $site_width}]
-  if {2 * $height <= $tallest} {
+  set group_halo $halo
+  if {[llength $group] == 4} {
+    # four macros stand as two stacked pairs, mirror images whose pins face one channel
+    set east [expr {$left + $width + $stacked_channel}]
+    set east [expr {$core_left + (($east - $core_left + $site_width - 1) / $site_width) * $site_width}]
+    set lower [expr {$core_top - $height - $stack_gap}]
+    set places [list [list $left $core_top MY] [list $left $lower MY] [list $east $core_top R0] [list $east $lower R0]]
+    set right [expr {$east + $width}]
+    set span [expr {2 * $height + $stack_gap}]
+    set keep_out [list [list [expr {$left + $width}] $east]]
+    # the halos meet in the channel, which then keeps no rows, as a pair's narrower one does
+    lset group_halo 0 [expr {max([lindex $halo 0], ($east - $left - $width + 1) / 2)}]
+  } elseif {2 * $height <= $tallest} {
     # the gap keeps the router off the edge where the two would abut, since pins lie at both ends of it
-    set stack_gap [expr {round($::env(MACRO_STACK_GAP) * $dbu)}]
     set places [list [list $left $core_top R0] [list $left [expr {$core_top - $height - $stack_gap}] R0]]
     set right [expr {$left + $width}]
     set span [expr {2 * $height + $stack_gap}]
@@ -74,7 +89,7 @@ foreach group $groups {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst {*}$halo {*}$halo
+    odb::dbBox_create $inst {*}$group_halo {*}$group_halo
     set row_bottom [expr {min($row_bottom, $y)}]
     puts [format "macro row: %s %s at %.3f %.3f" [string map {\\ {}} [$inst getName]] $orient [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }

@@ -47,7 +47,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # macros: M5 straps over their M4 supply pins, joined to the core grid's M6 straps
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_256x32} -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells $::env(PDN_MACRO_CELLS) -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -starts_with POWER
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -91,6 +91,7 @@ foreach name {core_rst_n axil_rst_n s_axil_awaddr s_axil_awvalid s_axil_awready 
   lappend north {*}[port_bits $block $name]
 }
 set west_end [expr {$row_east + round(4.0 * $dbu)}]
+if {[info exists ::env(NORTH_PINS_WEST)]} { set west_end [expr {[$die xMin] + round($::env(NORTH_PINS_WEST) * $dbu)}] }
 foreach {name x} [spread $block M5 x $west_end [expr {[$die xMax] - $corner_space}] $north] {
   place_at $block $name M5 $x [$die yMax] $dbu
 }
