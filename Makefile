@@ -495,10 +495,13 @@ $(METAL_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/metal_synth.sha $(METAL_SRC)/.built $
 # its patched copy, and the locked testbench keeps that path. The committed cases are copied there
 # before every run of the testbench, and the design descriptions name that folder.
 BENCH_CASES = build/eco2/src/tests/cases
+# Each file is copied under another name and renamed, so that a bench that runs beside the copy
+# reads either the old file or the new one.
 bench-cases:
 	mkdir -p $(BENCH_CASES)
-	rm -f $(BENCH_CASES)/*.hex
-	cp tests/cases/*.hex $(BENCH_CASES)/
+	for file in tests/cases/*.hex; do \
+	  cp $$file $(BENCH_CASES)/.$$(basename $$file) && mv $(BENCH_CASES)/.$$(basename $$file) $(BENCH_CASES)/$$(basename $$file); \
+	done
 
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
 # function checks of sign-off at the 1.1 GHz grade on the sources and, with a metal revision, on
@@ -520,15 +523,21 @@ ci-function-metal: metal-sources
 
 ci-flow: check-floorplan early equiv
 
-# The function checks run beside the flow's part, which keeps CI within 20 minutes. The flow's part
-# runs with one job, since the flow's own stages must not start side by side.
-ci: lock check-design-grades
-	$(MAKE) ci-function & job=$$!; \
-	$(if $(METAL_CONFIGS),$(MAKE) ci-function-metal & metal_job=$$!;,metal_job=;) \
-	flow=0; $(MAKE) -j 1 ci-flow || flow=$$?; \
+# CI covers both memory lists. The function checks run beside the flow's part, which keeps CI
+# within 20 minutes. Each product's flow runs with one job, since its stages must not start side
+# by side, and the two products' flows run one after the other.
+ci: bench-cases
+	$(MAKE) PRODUCT=base lock check-design-grades
+	$(MAKE) PRODUCT=m128 lock check-design-grades
+	$(MAKE) PRODUCT=base ci-function & job=$$!; \
+	$(MAKE) PRODUCT=m128 ci-function & m128_job=$$!; \
+	$(if $(METAL_CONFIGS),$(MAKE) PRODUCT=base ci-function-metal & metal_job=$$!;,metal_job=;) \
+	flow=0; $(MAKE) -j 1 PRODUCT=base ci-flow || flow=$$?; \
+	flow_m128=0; $(MAKE) -j 1 PRODUCT=m128 ci-flow || flow_m128=$$?; \
 	function=0; wait $$job || function=$$?; \
+	function_m128=0; wait $$m128_job || function_m128=$$?; \
 	function_metal=0; test -z "$$metal_job" || wait $$metal_job || function_metal=$$?; \
-	test $$flow -eq 0 -a $$function -eq 0 -a $$function_metal -eq 0
+	test $$flow -eq 0 -a $$flow_m128 -eq 0 -a $$function -eq 0 -a $$function_m128 -eq 0 -a $$function_metal -eq 0
 
 # the whole sign-off from a clean checkout: each product as signoff-product builds and signs it off,
 # the base first with a metal revision where there is one (signoff-metal), then the derivative,
