@@ -59,7 +59,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-base signoff-metal clean FORCE
+.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-base signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -402,6 +402,22 @@ base-digest: $(LAYOUT_DIR)/6_final.def
 	grep -qx 'FAIL  views differ from $(REPORT_DIR)/base.digest' $(REPORT_DIR)/digest_bad_gds.log
 	grep '^FAIL' $(REPORT_DIR)/digest_bad_gds.log
 	rm -r $(REPORT_DIR)/digest_bad_gds
+
+# the derivative's abstract against the base's: outline, signal pins with their shapes and order,
+# and the VDD and VSS pads on M7; a copy of the reference with s_axis_tvalid moved one M4 track
+# (tests/cases/abstract_bad.awk) must fail on that pin alone
+ABSTRACT_REFERENCE ?= build/handoff/mannar_hrw.lef
+ABSTRACT ?= build/m128/handoff/mannar_hrw.lef
+ABSTRACT_CHECK = $(PYTHON_EXE) checks/abstract_check.py --reference $(ABSTRACT_REFERENCE)
+check-abstract:
+	mkdir -p $(REPORT_DIR)
+	$(ABSTRACT_CHECK) --abstract $(ABSTRACT) | tee $(REPORT_DIR)/abstract_check.log
+	awk -f tests/cases/abstract_bad.awk $(ABSTRACT_REFERENCE) > $(REPORT_DIR)/abstract_bad.lef
+	! $(ABSTRACT_CHECK) --abstract $(REPORT_DIR)/abstract_bad.lef > $(REPORT_DIR)/abstract_bad.log
+	grep -c '^FAIL' $(REPORT_DIR)/abstract_bad.log | grep -qx 1
+	grep -q '^FAIL  signal pin shapes: 1 of [0-9]* pins differ, .*, first s_axis_tvalid M4 RECT [0-9. ]* where the reference has ' \
+	  $(REPORT_DIR)/abstract_bad.log
+	grep '^FAIL' $(REPORT_DIR)/abstract_bad.log
 
 # the placed layout against the floorplan, bump pad, scan and spare cell targets; the check must
 # also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed,
