@@ -280,6 +280,23 @@ outline, because the block's own wiring and power grid use all seven, so the
 chip routes nothing across the block. The implant layers that the writer also
 obstructs are removed from the file.
 
+The derivative with 128-word table macros (release 3.1) is placed in the same
+slot as the base, so its abstract must match the base's. ``make
+check-abstract`` compares ``ABSTRACT`` (by default
+``build/m128/handoff/mannar_hrw.lef``) with ``ABSTRACT_REFERENCE`` (by default
+``build/handoff/mannar_hrw.lef``). The macro's size, class, origin and symmetry
+must be equal. Every signal pin must have the same name, direction and use,
+must be listed in the same order, and must have the same shapes on the same
+layers in every port, with coordinates compared as numbers and without a
+tolerance. Of the VDD and VSS pins only the M7 shapes are compared, port by
+port, so the pads must be drawn with the same bars. Obstructions and supply
+shapes below M7 are not compared, because the derivative's grid may differ
+over its macro row on M5 and M6. The check prints a pass or FAIL line for each
+rule and also fails on a file that it cannot parse, on an empty signal pin
+list and on a missing size or supply pin. The same target runs it on a copy of
+the reference with ``s_axis_tvalid`` moved one M4 track north, which must fail
+on that pin alone.
+
 Each timing model is written in a session that has only its own corner's
 libraries loaded. The parasitics are extracted afresh in that session and
 written to the SPEF file, which is then read back, so that the model is timed
