@@ -557,15 +557,16 @@ ci: bench-cases
 	test $$flow -eq 0 -a $$flow_m128 -eq 0 -a $$function -eq 0 -a $$function_m128 -eq 0 -a $$function_metal -eq 0
 
 # the whole sign-off from a clean checkout: each product as signoff-product builds and signs it off,
-# the base first with a metal revision where there is one (signoff-metal), then the derivative,
-# every configuration required to end in SIGNOFF PASS. It keeps going, so that one run gives
-# every verdict.
+# the base first with a metal revision where there is one (signoff-metal), then the derivative and
+# its abstract against the base's, every configuration required to end in SIGNOFF PASS. It keeps
+# going, so that one run gives every verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) -k PRODUCT=base signoff-product $(if $(METAL_CONFIGS),signoff-metal) || status=1; \
 	$(MAKE) -k PRODUCT=m128 signoff-product || status=1; \
+	$(MAKE) PRODUCT=m128 check-abstract || status=1; \
 	exit $$status
 
 # one product alone (PRODUCT=base or m128): layout to GDS, the project's own checks, the hand-off
