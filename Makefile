@@ -441,8 +441,7 @@ check-abstract:
 # the placed layout against the floorplan, bump pad, scan and spare cell targets; the check must
 # also fail the copies that tests/cases/floorplan_bad.sed, spare_cluster_bad.sed,
 # spare_input_bad.sed and spare_tie_bad.awk break, the last three on the spare rule alone (the copy
-# without a cluster also on the spare count, 496 cells, in the base, whose derivative keeps 560 of
-# its 576 and stays above the count)
+# without a cluster also on the spare count, 496 cells)
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --config flow/config.mk $(if $(PRODUCT_SUFFIX),--config flow/config$(PRODUCT_SUFFIX).mk) \
   --netlist $(SYNTH_DIR)/netlist.v \
   --lef-dir $(PLATFORM_DIR)/lef
@@ -457,8 +456,8 @@ check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_floorplan.def
 	grep '^FAIL' $(REPORT_DIR)/floorplan_bad.log
 	sed -f tests/cases/spare_cluster_bad.sed $(LAYOUT_DIR)/3_place.def > $(REPORT_DIR)/spare_cluster_bad.def
 	! $(FLOORPLAN_CHECK) --def $(REPORT_DIR)/spare_cluster_bad.def > $(REPORT_DIR)/spare_cluster_bad.log
-	grep -c '^FAIL' $(REPORT_DIR)/spare_cluster_bad.log | grep -qx $(if $(PRODUCT_SUFFIX),2,3)
-	$(if $(PRODUCT_SUFFIX),,grep -qx 'FAIL  496 spare cells, .* at least 500 and 1% to 2%' $(REPORT_DIR)/spare_cluster_bad.log)
+	grep -c '^FAIL' $(REPORT_DIR)/spare_cluster_bad.log | grep -qx 3
+	grep -qx 'FAIL  496 spare cells, .* at least 500 and 1% to 2%' $(REPORT_DIR)/spare_cluster_bad.log
 	grep -qx 'FAIL  [0-9]* of [0-9]* lattice clusters present, [0-9]* points without room: missing spare_r1c3' \
 	  $(REPORT_DIR)/spare_cluster_bad.log
 	grep -qx 'FAIL  every placed standard cell within 20 um of a cluster centre, [0-9]* of [0-9]* farther, worst .* um from spare_r[0-9]*c[0-9]*' \

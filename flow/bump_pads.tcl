@@ -418,9 +418,15 @@ foreach net {VDD VSS} {
 # pad where the block draws none.
 set spacing [$m7 getSpacing [to_dbu $bar_width]]
 set blockages 0
+# PAD_BLOCKAGE_MARGIN (um) widens the blockage beyond the square, where the router left a wire
+# closer to the square than the M7 spacing; the base, released without it, keeps its squares.
+set margin [expr {[info exists ::env(PAD_BLOCKAGE_MARGIN)] ? [to_dbu $::env(PAD_BLOCKAGE_MARGIN)] : 0}]
 foreach pad $pads {
   lassign $pad net square
-  lassign [clip $square [corners $die]] left bottom right top
+  lassign $square square_left square_bottom square_right square_top
+  set reach [list [expr {$square_left - $margin}] [expr {$square_bottom - $margin}] \
+    [expr {$square_right + $margin}] [expr {$square_top + $margin}]]
+  lassign [clip $reach [corners $die]] left bottom right top
   set bars_left [expr {[lindex [dict get $pad_bars $square] 0 0] - $spacing}]
   set bars_right [expr {[lindex [dict get $pad_bars $square] end 2] + $spacing}]
   set bars_bottom [expr {[lindex [dict get $pad_bars $square] 0 1] - $spacing}]

@@ -5,8 +5,10 @@ export PDN_MACRO_CELLS = fakeram7_128x64 fakeram7_256x32
 # Each table's four macros stand as two stacked pairs facing one channel. About 336 nets leave
 # such a channel (64 write data and 7 address bits and a write enable shared by the four, 256
 # read data bits, four chip enables and four clocks), against about 205 from a base pair whose
-# 6 um channel routes cleanly, so the channel is 6 x 336 / 205 = 9.8 um wide.
-export MACRO_STACKED_CHANNEL = 9.8
+# 6 um channel routes cleanly, which asks for 6 x 336 / 205 = 9.8 um. At that width the row ran
+# 3.7 um under the base's north pins and the global route overflowed there, so the channel is
+# 7.9 um, the widest that keeps the row west of those pins; its global route has no overflow.
+export MACRO_STACKED_CHANNEL = 7.9
 
 # the base's north pins start 4 um east of its macro row, at 141.798 um, and the derivative's
 # keep their place, so that the chip takes either product in the same slot
@@ -17,3 +19,8 @@ export NORTH_PINS_WEST = 141.798
 # whose window around it held 690 cells against 574 in the base, since the deeper macro row and
 # wider channels take about 400 um2 of rows. A lower target density spreads them.
 export PLACE_DENSITY = 0.56
+
+# The first derivative layout routed an M7 wire 0.02 um from a pad square, inside the 0.072 um
+# that the floorplan check holds signals off a pad, so the pads' M7 blockage reaches that far
+# beyond each square.
+export PAD_BLOCKAGE_MARGIN = 0.072

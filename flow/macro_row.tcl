@@ -54,6 +54,7 @@ foreach group $groups {
   # short macros stack against the core edge with their pins west; tall ones pair as mirror
   # images whose pins face one channel
   set left [expr {$core_left + (($cursor - $core_left + $site_width - 1) / $site_width) * $site_width}]
+  set group_halo $halo
   if {[llength $group] == 4} {
     # four macros stand as two stacked pairs, mirror images whose pins face one channel
     set east [expr {$left + $width + $stacked_channel}]
@@ -62,9 +63,10 @@ foreach group $groups {
     set places [list [list $left $core_top MY] [list $left $lower MY] [list $east $core_top R0] [list $east $lower R0]]
     set right [expr {$east + $width}]
     set span [expr {2 * $height + $stack_gap}]
-    # The channel is wider than the two halos, and the strip of rows between them stays open
-    # for the macros' clock gates, the bank decode and the read select beside their pins.
-    set keep_out {}
+    set keep_out [list [list [expr {$left + $width}] $east]]
+    # The row cutting takes a macro's widest halo on every side, so the stacks' halos are half
+    # the channel all round: the channel then keeps no rows, as a pair's narrower one does.
+    set group_halo [lreplace $halo 0 0 [expr {max([lindex $halo 0], ($east - $left - $width + 1) / 2)}]]
   } elseif {2 * $height <= $tallest} {
     # the gap keeps the router off the edge where the two would abut, since pins lie at both ends of it
     set places [list [list $left $core_top R0] [list $left [expr {$core_top - $height - $stack_gap}] R0]]
@@ -88,7 +90,7 @@ foreach group $groups {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst {*}$halo {*}$halo
+    odb::dbBox_create $inst {*}$group_halo {*}$group_halo
     set row_bottom [expr {min($row_bottom, $y)}]
     puts [format "macro row: %s %s at %.3f %.3f" [string map {\\ {}} [$inst getName]] $orient [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
