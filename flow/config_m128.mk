@@ -14,7 +14,6 @@ export MACRO_STACKED_CHANNEL = 7.9
 # keep their place, so that the chip takes either product in the same slot
 export NORTH_PINS_WEST = 141.798
 
-
 # The derivative's first global route left one M4 track over the reserve in the shift network,
 # whose window around it held 690 cells against 574 in the base, since the deeper macro row and
 # wider channels take about 400 um2 of rows. A lower target density spreads them.
