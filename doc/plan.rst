@@ -826,3 +826,57 @@ pipeline depth and its nominal latency of 9 cycles stand.
 The drop analysis at the grade's power found the VSS drop at 2.85% against
 1.65% on VDD, at the upper map (see Power grid), and the grid was mended
 before the timing work.
+
+Derivative with 128-word table macros
+-------------------------------------
+
+A derivative product is built for a memory list without ``fakeram_256x64``
+(``make PRODUCT=m128``, configurations ``mannar_hrw_m128`` and
+``mannar_hrw_1200_m128``). Its level-1 and level-2 tables each hold four
+``fakeram7_128x64`` (128 x 64, 16.72 x 21.6 um, pins on the west edge on M4),
+so it holds twelve macros. Function, ports, register map, pipeline, latency
+and rate are the base's, and the locked testbench runs on it unchanged. It is
+pin-compatible with the base: same outline, pin names, layers, positions and
+order, bump lattice and pads, which ``make check-abstract`` holds its
+abstract to.
+
+==============================  ===========================  =========  ==========================
+Table                           Macros                       Entries    Wrapper file
+==============================  ===========================  =========  ==========================
+Level-1 service entries         4 x ``fakeram7_128x64``      512 x 64   ``rtl/m128/hrw_mem_l1.sv``
+Level-2 transport entries       4 x ``fakeram7_128x64``      512 x 64   ``rtl/m128/hrw_mem_l2.sv``
+==============================  ===========================  =========  ==========================
+
+The derivative's wrappers keep the base's module names and ports, and its
+design descriptions list them in place of the base's. Index bits 8:7 select
+the macro and bits 6:0 the word. Each macro has its own clock gate, enabled
+only for an access to it, and the read data pass a four-way select whose
+2-bit select register is loaded at the access edge and held until the next
+access, since a gated macro holds ``rd_out`` across stalls. The kit ships
+``fakeram7_128x64`` as an empty black box, so ``models/fakeram7_128x64.v``
+models it with the kit's pin names: read before write, the word stored as
+written, and ``rd_out`` unknown after a clocked cycle without an access.
+
+The macro row stays along the north edge in lookup order. Each table's four
+macros stand as two stacked pairs, mirror images whose pins face one channel,
+1.08 um apart in a stack, so that a pair reaches 44.3 um below the core edge
+against the base's 42.0 um. About 336 nets leave such a channel (the write
+data, address and write enable that the four macros share, 256 read data
+bits, four chip enables and four clocks) against 205 from a base pair, which
+asks for 6 x 336 / 205 = 9.8 um. The channel is 7.9 um, the widest that keeps
+the row west of the base's north pins (from 141.798 um), since at 9.8 um the
+global route overflowed where those pins' nets crossed the next-hop macro.
+The stacks take a halo of half the channel, so the channels keep no rows, and
+the spare lattice then keeps the base's 28 lattice and 4 unit clusters. The
+placer's target density is 0.56, since the deeper row and wider channels take
+about 400 um2 of rows, and the pads' M7 blockage reaches 0.072 um beyond each
+pad (``flow/config_m128.mk``). Starting utilization is 46.60%.
+
+The grid is the base's. At the 1.2 GHz grade's power (2.2 mW for each
+``fakeram7_128x64``) the static drop was 2.28% on VDD and 2.30% on VSS, at the
+level-1 and level-2 stacks, and with every ``fakeram7_128x64`` at 3 mW it was
+2.97% and 3.00%, so the 2.2 mW figure carries 0.7 points of the 3% limit
+(``runs/035_derivative_floorplan.rst``). The four-way select adds one level to
+the level-1 read data to level-2 address path and to the level-2 read data
+into the label builder. No stage is added, and the macro gates stand at the
+channel mouths below their pins, with the base's macro clock offsets.
