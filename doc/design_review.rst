@@ -1110,9 +1110,11 @@ against stalls and table slots were worked through and held.
      - The counts are corrected, and each channel's width is derived from
        the nets that cross it and from pin access on the macro edges, then
        judged on the global route's overflow map.
-     - release 3.1: the floorplan derivation of the derivative in the
-       specification and the overflow map of its first global route; not
-       yet run
+     - the derivative's floorplan in the specification (Derivative with
+       128-word table macros) and the global routes of
+       ``runs/035_derivative_floorplan.rst``: the nets give 9.8 um, no
+       channel edge overflowed at 9.8 or 7.9 um, and 7.9 um keeps the row west
+       of the north pins
    * - R83
      - The ECO netlist of release 2.4 holds ``CONTROL`` in a spare flop named
        after its cluster, while a fresh synthesis of the patched RTL names it

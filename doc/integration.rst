@@ -431,3 +431,18 @@ The spare flops have D, SI and SE on a tie cell, their clock on the ungated
 every mode, so a pattern generator must treat them as unscanned flops held at
 a known value. The check requires every flop that no chain holds to be
 listed, tied and unloaded.
+
+The derivative
+--------------
+
+The derivative with 128-word table macros takes the base's slot. Its outline,
+signal pins, their layers, shapes, positions and order, and its VDD and VSS
+pads on M7 equal the base's, which ``make check-abstract`` proves on every
+``make signoff``. Its ports, register map, clocks, resets, port budgets and
+constraint files are those of the base, so the chip's clocking, port timing
+and bump pads need no change between the two. Its own hand-off views, which
+hold its own timing models, SPEF and scan chain description (12,409 flops,
+since each table's select register holds two bits), are written by ``make
+PRODUCT=m128 handoff`` to ``build/m128/handoff`` with the same checks. Its
+clock insertion delays and reference registers are those of its own layout
+and are read from its reports, not from the tables above.

@@ -300,6 +300,30 @@ simulation of the 12,407 stitched flops, the four-state reset simulation with
 ``CONTROL`` among its 18 registers, and the idle check (3.0% at both grades)
 passed.
 
+The derivative
+~~~~~~~~~~~~~~
+
+The derivative (``design_m128.json``, ``design_1200_m128.json``) runs the same
+locked testbench on its own wrappers and ``models/fakeram7_128x64.v``, with
+the same runs. Before its layout the function checks of its 909 ps
+configuration passed: every run at 100% throughput and 14 cycles of latency,
+100% of lines and branches, and 29 of 30 and 20 of 20 mutants caught. The
+survivor is the register-port one of the base. One mutant new to the
+derivative was set aside by the sign-off's own rule: the chip enable of
+level-2 macro 3 stuck at 1, which cannot matter, since that macro's clock
+only runs when it is enabled. The reset check passed on its RTL with 18
+registers.
+
+Reads held across stalls, which the four-way select must keep, were counted
+in a scratch copy of the testbench with cover properties, not in the locked
+one. Every run reads all four macros of both tables but ``w4``, which never
+reads level-2 macro 3. Held reads come from the ``table`` runs (both seeds),
+``growth``, ``reset`` and ``registers``, and level-2 macro 3 is read held in
+the ``table`` run alone (3 times). A copy of a wrapper whose select register
+loads on every cycle fails the ``table`` runs of both tables, and
+``growth`` and ``reset`` too for level 1, while ``gaps,access`` and
+``backpressure`` pass, since they hold no read across a stall.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
