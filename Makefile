@@ -19,6 +19,7 @@ $(error PRODUCT is base or m128)
 endif
 export PRODUCT BUILD
 MACROS = $(TABLE_MACRO) fakeram7_256x32 fakeram7_64x28
+export MACRO_MASTERS = $(MACROS)
 
 DESIGN_JSON ?= design$(PRODUCT_SUFFIX).json
 THREADS ?= 8

@@ -3,7 +3,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+foreach macro $::env(MACRO_MASTERS) {
   read_lef $lef_dir/$macro.lef
 }
 foreach file $::env(LIB_FILES) {
