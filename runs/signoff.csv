@@ -56,6 +56,25 @@ mannar_hrw_1200_eco2,setup_slack_ns,0.015348
 mannar_hrw_1200_eco2,synth_cells,32376
 mannar_hrw_1200_eco2,timed_endpoints,51952
 mannar_hrw_1200_eco2,wire_length_um,333976
+mannar_hrw_1200_m128,bench_cycles,5919
+mannar_hrw_1200_m128,bench_idle_end_ns,5404.94
+mannar_hrw_1200_m128,bench_idle_start_ns,3736.95
+mannar_hrw_1200_m128,bench_latency_cycles,14
+mannar_hrw_1200_m128,bench_throughput_pct,100
+mannar_hrw_1200_m128,bench_workload_end_ns,4764.23
+mannar_hrw_1200_m128,bench_workload_start_ns,3746.74
+mannar_hrw_1200_m128,cell_area_um2,7141.39
+mannar_hrw_1200_m128,core_area_um2,20059.1
+mannar_hrw_1200_m128,die_area_um2,20691.8
+mannar_hrw_1200_m128,excepted_endpoints,0
+mannar_hrw_1200_m128,exceptions,2
+mannar_hrw_1200_m128,hold_slack_ns,0.005249
+mannar_hrw_1200_m128,period_ns,0.833
+mannar_hrw_1200_m128,power_mw,62.2329
+mannar_hrw_1200_m128,setup_slack_ns,0.040865
+mannar_hrw_1200_m128,synth_cells,32637
+mannar_hrw_1200_m128,timed_endpoints,52544
+mannar_hrw_1200_m128,wire_length_um,363013
 mannar_hrw_eco2,bench_cycles,5919
 mannar_hrw_eco2,bench_idle_end_ns,5897.48
 mannar_hrw_eco2,bench_idle_start_ns,4077.48
@@ -75,3 +94,22 @@ mannar_hrw_eco2,setup_slack_ns,0.091348
 mannar_hrw_eco2,synth_cells,32376
 mannar_hrw_eco2,timed_endpoints,51952
 mannar_hrw_eco2,wire_length_um,333976
+mannar_hrw_m128,bench_cycles,5919
+mannar_hrw_m128,bench_idle_end_ns,5897.48
+mannar_hrw_m128,bench_idle_start_ns,4077.48
+mannar_hrw_m128,bench_latency_cycles,14
+mannar_hrw_m128,bench_throughput_pct,100
+mannar_hrw_m128,bench_workload_end_ns,5198.38
+mannar_hrw_m128,bench_workload_start_ns,4088.18
+mannar_hrw_m128,cell_area_um2,7141.39
+mannar_hrw_m128,core_area_um2,20059.1
+mannar_hrw_m128,die_area_um2,20691.8
+mannar_hrw_m128,excepted_endpoints,0
+mannar_hrw_m128,exceptions,2
+mannar_hrw_m128,hold_slack_ns,0.005249
+mannar_hrw_m128,period_ns,0.909
+mannar_hrw_m128,power_mw,56.9915
+mannar_hrw_m128,setup_slack_ns,0.116865
+mannar_hrw_m128,synth_cells,32637
+mannar_hrw_m128,timed_endpoints,52544
+mannar_hrw_m128,wire_length_um,363013
