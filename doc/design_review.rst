@@ -1095,9 +1095,10 @@ against stalls and table slots were worked through and held.
        ``fakeram7_128x64`` at 3 mW. A grid change for it stays on M5, M6 and
        V4 to V6 over the macro row, so the M7 straps, pads, feed points and
        the abstract's power pads stay those of the base.
-     - release 3.1: the derivative's early drop run and its 3 mW run, and
-       the sign-off's drop check of both derivative configurations (at most
-       2.8% on each rail); not yet run
+     - the early drop runs of ``runs/035_derivative_floorplan.rst`` (2.30%
+       at 2.2 mW, 3.00% at 3 mW, on the first routed layout) and the
+       sign-off's drop check of both derivative configurations (2.14% and
+       2.34% worst rail, record run on commit b6803d2); no grid change
    * - R82
      - ``fakeram7_128x64`` has 138 signal pins (64 read, 64 write, 7 address,
        write enable, chip enable and clock), not 139, so a channel between

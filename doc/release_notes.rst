@@ -5,18 +5,43 @@ Every release is one commit of the main branch, built from a clean clone by
 ``make signoff THREADS=8`` with an empty ``build/`` and signed off at each
 grade that it names. Its release run is recorded in ``runs/``.
 
-=======  ========  ====================================  ==============================================
-Release  Commit    Release run                           Change
-=======  ========  ====================================  ==============================================
-3.0      b21ae13   ``runs/034_release_3_0.rst``          ``CONTROL`` in the RTL, full-layer layout
-2.4      9e0725a   ``runs/032_release_2_4.rst``          ``CONTROL`` added to release 2.3 in metal
-2.3      1f636d5   ``runs/029_release_2_3.rst``          512 spare cells, drop margin
-2.2      9dd12af   ``runs/026_release_2_2.rst``          clock tree and hold repair rebuilt
-2.1      405219b   ``runs/022_release_2_1.rst``          second speed grade, 1.2 GHz
-2.0      ae234ca   ``runs/018_release_2_0.rst``          new RTL and outline, exact rate rule met
-1.1      7cd2df8   ``runs/013_release_1_1_eco.rst``      admission change by a functional ECO
-1.0      c8e3052   ``runs/011_release_1_0.rst``          first release
-=======  ========  ====================================  ==============================================
+=======  ========  =======================================  ==============================================
+Release  Commit    Release run                              Change
+=======  ========  =======================================  ==============================================
+3.1      b6803d2   ``runs/035_derivative_floorplan.rst``    derivative with 128-word table macros
+3.0      b21ae13   ``runs/034_release_3_0.rst``             ``CONTROL`` in the RTL, full-layer layout
+2.4      9e0725a   ``runs/032_release_2_4.rst``             ``CONTROL`` added to release 2.3 in metal
+2.3      1f636d5   ``runs/029_release_2_3.rst``             512 spare cells, drop margin
+2.2      9dd12af   ``runs/026_release_2_2.rst``             clock tree and hold repair rebuilt
+2.1      405219b   ``runs/022_release_2_1.rst``             second speed grade, 1.2 GHz
+2.0      ae234ca   ``runs/018_release_2_0.rst``             new RTL and outline, exact rate rule met
+1.1      7cd2df8   ``runs/013_release_1_1_eco.rst``         admission change by a functional ECO
+1.0      c8e3052   ``runs/011_release_1_0.rst``             first release
+=======  ========  =======================================  ==============================================
+
+Release 3.1
+-----------
+
+Release 3.1 adds a derivative product, built from the same tree with ``make
+PRODUCT=m128``, for a memory list without ``fakeram_256x64``: its level-1 and
+level-2 tables hold four ``fakeram7_128x64`` each (wrappers in ``rtl/m128``,
+model in ``models/fakeram7_128x64.v``), and everything else is release 3.0's.
+Its configurations are ``mannar_hrw_m128`` and ``mannar_hrw_1200_m128``. The
+base builds as before and its layout equals release 3.0's digest. ``make
+signoff`` builds and signs off both products and holds the derivative's
+abstract to the base's, and ``make ci`` covers both memory lists.
+
+The derivative's sign-off in the working build on commit b6803d2, with
+``--record``::
+
+  SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures against the targets are in the README, and its floorplan, drop
+and first timing runs in ``runs/035_derivative_floorplan.rst``. The
+synthesized derivative has 32,637 cells in the sign-off's count against the
+base's 32,376: four macros and four clock gates more, two more select flops,
+and the wider read selects and bank decode.
 
 Release 3.0
 -----------
@@ -408,13 +433,13 @@ Each was rebuilt with no lock folder beside it (``runs/022_release_2_1.rst``):
 =======  =======  ==============================  =============================================================
 Release  Commit   Command                         Sign-off line of the rebuild
 =======  =======  ==============================  =============================================================
-1.0      c8e3052  ``make signoff THREADS=8``      ``SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock,
+1.0      c8e3052  ``make signoff THREADS=8``      ``SIGN   OFF PASS mannar_hrw: 28 passed; not applicable: lock,
                                                   frozen, antenna, rebuilt, levels, faults``
-1.1      7cd2df8  ``make signoff THREADS=8        ``SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock,
+1.1      7cd2df8  ``make signoff THREADS=8        ``SIGN   OFF PASS mannar_hrw: 28 passed; not applicable: lock,
                   ECO_SIGNOFF_FLAGS=--record``    frozen, antenna, rebuilt, levels, faults``, then
                   (release 1.0 to GDS, then the   ``SIGNOFF OPEN mannar_hrw_eco1 (not signed off): 24 passed;
                   release 1.1 ECO)                open: bench, coverage, mutants, gatesim; not applicable: lock,
                                                   antenna, rebuilt, levels, faults, record``
-2.0      ae234ca  ``make signoff THREADS=8``      ``SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock,
+2.0      ae234ca  ``make signoff THREADS=8``      ``SIGN   OFF PASS mannar_hrw: 28 passed; not applicable: lock,
                                                   frozen, antenna, rebuilt, levels, faults``
 =======  =======  ==============================  =============================================================

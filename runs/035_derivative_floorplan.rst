@@ -124,7 +124,21 @@ their shapes and order, and 12 VDD and 12 VSS pads on M7 (``make PRODUCT=m128
 check-abstract`` against the release 3.0 working build), and a copy of the
 base's with ``s_axis_tvalid`` one track north fails on that pin alone.
 
-Not checked here: the derivative's whole sign-off, its project checks and
-its macro clock offsets, which keep the base's values per wrapper; the
-select and decode logic were left to the placer beside the gates in the
-channel strip, and their paths were not read one by one.
+Sign-off
+--------
+
+``make PRODUCT=m128 signoff-product SIGNOFF_FLAGS=--record`` on commit b6803d2
+in the working build gave::
+
+  SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the drop at 2.14% (VDD) and 2.06% (VSS) at 909 ps and 2.34% and 2.24% at
+833 ps, 57.0 and 62.2 mW, 3,270 hold cells, the registers' mean clock
+arrival at 262.7 ps at SS (midway), the idle ratio 3.2% at both grades and
+12,409 flops through the scan shift simulation. The base rebuilt with the
+two-product flow gave cells, shapes and views equal to ``eco/base_3_0.digest``.
+
+Not checked here: the macro clock offsets keep the base's values per
+wrapper, and the paths through the four-way selects were not read one by
+one, since every class met at both grades.

@@ -543,3 +543,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - 32,376 cells at synthesis, 40,775 placed, 7,102.5 um2, 3,667 hold cells
      - ``034_release_3_0.rst``
+   * - derivative with 128-word table macros: floorplan, drop before timing, sign-off in the working build
+     - b6803d2
+     - both products; derivative RTL to GDS with checks and hand-off; SIGNOFF PASS for mannar_hrw_m128 and mannar_hrw_1200_m128, 28 passed each, with --record
+     - +116.9 at 909 ps, +40.9 at 833 ps, in sign-off
+     - 0
+     - +5.25 at FF in sign-off
+     - 0 (7.9 um channels)
+     - 0 router markers
+     - 32,637 cells at synthesis, 40,983 placed, 7,141.4 um2; drop 2.30% at 2.2 mW, 3.00% at 3 mW
+     - ``035_derivative_floorplan.rst``
