@@ -138,6 +138,9 @@ with the drop at 2.14% (VDD) and 2.06% (VSS) at 909 ps and 2.34% and 2.24% at
 arrival at 262.7 ps at SS (midway), the idle ratio 3.2% at both grades and
 12,409 flops through the scan shift simulation. The base rebuilt with the
 two-product flow gave cells, shapes and views equal to ``eco/base_3_0.digest``.
+The routed layout is ``035_routed_layout.png`` and its floorplan
+``doc/layout_floorplan_m128.png`` (``make PRODUCT=m128 picture-routed
+picture-floorplan``).
 
 Not checked here: the macro clock offsets keep the base's values per
 wrapper, and the paths through the four-way selects were not read one by
