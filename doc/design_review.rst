@@ -1096,7 +1096,8 @@ against stalls and table slots were worked through and held.
        V4 to V6 over the macro row, so the M7 straps, pads, feed points and
        the abstract's power pads stay those of the base.
      - the early drop runs of ``runs/035_derivative_floorplan.rst`` (2.30%
-       at 2.2 mW, 3.00% at 3 mW, on the first routed layout) and the
+       at 2.2 mW, 3.00% at 3 mW, on the first routed layout; 3.05% at 3 mW
+       on the layout kept) and the
        sign-off's drop check of both derivative configurations (2.14% and
        2.34% worst rail, record run on commit b6803d2); no grid change
    * - R82

@@ -875,7 +875,8 @@ pad (``flow/config_m128.mk``). Starting utilization is 46.60%.
 The grid is the base's. At the 1.2 GHz grade's power (2.2 mW for each
 ``fakeram7_128x64``) the static drop was 2.28% on VDD and 2.30% on VSS, at the
 level-1 and level-2 stacks, and with every ``fakeram7_128x64`` at 3 mW it was
-2.97% and 3.00%, so the 2.2 mW figure carries 0.7 points of the 3% limit
+2.97% and 3.00%, and 3.05% on VDD on the floorplan kept, so the 2.2 mW
+figure carries about 0.7 points of the 3% limit
 (``runs/035_derivative_floorplan.rst``). The four-way select adds one level to
 the level-1 read data to level-2 address path and to the level-2 read data
 into the label builder. No stage is added, and the macro gates stand at the

@@ -97,6 +97,10 @@ Macro power          VDD                         VSS                         Tot
                      same macro                  same macro
 ===================  ==========================  ==========================  ===========
 
+The 3 mW run was repeated on the 7.9 um floorplan kept, after its sign-off:
+VDD 3.05% (21.3 mV at ``u_mem_l1/u_macro_0``) and VSS 2.94%, 68.6 mW, so
+there the limit is passed by 0.05 points.
+
 At the limits' power the worst rail is 2.30%, inside the 2.8% goal, so the
 grid is left as the base's. The worst points moved from the maps (release
 3.0: 2.08% VSS at 833 ps) to the level-1 and level-2 stacks. At 3 mW a macro
