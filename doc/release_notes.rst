@@ -8,7 +8,7 @@ grade that it names. Its release run is recorded in ``runs/``.
 =======  ========  =======================================  ==============================================
 Release  Commit    Release run                              Change
 =======  ========  =======================================  ==============================================
-3.1      b6803d2   ``runs/035_derivative_floorplan.rst``    derivative with 128-word table macros
+3.1      b6803d2   ``runs/036_release_3_1.rst``             derivative with 128-word table macros
 3.0      b21ae13   ``runs/034_release_3_0.rst``             ``CONTROL`` in the RTL, full-layer layout
 2.4      9e0725a   ``runs/032_release_2_4.rst``             ``CONTROL`` added to release 2.3 in metal
 2.3      1f636d5   ``runs/029_release_2_3.rst``             512 spare cells, drop margin
@@ -37,8 +37,13 @@ The derivative's sign-off in the working build on commit b6803d2, with
   SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Its figures against the targets are in the README, and its floorplan, drop
-and first timing runs in ``runs/035_derivative_floorplan.rst``. The
+``make signoff THREADS=8`` from a clean clone beside the lock folder, with an
+empty ``build/``, then built both products and gave SIGNOFF PASS for all four
+configurations, 29 passed each, with the records compared and the
+derivative's abstract equal to the base's, in 87.4 minutes
+(``runs/036_release_3_1.rst``). Its figures against the targets are in the
+README, and its floorplan, drop and first timing runs in
+``runs/035_derivative_floorplan.rst``. The
 synthesized derivative has 32,637 cells in the sign-off's count against the
 base's 32,376: four macros and four clock gates more, two more select flops,
 and the wider read selects and bank decode.

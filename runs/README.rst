@@ -553,3 +553,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers
      - 32,637 cells at synthesis, 40,983 placed, 7,141.4 um2; drop 2.30% at 2.2 mW, 3.00% at 3 mW
      - ``035_derivative_floorplan.rst``
+   * - release 3.1 (release run from a clean clone, both products)
+     - b6803d2
+     - both products to GDS with checks, hand-off views and digests; SIGNOFF PASS for all four configurations, 29 passed each; abstracts equal; base digest equal to release 3.0's
+     - +119.6 / +43.6 (base), +116.9 / +40.9 (derivative), in sign-off
+     - 0
+     - +4.70 (base), +5.25 (derivative) at FF in sign-off
+     - 0
+     - 0 router markers, 0 DRC beyond a stock block's
+     - as runs 034 and 035
+     - ``036_release_3_1.rst``
