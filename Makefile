@@ -77,7 +77,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: bench-cases metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
+.PHONY: metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -508,23 +508,11 @@ $(METAL_SYNTH_DIR)/netlist.v: RTL = $(METAL_RTL)
 $(METAL_SYNTH_DIR)/netlist.v: $(STAMP_DIR)/metal_synth.sha $(METAL_SRC)/.built $(PLATFORM_DIR)/lef
 	$(synthesize)
 
-# The testbench reads its cases from build/eco2/src/tests/cases/, where release 2.4 kept those of
-# its patched copy, and the locked testbench keeps that path. The committed cases are copied there
-# before every run of the testbench, and the design descriptions name that folder.
-BENCH_CASES = build/eco2/src/tests/cases
-# Each file is copied under another name and renamed, so that a bench that runs beside the copy
-# reads either the old file or the new one.
-bench-cases:
-	mkdir -p $(BENCH_CASES)
-	for file in tests/cases/*.hex; do \
-	  cp $$file $(BENCH_CASES)/.$$(basename $$file) && mv $(BENCH_CASES)/.$$(basename $$file) $(BENCH_CASES)/$$(basename $$file); \
-	done
-
 # continuous integration: sign-off's lock check and the design descriptions of both grades, the
 # function checks of sign-off at the 1.1 GHz grade on the sources and, with a metal revision, on
 # its patched copy, then the flow's part at both grades
 SIGNOFF_FUNCTION = design,bench,coverage,mutants
-ci-function: bench-cases
+ci-function:
 	python3 model/hrw_model.py --self-test
 	mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j 4 --out build/signoff/function$(PRODUCT_SUFFIX) \
@@ -543,7 +531,7 @@ ci-flow: check-floorplan early equiv
 # CI covers both memory lists. The function checks run beside the flow's part, which keeps CI
 # within 20 minutes. Each product's flow runs with one job, since its stages must not start side
 # by side, and the two products' flows run one after the other.
-ci: bench-cases
+ci:
 	$(MAKE) PRODUCT=base lock check-design-grades
 	$(MAKE) PRODUCT=m128 lock check-design-grades
 	$(MAKE) PRODUCT=base ci-function & job=$$!; \
@@ -571,7 +559,7 @@ signoff:
 
 # one product alone (PRODUCT=base or m128): layout to GDS, the project's own checks, the hand-off
 # views, the spare report and base digest, then the command on the one layout at each grade
-signoff-product: gds check-layers handoff check-design-grades spare-report base-digest bench-cases
+signoff-product: gds check-layers handoff check-design-grades spare-report base-digest
 	$(MAKE) checks
 	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
@@ -700,7 +688,7 @@ $(HANDOFF_DIR)/%.spef: $(HANDOFF_DIR)/MANIFEST
 # idle power and port-register arrival at each grade's clocks
 check-power: $(addprefix check-power-,$(GRADES))
 
-$(addprefix check-power-,$(GRADES)): check-power-%: check-netlist $(KIT_MODELS) $(CHECK_SPEF) bench-cases
+$(addprefix check-power-,$(GRADES)): check-power-%: check-netlist $(KIT_MODELS) $(CHECK_SPEF)
 	python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --layout $(CHECK_LAYOUT) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  $(if $(filter-out %/3_place.def,$(CHECK_LAYOUT)),--propagated) --bench $(BENCH) --models $(CELL_MODELS) \
 	  --libs $(TYPICAL_LIBS) --corner "typical (TT)" --sdc constraints/$(TOP)_$(GRADE_MODE_$*).sdc \
@@ -722,7 +710,7 @@ $(addprefix check-arrival-,$(GRADES)): check-arrival-%: $(TREE_SPEF)
 # the full-rate mix of growing and non-growing frames, which must also fail on a copy of the RTL
 # whose stages advance as one, close no empty slot and whose output FIFO stores no lag
 MIX_CHECK = python3 checks/rate_mix.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
-check-mix: $(KIT_MODELS) bench-cases
+check-mix: $(KIT_MODELS)
 	mkdir -p $(CHECK_DIR)/mix_bad_rtl
 	for file in $(RTL); do sed -f tests/cases/mix_bad.sed $$file > $(CHECK_DIR)/mix_bad_rtl/$$(basename $$file); done
 	! $(MIX_CHECK) --design $(addprefix $(CHECK_DIR)/mix_bad_rtl/,$(notdir $(RTL))) --name broken \
@@ -733,7 +721,7 @@ check-mix: $(KIT_MODELS) bench-cases
 # the model's own copy of the rate rule and latency bound judges the testbench's trace, and must
 # disagree with a trace whose first rate line is changed
 RATE_TRACE = python3 checks/rate_trace.py --models $(CELL_MODELS) --bench $(BENCH) --simulator "$(SIMULATE)"
-check-rate-trace: $(KIT_MODELS) bench-cases
+check-rate-trace: $(KIT_MODELS)
 	python3 model/hrw_model.py --self-test
 	$(RATE_TRACE) --design $(RTL) --work $(CHECK_DIR)/rate_trace
 	sed -f tests/cases/rate_trace_bad.sed $(CHECK_DIR)/rate_trace/w4.log > $(CHECK_DIR)/rate_trace_bad.log

@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 1,
     "plusargs": [

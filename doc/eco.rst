@@ -39,11 +39,10 @@ of the patched testbench on the revision's netlist. With a revision in place, ``
 in ``eco/`` the stages have nothing to do, and in release 3.0 none of them
 has run, since the release carries no revision.
 
-The testbench reads its cases from ``build/eco2/src/tests/cases/``, the
-folder of release 2.4's patched copy, and the base's ``bench-cases`` target
-copies the committed cases there. A revision whose patches change the cases
-must therefore also point the testbench's ``CASE_DIRECTORY`` at
-``build/metal/src/tests/cases/``, where ``metal-sources`` writes them.
+The testbench reads its cases from ``tests/cases/``. A revision whose
+patches change the cases must therefore also point the patched testbench's
+``CASE_DIRECTORY`` at ``build/metal/src/tests/cases/``, where
+``metal-sources`` writes them.
 
 Stages
 ------

@@ -5,11 +5,8 @@ The design is verified at the top level by one self-checking testbench,
 ``tb/mannar_hrw_tb.sv``, written from the specification and the interface
 specification. Expected frames, TUSER values and counters come from the
 reference model ``model/hrw_model.py`` through the case generator
-``tests/gen_cases.py``, which writes ``tests/cases/``. The testbench reads them
-from ``build/eco2/src/tests/cases/``, the folder of release 2.4's patched copy,
-which the locked testbench keeps, so ``make bench-cases`` copies them there
-before every run and the design descriptions name that folder. Without the
-copy every run fails on its first register read. The testbench loads the
+``tests/gen_cases.py``, which writes ``tests/cases/``, where the testbench
+reads them and which the design descriptions name. The testbench loads the
 tables through the register port, drives frames with random stalls on both
 streams where a run asks for them, compares every output beat byte for byte
 within TKEEP, reads the counters, and checks the AXI4-Stream rules at the

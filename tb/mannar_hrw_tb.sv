@@ -195,7 +195,7 @@ module mannar_hrw_tb;
   );
 
   // cases
-  localparam string CASE_DIRECTORY = "build/eco2/src/tests/cases/";
+  localparam string CASE_DIRECTORY = "tests/cases/";
   string test_name = "workload";
   string case_set = "";
   int seed = 1;
