@@ -53,10 +53,10 @@ define recover_power
 endef
 
 # hold repair on a routed database at both corners in one mode (4: name, 5: constraints,
-# 6: margin in ps), with its own incremental route
+# 6: margin in ps, 7: the database's parasitics), with its own incremental route
 define hold_eco
 	@echo "laypnr: hold ECO of $(1), $(4) mode"
-	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(5) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) OUTPUT_ODB=$(2) SDC_FILE=$(5) SPEF_FILE=$(7) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	  ECO_MODE=$(4) ECO_HOLD_MARGIN=$(6) ECO_DRC_REPORT=$(3:.log=.drc) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eco_hold.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@grep -h '^eco:\|Number of violations' $(3)
@@ -109,4 +109,14 @@ define report_classes
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_classes.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@grep -q '^class: register port, axil_clk registers' $(3) || { echo "classes: $(3) is incomplete"; exit 1; }
 	@grep -H '^worst slack' $(3)
+endef
+
+# the flow's slack of a routed database beside the sign-off's (flow/correlation.tcl; 3: the
+# database's parasitics, 4: the table written)
+define correlation_table
+	@echo "laypnr: slack of $(1) under $(2) for the correlation with sign-off"
+	@PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(1) SDC_FILE=$(2) SPEF_FILE=$(3) CORRELATION_FILE=$(4) SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	  FAST_LIB_FILES="$(FAST_LIBS)" $(LAYPNR) -exit -no_init -threads $(THREADS) flow/correlation.tcl > $(4).log 2>&1 \
+	  || { tail -20 $(4).log; exit 1; }
+	@grep -h '^eco timing:' $(4).log
 endef
