@@ -77,7 +77,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
+.PHONY: correlation metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -91,7 +91,8 @@ STAMP_cts = $(FLOW_CONFIG) flow/pre_cts.tcl flow/post_cts.tcl flow/gate_sizing.t
   constraints/mannar_hrw_ports.sdc tools/flow.mk
 STAMP_grt = $(FLOW_CONFIG) flow/fastroute.tcl flow/pre_grt.tcl tools/flow.mk
 STAMP_route = $(FLOW_CONFIG) flow/report_corners.tcl tools/flow.mk
-STAMP_eco = flow/eco_hold.tcl $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc tools/flow.mk
+STAMP_eco = flow/eco_hold.tcl flow/eco_timing.tcl flow/extract_spef.tcl $(FLOW_SDC) $(MODE_SDC) constraints/mannar_hrw_ports.sdc \
+  tools/flow.mk
 STAMP_gds = $(FLOW_CONFIG) tools/flow.mk
 STAMP_handoff = flow/write_views.tcl flow/write_constraints.tcl flow/stack_trim.py flow/scan_description.py $(MODE_SDC) \
   constraints/mannar_hrw_ports.sdc tools/handoff.mk
@@ -184,23 +185,35 @@ $(LAYOUT_DIR)/5_route.def: $(STAMP_DIR)/route.sha $(LAYOUT_DIR)/5_1_grt.def
 	mv $@.new $@
 	$(call write_status,detailed route,$(REPORT_DIR)/5_route.func.rpt)
 
-# hold ECO on the routed database on extracted wires, in the functional mode and then in scan
-# shift, which the final stage then takes as its route; inputs are repaired ECO_INPUT_HOLD_OFFSET ps
-# harder, since the reference register of the port budgets differs from the one that sign-off takes,
-# macro data inputs ECO_MACRO_HOLD_OFFSET ps harder, and no delay cell takes setup slack below
-# ECO_SETUP_MARGIN ps at SS (flow/eco_hold.tcl gives the reasons)
-ECO_HOLD_MARGIN_FUNC = 6.5
-ECO_HOLD_MARGIN_SCAN = 6.5
-export ECO_INPUT_HOLD_OFFSET = 12
-export ECO_MACRO_HOLD_OFFSET = 6
+# parasitics of a routed layout's DEF by the sign-off's extraction (flow/extract_spef.tcl), with
+# OpenROAD's extractor and the kit's rules
+LAYOUT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef $(TABLE_MACRO).lef fakeram7_256x32.lef fakeram7_64x28.lef)
+EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+define extract_spef
+	@echo "openroad: parasitics of $(1)"
+	@LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACTION_RULES=$(EXTRACTION_RULES) SPEF_FILE=$(2) \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract_spef.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@test -s $(2)
+endef
+
+# hold ECO on the routed database, in the functional mode and then in scan shift, which the final
+# stage then takes as its route. Each pass times the layout on the sign-off's extraction of it, with
+# the port budgets counted from the registers that sign-off takes at each corner, and no delay cell
+# takes setup slack below ECO_SETUP_MARGIN ps at SS (flow/eco_hold.tcl gives the reasons).
+ECO_HOLD_MARGIN_FUNC = 5.8
+ECO_HOLD_MARGIN_SCAN = 5.8
 export ECO_SETUP_MARGIN = 20
-STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN) $(ECO_INPUT_HOLD_OFFSET) $(ECO_MACRO_HOLD_OFFSET) \
-  $(ECO_SETUP_MARGIN)
+STAMP_SETTINGS_eco = $(ECO_HOLD_MARGIN_FUNC) $(ECO_HOLD_MARGIN_SCAN) $(ECO_SETUP_MARGIN) $(EXTRACTION_RULES)
 eco: $(LAYOUT_DIR)/5_eco.def
 $(LAYOUT_DIR)/5_eco.def: $(STAMP_DIR)/eco.sha $(LAYOUT_DIR)/5_route.def
 	rm -f $(LAYOUT_DIR)/5_eco.* $(LAYOUT_DIR)/6_*
-	$(call hold_eco,$(RESULTS)/5_route_routed.odb,$(RESULTS)/5_eco_func.odb,$(REPORT_DIR)/5_eco.func.log,func,$(FLOW_SDC),$(ECO_HOLD_MARGIN_FUNC))
-	$(call hold_eco,$(RESULTS)/5_eco_func.odb,$(RESULTS)/5_route.odb,$(REPORT_DIR)/5_eco.scan.log,scan,constraints/mannar_hrw_scan.sdc,$(ECO_HOLD_MARGIN_SCAN))
+	$(call extract_spef,$(LAYOUT_DIR)/5_route.def,$(REPORT_DIR)/5_eco.func.spef)
+	$(call hold_eco,$(RESULTS)/5_route_routed.odb,$(RESULTS)/5_eco_func.odb,$(REPORT_DIR)/5_eco.func.log,func,$(FLOW_SDC),$(ECO_HOLD_MARGIN_FUNC),$(REPORT_DIR)/5_eco.func.spef)
+	$(call write_def,$(RESULTS)/5_eco_func.odb,$(REPORT_DIR)/5_eco_func.def)
+	$(call extract_spef,$(REPORT_DIR)/5_eco_func.def,$(REPORT_DIR)/5_eco.scan.spef)
+	$(call hold_eco,$(RESULTS)/5_eco_func.odb,$(RESULTS)/5_route.odb,$(REPORT_DIR)/5_eco.scan.log,scan,constraints/mannar_hrw_scan.sdc,$(ECO_HOLD_MARGIN_SCAN),$(REPORT_DIR)/5_eco.scan.spef)
+	rm -f $(REPORT_DIR)/5_eco.func.spef $(REPORT_DIR)/5_eco.scan.spef $(REPORT_DIR)/5_eco_func.def
 	$(call write_def,$(RESULTS)/5_route.odb,$@.new)
 	$(call report_corners,$(RESULTS)/5_route.odb,$(CLOSING_SDC),extracted,$(REPORT_DIR)/5_eco.func.rpt)
 	$(call report_corners,$(RESULTS)/5_route.odb,constraints/mannar_hrw_scan.sdc,extracted,$(REPORT_DIR)/5_eco.scan.rpt)
@@ -383,11 +396,14 @@ early: $(LAYOUT_DIR)/3_place.def
 sources: $(LAYOUT_DIR)/2_floorplan.def
 	python3 flow/bump_lattice.py --def $< --config flow/config.mk --output signoff/mannar_hrw.sources.toml
 
-# hold cells after the clock tree and in the final layout, by the path that each one delays
+# hold cells after the clock tree and in the final layout, by the path that each one delays; the
+# stage clock groups come from the flow's settings
+CLOCK_STAGE_GROUPS := $(shell sed -n '/^export CLOCK_STAGE_GROUPS = /,/[^\\]$$/p' flow/config.mk | sed 's/^export CLOCK_STAGE_GROUPS = //; s/\\$$//')
 hold-cells: $(LAYOUT_DIR)/6_final.gds
 	mkdir -p $(REPORT_DIR)
+	test -n "$(CLOCK_STAGE_GROUPS)"
 	$(foreach stage,4_cts 6_final,python3 flow/hold_cells.py --def $(LAYOUT_DIR)/$(stage).def --lef-dir $(PLATFORM_DIR)/lef \
-	  > $(REPORT_DIR)/hold_cells.$(stage).rpt$(newline))
+	  --stage-groups $(CLOCK_STAGE_GROUPS) > $(REPORT_DIR)/hold_cells.$(stage).rpt$(newline))
 	cat $(REPORT_DIR)/hold_cells.4_cts.rpt $(REPORT_DIR)/hold_cells.6_final.rpt
 
 # spare cells of the final layout by cluster and type (spares.rpt), and one line per spare cell
@@ -561,7 +577,32 @@ signoff:
 # views, the spare report and base digest, then the command on the one layout at each grade
 signoff-product: gds check-layers handoff check-design-grades spare-report base-digest
 	$(MAKE) checks
-	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
+	status=0; \
+	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS) || status=1; \
+	$(MAKE) correlation || status=1; \
+	exit $$status
+
+# The flow's slack beside the sign-off's on the final layout at each grade (flow/correlation.py),
+# from the tables of the sign-off run; the hold ECO times the layout this way. A copy of the
+# 1.1 GHz grade's FF table with one macro data input's slack 5 ps lower must fail on that class.
+# The flow's delay calculation read the long paths into the macro data inputs up to 1.24 ps
+# slower than the sign-off on the release 3.0 layout, on paths with about 100 ps of hold slack.
+CORRELATION_LIMITS = --limit "macro data inputs, hold at FF=1.5"
+correlation_signoff = build/signoff/$(basename $(notdir $(GRADE_CONFIG_$(1))))/timing/func
+correlation: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(REPORT_DIR)
+	$(call extract_spef,$(LAYOUT_DIR)/6_final.def,$(REPORT_DIR)/correlation.spef)
+	$(foreach grade,$(GRADES),$(call correlation_table,$(RESULTS)/6_final.odb,constraints/mannar_hrw_$(GRADE_MODE_$(grade)).sdc,$(REPORT_DIR)/correlation.spef,$(REPORT_DIR)/correlation_$(grade).tsv)$(newline))
+	awk -f tests/cases/correlation_bad.awk $(call correlation_signoff,1100)/FF/sta.tsv > $(REPORT_DIR)/correlation_bad.tsv
+	! python3 flow/correlation.py --flow $(REPORT_DIR)/correlation_1100.tsv --signoff-fast $(REPORT_DIR)/correlation_bad.tsv \
+	  --signoff-slow $(call correlation_signoff,1100)/SS/sta.tsv $(CORRELATION_LIMITS) > $(REPORT_DIR)/correlation_bad.rpt
+	grep -c '^FAIL' $(REPORT_DIR)/correlation_bad.rpt | grep -qx 1
+	grep '^FAIL  macro data inputs, hold at FF' $(REPORT_DIR)/correlation_bad.rpt
+	rm -f $(REPORT_DIR)/correlation.spef $(REPORT_DIR)/correlation_bad.tsv
+	status=0; $(foreach grade,$(GRADES),python3 flow/correlation.py --flow $(REPORT_DIR)/correlation_$(grade).tsv \
+	  --signoff-fast $(call correlation_signoff,$(grade))/FF/sta.tsv --signoff-slow $(call correlation_signoff,$(grade))/SS/sta.tsv \
+	  $(CORRELATION_LIMITS) > $(REPORT_DIR)/correlation_$(grade).rpt || status=1; ) \
+	cat $(foreach grade,$(GRADES),$(REPORT_DIR)/correlation_$(grade).rpt); exit $$status
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv$(PRODUCT_SUFFIX) $(METAL_DIR) \
@@ -747,8 +788,7 @@ METAL_DIGEST = eco/base_3_0.digest
 METAL_FLOP_CLUSTER = spare_regport
 METAL_TOP_LAYER = M4
 METAL_SPARES = INVx2 BUFx4 NAND2xp5 NOR2xp33 AOI22xp5 OAI22xp5 XNOR2xp5 AND2x2 OR2x2
-METAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef $(TABLE_MACRO).lef fakeram7_256x32.lef fakeram7_64x28.lef)
+METAL_LEFS = $(LAYOUT_LEFS)
 
 # the rebuilt base layout must be the released one
 metal-start: $(METAL_DIR)/start.log

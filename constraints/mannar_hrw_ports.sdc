@@ -33,3 +33,15 @@ set scan_enable [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set axil_reference [at_mean_arrival axil_clk]
+# A session with both corners loaded takes one register for both. The flow's hold ECO, which
+# checks hold at FF and setup at SS, names in ::port_references the register that a session of
+# that corner alone takes (clock, then setup and hold), and the minimum delays count from the
+# hold one. Elsewhere both are the register above.
+set core_hold_reference $core_reference
+set axil_hold_reference $axil_reference
+if {[info exists ::port_references]} {
+  set core_reference [dict get $::port_references core_clk setup]
+  set core_hold_reference [dict get $::port_references core_clk hold]
+  set axil_reference [dict get $::port_references axil_clk setup]
+  set axil_hold_reference [dict get $::port_references axil_clk hold]
+}

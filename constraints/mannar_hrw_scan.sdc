@@ -15,13 +15,13 @@ source constraints/mannar_hrw_ports.sdc
 
 # every port has 40% of the period
 set budget [expr {0.4 * $scan_period}]
-foreach {reference ports} [list $core_reference [concat $packet_in $packet_out_ready $core_scan_in] \
-                                $axil_reference [concat $register_in $axil_scan_in]] {
+foreach {reference hold_reference ports} [list $core_reference $core_hold_reference [concat $packet_in $packet_out_ready $core_scan_in] \
+                                $axil_reference $axil_hold_reference [concat $register_in $axil_scan_in]] {
   set_input_delay {*}$reference -max $budget $ports
-  set_input_delay {*}$reference -min 0 $ports
+  set_input_delay {*}$hold_reference -min 0 $ports
 }
-foreach {reference ports} [list $core_reference [concat $packet_in_ready $packet_out $core_scan_out] \
-                                $axil_reference [concat $register_out $axil_scan_out]] {
+foreach {reference hold_reference ports} [list $core_reference $core_hold_reference [concat $packet_in_ready $packet_out $core_scan_out] \
+                                $axil_reference $axil_hold_reference [concat $register_out $axil_scan_out]] {
   set_output_delay {*}$reference -max $budget $ports
-  set_output_delay {*}$reference -min 0 $ports
+  set_output_delay {*}$hold_reference -min 0 $ports
 }

@@ -83,8 +83,16 @@ export SPARE_UNITS = regport:u_axil,u_regs walker:u_walker builder:u_builder out
 
 # clock tree; repair waits for post_cts.tcl, which reads the constraints again against the built tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
-export CLOCK_STAGE_GATES = u_input/u_gate_head u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 u_gate_stage5 \
-  u_shift/u_gate_stage6 u_shift/u_gate_frame u_shift/u_gate_main
+export CLOCK_STAGE_GROUPS = u_input/u_gate_head+u_input/u_gate_skid u_gate_stage1 u_gate_stage2 u_gate_stage3 u_gate_stage4 \
+  u_gate_stage5 u_shift/u_gate_stage6+u_shift/u_gate_frame+u_shift/u_gate_main
+export CLOCK_STAGE_GATES = $(subst +, ,$(CLOCK_STAGE_GROUPS))
+# Stage clock order (Mannar-HRW specification, Stage clock order), in ps at SS: each copy group
+# is asked of the tree builder its step earlier than the group ahead of it; the head this much
+# more, the builder's largest late error on the release 3.0 placement, so that no group stands
+# later than its plan; every other core_clk register at the head's level less the head's extra
+export STAGE_CLOCK_STEPS = 6 6 6 6 6 6
+export STAGE_CLOCK_HEAD = 4
+export STAGE_CLOCK_OTHERS = 0
 export POST_CTS_TCL = flow/post_cts.tcl
 export FLOW_SDC = constraints/mannar_hrw_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,8 +101,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 9 ps worst residue), so a leaf of 36 sinks in a 50 um cluster gives 45.4 ps, 54.4 ps with the
 # worst residue.
 export CLOCK_SLEW_TARGET = 54
+# The skew limit counts the stage clock order's span of 40 ps on top of the tree's own 20 ps: held
+# to 20 ps, the builder added about 400 buffers on the release 3.0 and 3.2 placements.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_size 36 -sink_clustering_max_diameter 50 -max_skew 20 -max_slew $(CLOCK_SLEW_TARGET)
+  -sink_clustering_size 36 -sink_clustering_max_diameter 50 -max_skew 60 -max_slew $(CLOCK_SLEW_TARGET) -latency_as_skew
 
 # macro clock arrival after the register mean, in ps late at the slow corner, per memory wrapper:
 # the release 2.1 routed layout's worst setup slack into each wrapper's macros at 833 ps, less
@@ -103,7 +113,9 @@ export MACRO_CLOCK_OFFSET = u_mem_l1 25 u_mem_l2 60 u_mem_maps 0 u_mem_nh 15
 
 # repair margins, in ps; the fakeram inputs ask about 50 ps of hold
 export SETUP_SLACK_MARGIN = 0
+export REPAIR_SETUP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
+export GRT_HOLD_MARGIN = 0
 
 # global and detailed routing, on M2 to M7
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_grt.tcl

@@ -1,37 +1,12 @@
 # Hold on the routed database in one mode; the flow runs it for the functional mode and then for
 # scan shift. Both corners are loaded, so that a delay cell added for hold at FF never takes
-# the setup slack of the path at SS.
-define_corners slow fast
-foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
-foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
-read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# The port budgets count from the register nearest the mean clock arrival, which this session
-# picks over both corners and among the macros too, while sign-off picks it at FF alone and
-# without them. On the release 2.3 layout the register taken here saw the clock 11.2 ps later at
-# FF than the one that sign-off took, so the inputs' hold is repaired here against data that
-# arrives ECO_INPUT_HOLD_OFFSET ps earlier than the constraints give.
-set offset [expr {-$::env(ECO_INPUT_HOLD_OFFSET)}]
-set_input_delay {*}$core_reference -min $offset [concat $packet_in $packet_out_ready $core_scan_in]
-set_input_delay {*}$axil_reference -min $offset [concat $register_in $axil_scan_in]
-
-# Sign-off gives the long hold paths into the macro data inputs about 4% less delay at FF than
-# this session does (release 3.0: 1.8 ps where this session saw 7.6 ps, through a path of 110 ps),
-# so the macro clock pins are repaired against ECO_MACRO_HOLD_OFFSET ps more than the
-# constraints' 8 ps of hold uncertainty.
-set macro_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macro_clocks [get_pins [$inst getName]/clk] }
-}
-set_clock_uncertainty -hold [expr {8 + $::env(ECO_MACRO_HOLD_OFFSET)}] $macro_clocks
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the setup slack of the path at SS. The timing is that of flow/eco_timing.tcl: the sign-off's
+# extraction, and the port budgets counted from the registers that the sign-off takes at each
+# corner (flow/correlation.py compares the two on the routed layout).
+source flow/eco_timing.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 
-extract_parasitics -for_timing -ext_model_file $rules
 puts "eco: $::env(ECO_MODE) mode, before, worst hold [format %.2f [worst_slack -min]] ps, worst setup [format %.2f [worst_slack -max]] ps"
 
 # fillers out, keeping their masters for the refill
@@ -69,6 +44,7 @@ filler_placement [dict keys $fill_masters]
 global_connect
 check_placement
 
+# the router's own extraction, for this line alone
 extract_parasitics -for_timing -ext_model_file $rules
-puts "eco: $::env(ECO_MODE) mode, after, worst hold [format %.2f [worst_slack -min]] ps, worst setup [format %.2f [worst_slack -max]] ps"
+puts "eco: $::env(ECO_MODE) mode, after (the router's extraction), worst hold [format %.2f [worst_slack -min]] ps, worst setup [format %.2f [worst_slack -max]] ps"
 write_db $::env(OUTPUT_ODB)

@@ -22,6 +22,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   # the macro gates stand fixed in the gaps beside their macros' pins, which fit no larger cell
   if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "FIXED"} continue
+  # a held gate keeps its size: the stage gates keep the size that the tree was built with
+  if {[$inst isDoNotTouch]} {
+    lappend gates [get_cells [$inst getName]]
+    dict incr sizes "[[$inst getMaster] getName] held"
+    continue
+  }
   foreach master $gate_masters {
     replace_cell [get_cells [$inst getName]] $master
     if {[worst_load_slew $inst] <= $::env(CLOCK_SLEW_TARGET)} break

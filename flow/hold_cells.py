@@ -8,8 +8,8 @@ from pathlib import Path
 BUFFERS = re.compile(r"(CK)?(BUF|INV)|HB")
 HOLD_CELL = re.compile(r"hold\d+$")
 CLASSES = ("scan link inside a gate group", "scan link between gate groups", "scan link from a scan_in port",
-           "scan link and functional path", "functional path", "macro input")
-SCAN, SHARED, FUNCTIONAL, MACRO = CLASSES[:3], CLASSES[3], CLASSES[4], CLASSES[5]
+           "scan link and functional path", "functional path", "macro input", "copy between stage groups")
+SCAN, SHARED, FUNCTIONAL, MACRO, STAGE_COPY = CLASSES[:3], CLASSES[3], CLASSES[4], CLASSES[5], CLASSES[6]
 
 
 def plain(name):
@@ -109,17 +109,17 @@ def launch_kind(layout, group, cell, loads):
     for _ in range(1000):
         terms = layout.nets.get(net, [])
         if any(inst == "PIN" for inst, pin in terms):
-            return LAUNCHES[2]
+            return LAUNCHES[2], None
         drivers = [inst for inst, pin in terms if pin in ("Y", "Q", "QN")]
         if len(drivers) != 1:
-            return LAUNCHES[3]
+            return LAUNCHES[3], None
         if layout.master(drivers[0]).startswith("SDF"):
             same = any(group.get(load) == group.get(drivers[0]) for load in loads)
-            return LAUNCHES[0] if same else LAUNCHES[1]
+            return (LAUNCHES[0] if same else LAUNCHES[1]), drivers[0]
         if not layout.is_buffer(drivers[0]):
-            return LAUNCHES[3]
+            return LAUNCHES[3], None
         net = layout.net_of.get((drivers[0], "A"))
-    return LAUNCHES[3]
+    return LAUNCHES[3], None
 
 
 def lef_areas(folder):
@@ -148,11 +148,22 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "axil_clk"])
+    parser.add_argument("--stage-groups", nargs="*", default=[],
+                        help="the stage clock groups in pipeline order, each its gates' paths joined by '+'")
     args = parser.parse_args()
 
     layout = Layout(args.layout)
     areas = lef_areas(args.lef_dir)
     group = gate_groups(layout, args.clocks)
+    # stage group of each clock gate instance, by the gate's path in the RTL
+    stage_of = {}
+    for index, members in enumerate(args.stage_groups):
+        for gate in members.split("+"):
+            found = [inst for inst in set(group.values()) if inst.rsplit("/", 1)[0] == gate]
+            if len(found) != 1:
+                print(f"hold cells: stage gate {gate} matches {len(found)} clock gates")
+                return 1
+            stage_of[found[0]] = index
     flops = [inst for inst, master in layout.components.items() if master.startswith("SDF")]
     if not flops or len(group) != len(flops):
         print(f"hold cells: {len(group)} of {len(flops)} scan flops traced to a clock gate or clock port")
@@ -189,7 +200,13 @@ def main():
             kind = FUNCTIONAL if kinds else "no load"
         if kind == FUNCTIONAL:
             unit = Counter(load.split("/")[0] for load in unit_loads).most_common(1)
-            units[unit[0][0] if unit else "port or gate"][launch_kind(layout, group, inst, unit_loads)] += 1
+            launch, driver = launch_kind(layout, group, inst, unit_loads)
+            units[unit[0][0] if unit else "port or gate"][launch] += 1
+            # a functional cell whose path runs from one stage group's flop to another's
+            launch_stage = stage_of.get(group.get(driver)) if driver else None
+            load_stages = {stage_of.get(group.get(load)) for load in unit_loads}
+            if launch_stage is not None and load_stages and None not in load_stages and launch_stage not in load_stages:
+                kind = STAGE_COPY
         master = layout.master(inst)
         count[kind] += 1
         area[kind] += areas.get(master, 0.0)

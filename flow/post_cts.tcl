@@ -4,6 +4,10 @@ foreach {term net} $::macro_clock_pins {
 }
 puts "macro clocks: [expr {[llength $::macro_clock_pins] / 2}] clock pins back on their gates"
 
+# the stage gates keep the size that the tree was built with
+source flow/stage_order.tcl
+foreach cell [::stage_order::gate_cells $::env(CLOCK_STAGE_GATES)] { $cell setDoNotTouch 1 }
+
 # latencies of the built trees
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
@@ -48,11 +52,21 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the stage clock order before any repair, each group's arrival against its plan and each copy's
+# hold slack at FF; the flow stops where a group stands later than its plan. The stage trees are
+# then held, so that no repair clones, resizes or moves them.
+set late [::stage_order::report $::env(REPORTS_DIR)/4_stage_order.rpt $::env(HOLD_SLACK_MARGIN)]
+if {$late} { error "stage clocks: $late groups stand later than their plan" }
+::stage_order::hold
+
 # Hold repair may use the kit's delay cells, which the platform bars with the other weak cells.
 # One of them replaces a string of small buffers on the scan links.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
-# setup at the slow corner and hold at the fast one, against the propagated trees
+# setup at the slow corner and hold at the fast one, against the propagated trees; setup is
+# repaired to REPAIR_SETUP_MARGIN ps here and after global routing, since the stage clock order
+# takes a step and the groups' own skew from the paths between stage groups
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # the repair may move a held gate off a sagging rail, so the gates are legalized with the rest

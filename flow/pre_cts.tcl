@@ -52,3 +52,9 @@ $buffer setPlacementStatus PLACED
 detailed_placement
 global_connect
 puts "stage clocks: stage_clock_buffer over [llength $gates] gates"
+
+# Stage clock order (flow/stage_order.tcl): the registers of each copy group get a clock latency,
+# which the builder builds as skew below the stage buffer, the head latest and each later group
+# earlier by a step. The stage gates keep the size that the builder gives them.
+source flow/stage_order.tcl
+::stage_order::ask_latencies

@@ -130,6 +130,34 @@ proc top_y {places} {
   return [tcl::mathfunc::max {*}[lmap place $places { lindex $place 2 }]]
 }
 
+# planned clock latency of a gate group at SS (flow/stage_order.tcl): the stage clock groups in
+# pipeline order from the head on, every other group at STAGE_CLOCK_OTHERS
+proc planned_latency {owner} {
+  set gate [file dirname [string map {\\ ""} $owner]]
+  set index 0
+  foreach group $::env(CLOCK_STAGE_GROUPS) {
+    if {[lsearch -exact [split $group +] $gate] >= 0} {
+      return [expr {$index ? -[tcl::mathop::+ {*}[lrange $::env(STAGE_CLOCK_STEPS) 0 [expr {$index - 1}]]] : $::env(STAGE_CLOCK_HEAD)}]
+    }
+    incr index
+  }
+  return $::env(STAGE_CLOCK_OTHERS)
+}
+
+# A chain whose groups have different planned latencies runs through them from the latest to the
+# earliest, so that no link between groups is launched earlier than it is captured; each group is
+# entered at its flop nearest the chain's end so far, the first from its northernmost flop.
+proc planned_order {segments} {
+  set ranked [lsort -real -decreasing -index 0 [lmap segment $segments {
+    list [planned_latency [lindex $segment 0 3]] [mean_x $segment] $segment }]]
+  set order [group_path [lindex $ranked 0 2] south]
+  foreach item [lrange $ranked 1 end] {
+    lassign [lrange [lindex $order end] 1 2] x y
+    lappend order {*}[untangle [halving_path [lindex $item 2] $x $y]]
+  }
+  return [lmap place $order { lindex $place 0 }]
+}
+
 # A chain runs south through its first part and back north through its last, so that both ends
 # lie among its northernmost flops. Those parts are the two groups that reach that far north;
 # where only one does, its west and east halves serve, at the cost of one more crossing.
@@ -204,7 +232,8 @@ foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
       lappend segment $place
     }
     lappend segments $segment
-    lappend chains [list $clock [chain_order $segments]]
+    set latencies [lsort -unique [lmap segment $segments { planned_latency [lindex $segment 0 3] }]]
+    lappend chains [list $clock [expr {[llength $latencies] > 1 ? [planned_order $segments] : [chain_order $segments]}]]
   }
 }
 
