@@ -1,6 +1,8 @@
 # level-1 and level-2 tables on four fakeram7_128x64 each
 export MACRO_MASTERS = fakeram7_128x64 fakeram7_256x32 fakeram7_64x28
-export PDN_MACRO_CELLS = fakeram7_128x64 fakeram7_256x32
+export PDN_MACRO_CELLS = fakeram7_256x32
+export PDN_TABLE_CELLS = fakeram7_128x64
+export PDN_TABLE_M6_STEPS = 2.7 5.4
 
 # Each table's four macros stand as two stacked pairs facing one channel. About 336 nets leave
 # such a channel (64 write data and 7 address bits and a write enable shared by the four, 256
@@ -23,3 +25,8 @@ export PLACE_DENSITY = 0.56
 # that the floorplan check holds signals off a pad, so the pads' M7 blockage reaches that far
 # beyond each square.
 export PAD_BLOCKAGE_MARGIN = 0.072
+
+# The builder stood a stage group 4.7 ps later than asked against the head on the derivative's
+# first placement with its own grid, past the 4 ps that the base's trial gave, so the head is asked
+# 6 ps more here.
+export STAGE_CLOCK_HEAD = 6

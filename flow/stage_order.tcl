@@ -137,7 +137,7 @@ proc ::stage_order::report {file margin} {
       $under [expr {$mean(fast,$from) - $mean(fast,$to)}] [expr {$mean(slow,$from) - $mean(slow,$to)}]]
   }
   puts $out [format "copy ends under the %.1f ps hold margin at FF: %d" $margin $under_total]
-  puts $out [format "groups later than their plan at FF: %d" $late]
+  puts $out [format "groups later than their plan at SS: %d" $late]
   close $out
   return $late
 }
