@@ -2,7 +2,7 @@
 export MACRO_MASTERS = fakeram7_128x64 fakeram7_256x32 fakeram7_64x28
 export PDN_MACRO_CELLS = fakeram7_256x32
 export PDN_TABLE_CELLS = fakeram7_128x64
-export PDN_TABLE_M6_STEPS = 2.7 5.4
+export PDN_TABLE_M5_PITCH = 1.35
 
 # Each table's four macros stand as two stacked pairs facing one channel. About 336 nets leave
 # such a channel (64 write data and 7 address bits and a write enable shared by the four, 256

@@ -26,6 +26,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set before [llength [$block getInsts]]
 global_route -start_incremental
+# Setup in the functional mode is sized up to ECO_SETUP_TARGET ps at SS on the routed layout, by
+# cell sizes, threshold swaps and pin swaps alone, so that no wire but those of the sized cells'
+# pins moves: the stage clock order takes a step and the groups' own skew from the paths between
+# stage groups, and the repairs before routing leave them short of it after routing.
+if {$::env(ECO_MODE) eq "func" && $::env(ECO_SETUP_TARGET) > 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -sequence {size vt_swap swap} -skip_pin_swap
+  puts "eco: $::env(ECO_MODE) mode, setup sized to [format %.2f [worst_slack -max]] ps"
+}
 # Without a setup margin the repair took an input port's buffer down to a delay cell, which cost
 # the port's clock gate enable 40 ps of setup at SS (release 3.0).
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \

@@ -53,40 +53,18 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# The derivative's table macros (PDN_TABLE_CELLS) draw up to 3 mW each from the core grid's M6
-# straps, one pair every 10.8 um, and the drop reached 3.05% there (release 3.1). Over them more M6
-# pairs stand PDN_TABLE_M6_STEPS um above each of the core grid's, on the core grid's pitch, joined
-# down to the macros' M5 straps and up to the M7 straps. A pair 8.1 um above would partly overlap
-# the VSS strap that flow/bump_pads.tcl carries over the upper level-1 stack to the pads, and
-# partly overlapping straps get overlapping V6 arrays. The M7 straps, pads and feed points stay
-# the base's. Each group of macros whose lower edges lie alike against the core grid's straps
-# gets a grid of its own.
+# The derivative's table macros (PDN_TABLE_CELLS) draw up to 3 mW each, and the drop reached 3.05%
+# at them (release 3.1). Their M5 straps stand twice as dense as the other macros', which doubles
+# the V4 cuts onto their M4 supply pins and the V5 cuts up to the core grid's M6 straps. M6 straps
+# of their own were tried and left out: a macro grid's M6 takes the core grid's M6 straps off the
+# macros, and the drop rose to 9.2% (runs/039_derivative_grid.rst).
 if {[info exists ::env(PDN_TABLE_CELLS)] && $::env(PDN_TABLE_CELLS) ne ""} {
-  set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-  set tables {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::env(PDN_TABLE_CELLS) [[$inst getMaster] getName]] < 0} continue
-    set bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
-    # the core grid's first strap above the macro's lower edge, from that edge
-    set first [expr {fmod(fmod($core_bottom + $m6_offset - $bottom, 10.8) + 10.8, 10.8)}]
-    # pdngen takes regular expressions, and the database keeps the escaped hierarchy separator
-    dict lappend tables [format %.3f $first] "^[regsub -all {[][\\.*+?(){}^$|]} [$inst getName] {\\&}]\$"
-  }
-  set index 0
-  dict for {first instances} $tables {
-    define_pdn_grid -name tables_$index -macro -instances $instances -voltage_domains CORE \
-      -halo {1.0 1.0 1.0 1.0} -starts_with POWER
-    add_pdn_stripe -grid tables_$index -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-    foreach step $::env(PDN_TABLE_M6_STEPS) {
-      add_pdn_stripe -grid tables_$index -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
-        -offset [expr {fmod($first + $step, 10.8)}]
-    }
-    add_pdn_connect -grid tables_$index -layers {M4 M5}
-    add_pdn_connect -grid tables_$index -layers {M5 M6}
-    add_pdn_connect -grid tables_$index -layers {M6 M7} -cut_pitch {0.34 0.08}
-    puts "pdn: tables_$index, [llength $instances] macros, core M6 straps [format %.3f $first] um above their lower edges"
-    incr index
-  }
+  define_pdn_grid -name tables -macro -cells $::env(PDN_TABLE_CELLS) -voltage_domains CORE \
+    -halo {1.0 1.0 1.0 1.0} -starts_with POWER
+  add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_TABLE_M5_PITCH) \
+    -offset [expr {$::env(PDN_TABLE_M5_PITCH) / 2.0}]
+  add_pdn_connect -grid tables -layers {M4 M5}
+  add_pdn_connect -grid tables -layers {M5 M6}
 }
 
 # the 6 um maps can fall between core M6 straps, so they get M6 straps of their own, joined to

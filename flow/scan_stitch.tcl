@@ -146,15 +146,22 @@ proc planned_latency {owner} {
 
 # A chain whose groups have different planned latencies runs through them from the latest to the
 # earliest, so that no link between groups is launched earlier than it is captured; each group is
-# entered at its flop nearest the chain's end so far, the first from its northernmost flop.
+# entered at its flop nearest the chain's end so far, the first from its northernmost flop, and the
+# last leaves from its northernmost flop. The scan ports lie on the north edge, so that order is
+# taken only where the first and the last group reach the chain's northern fifth; elsewhere the
+# chain keeps chain_order below. Returns an empty list where the order does not fit.
 proc planned_order {segments} {
   set ranked [lsort -real -decreasing -index 0 [lmap segment $segments {
     list [planned_latency [lindex $segment 0 3]] [mean_x $segment] $segment }]]
+  set heights [lsort -integer [lmap place [concat {*}$segments] { lindex $place 2 }]]
+  set north [lindex $heights [expr {int(0.8 * ([llength $heights] - 1))}]]
+  if {[top_y [lindex $ranked 0 2]] < $north || [top_y [lindex $ranked end 2]] < $north} { return {} }
   set order [group_path [lindex $ranked 0 2] south]
-  foreach item [lrange $ranked 1 end] {
+  foreach item [lrange $ranked 1 end-1] {
     lassign [lrange [lindex $order end] 1 2] x y
     lappend order {*}[untangle [halving_path [lindex $item 2] $x $y]]
   }
+  lappend order {*}[group_path [lindex $ranked end 2] north]
   return [lmap place $order { lindex $place 0 }]
 }
 
@@ -209,6 +216,7 @@ proc chain_order {segments} {
 # a metal revision near the register port joins a chain that keeps the lengths within one.
 set chains {}
 set owner_of {}
+set planned_chains 0
 foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
   set groups {}
   dict for {owner flops} [dict get $domains $clock] {
@@ -233,7 +241,9 @@ foreach clock $::env(SCAN_CLOCKS) count $::env(SCAN_CHAINS) {
     }
     lappend segments $segment
     set latencies [lsort -unique [lmap segment $segments { planned_latency [lindex $segment 0 3] }]]
-    lappend chains [list $clock [expr {[llength $latencies] > 1 ? [planned_order $segments] : [chain_order $segments]}]]
+    set order [expr {[llength $latencies] > 1 ? [planned_order $segments] : {}}]
+    if {![llength $order]} { set order [chain_order $segments] } else { incr planned_chains }
+    lappend chains [list $clock $order]
   }
 }
 
@@ -335,7 +345,7 @@ foreach chain $chains {
   incr chain_index
 }
 puts "scan stitch:\n[join $report \n]"
-puts "scan stitch: $all_crossings links between flops of different clock gates"
+puts "scan stitch: $all_crossings links between flops of different clock gates, $planned_chains chains in planned clock order"
 
 # chain description, shift order from scan_in to scan_out; each flop passes on QN, so the
 # data inverts at every stage
