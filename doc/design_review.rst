@@ -1133,6 +1133,83 @@ against stalls and table slots were worked through and held.
        the map; without the map the checker also paired it by itself, so the
        one-step comparison failed on the hints, not on the pairing
 
+Review of release 3.2
+---------------------
+
+The plan of release 3.2 (ordered stage clocks and hold recovery) was read with
+the requirements and release 3.0's layout documents and records, before any
+work, by a reader with no part in it. Five faults were found (R84 to R88). The
+feedback into ``s_axis_tready``, the L1 to L2 address path between macro
+clocks, the derivative's grid change on M5 and M6, idle power and the scan
+stitch rule were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R84
+     - With stages 1 to 5 ordered and stage 6 left where the builder puts it,
+       stage 6 captures its plain copies from stage 5 30 to 50 ps late at SS,
+       and every copied bit needs delay (524 cells on that copy in run 024).
+     - high
+     - The copy groups are those of ``CLOCK_STAGE_GROUPS``, stage 6 with its
+       frame and main gates included, and the order ends at a group reached
+       only through logic whose minimum FF delay exceeds the order's spread.
+     - the tree stage's copy report (``runs/037_stage_clock_order.rst``) and
+       the release run's classes: 2 cells on copies between stage groups in
+       the base, 9 in the derivative. The end condition is not met by the output FIFO: its write
+       paths from stage 6 held +17.4 ps at FF on release 3.0 against a spread
+       of about 20 ps, and carry 314 delay cells in the release layout (listed
+       as open in the README)
+   * - R85
+     - Moving gates along the tree places them on nets about 20 ps apart and
+       adds levels to the unshared path; delaying the other stages instead
+       puts the head about 56 ps after the mean.
+     - high
+     - The order is built below the stage buffer by each gate's subtree to a
+       planned latency; the tolerance comes from a trial on release 3.0's
+       placement; the setup cost covers the paths between groups, the gate
+       enables and the macro to stage paths.
+     - the trials and the cost check of run 037 (the enables do not move; the
+       stage 2 to stage 3 logic paths bind, hence 20 ps of setup in the
+       repairs and 40 ps in the ECO) and the sign-off's setup at 833 ps in the
+       release record
+   * - R86
+     - A step derived at FF and accepted at SS on means passes a 0.5 ps FF
+       step and hides the builder's skew inside a group.
+     - high
+     - The step is stated at FF, asked at SS through the measured ratio, the
+       tolerance is one-sided, and each copy's worst FF hold slack before
+       delay cells is reported.
+     - the tree stage's report on the base, the derivative and the base
+       placement at four threads (run 037), and the release run's classes.
+       The FF steps of the release trees still range 2.0 to 5.7 ps for the
+       6 ps asked at SS
+   * - R87
+     - Taking the sign-off's FF register for both corners fixes hold but
+       times the port paths at SS against it, 11.2 ps off on release 2.3.
+     - medium
+     - Hold at FF against the FF register and setup at SS against the SS
+       register; the correlation report covers port setup at SS too.
+     - ``runs/038_hold_eco_correlation.rst`` and ``make correlation`` on the
+       release layouts. Built in one session with the registers taken per
+       corner and both corners loaded, not as two passes; the setup guard
+       then adds no cell to take out
+   * - R88
+     - The setup target read two ways 10 ps apart, and five arrivals were
+       called six groups' with no baseline for the head.
+     - low
+     - The targets are written as at least +109.6 and +33.6 ps, the five
+       figures are stages 1 to 5, and the head's arrival is given before and
+       after.
+     - the baseline table of run 037 (head +1.9 ps after the mean at SS in
+       release 3.0, +7.2 ps in release 3.2) and the README's targets
+
 Weaknesses found during implementation
 --------------------------------------
 

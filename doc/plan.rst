@@ -483,15 +483,11 @@ macros                         one per macro, inside its wrapper           acces
 
 Before the tree is built, the gates on the stage-to-stage copies (head, skid,
 stages 1 to 5, stage 6, frame and main) are put behind one buffer of their own
-at their centroid (``CLOCK_STAGE_GATES``). The builder then hangs that buffer
-on the tree like one sink, and the copies between these stages share the tree
-down to it. On release 2.1 the builder had clustered the gates by place, the
-stage gates shared only the upper levels, and the copies between them carried
-1,128 hold cells. The setup repair clones the buffer, and in the release layout
-the gates hang on four copies of it (stages 1 and 2; stage 3; the head, stages
-4 and 5, stage 6 and frame; main), so some copies split at the root again. A
-buffer held against cloning gave fewer cells on those copies but more on the
-packet-in ports and less setup slack (design review item R53).
+at their centroid (``CLOCK_STAGE_GATES``). From release 3.2 the stage clocks
+stand in a planned order below that buffer (Stage clock order, below), and
+the buffer, the tree below it, the gates and their subtrees are held after the
+tree is built, so that no repair clones or resizes them (release 3.0's setup
+repair had cloned the buffer three times, design review item R53).
 
 One gate per 64-bit lane group, eight for each of these register groups, was
 built and routed as well, so that the same lanes of consecutive stages would
@@ -531,47 +527,95 @@ Wrapper         Setup in (ps)  Setup out (ps)     Planned offset (ps)
 An earlier macro clock adds the same amount to the setup slack out of the
 macro, and the L1 to L2 address path gains the difference of the two offsets.
 
-The repairs after the tree and after global routing aim at 5 ps of hold and
-leave every end point that already meets it as it is. By default the repair
-padded transfers up to about 6 ps past its margin, which gave most of release
-2.1's cells. The hold ECO then runs on extracted wires, in the functional mode
-and then in scan shift, with both corners loaded so that no delay cell takes
-setup slack at SS. Its margin, 6.5 ps in both modes, covers the largest
-difference between the flow's extraction and the sign-off's at FF among the
-end points within 20 ps of failing (``flow/hold_margins.tcl``). The placement
-and global-route estimates differ from the sign-off by up to 14.3 ps, at macro
-data inputs. Those margins were tried at 14.5 ps and gave 4,585 hold cells,
-none of them added by the ECO, so they stay at 5 ps and the ECO's margin is
-the one that protects the sign-off.
+The repair after the tree aims at 5 ps of hold and the one after global
+routing at 0 ps, and both leave every end point that already meets its margin
+as it is; both aim at 20 ps of setup at 833 ps, since the stage clock order
+takes a step and the groups' own skew from the paths between stage groups.
+The hold ECO then runs on the routed layout, in the functional mode and then
+in scan shift, with both corners loaded so that no delay cell takes setup
+slack at SS. It times the layout as the sign-off does: on the sign-off's
+extraction of it (OpenROAD's extractor on the layout's DEF, with the first
+model of the kit's rules and the platform's cut resistances), and with the
+port budgets counted from the register nearest the mean at FF for hold and at
+SS for setup, macros and clock gates left out (``flow/eco_timing.tcl``). The
+ECO's margin is 5.8 ps in both modes: the hold target of +4.50 ps at FF and
+the 1.3 ps by which the flow's delay calculation may still read a long path
+into a macro data input slower than the sign-off. It keeps 20 ps of setup at
+SS (``ECO_SETUP_MARGIN``), since on release 3.0 a delay cell on the buffer of
+``s_axis_tvalid`` had taken the input's path to its clock gate enable down to
++5.1 ps at 833 ps, and it first sizes setup to 40 ps at SS
+(``ECO_SETUP_TARGET``) by cell sizes, threshold swaps and pin swaps, which move
+no wire but those of the sized cells' pins.
 
-The port budgets count from the register nearest the mean clock arrival. The
-flow's sessions load both corners and count the macros' clock pins among the
-candidates, while the sign-off picks the register at each corner alone and
-without the macros, so the two can time the inputs against different
-registers. On the release 2.3 layout the flow's reference saw the clock
-11.2 ps later at FF than the sign-off's, and an input that the ECO left at
-+6.57 ps read -1.15 ps in the sign-off. From release 2.3 the ECO therefore
-repairs the inputs' hold against data 12 ps earlier than the constraints
-give, which added 77 delay cells and gave +4.50 ps in the sign-off on that
-layout.
-
-Two more rules come from the release 3.0 layout. Loading both corners keeps a
-delay cell from breaking setup, but not from taking setup slack down to zero,
-and the repair there changed the buffer of ``s_axis_tvalid`` into a delay cell,
-which left the input's path to its clock gate enable +5.1 ps at 833 ps in the
-sign-off. The ECO therefore keeps 20 ps of setup slack at SS
-(``ECO_SETUP_MARGIN``). The sign-off also reads the long hold paths into the
-macro data inputs about 4% faster at FF than the ECO's session (1.8 ps where
-the session read 7.6 ps, on a path of 110 ps), so the macro clock pins carry
-6 ps more hold uncertainty in the ECO (``ECO_MACRO_HOLD_OFFSET``). With both,
-the sign-off of that layout read setup +119.6 and +43.6 ps and hold +4.70 ps
-(``runs/033_clock_arrival.rst``).
+Up to release 3.1 the ECO timed the layout on the router's own extraction and
+took one reference register for both corners, among the macros too; it
+therefore repaired the inputs against data 12 ps earlier than the constraints
+give and the macro clock pins against 6 ps more hold uncertainty. Both margins
+are gone: on release 3.0's layout the router's extraction read a path into a
+macro data input 11.3 ps slower than the sign-off, and the sign-off's own SPEF
+in the flow's session read it within 0.03 ps. ``make correlation`` sets the
+flow's slack beside the sign-off's for the port paths at both corners and the
+macro data inputs at FF on the final layout, and fails where the flow reads a
+class more optimistically than 1 ps (1.5 ps on the macro data inputs)
+(``runs/038_hold_eco_correlation.rst``).
 
 After the repair the flow recovers power at SS alone, downsizing cells or
 moving them to LVT where setup slack remains above the repair's own allowance
 for the wires to come. It may use the kit's weakest sizes (xp33 to xp67),
 which the platform bars elsewhere and which are the only smaller sizes of most
 gates. With both corners loaded the recovery made no move.
+
+Stage clock order
+-----------------
+
+From release 3.2 each copy group's registers see the clock a step earlier
+than the group ahead of them, so that a plain copy between consecutive stages
+holds without delay cells. The groups are those of ``CLOCK_STAGE_GROUPS``:
+the head with the skid that feeds it, stages 1 to 5, and stage 6 with its
+frame and main gates. A plain copy (clock-to-QN, one inverter) holds about
+16 ps at FF between registers of equal nominal arrival; the builder's skew
+inside a group pairs early launching leaves with late capturing ones, and the
+copies carried no end under the 5 ps margin once the means stood 3 ps or
+more apart at FF. The step is therefore 3 ps at FF, asked of the tree builder
+as 6 ps at SS from the measured ratio of 1.73 of the realized steps, with the
+head asked 4 ps more (6 ps in the derivative), the builder's largest late
+error against the head on release 3.0's placement, so that no group stands
+later than its plan. The registers outside the groups are asked at the head's
+level less its extra. The builder builds the latencies as skew below the
+stage buffer (``-latency_as_skew``), with a skew limit of 60 ps that counts
+the order's span of 40 ps. The tree stage reports each group's arrival against
+its plan and each copy's worst hold slack at FF before any delay cell, and
+stops where a group stands later than its plan (``flow/stage_order.tcl``).
+
+=================  ==========================  ==========================
+Group              Plan at SS, from the head   Release 3.2 base, SS / FF
+                                               mean arrival (ps)
+=================  ==========================  ==========================
+head               0                           288.3 / 166.1
+stage 1            -6                          279.2 / 164.1
+stage 2            -12                         274.3 / 160.8
+stage 3            -18                         266.8 / 156.4
+stage 4            -24                         262.0 / 152.4
+stage 5            -30                         255.6 / 148.3
+stage 6            -36                         249.8 / 145.9
+all registers                                  281.1 / 162.7
+=================  ==========================  ==========================
+
+With the order in place the register mean stands at 281.1 ps at SS and
+162.7 ps at FF on the base's tree, and the head 7.2 ps after it at SS and
+3.4 ps at FF (release 3.0: +1.9 and -1.4 ps); the port budgets still count
+from the mean, so the input ports take the head's lateness in hold (the
+release 3.0 layout carried 12 ps more than that on its inputs, the margin that
+the ECO no longer adds), and stage 6 and the output registers stand before and
+at the mean. The order has costs: each path with logic from one group to the
+next loses its step and the groups' own skew in setup (stage 2 into the
+parser's ``checksum_3`` is the worst, hence the repairs' 20 ps and the ECO's
+40 ps of setup), and the output FIFO, reached from stage 6 through its write
+mux with about 17 ps of hold slack at FF, stands after a spread of about 20 ps,
+so its write paths carry delay cells. The scan chains run through their gate
+groups from the latest planned clock to the earliest where the chain's first
+and last groups reach its northern fifth, and keep the geographic order
+elsewhere (``runs/037_stage_clock_order.rst``).
 
 Floorplan
 ---------
@@ -872,12 +916,18 @@ placer's target density is 0.56, since the deeper row and wider channels take
 about 400 um2 of rows, and the pads' M7 blockage reaches 0.072 um beyond each
 pad (``flow/config_m128.mk``). Starting utilization is 46.60%.
 
-The grid is the base's. At the 1.2 GHz grade's power (2.2 mW for each
-``fakeram7_128x64``) the static drop was 2.28% on VDD and 2.30% on VSS, at the
-level-1 and level-2 stacks, and with every ``fakeram7_128x64`` at 3 mW it was
-2.97% and 3.00%, and 3.05% on VDD on the floorplan kept, so the 2.2 mW
-figure carries about 0.7 points of the 3% limit
-(``runs/035_derivative_floorplan.rst``). The four-way select adds one level to
+The grid is the base's but over the table macros. In release 3.1, at the
+1.2 GHz grade's power (2.2 mW for each ``fakeram7_128x64``), the static drop
+was 2.28% on VDD and 2.30% on VSS, at the level-1 and level-2 stacks, and with
+every ``fakeram7_128x64`` at 3 mW it reached 3.05% on VDD on the floorplan
+kept (``runs/035_derivative_floorplan.rst``). From release 3.2 the table
+macros' M5 straps stand every 1.35 um, twice the density of the other macros',
+which doubles the V4 cuts onto their M4 supply pins and the V5 cuts up to the
+core M6 straps; the M7 straps, pads, feed points and abstract stay the base's.
+At 3 mW a macro the drop then read 2.72% on VDD and 2.65% on VSS at 1.2 GHz.
+M6 straps of the macros' own were tried first: a macro grid's M6 takes the
+core grid's M6 straps off the macros, and the drop rose to 9.2%
+(``runs/039_derivative_grid.rst``). The four-way select adds one level to
 the level-1 read data to level-2 address path and to the level-2 read data
 into the label builder. No stage is added, and the macro gates stand at the
 channel mouths below their pins, with the base's macro clock offsets.

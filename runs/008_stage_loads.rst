@@ -1,5 +1,5 @@
 Stage loads that close empty slots, and no late start without a spare hold
-=========================================================================
+==========================================================================
 
 The project's run ``test=mix`` sends back-to-back one-beat frames that grow
 past a beat boundary mixed with ones that do not. On the RTL of commit 293a7c9

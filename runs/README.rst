@@ -563,3 +563,33 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers, 0 DRC beyond a stock block's
      - as runs 034 and 035
      - ``036_release_3_1.rst``
+   * - release 3.2 baseline on release 3.0's placement and tree, trials of the stage clock order, the flow kept on base, derivative and a four-thread base placement
+     - 2b67736 to beccb95
+     - clock tree (about 40 runs on fixed placements); three full runs of the base that differ in the scan stitch
+     - +42.7 at 833 ps in sign-off (``--only slack``, flow kept)
+     - 0
+     - +4.57 at FF in sign-off (``--only slack``, flow kept)
+     - 0
+     - 0 router markers
+     - hold cells 2,265 (2 on copies between stage groups) against 3,667 (1,422); 7,063.0 um2
+     - ``037_stage_clock_order.rst``
+   * - hold ECO on the sign-off's extraction, port registers per corner, offsets removed, correlation report
+     - 2b67736
+     - routed layouts of release 3.0 and of the new flow, timed in the ECO's session and by sign-off
+     - as run 037
+     - 0
+     - flow within +0.52 ps of sign-off on input ports and +1.24 ps on macro data inputs (release 3.0)
+     - 0
+     - 0 router markers
+     - SPEF of the flow equal to the sign-off's byte for byte
+     - ``038_hold_eco_correlation.rst``
+   * - derivative grid over the table macros at 3 mW a macro
+     - 213abd9 to 0e3015e
+     - derivative to GDS with three grids; sign-off ``--only power,ir`` with the macros at 3 mW
+     - as run 037
+     - 0
+     - not judged
+     - 0 (final congestion report)
+     - 100 V6 cut shorts in the ECO's route with three M6 pairs; 0 with the grid kept
+     - drop at 3 mW 9.22% with M6 pairs of the macros' own, 2.72% with dense M5 (kept)
+     - ``039_derivative_grid.rst``
