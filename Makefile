@@ -77,7 +77,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: correlation metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
+.PHONY: correlation signoff-configs metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -578,10 +578,12 @@ signoff:
 # views, the spare report and base digest, then the command on the one layout at each grade
 signoff-product: gds check-layers handoff check-design-grades spare-report base-digest
 	$(MAKE) checks
-	status=0; \
-	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS) || status=1; \
-	$(MAKE) correlation || status=1; \
-	exit $$status
+	$(MAKE) signoff-configs || { $(MAKE) correlation; exit 1; }
+	$(MAKE) correlation
+
+# the command on the one layout at each grade
+signoff-configs:
+	$(call signoff_each,$(SIGNOFF_CONFIGS),,-j $(THREADS) $(SIGNOFF_FLAGS),PASS)
 
 # The flow's slack beside the sign-off's on the final layout at each grade (flow/correlation.py),
 # from the tables of the sign-off run; the hold ECO times the layout this way. A copy of the
