@@ -42,6 +42,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(EC
 # A weak delay cell that the repair puts on a shared net can break the slew limit: on the
 # release 3.0 layout an HB1xp67 on the write data of two macros gave 358 ps at SS.
 repair_design
+# The slew repair buffers or resizes a net, which can take hold from its loads' paths: on release
+# 3.2's derivative a buffer it added in scan shift left a macro data input 12.6 ps short at FF in
+# the sign-off. Misses that it left are repaired once more, to 0 ps.
+repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -end_incremental
 
