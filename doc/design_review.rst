@@ -1162,7 +1162,7 @@ stitch rule were worked through and held.
        only through logic whose minimum FF delay exceeds the order's spread.
      - the tree stage's copy report (``runs/037_stage_clock_order.rst``) and
        the release run's classes: 2 cells on copies between stage groups in
-       the base, 9 in the derivative. The end condition is not met by the output FIFO: its write
+       the base, 19 in the derivative. The end condition is not met by the output FIFO: its write
        paths from stage 6 held +17.4 ps at FF on release 3.0 against a spread
        of about 20 ps, and carry 314 delay cells in the release layout (listed
        as open in the README)

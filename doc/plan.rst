@@ -545,7 +545,8 @@ SS (``ECO_SETUP_MARGIN``), since on release 3.0 a delay cell on the buffer of
 ``s_axis_tvalid`` had taken the input's path to its clock gate enable down to
 +5.1 ps at 833 ps, and it first sizes setup to 40 ps at SS
 (``ECO_SETUP_TARGET``) by cell sizes, threshold swaps and pin swaps, which move
-no wire but those of the sized cells' pins.
+no wire but those of the sized cells' pins. After its hold repair it repairs
+slew, and then any hold miss that the slew repair left, to 0 ps.
 
 Up to release 3.1 the ECO timed the layout on the router's own extraction and
 took one reference register for both corners, among the macros too; it
@@ -581,7 +582,8 @@ as 6 ps at SS from the measured ratio of 1.73 of the realized steps, with the
 head asked 4 ps more (6 ps in the derivative), the builder's largest late
 error against the head on release 3.0's placement, so that no group stands
 later than its plan. The registers outside the groups are asked at the head's
-level less its extra. The builder builds the latencies as skew below the
+level less its extra (3 ps lower still in the derivative, where at that level
+one input register stood past the port-register skew limit). The builder builds the latencies as skew below the
 stage buffer (``-latency_as_skew``), with a skew limit of 60 ps that counts
 the order's span of 40 ps. The tree stage reports each group's arrival against
 its plan and each copy's worst hold slack at FF before any delay cell, and

@@ -194,7 +194,7 @@ among its northernmost flops. A stitch in planned order for every chain broke
 that check on chains 5 to 9 and was taken out. Scan-link hold cells after the
 tree stage and in the final layout: 27 and 73 in release 3.0 (5 and 7 on links
 between gate groups), 23 and 46 in release 3.2's base (2 and 4 between gate
-groups), 27 and 48 in the derivative. With the order in place, the old stitch
+groups), 23 and 36 in the derivative. With the order in place, the old stitch
 ran once, on release 3.0's placement (below); the stitch was not otherwise
 compared on one placement.
 
@@ -220,9 +220,14 @@ All registers 281.1 ps at SS and 162.7 ps at FF; the head stands 7.2 ps after
 that mean at SS and 3.4 ps at FF (release 3.0: +1.9 and -1.4 ps). The tree has
 575 buffers (607). 37 copy ends stood under the 5 ps margin before any repair.
 
-Derivative, release flow: every group 2.1 to 4.5 ps before its plan, FF steps
-2.5 to 5.7 ps, one copy end under 5 ps; head 9.5 ps after the mean at SS and
-7.4 ps at FF; 661 tree buffers.
+Derivative, release flow (head asked 6 ps more, the other registers 3 ps below
+the head's base level, see below): every group 2.6 to 5.6 ps before its plan,
+FF steps 2.8 to 7.6 ps, one copy end under 5 ps; head 12.2 ps after the mean
+at SS and 9.3 ps at FF; 610 tree buffers. With the other registers at the
+head's level, the derivative's layouts put ``u_input/frame_in_q`` 46 ps after
+the register mean at SS, and the sign-off's port-register skew failed at
+1.2 GHz (46.3 ps against 41.65 ps, with the head asked 5 and 6 ps more); asked
+3 ps lower, it passed.
 
 Base placement at four threads: synthesis, floorplan, placement and the tree
 stage at four threads on commit beccb95, in a second worktree with its own

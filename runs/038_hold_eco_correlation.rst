@@ -109,5 +109,11 @@ and pin swaps, since the repairs before routing left the paths from stage 2
 into the parser's ``checksum_3`` near 30 ps at 833 ps once routed (see
 ``runs/037_stage_clock_order.rst``).
 
+On the derivative's release layout the slew repair that follows the hold
+repair added a buffer in scan shift that left ``u_mem_l2/u_macro_3/wd_in[3]``
+12.6 ps short of hold at FF in the sign-off; the ECO now repairs the misses
+that the slew repair leaves once more, to 0 ps (commit 3646415), which put one
+cell there and gave +5.10 ps. The base's layout did not change (digest equal).
+
 Not done: the residual of the macro data inputs was not traced inside the
 delay calculation.

@@ -38,7 +38,8 @@ V5 cuts up to the core M6 straps. The global routes of the four layouts ended
 with no overflow; the router's intermediate report counted 1 overflowing track
 on the release 3.1 grid with the new flow and 3 with the dense M5. The drop
 above was first read on a layout whose scan stitch later changed, and again on
-the derivative's layout of commit 0e3015e, whose flow the release builds:
-VDD 2.72% and VSS 2.65% at 1.2 GHz, VDD 2.70% and VSS 2.63% at 1.1 GHz, worst
-at ``u_mem_l1/u_macro_0`` and ``u_mem_l1/u_macro_2`` (68.9 and 65.2 mW in all).
+the derivative's layouts of commits 0e3015e and a726acb, the latter the one
+that the release builds: each time VDD 2.72% and VSS 2.65% at 1.2 GHz and VDD
+2.70% and VSS 2.63% at 1.1 GHz, worst at ``u_mem_l1/u_macro_0`` and
+``u_mem_l1/u_macro_2``.
 The drop at the limits' power is in the release record.

@@ -564,7 +564,7 @@ macros. The record of each run that decided something is beside this file.
      - as runs 034 and 035
      - ``036_release_3_1.rst``
    * - release 3.2 baseline on release 3.0's placement and tree, trials of the stage clock order, the flow kept on base, derivative and a four-thread base placement
-     - 2b67736 to beccb95
+     - 2b67736 to 3646415
      - clock tree (about 40 runs on fixed placements); three full runs of the base that differ in the scan stitch
      - +42.7 at 833 ps in sign-off (``--only slack``, flow kept)
      - 0
