@@ -8,6 +8,7 @@ grade that it names. Its release run is recorded in ``runs/``.
 =======  ========  =======================================  ==============================================
 Release  Commit    Release run                              Change
 =======  ========  =======================================  ==============================================
+3.2      d99d783   ``runs/040_release_3_2.rst``             ordered stage clocks, hold ECO on sign-off timing
 3.1      b6803d2   ``runs/036_release_3_1.rst``             derivative with 128-word table macros
 3.0      b21ae13   ``runs/034_release_3_0.rst``             ``CONTROL`` in the RTL, full-layer layout
 2.4      9e0725a   ``runs/032_release_2_4.rst``             ``CONTROL`` added to release 2.3 in metal
@@ -18,6 +19,64 @@ Release  Commit    Release run                              Change
 1.1      7cd2df8   ``runs/013_release_1_1_eco.rst``         admission change by a functional ECO
 1.0      c8e3052   ``runs/011_release_1_0.rst``             first release
 =======  ========  =======================================  ==============================================
+
+Release 3.2
+-----------
+
+Release 3.2 is commit d99d783. Its sources were signed off in the working
+build with ``--record`` before the release run from a clean clone
+(``runs/040_release_3_2.rst``). The RTL, function, ports, register map,
+outline, pins, bump lattice, macro row and limits are release 3.1's; both
+products are laid out again by a new flow:
+
+* The stage clocks stand in a planned order: the copy groups (the head with
+  its skid, stages 1 to 5, stage 6 with its frame and main gates) are asked of
+  the tree builder as latencies 6 ps apart at SS, the head 4 ps more (6 ps in
+  the derivative, whose other registers are asked 3 ps lower), and built as
+  skew below the stage buffer; the stage buffer,
+  gates and subtrees are then held. The tree stage reports each group against
+  its plan and each copy's hold slack at FF before any delay cell, and stops
+  where a group stands later than its plan (``flow/stage_order.tcl``,
+  ``runs/037_stage_clock_order.rst``).
+* The scan chains run through their gate groups from the latest planned clock
+  to the earliest where the chain's ends stay north.
+* The setup repairs after the tree and global route aim at 20 ps, the global
+  route's hold repair at 0 ps, and the hold ECO sizes setup to 40 ps at SS.
+* The hold ECO times the routed layout on the sign-off's extraction, with the
+  port budgets' reference registers taken per corner as the sign-off takes
+  them; its 12 ps input offset and 6 ps macro clock offset are gone and its
+  margin is 5.8 ps. It sizes setup to 40 ps at SS first and repairs once
+  more, to 0 ps, the hold misses that its slew repair leaves. ``make
+  correlation``, run after the sign-off, sets the flow's slack beside the
+  sign-off's (``runs/038_hold_eco_correlation.rst``).
+* The derivative's table macros have M5 straps every 1.35 um; its drop with
+  every ``fakeram7_128x64`` at 3 mW reads 2.72% at most
+  (``runs/039_derivative_grid.rst``).
+* The locked testbench reads its cases from ``tests/cases/`` again.
+* A metal revision starts from ``eco/base_3_2.digest`` and
+  ``eco/spares_3_2.*``.
+
+The sign-off lines of the working build's record runs::
+
+  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold cells fell from 3,667 to 2,265 in the base (2 of them on copies between
+stage groups, against 1,422), setup at 833 ps from +43.6 to +42.7 ps and
+hold at FF from +4.70 to +4.57 ps; cell area fell from 7,102.5 to
+7,063.0 um2. Its figures against the targets are in the README, which
+lists the targets missed.
+
+Release 3.1 was rebuilt once from commit b6803d2 in a clean clone with no lock
+folder beside it and an empty ``build/`` (``make signoff THREADS=8``,
+88 minutes)::
+
+  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Release 3.1
 -----------
@@ -71,7 +130,7 @@ release 2.4:
   the metal revision flow (``doc/eco.rst``), which starts from release 3.0's
   committed digest and spare report.
 
-The sign-off lines of the release run::
+The sign-off lines of the working build's record runs::
 
   SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -593,3 +593,13 @@ macros. The record of each run that decided something is beside this file.
      - 100 V6 cut shorts in the ECO's route with three M6 pairs; 0 with the grid kept
      - drop at 3 mW 9.22% with M6 pairs of the macros' own, 2.72% with dense M5 (kept)
      - ``039_derivative_grid.rst``
+   * - release 3.2 (record runs in the working build, then the release run from a clean clone, both products)
+     - d99d783
+     - both products to GDS with checks, hand-off views, correlation reports and digests; SIGNOFF PASS for all four configurations in the record runs, 28 passed each
+     - +118.7 / +42.7 (base), +124.7 / +48.7 (derivative), in sign-off
+     - 0
+     - +4.57 (base), +5.10 (derivative) at FF in sign-off
+     - 0
+     - 0 router markers
+     - 39,756 placed, 7,063.0 um2, 2,265 hold cells (base); 39,986, 7,104.3 um2, 2,216 (derivative)
+     - ``040_release_3_2.rst``
