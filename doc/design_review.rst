@@ -1188,7 +1188,7 @@ stitch rule were worked through and held.
        delay cells is reported.
      - the tree stage's report on the base, the derivative and the base
        placement at four threads (run 037), and the release run's classes.
-       The FF steps of the release trees still range 2.0 to 5.7 ps for the
+       The FF steps of the release trees still range 2.0 to 7.6 ps for the
        6 ps asked at SS
    * - R87
      - Taking the sign-off's FF register for both corners fixes hold but
