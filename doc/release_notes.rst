@@ -23,9 +23,9 @@ Release  Commit    Release run                              Change
 Release 3.2
 -----------
 
-Release 3.2 is commit d99d783. Its sources were signed off in the working
-build with ``--record`` before the release run from a clean clone
-(``runs/040_release_3_2.rst``). The RTL, function, ports, register map,
+Release 3.2 is commit d99d783, signed off by its release run from a clean
+clone (``runs/040_release_3_2.rst``, 98.0 minutes), after record runs of
+its sources in the working build. The RTL, function, ports, register map,
 outline, pins, bump lattice, macro row and limits are release 3.1's; both
 products are laid out again by a new flow:
 
@@ -56,12 +56,12 @@ products are laid out again by a new flow:
 * A metal revision starts from ``eco/base_3_2.digest`` and
   ``eco/spares_3_2.*``.
 
-The sign-off lines of the working build's record runs::
+The sign-off lines of the release run::
 
-  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS mannar_hrw_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_m128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200_m128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Hold cells fell from 3,667 to 2,265 in the base (2 of them on copies between
 stage groups, against 1,422), setup at 833 ps from +43.6 to +42.7 ps and

@@ -1,8 +1,8 @@
 Release 3.2
 ===========
 
-Release 3.2 is commit d99d783. Its sources were built and signed off in the
-working build with ``--record`` (the base on commit 0e3015e's flow, whose base
+Release 3.2 is commit d99d783. Its sources were first built and signed off in
+the working build with ``--record`` (the base on commit 0e3015e's flow, whose base
 layout equals d99d783's, digest equal; the derivative on commit 3646415's,
 whose sources and flow equal d99d783's), and ``make signoff THREADS=8`` was
 then started from a clean clone beside the lock folder, with an empty
@@ -15,8 +15,33 @@ Record runs in the working build::
   SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release run: started from a clean clone of d99d783 at 03:24; its result is
-added below when it ends.
+The release run took 98.0 minutes. It built both products from RTL to
+GDS with their own checks, hand-off views, spare reports, digests and
+correlation reports, signed off all four configurations, whose records it
+compared with ``runs/signoff.csv``, and held the derivative's abstract to the
+base's::
+
+  SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_m128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200_m128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the four configurations equals the record runs', but for the
+RTL simulation's run time. The abstract check (``make PRODUCT=m128
+check-abstract``)::
+
+  pass  macro mannar_hrw: SIZE 176.175 BY 117.45, CLASS BLOCK
+  pass  signal pin names: 1365 in the abstract, 1365 in the reference, 0 missing, 0 extra
+  pass  signal pin directions: 0 of 1365 pins differ
+  pass  signal pin shapes: 0 of 1365 pins differ, 1365 shapes (M4 1222, M5 143) in the reference, 1365 in the abstract
+  pass  signal pin order: 0 of 1365 positions differ
+  pass  supply pads on M7: VDD 12 pads of 263 shapes, VSS 12 pads of 253 shapes
+
+and the same check on a copy with ``s_axis_tvalid`` one track north failed on
+that pin alone. The base's
+layout gave cells, shapes and views equal to ``eco/base_3_2.digest`` and a
+spare list equal to ``eco/spares_3_2.tsv``, and the correlation reports of both
+products passed with the figures below.
 
 Figures
 -------
@@ -48,9 +73,10 @@ groups. SLVT share 4.18% (base) and 4.31% (derivative). Release 3.0's base had
 3,667 hold cells (1,422 on copies), +119.6 / +43.6 ps of setup, +4.70 ps of
 hold, 29.68 / 32.38 mW of standard cells and 4.90 / 5.34 mW of clock power.
 
-Correlation of the hold ECO with the sign-off on the base's record layout
+Correlation of the hold ECO with the sign-off on the base's release layout
 (``make correlation``; flow less sign-off in ps, mean and most optimistic end
-point, 1.1 GHz grade):
+point, 1.1 GHz grade; the 1.2 GHz grade's equal but for the setup means). The
+derivative's read at most +0.05 ps on the input ports and passed every class:
 
 ==============================  =======  =======
 Class                           Mean     Most

@@ -595,7 +595,7 @@ macros. The record of each run that decided something is beside this file.
      - ``039_derivative_grid.rst``
    * - release 3.2 (record runs in the working build, then the release run from a clean clone, both products)
      - d99d783
-     - both products to GDS with checks, hand-off views, correlation reports and digests; SIGNOFF PASS for all four configurations in the record runs, 28 passed each
+     - both products to GDS with checks, hand-off views, correlation reports and digests; SIGNOFF PASS for all four configurations, 28 passed each in the record runs and 29 passed each in the release run (98.0 minutes, records compared, abstracts equal, digest equal)
      - +118.7 / +42.7 (base), +124.7 / +48.7 (derivative), in sign-off
      - 0
      - +4.57 (base), +5.10 (derivative) at FF in sign-off
