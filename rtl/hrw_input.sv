@@ -159,12 +159,15 @@ module hrw_input #(
 
   assign stage3_drop = stage_valid[3] & stage_none[3];
 
+  // A cycle with no beat accepted leaves an empty slot ahead of the next
+  // first beat, unless the skid buffer holds a beat, which then moves up
+  // behind the head as an accepted beat would.
   always_comb begin
     if (~expect_first_next)
       admit = 1'b1;
-    else if (~accept)
+    else if (~accept & ~skid_valid)
       admit = room_hold[stage3_drop];
-    else if (input_debt)
+    else if (accept & input_debt)
       admit = room_debt[stage3_drop];
     else
       admit = room_beat[stage3_drop];

@@ -162,11 +162,13 @@ module hrw_regs #(
   assign keep_ip_header = control_q;
 
   // table index
+  // The index, command and data registers carry no reset, so a command or a
+  // data read after a core reset still uses what software last wrote or read.
   logic       index_enable;
   logic       index_clk;
   logic [8:0] index_q;
 
-  assign index_enable = reset | (write_take & hit_index & (reg_wstrb[0] | reg_wstrb[1]));
+  assign index_enable = write_take & hit_index & (reg_wstrb[0] | reg_wstrb[1]);
 
   hrw_clock_gate u_gate_index (
     .clk       (clk),
@@ -176,15 +178,11 @@ module hrw_regs #(
   );
 
   always_ff @(posedge index_clk) begin
-    if (reset) begin
-      index_q <= '0;
-    end else begin
-      if (reg_wstrb[0]) begin
-        index_q[7:0] <= reg_wdata[7:0];
-      end
-      if (reg_wstrb[1]) begin
-        index_q[8] <= reg_wdata[8];
-      end
+    if (reg_wstrb[0]) begin
+      index_q[7:0] <= reg_wdata[7:0];
+    end
+    if (reg_wstrb[1]) begin
+      index_q[8] <= reg_wdata[8];
     end
   end
 
@@ -193,7 +191,7 @@ module hrw_regs #(
   logic       command_clk;
   logic [3:0] command_q;
 
-  assign command_enable = reset | command_strobe;
+  assign command_enable = command_strobe;
 
   hrw_clock_gate u_gate_command (
     .clk       (clk),
@@ -203,11 +201,7 @@ module hrw_regs #(
   );
 
   always_ff @(posedge command_clk) begin
-    if (reset) begin
-      command_q <= '0;
-    end else begin
-      command_q <= {reg_wdata[6:4], reg_wdata[0]};
-    end
+    command_q <= {reg_wdata[6:4], reg_wdata[0]};
   end
 
   // read data masked to the bits each table holds
@@ -239,8 +233,8 @@ module hrw_regs #(
   logic [31:0] data_lo_q;
   logic [31:0] data_hi_q;
 
-  assign data_lo_enable = reset | table_read_finish | (write_take & hit_data_lo & (|reg_wstrb));
-  assign data_hi_enable = reset | table_read_finish | (write_take & hit_data_hi & (|reg_wstrb));
+  assign data_lo_enable = table_read_finish | (write_take & hit_data_lo & (|reg_wstrb));
+  assign data_hi_enable = table_read_finish | (write_take & hit_data_hi & (|reg_wstrb));
 
   hrw_clock_gate u_gate_data_lo (
     .clk       (clk),
@@ -257,9 +251,7 @@ module hrw_regs #(
   );
 
   always_ff @(posedge data_lo_clk) begin
-    if (reset) begin
-      data_lo_q <= '0;
-    end else if (table_read_finish) begin
+    if (table_read_finish) begin
       data_lo_q <= table_rdata[31:0] & read_mask_lo;
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -271,9 +263,7 @@ module hrw_regs #(
   end
 
   always_ff @(posedge data_hi_clk) begin
-    if (reset) begin
-      data_hi_q <= '0;
-    end else if (table_read_finish) begin
+    if (table_read_finish) begin
       data_hi_q <= table_rdata[63:32] & read_mask_hi;
     end else begin
       for (int b = 0; b < 4; b++) begin

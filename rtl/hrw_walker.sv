@@ -126,7 +126,7 @@ module hrw_walker (
   end
 
   assign capture = (stage_load[2] & slot_1_q & (table_select != TableL2))
-                 | (stage_load[3] & slot_2_q & (table_select == TableL2));
+                 | (stage_load[3] & slot_2_q);
 
   always_comb begin
     case (table_select)
@@ -193,11 +193,14 @@ module hrw_walker (
   assign growth_limit_1 = ~l1_rdata[63] ? 4'd0
                         : {1'b0, l1_rdata_pushes} - {2'b00, l1_rdata[52:51]} + (l1_rdata[62] ? 4'd2 : 4'd0);
 
+  // Only a level-2 access goes on to stage 2. The slot of any other access
+  // leaves stage 1 finished, and it must not stand there as a slot that a
+  // later command's capture would take for its own.
   always_ff @(posedge stage2_clk) begin
     if (reset)
       slot_2_q <= 1'b0;
     else
-      slot_2_q <= slot_1_q;
+      slot_2_q <= slot_1_q & (table_select == TableL2);
   end
 
   always_ff @(posedge stage2_clk) begin
