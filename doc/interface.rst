@@ -62,22 +62,29 @@ where TVALID and TREADY are both high. Frames must follow the frame format of
 the specification. The block does not check it, and a frame that breaks it is
 rewritten as the specification's rules give, or not at all.
 
-``s_axis_tready`` can be low at any time. It is low while the block is idle: a
-beat presented then raises it one or two cycles later, and the source must keep
-the beat valid, as AXI4-Stream requires. It can also be held low ahead of a
-first beat, to keep the latency bound or to make room for a table access, and
-within a frame when the output is stalled. Inside a frame the input stays
-ready through a gap of the source, however long, unless the output stalls.
+``s_axis_tready`` can be low at any time. Between frames it falls once
+``s_axis_tvalid`` has been low for two cycles, and a beat presented then raises
+it one or two cycles later. The source must keep the beat valid, as
+AXI4-Stream requires. It can also be held low ahead of a first beat to keep the
+latency bound, while the pipeline is stopped behind an output FIFO that a sink
+stall has filled, and around a core reset (see Resets). While a table access is
+outstanding, the block can hold a first beat that it has accepted for one cycle
+to make the access slot ahead of it, so ``s_axis_tready`` can also be low for
+one cycle two cycles after that beat, once for each access. Inside a frame the
+input stays ready through a gap of the source, however long, and is held only
+for such a table access or where the sink has stalled since ``m_axis_tvalid``
+was last low.
 
 ``m_axis_tvalid`` is never withdrawn once raised, and data do not change until
 the beat is taken. Frames leave in the order they arrive, without gaps inside a
 frame while the sink is ready and the source keeps the frame's beats coming.
 A dropped frame produces no beat.
 
-While the sink is ready, each frame's first output beat is taken at most 14
-cycles after the frame's first beat was accepted, or after the input beat that
-completes that output beat where that input beat comes later. The nominal
-latency is 9 cycles.
+While the sink is ready from the cycle before a frame's first beat is accepted
+until the frame's first output beat is taken, that output beat is taken at most
+14 cycles after the first beat was accepted, or after the input beat that
+completes it where that input beat comes later. The nominal latency is 9
+cycles.
 
 Rate
 ~~~~
@@ -102,10 +109,19 @@ rule is exact, in these terms.
 * Each free slot pays the oldest owed extra beat, if one is owed: the extra
   beat then fills the slot. A free slot that pays nothing is a *credit*, with
   one restriction: a hold by the block is a credit only while a table access
-  is outstanding (from the acceptance of its ``TABLE_COMMAND`` write to its
-  write response), and only once for each access.
+  is outstanding, and of the holds during one access that pay nothing only one
+  is a credit, which can be any one of them. An access is outstanding from the
+  acceptance of its ``TABLE_COMMAND`` write to its write response, or to the
+  next write response where a reset of the register port drops its own.
+* While a table access is outstanding, the block can make its slot ahead of a
+  first beat that it has already accepted. The first free slot after that
+  beat, at most two cycles later, then counts as if it came in that beat's
+  cycle, and that beat and any beat between the two count as accepted one
+  cycle later. This happens once for each access.
 * Every idle cycle in which a frame waits uses one credit made 1 to 14 cycles
-  before it. Each credit serves at most one idle cycle.
+  before it. Each credit serves at most one idle cycle. This is required while
+  the sink has held ``m_axis_tready`` high since the end of a core reset, or
+  since a cycle in which every frame accepted had left or been dropped.
 * A core reset ends the accounting. Frames accepted before the first edge
   that samples ``core_rst_n`` low neither wait nor owe, and the rule starts
   again with the first beat accepted after the reset.
@@ -140,10 +156,10 @@ Offset  Register             Access  Reset       Contents
 0x000   ``ID``               RO      0x4D485257  block identifier
 0x004   ``CONFIG``           RO      4           bits 2:0 ``PUSH_DEPTH``
 0x008   ``CONTROL``          RW      0           bit 0 ``KEEP_IP_HEADER``, other bits read 0
-0x010   ``TABLE_INDEX``      RW      0           bits 8:0 entry index, other bits read 0
-0x014   ``TABLE_DATA_LO``    RW      0           entry bits 31:0
-0x018   ``TABLE_DATA_HI``    RW      0           entry bits 63:32
-0x01C   ``TABLE_COMMAND``    RW      0           bit 0 write (1) or read (0), bits 6:4 table, other bits read 0
+0x010   ``TABLE_INDEX``      RW      none        bits 8:0 entry index, other bits read 0
+0x014   ``TABLE_DATA_LO``    RW      none        entry bits 31:0
+0x018   ``TABLE_DATA_HI``    RW      none        entry bits 63:32
+0x01C   ``TABLE_COMMAND``    RW      none        bit 0 write (1) or read (0), bits 6:4 table, other bits read 0
 0x100   ``FRAMES_IN``        RC      0           first beats accepted
 0x104   ``FRAMES_OUT``       RC      0           frames whose last beat was taken at the output
 0x108   ``DROP_L1_INVALID``  RC      0           dropped, level-1 entry invalid
@@ -169,7 +185,10 @@ For a frame in between either value may be used.
 The counters are 32 bits wide, wrap, and are cleared by a read (RC). A counter
 event in any cycle is counted exactly once: either in the value that a read
 returns or in the counter after it. So the sum of the values read over a test
-equals the number of events.
+equals the number of events. A ``FRAMES_IN``, ``FRAMES_OUT`` or
+``MTU_EXCEEDED`` event at the ports 16 or more ``core_clk`` cycles before a
+read of its counter is accepted is in the value of that read or of an earlier
+one, unless a core reset comes between them.
 
 Table access
 ------------
@@ -220,11 +239,15 @@ Resets
 
 Each reset must be held low for at least 16 rising edges of ``core_clk``
 (8 of ``axil_clk``). The two can be asserted and released in any order and
-overlap in any way. Table contents survive both.
+overlap in any way. Table contents survive both. So do the registers of the
+table interface (``TABLE_INDEX``, ``TABLE_DATA_LO``, ``TABLE_DATA_HI`` and
+``TABLE_COMMAND``), which have no reset, so a table command or a
+``TABLE_DATA`` read after a reset uses what software last wrote there or what
+the last read access loaded. Their value after power-up is undefined until
+written.
 
-``core_rst_n`` clears the packet pipeline, the registers of the table
-interface, ``CONTROL`` and the counters. Frames in flight are lost. A frame
-that was partly sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid``
+``core_rst_n`` clears the packet pipeline, ``CONTROL`` and the counters.
+Frames in flight are lost. A frame that was partly sent on ``m_axis`` is cut without TLAST, and ``m_axis_tvalid``
 is low from the first edge that samples the reset low. ``s_axis_tready`` comes from a
 register, so it is low from the first edge that samples ``core_rst_n`` low
 until at least one cycle after the first edge that samples it high. A beat
@@ -240,14 +263,16 @@ was sending is taken as a new frame and rewritten from whatever its first
 bytes hold. While ``core_rst_n``
 is low the register port accepts no transfer. Every register access that is
 outstanding when the core reset is first sampled on ``axil_clk``, or that is
-accepted at that edge, is answered with SLVERR (read data 0). A register write
-answered so has no effect after the reset. A table write answered so may or
-may not have been carried out, because it can reach the table in the cycles
-before the register port samples the reset, but it is carried out whole or not
-at all. A response that was already valid before that edge keeps its OKAY.
+accepted at that edge, is answered with SLVERR (read data 0). A write of
+``CONTROL`` answered so has no effect after the reset. A write of a register
+of the table interface answered so may or may not have taken effect, and a
+table access answered so may or may not have been carried out, because either
+can reach the core in the cycles before the register port samples the reset.
+A table access is carried out whole or not at all. A response that was
+already valid before that edge keeps its OKAY.
 
-``axil_rst_n`` clears the register port's protocol state. The registers of
-the table interface, ``CONTROL`` and the counters keep their values.
+``axil_rst_n`` clears the register port's protocol state. ``CONTROL`` and
+the counters keep their values.
 Responses that are pending are dropped (``s_axil_bvalid`` and
 ``s_axil_rvalid`` fall), and while it is low the register port accepts no
 transfer. An access that was

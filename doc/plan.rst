@@ -141,7 +141,8 @@ they don't. Incoming label ``i`` exists when the frame is labelled and ``i`` is
    swap replaces the first new label with A, or else reads ``in[q]``, advances
    ``q`` and puts A in front. A push puts its labels in front. A pop or swap
    that finds neither a new label nor an existing ``in[q]`` drops the frame as
-   a stack underflow.
+   a stack underflow. A label that does not exist is not read, so such a pop
+   or swap is an underflow whether or not its bytes lie in the frame.
 6. With ``N`` new labels left: if ``N`` is 0 and ``in[q]`` exists, ``in[q]`` is
    read and becomes the exposed top label. If ``N`` is 0 and the frame is
    labelled but ``in[q]`` does not exist, the last label has been popped and
@@ -339,9 +340,9 @@ The input stage admits a first beat only while it will leave within 14
 cycles, that is, while at most 5 beats will stand ahead of it in the output
 FIFO when it is written. The count of those beats is taken in the cycle
 before the first beat can be accepted, since ``s_axis_tready`` comes from a
-register. Later beats of a frame are always accepted while the pipeline has
-room, and inside a frame ``s_axis_tready`` stays high through a gap of the
-source.
+register, so the bound needs the sink to be ready from that cycle on. Later
+beats of a frame are always accepted while the pipeline has room, and inside
+a frame ``s_axis_tready`` stays high through a gap of the source.
 
 Each slot of the pipeline makes 0, 1 or 2 output beats. An empty slot, a
 beat of a dropped frame and the last beat of a shrinking frame that loses a
@@ -428,9 +429,10 @@ straight from the port. Reset lengths and the effect of each reset alone are
 given in the interface specification.
 
 Registers and counters sit behind clock gates that open only on their own
-write or count events. Each of these gates is also enabled by the registered
-reset, so a register that no event has clocked since power-up, or a counter
-that has stopped, takes its reset value at the second edge of the reset.
+write or count events. The gates of the counters are also enabled by the
+registered reset, so a counter that has stopped takes its reset value at the
+second edge of the reset. The registers of the table interface hold data and
+have no reset, so their gates open only on writes and read accesses.
 ``CONTROL`` is the exception. Its one flop sits on the ungated ``core_clk``
 with the write as a load enable, as the spare flop that held it in release
 2.4 did, and the registered core reset clears it.

@@ -476,8 +476,12 @@ owed extra beats. A free slot first pays an owed extra beat, and only a free
 slot that pays nothing becomes a credit, stamped with its edge. A hold by the
 block becomes a credit only while a ``TABLE_COMMAND`` access with a table
 code of 0 to 4 is outstanding (from the edge that accepts the write to the
-edge of its write response), and only for the first such hold of the access
-that pays nothing.
+edge of its write response or of a register-port reset), and only for the
+first such hold of the access that pays nothing, also when an earlier hold of
+the same access paid an extra beat. The rule lets any one of the holds of an
+access that pay nothing be its credit, so this choice is stricter than the
+rule, and a miss that it reports can be one that a later hold of the same
+access would serve.
 
 At the output, an edge with ``m_axis_tready`` high and ``m_axis_tvalid`` low
 is an idle cycle. A frame waits in it when the oldest frame that the model
@@ -643,8 +647,6 @@ them reads otherwise.
   inside is idle. On the release 1.0 RTL this hold follows every gap of two
   cycles or more inside a frame, and 41 of the 49 misses of the gaps run
   follow such a hold.
-* Of the holds during one table access, the first that pays no extra beat is
-  the credit, also when an earlier hold of the same access paid one.
 * The latency bound counts from the input beat that completes the frame's
   first output beat, where the interface specification says "the input beat
   that completes it". The reading in which that beat is the frame's last
@@ -653,10 +655,6 @@ them reads otherwise.
 * The latency bound is judged only in segments whose sink is always ready,
   each of which starts after the frames before it have left, because after a
   stall the beats that it held back still stand ahead of a new frame.
-* The input holds beats inside a frame for extra beats and for the latency
-  bound with the output never stalled, which the list of reasons for a low
-  ``s_axis_tready`` does not name. The testbench does not judge where a hold
-  falls.
 
 Control register
 ----------------
