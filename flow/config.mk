@@ -88,10 +88,10 @@ export CLOCK_STAGE_GROUPS = u_input/u_gate_head+u_input/u_gate_skid u_gate_stage
 export CLOCK_STAGE_GATES = $(subst +, ,$(CLOCK_STAGE_GROUPS))
 # Stage clock order (Mannar-HRW specification, Stage clock order), in ps at SS: each copy group
 # is asked of the tree builder its step earlier than the group ahead of it; the head this much
-# more, the builder's largest late error on the release 3.0 placement, so that no group stands
-# later than its plan; every other core_clk register at the head's level less the head's extra
+# more, the least whole figure with which no group stands later than its plan on the current
+# placement; every other core_clk register at the head's level less the head's extra
 export STAGE_CLOCK_STEPS = 6 6 6 6 6 6
-export STAGE_CLOCK_HEAD = 4
+export STAGE_CLOCK_HEAD = 5
 export STAGE_CLOCK_OTHERS = 0
 export POST_CTS_TCL = flow/post_cts.tcl
 export FLOW_SDC = constraints/mannar_hrw_flow.sdc

@@ -26,11 +26,11 @@ export PLACE_DENSITY = 0.56
 # beyond each square.
 export PAD_BLOCKAGE_MARGIN = 0.072
 
-# The builder stood a stage group 4.7 ps later than asked against the head on the derivative's
-# first placement with its own grid, past the 4 ps that the base's trial gave, so the head is asked
-# 6 ps more here. With the other registers at the head's level, the builder put u_input/frame_in_q
-# 46 ps after the register mean at SS, over the sign-off's port-register skew limit of 41.65 ps at
-# 1.2 GHz, on three derivative layouts; asked 3 ps below that level, the port registers lie within
-# the limit.
-export STAGE_CLOCK_HEAD = 6
+# The head's extra also widens the port registers' spread, from the input registers in the head
+# to the output registers in stage 6, against the 41.65 ps port-register window at 1.2 GHz. The
+# derivative's groups stand 1.6 to 3.2 ps earlier than their plan with 4 ps, and its port
+# registers lie 40.0 ps from their mean at SS at most. With the other registers at the head's
+# level, the builder put u_input/frame_in_q 46 ps after the register mean at SS, over that window;
+# asked 3 ps below that level, they lie within it.
+export STAGE_CLOCK_HEAD = 4
 export STAGE_CLOCK_OTHERS = -3
