@@ -77,7 +77,7 @@ endef
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: correlation signoff-configs metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
+.PHONY: correlation macro-slack signoff-configs metal-sources metal-synth platform synth floorplan place cts grt route gds handoff check-handoff report-insertion report-tree report-paths report-classes check-layers eco lock early equiv picture picture-routed picture-floorplan sources check-floorplan spare-report base-digest check-abstract hold-cells ci ci-function ci-function-metal ci-flow signoff signoff-product signoff-metal clean FORCE
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that changes, so a
 # stage reruns on new content and not on the new dates of a fresh checkout.
@@ -580,6 +580,7 @@ signoff-product: gds check-layers handoff check-design-grades spare-report base-
 	$(MAKE) checks
 	$(MAKE) signoff-configs || { $(MAKE) correlation; exit 1; }
 	$(MAKE) correlation
+	$(MAKE) macro-slack
 
 # the command on the one layout at each grade
 signoff-configs:
@@ -606,6 +607,15 @@ correlation: $(LAYOUT_DIR)/6_final.gds
 	  --signoff-fast $(call correlation_signoff,$(grade))/FF/sta.tsv --signoff-slow $(call correlation_signoff,$(grade))/SS/sta.tsv \
 	  $(CORRELATION_LIMITS) > $(REPORT_DIR)/correlation_$(grade).rpt || status=1; ) \
 	cat $(foreach grade,$(GRADES),$(REPORT_DIR)/correlation_$(grade).rpt); exit $$status
+
+# each grade's worst setup at SS and hold at FF from its sign-off run, with the paths that end or
+# start at a macro pin apart, since the macro views are typical only and their slack is an estimate
+macro-slack:
+	mkdir -p $(REPORT_DIR)
+	$(foreach grade,$(GRADES),python3 flow/macro_slack.py --slow $(call correlation_signoff,$(grade))/SS/sta.tsv \
+	  --fast $(call correlation_signoff,$(grade))/FF/sta.tsv > $(REPORT_DIR)/macro_slack_$(grade).rpt \
+	  || { cat $(REPORT_DIR)/macro_slack_$(grade).rpt; exit 1; }$(newline))
+	cat $(foreach grade,$(GRADES),$(REPORT_DIR)/macro_slack_$(grade).rpt)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(LAYOUT_DIR) $(HANDOFF_DIR) $(REPORT_DIR) $(STAMP_DIR) build/equiv$(PRODUCT_SUFFIX) $(METAL_DIR) \

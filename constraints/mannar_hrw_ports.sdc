@@ -8,7 +8,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the fakeram views are characterised at the typical corner only, so their arcs take twice the derate
+# The fakeram views are characterised at the typical corner only, so their delay arcs take twice
+# the derate. Their setup and hold checks are not derated, and macro-pin slack is an estimate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 

@@ -792,7 +792,12 @@ sums of five bits, so a parallel suffix sum and the largest of twelve values
 take about eight levels of logic.
 
 These figures rest on typical-only macro models and are estimates until a
-routed run replaces them.
+routed run replaces them. The doubled derate applies to the macros' delay
+arcs alone. Their setup and hold checks are taken from the typical view as
+they stand, so every slack at a macro pin, at either corner, is an estimate.
+The sign-off's worst slack at SS and FF is therefore given for the register
+and port paths and, apart, for the paths into macro pins and from macro
+outputs (``make macro-slack``).
 
 Speed grades
 ------------
