@@ -73,7 +73,8 @@ module reset_tb;
     judged[9] = 16'(s_axil_rvalid);
   end
 
-  // the register map with reset values, from the interface specification
+  // the register map with reset values, from the interface specification; the registers of the
+  // table interface have none and are judged on their response alone
   localparam int REGISTERS = 18;
   localparam string REGISTER_NAMES [REGISTERS] = '{
     "ID", "CONFIG", "CONTROL", "TABLE_INDEX", "TABLE_DATA_LO", "TABLE_DATA_HI", "TABLE_COMMAND", "FRAMES_IN", "FRAMES_OUT",
@@ -85,6 +86,8 @@ module reset_tb;
   localparam logic [31:0] REGISTER_RESETS [REGISTERS] = '{
     32'h4D48_5257, 32'd4, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
     32'd0, 32'd0, 32'd0};
+  localparam bit REGISTER_HAS_RESET [REGISTERS] = '{
+    1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
 
   // Inputs move at the falling edge of core_clk. A handshake seen there with axil_clk low is taken at
   // the next rising edge of axil_clk.
@@ -182,7 +185,7 @@ module reset_tb;
       end
     $display("RESET DONE unknown %0d in %0d cycles after %0d reset cycles", total, CHECKED_CYCLES, RESET_CYCLES);
 
-    // every register over the register port, each bit known and at its reset value
+    // every register over the register port, each bit known and at its reset value where it has one
     wrong = 0;
     foreach (REGISTER_NAMES[index]) begin
       read_register(REGISTER_ADDRESSES[index], data, resp, answered);
@@ -190,7 +193,7 @@ module reset_tb;
         $display("RESET register %s at %h not answered in %0d cycles", REGISTER_NAMES[index],
                  REGISTER_ADDRESSES[index], READ_LIMIT);
         wrong++;
-      end else if (data !== REGISTER_RESETS[index] || resp !== 2'b00) begin
+      end else if ((REGISTER_HAS_RESET[index] && data !== REGISTER_RESETS[index]) || resp !== 2'b00) begin
         $display("RESET register %s at %h read %h with response %b, expected %h", REGISTER_NAMES[index],
                  REGISTER_ADDRESSES[index], data, resp, REGISTER_RESETS[index]);
         wrong++;

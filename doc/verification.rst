@@ -640,13 +640,6 @@ Readings of the rate rule
 The testbench follows the listed terms of the rule where the prose around
 them reads otherwise.
 
-* A beat held for one or two cycles after a gap in the source inside a frame
-  is a hold by the block and no credit. The interface specification lets
-  ``s_axis_tready`` stay low for one or two cycles after a beat is presented
-  to an idle block, but does not say whether a block with part of a frame
-  inside is idle. On the release 1.0 RTL this hold follows every gap of two
-  cycles or more inside a frame, and 41 of the 49 misses of the gaps run
-  follow such a hold.
 * The latency bound counts from the input beat that completes the frame's
   first output beat, where the interface specification says "the input beat
   that completes it". The reading in which that beat is the frame's last
@@ -747,8 +740,10 @@ The project's own simulations run on a netlist written from the routed layout
 of the 16 chains arrives whole at its scan output, inverted where the chain
 has an odd number of flops. From an unknown start, with both resets held for
 16 ``core_clk`` cycles, none of the ten control outputs is unknown in the 64
-cycles after release, on the RTL or on the netlist, and every register reads
-its reset value over the register port, ``CONTROL`` among them. The register read-back also runs from
+cycles after release, on the RTL or on the netlist, and every register that
+has a reset value reads it over the register port, ``CONTROL`` among them. The
+registers of the table interface have none, and only their response is
+judged. The register read-back also runs from
 a random two-state start, because from an unknown start an unknown clock-gate
 enable clocks a register during the reset and hides a gate that the reset
 does not open. The data buses
