@@ -54,7 +54,7 @@
     "seconds": 1,
     "plusargs": [
       "+test=workload",
-      "+test=idle,backpressure",
+      "+test=idle,backpressure,latency",
       "+test=table",
       "+test=table +seed=2",
       "+test=growth",
@@ -62,9 +62,9 @@
       "+test=drops",
       "+test=registers,control",
       "+test=reset",
-      "+test=reset_min",
+      "+test=reset_min,reset_table",
       "+test=w4",
-      "+test=gaps,access"
+      "+test=gaps,access,held_access"
     ]
   },
   "spec": "doc/plan.rst",

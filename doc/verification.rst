@@ -10,8 +10,10 @@ reads them and which the design descriptions name. The testbench loads the
 tables through the register port, drives frames with random stalls on both
 streams where a run asks for them, compares every output beat byte for byte
 within TKEEP, reads the counters, and checks the AXI4-Stream rules at the
-output. It judges the rate rule and the latency bound of the interface
-specification in every segment whose sink is always ready. A watchdog ends a
+output. It judges the rate rule of the interface specification in every
+segment whose sink is always ready, and the latency bound in every run,
+wherever the sink was ready from the cycle before a frame's first beat was
+accepted. A watchdog ends a
 run that hangs. The model holds its own copy of the rate rule, which judges
 the trace that the testbench prints with ``+trace`` (Rate rule and latency
 bound, below).
@@ -59,9 +61,11 @@ Run                                   What it shows
                                       the final counter read, which must set bit 16 of all eleven
                                       counters
 ``test=registers``                    the register map, byte strobes, SLVERR, table read-back,
-                                      every register's reset value after traffic that leaves
+                                      every register's reset value, and the values of the table
+                                      registers written before it, after traffic that leaves
                                       every counter at a count and a reset of the minimum length
-                                      (core, both, register port alone)
+                                      (core, both, register port alone); the table registers are
+                                      not judged after power-up, where they have no value
 ``test=reset``                        each reset alone in mid-traffic and mid-access at both
                                       phases of ``axil_clk``, an access in the first cycle after,
                                       read and write ordering across a register-port reset, core
@@ -72,6 +76,23 @@ Run                                   What it shows
                                       latency bound
 ``test=reset_min``                    resets of the minimum length, alone and together, in every
                                       cycle of a table write
+``test=latency``                      120 segments of a 1,000 to 3,000-byte frame and ten short
+                                      frames pushing one label under one output stall of 30 to
+                                      120 cycles from 10 to 40 cycles after the first beat, then
+                                      16 segments of mostly one-beat growing frames under stall
+                                      windows of 1 to 100 cycles, source gaps and table accesses
+``test=held_access``                  204 pairs of table accesses under a stopped output, the
+                                      first left in the lookup stages by the stall and an access
+                                      of another table after it: every ordered pair of tables with
+                                      reads and writes, a next-hop read then a level-2 read at 28
+                                      stall offsets, and a level-2 read behind each other table at
+                                      12 stall depths; every read loads exactly its entry, written
+                                      entries are read back and used by 30 frames afterwards
+``test=reset_table``                  a write and a read of each table with the command presented
+                                      during a core reset and held until taken, or 0 to 30 cycles
+                                      after each of the five reset variants, and a read access
+                                      ahead of each reset followed by data reads and a write-back;
+                                      the table registers keep their values and entry 0 its own
 ====================================  ==========================================================
 
 Runs that send frames back to back, with the source always valid and the sink
@@ -496,8 +517,10 @@ kind and the extra beats paid, for example::
 
   rate w4 segment 25 (W4 draw 1): 1 idle cycles while frames waited, 1 missed, 0 credits (0 source gaps, 0 table holds, 0 dropped beats, 0 shrinking frames), 6 extra beats paid
 
-Every frame that the model sends and that is accepted in a judged segment is
-held to the latency bound. Its first output beat must be taken at most 14 cycles after
+Every frame that the model sends and does not drop is held to the latency
+bound, in every run, when the sink was ready at every edge from the one
+before its first beat was accepted until its first output beat was taken. Its
+first output beat must be taken at most 14 cycles after
 the later of its first accepted beat and the input beat that completes the
 first output beat. That beat is the last input beat where the frame leaves as
 one beat, the second where the rewrite removes bytes from a longer frame,
@@ -645,9 +668,6 @@ them reads otherwise.
   that completes it". The reading in which that beat is the frame's last
   would let a long frame with a gap wait for its end, which no bound of 14
   cycles can mean.
-* The latency bound is judged only in segments whose sink is always ready,
-  each of which starts after the frames before it have left, because after a
-  stall the beats that it held back still stand ahead of a new frame.
 
 Control register
 ----------------
@@ -725,11 +745,12 @@ always valid and no table access is made, and a frame that shrinks past a
 beat boundary starts a new rate group instead of adding its freed cycle to
 the group's allowance. The release 1.1 testbench lifts both limits and runs
 the sequence of design review item W4. The testbench still judges the rate
-rule and the latency bound only in segments whose sink is always ready, not
-around the stall windows of the backpressure run or under random output
-stalls, and it does not judge where a hold of the input falls, only its
-effect at the output. Since release 2.0 the latency bound is also judged with
-gaps in the source.
+rule only in segments whose sink is always ready, not around the stall
+windows of the backpressure run or under random output stalls, and it does
+not judge where a hold of the input falls, only its effect at the output. The
+latency bound is judged in every run, with gaps in the source and around
+output stalls, for every frame whose sink was ready from the cycle before its
+first beat was accepted.
 
 ``test=mix`` gave 98.17% of full rate, with 12 idle output cycles while frames
 waited, on the RTL of commit 293a7c9, and gives 100% since commit 9245b94,
@@ -768,6 +789,13 @@ Check                               Bad input and result
                                     ``make check-rate-trace`` every time
 testbench compare                   a corrupted output byte, a wrong expected counter, and the
                                     table run without its alternative expectations, each failed
+testbench latency bound             the RTL of commit f665d86, whose admission allowed one beat
+                                    more while the skid buffer held a beat: the latency set
+                                    failed with 15 frames 15 cycles late (17 at ``PUSH_DEPTH`` 2)
+testbench table accesses            the same RTL: the held-access set failed with 11 wrong reads
+                                    (a level-2 read returned a frame's last entry), and the
+                                    reset-table set with the command after a core reset writing
+                                    0 into entry 0
 ``checks/floorplan_check.py``       a copy of the placed DEF broken by
                                     ``tests/cases/floorplan_bad.sed`` (unmirrored macro, missing
                                     halo, pin on M6, tracks on M8), four failures, run by

@@ -8,7 +8,7 @@ module mannar_hrw_tb;
   localparam int OUT_BEATS_MAX = 16384;
   localparam int LOADS_MAX = 1024;
   localparam int SEGMENTS_MAX = 512;
-  localparam int OPS_MAX = 256;
+  localparam int OPS_MAX = 1024;
   localparam int COUNTER_COUNT = 11;
   localparam int COUNT_FRAMES_IN = 0;
   localparam int COUNT_FRAMES_OUT = 1;
@@ -58,6 +58,8 @@ module mannar_hrw_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_WINDOW = 2;
   localparam int SINK_STOP_MID_FRAME = 3;
+  localparam int SINK_BURSTS = 4;
+  localparam int SINK_HELD = 5;
 
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -65,6 +67,14 @@ module mannar_hrw_tb;
   localparam int OP_SPARE = 4;
   localparam int OP_CONTROL = 5;
   localparam int OP_CONTROL_RESET = 6;
+  localparam int OP_HELD_FIRST = 7;
+  localparam int OP_HELD_NEXT = 8;
+  localparam int OP_TABLE_RESET = 9;
+
+  localparam int ACROSS_WRITE = 0;
+  localparam int ACROSS_READ = 1;
+  localparam int ACROSS_READ_FIRST = 2;
+  localparam int DURING_RESET = 255;
 
   localparam int ACCESS_TABLE_WRITE = 0;
   localparam int ACCESS_TABLE_READ = 1;
@@ -228,6 +238,13 @@ module mannar_hrw_tb;
   } accepted_t;
 
   typedef struct {
+    int code;
+    int index;
+    bit write;
+    logic [63:0] value;
+  } table_access_t;
+
+  typedef struct {
     bit accepted;
     bit responded;
     bit aborted;
@@ -272,6 +289,8 @@ module mannar_hrw_tb;
   int sink_a = 0;
   int sink_b = 0;
   bit sink_stopped = 1'b0;
+  bit sink_paused = 1'b0;
+  int sink_left = 0;
 
   // packet monitor
   bit stream_checks = 1'b0;
@@ -300,6 +319,8 @@ module mannar_hrw_tb;
   int latency_max = 0;
   longint latency_judged = 0;
   int latency_over = 0;
+  longint bound_judged = 0;
+  int bound_max = 0;
   longint last_stall_edge = -1;
   bit trace = 1'b0;
   int figure_latency = 0;
@@ -444,6 +465,8 @@ module mannar_hrw_tb;
                segments_judged, idle_total, credits_total, misses_total);
     $display("latency rule: %0d frames judged, %0d over %0d cycles, largest %0d", latency_judged, latency_over,
              LATENCY_LIMIT, latency_max);
+    $display("latency bound: %0d frames judged with the sink ready from the cycle before their first beat, largest %0d",
+             bound_judged, bound_max);
     $display("FIGURE cycles %0d", edge_count);
     if (error_count == 0) begin
       $display("run %s: %0d frames out, largest latency %0d cycles", test_name, frames_out_seen, latency_max);
@@ -703,6 +726,16 @@ module mannar_hrw_tb;
           sink_stopped = 1'b1;
         m_axis_tready = !sink_stopped;
       end
+      // ready for 1 to a cycles, then stopped for 1 to b cycles, in turn
+      SINK_BURSTS: begin
+        if (sink_left == 0) begin
+          sink_paused = !sink_paused;
+          sink_left = 1 + sink_random_byte() % (sink_paused ? sink_b : sink_a);
+        end
+        sink_left--;
+        m_axis_tready = !sink_paused;
+      end
+      SINK_HELD: m_axis_tready = 1'b0;
       default: m_axis_tready = 1'b1;
     endcase
   end
@@ -854,20 +887,36 @@ module mannar_hrw_tb;
     end
   endfunction
 
-  // while the sink is ready, the first output beat leaves at most 14 cycles after the frame's first beat
-  // was accepted, or after the input beat that completes it where that one comes later
+  // The first output beat leaves at most 14 cycles after the frame's first beat was accepted, or after the
+  // input beat that completes it where that one comes later, in every run and state, wherever the sink was
+  // ready from the cycle before that acceptance until the beat left. The tally of the segments whose sink
+  // is always ready is kept apart, since the trace check compares it with the model's.
   function automatic void judge_latency(accepted_t entry);
     int latency;
-    latency = int'(edge_count - (entry.complete_edge > entry.accept_edge ? entry.complete_edge : entry.accept_edge));
-    latency_judged++;
-    if (latency > latency_max)
-      latency_max = latency;
-    if (latency > LATENCY_LIMIT) begin
-      latency_over++;
-      error($sformatf("%s, frame %0d: first output beat %0d cycles after %s was accepted", case_label(), entry.frame,
-                      latency, entry.complete_edge > entry.accept_edge ? "the input beat that completes it"
-                                                                         : "its first beat"));
+    longint start;
+    string from;
+    start = entry.complete_edge > entry.accept_edge ? entry.complete_edge : entry.accept_edge;
+    latency = int'(edge_count - start);
+    if (entry.timed) begin
+      latency_judged++;
+      if (latency > latency_max)
+        latency_max = latency;
+      latency_over += int'(latency > LATENCY_LIMIT);
     end
+    if (last_stall_edge >= entry.accept_edge - 1)
+      return;
+    bound_judged++;
+    if (latency > bound_max)
+      bound_max = latency;
+    if (latency <= LATENCY_LIMIT)
+      return;
+    if (entry.complete_edge > entry.accept_edge)
+      from = "the input beat that completes it";
+    else
+      from = "its first beat";
+    error($sformatf("%s, frame %0d: first output beat %0d cycles after %s was accepted at edge %0d, %s %0d",
+                    case_label(), entry.frame, latency, from, start, "with the sink ready since edge",
+                    last_stall_edge + 1));
   endfunction
 
   function automatic string beat_difference(int frame, int variant, int beat);
@@ -930,8 +979,7 @@ module mannar_hrw_tb;
       frame = output_frame.frame;
       ctrl = frame_ctrl(frame);
       latency = int'(edge_count - output_frame.accept_edge);
-      if (output_frame.timed)
-        judge_latency(output_frame);
+      judge_latency(output_frame);
       if (ctrl[CTRL_FIGURE] && latency > figure_latency)
         figure_latency = latency;
       if (ctrl[CTRL_PAIR]) begin
@@ -1325,12 +1373,12 @@ module mannar_hrw_tb;
   function automatic string rate_case_name(int word);
     string name;
     string form;
-    string kinds [12] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses", "push burst",
+    string kinds [14] = '{"", "W4 sequence", "W4 draw", "source gaps", "table accesses", "push burst",
                           "drop before a long shrinking frame", "MTU pair", "table write in full frames",
-                          "long source gaps", "mixed draw", "lag at a core reset"};
+                          "long source gaps", "mixed draw", "lag at a core reset", "sink return", "stall mix"};
     if (word == 0)
       return "";
-    if (word[15] && !word[7] && (word & 15) < 12)
+    if (word[15] && !word[7] && (word & 15) < 14)
       return $sformatf("%s %0d", kinds[word & 15], (word >> 8 & 127) | (word >> 4 & 7) << 7);
     if ((word & 15) == 0)
       return $sformatf("mixed sequence %0d", word >> 8 & 15);
@@ -1584,14 +1632,11 @@ module mannar_hrw_tb;
     final_checks(1'b1);
   endtask
 
+  // the registers of the table interface have no reset value
   task automatic check_reset_values();
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CONFIG, push_depth);
     reg_expect(REG_CONTROL, 0);
-    reg_expect(REG_TABLE_INDEX, 0);
-    reg_expect(REG_TABLE_DATA_LO, 0);
-    reg_expect(REG_TABLE_DATA_HI, 0);
-    reg_expect(REG_TABLE_COMMAND, 0);
     for (int i = 0; i < COUNTER_COUNT; i++)
       reg_expect(REG_COUNTERS + 12'(4 * i), 0);
   endtask
@@ -1661,6 +1706,10 @@ module mannar_hrw_tb;
       reg_write(REG_CONTROL, 0);
     end else begin
       check_reset_values();
+      reg_expect(REG_TABLE_INDEX, index);
+      reg_expect(REG_TABLE_DATA_LO, low);
+      reg_expect(REG_TABLE_DATA_HI, high);
+      reg_expect(REG_TABLE_COMMAND, code << 4);
     end
   endtask
 
@@ -1863,6 +1912,26 @@ module mannar_hrw_tb;
       error("no spare table entries in the cases");
   endtask
 
+  task automatic expect_register(input string where, input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      error($sformatf("%s: register %h reads %h, expected %h", where, address, value, expected));
+  endtask
+
+  // a register that a reset cut an access to short holds the value before it or after it
+  task automatic expect_kept(input string where, input logic [11:0] address, input logic [31:0] old_value,
+                             input logic [31:0] new_value, input bit settled);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value === new_value || !settled && value === old_value)
+      return;
+    if (settled)
+      error($sformatf("%s: register %h reads %h, expected %h", where, address, value, new_value));
+    else
+      error($sformatf("%s: register %h reads %h, expected %h or %h", where, address, value, old_value, new_value));
+  endtask
+
   // drive the resets from the current drive point: core_rst_n is sampled low by length edges from
   // the next edge on, axil_rst_n by the same count, offset as the variant gives
   task automatic hold_resets(input int variant, input int length);
@@ -1935,8 +2004,14 @@ module mannar_hrw_tb;
     logic [63:0] entry;
     logic [31:0] index_before;
     logic [31:0] index_new;
+    logic [31:0] command_before;
+    logic [31:0] command_new;
+    logic [31:0] low_before;
+    logic [31:0] high_before;
+    logic [63:0] loaded;
     logic [31:0] control;
     bit core_hit;
+    bit settled;
     string where;
 
     where = $sformatf("reset variant %0d, phase %0d, access %0d, delay %0d", variant, phase, access, delay);
@@ -1975,6 +2050,9 @@ module mannar_hrw_tb;
       reg_write(REG_CONTROL, 0);
     end
     index_before = index_value;
+    reg_read(REG_TABLE_COMMAND, command_before);
+    reg_read(REG_TABLE_DATA_LO, low_before);
+    reg_read(REG_TABLE_DATA_HI, high_before);
 
     core_reset_first = -1;
     axil_reset_first = -1;
@@ -2039,7 +2117,7 @@ module mannar_hrw_tb;
         if (outcome == OUTCOME_AFTER && interrupted.accept_edge > both_release + READY_LIMIT)
           error($sformatf("%s: waiting request accepted %0d cycles after the reset", where,
                           (interrupted.accept_edge - both_release) / 2));
-        if (access == ACCESS_INDEX_READ && interrupted.data !== (outcome == OUTCOME_AFTER ? 0 : index_before))
+        if (access == ACCESS_INDEX_READ && interrupted.data !== index_before)
           error($sformatf("%s: TABLE_INDEX read %h", where, interrupted.data));
       end
     endcase
@@ -2049,41 +2127,34 @@ module mannar_hrw_tb;
     source_stop = source_seq;
     wait_drained(where);
 
-    // registers of the table interface: a core reset clears them, and only an access accepted after it sets them
-    if (core_hit) begin
-      if (access == ACCESS_INDEX_WRITE && outcome == OUTCOME_DROPPED) begin
-        reg_read(REG_TABLE_INDEX, index_value);
-        if (index_value !== 0 && index_value !== index_new && index_value !== index_before)
-          error($sformatf("%s: TABLE_INDEX reads %h", where, index_value));
-      end else begin
-        reg_expect(REG_TABLE_INDEX, access == ACCESS_INDEX_WRITE && outcome == OUTCOME_AFTER ? index_new : 0);
-      end
-      if (outcome != OUTCOME_DROPPED) begin
-        if (access == ACCESS_TABLE_WRITE && outcome == OUTCOME_AFTER)
-          reg_expect(REG_TABLE_COMMAND, code << 4 | 1);
-        else if (access == ACCESS_TABLE_READ && outcome == OUTCOME_AFTER)
-          reg_expect(REG_TABLE_COMMAND, code << 4);
-        else
-          reg_expect(REG_TABLE_COMMAND, 0);
-        if (!(access == ACCESS_TABLE_READ && outcome == OUTCOME_AFTER)) begin
-          reg_expect(REG_TABLE_DATA_LO, 0);
-          reg_expect(REG_TABLE_DATA_HI, access == ACCESS_INDEX_READ ? 32'h5A5A_0000 | spare_next : 0);
-        end
-      end
-    end else if (access == ACCESS_INDEX_WRITE) begin
-      reg_read(REG_TABLE_INDEX, index_value);
-      if (index_value !== index_new && (outcome == OUTCOME_BEFORE || index_value !== index_before))
-        error($sformatf("%s: TABLE_INDEX reads %h, expected %h", where, index_value, index_new));
+    // Registers of the table interface: neither reset changes them. An access answered before the reset or
+    // accepted after it has taken effect, and one that the reset cut short may or may not have.
+    settled = outcome == OUTCOME_BEFORE || outcome == OUTCOME_AFTER;
+    command_new = code << 4 | int'(access == ACCESS_TABLE_WRITE);
+    loaded = spare_value[spare] & table_mask(code);
+    if (access == ACCESS_INDEX_WRITE)
+      expect_kept(where, REG_TABLE_INDEX, index_before, index_new, settled);
+    else
+      expect_register(where, REG_TABLE_INDEX, index_before);
+    if (access == ACCESS_TABLE_WRITE || access == ACCESS_TABLE_READ)
+      expect_kept(where, REG_TABLE_COMMAND, command_before, command_new, settled);
+    else
+      expect_register(where, REG_TABLE_COMMAND, command_before);
+    if (access == ACCESS_TABLE_READ) begin
+      expect_kept(where, REG_TABLE_DATA_LO, low_before, loaded[31:0], settled);
+      expect_kept(where, REG_TABLE_DATA_HI, high_before, loaded[63:32], settled);
     end else begin
-      reg_expect(REG_TABLE_INDEX, index_before);
+      expect_register(where, REG_TABLE_DATA_LO, low_before);
+      expect_register(where, REG_TABLE_DATA_HI, access == ACCESS_INDEX_READ ? 32'h5A5A_0000 | spare_next : high_before);
     end
 
     // the spare entry is whole, old or new
     if (access == ACCESS_TABLE_WRITE) begin
       if (outcome == OUTCOME_AFTER) begin
-        // the command ran after the core reset, so it wrote the cleared data to entry 0
-        table_expect(code, 0, 0);
-        table_expect(code, index, spare_value[spare]);
+        // the command after the core reset uses the index and data written before it
+        table_expect(code, index, written);
+        spare_other[spare] = spare_value[spare];
+        spare_value[spare] = written;
       end else begin
         table_read(code, index, entry);
         if (entry !== (spare_value[spare] & table_mask(code)) && entry !== (written & table_mask(code)))
@@ -2530,6 +2601,263 @@ module mannar_hrw_tb;
              epoch_bound, epoch_free);
   endtask
 
+  // Table accesses held by a stopped output. A first access meets the stall at some point of its way through
+  // the lookup stages, and the next access, of another table, is made while it may still stand there. The
+  // sink comes back a while after the next command is presented, or at the case's limit.
+  bit held_next_sent;
+
+  function automatic table_access_t op_access(int k);
+    table_access_t access;
+    access.code = int'(op_mem[k][7:4]);
+    access.index = int'(op_mem[k][19:8]);
+    access.write = op_mem[k][36];
+    access.value = op_mem[k][127:64];
+    return access;
+  endfunction
+
+  task automatic prepare_access(input table_access_t access);
+    reg_write(REG_TABLE_INDEX, access.index);
+    if (access.write) begin
+      reg_write(REG_TABLE_DATA_LO, access.value[31:0]);
+      reg_write(REG_TABLE_DATA_HI, access.value[63:32]);
+    end
+  endtask
+
+  task automatic check_access(input string where, input table_access_t access, input access_t command);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    if (!command.responded || command.resp !== OKAY)
+      error($sformatf("%s: table %0d access (write %b) of entry %0d answered %b", where, access.code, access.write,
+                      access.index, command.resp));
+    if (access.write)
+      return;
+    expected = access.value & table_mask(access.code);
+    reg_read(REG_TABLE_DATA_LO, low);
+    reg_read(REG_TABLE_DATA_HI, high);
+    if ({high, low} !== expected)
+      error($sformatf("%s: table %0d read of entry %0d loaded %h, expected %h", where, access.code, access.index,
+                      {high, low}, expected));
+  endtask
+
+  task automatic held_access_case(input int k);
+    table_access_t first;
+    table_access_t next;
+    access_t first_command;
+    access_t next_command;
+    int frame;
+    int count;
+    int stall_start;
+    int first_delay;
+    int resume_delay;
+    int stall_limit;
+    int waited;
+    longint stalled;
+    string where;
+    first = op_access(k);
+    next = op_access(k + 1);
+    frame = int'(op_mem[k][35:20]);
+    count = int'(op_mem[k][47:40]);
+    stall_start = int'(op_mem[k][55:48]);
+    first_delay = int'(op_mem[k][63:56]);
+    resume_delay = int'(op_mem[k + 1][47:40]);
+    stall_limit = int'(op_mem[k + 1][63:48]);
+    where = $sformatf("held access case %0d", k / 2);
+    segment_now = 0;
+    rate_case = where;
+
+    sink_mode = SINK_ALWAYS;
+    wait_drained(where);
+    prepare_access(first);
+
+    // frames, then the stall
+    source_seq = frame;
+    source_stop = frame + count;
+    waited = 0;
+    while (source_seq == frame && source_beat == 0 && waited < WAIT_LIMIT) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(stall_start);
+    sink_mode = SINK_HELD;
+    stalled = edge_count;
+
+    held_next_sent = 1'b0;
+    fork
+      begin
+        cycles(first_delay);
+        axil_write(REG_TABLE_COMMAND, first.code << 4 | int'(first.write), 4'hF, first_command);
+        check_access({where, ", first access"}, first, first_command);
+        prepare_access(next);
+        held_next_sent = 1'b1;
+        axil_write(REG_TABLE_COMMAND, next.code << 4 | int'(next.write), 4'hF, next_command);
+        check_access({where, ", next access"}, next, next_command);
+      end
+      begin
+        waited = 0;
+        while (edge_count - stalled < stall_limit && !(held_next_sent && waited >= resume_delay)) begin
+          cycles(1);
+          if (held_next_sent)
+            waited++;
+        end
+        sink_mode = SINK_ALWAYS;
+      end
+    join
+
+    // a written entry reads back whole
+    wait_sent(source_stop);
+    wait_drained(where);
+    if (first.write)
+      table_expect(first.code, first.index, first.value);
+    if (next.write)
+      table_expect(next.code, next.index, next.value);
+    rate_case = "";
+  endtask
+
+  task automatic run_held_access();
+    int cases;
+    cases = 0;
+    for (int k = 0; k + 1 < op_count; k++) begin
+      if (int'(op_mem[k][3:0]) == OP_HELD_FIRST && int'(op_mem[k + 1][3:0]) == OP_HELD_NEXT) begin
+        held_access_case(k);
+        cases++;
+      end
+    end
+    $display("held accesses: %0d cases", cases);
+    if (cases == 0)
+      error("no held access cases");
+
+    // frames that use the entries as the cases left them
+    for (int s = 1; s < segment_count; s++) begin
+      source_seq = segment_field(s, 0, 16);
+      run_segment(s);
+    end
+    final_checks(1'b0);
+  endtask
+
+  // A table command after a reset uses the index and data that were written, or that a read access loaded,
+  // before it. The command is presented during a core reset and held until the port takes it, or in a
+  // cycle after the reset. Entry 0, which a command from cleared registers would reach, keeps its value.
+  function automatic logic [63:0] loaded_entry(int code, int index);
+    logic [63:0] value;
+    value = 'x;
+    for (int i = 0; i < load_count; i++)
+      if (int'(load_mem[i][79:76]) == code && int'(load_mem[i][75:64]) == index)
+        value = load_mem[i][63:0];
+    return value;
+  endfunction
+
+  task automatic table_reset_case(input int k);
+    access_t command;
+    int code;
+    int index;
+    int form;
+    int variant;
+    int delay;
+    logic [63:0] value;
+    logic [63:0] old;
+    logic [63:0] expected;
+    logic [31:0] command_word;
+    string where;
+    code = int'(op_mem[k][7:4]);
+    index = int'(op_mem[k][19:8]);
+    form = int'(op_mem[k][39:36]);
+    variant = int'(op_mem[k][43:40]);
+    delay = int'(op_mem[k][51:44]);
+    value = op_mem[k][127:64];
+    old = op_mem[k][191:128];
+    command_word = code << 4 | int'(form == ACROSS_WRITE);
+    if (form == ACROSS_WRITE)
+      where = "write";
+    else if (form == ACROSS_READ)
+      where = "read";
+    else
+      where = "read access, then data reads";
+    where = $sformatf("table %0d %s across reset variant %0d", code, where, variant);
+    if (delay == DURING_RESET)
+      where = {where, ", command during the reset"};
+    else
+      where = {where, $sformatf(", %0d cycles after it", delay)};
+
+    reg_write(REG_TABLE_INDEX, index);
+    if (form == ACROSS_READ_FIRST) begin
+      reg_write(REG_TABLE_DATA_LO, ~old[31:0]);
+      reg_write(REG_TABLE_DATA_HI, ~old[63:32]);
+      reg_write(REG_TABLE_COMMAND, code << 4);
+    end else if (form == ACROSS_WRITE) begin
+      reg_write(REG_TABLE_DATA_LO, value[31:0]);
+      reg_write(REG_TABLE_DATA_HI, value[63:32]);
+    end else begin
+      reg_write(REG_TABLE_DATA_LO, ~old[31:0]);
+      reg_write(REG_TABLE_DATA_HI, ~old[63:32]);
+    end
+
+    core_reset_first = -1;
+    axil_reset_first = -1;
+    both_release = -1;
+    command = '{default: 0};
+    fork
+      hold_resets(variant, RESET_CYCLES);
+      if (delay == DURING_RESET) begin
+        cycles(3);
+        axil_write(REG_TABLE_COMMAND, command_word, 4'hF, command);
+      end
+    join
+    if (delay != DURING_RESET)
+      cycles(delay);
+
+    // a read access before the reset: the data registers still hold the entry, and a write puts it back
+    if (form == ACROSS_READ_FIRST) begin
+      expected = old & table_mask(code);
+      expect_register(where, REG_TABLE_DATA_LO, expected[31:0]);
+      expect_register(where, REG_TABLE_DATA_HI, expected[63:32]);
+      expect_register(where, REG_TABLE_INDEX, index);
+      expect_register(where, REG_TABLE_COMMAND, code << 4);
+      reg_write(REG_TABLE_COMMAND, code << 4 | 1);
+      table_expect(code, index, old);
+      table_expect(code, 0, loaded_entry(code, 0));
+      return;
+    end
+
+    if (delay != DURING_RESET)
+      axil_write(REG_TABLE_COMMAND, command_word, 4'hF, command);
+    if (!command.responded || command.resp !== OKAY)
+      error($sformatf("%s: command answered %b", where, command.resp));
+    if (delay == DURING_RESET && command.accept_edge < both_release)
+      error($sformatf("%s: command accepted at edge %0d, before the reset ended at edge %0d", where,
+                      command.accept_edge, both_release));
+    if (command.accept_edge > both_release + READY_LIMIT && (delay == DURING_RESET || delay == 0))
+      error($sformatf("%s: command accepted %0d cycles after the reset", where,
+                      (command.accept_edge - both_release) / 2));
+    expect_register(where, REG_TABLE_INDEX, index);
+    expect_register(where, REG_TABLE_COMMAND, command_word);
+    if (form == ACROSS_WRITE) begin
+      expect_register(where, REG_TABLE_DATA_LO, value[31:0]);
+      expect_register(where, REG_TABLE_DATA_HI, value[63:32]);
+    end else begin
+      expected = old & table_mask(code);
+      expect_register(where, REG_TABLE_DATA_LO, expected[31:0]);
+      expect_register(where, REG_TABLE_DATA_HI, expected[63:32]);
+    end
+    table_expect(code, index, value);
+    table_expect(code, 0, loaded_entry(code, 0));
+  endtask
+
+  task automatic run_reset_table();
+    int cases;
+    cases = 0;
+    for (int k = 0; k < op_count; k++) begin
+      if (int'(op_mem[k][3:0]) == OP_TABLE_RESET) begin
+        table_reset_case(k);
+        cases++;
+      end
+    end
+    $display("table accesses across a reset: %0d cases", cases);
+    if (cases == 0)
+      error("no table access across a reset");
+    final_checks(1'b0);
+  endtask
+
   // case sets: +test=A,B runs the cases of A, then those of B on the same block
   string set_names [$];
 
@@ -2568,7 +2896,7 @@ module mannar_hrw_tb;
   task automatic run_set(input string name);
     if (name == "workload") begin
       run_workload();
-    end else if (name == "table" || name == "access") begin
+    end else if (name == "table" || name == "access" || name == "latency") begin
       run_with_ops();
     end else if (name == "drops") begin
       run_with_ops();
@@ -2579,6 +2907,10 @@ module mannar_hrw_tb;
       run_reset();
     end else if (name == "reset_min") begin
       run_reset_min();
+    end else if (name == "held_access") begin
+      run_held_access();
+    end else if (name == "reset_table") begin
+      run_reset_table();
     end else if (name == "control") begin
       run_control();
     end else if (name == "mix") begin

@@ -32,12 +32,20 @@ SOURCE_LONG_GAPS = 2
 SINK_ALWAYS = 0
 SINK_RANDOM = 1
 SINK_WINDOW = 2
+SINK_BURSTS = 4
 
 RESET_CORE = 0
 RESET_AXIL = 1
 RESET_BOTH = 2
 RESET_CORE_FIRST = 3
 RESET_AXIL_FIRST = 4
+RESET_VARIANTS = (RESET_CORE, RESET_AXIL, RESET_BOTH, RESET_CORE_FIRST, RESET_AXIL_FIRST)
+
+# forms of a table access across a reset, and the delay that presents its command during the reset
+ACROSS_WRITE = 0
+ACROSS_READ = 1
+ACROSS_READ_FIRST = 2
+DURING_RESET = 255
 
 OP_WRITE = 1
 OP_READ = 2
@@ -45,12 +53,15 @@ OP_COUNTERS = 3
 OP_SPARE = 4
 OP_CONTROL = 5
 OP_CONTROL_RESET = 6
+OP_HELD_FIRST = 7
+OP_HELD_NEXT = 8
+OP_TABLE_RESET = 9
 NO_TRIGGER = 0xFFFF
 
 OTHER_ETHERTYPES = (0x0806, 0x88CC, 0x8848, 0x86DC, 0x0801, 0x9000, 0x8100)
 
 LIMITS = {"frames": 4096, "variants": 32768, "in_beats": 8192, "out_beats": 16384,
-          "loads": 1024, "segments": 512, "ops": 256}
+          "loads": 1024, "segments": 512, "ops": 1024}
 
 
 def cause_code(result):
@@ -81,8 +92,11 @@ class Run:
         self.tables.write(table, index, value)
         self.loads.append((table, index, self.tables.read(table, index)))
 
-    def add_frame(self, data, tuser, ctrl=0):
+    def add_frame(self, data, tuser, ctrl=0, tables=None):
         self.frames.append({"data": bytes(data), "tuser": tuser, "ctrl": ctrl})
+        # a frame sent after accesses that the testbench makes itself is expected with the tables they leave
+        if tables is not None:
+            self.frames[-1]["tables"] = tables
         return len(self.frames) - 1
 
     def add_segment(self, first, count, source=SOURCE_ALWAYS, source_param=0, sink=SINK_ALWAYS,
@@ -278,7 +292,8 @@ class Run:
                 chunk += bytes(self.rng.getrandbits(8) for _ in range(64 - len(chunk)))
                 in_lines.append(f"{int.from_bytes(chunk, 'little'):0128x}")
             expect_base = len(expect_lines)
-            results = [model.rewrite(data, frame["tuser"], tables, self.push_depth, keep) for tables, keep in epochs]
+            results = [model.rewrite(data, frame["tuser"], frame.get("tables", tables), self.push_depth, keep)
+                       for tables, keep in epochs]
             first = results[0]
             if self.same_lengths and any(result.data is not None and len(result.data) != len(first.data) for result in results):
                 raise RuntimeError(f"{self.name}: frame {number} changes length between epochs")
@@ -316,7 +331,8 @@ class Run:
         op_lines = []
         for op in self.ops:
             word = op["kind"] | op.get("table", 0) << 4 | op.get("index", 0) << 8
-            word |= op.get("trigger", NO_TRIGGER) << 20 | op.get("data", 0) << 64 | op.get("old", 0) << 128
+            word |= op.get("trigger", NO_TRIGGER) << 20 | op.get("fields", 0) << 36 | op.get("data", 0) << 64
+            word |= op.get("old", 0) << 128
             op_lines.append(f"{word:048x}")
 
         sizes = {"frames": len(frame_lines), "variants": len(expect_lines), "in_beats": len(in_lines),
@@ -921,6 +937,75 @@ def run_shrink(run):
     add_drop_before_long_shrink(run)
 
 
+def run_latency(run):
+    run.build_tables()
+    add_sink_returns(run, 120)
+    add_stall_mixes(run)
+
+
+def add_sink_returns(run, count):
+    # A long frame, four frames of 30 to 200 bytes and six of 30 to 64 bytes, all pushing one label, back to
+    # back, with the sink stopped for 30 to 120 cycles from 10 to 40 cycles after the first beat. The sink
+    # then stays ready, and every frame accepted from the cycle after it returned is held to 14 cycles.
+    with own_generator(run, "sink returns") as rng:
+        push_one = one_level(run, 0, model.OP_PUSH_ONE)
+        for number in range(count):
+            lengths = [rng.randrange(1000, 3001)]
+            lengths += [rng.randrange(30, 201) for _ in range(4)]
+            lengths += [rng.randrange(30, 65) for _ in range(6)]
+            first = len(run.frames)
+            for length in lengths:
+                data, tuser, _ = run.sample(sent_and(), length, l1=push_one, kind="mpls")
+                run.add_frame(data, tuser)
+            run.add_segment(first, len(lengths), sink=SINK_WINDOW, param_a=rng.randrange(10, 41),
+                            param_b=rng.randrange(30, 121), idle_after=10,
+                            rate_case=case_word(RATE_SINK_RETURN, number))
+
+
+def add_stall_mixes(run):
+    # Traffic rich in growing one-beat frames under stall windows of the sink and short gaps of the source,
+    # with table reads and writes of entries that no frame uses in half the segments. The frames accepted
+    # once the sink has been ready for a cycle meet the stopped pipeline, the full output FIFO and the
+    # first beats that the accesses hold.
+    with own_generator(run, "stall mixes") as rng:
+        unused = []
+        for table in (model.TABLE_L1, model.TABLE_L2, model.TABLE_NH, model.TABLE_TC, model.TABLE_PIPE):
+            for _ in range(2):
+                index = free_index(run, table)
+                run.load(table, index, rng.getrandbits(model.TABLE_WIDTH[table]))
+                run.latest().write(table, index, run.tables.read(table, index))
+                unused.append((table, index))
+        writes = 0
+        for number in range(16):
+            frames = []
+            while len(frames) < 40:
+                draw = rng.random()
+                if draw < 0.4:
+                    frames += [one_beat_growing(run) for _ in range(rng.randrange(1, 8))]
+                elif draw < 0.55:
+                    frames += [growing_frame(run, rng.choice((2, 3))) for _ in range(rng.randrange(1, 3))]
+                else:
+                    frames += traffic_mix(run, rng.randrange(1, 4))
+            bubbles = rng.choice((0, 8, 16, 32, 64, 128))
+            first = len(run.frames)
+            for data, tuser, _ in frames:
+                run.add_frame(data, tuser)
+            run.add_segment(first, len(frames), source=SOURCE_RANDOM if bubbles else SOURCE_ALWAYS,
+                            source_param=bubbles, sink=SINK_BURSTS, param_a=rng.choice((8, 16, 24, 40, 80, 160)),
+                            param_b=rng.choice((1, 2, 3, 4, 8, 20, 40, 100)), flags=number % 2 * SEGMENT_DRAIN,
+                            idle_after=10 * (number % 2), rate_case=case_word(RATE_STALL_MIX, number))
+            if number % 2:
+                continue
+            for trigger in range(first + 1, first + len(frames) - 2, rng.choice((1, 2, 3))):
+                table, index = rng.choice(unused)
+                if writes < 6 and rng.random() < 0.1:
+                    add_spare_write(run, trigger, table, index)
+                    writes += 1
+                else:
+                    run.ops.append({"kind": OP_READ, "table": table, "index": index, "trigger": trigger,
+                                    "data": run.latest().read(table, index)})
+
+
 def one_beat_out(data, result):
     return result.sent and len(result.data) <= 64
 
@@ -1401,6 +1486,8 @@ RATE_ACCESS_FULL = 8
 RATE_LONG_GAPS = 9
 RATE_MIXED_DRAW = 10
 RATE_LAG_RESET = 11
+RATE_SINK_RETURN = 12
+RATE_STALL_MIX = 13
 
 
 def case_word(kind, number):
@@ -1598,7 +1685,7 @@ def run_access(run):
 
 def free_index(run, table):
     used = {index for code, index, _ in run.loads if code == table}
-    return next(index for index in range(511, 0, -1) if index not in used)
+    return next(index for index in range(model.TABLE_ENTRIES[table] - 1, 0, -1) if index not in used)
 
 
 def add_push_bursts(run):
@@ -1910,6 +1997,207 @@ def run_control(run):
         add_control_segment(run, toggle_mix(run, 12), idle_after=10)
     control.write(len(run.frames), 0x0000_0000)
 
+def run_held_access(run):
+    rng = run.rng
+    run.build_tables()
+
+    # the walks of the first cases: two level-1 entries that point to level-2 entries, one that pushes a
+    # label alone, and a level-2 entry that only the register port reads
+    directed = ((model.TABLE_L2, 98, 0x8004_00AA_AAA1_1111), (model.TABLE_L2, 289, 0x8004_00BB_BBB2_2222),
+                (model.TABLE_L2, 17, 0x800B_00DD_DDD4_4444),
+                (model.TABLE_L1, 1, model.encode_entry(l2_valid=True, l2_pointer=98, label_a=rng.getrandbits(20))),
+                (model.TABLE_L1, 2, model.encode_entry(l2_valid=True, l2_pointer=289, label_a=rng.getrandbits(20))),
+                (model.TABLE_L1, 3, model.encode_entry(op=model.OP_PUSH_ONE, label_a=rng.getrandbits(20))),
+                (model.TABLE_NH, 3, model.encode_next_hop(16383, rng.randrange(32), rng.getrandbits(13))))
+    for table, index, value in directed:
+        if any(code == table and loaded == index for code, loaded, _ in run.loads):
+            raise RuntimeError(f"{run.name}: table {table} entry {index} is taken by the random tables")
+        run.load(table, index, value)
+
+    # spare entries of every table, which no frame of the traffic uses; a level-2 spare is reached through
+    # a level-1 entry of its own, a map spare through a QoS profile that the traffic does not use
+    spares = {}
+    carriers = {}
+    profiles = [qos for qos in range(1, 64) if qos not in run.qos][:2]
+    for table in (model.TABLE_L1, model.TABLE_L2, model.TABLE_NH):
+        spares[table] = []
+        for _ in range(2):
+            index = free_index(run, table)
+            run.load(table, index, spare_entry(rng, table))
+            spares[table].append(index)
+    for index in spares[model.TABLE_L2]:
+        carriers[index] = free_index(run, model.TABLE_L1)
+        run.load(model.TABLE_L1, carriers[index], model.encode_entry(l2_valid=True, l2_pointer=index,
+                                                                     label_a=rng.getrandbits(20)))
+    for table in (model.TABLE_TC, model.TABLE_PIPE):
+        spares[table] = list(profiles)
+        for index in profiles:
+            run.load(table, index, spare_entry(rng, table))
+
+    # traffic: the walks of the first cases, a pool of mixed frames and one of one-beat frames, with
+    # level-2 walks among both
+    for l1 in (3, 3, 3, 3, 1, 2) + (3,) * 10:
+        data, tuser, _ = run.sample(sent_and(), short(rng, 40, 64), l1=l1, kind="mpls")
+        run.add_frame(data, tuser)
+    mixed = len(run.frames)
+    for data, tuser, _ in traffic_mix(run, 60):
+        run.add_frame(data, tuser)
+    one_beat = len(run.frames)
+    for _ in range(40):
+        data, tuser, _ = run.sample(looked_up, short(rng, 30, 64))
+        run.add_frame(data, tuser)
+    run.add_segment(0, len(run.frames))
+
+    # the entries as the cases leave them
+    tables = run.tables.copy()
+
+    def access(table, index=None, write=False):
+        if index is None:
+            index = rng.choice(spares[table]) if write or rng.random() < 0.7 else \
+                rng.choice([loaded for code, loaded, _ in run.loads if code == table])
+        old = tables.read(table, index)
+        value = old
+        if write:
+            value = spare_entry(rng, table)
+            tables.write(table, index, value)
+        return {"table": table, "index": index, "write": write, "data": value, "old": old}
+
+    def add_held(first, second, frame, count, stall_start, first_delay, resume_delay, stall_limit):
+        run.ops.append({"kind": OP_HELD_FIRST, "table": first["table"], "index": first["index"], "trigger": frame,
+                        "data": first["data"], "old": first["old"],
+                        "fields": int(first["write"]) | count << 4 | stall_start << 12 | first_delay << 20})
+        run.ops.append({"kind": OP_HELD_NEXT, "table": second["table"], "index": second["index"],
+                        "data": second["data"], "old": second["old"],
+                        "fields": int(second["write"]) | resume_delay << 4 | stall_limit << 12})
+
+    # the next-hop read of entry 3 and the level-2 read of entry 17 behind the walks above, the sink
+    # stopped at every offset from the first frame
+    for stall_start in range(2, 30):
+        add_held(access(model.TABLE_NH, 3), access(model.TABLE_L2, 17), 0, 16, stall_start,
+                 rng.randrange(4), rng.randrange(8, 40), 160)
+
+    # The sink stops a few cycles before the last of a run of one-beat frames is accepted, so that the
+    # frames behind the stall fill the output FIFO and the stages ahead of the first access to a varying
+    # depth, and its slot stops in stage 1, 2 or further on.
+    def tail_stall(first, second, tail):
+        count = rng.randrange(16, 25)
+        frame = one_beat + rng.randrange(40 - count + 1)
+        add_held(first, second, frame, count, max(1, count - tail), rng.randrange(4), rng.randrange(4, 40),
+                 rng.randrange(100, 300))
+
+    # every table after every other, reads and writes, in mixed traffic and behind one-beat frames
+    tables_all = (model.TABLE_L1, model.TABLE_L2, model.TABLE_NH, model.TABLE_TC, model.TABLE_PIPE)
+    pairs = [(first, second) for first in tables_all for second in tables_all if first != second]
+    for first, second in pairs:
+        for first_write in (False, True):
+            for second_write in (False, True):
+                if rng.random() < 0.5:
+                    tail_stall(access(first, write=first_write), access(second, write=second_write),
+                               rng.randrange(12))
+                    continue
+                count = rng.randrange(12, 40)
+                frame = mixed + rng.randrange(60 - count + 1)
+                add_held(access(first, write=first_write), access(second, write=second_write),
+                         frame, count, rng.randrange(2, 40), rng.randrange(24), rng.randrange(40),
+                         rng.randrange(60, 300))
+
+    # an access of another table ahead of a level-2 read, at every depth of the stall
+    for first in (model.TABLE_L1, model.TABLE_NH, model.TABLE_TC, model.TABLE_PIPE):
+        for first_write in (False, True):
+            for tail in range(12):
+                tail_stall(access(first, write=first_write), access(model.TABLE_L2), tail)
+
+    # frames that use every spare entry as the cases leave it
+    first = len(run.frames)
+    push_one = one_level(run, 0, model.OP_PUSH_ONE)
+    uniform = [index for index in push_one if not model.Entry.decode(run.tables.read(model.TABLE_L1, index)).pipe]
+    pipe = [index for index in push_one if model.Entry.decode(run.tables.read(model.TABLE_L1, index)).pipe]
+    uses = []
+    for index in spares[model.TABLE_L1]:
+        uses += [(index, None, None)] * 3
+    for index in spares[model.TABLE_L2]:
+        uses += [(carriers[index], None, None)] * 3
+    for index in spares[model.TABLE_NH]:
+        uses += [(rng.choice(push_one), index, None)] * 3
+    for index in profiles:
+        uses += [(rng.choice(uniform), None, index)] * 3 + [(rng.choice(pipe), None, index)] * 3
+    for l1, hop, qos in uses:
+        data, tuser = spare_user(run, tables, l1, hop, qos)
+        run.add_frame(data, tuser, tables=tables)
+    run.add_segment(first, len(run.frames) - first, idle_after=10)
+
+
+def spare_entry(rng, table):
+    # entries that frames can use, with every reserved bit drawn
+    if table == model.TABLE_L1:
+        return model.encode_entry(l2_pointer=rng.getrandbits(9), pops=rng.randrange(2), op=rng.randrange(4),
+                                  pipe=rng.random() < 0.5, label_a=rng.getrandbits(20), label_b=rng.getrandbits(20),
+                                  reserved=rng.getrandbits(8))
+    if table == model.TABLE_L2:
+        return model.encode_entry(pops=rng.randrange(2), op=rng.randrange(4), pipe=rng.random() < 0.5,
+                                  label_a=rng.getrandbits(20), label_b=rng.getrandbits(20),
+                                  reserved=rng.getrandbits(8)) | rng.getrandbits(10) << 53
+    if table == model.TABLE_NH:
+        return model.encode_next_hop(rng.randrange(60, 16384), rng.randrange(32), rng.getrandbits(13))
+    if table == model.TABLE_TC:
+        return model.encode_tc_map([rng.randrange(8) for _ in range(8)], rng.randrange(16))
+    return model.encode_pipe_map(rng.randrange(256), rng.randrange(8), rng.getrandbits(17))
+
+
+def spare_user(run, tables, l1, hop, qos):
+    rng = run.rng
+    for _ in range(20000):
+        data = run.make_frame(short(rng, 60, 300)(), kind="mpls", depth=rng.randrange(2, 5), ttl=rng.randrange(2, 256))
+        tuser = run.tuser(l1, hop=hop)
+        if qos is not None:
+            tuser = tuser & ~(0x3F << 18) | qos << 18
+        if model.rewrite(data, tuser, tables, run.push_depth).sent:
+            return data, tuser
+    raise RuntimeError(f"{run.name}: no frame sent through level-1 entry {l1}")
+
+
+def run_reset_table(run):
+    # Entry 0 and one more entry of every table, written or read with a command presented during a core
+    # reset and held until the port takes it, or in a cycle after a reset. A read access ahead of a reset
+    # is followed by data reads and a write of the same entry behind it.
+    rng = run.rng
+    tables_all = (model.TABLE_L1, model.TABLE_L2, model.TABLE_NH, model.TABLE_TC, model.TABLE_PIPE)
+    entries = {}
+    for table in tables_all:
+        if table == model.TABLE_L2:
+            index = 77
+            run.load(table, 0, 0x8004_0012_3450_0000)
+            run.load(table, index, 0x8002_0054_3210_0000)
+        else:
+            index = rng.randrange(1, model.TABLE_ENTRIES[table])
+            run.load(table, 0, rng.getrandbits(model.TABLE_WIDTH[table]))
+            run.load(table, index, rng.getrandbits(model.TABLE_WIDTH[table]))
+        entries[table] = index
+    tables = run.tables.copy()
+
+    def add(table, form, variant, delay, value=None):
+        index = entries[table]
+        old = tables.read(table, index)
+        if form == ACROSS_WRITE:
+            if value is None:
+                value = rng.getrandbits(64)
+            tables.write(table, index, value)
+        else:
+            value = old
+        run.ops.append({"kind": OP_TABLE_RESET, "table": table, "index": index, "data": value, "old": old,
+                        "fields": form | variant << 4 | delay << 8})
+
+    add(model.TABLE_L2, ACROSS_WRITE, RESET_CORE, DURING_RESET, 0x8007_00AB_CDE1_3579)
+    for table in tables_all:
+        for form in (ACROSS_WRITE, ACROSS_READ, ACROSS_READ_FIRST):
+            for delay in (DURING_RESET, 0, 1, 2, 7, 30):
+                if form != ACROSS_READ_FIRST or delay != DURING_RESET:
+                    add(table, form, RESET_CORE, delay)
+            for variant in RESET_VARIANTS[1:]:
+                for delay in (0, 1, 4, 13):
+                    add(table, form, variant, delay)
+
+
 RUNS = {
     "workload": (101, run_workload),
     "idle": (102, run_idle),
@@ -1927,6 +2215,9 @@ RUNS = {
     "gaps": (114, run_gaps),
     "access": (115, run_access),
     "control": (116, run_control),
+    "latency": (117, run_latency),
+    "reset_table": (118, run_reset_table),
+    "held_access": (120, run_held_access),
 }
 
 
