@@ -177,10 +177,12 @@ the run failed.
        count and configuration keeps its power-up value.
      - medium
      - Already handled in the RTL: every gate in front of a reset register is
-       also enabled by the registered reset.
+       also enabled by the registered reset. The registers of the table
+       interface have no reset (interface specification, Resets).
      - ``test=registers`` (reset of the minimum length after traffic),
        ``make check-reset`` (every register read back after reset from an
-       unknown start)
+       unknown start, at its reset value where it has one, the table
+       registers on their response alone)
 
 Review of the stage-load change
 -------------------------------
@@ -1209,6 +1211,47 @@ stitch rule were worked through and held.
        after.
      - the baseline table of run 037 (head +1.9 ps after the mean at SS in
        release 3.0, +7.2 ps in release 3.2) and the README's targets
+
+Review of release 3.3
+---------------------
+
+The three RTL mends of release 3.3 (the level-2 table slot, admission with a
+beat in the skid buffer, the table registers without reset) were read with
+the requirements, the specification, the interface specification and the
+testbench, after the work, by a reader with no part in it, who worked the
+walker's slot through every table, stall point and core reset, each admission
+state, and the registers across both resets, and ran 68 random simulations
+with table accesses (at ``PUSH_DEPTH`` 4, 2 and 3). No fault was found in the
+RTL. Two faults were found in the documents (R89 and R90).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R89
+     - The specification's Admission section counted a cycle with no beat
+       accepted as an empty slot in every case. Its count admits frame 34 of
+       the latency run's segment 3 at about edge 5404 (7 beats in the FIFO,
+       a beat in the skid buffer, the head leaving), which then leaves 15
+       cycles after acceptance; the RTL holds it.
+     - medium
+     - The section says that such a cycle counts as an empty slot only while
+       the skid buffer is empty.
+     - ``test=latency`` and the latency bound judged in every run
+   * - R90
+     - R14's cover said that ``make check-reset`` reads every register back
+       at its reset value, and its failing case (a register keeping its
+       power-up value) is now the rule for the registers of the table
+       interface.
+     - low
+     - R14 says that those registers have no reset and are judged on their
+       response alone.
+     - ``make check-reset``
 
 Weaknesses found during implementation
 --------------------------------------

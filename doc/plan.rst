@@ -355,7 +355,9 @@ beats in the FIFO less the head and goes through stage 7, which holds 0, 1 or
 accepted in the same cycle. At each slot it adds the slot's beats less one
 and stops at zero. The skid buffer is a slot only while it holds a beat,
 because a beat behind an empty skid buffer moves up to the head without a
-gap. Drops and growth are known in stage 3 and the beat that a
+gap. A cycle with no beat accepted counts as an empty slot only while the
+skid buffer is empty, since a beat in the skid buffer moves up behind the
+head as an accepted beat would. Drops and growth are known in stage 3 and the beat that a
 shrinking frame loses in stage 4, so from there on the count is exact. Ahead
 of that a beat counts as one, and a last beat as a debt where it may owe an
 extra beat, so the count is an upper bound. A last beat of at most
@@ -581,33 +583,36 @@ inside a group pairs early launching leaves with late capturing ones, and the
 copies carried no end under the 5 ps margin once the means stood 3 ps or
 more apart at FF. The step is therefore 3 ps at FF, asked of the tree builder
 as 6 ps at SS from the measured ratio of 1.73 of the realized steps, with the
-head asked 4 ps more (6 ps in the derivative), the builder's largest late
-error against the head on release 3.0's placement, so that no group stands
-later than its plan. The registers outside the groups are asked at the head's
-level less its extra (3 ps lower still in the derivative, where at that level
-one input register stood past the port-register skew limit). The builder builds the latencies as skew below the
+head asked 5 ps more (4 ps in the derivative), the least whole figure with
+which no group stands later than its plan on the base's placement. The
+head's extra also widens the span from the input registers in the head to the
+output registers in stage 6, which must stay within the port-register window
+of 41.65 ps at 1.2 GHz, so the derivative, whose groups stand earlier than
+their plan, takes less. The registers outside the groups are asked at the
+head's level less its extra (3 ps lower still in the derivative, where at
+that level one input register stood past the port-register skew limit). The builder builds the latencies as skew below the
 stage buffer (``-latency_as_skew``), with a skew limit of 60 ps that counts
 the order's span of 40 ps. The tree stage reports each group's arrival against
 its plan and each copy's worst hold slack at FF before any delay cell, and
 stops where a group stands later than its plan (``flow/stage_order.tcl``).
 
 =================  ==========================  ==========================
-Group              Plan at SS, from the head   Release 3.2 base, SS / FF
+Group              Plan at SS, from the head   Release 3.3 base, SS / FF
                                                mean arrival (ps)
 =================  ==========================  ==========================
-head               0                           288.3 / 166.1
-stage 1            -6                          279.2 / 164.1
-stage 2            -12                         274.3 / 160.8
-stage 3            -18                         266.8 / 156.4
-stage 4            -24                         262.0 / 152.4
-stage 5            -30                         255.6 / 148.3
-stage 6            -36                         249.8 / 145.9
-all registers                                  281.1 / 162.7
+head               0                           278.9 / 160.4
+stage 1            -6                          269.7 / 156.0
+stage 2            -12                         263.5 / 153.0
+stage 3            -18                         258.2 / 150.1
+stage 4            -24                         251.3 / 144.7
+stage 5            -30                         248.3 / 144.9
+stage 6            -36                         240.8 / 140.1
+all registers                                  269.9 / 155.4
 =================  ==========================  ==========================
 
-With the order in place the register mean stands at 281.1 ps at SS and
-162.7 ps at FF on the base's tree, and the head 7.2 ps after it at SS and
-3.4 ps at FF (release 3.0: +1.9 and -1.4 ps); the port budgets still count
+With the order in place the register mean stands at 269.9 ps at SS and
+155.4 ps at FF on the base's tree before repair, and the head 9.0 ps after
+it at SS and 5.0 ps at FF (release 3.0: +1.9 and -1.4 ps); the port budgets still count
 from the mean, so the input ports take the head's lateness in hold (the
 release 3.0 layout carried 12 ps more than that on its inputs, the margin that
 the ECO no longer adds), and stage 6 and the output registers stand before and
