@@ -342,6 +342,22 @@ loads on every cycle fails the ``table`` runs of both tables, and
 ``growth`` and ``reset`` too for level 1, while ``gaps,access`` and
 ``backpressure`` pass, since they hold no read across a stall.
 
+Sign-off of release 3.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.3 runs the testbench with its latency, held-access and reset-table
+sets on the mended RTL and on the synthesized and routed netlists at 909 ps
+and 833 ps (``runs/042_release_3_3.rst``). Every run passes, the workload at
+100% throughput and 14 cycles of latency, with 100% of lines (820) and
+branches (324). The base's draw catches 29 of 30 mutants and 20 of 20 control
+mutants, the survivor being the register-port one above. The derivative's
+draw catches 28 of 30 and 20 of 20 and leaves a second survivor:
+``pops_3[0]`` of ``hrw_walker`` stuck at 1. ``pops_3`` reaches only the
+limit test ``pops_3 > 3`` of ``hrw_label_builder``, and with its values of 0
+to 6 that test equals bit 2, so bit 0 never changes the result. The mutant is
+equivalent and no test can catch it; the sign-off's check did not prove it
+so.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 

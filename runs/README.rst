@@ -603,3 +603,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers
      - 39,756 placed, 7,063.0 um2, 2,265 hold cells (base); 39,986, 7,104.3 um2, 2,216 (derivative)
      - ``040_release_3_2.rst``
+   * - mended RTL on the release 3.2 flow; the stage order's head asked 4 and 5 ps (base), 6, 5 and 4 ps (derivative)
+     - bbe7a40 to 995b5a7
+     - both products to GDS; the base stopped at the tree stage with 4 ps (stage 5 0.3 ps late); the derivative with 6 ps failed the project's port-arrival check at 1.2 GHz (42.1 ps against 41.7 ps)
+     - +31.5 (base), +19.1 / +22.9 / +35.4 (derivative, 6 / 5 / 4 ps), flow at 833 ps
+     - 0
+     - flow +4.78 (base), +3.99 / +6.08 / +3.06 (derivative)
+     - 4 tracks (base) and 1 (derivative) at global route
+     - 0 router markers
+     - 39,486 placed, 7,045.5 um2 (base); 39,998, 7,188.2 um2 (derivative, 4 ps)
+     - ``041_rtl_mends.rst``
