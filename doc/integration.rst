@@ -4,13 +4,13 @@ Mannar-HRW integration notes
 Mannar-HRW is a flat hard block, ``mannar_hrw``, placed once in each of the 32
 egress pipelines. Its ports and registers are given in the Mannar-HRW
 interface specification and its function in the Mannar-HRW specification.
-These notes give what the chip must provide around it. Release 3.2 keeps the
+These notes give what the chip must provide around it. Release 3.3 keeps the
 outline, pins, bump lattice, pads, clocks and port budgets of release 2.3, and
 places and routes the block afresh with ordered stage clocks, so its insertion
 delays, reference registers, timing models and scan order are those of its
-own layout. The figures below come from the hand-off of the release 3.2
+own layout. The figures below come from the hand-off of the release 3.3
 sources built in the working build by the flow that the release run repeats
-(``runs/040_release_3_2.rst``), unless they name another. What each release changed for the chip is given in the release
+(``runs/042_release_3_3.rst``), unless they name another. What each release changed for the chip is given in the release
 notes.
 
 Outline and pins
@@ -33,7 +33,7 @@ Scan                north edge
 
 The outline was fixed at RTL freeze, and the flow takes it from
 ``FLOORPLAN_DIE`` in ``flow/config.mk``. The die and core above are those of
-the floorplan of the release 3.2 layout, as in release 2.0 (``DIEAREA`` and the rows of
+the floorplan of the release 3.3 layout, as in release 2.0 (``DIEAREA`` and the rows of
 ``build/layout/2_floorplan.def``).
 
 Clocks and resets
@@ -74,20 +74,20 @@ constraints, and with the clocks propagated. Arrivals count from the edge at
 the clock pin of the block, which the driving cell of Port constraints drives.
 The table gives the late arrival in ps, with the 5% derate, as ``make
 check-arrival`` reads it. The figures come from the routed database and
-hand-off of release 3.2. Arrivals do not depend on the grade.
+hand-off of release 3.3. Arrivals do not depend on the grade.
 
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 Clock         Sinks      Pins    SS mean  SS min   SS max   FF mean  FF min   FF max
 ============  =========  ======  =======  =======  =======  =======  =======  =======
-``core_clk``  registers  12,332  286.5    251.1    318.9    165.7    144.2    187.6
-``core_clk``  macros     8       345.6    331.3    374.1    194.7    184.5    208.9
-``axil_clk``  registers  107     319.0    318.2    320.5    182.0    181.1    183.2
+``core_clk``  registers  12,332  277.7    245.4    315.6    159.6    140.4    183.7
+``core_clk``  macros     8       329.6    309.3    377.3    183.4    169.0    210.4
+``axil_clk``  registers  107     316.2    315.7    316.5    180.6    180.2    181.0
 ============  =========  ======  =======  =======  =======  =======  =======  =======
 
 The macros' clocks pass through the clock gates of their wrappers, each moved
 up the tree to a planned offset from the register mean (0 to 60 ps at SS, see
 the Mannar-HRW specification, Clock gates and hold), so they arrive about
-59 ps after the registers at SS on average. The registers of the stage copy
+52 ps after the registers at SS on average. The registers of the stage copy
 groups stand in a planned order, the head latest and stage 6 about 38 ps
 earlier at SS (the Mannar-HRW specification, Stage clock order), which widens
 the spread of the register arrivals. The early arrivals, which the hold
@@ -98,22 +98,24 @@ clock arrival. That mean is taken over the registers alone, without the macros,
 and each register's arrival is midway between its early and late arrival. The
 constraints time every port against the register nearest the mean, which the
 hand-off SDC files name as the reference pin of each budget
-(``u_delay/data_1[74]$_DFF_P_/CLK`` on ``core_clk`` and
-``u_axil/rdata_q[31]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
-files of both grades.
+(``u_output/head[178]$_DFF_P_/CLK`` on ``core_clk`` and
+``u_axil/rdata_q[20]$_DFFE_PP_/CLK`` on ``axil_clk``), the same in the
+files of both grades. The register is chosen at SS; at FF the ``core_clk``
+one stands 2.2 ps before the FF mean, so the hold budgets count from that
+much earlier.
 
 ============  ============  ============
 Clock         SS mean (ps)  FF mean (ps)
 ============  ============  ============
-``core_clk``  267.6         155.2
-``axil_clk``  299.9         171.3
+``core_clk``  258.6         149.1
+``axil_clk``  297.2         170.2
 ============  ============  ============
 
 The chip must therefore clock the traffic manager's packet-in registers and the
-MAC's packet-out registers so that ``core_clk`` reaches them 267.6 ps after it
-reaches the block's ``core_clk`` pin at SS, and 155.2 ps after at FF. The
-registers that drive and take the register port must see ``axil_clk`` 299.9 ps
-after the block's ``axil_clk`` pin at SS, and 171.3 ps after at FF, in both
+MAC's packet-out registers so that ``core_clk`` reaches them 258.6 ps after it
+reaches the block's ``core_clk`` pin at SS, and 149.1 ps after at FF. The
+registers that drive and take the register port must see ``axil_clk`` 297.2 ps
+after the block's ``axil_clk`` pin at SS, and 170.2 ps after at FF, in both
 grades. An earlier
 or later clock at those registers adds to or takes from the port budgets, in
 setup or in hold.
@@ -171,7 +173,7 @@ by 25 um from row to row, each on a 16 um square pad on M7. The block draws
 these pads itself, and the chip's pads must coincide with them. The block must
 be placed so that a VDD pad centre lies 22.5 um east and 19.86 um north of
 its origin, which puts a row of pads 2.41 um north of the die's north edge.
-The table gives the pads as the abstract and the routed layout of release 3.2
+The table gives the pads as the abstract and the routed layout of release 3.3
 draw them, as those of release 2.3 did.
 
 ==========================  ========================================================
@@ -210,17 +212,18 @@ one more group. The groups are laid end to end from west to east by the mean x
 of their flops and cut into chains of equal count, so a chain changes gate only
 at a group border. This leaves few scan links between gated branches of the
 clock tree, because such a link shares only the root of the tree and needs hold
-cells at FF. The release 3.2 layout has 39 of them over the 15 ``core_clk``
+cells at FF. The release 3.3 layout has 39 of them over the 15 ``core_clk``
 chains and none on chain 15. Each chain runs south from its scan input and
 back north to its scan output, so both ends lie among its northernmost flops,
 near the scan ports on the north edge. Where a chain's first and last groups
 reach its northern fifth, it runs through its groups from the latest planned
-clock to the earliest (release 3.2; 9 of the 15 ``core_clk`` chains), so that
+clock to the earliest (release 3.3; 6 of the 15 ``core_clk`` chains), so that
 no link between groups is launched earlier than it is captured.
 
 The scan flops of the kit have an inverting output, so a chain inverts what it
 shifts when its flops and the inverters between them add up to an odd number.
-In the release 3.2 layout chain 15 alone inverts. The flow
+In the base's release 3.3 layout chain 15 alone inverts (in the
+derivative's, chains 0, 7 and 15). The flow
 writes the order of every chain to ``build/layout/scan_chains.txt``.
 
 Spare cells
@@ -244,9 +247,9 @@ type (``build/reports/spares.rpt``) and every spare cell with its place,
 orientation and state (``build/reports/spares.tsv``). ``make base-digest``
 writes the digest of the layout's base, every cell's master, place and
 orientation and every shape on M5 to M7 and V4 to V6. The copies of
-release 3.2 are kept as ``eco/base_3_2.digest``,
-``eco/spares_3_2.rpt`` and ``eco/spares_3_2.tsv`` (those of release 3.0 beside
-them), and a metal revision must
+release 3.3 are kept as ``eco/base_3_3.digest``,
+``eco/spares_3_3.rpt`` and ``eco/spares_3_3.tsv`` (those of releases 3.2 and
+3.0 beside them), and a metal revision must
 start from a rebuilt database whose digest equals the committed one. The digest also covers the
 kit's LEF files of the masters in use and its GDS libraries, so a rebuild on
 changed kit views fails it.
@@ -280,7 +283,7 @@ File                              Contents
 ``MANIFEST``                      SHA-256 of every file above, for ``sha256sum -c``
 ================================  ==============================================================
 
-In the hand-off of the release 3.2 layout, as of release 2.3, the abstract has 1,365 signal pins,
+In the hand-off of the release 3.3 layout, as of release 2.3, the abstract has 1,365 signal pins,
 1,222 of them on M4 along the west and east edges and 143 on M5 along the north
 edge, and the bars of the bump pads on M7 as VDD and VSS pins, with one port for
 each of the 12 pads of a net. Every layer from M1 to M7 is obstructed over the whole
@@ -317,15 +320,15 @@ to avoid a model
 whose arcs hold the delay of a driver outside the block. The arcs do not
 depend on the period, so both grades take the same models. Their arcs count from
 the clock ports, so clock-to-output and the input checks include the block's
-clock tree. The models' clock tree arcs of the release 3.2 layout are given
+clock tree. The models' clock tree arcs of the release 3.3 layout are given
 below at an ideal clock edge (0 ps transition at the clock pin). They carry no
 derate, so they differ from the arrivals under Clock insertion delay.
 
 ============  ===========  ===========  ===========  ===========
 Clock         SS min (ps)  SS max (ps)  FF min (ps)  FF max (ps)
 ============  ===========  ===========  ===========  ===========
-``core_clk``  211.2        337.5        126.1        190.9
-``axil_clk``  279.2        289.5        161.7        167.5
+``core_clk``  199.4        337.1        118.6        191.5
+``axil_clk``  278.1        286.8        161.3        165.9
 ============  ===========  ===========  ===========  ===========
 
 The three SDC files are the mode constraints in ``constraints/`` as the timer
@@ -344,32 +347,32 @@ constraints of each grade create both clocks with the grade's periods and
 carry the packet-in, packet-out and register port budgets. It must also fail
 on a copy of the abstract without ``scan_en``, with the SS model given as the
 FF one and with the 1.2 GHz constraints carrying the 909 ps period. The
-figures below are read from the models of the release 3.2 layout at 20 ps
+figures below are read from the models of the release 3.3 layout at 20 ps
 input transition and a 4 fF load, the larger of the rising and falling
 values.
 
 ========================  =========  =========
 Output                    SS (ps)    FF (ps)
 ========================  =========  =========
-``m_axis_tvalid``         508.0      286.8
-``m_axis_tdata[0]``       463.7      253.8
-``m_axis_tdata[511]``     403.4      227.4
-``s_axis_tready``         422.7      242.1
-``s_axil_rdata[0]``       539.6      299.1
+``m_axis_tvalid``         476.9      272.1
+``m_axis_tdata[0]``       408.0      224.7
+``m_axis_tdata[511]``     397.9      218.4
+``s_axis_tready``         424.7      242.3
+``s_axil_rdata[0]``       548.1      299.0
 ========================  =========  =========
 
 ========================  ============  ============  ===========  ===========
 Input                     setup SS      setup FF      hold SS      hold FF
 ========================  ============  ============  ===========  ===========
-``s_axis_tvalid``         36.4          27.4          202.3        121.8
-``s_axis_tdata[0]``       -60.3         -45.2         181.3        113.8
-``m_axis_tready``         62.1          25.0          195.2        119.0
-``s_axil_wdata[0]``       -152.1        -91.3         236.8        140.3
-``core_rst_n``            -6.0          -2.6          179.7        109.6
+``s_axis_tvalid``         30.4          14.6          189.8        114.7
+``s_axis_tdata[0]``       -50.9         -40.0         171.2        108.0
+``m_axis_tready``         86.6          36.8          183.5        115.4
+``s_axil_wdata[0]``       -125.9        -82.0         212.9        131.8
+``core_rst_n``            19.6          8.3           173.8        109.6
 ========================  ============  ============  ===========  ===========
 
-The worst clock-to-output, as ``make check-handoff`` reads it, is 580.2 ps at
-``s_axil_wready`` in the SS model and 316.7 ps at the same port in the FF
+The worst clock-to-output, as ``make check-handoff`` reads it, is 556.0 ps at
+``s_axil_bresp[1]`` in the SS model and 308.0 ps at the same port in the FF
 model, on the register port with its budget of 900 ps.
 
 Scan chain description
@@ -411,7 +414,7 @@ that a flop captures is the bit at the scan input port inverted as many times
 as its ``flop`` record gives. It reaches the scan output port inverted the
 chain's ``inversions`` less that number of times. A chain that ``inverts``
 shifts out the complement of what was shifted in. The start of the file of the
-release 3.2 layout:
+release 3.3 layout:
 
 .. code-block:: text
 
@@ -420,9 +423,9 @@ release 3.2 layout:
    shift_frequency 100 MHz
    chains 16 flops 12407
    unstitched 32
-   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 820 inversions 828 inverts no
-   flop 0 0 u_input/head_user[0]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
-   flop 0 1 u_input/head_user[2]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
+   chain 0 in scan_in[0] out scan_out[0] clock core_clk length 820 inversions 822 inverts no
+   flop 0 0 u_input/head_data[24]$_DFF_P_ SDFHx1_ASAP7_75t_L 0
+   flop 0 1 u_input/head_data[27]$_DFF_P_ SDFHx1_ASAP7_75t_L 1
 
 ``make check-handoff`` traces the chains of the netlist again with its own
 reader and requires every record to agree with that trace. It finds each
