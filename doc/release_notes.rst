@@ -8,6 +8,7 @@ grade that it names. Its release run is recorded in ``runs/``.
 =======  ========  =======================================  ==============================================
 Release  Commit    Release run                              Change
 =======  ========  =======================================  ==============================================
+3.3      f151f7b   ``runs/042_release_3_3.rst``             three RTL defects mended, table registers unreset
 3.2      d99d783   ``runs/040_release_3_2.rst``             ordered stage clocks, hold ECO on sign-off timing
 3.1      b6803d2   ``runs/036_release_3_1.rst``             derivative with 128-word table macros
 3.0      b21ae13   ``runs/034_release_3_0.rst``             ``CONTROL`` in the RTL, full-layer layout
@@ -19,6 +20,57 @@ Release  Commit    Release run                              Change
 1.1      7cd2df8   ``runs/013_release_1_1_eco.rst``         admission change by a functional ECO
 1.0      c8e3052   ``runs/011_release_1_0.rst``             first release
 =======  ========  =======================================  ==============================================
+
+Release 3.3
+-----------
+
+Release 3.3 is commit f151f7b, signed off in all four configurations by
+record runs of its sources in the working build. A run from a clean clone
+repeated the base at both grades, with equal figures and digest, and was
+stopped before the derivative's checks and sign-off
+(``runs/042_release_3_3.rst``). It
+mends three defects of the release 3.2
+RTL (``runs/041_rtl_mends.rst``):
+
+* The walker set its stage-2 slot flag for every table access and decoded
+  the current table code at the level-2 capture, so a finished access of
+  another table that stood in stage 2 behind a stalled output raised the
+  capture of the next level-2 read, which returned a frame's entry. Only a
+  level-2 access now sets the flag.
+* Admission allowed one beat more in a cycle without an accepted beat while
+  the skid buffer held a beat, which leaves no empty slot, so a first beat
+  accepted as the sink came back from a stall could leave 15 cycles after it
+  was accepted. Such a cycle now counts as an empty slot only while the skid
+  buffer is empty.
+* ``TABLE_INDEX``, ``TABLE_DATA_LO``, ``TABLE_DATA_HI`` and
+  ``TABLE_COMMAND`` were cleared by the core reset, so a table command after
+  it wrote zeros into entry 0 with OKAY. They now have no reset, keep their
+  values through both resets and are undefined after power-up until written.
+
+The testbench gained the latency, held-access and reset-table sets, which
+fail on release 3.2's RTL, and judges the latency bound in every run wherever
+the sink was ready from the cycle before a frame's first beat was accepted.
+The four-state reset check judges the table registers on their response
+alone. The interface specification states the holds of ``s_axis_tready``,
+the latency bound's start, the rate rule's table slot and scope and the
+counters' read latency more exactly. The layout is built by the release 3.2
+flow, with the stage order's head asked 5 ps ahead on the base and 4 ps on
+the derivative; ``make macro-slack`` gives the macro paths' slack apart, as
+an estimate. A metal revision starts from ``eco/base_3_3.digest`` and
+``eco/spares_3_3.*``.
+
+The sign-off lines of the record runs, and of the clean clone's run for the
+base (records compared)::
+
+  SIGNOFF PASS mannar_hrw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mannar_hrw_1200_m128: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  SIGNOFF PASS mannar_hrw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mannar_hrw_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures against the limits are in the README.
 
 Release 3.2
 -----------

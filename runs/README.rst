@@ -613,3 +613,13 @@ macros. The record of each run that decided something is beside this file.
      - 0 router markers
      - 39,486 placed, 7,045.5 um2 (base); 39,998, 7,188.2 um2 (derivative, 4 ps)
      - ``041_rtl_mends.rst``
+   * - release 3.3 (record runs in the working build, both products; then a run from a clean clone, stopped during the derivative)
+     - f151f7b
+     - both products to GDS with checks, hand-off views, correlation reports and digests; SIGNOFF PASS for all four configurations, 28 passed each in the record runs; the clean clone's run gave the base's digest again and SIGNOFF PASS at both grades, 29 passed each, records compared
+     - +117.7 / +41.7 (base), +122.5 / +46.5 (derivative), in sign-off
+     - 0
+     - +5.33 (base), +2.25 (derivative, at a macro data input) at FF in sign-off
+     - 0
+     - 0 router markers
+     - 39,486 placed, 7,045.5 um2, 2,365 hold cells (base); 39,998, 7,188.2 um2, 2,210 (derivative)
+     - ``042_release_3_3.rst``
