@@ -129,12 +129,13 @@ rule is exact, in these terms.
 So an idle output cycle while a frame waits is accounted for by a dropped
 beat, by the cycle that a shrinking frame frees, by a cycle in which the
 source offered no beat, or by a table access, at most one cycle each, and
-only where no owed extra beat of a frame ahead fills that cycle. A hold for the latency bound is always paid
-by an owed extra beat, and any other hold that reaches the output breaks the
-rule. In particular a table access costs at most one cycle of input
-throughput, and with the source always valid and no table access the output
-idles only for dropped beats and for shrinking frames that no growing frame
-ahead fills.
+only where no owed extra beat of a frame ahead fills that cycle. A hold for
+the latency bound is no credit, so where it pays no owed extra beat it must
+not leave the output idle while a frame waits, and any other hold that
+reaches the output breaks the rule. In particular a table access costs at
+most one cycle of input throughput, and with the source always valid and no
+table access the output idles while a frame waits only for dropped beats and
+for shrinking frames that no growing frame ahead fills.
 
 Register port
 -------------
