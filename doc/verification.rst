@@ -61,7 +61,9 @@ Run                                   What it shows
                                       the final counter read, which must set bit 16 of all eleven
                                       counters
 ``test=registers``                    the register map, byte strobes, SLVERR, table read-back,
-                                      every register's reset value, and the values of the table
+                                      writes and reads presented back to back while the one
+                                      before is outstanding, each answered in order with its own
+                                      response, every register's reset value, and the values of the table
                                       registers written before it, after traffic that leaves
                                       every counter at a count and a reset of the minimum length
                                       (core, both, register port alone); the table registers are
@@ -357,6 +359,35 @@ limit test ``pops_3 > 3`` of ``hrw_label_builder``, and with its values of 0
 to 6 that test equals bit 2, so bit 0 never changes the result. The mutant is
 equivalent and no test can catch it; the sign-off's check did not prove it
 so.
+
+Register-port readies
+~~~~~~~~~~~~~~~~~~~~~
+
+The register port monitor checks the readies against the interface
+specification's Register port section in every run: at each ``axil_clk``
+edge, ``s_axil_awready`` or ``s_axil_wready`` high needs both write valids
+high and no write outstanding, and ``s_axil_arready`` high needs
+``s_axil_arvalid`` high and no read outstanding. An access is outstanding
+from its handshake to that of its response, and none is after an edge that
+samples ``axil_rst_n`` low. The registers run also has a master that presents
+its next access right after each handshake, before the response of the one
+before, and takes the responses at one edge in four: three writes of the table
+registers, then five reads of them, ``ID`` and ``CONFIG``, each read
+answered OKAY with its own register's value, in order.
+
+Both came after the mutant ``read_ready_q <= port_open | s_axil_arvalid &
+~read_outstanding_q & ~read_accept`` of ``hrw_axil`` (an OR for the first
+AND) passed every run, since the testbench's master never presented a read
+while one was outstanding and never looked at ``s_axil_arready`` while
+``s_axil_arvalid`` was low. In the simulator, on a copy of the RTL with that
+line, the ``registers,control`` run fails with the readies check alone and,
+with that check taken out of a copy of the testbench, with the back-to-back
+reads alone: the second read is accepted while the first is outstanding, and
+the first is answered with ``ID``, the second read's register, in place of
+``TABLE_INDEX``. The same mutant of the write ready fails the readies check;
+the testbench before this check already failed it, since AW is then taken
+without W. Every run of the sign-off's list passes on the RTL with the new
+checks in the simulator.
 
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -796,6 +827,10 @@ Each check that the project writes was run once on a bad input.
 ==================================  ==============================================================
 Check                               Bad input and result
 ==================================  ==============================================================
+register-port readies and           a copy of ``hrw_axil`` with ``port_open |`` for
+back-to-back accesses               ``port_open &`` in the read ready, failed ``registers,control``
+(registers run)                     on the readies check and, without it, on the back-to-back
+                                    reads; the same for the write ready failed the readies check
 ``model/hrw_model.py --self-test``  three wrong checksum or label-layout variants, each failed;
                                     the rate rule with a source gap that pays an extra beat taken
                                     as a credit as well, which the trace of that case then passed

@@ -1081,6 +1081,14 @@ module mannar_hrw_tb;
         error("register port accepted a transfer while a reset was low");
       if (aw != w)
         error("AW and W were not accepted together");
+      // the readies rise only as the interface specification's Register port section says: for a
+      // write while both valids are high and no write is outstanding, for a read while the read's
+      // valid is high and no read is outstanding
+      if ((s_axil_awready === 1'b1 || s_axil_wready === 1'b1)
+          && !(s_axil_awvalid && s_axil_wvalid && writes_open == 0))
+        error("s_axil_awready or s_axil_wready high without both valids or while a write was outstanding");
+      if (s_axil_arready === 1'b1 && !(s_axil_arvalid && reads_open == 0))
+        error("s_axil_arready high without s_axil_arvalid or while a read was outstanding");
       if (aw && writes_open > 0)
         error("write accepted while a write was outstanding");
       if (ar && reads_open > 0)
@@ -1193,6 +1201,81 @@ module mannar_hrw_tb;
       end
     end
     #(quarter);
+  endtask
+
+  // A master that presents its next access right after each handshake, before the response of the
+  // one before, as AXI4-Lite allows, and takes the responses at one edge in four. The port serves
+  // one write and one read at a time, so each response must answer its own access, in order.
+  localparam int BACK_TO_BACK_LIMIT = 400;
+
+  task automatic back_to_back_writes(input int count, input logic [11:0] address [4],
+                                     input logic [31:0] data [4]);
+    int accepted = 0;
+    int responded = 0;
+    int edges = 0;
+    s_axil_bready = 1'b0;
+    s_axil_awaddr = address[0];
+    s_axil_wdata = data[0];
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    while (responded < count && edges < BACK_TO_BACK_LIMIT) begin
+      @(posedge axil_clk);
+      edges++;
+      if (s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1)
+        accepted++;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        if (s_axil_bresp !== OKAY)
+          error($sformatf("back-to-back write %0d answered %0d", responded, s_axil_bresp));
+        responded++;
+      end
+      #(quarter);
+      s_axil_awvalid = accepted < count;
+      s_axil_wvalid = accepted < count;
+      if (accepted < count) begin
+        s_axil_awaddr = address[accepted];
+        s_axil_wdata = data[accepted];
+      end
+      s_axil_bready = edges % 4 == 3;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b1;
+    if (accepted != count || responded != count)
+      error($sformatf("back-to-back writes: %0d of %0d accepted and %0d answered in %0d cycles",
+                      accepted, count, responded, edges));
+  endtask
+
+  task automatic back_to_back_reads(input int count, input logic [11:0] address [8],
+                                    input logic [31:0] expected [8]);
+    int accepted = 0;
+    int responded = 0;
+    int edges = 0;
+    s_axil_rready = 1'b0;
+    s_axil_araddr = address[0];
+    s_axil_arvalid = 1'b1;
+    while (responded < count && edges < BACK_TO_BACK_LIMIT) begin
+      @(posedge axil_clk);
+      edges++;
+      if (s_axil_arvalid && s_axil_arready === 1'b1)
+        accepted++;
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        if (s_axil_rresp !== OKAY || s_axil_rdata !== expected[responded])
+          error($sformatf("back-to-back read %0d of %h answered %0d with %h, expected %h", responded,
+                          address[responded], s_axil_rresp, s_axil_rdata, expected[responded]));
+        responded++;
+      end
+      #(quarter);
+      s_axil_arvalid = accepted < count;
+      if (accepted < count)
+        s_axil_araddr = address[accepted];
+      s_axil_rready = edges % 4 == 3;
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    if (accepted != count || responded != count)
+      error($sformatf("back-to-back reads: %0d of %0d accepted and %0d answered in %0d cycles",
+                      accepted, count, responded, edges));
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
@@ -1882,6 +1965,14 @@ module mannar_hrw_tb;
     if (write_result.resp !== OKAY || read_result.resp !== OKAY || read_result.data !== ID_VALUE)
       error("a response held by bready or rready was lost");
     reg_expect(REG_TABLE_DATA_HI, 32'h0BAD_F00D);
+
+    // the next access presented right after each handshake, while the one before is outstanding
+    back_to_back_writes(3, '{REG_TABLE_INDEX, REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_TABLE_INDEX},
+                        '{32'h0C3, 32'h1234_5678, 32'h9ABC_DEF0, 32'h0});
+    back_to_back_reads(5, '{REG_TABLE_INDEX, REG_ID, REG_TABLE_DATA_LO, REG_TABLE_DATA_HI, REG_CONFIG,
+                            REG_ID, REG_ID, REG_ID},
+                       '{32'h0C3, ID_VALUE, 32'h1234_5678, 32'h9ABC_DEF0, push_depth, ID_VALUE, ID_VALUE,
+                         ID_VALUE});
 
     run_ops();
     run_segments();
