@@ -389,6 +389,15 @@ the testbench before this check already failed it, since AW is then taken
 without W. Every run of the sign-off's list passes on the RTL with the new
 checks in the simulator.
 
+The sign-off's design, bench, coverage and mutant checks on commit be04cc0
+(``make ci-function``, four cores, each product) pass in both products: every
+bench run on the RTL, 100% of lines (820; the derivative 818) and branches
+(324; 320), 29 of 30 drawn and 20 of 20 control mutants caught in the base,
+the survivor being the register-port one above, and 29 of 30 and 20 of 20 in
+the derivative, whose draw proved ``pops_3[0]`` stuck at 1 equivalent this
+time (release 3.3's record runs left it a survivor). The bench took 555 s and
+the mutants 644 s in the base.
+
 Lag across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
